@@ -1,0 +1,162 @@
+Interface
+=========
+
+The detector ``htd`` has three interfaces: the sample port on the west
+edge, the score port on the east edge and the configuration ring on the
+north edge, next to the scan ports. Both data ports are valid/ready
+interfaces in the ``clk`` domain. A transfer takes place on a rising edge
+of ``clk`` at which both valid and ready are high.
+
+Ports
+-----
+
+==================  =====  ===  ==========  =====================================
+port                width  dir  clock       function
+==================  =====  ===  ==========  =====================================
+``clk``             1      in               core clock, 120 MHz
+``rst_n``           1      in               core reset, low, asynchronous assert
+``smp_valid``       1      in   ``clk``     sample beat valid
+``smp_ready``       1      out  ``clk``     sample beat accepted
+``smp_data``        48     in   ``clk``     four 12-bit bands, band 0 in [11:0]
+``smp_eop``         1      in   ``clk``     last beat of a pixel
+``smp_eob``         1      in   ``clk``     last beat of a block
+``scr_valid``       1      out  ``clk``     score beat valid
+``scr_ready``       1      in   ``clk``     score beat accepted
+``scr_data``        64     out  ``clk``     score beat
+``ring_clk``        1      in               ring clock, 25 MHz, asynchronous
+``ring_rst_n``      1      in               ring reset, low, asynchronous assert
+``ring_in``         1      in   ring_clk    ring serial input
+``ring_shift``      1      in   ring_clk    shift the ring segment
+``ring_update``     1      in   ring_clk    hand the frame to the core
+``ring_out``        1      out  ring_clk    ring serial output
+``scan_mode``       1      in   ``clk``     test mode
+``scan_en``         1      in   ``clk``     scan shift enable
+``scan_in``         8      in   ``clk``     scan chain inputs
+``scan_out``        8      out  ``clk``     scan chain outputs
+==================  =====  ===  ==========  =====================================
+
+``scan_mode`` and ``scan_en`` must be low in functional operation.
+
+Sample port
+-----------
+
+A pixel is eight beats. Beat b of a pixel carries bands 4b to 4b + 3, band
+4b in ``smp_data[11:0]``. The eighth beat of a pixel carries ``smp_eop``,
+and the eighth beat of the 128th pixel of a block carries ``smp_eob`` as
+well. ``smp_data`` is unsigned.
+
+The block keeps its own beat and pixel counters and checks the flags
+against them. A beat whose ``smp_eop`` or ``smp_eob`` disagrees with the
+counters is a framing error. A framing error increments the framing error
+count, ends the current block and puts the sample stage into discard. The
+partial pixel is dropped. Pixels of that block that were already complete
+are still scored, but no beat of the block carries the last-pixel bit and
+no factor update follows.
+
+In discard the sample stage accepts and drops beats up to and including
+the next beat that carries ``smp_eob`` (which may be the beat that caused
+the error). The next beat starts a new block. That block is scored with
+no statistics, and its first score beat carries the resynchronized bit.
+
+``smp_ready`` is high when the half of the pixel register being filled has
+room, and low while the core is in reset. After a core reset the sample
+stage starts in discard, because the sensor interface is not reset with
+the core. You must therefore send a beat with ``smp_eob`` (any data) after
+a core reset before the first block.
+
+Score port
+----------
+
+One 64-bit beat leaves for every pixel that is scored, in pixel order.
+
+=========  ==========================================================
+bits       field
+=========  ==========================================================
+[23:0]     RX, unsigned, units of 2^-4 (see Arithmetic)
+[47:24]    best score, signed, units of 2^-8
+[50:48]    index of the best score (lowest index on a tie)
+[58:51]    flags, bit 51 + k set when score k >= threshold k
+[59]       last pixel of the block
+[60]       statistics valid
+[61]       factor clamped (the statistics used had a clamped pivot)
+[62]       resynchronized (first beat after a reset or framing error)
+[63]       zero
+=========  ==========================================================
+
+With statistics valid at 0, bits 58:0 other than bit 59 are zero. Bit 61
+is then zero too. ``scr_valid`` is low while the core is in reset, and the
+output queue is emptied by a core reset. A beat is held on ``scr_data``
+until it is taken.
+
+Configuration ring
+------------------
+
+The ring segment is a 36-bit shift register in the ``ring_clk`` domain.
+On a rising edge of ``ring_clk`` with ``ring_shift`` high the segment
+shifts towards bit 0: ``ring_in`` enters bit 35, and ``ring_out`` always
+shows bit 0. A frame is therefore shifted in least significant bit first.
+
+=========  ======================================================
+bits       frame field
+=========  ======================================================
+[23:0]     data
+[33:24]    address
+[34]       write (1) or read (0)
+[35]       response (0 in a request)
+=========  ======================================================
+
+A rising edge of ``ring_clk`` with ``ring_update`` high (and
+``ring_shift`` low) hands the frame to the core. The core writes the
+addressed register or signature word, or reads the addressed register.
+The ring segment is then loaded with the response: bit 35 at 1, bit 34 at
+0, the address in bits 33:24 and the read data (zero for a write) in bits
+23:0. The response is loaded within 16 ``ring_clk`` cycles of the update.
+
+While the core is in reset a frame is not executed, and the response
+carries bit 34 at 1 (core in reset) with zero data. An update that
+arrives while the previous frame is still in progress is ignored. Bits
+of the frame are held unchanged in the ring domain until the core has
+taken them, so the core never samples a changing frame.
+
+Registers
+---------
+
+Addresses are 10 bits. Data is 24 bits. Reads of unmapped addresses return
+zero, and writes to them are ignored.
+
+=============  ==========  ======  ==========  ==========================================
+address        name        access  reset       function
+=============  ==========  ======  ==========  ==========================================
+0x000-0x0FF    signature   W       kept        staged band: target addr[7:5], band addr[4:0], data[11:0]
+0x100-0x107    threshold   RW      0x7FFFFF    threshold of target addr[2:0], signed 24-bit
+0x108          loading     RW      0x000040    diagonal loading, bits 16:0
+0x109          commit      RW      0           write: copy staged signatures to live at the next factor update; read bit 0: commit pending
+0x10A          status      R       0           bit 0 statistics valid, bit 1 factor clamped, bits 8:4 exponent e, bit 9 in discard
+0x10B          framing     R       0           framing error count, saturating
+0x10C          cycles      R       0           cycles of the last complete block, saturating
+0x10D          stalls      R       0           stalled cycles of the last complete block, saturating
+0x10E          waits       R       0           cycles of the last complete block spent waiting for a pixel
+0x10F          ident       R       0x4801nn    identification, nn = LANES
+0x110          blocks      R       0           complete blocks since reset, saturating
+=============  ==========  ======  ==========  ==========================================
+
+Signature words are write-only and are kept through a core reset, since
+they live in the banks. A signature write only changes the staged copy.
+A write to ``commit`` makes the sequencer copy all staged signatures into
+the live copy at the start of the next factor update, so every target of
+a block is whitened from one consistent set.
+
+Cycle accounting
+----------------
+
+A block is counted from the cycle in which its first pixel enters the
+lanes to the cycle in which its factor update ends. ``cycles`` counts
+every cycle of that span except the cycles in which the lanes wait for a
+pixel from the sample port (counted in ``waits``). ``stalls`` counts the
+cycles of the span in which the stall froze the pipeline. In every
+complete block::
+
+    cycles = unstalled count + stalls
+
+The unstalled count is a constant of the schedule, given in the
+specification.
