@@ -1,0 +1,486 @@
+#!/usr/bin/env python3
+"""Test case generator for the htd testbench."""
+
+import math
+import os
+import random
+import sys
+
+import htd_model as model
+from htd_model import BANDS, PIXELS, TARGETS, Detector, Event
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+FULL_SCALE = 4095
+WAVELENGTHS = [400.0 + 600.0 * band / (BANDS - 1) for band in range(BANDS)]
+
+
+# Spectra
+
+def gauss(wavelength, center, width):
+    return math.exp(-0.5 * ((wavelength - center) / width) ** 2)
+
+
+def sigmoid(wavelength, center, width):
+    return 1.0 / (1.0 + math.exp(-(wavelength - center) / width))
+
+
+def response(wavelength):
+    """Sensor response times illumination, peaking in the red."""
+    return 1.0 - 0.55 * ((wavelength - 650.0) / 420.0) ** 2
+
+
+def counts(reflectance, level=4000.0):
+    return [level * response(w) * reflectance(w) for w in WAVELENGTHS]
+
+
+def vegetation(w):
+    return 0.04 + 0.07 * gauss(w, 550, 35) + 0.42 * sigmoid(w, 718, 16)
+
+
+def soil(w):
+    return 0.12 + 0.22 * (w - 400) / 600 + 0.03 * gauss(w, 900, 60)
+
+
+def water(w):
+    return 0.07 - 0.05 * sigmoid(w, 700, 40)
+
+
+MATERIALS = [
+    lambda w: 0.05 + 0.18 * gauss(w, 540, 40) + 0.12 * sigmoid(w, 730, 25),
+    lambda w: 0.06 + 0.45 * gauss(w, 465, 45) + 0.30 * sigmoid(w, 760, 30),
+    lambda w: 0.05 + 0.45 * sigmoid(w, 600, 18),
+    lambda w: 0.78 - 0.05 * gauss(w, 950, 80),
+    lambda w: 0.06 + 0.05 * (w - 400) / 600,
+    lambda w: 0.62 - 0.12 * gauss(w, 840, 60),
+    lambda w: 0.07 + 0.09 * gauss(w, 555, 40) + 0.26 * sigmoid(w, 722, 22),
+    lambda w: 0.05 + 0.52 * sigmoid(w, 575, 20) - 0.18 * gauss(w, 920, 70),
+]
+
+
+def clip12(value):
+    return max(0, min(FULL_SCALE, int(round(value))))
+
+
+def signatures(level=4000.0, offset=0.0):
+    return [[clip12(offset + v) for v in counts(material, level)] for material in MATERIALS]
+
+
+class Scene:
+    """A push-broom scene: vegetation, soil and water mixtures under varying brightness."""
+
+    def __init__(self, seed, level=4000.0, offset=0.0, noise=14.0, spread=0.18, brightness=0.06,
+                 target_rate=0.06):
+        self.rng = random.Random(seed)
+        self.noise = noise
+        self.spread = spread
+        self.brightness = brightness
+        self.target_rate = target_rate
+        self.offset = offset
+        self.endmembers = [counts(vegetation, level), counts(soil, level), counts(water, level)]
+        self.targets = signatures(level, offset)
+        self.embedded = []
+
+    def background(self):
+        rng = self.rng
+        vegetation_part = min(1.0, max(0.0, rng.gauss(0.5, self.spread)))
+        water_part = min(1.0 - vegetation_part, max(0.0, rng.gauss(0.05, 0.04)))
+        soil_part = 1.0 - vegetation_part - water_part
+        scale = 1.0 + rng.gauss(0.0, self.brightness)
+        veg, dirt, wet = self.endmembers
+        return [self.offset + scale * (vegetation_part * veg[b] + soil_part * dirt[b] + water_part * wet[b])
+                for b in range(BANDS)]
+
+    def pixel(self):
+        bands = self.background()
+        if self.rng.random() < self.target_rate:
+            target = self.rng.randrange(TARGETS)
+            strength = self.rng.uniform(0.15, 0.7)
+            bands = [(1.0 - strength) * bands[b] + strength * self.targets[target][b] for b in range(BANDS)]
+            self.embedded.append((target, strength))
+        else:
+            self.embedded.append(None)
+        return [clip12(v + self.rng.gauss(0.0, self.noise)) for v in bands]
+
+    def block(self):
+        return [self.pixel() for _ in range(PIXELS)]
+
+
+def flat_block(value_of_band):
+    return [list(value_of_band) for _ in range(PIXELS)]
+
+
+def exact_mean_block(pixels, low):
+    """Nudge pixels by one count so that every band sum is a multiple of 128."""
+    pixels = [list(x) for x in pixels]
+    for band in range(BANDS):
+        excess = sum(x[band] for x in pixels) % PIXELS
+        for x in pixels:
+            if excess == 0:
+                break
+            if x[band] - 1 >= low[band]:
+                x[band] -= 1
+                excess -= 1
+        if excess:
+            raise ValueError("cannot make band %d exact" % band)
+    return pixels
+
+
+# Case building
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.beats = []
+        self.events = []
+        self.threshold_events = []
+
+    def event(self, kind, write=False, address=0, data=0):
+        event = Event(len(self.beats), kind, write, address, data)
+        self.events.append(event)
+        return event
+
+    def write(self, address, data):
+        event = self.event(model.EVENT_RING, True, address, data)
+        if model.THRESHOLD_BASE <= address < model.THRESHOLD_BASE + TARGETS:
+            self.threshold_events.append(event)
+        return event
+
+    def read(self, address):
+        return self.event(model.EVENT_RING, False, address)
+
+    def drain(self):
+        self.event(model.EVENT_DRAIN)
+
+    def core_reset(self):
+        self.event(model.EVENT_CORE_RESET)
+
+    def ring_reset(self):
+        self.event(model.EVENT_RING_RESET)
+
+    def load_signatures(self, targets):
+        for k, target in enumerate(targets):
+            for band, value in enumerate(target):
+                self.write((k << 5) | band, value)
+
+    def set_thresholds(self, thresholds=None):
+        for k in range(TARGETS):
+            self.write(model.THRESHOLD_BASE + k, 0 if thresholds is None else thresholds[k] & 0xFFFFFF)
+
+    def configure(self, targets, loading=0x40):
+        self.load_signatures(targets)
+        self.set_thresholds()
+        self.write(model.LOADING, loading)
+        self.write(model.COMMIT, 1)
+        self.read(model.COMMIT)
+
+    def sync(self):
+        self.beats.append(([0] * 4, True, True))
+
+    def send_pixel(self, pixel, last=False, upto=None):
+        for beat in range(8 if upto is None else upto):
+            eop = beat == 7
+            self.beats.append((pixel[4 * beat:4 * beat + 4], eop, eop and last))
+
+    def send_block(self, pixels, hook=None):
+        for p, pixel in enumerate(pixels):
+            if hook is not None:
+                hook(self, p)
+            self.send_pixel(pixel, last=p == PIXELS - 1)
+
+    def simulate(self):
+        detector = Detector()
+        output = detector.run(self.beats, self.events)
+        return detector, output
+
+    def tune_thresholds(self, quantiles):
+        """Set each threshold at a quantile of its own score over the scored pixels."""
+        detector, _ = self.simulate()
+        scores = [[] for _ in range(TARGETS)]
+        for record in detector.records:
+            if record.score is not None:
+                for k in range(TARGETS):
+                    scores[k].append(record.score.scores[k])
+        thresholds = []
+        for k in range(TARGETS):
+            ordered = sorted(scores[k])
+            thresholds.append(ordered[min(len(ordered) - 1, int(quantiles[k] * len(ordered)))])
+        for event in self.threshold_events:
+            event.data = thresholds[event.address - model.THRESHOLD_BASE] & 0xFFFFFF
+        return thresholds
+
+    def save(self, directory):
+        detector, output = self.simulate()
+        with open(os.path.join(directory, self.name + ".in.hex"), "w") as handle:
+            for bands4, eop, eob in self.beats:
+                handle.write("%013X\n" % model.pack_sample(bands4, eop, eob))
+            handle.write("F" * 13 + "\n")
+        with open(os.path.join(directory, self.name + ".ev.hex"), "w") as handle:
+            for event in self.events:
+                handle.write("%015X\n" % event.word())
+            handle.write("F" * 15 + "\n")
+        with open(os.path.join(directory, self.name + ".out.hex"), "w") as handle:
+            for beat in output:
+                handle.write("%016X\n" % beat)
+            handle.write("F" * 16 + "\n")
+        return detector, output
+
+
+QUANTILES = [0.90, 0.95, 0.80, 0.97, 0.70, 0.93, 0.85, 0.99]
+
+
+# Cases
+
+def case_smoke():
+    case = Case("smoke")
+    scene = Scene(101)
+    case.configure(scene.targets)
+    case.read(model.THRESHOLD_BASE + 3)
+    case.read(model.LOADING)
+    case.sync()
+    case.send_block(scene.block())
+    case.send_block(scene.block(), hook=lambda c, p: p == 20 and (c.read(model.STATUS), c.read(model.BLOCKS)))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def case_workload():
+    case = Case("workload")
+    scene = Scene(202, noise=16.0)
+    case.configure(scene.targets, loading=0x30)
+    case.sync()
+    for number in range(5):
+        def hook(c, p, number=number):
+            if number == 3 and p == 40:
+                c.read(model.STATUS)
+                c.read(model.BLOCKS)
+        case.send_block(scene.block(), hook=hook)
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def case_reset_core():
+    case = Case("reset_core")
+    scene = Scene(303)
+    case.configure(scene.targets, loading=0x20)
+    case.sync()
+    case.send_block(scene.block())
+    interrupted = scene.block()
+    for p in range(40):
+        case.send_pixel(interrupted[p], last=False)
+    case.send_pixel(interrupted[40], upto=3)
+
+    # reset in mid-pixel, then check the reset values
+    case.core_reset()
+    case.read(model.STATUS)
+    case.read(model.THRESHOLD_BASE + 0)
+    case.read(model.LOADING)
+    case.read(model.COMMIT)
+    case.set_thresholds()
+
+    # the sensor carries on with its block, which is discarded through its eob
+    for beat in range(3, 8):
+        case.beats.append((interrupted[40][4 * beat:4 * beat + 4], beat == 7, False))
+    for p in range(41, PIXELS):
+        case.send_pixel(interrupted[p], last=p == PIXELS - 1)
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def case_reset_ring():
+    case = Case("reset_ring")
+    scene = Scene(404)
+    case.configure(scene.targets)
+    case.sync()
+
+    def hook(c, p):
+        if p == 50:
+            c.ring_reset()
+            c.read(model.THRESHOLD_BASE + 5)
+            c.read(model.LOADING)
+    case.send_block(scene.block(), hook=hook)
+    case.send_block(scene.block(), hook=lambda c, p: p == 30 and (c.ring_reset(), c.read(model.STATUS)))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def misframed_block(case, pixels, bad_pixel, bad_beat, eop, eob):
+    """Send a block whose beat bad_beat of pixel bad_pixel carries the given flags."""
+    for p, pixel in enumerate(pixels):
+        for beat in range(8):
+            flags = (beat == 7, beat == 7 and p == PIXELS - 1)
+            if (p, beat) == (bad_pixel, bad_beat):
+                flags = (eop, eob)
+            case.beats.append((pixel[4 * beat:4 * beat + 4], flags[0], flags[1]))
+
+
+def case_frame_eop():
+    case = Case("frame_eop")
+    scene = Scene(505)
+    case.configure(scene.targets)
+    case.sync()
+    case.send_block(scene.block())
+    misframed_block(case, scene.block(), 50, 3, True, False)
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.FRAMING), c.read(model.BLOCKS)))
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def case_frame_eob():
+    case = Case("frame_eob")
+    scene = Scene(606)
+    case.configure(scene.targets)
+    case.sync()
+    case.send_block(scene.block())
+
+    # the misplaced eob ends discard at once, and the rest of the block misframes again
+    misframed_block(case, scene.block(), 70, 5, False, True)
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.FRAMING))
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def case_reload():
+    case = Case("reload")
+    scene = Scene(707)
+    case.configure(scene.targets)
+    case.sync()
+    case.send_block(scene.block())
+
+    # reload every staged word in block 2, some after the commit
+    fresh = signatures(3600.0)
+    fresh = [list(reversed(fresh[k])) if k % 2 else fresh[k] for k in range(TARGETS)]
+    words = [(k, band) for k in range(TARGETS) for band in range(BANDS)]
+
+    def hook(c, p):
+        if 4 <= p < 4 + 64:
+            for k, band in words[4 * (p - 4):4 * (p - 4) + 4]:
+                c.write((k << 5) | band, fresh[k][band])
+        if p == 60:
+            c.drain()
+            c.write(model.COMMIT, 1)
+            c.read(model.COMMIT)
+        if p == 100:
+            c.read(model.COMMIT)
+    case.send_block(scene.block(), hook=hook)
+    scene.targets = fresh
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.COMMIT))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def case_bright():
+    case = Case("bright")
+    scene = Scene(808, level=5500.0, offset=1100.0, noise=20.0)
+    case.configure(scene.targets)
+    case.sync()
+
+    def bright_block():
+        pixels = scene.block()
+        for p in range(5, PIXELS, 29):
+            pixels[p] = [FULL_SCALE] * BANDS
+        return pixels
+    case.send_block(bright_block())
+    case.send_block(bright_block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.send_block(flat_block([FULL_SCALE] * BANDS), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.send_block(bright_block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def case_flat():
+    case = Case("flat")
+    scene = Scene(909)
+    case.configure(scene.targets, loading=0)
+    case.sync()
+    case.send_block(scene.block())
+    case.send_block(flat_block([clip12(v) for v in scene.endmembers[0]]))
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    saturated = [[clip12(2.5 * v) for v in x] for x in scene.block()]
+    case.send_block(saturated, hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+SCALE_CENTER = 2000
+SCALE_DEVIATION = 600
+SCALE_FACTOR = 3
+SCALE_LOADING = 20
+
+
+def scale_blocks(seed=1010):
+    """Two blocks X1, X2 and their copies Y = 3 (X - c) + c about the exact mean c of X1."""
+    rng = random.Random(seed)
+    shape = counts(vegetation, 1.0)
+    peak = max(shape)
+    center = [SCALE_CENTER + 100.0 * (v / peak - 0.5) for v in shape]
+    basis = [[math.sin(math.pi * (k + 1) * (b + 0.5) / BANDS) for b in range(BANDS)] for k in range(3)]
+    amplitude = [40.0, 25.0, 15.0]
+
+    def block():
+        pixels = []
+        for _ in range(PIXELS):
+            a = [rng.gauss(0.0, amplitude[k]) for k in range(3)]
+            x = []
+            for b in range(BANDS):
+                value = center[b] + sum(a[k] * basis[k][b] for k in range(3)) + rng.gauss(0.0, 20.0)
+                low, high = center[b] - SCALE_DEVIATION, center[b] + SCALE_DEVIATION
+                x.append(int(round(max(low, min(high, value)))))
+            pixels.append(x)
+        return pixels
+
+    low = [int(c) - SCALE_DEVIATION for c in center]
+    first = exact_mean_block(block(), low)
+    second = block()
+    mean = [sum(x[b] for x in first) // PIXELS for b in range(BANDS)]
+
+    def scaled(pixels):
+        result = [[SCALE_FACTOR * (x[b] - mean[b]) + mean[b] for b in range(BANDS)] for x in pixels]
+        if any(not 0 <= v <= FULL_SCALE for x in result for v in x):
+            raise ValueError("scaled block leaves the 12-bit range")
+        return result
+    return first, second, scaled(first), scaled(second)
+
+
+def case_scale():
+    case = Case("scale")
+    targets = signatures(3000.0)
+    case.configure(targets, loading=SCALE_LOADING)
+    case.sync()
+    first, second, first_scaled, second_scaled = scale_blocks()
+    case.send_block(first)
+    case.send_block(second, hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.send_block(first_scaled, hook=lambda c, p: p == 64 and c.write(model.LOADING, SCALE_LOADING * 9))
+    case.send_block(second_scaled, hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+CASES = [case_smoke, case_workload, case_reset_core, case_reset_ring, case_frame_eop, case_frame_eob,
+         case_reload, case_bright, case_flat, case_scale]
+
+
+def main(argv):
+    directory = argv[1] if len(argv) > 1 else CASES_DIR
+    os.makedirs(directory, exist_ok=True)
+    for build in CASES:
+        case = build()
+        detector, output = case.save(directory)
+        beats = sum(1 for line in output if line != model.RESET_MARKER)
+        flagged = sum(1 for record in detector.records if record.score is not None and record.score.flags)
+        print("%-11s %6d beats in %3d events %5d beats out %4d flagged" % (
+            case.name, len(case.beats), len(case.events), beats, flagged))
+    if model.unstalled_block_cycles is not None:
+        with open(os.path.join(directory, "schedule.hex"), "w") as handle:
+            for lanes in (4, 8):
+                handle.write("%02X%06X\n" % (lanes, model.unstalled_block_cycles(lanes)))
+        print("schedule.hex written")
+    else:
+        print("schedule.hex not written: no schedule model")
+
+
+if __name__ == "__main__":
+    main(sys.argv)

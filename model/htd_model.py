@@ -1,0 +1,464 @@
+"""Reference model of the htd detector."""
+
+from dataclasses import dataclass, field
+
+from htd_arith import norm_shift, rne, rsqrt, sat18, sats24, satu24
+
+try:
+    from htd_schedule import unstalled_block_cycles
+except ImportError:
+    unstalled_block_cycles = None
+
+BANDS = 32
+PIXELS = 128
+BEATS = 8
+BANDS_PER_BEAT = 4
+TARGETS = 8
+SPLIT = 17
+SATURATE24 = (1 << 24) - 1
+
+SIGNATURE_LAST = 0x0FF
+THRESHOLD_BASE = 0x100
+LOADING = 0x108
+COMMIT = 0x109
+STATUS = 0x10A
+FRAMING = 0x10B
+CYCLES = 0x10C
+STALLS = 0x10D
+WAITS = 0x10E
+IDENT = 0x10F
+BLOCKS = 0x110
+
+THRESHOLD_RESET = 0x7FFFFF
+LOADING_RESET = 0x000040
+
+EVENT_RING = 1
+EVENT_CORE_RESET = 2
+EVENT_RING_RESET = 3
+EVENT_DRAIN = 4
+
+RESET_MARKER = 0x8000000000000001
+
+
+def to_signed24(value):
+    value &= SATURATE24
+    return value - (1 << 24) if value & (1 << 23) else value
+
+
+# Block statistics
+
+class BlockSums:
+    """Raw sums of one block, as the banks hold them."""
+
+    def __init__(self):
+        self.S = [[0] * (i + 1) for i in range(BANDS)]
+        self.s = [0] * BANDS
+        self.count = 0
+
+    def add(self, x):
+        # The first pixel writes instead of adding, so nothing older survives.
+        first = self.count == 0
+        for i in range(BANDS):
+            xi = x[i]
+            row = self.S[i]
+            if first:
+                self.s[i] = xi
+                for j in range(i + 1):
+                    row[j] = xi * x[j]
+            else:
+                self.s[i] += xi
+                for j in range(i + 1):
+                    row[j] += xi * x[j]
+        self.count += 1
+
+
+def block_sums(pixels):
+    sums = BlockSums()
+    for x in pixels:
+        sums.add(x)
+    return sums.S, sums.s
+
+
+# Finalize and normalize
+
+def split_product(a, b):
+    """a * b from four products of 18-bit operands, as the lanes form it."""
+    mask = (1 << SPLIT) - 1
+    a_high, a_low = a >> SPLIT, a & mask
+    b_high, b_low = b >> SPLIT, b & mask
+    return ((a_high * b_high) << (2 * SPLIT)) + ((a_high * b_low) << SPLIT) \
+        + ((a_low * b_high) << SPLIT) + a_low * b_low
+
+
+def covariance(S, s, loading):
+    C = [[128 * S[i][j] - split_product(s[i], s[j]) for j in range(i + 1)] for i in range(BANDS)]
+    for i in range(BANDS):
+        C[i][i] += loading << 14
+    return C
+
+
+def block_exponent(largest):
+    e = 0
+    while (largest >> e) >= (1 << 17):
+        e += 2
+    return e
+
+
+def normalize(C, e):
+    return [[sat18(rne(value, e)) for value in row] for row in C]
+
+
+def band_mean(s):
+    return [rne(total, 2) for total in s]
+
+
+# Cholesky factor with reciprocal diagonals
+
+def cholesky(A):
+    Lq = [[0] * (i + 1) for i in range(BANDS)]
+    r = [0] * BANDS
+    pivots = [0] * BANDS
+    clamped = False
+    for j in range(BANDS):
+        Lj = Lq[j]
+        acc = [A[i][j] * 65536 - sum(Lq[i][k] * Lj[k] for k in range(j)) for i in range(j, BANDS)]
+        pivot = rne(acc[0], 8)
+        if pivot <= 0:
+            pivot = 1
+            clamped = True
+        pivots[j] = pivot
+        r[j] = rsqrt(pivot, 20)
+        Lq[j][j] = r[j]
+        for i in range(j + 1, BANDS):
+            N = sat18(rne(acc[i - j], 16))
+            Lq[i][j] = sat18(rne(N * r[j], 8))
+    return Lq, r, pivots, clamped
+
+
+def inverse_factor(Lq, r):
+    """M = L^-1 in units of 2^-16; Lq holds r(j) on its diagonal."""
+    Mq = [[0] * (i + 1) for i in range(BANDS)]
+    for j in range(BANDS):
+        Mq[j][j] = r[j]
+        for i in range(j + 1, BANDS):
+            Li = Lq[i]
+            acc = sum(Li[k] * Mq[k][j] for k in range(j, i))
+            T = sat18(rne(acc, 8))
+            Mq[i][j] = sat18(rne(-T * r[i], 16))
+    return Mq
+
+
+# Whitening and targets
+
+def centered(bands, m5):
+    return [32 * b - m for b, m in zip(bands, m5)]
+
+
+def whiten(Mq, m5, bands):
+    v = centered(bands, m5)
+    y = []
+    for row in Mq:
+        acc = 0
+        for j, coefficient in enumerate(row):
+            acc += coefficient * v[j]
+        y.append(sat18(rne(acc, 13)))
+    return y
+
+
+def normalize_target(w):
+    W = sum(value * value for value in w)
+    if W == 0:
+        return [0] * BANDS, 0, 0
+    s = norm_shift(W)
+    W_scaled = rne(W, 2 * s)
+    g = rsqrt(W_scaled, 28)
+    return [sat18(rne(value * g, 12 + s)) for value in w], s, g
+
+
+@dataclass
+class Statistics:
+    """Everything one factor update produces."""
+    C: list
+    e: int
+    A: list
+    m5: list
+    Lq: list
+    r: list
+    pivots: list
+    clamped: bool
+    Mq: list
+    signatures: list
+    w: list = field(default_factory=list)
+    wn: list = field(default_factory=list)
+
+
+def factor_update(S, s, loading, signatures):
+    """Statistics of one complete block, for scoring the next one."""
+    for target in signatures:
+        if target is None or any(band is None for band in target):
+            raise ValueError("a live signature word was never written")
+    C = covariance(S, s, loading)
+    e = block_exponent(max(C[i][i] for i in range(BANDS)))
+    A = normalize(C, e)
+    m5 = band_mean(s)
+    Lq, r, pivots, clamped = cholesky(A)
+    Mq = inverse_factor(Lq, r)
+    stats = Statistics(C=C, e=e, A=A, m5=m5, Lq=Lq, r=r, pivots=pivots, clamped=clamped, Mq=Mq,
+                       signatures=[list(t) for t in signatures])
+    for target in signatures:
+        w = whiten(Mq, m5, target)
+        stats.w.append(w)
+        stats.wn.append(normalize_target(w)[0])
+    return stats
+
+
+# Scores
+
+@dataclass
+class Score:
+    rx: int
+    scores: list
+    best: int
+    index: int
+    flags: int
+    y: list
+
+
+def score_pixel(stats, bands, thresholds):
+    y = whiten(stats.Mq, stats.m5, bands)
+    rx_sum = sum(value * value for value in y)
+    rx = satu24(rne(rx_sum, stats.e - 2))
+    scores = []
+    for wn in stats.wn:
+        total = 0
+        for a, b in zip(wn, y):
+            total += a * b
+        scores.append(sats24(rne(total, 9 + stats.e // 2)))
+    index = 0
+    for k in range(1, TARGETS):
+        if scores[k] > scores[index]:
+            index = k
+    flags = 0
+    for k in range(TARGETS):
+        if scores[k] >= to_signed24(thresholds[k]):
+            flags |= 1 << k
+    return Score(rx=rx, scores=scores, best=scores[index], index=index, flags=flags, y=y)
+
+
+def pack_beat(score, last, valid, clamped, resync):
+    beat = (int(last) << 59) | (int(resync) << 62)
+    if valid:
+        beat |= score.rx | ((score.best & SATURATE24) << 24) | (score.index << 48) | (score.flags << 51)
+        beat |= (1 << 60) | (int(clamped) << 61)
+    return beat
+
+
+def unpack_beat(beat):
+    best = (beat >> 24) & SATURATE24
+    return {
+        "rx": beat & SATURATE24,
+        "best": to_signed24(best),
+        "index": (beat >> 48) & 7,
+        "flags": (beat >> 51) & 0xFF,
+        "last": (beat >> 59) & 1,
+        "valid": (beat >> 60) & 1,
+        "clamped": (beat >> 61) & 1,
+        "resync": (beat >> 62) & 1,
+        "top": (beat >> 63) & 1,
+    }
+
+
+# Beats and events
+
+def pack_sample(bands4, eop, eob):
+    data = 0
+    for n, band in enumerate(bands4):
+        data |= (band & 0xFFF) << (12 * n)
+    return data | (int(eop) << 49) | (int(eob) << 50)
+
+
+def pixel_beats(pixel):
+    return [(pixel[4 * b:4 * b + 4], b == BEATS - 1) for b in range(BEATS)]
+
+
+@dataclass
+class Event:
+    index: int
+    kind: int
+    write: bool = False
+    address: int = 0
+    data: int = 0
+
+    def word(self):
+        payload = 0
+        if self.kind == EVENT_RING:
+            payload = (int(self.write) << 34) | (self.address << 24) | (self.data & SATURATE24)
+        return (self.index << 40) | (self.kind << 36) | payload
+
+
+@dataclass
+class PixelRecord:
+    block: int
+    pixel: int
+    bands: list
+    score: Score
+    beat: int
+    stats: Statistics
+
+
+class Detector:
+    """The block as seen at its ports, beat by beat."""
+
+    def __init__(self):
+        self.staged = [[None] * BANDS for _ in range(TARGETS)]
+        self.live = [[None] * BANDS for _ in range(TARGETS)]
+        self.output = []
+        self.records = []
+        self.block_number = 0
+        self.core_reset()
+        self.output.clear()
+
+    # resets
+
+    def core_reset(self):
+        self.thresholds = [THRESHOLD_RESET] * TARGETS
+        self.loading = LOADING_RESET
+        self.commit_pending = False
+        self.framing_errors = 0
+        self.blocks = 0
+        self.stats = None
+        self.discard = True
+        self.resync = True
+        self.beat_count = 0
+        self.pixel_count = 0
+        self.pixel = []
+        self.sums = BlockSums()
+        self.output.append(RESET_MARKER)
+
+    def ring_reset(self):
+        pass
+
+    # configuration ring
+
+    def ring(self, write, address, data=0):
+        """Execute one frame; return the response data."""
+        data &= SATURATE24
+        if write:
+            if address <= SIGNATURE_LAST:
+                self.staged[address >> 5][address & 31] = data & 0xFFF
+            elif THRESHOLD_BASE <= address < THRESHOLD_BASE + TARGETS:
+                self.thresholds[address - THRESHOLD_BASE] = data
+            elif address == LOADING:
+                self.loading = data & 0x1FFFF
+            elif address == COMMIT:
+                self.commit_pending = True
+            return 0
+        if THRESHOLD_BASE <= address < THRESHOLD_BASE + TARGETS:
+            return self.thresholds[address - THRESHOLD_BASE]
+        if address == LOADING:
+            return self.loading
+        if address == COMMIT:
+            return int(self.commit_pending)
+        if address == STATUS:
+            return self.status()
+        if address == FRAMING:
+            return self.framing_errors
+        if address == BLOCKS:
+            return self.blocks
+        if address in (CYCLES, STALLS, WAITS, IDENT):
+            raise ValueError("register 0x%03X depends on timing or LANES" % address)
+        return 0
+
+    def status(self):
+        value = int(self.discard) << 9
+        if self.stats is not None:
+            value |= 1 | (int(self.stats.clamped) << 1) | (self.stats.e << 4)
+        return value
+
+    # sample port
+
+    def beat(self, bands4, eop, eob):
+        if self.discard:
+            if eob:
+                self.start_block(None)
+            return
+        expected_eop = self.beat_count == BEATS - 1
+        expected_eob = expected_eop and self.pixel_count == PIXELS - 1
+        if bool(eop) != expected_eop or bool(eob) != expected_eob:
+            self.framing_error(eob)
+            return
+        self.pixel.extend(bands4)
+        self.beat_count += 1
+        if not eop:
+            return
+        self.finish_pixel()
+
+    def framing_error(self, eob):
+        self.framing_errors = min(self.framing_errors + 1, SATURATE24)
+        self.stats = None
+        self.resync = True
+        if eob:
+            self.start_block(None)
+        else:
+            self.discard = True
+
+    def start_block(self, stats):
+        self.discard = False
+        self.stats = stats
+        self.beat_count = 0
+        self.pixel_count = 0
+        self.pixel = []
+        self.sums = BlockSums()
+        self.block_number += 1
+
+    def finish_pixel(self):
+        pixel = self.pixel
+        last = self.pixel_count == PIXELS - 1
+        stats = self.stats
+        score = score_pixel(stats, pixel, self.thresholds) if stats is not None else None
+        beat = pack_beat(score, last, stats is not None, stats is not None and stats.clamped, self.resync)
+        self.resync = False
+        self.output.append(beat)
+        self.records.append(PixelRecord(self.block_number, self.pixel_count, pixel, score, beat, stats))
+        self.sums.add(pixel)
+        self.pixel = []
+        self.beat_count = 0
+        self.pixel_count += 1
+        if last:
+            self.update_factor()
+
+    def update_factor(self):
+        if self.commit_pending:
+            self.live = [list(target) for target in self.staged]
+            self.commit_pending = False
+        self.stats = factor_update(self.sums.S, self.sums.s, self.loading, self.live)
+        self.blocks = min(self.blocks + 1, SATURATE24)
+        self.start_block(self.stats)
+
+    # whole runs
+
+    def run(self, beats, events):
+        """Play beats (bands4, eop, eob) with events; fill in read data; return the output lines."""
+        events = sorted(events, key=lambda event: event.index)
+        position = 0
+        for index in range(len(beats) + 1):
+            while position < len(events) and events[position].index == index:
+                self.apply(events[position])
+                position += 1
+            if index < len(beats):
+                self.beat(*beats[index])
+        if position != len(events):
+            raise ValueError("event index beyond the beat stream")
+        return self.output
+
+    def apply(self, event):
+        if event.kind == EVENT_RING:
+            response = self.ring(event.write, event.address, event.data)
+            if not event.write:
+                event.data = response
+        elif event.kind == EVENT_CORE_RESET:
+            self.core_reset()
+        elif event.kind == EVENT_RING_RESET:
+            self.ring_reset()
+        elif event.kind != EVENT_DRAIN:
+            raise ValueError("unknown event kind %d" % event.kind)
