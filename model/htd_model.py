@@ -234,15 +234,24 @@ def score_pixel(stats, bands, thresholds):
         for a, b in zip(wn, y):
             total += a * b
         scores.append(sats24(rne(total, 9 + stats.e // 2)))
+    index = best_index(scores)
+    return Score(rx=rx, scores=scores, best=scores[index], index=index, flags=threshold_flags(scores, thresholds), y=y)
+
+
+def best_index(scores):
     index = 0
-    for k in range(1, TARGETS):
+    for k in range(1, len(scores)):
         if scores[k] > scores[index]:
             index = k
+    return index
+
+
+def threshold_flags(scores, thresholds):
     flags = 0
-    for k in range(TARGETS):
-        if scores[k] >= to_signed24(thresholds[k]):
+    for k, score in enumerate(scores):
+        if score >= to_signed24(thresholds[k]):
             flags |= 1 << k
-    return Score(rx=rx, scores=scores, best=scores[index], index=index, flags=flags, y=y)
+    return flags
 
 
 def pack_beat(score, last, valid, clamped, resync):

@@ -1,0 +1,563 @@
+"""Reference model tests."""
+
+import math
+import os
+import random
+from decimal import ROUND_HALF_EVEN, Decimal, localcontext
+from fractions import Fraction
+
+import pytest
+
+import gen_cases
+import htd_model as model
+from htd_arith import OPERAND_MAX, norm_shift, rne, rsqrt, sat18, sats24, satu24
+from htd_model import BANDS, PIXELS, TARGETS, Detector, Event
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASE_NAMES = ["smoke", "workload", "reset_core", "reset_ring", "frame_eop", "frame_eob", "reload", "bright",
+              "flat", "scale"]
+
+
+# Helpers
+
+def plain_covariance(pixels, loading=0):
+    C = [[0] * BANDS for _ in range(BANDS)]
+    for i in range(BANDS):
+        total_i = sum(x[i] for x in pixels)
+        for j in range(i + 1):
+            total_j = sum(x[j] for x in pixels)
+            C[i][j] = len(pixels) * sum(x[i] * x[j] for x in pixels) - total_i * total_j
+        C[i][i] += loading * 16384
+    return C
+
+
+def float_reference(pixels_for_statistics, loading, targets, pixels):
+    """RX in units of 2^-4 and scores in units of 2^-8, in double precision."""
+    n = len(pixels_for_statistics)
+    mean = [sum(x[b] for x in pixels_for_statistics) / n for b in range(BANDS)]
+    covariance = [[sum((x[i] - mean[i]) * (x[j] - mean[j]) for x in pixels_for_statistics) / n
+                   + (loading if i == j else 0) for j in range(BANDS)] for i in range(BANDS)]
+    L = [[0.0] * BANDS for _ in range(BANDS)]
+    for j in range(BANDS):
+        L[j][j] = math.sqrt(covariance[j][j] - sum(L[j][k] ** 2 for k in range(j)))
+        for i in range(j + 1, BANDS):
+            L[i][j] = (covariance[i][j] - sum(L[i][k] * L[j][k] for k in range(j))) / L[j][j]
+
+    def solve(b):
+        y = []
+        for i in range(BANDS):
+            y.append((b[i] - mean[i] - sum(L[i][k] * y[k] for k in range(i))) / L[i][i])
+        return y
+    directions = []
+    for t in targets:
+        w = solve(t)
+        norm = math.sqrt(sum(v * v for v in w))
+        directions.append([v / norm for v in w])
+    results = []
+    for x in pixels:
+        y = solve(x)
+        results.append((16.0 * sum(v * v for v in y), [256.0 * sum(a * b for a, b in zip(d, y)) for d in directions]))
+    return results
+
+
+def whitening_error_budget(stats):
+    """Relative error of y: four half-step roundings (N, Lq, T, Mq) of a coefficient no smaller than r_min."""
+    return 4 * 0.5 / min(stats.r)
+
+
+def smooth_block(rng, amplitudes, noise, center=1500.0):
+    basis = [[math.cos(math.pi * (k + 1) * (b + 0.5) / BANDS) for b in range(BANDS)] for k in range(len(amplitudes))]
+    pixels = []
+    for _ in range(PIXELS):
+        a = [rng.gauss(0.0, amplitude) for amplitude in amplitudes]
+        pixels.append([gen_cases.clip12(center + 300 * math.sin(b / 5) + sum(a[k] * basis[k][b]
+                                                                             for k in range(len(a)))
+                                        + rng.gauss(0.0, noise)) for b in range(BANDS)])
+    return pixels
+
+
+def random_targets(rng):
+    return [[rng.randint(800, 2600) for _ in range(BANDS)] for _ in range(TARGETS)]
+
+
+def block_beats(pixels):
+    beats = []
+    for p, pixel in enumerate(pixels):
+        for b in range(8):
+            beats.append((pixel[4 * b:4 * b + 4], b == 7, b == 7 and p == PIXELS - 1))
+    return beats
+
+
+SYNC = ([0] * 4, True, True)
+
+
+def configured(targets, loading=0x40, thresholds=None):
+    detector = Detector()
+    for k in range(TARGETS):
+        for band in range(BANDS):
+            detector.ring(True, (k << 5) | band, targets[k][band])
+        detector.ring(True, model.THRESHOLD_BASE + k, 0 if thresholds is None else thresholds[k])
+    detector.ring(True, model.LOADING, loading)
+    detector.ring(True, model.COMMIT, 1)
+    return detector
+
+
+def play(detector, beats):
+    start = len(detector.output)
+    for beat in beats:
+        detector.beat(*beat)
+    return detector.output[start:]
+
+
+@pytest.fixture(scope="module")
+def scene_blocks():
+    scene = gen_cases.Scene(4242)
+    return scene, [scene.block() for _ in range(3)]
+
+
+# Covariance against plain integer sums
+
+@pytest.mark.parametrize("kind", ["full_scale", "half_scale", "mean_2000"])
+def test_covariance_exact(kind):
+    rng = random.Random(11)
+    if kind == "full_scale":
+        pixels = [[4095] * BANDS for _ in range(PIXELS)]
+    elif kind == "half_scale":
+        pixels = [[rng.randint(0, 2047) for _ in range(BANDS)] for _ in range(PIXELS)]
+    else:
+        pixels = [[min(4095, max(0, int(rng.gauss(2000, 300)))) for _ in range(BANDS)] for _ in range(PIXELS)]
+    S, s = model.block_sums(pixels)
+    assert all(total == sum(x[b] for x in pixels) for b, total in enumerate(s))
+    if kind != "half_scale":
+        assert all(total >> model.SPLIT for total in s), "the split sums must have a high part"
+    for loading in (0, 0x40, 0x1FFFF):
+        assert model.covariance(S, s, loading) == [row[:i + 1] for i, row in
+                                                   enumerate(plain_covariance(pixels, loading))]
+    if kind == "full_scale":
+        assert all(value == 0 for row in model.covariance(S, s, 0) for value in row)
+
+
+def test_split_product_operands():
+    for a in (0, 1, (1 << 17) - 1, 1 << 17, 524160, 256000, 131071 * 3):
+        for b in (0, 5, (1 << 17) + 3, 524160, 4095 * 64):
+            assert model.split_product(a, b) == a * b
+            for value in (a >> 17, a & 0x1FFFF, b >> 17, b & 0x1FFFF):
+                assert abs(value) <= OPERAND_MAX
+
+
+def test_first_pixel_overwrites(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    play(detector, [SYNC] + block_beats(blocks[0]) + block_beats(blocks[1]))
+    S, s = model.block_sums(blocks[1])
+    alone = model.factor_update(S, s, 0x40, scene.targets)
+    assert detector.stats.C == alone.C
+    assert detector.stats.Mq == alone.Mq
+
+
+# Exponent and scale
+
+def test_exponent_rule():
+    assert model.block_exponent(0) == 0
+    assert model.block_exponent((1 << 17) - 1) == 0
+    assert model.block_exponent(1 << 17) == 2
+    assert model.block_exponent((1 << 19) - 1) == 2
+    assert model.block_exponent(1 << 19) == 4
+    assert model.block_exponent((1 << 39) - 1) == 22
+    for largest in (1 << 15, 3 << 20, 12345678901, (1 << 38) + 5):
+        e = model.block_exponent(largest)
+        assert e % 2 == 0 and largest >> e < (1 << 17)
+        assert e == 0 or largest >> (e - 2) >= (1 << 17)
+
+
+def test_scale_across_exponent_boundary():
+    first, second, first_scaled, second_scaled = gen_cases.scale_blocks()
+    targets = gen_cases.signatures(3000.0)
+    loading = gen_cases.SCALE_LOADING
+    S, s = model.block_sums(first)
+    stats = model.factor_update(S, s, loading, targets)
+    S, s = model.block_sums(first_scaled)
+    scaled = model.factor_update(S, s, 9 * loading, targets)
+    assert [[9 * v for v in row] for row in stats.C] == scaled.C
+    assert scaled.e == stats.e + 2
+
+    # identical in real arithmetic
+    plain = float_reference(first, loading, targets, second)
+    plain_scaled = float_reference(first_scaled, 9 * loading, targets, second_scaled)
+    for (rx, scores), (rx_scaled, scores_scaled) in zip(plain, plain_scaled):
+        assert rx_scaled == pytest.approx(rx, rel=1e-9)
+        assert scores_scaled == pytest.approx(scores, rel=1e-9, abs=1e-6)
+
+    budget = whitening_error_budget(stats) + whitening_error_budget(scaled)
+    worst_rx = worst_score = 0.0
+    for x, x_scaled in zip(second, second_scaled):
+        a = model.score_pixel(stats, x, [0] * TARGETS)
+        b = model.score_pixel(scaled, x_scaled, [0] * TARGETS)
+        assert abs(a.rx - b.rx) <= 2 * budget * a.rx + 1
+        for k in range(TARGETS):
+            assert abs(a.scores[k] - b.scores[k]) <= budget * 64 * math.sqrt(a.rx) + 2
+        worst_rx = max(worst_rx, abs(a.rx - b.rx) / a.rx)
+        worst_score = max(worst_score, max(abs(u - v) for u, v in zip(a.scores, b.scores)) / (64 * math.sqrt(a.rx)))
+
+        # the beats would differ by 4x without the exponent in the shift
+        y = model.whiten(scaled.Mq, scaled.m5, x_scaled)
+        unshifted = satu24(rne(sum(v * v for v in y), stats.e - 2))
+        assert abs(unshifted - 4 * a.rx) < 0.1 * a.rx
+    print("scale: e %d and %d, RX within %.2f%%, scores within %.2f%% of |y| (budget %.2f%%)"
+          % (stats.e, scaled.e, 100 * worst_rx, 100 * worst_score, 100 * budget))
+
+
+# Pivot clamp
+
+def test_flat_block_clamps():
+    pixels = [[1000 + 7 * b for b in range(BANDS)] for _ in range(PIXELS)]
+    S, s = model.block_sums(pixels)
+    targets = gen_cases.signatures()
+    flat = model.factor_update(S, s, 0, targets)
+    assert flat.e == 0 and flat.clamped
+    assert flat.pivots == [1] * BANDS
+    assert flat.r == [OPERAND_MAX] * BANDS
+    loaded = model.factor_update(S, s, 1, targets)
+    assert not loaded.clamped and loaded.e == 0
+
+    # the clamp reaches the beats of the next block only
+    detector = configured(targets, loading=0)
+    other = smooth_block(random.Random(5), [40.0], 20.0)
+    out = play(detector, [SYNC] + block_beats(other) + block_beats(pixels) + block_beats(other))
+    beats = [model.unpack_beat(beat) for beat in out]
+    assert [b["clamped"] for b in beats[:256]] == [0] * 256
+    assert all(b["clamped"] and b["valid"] for b in beats[256:])
+    assert detector.status() & 3 == 1
+
+
+def test_positive_pivots_not_clamped(scene_blocks):
+    scene, blocks = scene_blocks
+    S, s = model.block_sums(blocks[0])
+    stats = model.factor_update(S, s, 0x40, scene.targets)
+    assert not stats.clamped and min(stats.pivots) > 1
+
+
+# Saturation
+
+def test_operand_saturation():
+    assert sat18(1 << 17) == OPERAND_MAX
+    assert sat18(-(1 << 17)) == -OPERAND_MAX
+    assert sat18(-OPERAND_MAX) == -OPERAND_MAX
+    assert satu24(-1) == 0 and satu24(1 << 24) == (1 << 24) - 1
+    assert sats24(1 << 23) == (1 << 23) - 1 and sats24(-(1 << 23) - 1) == -(1 << 23)
+
+    # whitening with a clamped factor saturates y, RX and scores
+    pixels = [[1000] * BANDS for _ in range(PIXELS)]
+    S, s = model.block_sums(pixels)
+    targets = [[4095] * BANDS] + [[0] * BANDS] * (TARGETS - 1)
+    stats = model.factor_update(S, s, 0, targets)
+    high = model.score_pixel(stats, [4095] * BANDS, [0] * TARGETS)
+    low = model.score_pixel(stats, [0] * BANDS, [0] * TARGETS)
+    assert high.y == [OPERAND_MAX] * BANDS and low.y == [-OPERAND_MAX] * BANDS
+    assert high.rx == (1 << 24) - 1
+    assert high.scores[0] == (1 << 23) - 1 and low.scores[0] == -(1 << 23)
+    assert all(abs(v) <= OPERAND_MAX for row in stats.Mq for v in row)
+
+
+def test_accumulators_fit_40_bits(scene_blocks):
+    limit = 1 << 39
+    assert (OPERAND_MAX << 16) + 31 * OPERAND_MAX ** 2 < limit
+    assert 32 * OPERAND_MAX ** 2 < limit
+
+    # mean-removed bands are single operands
+    scene, blocks = scene_blocks
+    S, s = model.block_sums(blocks[0])
+    stats = model.factor_update(S, s, 0x40, scene.targets)
+    for b in (0, 4095):
+        assert all(abs(v) <= OPERAND_MAX for v in model.centered([b] * BANDS, stats.m5))
+    assert max(stats.m5) <= 131040
+
+
+# Rounding
+
+def test_rne_ties_and_signs():
+    assert [rne(v, 1) for v in (1, 3, 5, 7, -1, -3, -5, -7)] == [0, 2, 2, 4, 0, -2, -2, -4]
+    assert [rne(v, 2) for v in (2, 6, 10, 14, -2, -6, -10)] == [0, 2, 2, 4, 0, -2, -2]
+    assert rne(12345, 0) == 12345 and rne(-3, -2) == -12
+    for shift in range(0, 7):
+        for value in range(-300, 301):
+            assert rne(value, shift) == round(Fraction(value, 1 << shift))
+
+
+def decimal_rsqrt(p, k):
+    with localcontext() as context:
+        context.prec = 80
+        value = (Decimal(2) ** k / Decimal(p).sqrt()).quantize(Decimal(1), rounding=ROUND_HALF_EVEN)
+    return min(int(value), OPERAND_MAX)
+
+
+def test_rsqrt_exact():
+    rng = random.Random(3)
+    pivots = list(range(1, 3000)) + [rng.randrange(1, 1 << 26) for _ in range(3000)]
+    pivots += [(1 << n) + d for n in range(6, 26) for d in (-1, 0, 1)]
+    for p in pivots:
+        assert rsqrt(p, 20) == decimal_rsqrt(p, 20), p
+    norms = [rng.randrange(1 << 22, (1 << 24) + 1) for _ in range(3000)]
+    norms += [1 << 22, (1 << 22) + 1, (1 << 24) - 1, 1 << 24]
+    for p in norms:
+        assert rsqrt(p, 28) == decimal_rsqrt(p, 28), p
+    assert rsqrt(64, 20) == OPERAND_MAX and rsqrt(65, 20) < OPERAND_MAX
+
+
+def test_target_norm_range():
+    rng = random.Random(8)
+    for W in [1, 2, 3, (1 << 22) - 1, 1 << 22, (1 << 24) - 1, 1 << 24, (1 << 24) + 1, 32 * OPERAND_MAX ** 2] + \
+            [rng.randrange(1, 1 << 39) for _ in range(2000)]:
+        s = norm_shift(W)
+        scaled = rne(W, 2 * s)
+        assert (1 << 22) <= scaled <= (1 << 24), W
+        assert 12 + s >= 1
+
+
+def test_normalized_target_is_unit():
+    rng = random.Random(9)
+    for _ in range(50):
+        w = [rng.randint(-OPERAND_MAX, OPERAND_MAX) >> rng.randint(0, 16) for _ in range(BANDS)]
+        wn = model.normalize_target(w)[0]
+        if any(w):
+            assert abs(sum(v * v for v in wn) / 2 ** 32 - 1) < 2e-3
+    assert model.normalize_target([0] * BANDS)[0] == [0] * BANDS
+
+
+# Framing
+
+def test_power_up_discards_until_eob(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    out = play(detector, block_beats(blocks[0])[:-1])
+    assert out == [] and detector.status() >> 9 & 1
+    out = play(detector, [SYNC] + block_beats(blocks[1]))
+    beats = [model.unpack_beat(beat) for beat in out]
+    assert len(beats) == PIXELS
+    assert beats[0]["resync"] and not any(b["resync"] for b in beats[1:])
+    assert [b["last"] for b in beats] == [0] * (PIXELS - 1) + [1]
+
+
+def test_misplaced_eop(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    play(detector, [SYNC] + block_beats(blocks[0]))
+    bad = block_beats(blocks[1])
+    bad[50 * 8 + 3] = (bad[50 * 8 + 3][0], True, False)
+    out = play(detector, bad[:50 * 8 + 4])
+    beats = [model.unpack_beat(beat) for beat in out]
+    assert len(beats) == 50
+    assert all(b["valid"] and not b["last"] and not b["resync"] for b in beats)
+    assert detector.framing_errors == 1 and detector.discard and detector.status() == 0x200
+
+    # discard runs through the eob of the broken block
+    assert play(detector, bad[50 * 8 + 4:]) == [] and not detector.discard
+    out = play(detector, block_beats(blocks[2]) + block_beats(blocks[0]))
+    beats = [model.unpack_beat(beat) for beat in out]
+    assert len(beats) == 2 * PIXELS
+    assert beats[0]["resync"] and not any(b["resync"] for b in beats[1:])
+    assert not any(b["valid"] for b in beats[:PIXELS]) and all(b["valid"] for b in beats[PIXELS:])
+    assert beats[PIXELS - 1]["last"] and beats[-1]["last"]
+
+
+def test_missing_eop_is_framing_error(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    bad = block_beats(blocks[0])
+    bad[7 * 8 + 7] = (bad[7 * 8 + 7][0], False, False)
+    out = play(detector, [SYNC] + bad)
+    assert len(out) == 7 and detector.framing_errors == 1
+
+
+def test_misplaced_eob_ends_discard_at_once(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    play(detector, [SYNC] + block_beats(blocks[0]))
+    bad = block_beats(blocks[1])[:10 * 8 + 3]
+    bad[-1] = (bad[-1][0], False, True)
+    out = play(detector, bad)
+    assert len(out) == 10 and not detector.discard and detector.framing_errors == 1
+    out = play(detector, block_beats(blocks[2]))
+    beats = [model.unpack_beat(beat) for beat in out]
+    assert len(beats) == PIXELS and beats[0]["resync"] and not beats[0]["valid"] and beats[-1]["last"]
+
+
+def test_core_reset_mid_pixel(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets, loading=0x21)
+    play(detector, [SYNC] + block_beats(blocks[0]) + block_beats(blocks[1])[:40 * 8 + 3])
+    detector.core_reset()
+    assert detector.output[-1] == model.RESET_MARKER
+    assert detector.loading == model.LOADING_RESET and detector.status() == 0x200
+    assert detector.thresholds == [model.THRESHOLD_RESET] * TARGETS
+    out = play(detector, block_beats(blocks[1])[40 * 8 + 3:])
+    assert out == [] and not detector.discard
+    out = play(detector, block_beats(blocks[2]))
+    assert model.unpack_beat(out[0])["resync"] and not any(model.unpack_beat(b)["valid"] for b in out)
+    assert detector.live == [list(t) for t in scene.targets]
+
+
+# Commit
+
+def test_commit_takes_effect_at_next_factor_update(scene_blocks):
+    scene, blocks = scene_blocks
+    old = scene.targets
+    new = gen_cases.signatures(3000.0)
+    detector = configured(old)
+    play(detector, [SYNC] + block_beats(blocks[0]))
+    assert detector.stats.signatures == old and not detector.commit_pending
+
+    # staged writes alone change nothing
+    for band in range(BANDS):
+        detector.ring(True, (2 << 5) | band, new[2][band])
+    play(detector, block_beats(blocks[1]))
+    assert detector.stats.signatures == old
+
+    # commit in mid-block, with more staged writes after it
+    beats = block_beats(blocks[2])
+    play(detector, beats[:400])
+    detector.ring(True, model.COMMIT, 1)
+    assert detector.ring(False, model.COMMIT) == 1
+    for band in range(BANDS):
+        detector.ring(True, (5 << 5) | band, new[5][band])
+    play(detector, beats[400:])
+    expected = [list(t) for t in old]
+    expected[2] = list(new[2])
+    expected[5] = list(new[5])
+    assert detector.stats.signatures == expected
+    assert detector.ring(False, model.COMMIT) == 0
+    S, s = model.block_sums(blocks[2])
+    assert detector.stats.wn == model.factor_update(S, s, 0x40, expected).wn
+
+
+def test_core_reset_drops_pending_commit(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    play(detector, [SYNC] + block_beats(blocks[0]))
+    for band in range(BANDS):
+        detector.ring(True, band, 4095)
+    detector.ring(True, model.COMMIT, 1)
+    detector.core_reset()
+    assert detector.ring(False, model.COMMIT) == 0
+    play(detector, [SYNC] + block_beats(blocks[1]))
+    assert detector.stats.signatures == scene.targets
+
+
+def test_unwritten_signature_is_an_error(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = Detector()
+    detector.ring(True, model.COMMIT, 1)
+    with pytest.raises(ValueError):
+        play(detector, [SYNC] + block_beats(blocks[0]))
+
+
+# Statistics-valid rule and beat layout
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle.read().split()]
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_statistics_valid_rule(name):
+    lines = read_hex(os.path.join(CASES_DIR, name + ".out.hex"))
+    assert lines[-1] == (1 << 64) - 1
+    beats = [beat for beat in lines[:-1] if beat != model.RESET_MARKER]
+    assert beats
+    for beat in beats:
+        assert beat >> 63 == 0
+        if not beat >> 60 & 1:
+            assert beat & ((1 << 59) - 1) == 0
+            assert beat >> 61 & 1 == 0
+
+
+def test_flags_best_and_layout():
+    scores = [3, -2, 7, 7, -8, 0, 1, 7]
+    thresholds = [3, 0xFFFFFE, 8, 7, 0x800000, 1, 1, 0x7FFFFF]
+    flags = model.threshold_flags(scores, thresholds)
+    assert [k for k in range(TARGETS) if flags >> k & 1] == [0, 1, 3, 4, 6]
+    assert model.best_index(scores) == 2
+    assert model.best_index([-5] * TARGETS) == 0
+    beat = model.pack_beat(model.Score(rx=5, scores=scores, best=-8, index=4, flags=flags, y=[]),
+                           True, True, True, False)
+    fields = model.unpack_beat(beat)
+    assert (fields["rx"], fields["best"], fields["index"], fields["flags"]) == (5, -8, 4, flags)
+    assert (fields["last"], fields["valid"], fields["clamped"], fields["resync"], fields["top"]) == (1, 1, 1, 0, 0)
+    assert model.pack_beat(None, True, False, False, True) == (1 << 59) | (1 << 62)
+
+
+def test_score_pixel_best_and_flags(scene_blocks):
+    scene, blocks = scene_blocks
+    S, s = model.block_sums(blocks[0])
+    stats = model.factor_update(S, s, 0x40, scene.targets)
+    thresholds = [0, 0xFFFF00, 500, 0x7FFFFF, 0x800000, 100, 200, 300]
+    for x in blocks[1]:
+        score = model.score_pixel(stats, x, thresholds)
+        assert score.best == max(score.scores)
+        assert score.index == score.scores.index(score.best)
+        for k in range(TARGETS):
+            assert (score.flags >> k & 1) == (score.scores[k] >= model.to_signed24(thresholds[k]))
+
+
+# Float sanity
+
+@pytest.mark.parametrize("seed", range(4))
+def test_tracks_float_on_well_conditioned_data(seed):
+    rng = random.Random(seed)
+    amplitudes = [rng.uniform(30, 80) for _ in range(4)]
+    noise = rng.uniform(30, 60)
+    statistics_block = smooth_block(rng, amplitudes, noise)
+    pixels = smooth_block(rng, amplitudes, noise)
+    targets = random_targets(rng)
+    loading = rng.randint(0, 100)
+    S, s = model.block_sums(statistics_block)
+    stats = model.factor_update(S, s, loading, targets)
+    budget = whitening_error_budget(stats)
+    worst_rx = worst_score = 0.0
+    for x, (rx, scores) in zip(pixels, float_reference(statistics_block, loading, targets, pixels)):
+        score = model.score_pixel(stats, x, [0] * TARGETS)
+        assert abs(score.rx - rx) <= 2 * budget * rx + 1
+        for k in range(TARGETS):
+            assert abs(score.scores[k] - scores[k]) <= budget * 64 * math.sqrt(rx) + 2
+        worst_rx = max(worst_rx, abs(score.rx - rx) / rx)
+        worst_score = max(worst_score, max(abs(a - b) for a, b in zip(score.scores, scores)) / (64 * math.sqrt(rx)))
+    print("seed %d: e %d, RX within %.2f%%, scores within %.2f%% of |y| (budget %.2f%%)"
+          % (seed, stats.e, 100 * worst_rx, 100 * worst_score, 100 * budget))
+
+
+@pytest.mark.xfail(strict=True, reason="r(j) and M in units of 2^-16 keep about 8 bits for strongly correlated bands")
+def test_tracks_float_on_correlated_bands():
+    rng = random.Random(3)
+    statistics_block = smooth_block(rng, [300.0, 300.0, 300.0], 10.0)
+    pixels = smooth_block(rng, [300.0, 300.0, 300.0], 10.0)
+    targets = random_targets(rng)
+    S, s = model.block_sums(statistics_block)
+    stats = model.factor_update(S, s, 0x40, targets)
+    budget = whitening_error_budget(stats)
+    for x, (rx, _) in zip(pixels, float_reference(statistics_block, 0x40, targets, pixels)):
+        assert abs(model.score_pixel(stats, x, [0] * TARGETS).rx - rx) <= 2 * budget * rx + 1
+
+
+# Generated files
+
+def test_cases_are_current(tmp_path):
+    gen_cases.main(["gen_cases.py", str(tmp_path)])
+    for name in CASE_NAMES:
+        for suffix in (".in.hex", ".ev.hex", ".out.hex"):
+            with open(os.path.join(CASES_DIR, name + suffix)) as committed, \
+                    open(os.path.join(tmp_path, name + suffix)) as fresh:
+                assert committed.read() == fresh.read(), name + suffix
+
+
+def test_schedule_file():
+    path = os.path.join(CASES_DIR, "schedule.hex")
+    if model.unstalled_block_cycles is None:
+        assert not os.path.exists(path)
+        return
+    assert read_hex(path) == [(lanes << 24) | model.unstalled_block_cycles(lanes) for lanes in (4, 8)]
+
+
+def test_event_word_layout():
+    event = Event(0x12345, model.EVENT_RING, True, 0x108, 0x40)
+    assert event.word() == (0x12345 << 40) | (1 << 36) | (1 << 34) | (0x108 << 24) | 0x40
+    assert Event(7, model.EVENT_CORE_RESET).word() == (7 << 40) | (2 << 36)
