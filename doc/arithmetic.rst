@@ -74,8 +74,11 @@ Cholesky factor
 
 The factor L of A is computed column by column (j = 0 to 31), in place of
 A. Off-diagonal entries are stored in units of 2^-8. In place of each
-diagonal entry L(j, j) the reciprocal r(j) = 1 / L(j, j) is stored, in
-units of 2^-16. For each column j and each row i >= j::
+diagonal entry L(j, j) its reciprocal r(j) = 1 / L(j, j) is stored as a
+17-bit mantissa g(j) and a shift z(j), with r(j) = g(j) * 2^-(24 + z(j)).
+A fixed format for r would keep only eight bits for the large pivots of
+the first columns, which strongly correlated neighbouring bands cannot
+afford. For each column j and each row i >= j::
 
     acc(i, j) = A(i, j) * 2^16 - sum over k < j of Lq(i, k) * Lq(j, k)
 
@@ -83,37 +86,59 @@ The pivot is p(j) = rne(acc(j, j), 8), in units of 2^-8. A pivot that is
 zero or negative is replaced by 1 (the smallest positive value) and sets
 the block's factor-clamped status. Then::
 
-    r(j)     = rsqrt(p(j), 20)
-    N(i, j)  = sat18(rne(acc(i, j), 16))              (units of 1)
-    Lq(i, j) = sat18(rne(N(i, j) * r(j), 8))          (units of 2^-8), for i > j
+    (g(j), z(j)) = rsqrtn(p(j))
+    N(i, j)      = sat18(rne(acc(i, j), 17 + z(j)))        (units of 2^(z(j) + 1))
+    Lq(i, j)     = sat18(rne(N(i, j) * g(j), 15))          (units of 2^-8), for i > j
+
+N is narrowed with the column's own shift because its size follows the
+pivot, |N| <= 2^8.5 sqrt(pivot).
 
 Reciprocal square root
 ----------------------
 
-``rsqrt(p, K)`` for an integer p >= 1 is the integer nearest to
-2^K / sqrt(p), saturated to 2^17 - 1. A tie cannot occur for the inputs
-used here, because (2r + 1)^2 * p = 2^(2K + 2) has no solution with r >= 1
-in range. K is 20 for pivots (p < 2^26) and 28 for target norms
-(2^22 <= p <= 2^24). The unit returns its result within 24 cycles.
+``rsqrtn(v)`` for an integer v >= 1 first brings v into [2^22, 2^24] by
+an even shift and then takes the reciprocal square root of the result::
+
+    z  = ceil((bitlength(v) - 24) / 2)          (may be negative)
+    v' = rne(v, 2z)
+    g  = rsqrt(v', 28)
+
+``rsqrt(v', 28)`` is the integer nearest to 2^28 / sqrt(v'), saturated to
+2^17 - 1 (only v' = 2^22 saturates). A tie cannot occur, because
+(2g + 1)^2 v' = 2^58 has no solution with g >= 1. The pair stands for
+1 / sqrt(v) = g * 2^-(28 + z), within the rounding of v'. The unit serves both
+the pivots (v < 2^26, so -11 <= z <= 1) and the target norms (v < 2^39,
+so -11 <= z <= 8), and returns its result within 24 cycles.
 
 Inverse factor
 --------------
 
-M = L^-1 is lower triangular and is stored in units of 2^-16. For every
-column j, Mq(j, j) = r(j), and for i > j::
+M = L^-1 is lower triangular. Row i of M is stored with its own format,
+in units of 2^-F(i) with F(i) = 22 + z(i), so that its diagonal entry
+lies in [2^14, 2^15] and the rest of the row has four times that range.
+Each row is computed from its diagonal towards column 0, using only its
+own entries and the columns of L, which follows from M L = I::
 
-    acc      = sum over k = j .. i-1 of Lq(i, k) * Mq(k, j)     (units of 2^-24)
-    T        = sat18(rne(acc, 8))                               (units of 2^-16)
-    Mq(i, j) = sat18(rne(-T * r(i), 16))                        (units of 2^-16)
+    Mq(i, i) = rne(g(i), 2)
+    acc      = sum over k = j+1 .. i of Mq(i, k) * Lq(k, j)      (units of 2^-(F(i) + 8))
+    T        = sat18(rne(acc, 16 + z(j)))
+    Mq(i, j) = sat18(rne(-T * g(j), 16))                          for j < i
 
 Whitening
 ---------
 
 A band vector b (a pixel, or a target signature) is whitened with the
-current mean and inverse factor. For each row r::
+current mean and inverse factor. The result is in units of 2^-10 of one
+standard deviation of the block's statistics, whatever the block
+exponent, so the exponent and the row format are taken out here::
 
-    acc(r) = sum over j <= r of Mq(r, j) * v(j)                 (units of 2^-21)
-    y(r)   = sat18(rne(acc(r), 13))                             (units of 2^-8)
+    acc(r) = sum over j <= r of Mq(r, j) * v(j)                 (units of 2^-(F(r) + 5))
+    y(r)   = sat18(rne(acc(r), 10 + z(r) + e / 2))              (units of 2^-10)
+
+The shift undoes the normalization of A, which scales the whitened
+vector by 2^((e - 14) / 2). Since e is even, the shift is an integer, and
+two blocks of one scene whose largest diagonal straddles a power of two
+give beats in the same units.
 
 Targets
 -------
@@ -121,31 +146,27 @@ Targets
 At each factor update every live target signature t_k (eight targets of 32
 12-bit bands) is whitened as above, giving w_k. Its squared norm is
 W = sum of w_k(r)^2, exactly. If W is 0, the normalized target is zero.
-Otherwise W is brought into [2^22, 2^24] by an even shift::
+Otherwise::
 
-    s  = ceil((bitlength(W) - 24) / 2)          (may be negative)
-    W' = rne(W, 2s)
-    g  = rsqrt(W', 28)
-    wn_k(r) = sat18(rne(w_k(r) * g, 12 + s))    (units of 2^-16)
+    (g, z)  = rsqrtn(W)
+    wn_k(r) = sat18(rne(w_k(r) * g, 12 + z))     (units of 2^-16)
 
 Scores
 ------
 
 Each pixel is whitened to y and then::
 
-    RX_sum        = sum of y(r)^2                                (units of 2^-16)
-    score_sum(k)  = sum over r of wn_k(r) * y(r)                 (units of 2^-24)
-    RX            = satu24(rne(RX_sum, e - 2))                   (units of 2^-4)
-    score(k)      = sats24(rne(score_sum(k), 9 + e / 2))         (units of 2^-8)
+    RX_sum        = sum of y(r)^2                                (units of 2^-20)
+    score_sum(k)  = sum over r of wn_k(r) * y(r)                 (units of 2^-26)
+    RX            = satu24(rne(RX_sum, 16))                      (units of 2^-4)
+    score(k)      = sats24(rne(score_sum(k), 18))                (units of 2^-8)
 
-The shifts undo the normalization, since RX scales by 2^(e-14) and every
-score by 2^((e-14)/2). Beats of every block are then in the same units
-whatever its exponent: RX in units of 2^-4 of the Mahalanobis distance,
-and each score in units of 2^-8 of the matched-filter output in band
-units.
+RX is the squared Mahalanobis distance of the pixel from the block mean,
+and score k is the matched-filter output for target k in standard
+deviations, both in the statistics of the previous block.
 
 Flag k is set when score(k) >= threshold(k), both as signed 24-bit values.
 The best score is the largest score(k), with the lowest k on a tie.
 
-Every pixel of a block is scored with the statistics (e, m5, M, wn) of the
-previous complete block.
+Every pixel of a block is scored with the statistics (e, m5, M with its
+row formats, wn) of the previous complete block.
