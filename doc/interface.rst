@@ -47,8 +47,8 @@ well. ``smp_data`` is unsigned.
 
 The block keeps its own beat and pixel counters and checks the flags
 against them. A beat whose ``smp_eop`` or ``smp_eob`` disagrees with the
-counters is a framing error. A framing error increments the framing error
-count, ends the current block and puts the sample stage into discard. The
+counters is a framing error. A beat with ``smp_eob`` must also carry ``smp_eop``. A framing error
+increments the framing error count, ends the current block and puts the sample stage into discard. The
 partial pixel is dropped. Pixels of that block that were already complete
 are still scored, but no beat of the block carries the last-pixel bit and
 no factor update follows.
@@ -139,6 +139,11 @@ address        name        access  reset       function
 0x10F          ident       R       0x4801nn    identification, nn = LANES
 0x110          blocks      R       0           complete blocks since reset, saturating
 =============  ==========  ======  ==========  ==========================================
+
+Status bits 8:1 read zero while statistics valid is 0. Statistics valid
+clears at a framing error and at a core reset, and sets at the end of the
+next factor update. Any write to ``commit`` requests the copy, whatever
+its data. Bits of ``loading`` above bit 16 are ignored.
 
 Signature words are write-only and are kept through a core reset, since
 they live in the banks. A signature write only changes the staged copy.
