@@ -1,0 +1,122 @@
+# htd build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place image ci-flow eqcheck early floorplan-check bench signoff-function test versions FORCE
+
+LANES ?= 8
+WIDE_CPUS ?= 7-14
+WIDE_THREADS ?= 8
+NARROW_CPUS ?= 11-14
+FLOW := build/flow
+export FLOW_DIR := $(abspath $(FLOW))
+export SIGNOFF_HOME ?= /opt/signoff
+export LANES
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/scan_shift.sdc
+LAYOUT_SETTINGS := flow/settings.tcl
+
+include tools/tools.mk
+-include tb/bench.mk
+
+all: place image
+
+# Record the content of a stage's inputs; the stamp changes only when they do
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Synthesis
+$(FLOW)/synth.inputs: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
+$(FLOW)/synth.v: $(FLOW)/synth.inputs
+	@echo "synth: LANES=$(LANES), $(words $(RTL_FILES)) RTL files"
+	rm -rf $(FLOW)/synth_stages
+	SDC=$(FUNC_SDC) THREADS=$(WIDE_THREADS) $(SYNTHESIZE) > $(FLOW)/synth.log 2>&1 || { tail -20 $(FLOW)/synth.log; exit 1; }
+	$(LOG_CHECK) synthesis $(FLOW)/synth.log
+	python3 scripts/cell_counts.py $@ --liberty $(STDCELL_SLOW_LIB) --output $(FLOW)/synth_units.rpt
+synth: $(FLOW)/synth.v
+
+# Layout stages, each from the checkpoint before it
+$(FLOW)/floorplan.inputs: FORCE
+	$(call stamp,$(FLOW)/synth.v $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/check_macros.tcl)
+$(FLOW)/scan.inputs: FORCE
+	$(call stamp,$(FLOW)/floorplan.odb $(LAYOUT_SETTINGS) flow/scan.tcl)
+$(FLOW)/pdn.inputs: FORCE
+	$(call stamp,$(FLOW)/scan.odb $(LAYOUT_SETTINGS) flow/pdn.tcl)
+$(FLOW)/place.inputs: FORCE
+	$(call stamp,$(FLOW)/pdn.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/place.tcl flow/stitch.tcl flow/check_macros.tcl)
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs $(FLOW)/synth.v
+$(FLOW)/scan.odb: $(FLOW)/scan.inputs $(FLOW)/floorplan.odb
+$(FLOW)/pdn.odb: $(FLOW)/pdn.inputs $(FLOW)/scan.odb
+$(FLOW)/placed.odb: $(FLOW)/place.inputs $(FLOW)/pdn.odb
+$(FLOW)/floorplan.odb $(FLOW)/scan.odb $(FLOW)/pdn.odb $(FLOW)/placed.odb:
+	@echo "layout: $(basename $(@F)) stage"
+	$(RUN_LAYOUT) flow/$(patsubst placed,place,$(basename $(@F))).tcl > $(basename $@).log 2>&1 \
+		|| { tail -20 $(basename $@).log; exit 1; }
+	$(LOG_CHECK) layout $(basename $@).log
+
+floorplan: $(FLOW)/floorplan.odb
+scan: $(FLOW)/scan.odb
+pdn: $(FLOW)/pdn.odb
+place: $(FLOW)/placed.odb
+
+# Picture of the placed layout, drawn by OpenROAD from the DEF
+$(FLOW)/placed.png: $(FLOW)/placed.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/placed.def IMAGE_PNG=$@ \
+		taskset -c $(NARROW_CPUS) openroad -exit -no_init flow/image.tcl > $(FLOW)/image.log 2>&1
+image: $(FLOW)/placed.png
+
+ci-flow: place
+
+# Equivalence of the placed netlist with the RTL
+$(FLOW)/eqcheck.inputs: FORCE
+	$(call stamp,$(FLOW)/placed.odb $(RTL_FILES) $(EQUIVALENCE_JOB) tools/eqcheck/netlist_copy.py,LANES=$(LANES))
+$(FLOW)/eqcheck.pass: $(FLOW)/eqcheck.inputs $(FLOW)/placed.odb
+	$(run_equivalence)
+eqcheck: $(FLOW)/eqcheck.pass
+
+# Constraints of every mode on the placed layout
+$(FLOW)/early.inputs: FORCE
+	$(call stamp,$(FLOW)/placed.odb $(FUNC_SDC) $(SHIFT_SDC) signoff/htd.toml signoff/htd.limits.toml design.json)
+$(FLOW)/early.pass: $(FLOW)/early.inputs $(FLOW)/placed.odb
+	taskset -c $(NARROW_CPUS) signoff run signoff/htd.toml --early $(FLOW)/placed.def 2>&1 | tee $(FLOW)/early.log
+	touch $@
+early: $(FLOW)/early.pass
+
+# Floorplan and scan targets on the placed layout
+$(FLOW)/floorplan-check.pass: $(FLOW)/placed.odb scripts/check_floorplan.py $(LAYOUT_SETTINGS)
+	python3 scripts/check_floorplan.py $(FLOW)/placed.def --settings $(LAYOUT_SETTINGS) \
+		--report $(FLOW)/floorplan_check.rpt
+	touch $@
+floorplan-check: $(FLOW)/floorplan-check.pass
+
+# Function checks of the sign-off that need only the sources
+SIGNOFF_FUNCTION ?= lock,design,bench
+signoff-function:
+	signoff run signoff/htd.toml --only $(SIGNOFF_FUNCTION)
+
+# Continuous integration: every step runs, and the count of passes and failures closes the log
+TEST_STEPS := signoff-function ci-flow eqcheck early floorplan-check
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+		echo "test: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "test: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,170 @@
+# Floorplan
+
+source flow/settings.tcl
+read_verilog $flow_dir/synth.v
+link_design htd
+read_sdc constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Count the cell area of each region, every flip-flop as its scan equivalent
+set scan_equivalent {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set west_units {u_sample u_collect u_seq u_factor u_rsqrt u_rst_sync}
+set east_units {u_score u_ring u_cfg u_ring_rst_sync}
+set region_area [dict create west 0.0 east 0.0 lanes 0.0]
+set sram_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $sram_master} {
+        lappend srams $inst
+        set sram_area [expr {$sram_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        continue
+    }
+    if {[dict exists $scan_equivalent [$master getName]]} {
+        set master [$db findMaster [dict get $scan_equivalent [$master getName]]]
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set unit [lindex [split [$inst getName] .] 0]
+    if {$unit in $west_units} {
+        dict set region_area west [expr {[dict get $region_area west] + $area}]
+    } elseif {$unit in $east_units} {
+        dict set region_area east [expr {[dict get $region_area east] + $area}]
+    } else {
+        dict set region_area lanes [expr {[dict get $region_area lanes] + $area}]
+    }
+}
+if {[llength $srams] != 8} {
+    error "floorplan: found [llength $srams] instances of $sram_master, expected 8"
+}
+set cell_area [tcl::mathop::+ {*}[dict values $region_area]]
+
+# Size the core so that the cells fill the target share of the area that the
+# SRAMs leave, inside a 3:2 die with a margin of two rows for the pins
+set core_area [expr {$sram_area + $cell_area / $target_density}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y $core_margin
+set linear [expr {$die_aspect * 2 * $margin_y - 2 * $margin_x}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {$die_aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set density [expr {$cell_area / ($core_width * $core_height - $sram_area)}]
+puts [format "floorplan: cells %.0f um2 (flip-flops as scan), SRAMs %.0f um2" $cell_area $sram_area]
+puts [format "floorplan: core %.2f x %.2f um = %.0f um2, cell density %.3f" $core_width $core_height [expr {$core_width * $core_height}] $density]
+
+# Core and die
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_width [expr {$core_x1 + $margin_x}]
+set die_height [expr {$core_y1 + $margin_y}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Make tracks as the kit lists them
+set tracks [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/sg13g2_stdcell/tracks.info]
+foreach line [split [read $tracks] \n] {
+    if {[llength $line] != 4} continue
+    lassign $line layer axis offset pitch
+    dict set track_info $layer $axis [list $offset $pitch]
+}
+close $tracks
+dict for {layer axes} $track_info {
+    lassign [dict get $axes X] x_offset x_pitch
+    lassign [dict get $axes Y] y_offset y_pitch
+    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+
+# Size the side columns from their own cells at the common density
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
+set west_width [expr {round([dict get $region_area west] / ($density * $core_height) / $site_width) * $site_width}]
+set east_width [expr {round([dict get $region_area east] / ($density * $core_height) / $site_width) * $site_width}]
+set centre_width [expr {$core_width - 2 * $sram_width - $west_width - $east_width}]
+set channel_height [expr {($core_height - 4 * $sram_height) / 2}]
+if {$centre_width < 3 * $sram_halo || $channel_height < 3 * $sram_halo} {
+    error [format "floorplan: centre column %.1f um or channel %.1f um is too narrow" $centre_width $channel_height]
+}
+
+# Place the SRAMs in four rows of two around the centre column. Each lane
+# channel lies between a row with its pins down and a row with its pins up,
+# and the two middle rows stand back to back.
+set left_x [expr {$core_x0 + $west_width}]
+set right_x [expr {$left_x + $sram_width + $centre_width}]
+set row_y [list \
+    [expr {$core_y1 - $sram_height}] \
+    [expr {$core_y0 + $sram_height + round($channel_height / $row_height) * $row_height + $sram_height}] \
+    [expr {$core_y0 + $sram_height + round($channel_height / $row_height) * $row_height}] \
+    $core_y0]
+set row_orient {R0 MX R0 MX}
+foreach inst $srams {
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
+        error "floorplan: no bank index in [$inst getName]"
+    }
+    set row [expr {$bank / 2}]
+    set x [expr {$bank % 2 ? $right_x : $left_x}]
+    place_macro -macro_name [$inst getName] -location [list $x [lindex $row_y $row]] \
+        -orientation [lindex $row_orient $row] -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Keep the rows clear of the SRAMs by a halo
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Place the pins on their edges: samples west at the operand bus source,
+# scores east, clock and reset west, ring and scan north above the side columns
+set middle_y [expr {($core_y0 + $core_y1) / 2}]
+set pin_pitch 2.52
+proc edge_span {centre count pitch} {
+    set half [expr {($count + 4) * $pitch / 2}]
+    return "[expr {$centre - $half}]-[expr {$centre + $half}]"
+}
+set sample_pins [get_ports {smp_*}]
+set score_pins [get_ports {scr_*}]
+set core_pins [get_ports {clk rst_n}]
+set ring_pins [get_ports {ring_*}]
+set scan_in_pins [get_ports {scan_mode scan_en scan_in[*]}]
+set scan_out_pins [get_ports {scan_out[*]}]
+set_io_pin_constraint -pin_names $sample_pins -region left:[edge_span $middle_y [llength $sample_pins] $pin_pitch]
+set_io_pin_constraint -pin_names $core_pins \
+    -region left:[edge_span [expr {$middle_y + 40 * $pin_pitch}] [llength $core_pins] $pin_pitch]
+set_io_pin_constraint -pin_names $score_pins -region right:[edge_span $middle_y [llength $score_pins] $pin_pitch]
+set west_middle [expr {$core_x0 + $west_width / 2}]
+set east_middle [expr {$core_x1 - $east_width / 2}]
+set_io_pin_constraint -pin_names $scan_in_pins -region top:[edge_span $west_middle [llength $scan_in_pins] $pin_pitch]
+set_io_pin_constraint -pin_names [concat $ring_pins $scan_out_pins] \
+    -region top:[edge_span $east_middle [expr {[llength $ring_pins] + [llength $scan_out_pins]}] $pin_pitch]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_pitch
+
+# Report the regions
+set lane_space [expr {$core_width * $core_height - $sram_area \
+    - ($west_width + $east_width) * $core_height}]
+set lines {}
+lappend lines [format "core %.2f x %.2f um, area %.0f um2, die %.2f x %.2f um" \
+    $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+lappend lines [format "SRAMs %.0f um2, cells %.0f um2 with scan flip-flops, density %.3f" $sram_area $cell_area $density]
+lappend lines [format "%-8s %10s %12s %12s %8s" region "width um" "cells um2" "space um2" density]
+foreach {name width space} [list \
+    west $west_width [expr {$west_width * $core_height}] \
+    east $east_width [expr {$east_width * $core_height}] \
+    lanes $centre_width $lane_space] {
+    set area [dict get $region_area $name]
+    lappend lines [format "%-8s %10.2f %12.0f %12.0f %8.3f" $name $width $area $space [expr {$area / $space}]]
+}
+lappend lines [format "channel height %.2f um, centre column %.2f um, SRAM halo %.2f um" $channel_height $centre_width $sram_halo]
+set report [open $flow_dir/floorplan.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+
+write_db $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def

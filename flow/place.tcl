@@ -1,0 +1,99 @@
+# Placement
+
+source flow/settings.tcl
+read_db $flow_dir/pdn.odb
+
+# Read the constraints, and stop on any line that reads with a warning
+with_output_to_variable sdc_messages {read_sdc constraints/func.sdc}
+puts -nonewline $sdc_messages
+if {[string match -nocase *warning* $sdc_messages]} {
+    error "place: the constraints read with warnings"
+}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Find the SRAM columns
+set sram_x0 [$core xMax]
+set sram_x1 [$core xMin]
+foreach inst [get_cells -filter "ref_name == $sram_master" *] {
+    set box [[$block findInst [get_full_name $inst]] getBBox]
+    set sram_x0 [expr {min($sram_x0, [$box xMin])}]
+    set sram_x1 [expr {max($sram_x1, [$box xMax])}]
+}
+
+# Hold the units of each side column inside it
+set west_units {u_sample u_collect u_seq u_factor u_rsqrt u_rst_sync}
+set east_units {u_score u_ring u_cfg u_ring_rst_sync}
+set west [odb::dbRegion_create $block west]
+odb::dbBox_create $west [$core xMin] [$core yMin] $sram_x0 [$core yMax]
+set east [odb::dbRegion_create $block east]
+odb::dbBox_create $east $sram_x1 [$core yMin] [$core xMax] [$core yMax]
+foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] .] 0]
+    if {$unit in $west_units} {
+        $west addInst $inst
+    } elseif {$unit in $east_units} {
+        $east addInst $inst
+    }
+}
+puts "place: [llength [$west getRegionInsts]] cells in the west column, [llength [$east getRegionInsts]] in the east column"
+
+# Place globally for timing
+global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains by location
+source flow/stitch.tcl
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+source flow/check_macros.tcl
+
+# Stop on an unconnected supply
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report setup at the slow corner
+estimate_parasitics -placement
+with_output_to_variable summary {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_design_area
+}
+puts $summary
+set report [open $flow_dir/place_summary.rpt w]
+puts $report $summary
+close $report
+report_checks -path_delay max -group_path_count 30 -sort_by_slack -fields {fanout cap slew input_pins} -digits 3 \
+    > $flow_dir/place_paths.rpt
+report_checks -path_delay max -group_path_count 300 -sort_by_slack -format end > $flow_dir/place_ends.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/place_electrical.rpt
+
+# Stop on an unconstrained endpoint or any other hole in the constraints
+with_output_to_variable setup_messages {check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+if {$setup_messages ne ""} {
+    puts $setup_messages
+    report_checks -unconstrained -path_delay max -group_path_count 20 > $flow_dir/place_unconstrained.rpt
+    error "place: the constraints leave gaps"
+}
+
+# Estimate congestion by a global route
+with_output_to_variable route_messages {global_route -allow_congestion -verbose -congestion_report_file $flow_dir/place_congestion.rpt}
+set route_log [open $flow_dir/place_route.log w]
+puts $route_log $route_messages
+puts $route_messages
+close $route_log
+
+write_db $flow_dir/placed.odb
+write_def $flow_dir/placed.def
+write_verilog $flow_dir/placed.v

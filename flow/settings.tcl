@@ -1,0 +1,34 @@
+# Layout settings
+
+# Kit views at the slow corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set flow_dir $::env(FLOW_DIR)
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$sram_master.lef
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
+
+# Floorplan
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set target_density 0.56
+set die_aspect 1.5
+set core_margin 7.56
+set sram_halo 10.08
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Routing layers, Metal1 to TopMetal1
+set signal_layers Metal1-TopMetal1
+
+# Placement
+set place_density 0.62
+set dont_use_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_dlygate4sd* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn_* sg13g2_einvn_*}
+
+# Scan
+set scan_chains 8
+set lockup_master sg13g2_dllrq_1
