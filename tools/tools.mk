@@ -1,0 +1,35 @@
+# Tool commands of the flow
+
+# Synthesis runs gatesyn on tools/synth.tcl
+SYNTHESIZE = taskset -c $(WIDE_CPUS) gatesyn tools/synth.tcl
+
+# Layout scripts run in laypnr, which takes OpenROAD's Tcl
+RUN_LAYOUT = taskset -c $(WIDE_CPUS) laypnr -threads $(WIDE_THREADS) -exit
+
+# Equivalence of the placed netlist with the RTL
+REFERENCE = taskset -c $(NARROW_CPUS) gatesyn ref --top htd -G LANES=$(LANES) \
+	--lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out
+RUN_EQUIVALENCE = taskset -c $(NARROW_CPUS) eqcheck --config
+EQUIVALENCE_JOB = tools/eqcheck/job.yaml
+
+# Messages that stop a stage
+LOG_CHECK = python3 tools/check_log.py
+
+# Tool versions for the record
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+
+# Prove the placed netlist against the RTL. The scan outputs come off both
+# sides, and the job holds scan_en at 0, so scan is compared in functional mode.
+define run_equivalence
+	rm -rf $(FLOW)/eqcheck
+	mkdir -p $(FLOW)/eqcheck/in
+	$(REFERENCE) --findings $(FLOW)/eqcheck/in/findings.txt -o $(FLOW)/eqcheck/in/ref.v $(RTL_FILES) \
+		> $(FLOW)/eqcheck/reference.log 2>&1 || { tail -20 $(FLOW)/eqcheck/reference.log; exit 1; }
+	python3 tools/eqcheck/netlist_copy.py $(FLOW)/placed.v $(FLOW)/eqcheck/in/placed.v scan_out
+	cp -r $(FLOW)/synth_stages $(FLOW)/eqcheck/in/stages
+	sed -e "s|@PDK_ROOT@|$(PDK_ROOT)|g" $(EQUIVALENCE_JOB) > $(FLOW)/eqcheck/job.yaml
+	cd "$$(readlink -f $(FLOW)/eqcheck)" && $(RUN_EQUIVALENCE) job.yaml > eqcheck.log 2>&1 \
+		|| { tail -40 eqcheck.log; echo "eqcheck: no proof of equivalence"; exit 1; }
+	tail -5 $(FLOW)/eqcheck/eqcheck.log
+	touch $@
+endef
