@@ -1,0 +1,76 @@
+# Testbench build and runs
+
+BENCH_DIR ?= build/bench
+BENCH_JOBS ?= 2
+BENCH_CPUS ?= 5-6
+BENCH_PIN := $(if $(BENCH_CPUS),taskset -c $(BENCH_CPUS))
+BENCH_COMMA := ,
+
+BENCH_DESIGN_KEY = $(shell python3 -c 'import json,sys; d=json.load(open("design.json")); v=d$(1); print(v if isinstance(v,(int,float,str)) else "\n".join(v) if isinstance(v,list) else "")' 2>/dev/null)
+
+BENCH_RTL := $(or $(call BENCH_DESIGN_KEY,["files"]),$(wildcard rtl/*.sv))
+BENCH_PERIOD := $(or $(call BENCH_DESIGN_KEY,["clocks"][0]["period_ns"]),8.333)
+BENCH_TB := tb/htd_tb.sv
+
+BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_MODELS := \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+BENCH_DEFAULT_RUNS := \
+	+test=smoke,+seed=1 +test=workload,+seed=2 +test=reset_core,+seed=3 +test=reset_ring,+seed=4 \
+	+test=frame_eop,+seed=5 +test=frame_eob,+seed=6 +test=reload,+seed=7 +test=bright,+seed=8 \
+	+test=flat,+seed=9 +test=scale,+seed=10
+
+# Take the runs from design.json when it lists them, one word a run with its plusargs joined by commas.
+BENCH_RUNS := $(or $(shell python3 -c 'import json; print(" ".join(",".join(a.split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null),$(BENCH_DEFAULT_RUNS))
+
+BENCH_BINARY := $(BENCH_DIR)/obj/htd_tb
+
+.PHONY: bench bench-one bench-build
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_TB) $(BENCH_RTL) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: building with Verilator ($(words $(BENCH_RTL)) RTL files)"
+	$(BENCH_PIN) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module htd_tb -Mdir $(BENCH_DIR)/obj --build-jobs $(BENCH_JOBS) -o htd_tb \
+		$(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# Run each word of $(1) with the command $(2), logs in $(3). Pass only when every log ends in BENCH PASS,
+# leaving out the simulator's own closing report, whose lines start with a dash.
+define BENCH_RUN
+	@mkdir -p $(3)
+	@failed=0; \
+	for run in $(1); do \
+		args=$$(echo $$run | tr ',' ' '); \
+		name=$$(echo $$run | tr -d '+'); \
+		log=$(3)/$$name.log; \
+		start=$$(date +%s.%N); \
+		$(BENCH_PIN) $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		code=$$?; \
+		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			printf 'bench: %-28s pass  %6.1f s\n' $$name $$seconds; \
+		else \
+			printf 'bench: %-28s FAIL  %6.1f s  (%s)\n' $$name $$seconds "$$log"; \
+			grep -m 3 '^ERROR' $$log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "bench: $$failed of $(words $(1)) runs failed"; \
+	test $$failed -eq 0
+endef
+
+BENCH_ONE := +test=$(or $(TEST),smoke)$(BENCH_COMMA)+seed=$(or $(SEED),1)
+
+bench: $(BENCH_BINARY)
+	$(call BENCH_RUN,$(BENCH_RUNS),./$(BENCH_BINARY),$(BENCH_DIR)/logs)
+
+bench-one: $(BENCH_BINARY)
+	$(call BENCH_RUN,$(BENCH_ONE),./$(BENCH_BINARY),$(BENCH_DIR)/logs)
