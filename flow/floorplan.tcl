@@ -84,11 +84,18 @@ dict for {layer axes} $track_info {
     make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
 }
 
-# Size the side columns from their own cells at the common density
+# Size the side columns from their own cells at the density that the whole
+# reaches over its rows. The SRAM halos take rows from the columns' inner
+# edges and from both sides of every channel.
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
-set west_width [expr {round([dict get $region_area west] / ($density * $core_height) / $site_width) * $site_width}]
-set east_width [expr {round([dict get $region_area east] / ($density * $core_height) / $site_width) * $site_width}]
+set halo_rows [expr {4 * ($sram_height + $sram_halo)}]
+set row_space [expr {$core_width * $core_height - 8 * ($sram_width + 2 * $sram_halo) * ($sram_height + $sram_halo)}]
+set row_density [expr {$cell_area / $row_space}]
+set west_width [expr {([dict get $region_area west] / $row_density + $sram_halo * $halo_rows) / $core_height}]
+set west_width [expr {round($west_width / $site_width) * $site_width}]
+set east_width [expr {([dict get $region_area east] / $row_density + $sram_halo * $halo_rows) / $core_height}]
+set east_width [expr {round($east_width / $site_width) * $site_width}]
 set centre_width [expr {$core_width - 2 * $sram_width - $west_width - $east_width}]
 set channel_height [expr {($core_height - 4 * $sram_height) / 2}]
 if {$centre_width < 3 * $sram_halo || $channel_height < 3 * $sram_halo} {
@@ -145,20 +152,28 @@ set_io_pin_constraint -pin_names [concat $ring_pins $scan_out_pins] \
     -region top:[edge_span $east_middle [expr {[llength $ring_pins] + [llength $scan_out_pins]}] $pin_pitch]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_pitch
 
-# Report the regions
-set lane_space [expr {$core_width * $core_height - $sram_area \
-    - ($west_width + $east_width) * $core_height}]
+# Report the regions over the rows that remain
+set left_edge [expr {$left_x * $dbu}]
+set right_edge [expr {($right_x + $sram_width) * $dbu}]
+set row_area [dict create west 0.0 east 0.0 lanes 0.0]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach {name low high} [list west -1e12 $left_edge lanes $left_edge $right_edge east $right_edge 1e12] {
+        set length [expr {max(0, min([$box xMax], $high) - max([$box xMin], $low))}]
+        dict set row_area $name [expr {[dict get $row_area $name] + $length * $height / double($dbu * $dbu)}]
+    }
+}
 set lines {}
 lappend lines [format "core %.2f x %.2f um, area %.0f um2, die %.2f x %.2f um" \
     $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
-lappend lines [format "SRAMs %.0f um2, cells %.0f um2 with scan flip-flops, density %.3f" $sram_area $cell_area $density]
-lappend lines [format "%-8s %10s %12s %12s %8s" region "width um" "cells um2" "space um2" density]
-foreach {name width space} [list \
-    west $west_width [expr {$west_width * $core_height}] \
-    east $east_width [expr {$east_width * $core_height}] \
-    lanes $centre_width $lane_space] {
+lappend lines [format "SRAMs %.0f um2, cells %.0f um2 with scan flip-flops, %.3f of the core less the SRAMs" \
+    $sram_area $cell_area $density]
+lappend lines [format "%-8s %10s %12s %12s %8s" region "width um" "cells um2" "rows um2" density]
+foreach {name width} [list west $west_width lanes $centre_width east $east_width] {
     set area [dict get $region_area $name]
-    lappend lines [format "%-8s %10.2f %12.0f %12.0f %8.3f" $name $width $area $space [expr {$area / $space}]]
+    set rows [dict get $row_area $name]
+    lappend lines [format "%-8s %10.2f %12.0f %12.0f %8.3f" $name $width $area $rows [expr {$area / $rows}]]
 }
 lappend lines [format "channel height %.2f um, centre column %.2f um, SRAM halo %.2f um" $channel_height $centre_width $sram_halo]
 set report [open $flow_dir/floorplan.rpt w]

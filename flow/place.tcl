@@ -25,7 +25,7 @@ foreach inst [get_cells -filter "ref_name == $sram_master" *] {
     set sram_x1 [expr {max($sram_x1, [$box xMax])}]
 }
 
-# Hold the units of each side column inside it
+# Hold the units of each side column inside it during global placement
 set west_units {u_sample u_collect u_seq u_factor u_rsqrt u_rst_sync}
 set east_units {u_score u_ring u_cfg u_ring_rst_sync}
 set west [odb::dbRegion_create $block west]
@@ -42,8 +42,59 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength [$west getRegionInsts]] cells in the west column, [llength [$east getRegionInsts]] in the east column"
 
-# Place globally for timing
+# Hold each lane along its own bank's pin edge: the half of the channel that
+# the bank's pins face, and the half of the centre column beside the bank.
+# Where the channels cross the centre column no region lies, which leaves
+# room for the top level's cells.
+set sram_boxes {}
+foreach inst [get_cells -filter "ref_name == $sram_master" *] {
+    set sram [$block findInst [get_full_name $inst]]
+    lappend sram_boxes [list $sram [$sram getBBox]]
+}
+set centre_x0 [$core xMin]
+set centre_x1 [$core xMax]
+foreach entry $sram_boxes {
+    set box [lindex $entry 1]
+    if {[$box xMin] > $sram_x0} { set centre_x1 [expr {min($centre_x1, [$box xMin])}] }
+    if {[$box xMax] < $sram_x1} { set centre_x0 [expr {max($centre_x0, [$box xMax])}] }
+}
+set centre_middle [expr {($centre_x0 + $centre_x1) / 2}]
+set regions [list $west $east]
+foreach entry $sram_boxes {
+    lassign $entry sram box
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} [$sram getName] -> bank]} continue
+    set lane_cells [get_cells "g_lane\\\[$bank\\\].u_lane.*"]
+    if {![llength $lane_cells]} continue
+    set pins_down [expr {[$sram getOrient] eq "R0"}]
+    set facing [expr {$pins_down ? [$core yMin] : [$core yMax]}]
+    foreach other $sram_boxes {
+        set other_box [lindex $other 1]
+        if {[$other_box xMin] != [$box xMin]} continue
+        if {$pins_down && [$other_box yMax] <= [$box yMin]} { set facing [expr {max($facing, [$other_box yMax])}] }
+        if {!$pins_down && [$other_box yMin] >= [$box yMax]} { set facing [expr {min($facing, [$other_box yMin])}] }
+    }
+    set pin_edge [expr {$pins_down ? [$box yMin] : [$box yMax]}]
+    set channel_middle [expr {($pin_edge + $facing) / 2}]
+    set region [odb::dbRegion_create $block lane_$bank]
+    odb::dbBox_create $region [$box xMin] [expr {min($pin_edge, $channel_middle)}] [$box xMax] [expr {max($pin_edge, $channel_middle)}]
+    if {[$box xMax] <= $centre_middle} {
+        odb::dbBox_create $region [$box xMax] [$box yMin] $centre_middle [$box yMax]
+    } else {
+        odb::dbBox_create $region $centre_middle [$box yMin] [$box xMin] [$box yMax]
+    }
+    foreach cell $lane_cells {
+        $region addInst [$block findInst [get_full_name $cell]]
+    }
+    lappend regions $region
+    puts "place: [llength $lane_cells] cells of lane $bank along the pin edge of [$sram getName]"
+}
+
+# Place globally for timing, then free the regions so that repair and
+# legalization place new cells where their nets need them
 global_placement -timing_driven -density $place_density
+foreach region $regions {
+    odb::dbRegion_destroy $region
+}
 
 # Stitch the scan chains by location
 source flow/stitch.tcl
