@@ -477,6 +477,7 @@ def main(argv):
         with open(os.path.join(directory, "schedule.hex"), "w") as handle:
             for lanes in (4, 8):
                 handle.write("%02X%06X\n" % (lanes, model.unstalled_block_cycles(lanes)))
+            handle.write("F" * 8 + "\n")
         print("schedule.hex written")
     else:
         print("schedule.hex not written: no schedule model")

@@ -49,3 +49,11 @@ def rsqrt(p, k):
 def norm_shift(w):
     """Half the even shift that brings w into [2**22, 2**24]."""
     return -((24 - w.bit_length()) // 2)
+
+
+def rsqrtn(v):
+    """Mantissa g and shift z with 1 / sqrt(v) = g * 2**-(28 + z)."""
+    if v < 1:
+        raise ValueError("rsqrtn needs v >= 1")
+    z = norm_shift(v)
+    return rsqrt(rne(v, 2 * z), 28), z

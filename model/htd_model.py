@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from htd_arith import norm_shift, rne, rsqrt, sat18, sats24, satu24
+from htd_arith import rne, rsqrtn, sat18, sats24, satu24
 
 try:
     from htd_schedule import unstalled_block_cycles
@@ -38,6 +38,15 @@ EVENT_RING_RESET = 3
 EVENT_DRAIN = 4
 
 RESET_MARKER = 0x8000000000000001
+
+PRODUCT_SHIFT = 16
+PIVOT_SHIFT = 8
+FACTOR_SHIFT = 15
+INVERSE_SHIFT = 16
+WHITEN_SHIFT = 10
+TARGET_SHIFT = 12
+RX_SHIFT = 16
+SCORE_SHIFT = 18
 
 
 def to_signed24(value):
@@ -115,36 +124,38 @@ def band_mean(s):
 # Cholesky factor with reciprocal diagonals
 
 def cholesky(A):
+    """Lq in units of 2^-8, with g(j) in place of L(j, j) and z(j) beside it."""
     Lq = [[0] * (i + 1) for i in range(BANDS)]
-    r = [0] * BANDS
+    g = [0] * BANDS
+    z = [0] * BANDS
     pivots = [0] * BANDS
     clamped = False
     for j in range(BANDS):
         Lj = Lq[j]
-        acc = [A[i][j] * 65536 - sum(Lq[i][k] * Lj[k] for k in range(j)) for i in range(j, BANDS)]
-        pivot = rne(acc[0], 8)
+        acc = [(A[i][j] << PRODUCT_SHIFT) - sum(Lq[i][k] * Lj[k] for k in range(j)) for i in range(j, BANDS)]
+        pivot = rne(acc[0], PIVOT_SHIFT)
         if pivot <= 0:
             pivot = 1
             clamped = True
         pivots[j] = pivot
-        r[j] = rsqrt(pivot, 20)
-        Lq[j][j] = r[j]
+        g[j], z[j] = rsqrtn(pivot)
+        Lq[j][j] = g[j]
         for i in range(j + 1, BANDS):
-            N = sat18(rne(acc[i - j], 16))
-            Lq[i][j] = sat18(rne(N * r[j], 8))
-    return Lq, r, pivots, clamped
+            N = sat18(rne(acc[i - j], 17 + z[j]))
+            Lq[i][j] = sat18(rne(N * g[j], FACTOR_SHIFT))
+    return Lq, g, z, pivots, clamped
 
 
-def inverse_factor(Lq, r):
-    """M = L^-1 in units of 2^-16; Lq holds r(j) on its diagonal."""
+def inverse_factor(Lq, g, z):
+    """M = L^-1, row i in units of 2^-(22 + z(i)), each row from its diagonal towards column 0."""
     Mq = [[0] * (i + 1) for i in range(BANDS)]
-    for j in range(BANDS):
-        Mq[j][j] = r[j]
-        for i in range(j + 1, BANDS):
-            Li = Lq[i]
-            acc = sum(Li[k] * Mq[k][j] for k in range(j, i))
-            T = sat18(rne(acc, 8))
-            Mq[i][j] = sat18(rne(-T * r[i], 16))
+    for i in range(BANDS):
+        row = Mq[i]
+        row[i] = rne(g[i], 2)
+        for j in reversed(range(i)):
+            acc = sum(row[k] * Lq[k][j] for k in range(j + 1, i + 1))
+            T = sat18(rne(acc, INVERSE_SHIFT + z[j]))
+            row[j] = sat18(rne(-T * g[j], INVERSE_SHIFT))
     return Mq
 
 
@@ -154,14 +165,15 @@ def centered(bands, m5):
     return [32 * b - m for b, m in zip(bands, m5)]
 
 
-def whiten(Mq, m5, bands):
+def whiten(Mq, z, e, m5, bands):
+    """Whitened vector in units of 2^-10 of one standard deviation."""
     v = centered(bands, m5)
     y = []
-    for row in Mq:
+    for row, shift in zip(Mq, z):
         acc = 0
         for j, coefficient in enumerate(row):
             acc += coefficient * v[j]
-        y.append(sat18(rne(acc, 13)))
+        y.append(sat18(rne(acc, WHITEN_SHIFT + shift + e // 2)))
     return y
 
 
@@ -169,10 +181,8 @@ def normalize_target(w):
     W = sum(value * value for value in w)
     if W == 0:
         return [0] * BANDS, 0, 0
-    s = norm_shift(W)
-    W_scaled = rne(W, 2 * s)
-    g = rsqrt(W_scaled, 28)
-    return [sat18(rne(value * g, 12 + s)) for value in w], s, g
+    g, z = rsqrtn(W)
+    return [sat18(rne(value * g, TARGET_SHIFT + z)) for value in w], z, g
 
 
 @dataclass
@@ -183,7 +193,8 @@ class Statistics:
     A: list
     m5: list
     Lq: list
-    r: list
+    g: list
+    z: list
     pivots: list
     clamped: bool
     Mq: list
@@ -201,12 +212,12 @@ def factor_update(S, s, loading, signatures):
     e = block_exponent(max(C[i][i] for i in range(BANDS)))
     A = normalize(C, e)
     m5 = band_mean(s)
-    Lq, r, pivots, clamped = cholesky(A)
-    Mq = inverse_factor(Lq, r)
-    stats = Statistics(C=C, e=e, A=A, m5=m5, Lq=Lq, r=r, pivots=pivots, clamped=clamped, Mq=Mq,
+    Lq, g, z, pivots, clamped = cholesky(A)
+    Mq = inverse_factor(Lq, g, z)
+    stats = Statistics(C=C, e=e, A=A, m5=m5, Lq=Lq, g=g, z=z, pivots=pivots, clamped=clamped, Mq=Mq,
                        signatures=[list(t) for t in signatures])
     for target in signatures:
-        w = whiten(Mq, m5, target)
+        w = whiten(Mq, z, e, m5, target)
         stats.w.append(w)
         stats.wn.append(normalize_target(w)[0])
     return stats
@@ -225,15 +236,15 @@ class Score:
 
 
 def score_pixel(stats, bands, thresholds):
-    y = whiten(stats.Mq, stats.m5, bands)
+    y = whiten(stats.Mq, stats.z, stats.e, stats.m5, bands)
     rx_sum = sum(value * value for value in y)
-    rx = satu24(rne(rx_sum, stats.e - 2))
+    rx = satu24(rne(rx_sum, RX_SHIFT))
     scores = []
     for wn in stats.wn:
         total = 0
         for a, b in zip(wn, y):
             total += a * b
-        scores.append(sats24(rne(total, 9 + stats.e // 2)))
+        scores.append(sats24(rne(total, SCORE_SHIFT)))
     index = best_index(scores)
     return Score(rx=rx, scores=scores, best=scores[index], index=index, flags=threshold_flags(scores, thresholds), y=y)
 
