@@ -6,14 +6,16 @@ import random
 from decimal import ROUND_HALF_EVEN, Decimal, localcontext
 from fractions import Fraction
 
+import numpy as np
 import pytest
 
 import gen_cases
 import htd_model as model
-from htd_arith import OPERAND_MAX, norm_shift, rne, rsqrt, sat18, sats24, satu24
+from htd_arith import OPERAND_MAX, rne, rsqrt, rsqrtn, sat18, sats24, satu24
 from htd_model import BANDS, PIXELS, TARGETS, Detector, Event
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+SIGMAS = 6
 CASE_NAMES = ["smoke", "workload", "reset_core", "reset_ring", "frame_eop", "frame_eob", "reload", "bright",
               "flat", "scale"]
 
@@ -60,9 +62,102 @@ def float_reference(pixels_for_statistics, loading, targets, pixels):
     return results
 
 
-def whitening_error_budget(stats):
-    """Relative error of y: four half-step roundings (N, Lq, T, Mq) of a coefficient no smaller than r_min."""
-    return 4 * 0.5 / min(stats.r)
+class RoundingModel:
+    """First-order spread of RX and the scores from every rounding of the fixed-point arithmetic.
+
+    The factor is exact for A + E, where E(i, j) holds only the roundings of step (i, j): A itself,
+    N, Lq, the pivot and g. The inverse is M = (I + R) L^-1, where R(i, j) holds only the roundings
+    of T and Mq(i, j). Each rounding is taken as uniform over its half step and independent of the
+    others. The mean's rounding is known exactly and enters as a bias.
+    """
+
+    def __init__(self, stats, statistics_pixels):
+        e, g, z = stats.e, stats.g, stats.z
+        C = np.array([[stats.C[max(i, j)][min(i, j)] for j in range(BANDS)] for i in range(BANDS)], dtype=float)
+        A = C / 2.0 ** e
+        self.factor = np.linalg.cholesky(A)
+        self.inverse = np.linalg.inv(A)
+        self.to_deviations = 2.0 ** ((14 - e) / 2)
+        self.mean = np.array([sum(x[b] for x in statistics_pixels) for b in range(BANDS)], dtype=float) / PIXELS
+        mean_error = np.array(stats.m5, dtype=float) / 32 - self.mean
+        self.shift = np.linalg.solve(np.linalg.cholesky(C / 16384.0), mean_error)
+        self.targets = [np.array(t, dtype=float) - self.mean for t in stats.signatures]
+        diagonal = [2.0 ** (24 + z[j]) / g[j] for j in range(BANDS)]
+        row_format = [22 + shift for shift in z]
+
+        # factor roundings, as variances of E
+        self.E = np.zeros((BANDS, BANDS))
+        for j in range(BANDS):
+            pivot = stats.pivots[j] / 256.0
+            self.E[j, j] = 1 / 12 + 2.0 ** -18 / 3 + pivot ** 2 / (3 * g[j] ** 2)
+            if z[j] > 0:
+                self.E[j, j] += 2.0 ** (4 * z[j] - 16) / 12
+            for i in range(j + 1, BANDS):
+                self.E[i, j] = 1 / 12 + 2.0 ** (2 * z[j]) / 3 + (2.0 ** -9 * diagonal[j]) ** 2 / 3
+
+        # inverse roundings, as variances of R
+        self.R = np.zeros((BANDS, BANDS))
+        for i in range(BANDS):
+            self.R[i, i] = (2.0 / g[i]) ** 2 / 3
+            for j in range(i):
+                self.R[i, j] = (2.0 ** (7 + z[j] - row_format[i])) ** 2 / 3 \
+                    + (2.0 ** -(row_format[i] + 1) * diagonal[j]) ** 2 / 3
+
+    def bilinear_variance(self, a, b):
+        pair = np.outer(a, b)
+        terms = np.tril(pair + pair.T - np.diag(np.diag(pair)))
+        return np.sum(self.E * terms ** 2)
+
+    def spread(self, x):
+        """(sigma, bias) of RX in units of 2^-4, and of each score in units of 2^-8."""
+        v = np.array(x, dtype=float) - self.mean
+        u = self.inverse @ v
+        y = np.linalg.solve(self.factor, v) * self.to_deviations
+        rx_variance = self.to_deviations ** 4 * self.bilinear_variance(u, u)
+        rx_variance += np.sum(self.R * np.tril(2 * np.outer(y, y)) ** 2)
+        rx_variance += 4 * np.sum(y ** 2) * 2.0 ** -22 / 3
+        rx = (16 * math.sqrt(rx_variance), 16 * abs(2 * y @ self.shift))
+        scores = []
+        for t in self.targets:
+            a = self.inverse @ t
+            w = np.linalg.solve(self.factor, t) * self.to_deviations
+            norm = np.linalg.norm(w)
+            direction = w / norm
+            score = direction @ y
+            variance = (self.to_deviations ** 2 / norm) ** 2 * \
+                self.bilinear_variance(a, u - a * score / (2 * norm))
+            terms = np.outer(direction, y) + np.outer(y, direction) - score * np.outer(direction, direction)
+            variance += np.sum(self.R * np.tril(terms) ** 2)
+            variance += 2.0 ** -22 / 3 * (1 + np.sum(y ** 2) / norm ** 2)
+            variance += (np.sum(y ** 2) * 2.0 ** -34 + (2.0 ** -17 * score) ** 2) / 3
+            bias = (direction + (y - score * direction) / norm) @ self.shift
+            scores.append((256 * math.sqrt(variance), 256 * abs(bias)))
+        return rx, scores
+
+
+def tracking_errors(stats, statistics_pixels, loading, pixels, label):
+    """Check RX and the scores against double precision; return the worst errors."""
+    spread = RoundingModel(stats, statistics_pixels)
+    reference = float_reference(statistics_pixels, loading, stats.signatures, pixels)
+    worst = dict(rx=0.0, rx_used=0.0, score=0.0, score_used=0.0)
+    for x, (rx, scores) in zip(pixels, reference):
+        score = model.score_pixel(stats, x, [0] * TARGETS)
+        (rx_sigma, rx_bias), score_spread = spread.spread(x)
+        tolerance = SIGMAS * rx_sigma + rx_bias + 1
+        assert abs(score.rx - rx) <= tolerance, (label, x, score.rx, rx, rx_sigma)
+        worst["rx"] = max(worst["rx"], abs(score.rx - rx) / rx)
+        worst["rx_used"] = max(worst["rx_used"], abs(score.rx - rx) / tolerance)
+        for k in range(TARGETS):
+            sigma, bias = score_spread[k]
+            error = abs(score.scores[k] - scores[k])
+            tolerance = SIGMAS * sigma + bias + 1
+            assert error <= tolerance, (label, k, score.scores[k], scores[k], sigma)
+            worst["score"] = max(worst["score"], error)
+            worst["score_used"] = max(worst["score_used"], error / tolerance)
+    print("%s: e %d, smallest pivot %d, RX within %.2f%% (%.2f of its tolerance), scores within %.1f units "
+          "of 2^-8 (%.2f of theirs)" % (label, stats.e, min(stats.pivots), 100 * worst["rx"], worst["rx_used"],
+                                        worst["score"], worst["score_used"]))
+    return worst
 
 
 def smooth_block(rng, amplitudes, noise, center=1500.0):
@@ -188,23 +283,28 @@ def test_scale_across_exponent_boundary():
         assert rx_scaled == pytest.approx(rx, rel=1e-9)
         assert scores_scaled == pytest.approx(scores, rel=1e-9, abs=1e-6)
 
-    budget = whitening_error_budget(stats) + whitening_error_budget(scaled)
+    # both within the rounding spread of the same real result
+    spread = RoundingModel(stats, first)
+    spread_scaled = RoundingModel(scaled, first_scaled)
     worst_rx = worst_score = 0.0
     for x, x_scaled in zip(second, second_scaled):
         a = model.score_pixel(stats, x, [0] * TARGETS)
         b = model.score_pixel(scaled, x_scaled, [0] * TARGETS)
-        assert abs(a.rx - b.rx) <= 2 * budget * a.rx + 1
+        (rx_sigma, rx_bias), score_spread = spread.spread(x)
+        (rx_sigma_scaled, rx_bias_scaled), score_spread_scaled = spread_scaled.spread(x_scaled)
+        assert abs(a.rx - b.rx) <= SIGMAS * (rx_sigma + rx_sigma_scaled) + rx_bias + rx_bias_scaled + 2
         for k in range(TARGETS):
-            assert abs(a.scores[k] - b.scores[k]) <= budget * 64 * math.sqrt(a.rx) + 2
+            (sigma, bias), (sigma_scaled, bias_scaled) = score_spread[k], score_spread_scaled[k]
+            assert abs(a.scores[k] - b.scores[k]) <= SIGMAS * (sigma + sigma_scaled) + bias + bias_scaled + 2
         worst_rx = max(worst_rx, abs(a.rx - b.rx) / a.rx)
-        worst_score = max(worst_score, max(abs(u - v) for u, v in zip(a.scores, b.scores)) / (64 * math.sqrt(a.rx)))
+        worst_score = max(worst_score, max(abs(u - v) for u, v in zip(a.scores, b.scores)))
 
         # the beats would differ by 4x without the exponent in the shift
-        y = model.whiten(scaled.Mq, scaled.m5, x_scaled)
-        unshifted = satu24(rne(sum(v * v for v in y), stats.e - 2))
+        y = model.whiten(scaled.Mq, scaled.z, stats.e, scaled.m5, x_scaled)
+        unshifted = satu24(rne(sum(v * v for v in y), model.RX_SHIFT))
         assert abs(unshifted - 4 * a.rx) < 0.1 * a.rx
-    print("scale: e %d and %d, RX within %.2f%%, scores within %.2f%% of |y| (budget %.2f%%)"
-          % (stats.e, scaled.e, 100 * worst_rx, 100 * worst_score, 100 * budget))
+    print("scale: e %d and %d, RX within %.2f%%, scores within %d units of 2^-8"
+          % (stats.e, scaled.e, 100 * worst_rx, worst_score))
 
 
 # Pivot clamp
@@ -216,7 +316,7 @@ def test_flat_block_clamps():
     flat = model.factor_update(S, s, 0, targets)
     assert flat.e == 0 and flat.clamped
     assert flat.pivots == [1] * BANDS
-    assert flat.r == [OPERAND_MAX] * BANDS
+    assert flat.g == [OPERAND_MAX] * BANDS and flat.z == [-11] * BANDS
     loaded = model.factor_update(S, s, 1, targets)
     assert not loaded.clamped and loaded.e == 0
 
@@ -254,9 +354,12 @@ def test_operand_saturation():
     high = model.score_pixel(stats, [4095] * BANDS, [0] * TARGETS)
     low = model.score_pixel(stats, [0] * BANDS, [0] * TARGETS)
     assert high.y == [OPERAND_MAX] * BANDS and low.y == [-OPERAND_MAX] * BANDS
-    assert high.rx == (1 << 24) - 1
-    assert high.scores[0] == (1 << 23) - 1 and low.scores[0] == -(1 << 23)
     assert all(abs(v) <= OPERAND_MAX for row in stats.Mq for v in row)
+
+    # with y saturated, RX and the scores stay inside their 24-bit fields
+    assert high.rx == rne(BANDS * OPERAND_MAX ** 2, model.RX_SHIFT) < (1 << 23)
+    assert high.scores[0] == rne(OPERAND_MAX * sum(stats.wn[0]), model.SCORE_SHIFT) == -low.scores[0]
+    assert 0 < high.scores[0] < (1 << 22)
 
 
 def test_accumulators_fit_40_bits(scene_blocks):
@@ -271,6 +374,10 @@ def test_accumulators_fit_40_bits(scene_blocks):
     for b in (0, 4095):
         assert all(abs(v) <= OPERAND_MAX for v in model.centered([b] * BANDS, stats.m5))
     assert max(stats.m5) <= 131040
+
+    # every narrowing shift but the whitening one is positive
+    assert min(17 + shift for shift in stats.z) >= 6 and min(model.INVERSE_SHIFT + shift for shift in stats.z) >= 5
+    assert all(-11 <= shift <= 1 for shift in stats.z)
 
 
 # Rounding
@@ -293,25 +400,49 @@ def decimal_rsqrt(p, k):
 
 def test_rsqrt_exact():
     rng = random.Random(3)
-    pivots = list(range(1, 3000)) + [rng.randrange(1, 1 << 26) for _ in range(3000)]
-    pivots += [(1 << n) + d for n in range(6, 26) for d in (-1, 0, 1)]
-    for p in pivots:
-        assert rsqrt(p, 20) == decimal_rsqrt(p, 20), p
-    norms = [rng.randrange(1 << 22, (1 << 24) + 1) for _ in range(3000)]
-    norms += [1 << 22, (1 << 22) + 1, (1 << 24) - 1, 1 << 24]
-    for p in norms:
+    radicands = [rng.randrange(1 << 22, (1 << 24) + 1) for _ in range(3000)]
+    radicands += [1 << 22, (1 << 22) + 1, (1 << 23) - 1, 1 << 23, (1 << 24) - 1, 1 << 24]
+    for p in radicands:
         assert rsqrt(p, 28) == decimal_rsqrt(p, 28), p
-    assert rsqrt(64, 20) == OPERAND_MAX and rsqrt(65, 20) < OPERAND_MAX
+
+    # the nearest integer is 2^17 up to 2^22 + 32, so those inputs saturate
+    assert all((2 * (1 << 17) - 1) ** 2 * p < 1 << 58 for p in range(1 << 22, (1 << 22) + 33))
+    assert (2 * (1 << 17) - 1) ** 2 * ((1 << 22) + 33) > 1 << 58
+    assert all(rsqrt(p, 28) == OPERAND_MAX for p in range(1 << 22, (1 << 22) + 97))
+    assert rsqrt((1 << 22) + 97, 28) == OPERAND_MAX - 1
+
+
+def rsqrtn_inputs(rng):
+    values = list(range(1, 600)) + [rng.randrange(1, 1 << 26) for _ in range(1500)]
+    values += [rng.randrange(1, 1 << 39) for _ in range(1500)]
+    values += [(1 << n) + d for n in range(1, 39) for d in (-1, 0, 1)]
+    values += [((1 << 22) + 1 << 2 * z) - (1 << 2 * z - 1) for z in range(1, 9)]
+    return [v for v in values if 1 <= v < 1 << 39]
+
+
+def test_rsqrtn_exact():
+    for v in rsqrtn_inputs(random.Random(4)):
+        g, z = rsqrtn(v)
+        assert z == -((24 - v.bit_length()) // 2) == math.ceil((v.bit_length() - 24) / 2), v
+        scaled = rne(v, 2 * z)
+        assert (1 << 22) <= scaled <= (1 << 24), v
+        assert g == decimal_rsqrt(scaled, 28), v
+        assert (1 << 16) <= g <= OPERAND_MAX
+
+        # check the pair against 1 / sqrt(v), within the roundings of v' and g
+        error = g * 2.0 ** -(28 + z) * math.sqrt(v) - 1
+        assert abs(error) <= 2.0 ** -17 + 2.0 ** -24 + 1e-12, v
+    assert rsqrtn(1) == (OPERAND_MAX, -11)
+    assert rsqrtn((1 << 26) - 1)[1] == 1 and rsqrtn((1 << 39) - 1)[1] == 8
 
 
 def test_target_norm_range():
     rng = random.Random(8)
     for W in [1, 2, 3, (1 << 22) - 1, 1 << 22, (1 << 24) - 1, 1 << 24, (1 << 24) + 1, 32 * OPERAND_MAX ** 2] + \
             [rng.randrange(1, 1 << 39) for _ in range(2000)]:
-        s = norm_shift(W)
-        scaled = rne(W, 2 * s)
-        assert (1 << 22) <= scaled <= (1 << 24), W
-        assert 12 + s >= 1
+        z = rsqrtn(W)[1]
+        assert -11 <= z <= 8, W
+        assert model.TARGET_SHIFT + z >= 1
 
 
 def test_normalized_target_is_unit():
@@ -499,7 +630,70 @@ def test_score_pixel_best_and_flags(scene_blocks):
             assert (score.flags >> k & 1) == (score.scores[k] >= model.to_signed24(thresholds[k]))
 
 
-# Float sanity
+# Factor and inverse against their own rounding bounds
+
+def correlated_stats():
+    rng = random.Random(3)
+    statistics_block = smooth_block(rng, [300.0, 300.0, 300.0], 10.0)
+    pixels = smooth_block(rng, [300.0, 300.0, 300.0], 10.0)
+    targets = random_targets(rng)
+    S, s = model.block_sums(statistics_block)
+    return model.factor_update(S, s, 0x40, targets), statistics_block, pixels
+
+
+def bright_blocks():
+    case = gen_cases.case_bright()
+    detector, _ = case.simulate()
+    blocks = {}
+    for record in detector.records:
+        blocks.setdefault(record.block, []).append(record)
+    first, second = sorted(blocks)[:2]
+    assert blocks[first][0].stats is None and blocks[second][0].stats is not None
+    return blocks[second][0].stats, [r.bands for r in blocks[first]], [r.bands for r in blocks[second]], detector
+
+
+def check_residuals(stats):
+    """Largest |E| and |R| as fractions of their bounds."""
+    g, z = stats.g, stats.z
+    diagonal = [Fraction(1 << 24 + z[j]) / g[j] for j in range(BANDS)]
+
+    def factor(i, k):
+        return diagonal[k] if i == k else Fraction(stats.Lq[i][k], 256)
+    worst_factor = worst_inverse = 0.0
+    for j in range(BANDS):
+        for i in range(j, BANDS):
+            E = sum(factor(i, k) * factor(j, k) for k in range(j + 1)) - stats.A[i][j]
+            if i > j:
+                bound = Fraction(2) ** z[j] + diagonal[j] / 512
+            else:
+                rounding = Fraction(2) ** (2 * z[j] - 9) if z[j] > 0 else 0
+                bound = Fraction(1, 512) + rounding + Fraction(10001, 10000 << 16) * (Fraction(stats.pivots[j], 256) + rounding)
+            assert abs(E) <= bound, ("factor", i, j, float(E), float(bound))
+            worst_factor = max(worst_factor, float(abs(E) / bound))
+    for i in range(BANDS):
+        row = [Fraction(value, 1 << 22 + z[i]) for value in stats.Mq[i]]
+        for j in range(i + 1):
+            R = sum(row[k] * factor(k, j) for k in range(j, i + 1)) - (1 if i == j else 0)
+            bound = Fraction(2, g[i]) if i == j else Fraction(2) ** (z[j] - z[i] - 14)
+            assert abs(R) <= bound, ("inverse", i, j, float(R), float(bound))
+            worst_inverse = max(worst_inverse, float(abs(R) / bound))
+    return worst_factor, worst_inverse
+
+
+def test_factor_and_inverse_residuals(scene_blocks):
+    scene, blocks = scene_blocks
+    S, s = model.block_sums(blocks[0])
+    cases = {"scene": model.factor_update(S, s, 0x40, scene.targets), "correlated": correlated_stats()[0],
+             "bright": bright_blocks()[0]}
+    for label, stats in cases.items():
+        assert not stats.clamped
+        assert all((1 << 16) <= value <= OPERAND_MAX for value in stats.g)
+        assert all((1 << 14) <= stats.Mq[i][i] <= (1 << 15) for i in range(BANDS))
+        worst_factor, worst_inverse = check_residuals(stats)
+        print("%s: L L^T - A within %.2f and M L - I within %.2f of their bounds" % (label, worst_factor, worst_inverse))
+
+
+# Float tracking
 
 @pytest.mark.parametrize("seed", range(4))
 def test_tracks_float_on_well_conditioned_data(seed):
@@ -512,30 +706,19 @@ def test_tracks_float_on_well_conditioned_data(seed):
     loading = rng.randint(0, 100)
     S, s = model.block_sums(statistics_block)
     stats = model.factor_update(S, s, loading, targets)
-    budget = whitening_error_budget(stats)
-    worst_rx = worst_score = 0.0
-    for x, (rx, scores) in zip(pixels, float_reference(statistics_block, loading, targets, pixels)):
-        score = model.score_pixel(stats, x, [0] * TARGETS)
-        assert abs(score.rx - rx) <= 2 * budget * rx + 1
-        for k in range(TARGETS):
-            assert abs(score.scores[k] - scores[k]) <= budget * 64 * math.sqrt(rx) + 2
-        worst_rx = max(worst_rx, abs(score.rx - rx) / rx)
-        worst_score = max(worst_score, max(abs(a - b) for a, b in zip(score.scores, scores)) / (64 * math.sqrt(rx)))
-    print("seed %d: e %d, RX within %.2f%%, scores within %.2f%% of |y| (budget %.2f%%)"
-          % (seed, stats.e, 100 * worst_rx, 100 * worst_score, 100 * budget))
+    tracking_errors(stats, statistics_block, loading, pixels, "seed %d" % seed)
 
 
-@pytest.mark.xfail(strict=True, reason="r(j) and M in units of 2^-16 keep about 8 bits for strongly correlated bands")
 def test_tracks_float_on_correlated_bands():
-    rng = random.Random(3)
-    statistics_block = smooth_block(rng, [300.0, 300.0, 300.0], 10.0)
-    pixels = smooth_block(rng, [300.0, 300.0, 300.0], 10.0)
-    targets = random_targets(rng)
-    S, s = model.block_sums(statistics_block)
-    stats = model.factor_update(S, s, 0x40, targets)
-    budget = whitening_error_budget(stats)
-    for x, (rx, _) in zip(pixels, float_reference(statistics_block, 0x40, targets, pixels)):
-        assert abs(model.score_pixel(stats, x, [0] * TARGETS).rx - rx) <= 2 * budget * rx + 1
+    stats, statistics_block, pixels = correlated_stats()
+    assert not stats.clamped
+    tracking_errors(stats, statistics_block, 0x40, pixels, "correlated")
+
+
+def test_bright_first_block():
+    stats, statistics_block, pixels, detector = bright_blocks()
+    assert not stats.clamped and min(stats.pivots) > 1
+    tracking_errors(stats, statistics_block, detector.loading, pixels, "bright")
 
 
 # Generated files
@@ -551,10 +734,24 @@ def test_cases_are_current(tmp_path):
 
 def test_schedule_file():
     path = os.path.join(CASES_DIR, "schedule.hex")
-    if model.unstalled_block_cycles is None:
-        assert not os.path.exists(path)
-        return
-    assert read_hex(path) == [(lanes << 24) | model.unstalled_block_cycles(lanes) for lanes in (4, 8)]
+    assert model.unstalled_block_cycles is not None, "no schedule model to check schedule.hex against"
+    lines = read_hex(path)
+    assert lines[-1] == 0xFFFFFFFF
+    assert lines[:-1] == [(lanes << 24) | model.unstalled_block_cycles(lanes) for lanes in (4, 8)]
+    assert model.unstalled_block_cycles(8) <= 32000
+
+
+def test_rsqrt_vectors():
+    with open(os.path.join(CASES_DIR, "rsqrt.hex")) as handle:
+        lines = handle.read().split()
+    assert lines[-1] == "F" * 17
+    inputs = set()
+    for line in lines[:-1]:
+        assert len(line) == 17, line
+        value, g, z = int(line[:10], 16), int(line[10:15], 16), int(line[15:], 16)
+        assert rsqrtn(value) == (g, z - 256 if z & 0x80 else z), line
+        inputs.add(value)
+    assert {1, (1 << 22) - 1, 1 << 22, 1 << 24, (1 << 26) - 1, (1 << 39) - 1} <= inputs
 
 
 def test_event_word_layout():
