@@ -91,7 +91,8 @@ the block's factor-clamped status. Then::
     Lq(i, j)     = sat18(rne(N(i, j) * g(j), 15))          (units of 2^-8), for i > j
 
 N is narrowed with the column's own shift because its size follows the
-pivot, |N| <= 2^8.5 sqrt(pivot).
+pivot. In real units |N| <= 2^8.5 sqrt(d(j)), with d(j) = p(j) / 2^8, so
+|N| stays below 2^15.5 in its units.
 
 Reciprocal square root
 ----------------------
@@ -104,7 +105,7 @@ an even shift and then takes the reciprocal square root of the result::
     g  = rsqrt(v', 28)
 
 ``rsqrt(v', 28)`` is the integer nearest to 2^28 / sqrt(v'), saturated to
-2^17 - 1 (only v' = 2^22 saturates). A tie cannot occur, because
+2^17 - 1 (which happens for v' from 2^22 to 2^22 + 32). A tie cannot occur, because
 (2g + 1)^2 v' = 2^58 has no solution with g >= 1. The pair stands for
 1 / sqrt(v) = g * 2^-(28 + z), within the rounding of v'. The unit serves both
 the pivots (v < 2^26, so -11 <= z <= 1) and the target norms (v < 2^39,
@@ -136,7 +137,8 @@ exponent, so the exponent and the row format are taken out here::
     y(r)   = sat18(rne(acc(r), 10 + z(r) + e / 2))              (units of 2^-10)
 
 The shift undoes the normalization of A, which scales the whitened
-vector by 2^((e - 14) / 2). Since e is even, the shift is an integer, and
+vector by 2^((e - 14) / 2). Since e is even, the shift is an integer. It is -1 only for a clamped
+pivot at e = 0, where it is an exact doubling. Because e is even,
 two blocks of one scene whose largest diagonal straddles a power of two
 give beats in the same units.
 

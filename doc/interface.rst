@@ -128,7 +128,7 @@ zero, and writes to them are ignored.
 address        name        access  reset       function
 =============  ==========  ======  ==========  ==========================================
 0x000-0x0FF    signature   W       kept        staged band: target addr[7:5], band addr[4:0], data[11:0]
-0x100-0x107    threshold   RW      0x7FFFFF    threshold of target addr[2:0], signed 24-bit
+0x100-0x107    threshold   RW      0x7FFFFF    threshold of target addr[2:0], signed, units of the score
 0x108          loading     RW      0x000040    diagonal loading, bits 16:0
 0x109          commit      RW      0           write: copy staged signatures to live at the next factor update; read bit 0: commit pending
 0x10A          status      R       0           bit 0 statistics valid, bit 1 factor clamped, bits 8:4 exponent e, bit 9 in discard
