@@ -4,7 +4,7 @@ source flow/settings.tcl
 read_verilog $flow_dir/synth.v
 link_design htd
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform/setRC.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

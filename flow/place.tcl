@@ -9,7 +9,7 @@ puts -nonewline $sdc_messages
 if {[string match -nocase *warning* $sdc_messages]} {
     error "place: the constraints read with warnings"
 }
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 

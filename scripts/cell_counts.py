@@ -34,7 +34,7 @@ def read_instances(netlist):
 
 
 def unit_of(name):
-    parts = name.split(".")
+    parts = name.replace("\\", "").split(".")
     for depth, part in enumerate(parts[:-1]):
         if part.startswith("u_"):
             return ".".join(parts[: depth + 1])

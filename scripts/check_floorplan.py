@@ -8,6 +8,8 @@ import sys
 import tomllib
 from collections import defaultdict
 
+from cell_counts import unit_of
+
 WEST_UNITS = ("u_sample", "u_collect", "u_seq", "u_factor", "u_rsqrt", "u_rst_sync")
 EAST_UNITS = ("u_score", "u_ring", "u_cfg", "u_ring_rst_sync")
 WEST_PINS = ("clk", "rst_n", "smp_")
@@ -161,14 +163,6 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
-def unit_of(name):
-    parts = name.replace("\\", "").split(".")
-    for depth, part in enumerate(parts[:-1]):
-        if part.startswith("u_"):
-            return ".".join(parts[: depth + 1])
-    return ""
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -177,11 +171,12 @@ def main():
     parser.add_argument("--report")
     args = parser.parse_args()
 
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     settings = read_settings(args.settings)
-    tech_lef = os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef")
+    tech_lef = os.path.join(platform, "sg13g2_tech.lef")
     sram_master = settings["sram_master"]
-    macros = read_lef([os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+    macros = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"),
                        os.path.join(kit, "sg13g2_sram", "lef", sram_master + ".lef")])
     layers = read_layers(tech_lef)
     print(f"check_floorplan: reading {args.def_file}")
