@@ -1,0 +1,157 @@
+// Configuration registers
+
+module htd_cfg #(
+  parameter int LANES = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         frame_valid,
+  input  logic         frame_write,
+  input  logic [9:0]   frame_addr,
+  input  logic [23:0]  frame_data,
+  output logic         frame_done,
+  output logic [23:0]  frame_rdata,
+  output logic [191:0] thresholds,
+  output logic [16:0]  loading,
+  output logic         commit_pending,
+  input  logic         commit_taken,
+  output logic         sig_valid,
+  output logic [2:0]   sig_target,
+  output logic [4:0]   sig_band,
+  output logic [11:0]  sig_data,
+  input  logic         sig_ready,
+  input  logic         stats_valid,
+  input  logic         clamped,
+  input  logic [4:0]   exponent,
+  input  logic         discarding,
+  input  logic [23:0]  framing_count,
+  input  logic [23:0]  block_cycles,
+  input  logic [23:0]  stall_cycles,
+  input  logic [23:0]  wait_cycles,
+  input  logic [23:0]  blocks_done
+);
+
+  localparam logic [9:0] ADDR_THRESHOLD = 10'h100;
+  localparam logic [9:0] ADDR_LOADING   = 10'h108;
+  localparam logic [9:0] ADDR_COMMIT    = 10'h109;
+  localparam logic [9:0] ADDR_STATUS    = 10'h10A;
+  localparam logic [9:0] ADDR_FRAMING   = 10'h10B;
+  localparam logic [9:0] ADDR_CYCLES    = 10'h10C;
+  localparam logic [9:0] ADDR_STALLS    = 10'h10D;
+  localparam logic [9:0] ADDR_WAITS     = 10'h10E;
+  localparam logic [9:0] ADDR_IDENT     = 10'h10F;
+  localparam logic [9:0] ADDR_BLOCKS    = 10'h110;
+  localparam logic [23:0] IDENT = {16'h4801, 8'(LANES)};
+
+  // Decode the frame
+  logic is_signature;
+  logic is_threshold;
+  logic register_write;
+  logic signature_request;
+  logic signature_waiting;
+  logic holder_free;
+  logic signature_load;
+
+  assign is_signature = frame_addr[9:8] == 2'b00;
+  assign is_threshold = frame_addr[9:3] == ADDR_THRESHOLD[9:3];
+  assign register_write = frame_valid && frame_write && !is_signature;
+
+  // Hold a signature word for the next write slot
+  // A second word waits here until the holder is free, so its frame_done
+  // and the ring response are delayed by the same time.
+  assign signature_request = (frame_valid && frame_write && is_signature) || signature_waiting;
+  assign holder_free = !sig_valid || sig_ready;
+  assign signature_load = signature_request && holder_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      signature_waiting <= 1'b0;
+      sig_valid <= 1'b0;
+    end else begin
+      signature_waiting <= signature_request && !holder_free;
+      if (signature_load) begin
+        sig_valid <= 1'b1;
+      end else if (sig_ready) begin
+        sig_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (signature_load) begin
+      sig_target <= frame_addr[7:5];
+      sig_band <= frame_addr[4:0];
+      sig_data <= frame_data[11:0];
+    end
+  end
+
+  // Write registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      thresholds <= {8{24'h7FFFFF}};
+      loading <= 17'h00040;
+    end else if (register_write) begin
+      if (is_threshold) begin
+        thresholds[24*frame_addr[2:0] +: 24] <= frame_data;
+      end
+      if (frame_addr == ADDR_LOADING) begin
+        loading <= frame_data[16:0];
+      end
+    end
+  end
+
+  // Set commit on any write, clear when the copy starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+    end else if (register_write && frame_addr == ADDR_COMMIT) begin
+      commit_pending <= 1'b1;
+    end else if (commit_taken) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  // Read registers
+  logic [23:0] read_data;
+
+  always_comb begin
+    read_data = 24'd0;
+    if (is_threshold) begin
+      read_data = thresholds[24*frame_addr[2:0] +: 24];
+    end
+    case (frame_addr)
+      ADDR_LOADING: read_data = {7'd0, loading};
+      ADDR_COMMIT:  read_data = {23'd0, commit_pending};
+      ADDR_STATUS:  read_data = {14'd0, discarding, exponent, 2'd0, clamped, stats_valid};
+      ADDR_FRAMING: read_data = framing_count;
+      ADDR_CYCLES:  read_data = block_cycles;
+      ADDR_STALLS:  read_data = stall_cycles;
+      ADDR_WAITS:   read_data = wait_cycles;
+      ADDR_IDENT:   read_data = IDENT;
+      ADDR_BLOCKS:  read_data = blocks_done;
+      default:      ;
+    endcase
+  end
+
+  // Answer the frame
+  // The response data has no reset because the ring clock samples it. It
+  // holds from frame_done until the next frame.
+  logic frame_answer;
+
+  assign frame_answer = (frame_valid && !(frame_write && is_signature)) || signature_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= frame_answer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_answer) begin
+      frame_rdata <= frame_write ? 24'd0 : read_data;
+    end
+  end
+
+endmodule
