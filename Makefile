@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place image ci-flow eqcheck early floorplan-check bench signoff-function test versions FORCE
+.PHONY: all synth floorplan scan pdn place image ci-flow eqcheck early floorplan-check model-test signoff-function test versions FORCE
 
 LANES ?= 8
 WIDE_CPUS ?= 7-14
@@ -24,7 +24,7 @@ SHIFT_SDC := constraints/scan_shift.sdc
 LAYOUT_SETTINGS := flow/settings.tcl
 
 include tools/tools.mk
--include tb/bench.mk
+include $(wildcard tb/*.mk) $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 
 all: place image
 
@@ -101,13 +101,17 @@ $(FLOW)/floorplan-check.pass: $(FLOW)/placed.odb scripts/check_floorplan.py $(LA
 	touch $@
 floorplan-check: $(FLOW)/floorplan-check.pass
 
+# Model tests
+model-test:
+	python3 -m pytest -q model
+
 # Function checks of the sign-off that need only the sources
 SIGNOFF_FUNCTION ?= lock,design,bench
 signoff-function:
 	signoff run signoff/htd.toml --only $(SIGNOFF_FUNCTION)
 
 # Continuous integration: every step runs, and the count of passes and failures closes the log
-TEST_STEPS := signoff-function ci-flow eqcheck early floorplan-check
+TEST_STEPS := model-test signoff-function ci-flow eqcheck early floorplan-check
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
