@@ -47,11 +47,13 @@ well. ``smp_data`` is unsigned.
 
 The block keeps its own beat and pixel counters and checks the flags
 against them. A beat whose ``smp_eop`` or ``smp_eob`` disagrees with the
-counters is a framing error. A beat with ``smp_eob`` must also carry ``smp_eop``. A framing error
-increments the framing error count, ends the current block and puts the sample stage into discard. The
-partial pixel is dropped. Pixels of that block that were already complete
+counters is a framing error. A beat with ``smp_eob`` must also carry
+``smp_eop``. A framing error increments the framing error count, ends the
+current block and puts the sample stage into discard. The partial pixel
+is dropped. Pixels of that block that were already complete
 are still scored, but no beat of the block carries the last-pixel bit and
-no factor update follows.
+no factor update follows. A framing error in a block with no complete
+pixel only starts the discard.
 
 In discard the sample stage accepts and drops beats up to and including
 the next beat that carries ``smp_eob`` (which may be the beat that caused
@@ -113,8 +115,12 @@ The ring segment is then loaded with the response: bit 35 at 1, bit 34 at
 23:0. The response is loaded within 16 ``ring_clk`` cycles of the update.
 
 While the core is in reset a frame is not executed, and the response
-carries bit 34 at 1 (core in reset) with zero data. An update that
-arrives while the previous frame is still in progress is ignored. Bits
+carries bit 34 at 1 (core in reset) with zero data. A frame that is in
+progress when a core reset asserts gets the same response. It has then
+been executed whole or not at all: a signature word that the core had
+already taken may still reach its bank. A frame stays in progress until
+the core's acknowledge has returned low, and an update that arrives
+before that is ignored. Bits
 of the frame are held unchanged in the ring domain until the core has
 taken them, so the core never samples a changing frame.
 
@@ -141,8 +147,9 @@ address        name        access  reset       function
 =============  ==========  ======  ==========  ==========================================
 
 Status bits 8:1 read zero while statistics valid is 0. Statistics valid
-clears at a framing error and at a core reset, and sets at the end of the
-next factor update. Any write to ``commit`` requests the copy, whatever
+clears at a core reset, and when an abort token or the first pixel after
+a resynchronization reaches the lanes. It sets at the end of the next
+factor update. Any write to ``commit`` requests the copy, whatever
 its data. Bits of ``loading`` above bit 16 are ignored.
 
 Signature words are write-only and are kept through a core reset, since
