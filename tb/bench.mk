@@ -42,7 +42,7 @@ $(BENCH_BINARY): $(BENCH_TB) $(BENCH_RTL) tb/bench.mk
 		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # Run each word of $(1) with the command $(2), logs in $(3). Pass only when every log ends in BENCH PASS,
-# leaving out the simulator's own closing report, whose lines start with a dash.
+# leaving out the simulator's own closing report, whose lines match $(4).
 define BENCH_RUN
 	@mkdir -p $(3)
 	@failed=0; \
@@ -54,7 +54,7 @@ define BENCH_RUN
 		$(BENCH_PIN) $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		code=$$?; \
 		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
-		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		last=$$(grep -v -E '$(4)' $$log | tail -n 1); \
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 			printf 'bench: %-28s pass  %6.1f s\n' $$name $$seconds; \
 		else \
@@ -70,7 +70,7 @@ endef
 BENCH_ONE := +test=$(or $(TEST),smoke)$(BENCH_COMMA)+seed=$(or $(SEED),1)
 
 bench: $(BENCH_BINARY)
-	$(call BENCH_RUN,$(BENCH_RUNS),./$(BENCH_BINARY),$(BENCH_DIR)/logs)
+	$(call BENCH_RUN,$(BENCH_RUNS),./$(BENCH_BINARY),$(BENCH_DIR)/logs,^- )
 
 bench-one: $(BENCH_BINARY)
-	$(call BENCH_RUN,$(BENCH_ONE),./$(BENCH_BINARY),$(BENCH_DIR)/logs)
+	$(call BENCH_RUN,$(BENCH_ONE),./$(BENCH_BINARY),$(BENCH_DIR)/logs,^- )

@@ -12,6 +12,8 @@ module htd_tb;
   localparam int IDLE_LIMIT = 60000;
   localparam int POLL_CYCLES = 1024;
   localparam int RESPONSE_WAIT = 16;
+  localparam int STARVE_CYCLES = 3000;
+  localparam int STARVE_MARGIN = 1000;
   localparam real RING_DRIVE_NS = 5.0;
 
   localparam logic [51:0] IN_END = '1;
@@ -150,6 +152,10 @@ module htd_tb;
   string pending_what = "";
   int ring_accesses = 0;
 
+  // configuration registers as written
+  logic [23:0] threshold_written [8];
+  logic [23:0] loading_written = 24'h000040;
+
   // block accounting
   int lanes = 0;
   int unstalled = 0;
@@ -157,6 +163,9 @@ module htd_tb;
   longint stall_total = 0;
   int block_cycles_max = -1;
   int blocks_accounted = 0;
+  longint block_starts [$];
+  bit ready_forced = 1'b0;
+  int starved_block = 0;
 
   // helpers
 
@@ -402,7 +411,7 @@ module htd_tb;
         end
       end
       remaining = remaining - 1;
-      scr_ready = draw(score_random, 100) < percent;
+      scr_ready = (draw(score_random, 100) < percent) || ready_forced;
     end
   endtask
 
@@ -421,10 +430,12 @@ module htd_tb;
       track_framing = track_framing + 1;
       $display("[%0t] sample beat %0d: framing error %0d (eop %0d eob %0d at beat %0d of pixel %0d)", $time,
                accepted_beats - 1, track_framing, eop, eob, track_beat, track_pixel);
+      if (track_pixel > 0 && block_starts.size() > 0) void'(block_starts.pop_back());
       track_discard = !eob;
       track_beat = 0;
       track_pixel = 0;
     end else if (track_beat == 7) begin
+      if (track_pixel == 0) block_starts.push_back(cycle);
       track_pixels = track_pixels + 1;
       track_beat = 0;
       track_pixel = track_pixel == 127 ? 0 : track_pixel + 1;
@@ -459,6 +470,15 @@ module htd_tb;
     beat_in_flight = 1'b0;
   endtask
 
+  // Hold the sample port idle in mid-block, with the score port open, so that the lanes must wait.
+  task automatic starve_lanes();
+    starved_block = last_pixel_beats + 1;
+    $display("[%0t] sample port idle for %0d cycles in block %0d", $time, STARVE_CYCLES, starved_block);
+    ready_forced = 1'b1;
+    repeat (STARVE_CYCLES) core_align();
+    ready_forced = 1'b0;
+  endtask
+
   task automatic send_beat(input int index, input bit presented);
     int gap;
     if (presented) begin
@@ -466,6 +486,10 @@ module htd_tb;
       return;
     end
     gap = sample_gap();
+    if (test_name == "smoke" && starved_block == 0 && !track_discard && track_pixel == 64 && track_beat == 0) begin
+      starve_lanes();
+      gap = 0;
+    end
     if (core_aligned_at != $realtime) core_align();
     repeat (gap) core_align();
     present_beat(index);
@@ -547,7 +571,18 @@ module htd_tb;
     return {2'b10, address, 24'd0};
   endfunction
 
+  function automatic void note_write(input logic [9:0] address, input logic [23:0] data);
+    if (address >= 10'h100 && address < 10'h108) threshold_written[address[2:0]] = data;
+    if (address == 10'h108) loading_written = {7'd0, data[16:0]};
+  endfunction
+
+  function automatic void reset_registers();
+    for (int k = 0; k < 8; k++) threshold_written[k] = 24'h7FFFFF;
+    loading_written = 24'h000040;
+  endfunction
+
   task automatic ring_write(input logic [9:0] address, input logic [23:0] data);
+    note_write(address, data);
     ring_request({2'b01, address, data}, write_response(address),
                  $sformatf("write %s <= %06h", ring_name(address), data));
   endtask
@@ -603,6 +638,8 @@ module htd_tb;
     track_framing = 0;
     last_pixel_beats = 0;
     blocks_checked = 0;
+    block_starts.delete();
+    reset_registers();
 
     // hold the next beat valid through the release
     core_align();
@@ -706,6 +743,7 @@ module htd_tb;
     next = pointer + 1 < event_count ? event_mem[pointer + 1] : EVENT_END;
     if (int'(next[59:40]) == index && int'(next[39:36]) == EVENT_RING) begin
       pointer = pointer + 1;
+      if (next[34]) note_write(next[33:24], next[23:0]);
       frame = {1'b0, next[34:24], next[34] ? next[23:0] : 24'd0};
       response = {2'b10, next[33:24], next[34] ? 24'd0 : next[23:0]};
       what = {next[34] ? string'("write ") : string'("read "), ring_name(next[33:24]), " after a ring reset"};
@@ -761,6 +799,7 @@ module htd_tb;
     logic [23:0] stalls;
     logic [23:0] waits;
     int measured;
+    longint span;
     ring_read(ADDR_BLOCKS, 1'b0, blocks);
     if (int'(blocks) == blocks_checked) return;
     if (int'(blocks) != blocks_checked + 1) begin
@@ -779,6 +818,19 @@ module htd_tb;
     if (cycles !== 24'(unstalled) + stalls)
       fail($sformatf("block %0d: cycles %0d, expected %0d unstalled + %0d stalls = %0d", blocks_checked, cycles,
                      unstalled, stalls, unstalled + int'(stalls)));
+
+    // The span starts after the first pixel is complete and ends before the blocks register counts it.
+    if (block_starts.size() == 0) begin
+      fail($sformatf("block %0d accounted without a first pixel", blocks_checked));
+    end else begin
+      span = cycle - block_starts.pop_front();
+      if (longint'(cycles) + longint'(waits) > span)
+        fail($sformatf("block %0d: cycles %0d + waits %0d exceed the %0d cycles since its first pixel", blocks_checked,
+                       cycles, waits, span));
+    end
+    if (blocks_checked == starved_block && int'(waits) < STARVE_CYCLES - STARVE_MARGIN)
+      fail($sformatf("block %0d: waits %0d after the sample port was idle for %0d cycles", blocks_checked, waits,
+                     STARVE_CYCLES));
     $display("[%0t] block %0d accounted: cycles %0d = %0d unstalled + %0d stalls, waits %0d", $time,
              blocks_checked, cycles, measured, stalls, waits);
   endtask
@@ -795,6 +847,29 @@ module htd_tb;
         ring_release();
       end
     end
+  endtask
+
+  // Write unmapped addresses that would alias the thresholds and the loading if an address bit were lost, then
+  // read every writable register back.
+  task automatic check_registers();
+    logic [23:0] data;
+    ring_acquire();
+    ring_write(10'h300, 24'h5A5A5A);
+    ring_write(10'h308, 24'h1A5A5A);
+    ring_write(10'h3FF, 24'hFFFFFF);
+    ring_write(10'h111, 24'h123456);
+    for (int k = 0; k < 8; k++) begin
+      ring_read(ADDR_THRESHOLD0 + 10'(k), 1'b0, data);
+      if (data !== threshold_written[k])
+        fail($sformatf("threshold %0d reads %06h, written %06h", k, data, threshold_written[k]));
+    end
+    ring_read(10'h108, 1'b0, data);
+    if (data !== loading_written) fail($sformatf("loading reads %06h, written %06h", data, loading_written));
+    ring_read(10'h300, 1'b0, data);
+    if (data !== 24'd0) fail($sformatf("unmapped address 300 reads %06h", data));
+    ring_read(10'h3FF, 1'b0, data);
+    if (data !== 24'd0) fail($sformatf("unmapped address 3ff reads %06h", data));
+    ring_release();
   endtask
 
   // watchdog
@@ -862,6 +937,7 @@ module htd_tb;
              ring_phase_ns);
 
     load_vectors();
+    reset_registers();
     cycle_limit = 200 * longint'(in_count) + 60000 * (longint'(in_count) / 1024 + 3) + 600 * longint'(event_count);
 
     fork
@@ -925,6 +1001,7 @@ module htd_tb;
     if (blocks_checked < last_pixel_beats)
       fail($sformatf("%0d of %0d blocks accounted after %0d cycles", blocks_checked, last_pixel_beats, cycle - start));
     repeat (3000) @(posedge clk);
+    check_registers();
     ring_acquire();
     ring_read(ADDR_FRAMING, 1'b0, framing);
     ring_release();
