@@ -16,7 +16,7 @@ $(BENCH_POPPY_DIR)/files.f: $(BENCH_TB) $(BENCH_RTL) tools/bench_poppy.mk
 	@printf '%s\n' -DFUNCTIONAL $(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) > $@
 
 bench-poppy: $(BENCH_POPPY_DIR)/files.f
-	$(call BENCH_RUN,$(BENCH_RUNS),$(BENCH_POPPY),$(BENCH_POPPY_DIR)/logs)
+	$(call BENCH_RUN,$(BENCH_RUNS),$(BENCH_POPPY),$(BENCH_POPPY_DIR)/logs,^poppy: )
 
 bench-poppy-one: $(BENCH_POPPY_DIR)/files.f
-	$(call BENCH_RUN,$(BENCH_ONE),$(BENCH_POPPY),$(BENCH_POPPY_DIR)/logs)
+	$(call BENCH_RUN,$(BENCH_ONE),$(BENCH_POPPY),$(BENCH_POPPY_DIR)/logs,^poppy: )
