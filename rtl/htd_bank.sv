@@ -1,0 +1,137 @@
+// Bank wrapper
+
+module htd_bank (
+  input  logic        clk,
+  input  logic        enable_reset,
+  input  logic        stall,
+  input  logic        scan_en,
+  input  logic        read_enable,
+  input  logic [8:0]  read_address,
+  input  logic        write_enable,
+  input  logic [8:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        sig_write,
+  input  logic [8:0]  sig_address,
+  input  logic [11:0] sig_data,
+  output logic [31:0] read_data
+);
+
+  logic        read_enable_q;
+  logic [8:0]  read_address_q;
+  logic        write_enable_q;
+  logic [8:0]  write_address_q;
+  logic [31:0] write_data_q;
+  logic        sig_pending;
+  logic [8:0]  sig_address_q;
+  logic [11:0] sig_data_q;
+  logic        sig_port;
+  logic        port_a_enable;
+  logic        port_b_enable;
+  logic [8:0]  port_b_address;
+  logic [31:0] port_b_data;
+  logic [31:0] port_a_data;
+
+  // Enables clear on a clock edge only
+  // The reset that clears them is asserted synchronously, so that a reset edge never falls
+  // inside an SRAM write window.
+  always_ff @(posedge clk) begin
+    if (enable_reset) begin
+      read_enable_q <= 1'b0;
+      write_enable_q <= 1'b0;
+    end else if (!stall) begin
+      read_enable_q <= read_enable;
+      write_enable_q <= write_enable;
+    end
+  end
+
+  // Address and data registers beside the pins
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      read_address_q <= read_address;
+      write_address_q <= write_address;
+      write_data_q <= write_data;
+    end
+  end
+
+  // Signature word, outside the freeze
+  // The ring must be answered within a bounded time even while the score port holds the core
+  // stalled, so a signature word waits here for a cycle in which the pipeline leaves port B
+  // idle: one without a pending lane write, or any stalled cycle. The sequencer spaces its
+  // grants so that the word is written before the next one arrives.
+  always_ff @(posedge clk) begin
+    if (enable_reset) begin
+      sig_pending <= 1'b0;
+    end else if (sig_write) begin
+      sig_pending <= 1'b1;
+    end else if (sig_port) begin
+      sig_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sig_write) begin
+      sig_address_q <= sig_address;
+      sig_data_q <= sig_data;
+    end
+  end
+
+  assign sig_port = sig_pending && (!write_enable_q || stall);
+
+  // Hold both ports off in a stalled cycle and while shifting
+  assign port_a_enable = read_enable_q && !stall && !scan_en;
+  assign port_b_enable = (sig_port || (write_enable_q && !stall)) && !scan_en;
+  assign port_b_address = sig_port ? sig_address_q : write_address_q;
+  assign port_b_data = sig_port ? {20'b0, sig_data_q} : write_data_q;
+
+  // Read register under the pins
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      read_data <= port_a_data;
+    end
+  end
+
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (port_a_enable),
+    .A_WEN       (1'b0),
+    .A_REN       (1'b1),
+    .A_ADDR      (read_address_q),
+    .A_DIN       (32'b0),
+    .A_DLY       (1'b1),
+    .A_DOUT      (port_a_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'b0),
+    .A_BIST_DIN  (32'b0),
+    .A_BIST_BM   (32'b0),
+    .B_CLK       (clk),
+    .B_MEN       (port_b_enable),
+    .B_WEN       (1'b1),
+    .B_REN       (1'b0),
+    .B_ADDR      (port_b_address),
+    .B_DIN       (port_b_data),
+    .B_DLY       (1'b1),
+    .B_DOUT      (),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (9'b0),
+    .B_BIST_DIN  (32'b0),
+    .B_BIST_BM   (32'b0)
+  );
+
+  // Check that the ports never meet on one address
+  assert property (@(posedge clk) disable iff (enable_reset)
+                   !(port_a_enable && port_b_enable && read_address_q == port_b_address));
+
+  // Check that a signature word is written before the next one arrives
+  assert property (@(posedge clk) disable iff (enable_reset) sig_write |-> !sig_pending || sig_port);
+
+endmodule
