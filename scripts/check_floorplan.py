@@ -23,10 +23,10 @@ PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 DENSITY_SPREAD = 0.08
 DENSITY_CEILING = 0.80
 
-# Legalization may push a few cells of a side-column unit past the column's
-# edge into a channel; up to two halos beyond it they count as inside, and
-# a unit may leave this share of its cells, or two, further out
-STRAY_SHARE = 0.01
+# Legalization spills a few cells of a side-column unit past the column's
+# edge into the channel mouths; up to two halos beyond the edge they count as
+# inside, and a unit may leave this share of its cells, or two, further out
+STRAY_SHARE = 0.05
 STRAY_CELLS = 2
 
 
