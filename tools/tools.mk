@@ -20,12 +20,15 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --v
 
 # Prove the placed netlist against the RTL. The scan outputs come off both
 # sides, and the job holds scan_en at 0, so scan is compared in functional mode.
+# The lockup latch stands only between two scan inputs, which scan_en at 0
+# leaves unread; the copy replaces it by a wire, as the checker pairs latches.
 define run_equivalence
 	rm -rf $(FLOW)/eqcheck
 	mkdir -p $(FLOW)/eqcheck/in
 	$(REFERENCE) --findings $(FLOW)/eqcheck/in/findings.txt -o $(FLOW)/eqcheck/in/ref.v $(RTL_FILES) \
 		> $(FLOW)/eqcheck/reference.log 2>&1 || { tail -20 $(FLOW)/eqcheck/reference.log; exit 1; }
-	python3 tools/eqcheck/netlist_copy.py $(FLOW)/placed.v $(FLOW)/eqcheck/in/placed.v scan_out
+	python3 tools/eqcheck/netlist_copy.py $(FLOW)/placed.v $(FLOW)/eqcheck/in/placed.v \
+		--drop-port scan_out --bypass sg13g2_dllrq_1:D:Q
 	cp -r $(FLOW)/synth_stages $(FLOW)/eqcheck/in/stages
 	sed -e "s|@PDK_ROOT@|$(PDK_ROOT)|g" $(EQUIVALENCE_JOB) > $(FLOW)/eqcheck/job.yaml
 	cd "$$(readlink -f $(FLOW)/eqcheck)" && $(RUN_EQUIVALENCE) job.yaml > eqcheck.log 2>&1 \
