@@ -281,11 +281,16 @@ def inversion_cycles(lanes):
     return out
 
 
+def whiten_length(lanes):
+    return sum(top_band(lanes, slot) + 1 for slot in range(slots(lanes)))
+
+
 def target_cycles(lanes):
     """Whiten, measure and scale the eight live targets."""
 
-    # Square every whitened row once it has landed, highest row first
-    squares_offset = 0
+    # Square every whitened row through the operand bus once the sweep has ended and the row
+    # has landed, highest row first
+    squares_offset = whiten_length(lanes)
     ended = 0
     for pass_slot in reversed(range(slots(lanes))):
         ended += top_band(lanes, pass_slot) + 1
@@ -304,13 +309,15 @@ def target_cycles(lanes):
                 last = band == 0
                 out.append(cycle(op(cond=C_GE, slot=pass_slot, index=band, amode=A_INV, read=1,
                                     mul=1, addend=D_ACCZ, accwe=1,
-                                    nsrc=N_WHITEN if last else N_CONST, sat=SAT_18, emit=E_ALL if last else E_NONE,
+                                    nsrc=N_WHITEN if last else N_CONST, sat=SAT_18,
+                                    emit=E_ALL if last else E_NONE,
                                     tag=T_BUFROW if last else T_NONE),
                                  bus(B_BUFV, band)))
         squares_start = whiten_start + squares_offset
         for n in range(BANDS):
             while squares_start + n >= len(out):
                 out.append(cycle())
+            out[squares_start + n]["bus"] = bus(B_BUF, BANDS - 1 - n)
             out[squares_start + n]["collect"] = collect(CO_SQ, BANDS - 1 - n, first=n == 0,
                                                         last=n == BANDS - 1)
         scale_start = squares_start + BANDS - 1 + NORM_TO_SCALE
@@ -324,6 +331,7 @@ def target_cycles(lanes):
         else:
             scaled = [cycle() for _ in range(BANDS)]
         for n, entry in enumerate(scaled):
+            entry["bus"] = bus(B_BUF, BANDS - 1 - n)
             entry["collect"] = collect(CO_SCALE, BANDS - 1 - n, target=target)
         out.extend(scaled)
     out.extend(cycle() for _ in range(SCALE_WRITE + 1))

@@ -213,6 +213,12 @@ module htd #(
   logic [4:0]  factor_exponent;
   logic        factor_clamped;
   logic        factor_clear;
+  logic               root_start;
+  logic [39:0]        root_value;
+  logic               root_busy;
+  logic               root_done;
+  logic [16:0]        root_result;
+  logic signed [4:0]  root_shift;
 
   htd_seq #(
     .LANES (LANES)
@@ -220,6 +226,7 @@ module htd #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .stall            (stall_west),
+    .scan_mode        (scan_mode),
     .pix_valid        (pix_valid),
     .pix_abort        (pix_abort),
     .pix_first        (pix_first),
@@ -297,12 +304,6 @@ module htd #(
   logic [25:0]        pivot_value;
   logic               norm_valid;
   logic [39:0]        norm_value;
-  logic               root_start;
-  logic [39:0]        root_value;
-  logic               root_busy;
-  logic               root_done;
-  logic [16:0]        root_result;
-  logic signed [4:0]  root_shift;
 
   htd_factor u_factor (
     .clk            (clk),
@@ -359,6 +360,7 @@ module htd #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .stall            (stall_west),
+    .scan_mode        (scan_mode),
     .bus_source       (bus_source),
     .bus_index        (bus_index),
     .bus_const        (bus_const),
@@ -430,8 +432,6 @@ module htd #(
   logic [BANKS-1:0][31:0] bank_write_data;
   logic [BANKS-1:0][31:0] bank_read_data;
   logic [BANKS-1:0]       bank_sig_write;
-  logic [LANES-1:0][8:0]  bank_sig_address;
-  logic [LANES-1:0][11:0] bank_sig_data;
   logic [BANKS-1:0]       bank_stall;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -442,6 +442,7 @@ module htd #(
       .clk                (clk),
       .rst_n              (core_rst_n),
       .stall              (stall_lane[lane]),
+      .scan_mode          (scan_mode),
       .cmd_valid          (cmd_valid),
       .cmd_cond           (cmd_cond),
       .cmd_slot           (cmd_slot),
@@ -472,10 +473,6 @@ module htd #(
       .wb_target          (wb_target),
       .wb_column          (wb_column),
       .wb_data            (wb_data),
-      .sig_write          (sig_write),
-      .sig_lane           (sig_lane),
-      .sig_address        (sig_address),
-      .sig_data           (sig_word),
       .res_valid          (lane_valid[lane]),
       .res_tag            (lane_tag[lane]),
       .res_index          (lane_index[lane]),
@@ -486,9 +483,6 @@ module htd #(
       .bank_write_enable  (bank_write_enable[lane * BANKS_PER_LANE +: BANKS_PER_LANE]),
       .bank_write_address (bank_write_address[lane * BANKS_PER_LANE +: BANKS_PER_LANE]),
       .bank_write_data    (bank_write_data[lane * BANKS_PER_LANE +: BANKS_PER_LANE]),
-      .bank_sig_write     (bank_sig_write[lane * BANKS_PER_LANE +: BANKS_PER_LANE]),
-      .bank_sig_address   (bank_sig_address[lane]),
-      .bank_sig_data      (bank_sig_data[lane]),
       .bank_read_data     (bank_read_data[lane * BANKS_PER_LANE +: BANKS_PER_LANE])
     );
   end
@@ -496,10 +490,18 @@ module htd #(
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     assign bank_stall[bank] = stall_lane[bank / BANKS_PER_LANE];
 
+    // Take a signature word for this bank
+    if (BANKS_PER_LANE == 1) begin : g_one
+      assign bank_sig_write[bank] = sig_write && sig_lane == 3'(bank);
+    end else begin : g_two
+      assign bank_sig_write[bank] = sig_write && sig_lane == 3'(bank / BANKS_PER_LANE) && sig_address[9] == 1'(bank % BANKS_PER_LANE);
+    end
+
     htd_bank u_bank (
       .clk           (clk),
       .enable_reset  (bank_enable_reset),
       .stall         (bank_stall[bank]),
+      .scan_mode     (scan_mode),
       .scan_en       (scan_en),
       .read_enable   (bank_read_enable[bank]),
       .read_address  (bank_read_address[bank]),
@@ -507,8 +509,8 @@ module htd #(
       .write_address (bank_write_address[bank]),
       .write_data    (bank_write_data[bank]),
       .sig_write     (bank_sig_write[bank]),
-      .sig_address   (bank_sig_address[bank / BANKS_PER_LANE]),
-      .sig_data      (bank_sig_data[bank / BANKS_PER_LANE]),
+      .sig_address   (sig_address[8:0]),
+      .sig_data      (sig_word),
       .read_data     (bank_read_data[bank])
     );
   end

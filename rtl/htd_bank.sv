@@ -4,6 +4,7 @@ module htd_bank (
   input  logic        clk,
   input  logic        enable_reset,
   input  logic        stall,
+  input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        read_enable,
   input  logic [8:0]  read_address,
@@ -31,26 +32,42 @@ module htd_bank (
   logic [31:0] port_b_data;
   logic [31:0] port_a_data;
 
+  // Clocks of the port registers and of the signature word
+  logic port_clk;
+  logic sig_clk;
+
+  htd_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (!stall || enable_reset),
+    .scan_mode (scan_mode),
+    .gclk      (port_clk)
+  );
+
+  htd_clock_gate u_sig_gate (
+    .clk       (clk),
+    .enable    (sig_write),
+    .scan_mode (scan_mode),
+    .gclk      (sig_clk)
+  );
+
   // Enables clear on a clock edge only
   // The reset that clears them is asserted synchronously, so that a reset edge never falls
   // inside an SRAM write window.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (enable_reset) begin
       read_enable_q <= 1'b0;
       write_enable_q <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       read_enable_q <= read_enable;
       write_enable_q <= write_enable;
     end
   end
 
   // Address and data registers beside the pins
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      read_address_q <= read_address;
-      write_address_q <= write_address;
-      write_data_q <= write_data;
-    end
+  always_ff @(posedge port_clk) begin
+    read_address_q <= read_address;
+    write_address_q <= write_address;
+    write_data_q <= write_data;
   end
 
   // Signature word, outside the freeze
@@ -68,11 +85,9 @@ module htd_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sig_write) begin
-      sig_address_q <= sig_address;
-      sig_data_q <= sig_data;
-    end
+  always_ff @(posedge sig_clk) begin
+    sig_address_q <= sig_address;
+    sig_data_q <= sig_data;
   end
 
   assign sig_port = sig_pending && (!write_enable_q || stall);
@@ -84,10 +99,8 @@ module htd_bank (
   assign port_b_data = sig_port ? {20'b0, sig_data_q} : write_data_q;
 
   // Read register under the pins
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      read_data <= port_a_data;
-    end
+  always_ff @(posedge port_clk) begin
+    read_data <= port_a_data;
   end
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (

@@ -6,6 +6,7 @@ module htd_collect #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         stall,
+  input  logic         scan_mode,
 
   // Operand bus selection and pixel
   input  logic [3:0]   bus_source,
@@ -89,9 +90,21 @@ module htd_collect #(
     return slot % 2 != 0 ? 2 * LANES - 1 - offset : offset;
   endfunction
 
+  // Clock of the collector's pipeline, stopped in a stalled cycle
+  logic pipe_clk;
+
+  htd_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (!stall),
+    .scan_mode (scan_mode),
+    .gclk      (pipe_clk)
+  );
+
   // Vector buffer and band means
-  logic [31:0][18:0] buffer;
-  logic [31:0][16:0] mean;
+  // A mean is kept as its band sum over four and the rounding carry of the dropped bits, and
+  // rounded where the operand bus reads it.
+  logic [18:0] buffer [32];
+  logic [17:0] mean [32];
 
   // Merge the single-writer results
   logic        single_valid;
@@ -135,30 +148,45 @@ module htd_collect #(
   // Write each buffer entry from its own lane or from the single writer
   for (genvar entry = 0; entry < 32; entry++) begin : g_entry
     localparam int OWNER = owner_of(entry);
-    logic row_write;
-    logic sum_write;
+    logic        row_write;
+    logic        index_write;
+    logic        sum_write;
     logic [18:0] row_value;
-    logic [18:0] rounded_mean;
+    logic        entry_clk;
+    logic        mean_clk;
+    logic [18:0] entry_value;
+    logic [17:0] mean_value;
 
     assign row_write = lane_valid[OWNER] && (lane_tag[OWNER] == T_BUFROW || lane_tag[OWNER] == T_SUM) && lane_row[OWNER] == 5'(entry);
+    assign index_write = single_valid && single_index == 5'(entry);
     assign sum_write = row_write && lane_tag[OWNER] == T_SUM;
     assign row_value = lane_value[OWNER][18:0];
 
-    // Round the band sum to five fraction bits of the mean
-    assign rounded_mean = (row_value >> 2) + 19'(row_value[1] && (row_value[0] || row_value[2]));
+    htd_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (!stall && (row_write || index_write)),
+      .scan_mode (scan_mode),
+      .gclk      (entry_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      if (!stall) begin
-        if (row_write) begin
-          buffer[entry] <= row_value;
-        end else if (single_valid && single_index == 5'(entry)) begin
-          buffer[entry] <= single_value;
-        end
-        if (sum_write) begin
-          mean[entry] <= rounded_mean[16:0];
-        end
-      end
+    htd_clock_gate u_mean_gate (
+      .clk       (clk),
+      .enable    (!stall && sum_write),
+      .scan_mode (scan_mode),
+      .gclk      (mean_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_value <= row_write ? row_value : single_value;
     end
+
+    // Round half to even when the two dropped bits are dropped
+    always_ff @(posedge mean_clk) begin
+      mean_value <= {row_value[1] && (row_value[0] || row_value[2]), row_value[18:2]};
+    end
+
+    assign buffer[entry] = entry_value;
+    assign mean[entry] = mean_value;
   end
 
   // Operand bus
@@ -172,23 +200,21 @@ module htd_collect #(
   logic [17:0] centered;
   logic [17:0] bus_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       source_q <= '0;
-    end else if (!stall) begin
+    end else begin
       source_q <= bus_source;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      index_q <= bus_index;
-      const_q <= bus_const;
-    end
+  always_ff @(posedge pipe_clk) begin
+    index_q <= bus_index;
+    const_q <= bus_const;
   end
 
   assign bus_entry = buffer[index_q];
-  assign bus_mean = mean[index_q];
+  assign bus_mean = mean[index_q][16:0] + 17'(mean[index_q][17]);
   assign pixel_band = pix_bands[12 * index_q +: 12];
   assign centered_band = source_q == B_PIXV ? pixel_band : bus_entry[11:0];
   assign centered = {1'b0, centered_band, 5'b0} - {1'b0, bus_mean};
@@ -208,10 +234,8 @@ module htd_collect #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      bus_value <= bus_next;
-    end
+  always_ff @(posedge pipe_clk) begin
+    bus_value <= bus_next;
   end
 
   // Squarer and scaler
@@ -245,7 +269,7 @@ module htd_collect #(
   logic [4:0]         scale_entry;
   logic [2:0]         scale_target;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_q <= '0;
       square_op <= '0;
@@ -253,7 +277,7 @@ module htd_collect #(
       accumulate_last <= 1'b0;
       accumulate_norm <= 1'b0;
       scale_valid <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       op_q <= col_op;
       square_op <= op_q;
       product_op <= square_op;
@@ -263,52 +287,44 @@ module htd_collect #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      first_q <= col_first;
-      last_q <= col_last;
-      entry_q <= col_index;
-      target_q <= col_target;
-    end
+  always_ff @(posedge pipe_clk) begin
+    first_q <= col_first;
+    last_q <= col_last;
+    entry_q <= col_index;
+    target_q <= col_target;
   end
 
-  // Take the operand from the bus or from the buffer
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      square_operand <= op_q == CO_RX ? $signed(bus_next) : $signed(buffer[entry_q][17:0]);
-      square_first <= first_q;
-      square_last <= last_q;
-      square_entry <= entry_q;
-      square_target <= target_q;
-    end
+  // Take the operand from the bus
+  always_ff @(posedge pipe_clk) begin
+    square_operand <= $signed(bus_next);
+    square_first <= first_q;
+    square_last <= last_q;
+    square_entry <= entry_q;
+    square_target <= target_q;
   end
 
   assign square_factor = square_op == CO_SCALE ? $signed({1'b0, root}) : square_operand;
   assign product_high_next = square_operand * $signed(square_factor[17:9]);
   assign product_low_next = square_operand * $signed({1'b0, square_factor[8:0]});
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      product_high <= product_high_next;
-      product_low <= product_low_next;
-      product_first <= square_first;
-      product_last <= square_last;
-      product_entry <= square_entry;
-      product_target <= square_target;
-    end
+  always_ff @(posedge pipe_clk) begin
+    product_high <= product_high_next;
+    product_low <= product_low_next;
+    product_first <= square_first;
+    product_last <= square_last;
+    product_entry <= square_entry;
+    product_target <= square_target;
   end
 
   assign product = (40'(product_high) <<< 9) + 40'(product_low);
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (product_op == CO_RX || product_op == CO_SQ) begin
-        accumulator <= (product_first ? 40'sd0 : accumulator) + product;
-      end
-      scaled <= product;
-      scale_entry <= product_entry;
-      scale_target <= product_target;
+  always_ff @(posedge pipe_clk) begin
+    if (product_op == CO_RX || product_op == CO_SQ) begin
+      accumulator <= (product_first ? 40'sd0 : accumulator) + product;
     end
+    scaled <= product;
+    scale_entry <= product_entry;
+    scale_target <= product_target;
   end
 
   assign norm_valid = accumulate_norm && !stall;
@@ -336,95 +352,93 @@ module htd_collect #(
   assign narrow_mask = ((40'd1 << narrow_shift) - 40'd1) >> 1;
   assign narrow_up = narrow_shift != 5'd0 && narrow_in[6'(narrow_shift) - 6'd1] && (|(narrow_in & narrow_mask) || narrow_shifted[0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       narrow_rx <= 1'b0;
       narrow_scale <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       narrow_rx <= accumulate_last;
       narrow_scale <= scale_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      narrow_value <= narrow_shifted;
-      narrow_round <= narrow_up;
-      narrow_entry <= scale_entry;
-      narrow_target <= scale_target;
-    end
+  always_ff @(posedge pipe_clk) begin
+    narrow_value <= narrow_shifted;
+    narrow_round <= narrow_up;
+    narrow_entry <= scale_entry;
+    narrow_target <= scale_target;
   end
 
   assign rounded = narrow_value + 40'(narrow_round);
 
   always_comb begin
     rx_value = rounded[23:0];
-    if (rounded > 40'sd16777215) begin
-      rx_value = 24'hFFFFFF;
-    end
-    if (rounded < 0) begin
-      rx_value = '0;
+    if (rounded[39:24] != '0) begin
+      rx_value = rounded[39] ? 24'd0 : 24'hFFFFFF;
     end
     scale_value = rounded[17:0];
-    if (rounded > 40'sd131071) begin
-      scale_value = 18'd131071;
-    end
-    if (rounded < -40'sd131071) begin
-      scale_value = -18'd131071;
+    if (rounded[39:17] != {23{rounded[39]}} || rounded == {{23{1'b1}}, 17'b0}) begin
+      scale_value = rounded[39] ? -18'sd131071 : 18'sd131071;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && narrow_rx) begin
+  always_ff @(posedge pipe_clk) begin
+    if (narrow_rx) begin
       res_rx <= rx_value;
     end
   end
 
   // Write bus for the scaled targets
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       wb_valid <= narrow_scale;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      wb_target <= narrow_target;
-      wb_column <= narrow_entry;
-      wb_data <= scale_value;
-    end
+  always_ff @(posedge pipe_clk) begin
+    wb_target <= narrow_target;
+    wb_column <= narrow_entry;
+    wb_data <= scale_value;
   end
 
-  // Scores, taken as the lanes emit them
-  logic [7:0][23:0] score;
+  // Scores, each taken from its own lane and slot
+  for (genvar target = 0; target < 8; target++) begin : g_score
+    localparam int LANE = target % LANES;
+    logic        score_write;
+    logic        score_clk;
+    logic [23:0] score_value;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_valid[lane] && lane_tag[lane] == T_SCORE) begin
-          score[lane + LANES * 32'(lane_row[lane] >> LANE_BITS)] <= lane_value[lane][23:0];
-        end
-      end
+    assign score_write = lane_valid[LANE] && lane_tag[LANE] == T_SCORE && 32'(lane_row[LANE] >> LANE_BITS) == target / LANES;
+
+    htd_clock_gate u_score_gate (
+      .clk       (clk),
+      .enable    (!stall && score_write),
+      .scan_mode (scan_mode),
+      .gclk      (score_clk)
+    );
+
+    always_ff @(posedge score_clk) begin
+      score_value <= lane_value[LANE][23:0];
     end
-  end
 
-  assign res_score = score;
+    assign res_score[24 * target +: 24] = score_value;
+  end
 
   // Hand the beat to the score unit once the last score has landed
   logic [RESULT_DELAY-1:0] result_pipe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_pipe <= '0;
-    end else if (!stall) begin
+    end else begin
       result_pipe <= {result_pipe[RESULT_DELAY-2:0], col_result};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && col_result) begin
+  always_ff @(posedge pipe_clk) begin
+    if (col_result) begin
       res_stats_valid <= flag_stats_valid;
       res_clamped <= flag_clamped;
       res_resync <= flag_resync;

@@ -1,12 +1,14 @@
 // Multiply-accumulate lane
 
 module htd_lane #(
-  parameter int LANES = 8,
-  parameter int LANE  = 0
+  parameter int  LANES = 8,
+  parameter int  LANE  = 0,
+  localparam int BANKS_PER_LANE = 8 / LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        stall,
+  input  logic        scan_mode,
 
   // Lane command
   input  logic        cmd_valid,
@@ -44,12 +46,6 @@ module htd_lane #(
   input  logic [4:0]  wb_column,
   input  logic [17:0] wb_data,
 
-  // Signature word from the ring
-  input  logic        sig_write,
-  input  logic [2:0]  sig_lane,
-  input  logic [9:0]  sig_address,
-  input  logic [11:0] sig_data,
-
   // Result bus
   output logic        res_valid,
   output logic [2:0]  res_tag,
@@ -63,14 +59,11 @@ module htd_lane #(
   output logic [BANKS_PER_LANE-1:0]       bank_write_enable,
   output logic [BANKS_PER_LANE-1:0][8:0]  bank_write_address,
   output logic [BANKS_PER_LANE-1:0][31:0] bank_write_data,
-  output logic [BANKS_PER_LANE-1:0]       bank_sig_write,
-  output logic [8:0]                      bank_sig_address,
-  output logic [11:0]                     bank_sig_data,
   input  logic [BANKS_PER_LANE-1:0][31:0] bank_read_data
 );
 
-  localparam int BANKS_PER_LANE = 8 / LANES;
   localparam int SLOTS = 32 / LANES;
+  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int AW = BANKS_PER_LANE == 1 ? 9 : 10;
   localparam int LANE_BITS = $clog2(LANES);
 
@@ -114,12 +107,6 @@ module htd_lane #(
   localparam logic [1:0] L_SHIFT = 2'd2;
   localparam logic [1:0] L_BANK = 2'd3;
 
-  localparam logic signed [39:0] MAX18 = 40'sd131071;
-  localparam logic signed [39:0] MIN18 = -40'sd131071;
-  localparam logic signed [39:0] MAXS24 = 40'sd8388607;
-  localparam logic signed [39:0] MINS24 = -40'sd8388608;
-  localparam logic signed [39:0] MAXU26 = 40'sd67108863;
-
   function automatic int row_of(int slot);
     int group;
     int half;
@@ -146,24 +133,36 @@ module htd_lane #(
     assign slot_base[slot] = AW'(base_of(slot));
   end
 
-  // Decode the command
-  logic [4:0]    row;
-  logic [AW-1:0] base;
-  logic          condition;
-  logic          active;
-  logic [AW-1:0] offset_base;
-  logic [AW-1:0] offset;
-  logic [AW-1:0] address;
-  logic [AW-1:0] write_address;
-  logic [2:0]    addend;
-  logic [SLOTS-1:0] match_mask;
-  logic          emit;
-  logic signed [5:0] narrow_shift;
-  logic [SLOTS-1:0][4:0] slot_shift;
-  logic signed [4:0] row_shift;
+  // Clock of the pipeline, stopped in a stalled cycle
+  logic pipe_clk;
 
-  assign row = slot_row[cmd_slot[$clog2(SLOTS)-1:0]];
-  assign base = slot_base[cmd_slot[$clog2(SLOTS)-1:0]];
+  htd_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (!stall),
+    .scan_mode (scan_mode),
+    .gclk      (pipe_clk)
+  );
+
+  // Decode the command
+  logic [SLOT_BITS-1:0]  slot;
+  logic [4:0]            row;
+  logic [AW-1:0]         base;
+  logic                  condition;
+  logic                  active;
+  logic [AW-1:0]         offset_base;
+  logic [AW-1:0]         offset;
+  logic [AW-1:0]         address;
+  logic [AW-1:0]         write_address;
+  logic [2:0]            addend;
+  logic [SLOTS-1:0]      match_mask;
+  logic                  emit;
+  logic [SLOTS-1:0][4:0] slot_shift;
+  logic signed [4:0]     row_shift;
+  logic signed [5:0]     narrow_shift;
+
+  assign slot = cmd_slot[SLOT_BITS-1:0];
+  assign row = slot_row[slot];
+  assign base = slot_base[slot];
 
   always_comb begin
     case (cmd_cond)
@@ -212,11 +211,11 @@ module htd_lane #(
   assign emit = cmd_emit == E_ALL || (cmd_emit == E_ROWEQ && row == cmd_erow);
 
   // Add the row's own shift where the command asks for it
-  assign row_shift = cmd_zadd ? $signed(slot_shift[cmd_slot[$clog2(SLOTS)-1:0]]) : 5'sd0;
+  assign row_shift = cmd_zadd ? $signed(slot_shift[slot]) : 5'sd0;
   assign narrow_shift = $signed({1'b0, cmd_nshift}) + 6'(row_shift);
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_match
-    assign match_mask[slot] = cmd_valid && cmd_latch == L_ROWMATCH && slot_row[slot] == cmd_cidx;
+  for (genvar match = 0; match < SLOTS; match++) begin : g_match
+    assign match_mask[match] = cmd_valid && cmd_latch == L_ROWMATCH && slot_row[match] == cmd_cidx;
   end
 
   // Read port
@@ -229,57 +228,73 @@ module htd_lane #(
     assign bank_read_address[bank] = address[8:0];
   end
 
-  // Fields that travel with a command down the pipeline
+  // Fields that travel with a command, trimmed as the stages use them
   typedef struct packed {
-    logic [2:0]        slot;
-    logic              bank;
-    logic [1:0]        asel;
-    logic [1:0]        bsel;
-    logic              mul;
-    logic [1:0]        pshift;
-    logic              sub;
-    logic [2:0]        addend;
-    logic              accwe;
+    logic [SLOT_BITS-1:0] slot;
+    logic [1:0]           sat;
+    logic                 write;
+    logic [AW-1:0]        address;
+    logic                 emit;
+    logic [2:0]           tag;
+    logic [4:0]           index;
+  } result_t;
+
+  typedef struct packed {
+    result_t           result;
     logic signed [5:0] nshift;
     logic              floor;
-    logic [1:0]        sat;
-    logic              write;
-    logic [AW-1:0]     address;
-    logic              emit;
-    logic [2:0]        tag;
-    logic [4:0]        index;
-    logic [4:0]        row;
-    logic              latch_shift;
-    logic              latch_bank;
-  } stage_t;
+  } narrow_t;
 
-  stage_t decoded;
-  stage_t issue;
-  stage_t access;
-  stage_t operand;
-  stage_t multiply;
-  stage_t sum;
-  stage_t narrow;
+  typedef struct packed {
+    narrow_t    narrow;
+    logic [1:0] pshift;
+    logic       sub;
+    logic [2:0] addend;
+    logic       accwe;
+  } accumulate_t;
+
+  typedef struct packed {
+    accumulate_t accumulate;
+    logic        bank;
+    logic [1:0]  asel;
+    logic [1:0]  bsel;
+    logic        mul;
+    logic        latch_shift;
+    logic        latch_bank;
+  } operand_t;
+
+  operand_t    decoded;
+  operand_t    issue;
+  operand_t    access;
+  operand_t    operand;
+  accumulate_t multiply;
+  narrow_t     sum;
+  result_t     narrow;
 
   assign decoded = '{
-    slot:        cmd_slot,
+    accumulate: '{
+      narrow: '{
+        result: '{
+          slot:    slot,
+          sat:     cmd_sat,
+          write:   cmd_write,
+          address: write_address,
+          emit:    emit,
+          tag:     cmd_tag,
+          index:   cmd_index
+        },
+        nshift: narrow_shift,
+        floor:  cmd_floor
+      },
+      pshift: cmd_pshift,
+      sub:    cmd_sub,
+      addend: addend,
+      accwe:  cmd_accwe
+    },
     bank:        address[AW-1],
     asel:        cmd_asel,
     bsel:        cmd_bsel,
     mul:         cmd_mul,
-    pshift:      cmd_pshift,
-    sub:         cmd_sub,
-    addend:      addend,
-    accwe:       cmd_accwe,
-    nshift:      narrow_shift,
-    floor:       cmd_floor,
-    sat:         cmd_sat,
-    write:       cmd_write,
-    address:     write_address,
-    emit:        emit,
-    tag:         cmd_tag,
-    index:       cmd_index,
-    row:         row,
     latch_shift: cmd_latch == L_SHIFT,
     latch_bank:  cmd_latch == L_BANK
   };
@@ -295,7 +310,7 @@ module htd_lane #(
   logic [SLOTS-1:0] access_match;
   logic [SLOTS-1:0] operand_match;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_active <= 1'b0;
       access_active <= 1'b0;
@@ -306,7 +321,7 @@ module htd_lane #(
       issue_match <= '0;
       access_match <= '0;
       operand_match <= '0;
-    end else if (!stall) begin
+    end else begin
       issue_active <= active;
       access_active <= issue_active;
       operand_active <= access_active;
@@ -320,29 +335,26 @@ module htd_lane #(
   end
 
   // Issue, access while the bank reads, operand while the read register holds the word
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      issue <= decoded;
-      access <= issue;
-      operand <= access;
-      multiply <= operand;
-      sum <= multiply;
-      narrow <= sum;
-    end
+  always_ff @(posedge pipe_clk) begin
+    issue <= decoded;
+    access <= issue;
+    operand <= access;
+    multiply <= operand.accumulate;
+    sum <= multiply.narrow;
+    narrow <= sum.result;
   end
 
   // Operand bus register
   logic signed [17:0] bus_q;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      bus_q <= bus_value;
-    end
+  always_ff @(posedge pipe_clk) begin
+    bus_q <= bus_value;
   end
 
   // Multiply stage
   logic [SLOTS-1:0][16:0] local_operand;
   logic [SLOTS-1:0][1:0]  local_high;
+  logic [SLOT_BITS-1:0]   operand_slot;
   logic [31:0]            read_word;
   logic [16:0]            slot_local;
   logic [1:0]             slot_high;
@@ -350,7 +362,6 @@ module htd_lane #(
   logic signed [17:0]     operand_b;
   logic signed [26:0]     partial_high;
   logic signed [26:0]     partial_low;
-  logic signed [39:0]     bank_addend;
 
   if (BANKS_PER_LANE == 1) begin : g_word_one
     assign read_word = bank_read_data[0];
@@ -358,13 +369,14 @@ module htd_lane #(
     assign read_word = bank_read_data[operand.bank];
   end
 
-  assign slot_local = local_operand[operand.slot[$clog2(SLOTS)-1:0]];
-  assign slot_high = local_high[operand.slot[$clog2(SLOTS)-1:0]];
+  assign operand_slot = operand.accumulate.narrow.result.slot;
+  assign slot_local = local_operand[operand_slot];
+  assign slot_high = local_high[operand_slot];
 
   always_comb begin
     case (operand.asel)
       S_BANK: operand_a = $signed(read_word[17:0]);
-      S_LOC:  operand_a = operand_match[operand.slot[$clog2(SLOTS)-1:0]] ? bus_q : $signed({1'b0, slot_local});
+      S_LOC:  operand_a = operand_match[operand_slot] ? bus_q : $signed({1'b0, slot_local});
       S_HI:   operand_a = $signed({16'b0, slot_high});
       S_ONE:  operand_a = 18'sd1;
     endcase
@@ -381,42 +393,39 @@ module htd_lane #(
   // Split the multiplier operand into two nine-bit halves
   assign partial_high = operand_a * $signed(operand_b[17:9]);
   assign partial_low = operand_a * $signed({1'b0, operand_b[8:0]});
-  assign bank_addend = operand.addend == D_BANK7 ? 40'($signed(read_word)) <<< 7 : 40'($signed(read_word));
 
-  // Latch row operands
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (operand_match[slot]) begin
-          local_operand[slot] <= bus_q[16:0];
-        end
+  // Latch row operands and shifts
+  always_ff @(posedge pipe_clk) begin
+    for (int match = 0; match < SLOTS; match++) begin
+      if (operand_match[match]) begin
+        local_operand[match] <= bus_q[16:0];
       end
-      if (operand_active && operand.latch_shift) begin
-        slot_shift[operand.slot[$clog2(SLOTS)-1:0]] <= read_word[4:0];
-      end
-      if (operand_active && operand.latch_bank) begin
-        local_operand[operand.slot[$clog2(SLOTS)-1:0]] <= read_word[16:0];
-        local_high[operand.slot[$clog2(SLOTS)-1:0]] <= read_word[18:17];
-      end
+    end
+    if (operand_active && operand.latch_shift) begin
+      slot_shift[operand_slot] <= read_word[4:0];
+    end
+    if (operand_active && operand.latch_bank) begin
+      local_operand[operand_slot] <= read_word[16:0];
+      local_high[operand_slot] <= read_word[18:17];
     end
   end
 
   logic signed [26:0] multiply_high;
   logic signed [26:0] multiply_low;
-  logic signed [39:0] multiply_bank;
+  logic [31:0]        multiply_word;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      multiply_high <= partial_high;
-      multiply_low <= partial_low;
-      multiply_bank <= bank_addend;
-    end
+  always_ff @(posedge pipe_clk) begin
+    multiply_high <= partial_high;
+    multiply_low <= partial_low;
+    multiply_word <= read_word;
   end
 
   // Accumulate stage
-  logic [SLOTS-1:0][39:0] accumulator;
+  logic [SLOT_BITS-1:0]   multiply_slot;
+  logic [39:0]            accumulator [SLOTS];
   logic [39:0]            high_term;
   logic [39:0]            low_term;
+  logic [39:0]            word_term;
   logic [39:0]            shifted_high;
   logic [39:0]            shifted_low;
   logic [39:0]            term_x;
@@ -426,8 +435,10 @@ module htd_lane #(
   logic [39:0]            save_carry;
   logic [39:0]            total;
 
+  assign multiply_slot = multiply.narrow.result.slot;
   assign high_term = 40'(multiply_high) << 9;
   assign low_term = 40'(multiply_low);
+  assign word_term = 40'($signed(multiply_word));
 
   always_comb begin
     case (multiply.pshift)
@@ -449,9 +460,9 @@ module htd_lane #(
       end
     endcase
     case (multiply.addend)
-      D_ACC:   term_z = accumulator[multiply.slot[$clog2(SLOTS)-1:0]];
-      D_BANK:  term_z = multiply_bank;
-      D_BANK7: term_z = multiply_bank;
+      D_ACC:   term_z = accumulator[multiply_slot];
+      D_BANK:  term_z = word_term;
+      D_BANK7: term_z = word_term << 7;
       default: term_z = '0;
     endcase
   end
@@ -463,25 +474,40 @@ module htd_lane #(
   assign save_carry = {(term_x[38:0] & term_y[38:0]) | (term_x[38:0] & term_z[38:0]) | (term_y[38:0] & term_z[38:0]), multiply.sub};
   assign total = save_sum + save_carry + {39'b0, multiply.sub};
 
+  // One clock gate a slot, open when that slot accumulates
+  for (genvar held = 0; held < SLOTS; held++) begin : g_accumulator
+    logic slot_clk;
+
+    htd_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (!stall && multiply_active && multiply.accwe && multiply_slot == SLOT_BITS'(held)),
+      .scan_mode (scan_mode),
+      .gclk      (slot_clk)
+    );
+
+    logic [39:0] value;
+
+    always_ff @(posedge slot_clk) begin
+      value <= total;
+    end
+
+    assign accumulator[held] = value;
+  end
+
   logic signed [39:0] sum_value;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (multiply_active && multiply.accwe) begin
-        accumulator[multiply.slot[$clog2(SLOTS)-1:0]] <= total;
-      end
-      sum_value <= total;
-    end
+  always_ff @(posedge pipe_clk) begin
+    sum_value <= total;
   end
 
   // Shift stage of the narrowing
+  // A shift of -1 doubles the value exactly.
   logic signed [39:0] shifted;
   logic [39:0]        below_mask;
   logic               round_bit;
   logic               sticky;
   logic               round_up;
 
-  // A shift of -1 doubles the value exactly
   assign shifted = sum.nshift < 0 ? sum_value <<< 1 : sum_value >>> sum.nshift[4:0];
   assign below_mask = (40'd1 << sum.nshift[4:0]) - 40'd1;
   assign round_bit = sum.nshift > 0 && sum_value[6'(sum.nshift[4:0]) - 6'd1];
@@ -491,107 +517,73 @@ module htd_lane #(
   logic signed [39:0] narrow_value;
   logic               narrow_round;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      narrow_value <= shifted;
-      narrow_round <= round_up;
-    end
+  always_ff @(posedge pipe_clk) begin
+    narrow_value <= shifted;
+    narrow_round <= round_up;
   end
 
   // Round and saturate
+  // A range is left when the bits above its sign differ from the sign.
   logic signed [39:0] rounded;
-  logic signed [39:0] saturated;
+  logic               above_18;
+  logic               above_24;
+  logic               above_26;
+  logic [31:0]        saturated;
 
   assign rounded = narrow_value + 40'(narrow_round);
+  assign above_18 = rounded[39:17] != {23{rounded[39]}} || rounded[39:0] == {{23{1'b1}}, 17'b0};
+  assign above_24 = rounded[39:23] != {17{rounded[39]}};
+  assign above_26 = rounded[39] || rounded[38:26] != '0;
 
   always_comb begin
-    saturated = rounded;
+    saturated = rounded[31:0];
     case (narrow.sat)
       SAT_18: begin
-        if (rounded > MAX18) begin
-          saturated = MAX18;
-        end
-        if (rounded < MIN18) begin
-          saturated = MIN18;
+        if (above_18) begin
+          saturated = rounded[39] ? -32'sd131071 : 32'sd131071;
         end
       end
       SAT_S24: begin
-        if (rounded > MAXS24) begin
-          saturated = MAXS24;
-        end
-        if (rounded < MINS24) begin
-          saturated = MINS24;
+        if (above_24) begin
+          saturated = rounded[39] ? -32'sd8388608 : 32'sd8388607;
         end
       end
       SAT_U26: begin
-        if (rounded > MAXU26) begin
-          saturated = MAXU26;
-        end
-        if (rounded < 0) begin
-          saturated = '0;
+        if (above_26) begin
+          saturated = rounded[39] ? 32'd0 : 32'd67108863;
         end
       end
-      default: saturated = rounded;
+      default: begin
+        saturated = rounded[31:0];
+      end
     endcase
   end
 
   // Result bus register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       res_valid <= narrow_active && narrow.emit;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      res_tag <= narrow.tag;
-      res_index <= narrow.index;
-      res_row <= narrow.row;
-      res_value <= saturated[25:0];
-    end
+  always_ff @(posedge pipe_clk) begin
+    res_tag <= narrow.tag;
+    res_index <= narrow.index;
+    res_row <= slot_row[narrow.slot];
+    res_value <= saturated[25:0];
   end
 
-  // Signature words, outside the freeze
-  logic       sig_write_q;
-  logic [9:0] sig_address_q;
+  // Write bus, for the scaled targets of this lane
+  logic [SLOT_BITS-1:0] bus_slot;
+  logic                 bus_match;
+  logic [AW-1:0]        bus_address;
+  logic                 write_enable;
+  logic [AW-1:0]        write_word_address;
+  logic [31:0]          write_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sig_write_q <= 1'b0;
-    end else begin
-      sig_write_q <= sig_write && sig_lane == 3'(LANE);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sig_write) begin
-      sig_address_q <= sig_address;
-      bank_sig_data <= sig_data;
-    end
-  end
-
-  assign bank_sig_address = sig_address_q[8:0];
-
-  for (genvar bank = 0; bank < BANKS_PER_LANE; bank++) begin : g_sig
-    if (BANKS_PER_LANE == 1) begin : g_one
-      assign bank_sig_write[bank] = sig_write_q;
-    end else begin : g_two
-      assign bank_sig_write[bank] = sig_write_q && sig_address_q[9] == 1'(bank);
-    end
-  end
-
-  // Write bus
-  logic [$clog2(SLOTS)-1:0] bus_slot;
-  logic                    bus_match;
-  logic [AW-1:0]           bus_address;
-  logic                    write_enable;
-  logic [AW-1:0]           write_word_address;
-  logic [31:0]             write_word;
-
-  // Take the scaled target words of this lane's own targets
-  assign bus_slot = $clog2(SLOTS)'(wb_target >> LANE_BITS);
+  assign bus_slot = SLOT_BITS'(wb_target >> LANE_BITS);
   assign bus_match = wb_target[LANE_BITS-1:0] == LANE_BITS'(LANE);
   assign bus_address = AW'(TARGET) + AW'({bus_slot, 5'b0}) + AW'(wb_column);
 
@@ -599,7 +591,7 @@ module htd_lane #(
   always_comb begin
     write_enable = 1'b0;
     write_word_address = narrow.address;
-    write_word = saturated[31:0];
+    write_word = saturated;
     if (narrow_active && narrow.write) begin
       write_enable = 1'b1;
     end else if (wb_valid && bus_match) begin

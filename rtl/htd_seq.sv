@@ -6,6 +6,7 @@ module htd_seq #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        stall,
+  input  logic        scan_mode,
 
   // Sample stage
   input  logic        pix_valid,
@@ -107,12 +108,21 @@ module htd_seq #(
   localparam int PREFETCH_MIN = 7;
   localparam int PRODUCT_GAP = 7;
 
+  function automatic int whiten_length();
+    int total;
+    total = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      total += slot * LANES + LANES;
+    end
+    return total;
+  endfunction
+
   function automatic int squares_offset();
     int ended;
     int offset;
     int top;
     ended = 0;
-    offset = 0;
+    offset = whiten_length();
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
       top = slot * LANES + LANES - 1;
       ended += top + 1;
@@ -121,15 +131,6 @@ module htd_seq #(
       end
     end
     return offset;
-  endfunction
-
-  function automatic int whiten_length();
-    int total;
-    total = 0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      total += slot * LANES + LANES;
-    end
-    return total;
   endfunction
 
   localparam int WHITEN_LENGTH = whiten_length();
@@ -251,6 +252,7 @@ module htd_seq #(
   logic                 copy_enable;
   logic                 take_q;
   logic                 commit_taken_q;
+  logic [31:0][4:0]     root_table;
 
   phase_t               phase_next;
   logic [SLOT_BITS-1:0] slot_next;
@@ -923,12 +925,16 @@ module htd_seq #(
           end
         end
         if (32'(count) >= SQUARES && 32'(count) < SQUARES + 32) begin
+          op.bus = B_BUF;
+          op.bus_index = 5'(31 - (32'(count) - SQUARES));
           op.col = CO_SQ;
           op.col_index = 5'(31 - (32'(count) - SQUARES));
           op.col_first = 32'(count) == SQUARES;
           op.col_last = 32'(count) == SQUARES + 31;
         end
         if (32'(count) >= SCALES) begin
+          op.bus = B_BUF;
+          op.bus_index = scale_row;
           op.col = CO_SCALE;
           op.col_index = scale_row;
           op.col_target = target;
@@ -973,11 +979,19 @@ module htd_seq #(
     end
   end
 
-  // Root shifts of the columns, for the inverse factor
-  logic [31:0][4:0] root_table;
+  // Clock of the sequencer state and commands, stopped in a stalled cycle
+  logic pipe_clk;
 
-  always_ff @(posedge clk) begin
-    if (!stall && phase == NARROW && count == 8'd0) begin
+  htd_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (!stall),
+    .scan_mode (scan_mode),
+    .gclk      (pipe_clk)
+  );
+
+  // Root shifts of the columns, for the inverse factor
+  always_ff @(posedge pipe_clk) begin
+    if (phase == NARROW && count == 8'd0) begin
       root_table[column] <= root_shift;
     end
   end
@@ -1020,7 +1034,7 @@ module htd_seq #(
   end
 
   // Sequencer state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= WAIT;
       slot <= '0;
@@ -1038,7 +1052,7 @@ module htd_seq #(
       clamped <= 1'b0;
       exponent <= '0;
       commit_taken_q <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       phase <= phase_next;
       slot <= slot_next;
       band <= band_next;
@@ -1073,56 +1087,54 @@ module htd_seq #(
   assign factor_clear = phase == START && count == 8'd0;
 
   // Command registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
       col_op <= CO_NONE;
       col_result <= 1'b0;
-    end else if (!stall) begin
+    end else begin
       cmd_valid <= op.valid;
       col_op <= op.col;
       col_result <= op.col_result;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      cmd_cond <= op.cond;
-      cmd_slot <= op.slot;
-      cmd_index <= op.index;
-      cmd_cidx <= op.cidx;
-      cmd_lane <= op.lane;
-      cmd_amode <= op.amode;
-      cmd_read <= op.read;
-      cmd_asel <= op.asel;
-      cmd_bsel <= op.bsel;
-      cmd_mul <= op.mul;
-      cmd_pshift <= op.pshift;
-      cmd_sub <= op.sub;
-      cmd_addend <= op.addend;
-      cmd_accwe <= op.accwe;
-      cmd_nshift <= op.nshift;
-      cmd_zadd <= op.zadd;
-      cmd_floor <= op.floor;
-      cmd_sat <= op.sat;
-      cmd_write <= op.write;
-      cmd_wralt <= op.wralt;
-      cmd_emit <= op.emit;
-      cmd_erow <= op.erow;
-      cmd_tag <= op.tag;
-      cmd_latch <= op.latch;
-      bus_source <= op.bus;
-      bus_index <= op.bus_index;
-      bus_const <= op.constant;
-      col_index <= op.col_index;
-      col_first <= op.col_first;
-      col_last <= op.col_last;
-      col_target <= op.col_target;
-      flag_stats_valid <= stats_valid;
-      flag_clamped <= clamped;
-      flag_resync <= pixel_resync;
-      flag_last <= pixel_last;
-    end
+  always_ff @(posedge pipe_clk) begin
+    cmd_cond <= op.cond;
+    cmd_slot <= op.slot;
+    cmd_index <= op.index;
+    cmd_cidx <= op.cidx;
+    cmd_lane <= op.lane;
+    cmd_amode <= op.amode;
+    cmd_read <= op.read;
+    cmd_asel <= op.asel;
+    cmd_bsel <= op.bsel;
+    cmd_mul <= op.mul;
+    cmd_pshift <= op.pshift;
+    cmd_sub <= op.sub;
+    cmd_addend <= op.addend;
+    cmd_accwe <= op.accwe;
+    cmd_nshift <= op.nshift;
+    cmd_zadd <= op.zadd;
+    cmd_floor <= op.floor;
+    cmd_sat <= op.sat;
+    cmd_write <= op.write;
+    cmd_wralt <= op.wralt;
+    cmd_emit <= op.emit;
+    cmd_erow <= op.erow;
+    cmd_tag <= op.tag;
+    cmd_latch <= op.latch;
+    bus_source <= op.bus;
+    bus_index <= op.bus_index;
+    bus_const <= op.constant;
+    col_index <= op.col_index;
+    col_first <= op.col_first;
+    col_last <= op.col_last;
+    col_target <= op.col_target;
+    flag_stats_valid <= stats_valid;
+    flag_clamped <= clamped;
+    flag_resync <= pixel_resync;
+    flag_last <= pixel_last;
   end
 
   // Cycle accounting
