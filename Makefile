@@ -52,9 +52,9 @@ $(FLOW)/floorplan.inputs: FORCE
 $(FLOW)/scan.inputs: FORCE
 	$(call stamp,$(FLOW)/floorplan.odb $(LAYOUT_SETTINGS) flow/scan.tcl)
 $(FLOW)/pdn.inputs: FORCE
-	$(call stamp,$(FLOW)/scan.odb $(LAYOUT_SETTINGS) flow/pdn.tcl)
+	$(call stamp,$(FLOW)/scan.odb $(LAYOUT_SETTINGS) flow/pdn.tcl flow/check_supply.tcl)
 $(FLOW)/place.inputs: FORCE
-	$(call stamp,$(FLOW)/pdn.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/place.tcl flow/stitch.tcl flow/check_macros.tcl)
+	$(call stamp,$(FLOW)/pdn.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/place.tcl flow/stitch.tcl flow/check_macros.tcl flow/check_supply.tcl)
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs $(FLOW)/synth.v
 $(FLOW)/scan.odb: $(FLOW)/scan.inputs $(FLOW)/floorplan.odb

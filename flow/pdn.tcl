@@ -27,20 +27,8 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Stop on any supply pin that is not on its net
-set block [ord::get_db_block]
-set open_pins 0
-foreach inst [$block getInsts] {
-    foreach pin [$inst getITerms] {
-        if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
-            puts "pdn: [$inst getName]/[[$pin getMTerm] getName] is not connected"
-            incr open_pins
-        }
-    }
-}
-if {$open_pins} {
-    error "pdn: $open_pins supply pins are not connected"
-}
+# Stop on any supply pin that is not on its net, or a grid in pieces
+source flow/check_supply.tcl
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 

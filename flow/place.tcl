@@ -42,8 +42,9 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength [$west getRegionInsts]] cells in the west column, [llength [$east getRegionInsts]] in the east column"
 
-# Hold each lane along its own bank's pin edge: the half of the channel that
-# the bank's pins face, and the half of the centre column beside the bank.
+# Hold each lane and its bank's registers along the bank's pin edge: the half
+# of the channel that the bank's pins face, and the half of the centre column
+# beside the bank.
 # Where the channels cross the centre column no region lies, which leaves
 # room for the top level's cells.
 set sram_boxes {}
@@ -65,6 +66,7 @@ foreach entry $sram_boxes {
     if {![regexp {g_bank\\?\[(\d+)\\?\]} [$sram getName] -> bank]} continue
     set lane_cells [get_cells "g_lane\\\[$bank\\\].u_lane.*"]
     if {![llength $lane_cells]} continue
+    set bank_cells [get_cells -filter "ref_name != $sram_master" "g_bank\\\[$bank\\\].u_bank.*"]
     set pins_down [expr {[$sram getOrient] eq "R0"}]
     set facing [expr {$pins_down ? [$core yMin] : [$core yMax]}]
     foreach other $sram_boxes {
@@ -82,11 +84,29 @@ foreach entry $sram_boxes {
     } else {
         odb::dbBox_create $region $centre_middle [$box yMin] [$box xMin] [$box yMax]
     }
-    foreach cell $lane_cells {
+    foreach cell [concat $lane_cells $bank_cells] {
         $region addInst [$block findInst [get_full_name $cell]]
     }
     lappend regions $region
-    puts "place: [llength $lane_cells] cells of lane $bank along the pin edge of [$sram getName]"
+    puts "place: [llength $lane_cells] cells of lane $bank and [llength $bank_cells] of its bank along the pin edge of [$sram getName]"
+
+    # Move the lane's stall replica from the score unit to the lane
+    foreach cell [get_cells "u_score.stall_lane\\\[$bank\\\]*"] {
+        set inst [$block findInst [get_full_name $cell]]
+        $east removeInst $inst
+        $region addInst $inst
+    }
+}
+
+# Move the west column's stall replica from the score unit to the west column
+set replicas [get_cells {u_score.stall_west* u_score.stall_lane*}]
+if {[llength $replicas] < 2} {
+    error "place: found [llength $replicas] stall replicas in the score unit"
+}
+foreach cell [get_cells {u_score.stall_west*}] {
+    set inst [$block findInst [get_full_name $cell]]
+    $east removeInst $inst
+    $west addInst $inst
 }
 
 # Place globally for timing, then free the regions so that repair and
@@ -110,7 +130,9 @@ improve_placement
 check_placement -verbose
 source flow/check_macros.tcl
 
-# Stop on an unconnected supply
+# Connect the supplies of new cells, and stop on an unconnected supply
+global_connect
+source flow/check_supply.tcl
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -20,7 +20,7 @@ set site_width 0.48
 set target_density 0.56
 set die_aspect 1.5
 set core_margin 7.56
-set sram_halo 10.08
+set sram_halo 20.16
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
