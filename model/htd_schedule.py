@@ -1,8 +1,7 @@
 """Lane schedule of the htd core, cycle by cycle."""
 
-# The sequencer issues at most one lane command, one operand bus selection and one collector
-# command a cycle. This module lists them for a scored pixel and for a factor update, in the
-# order and with the idle cycles of the RTL sequencer, so that the unstalled cycle count of a
+# Each cycle carries at most one lane command, one operand bus selection and one collector
+# command, listed with the idle cycles of the RTL sequencer, so that the unstalled count of a
 # block follows from the schedule itself.
 
 BANDS = 32
@@ -110,8 +109,6 @@ def collect(cop, index=0, first=0, last=0, result=0, target=0):
 
 
 # Scored pixel
-
-
 def pixel_cycles(lanes, first):
     """Row passes of one pixel and its matched-filter pass."""
     out = []
@@ -147,8 +144,6 @@ def pixel_cycles(lanes, first):
 
 
 # Factor update
-
-
 def copy_cycles(lanes):
     out = [cycle(mark="start"), cycle(), cycle()]
     for target in range(targets_per_lane(lanes)):
