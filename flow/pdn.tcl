@@ -13,10 +13,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails under TopMetal1 straps, which are the block's
-# supply pins and meet the chip grid on TopMetal2
+# supply pins and meet the chip grid on TopMetal2. Each strap reaches the
+# rails through a stack of vias that blocks Metal2 to Metal5 over every rail,
+# so the straps stand 151.2 um apart: at 75.6 um the stacks left 46 gcell
+# edges short of tracks after placement, at 151.2 um two.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 20.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 151.2 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid: Metal5 straps across the Metal4 supply pins, tied to TopMetal1

@@ -29,6 +29,9 @@ DENSITY_CEILING = 0.80
 STRAY_SHARE = 0.05
 STRAY_CELLS = 2
 
+# Share of a lane's cells that must lie in the area along its bank's pin edge
+LANE_SHARE = 0.90
+
 
 class Check:
     def __init__(self):
@@ -275,31 +278,36 @@ def main():
     check.expect(not strays, f"side-column units inside their columns, {STRAY_SHARE:.0%} of a unit's cells or {STRAY_CELLS} aside" +
                  "".join(f", {unit} has {count} outside" for unit, count in sorted(misplaced.items())))
 
-    # Each lane in the channel that its bank's pins face
-    lane_points = defaultdict(list)
+    # Each lane along its bank's pin edge: the half of the channel that the
+    # pins face, or the half of the centre column beside the bank
+    centre_left = max(b[2] for b in boxes.values() if b[0] == sram_x0)
+    centre_right = min(b[0] for b in boxes.values() if b[0] > sram_x0)
+    centre_middle = (centre_left + centre_right) / 2
+    lane_cells = defaultdict(list)
     for name, box in cells.items():
         match = re.match(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.", name)
         if match and box:
-            lane_points[int(match.group(1))].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
-    for lane in sorted(lane_points):
+            lane_cells[int(match.group(1))].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    for lane in sorted(lane_cells):
         bank = next((n for n in srams if re.search(rf"g_bank\\?\[{lane}\\?\]", n)), None)
-        points = lane_points[lane]
-        y = sum(p[1] for p in points) / len(points)
-        x = sum(p[0] for p in points) / len(points)
         if bank is None:
             check.expect(False, f"lane {lane} has no bank {lane}")
             continue
         box = boxes[bank]
-        flipped = srams[bank]["orient"] in ("FS", "S")
-        below = native_bottom != flipped
+        below = native_bottom != (srams[bank]["orient"] in ("FS", "S"))
         edge = box[1] if below else box[3]
         facing = [b[3] if below else b[1] for b in boxes.values()
                   if abs(b[0] - box[0]) < 1 and ((b[3] <= box[1]) if below else (b[1] >= box[3]))]
-        other = max(facing) if below and facing else min(facing) if facing else edge
-        inside = min(edge, other) < y < max(edge, other)
-        nearer = abs(y - edge) < abs(y - other)
-        check.expect(inside and nearer, f"lane {lane} centred at ({x:.0f}, {y:.0f}) um, {abs(y - edge):.0f} um from "
-                     f"bank {lane}'s pin edge and {abs(y - other):.0f} um from the facing row")
+        other = (max(facing) if below else min(facing)) if facing else (core[1] if below else core[3])
+        middle = (edge + other) / 2
+        west_side = box[2] <= centre_middle
+        areas = [(box[0], min(edge, middle), box[2], max(edge, middle)),
+                 (box[2], box[1], centre_middle, box[3]) if west_side else (centre_middle, box[1], box[0], box[3])]
+        points = lane_cells[lane]
+        inside = sum(1 for x, y in points if any(a[0] <= x <= a[2] and a[1] <= y <= a[3] for a in areas))
+        share = inside / len(points)
+        check.expect(share >= LANE_SHARE, f"lane {lane}: {share:.0%} of {len(points)} cells along bank {lane}'s pin edge "
+                     f"or beside the bank in the centre column")
 
     # Pins on their edges
     margin = 1.0
