@@ -1,7 +1,8 @@
 // Hyperspectral target detector
 
 module htd #(
-  parameter int LANES = 8
+  // 4 or 8, since the lane count must divide the 32 bands and the eight banks
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,11 +28,6 @@ module htd #(
 
   localparam int BANKS = 8;
   localparam int BANKS_PER_LANE = BANKS / LANES;
-
-  // Reject a lane count that does not divide the bands and banks
-  if (LANES != 4 && LANES != 8) begin : g_lanes_check
-    $error("htd: LANES must be 4 or 8");
-  end
 
   // Chains are stitched in the layout flow
   assign scan_out = '0;

@@ -208,7 +208,9 @@ module htd_score #(
   assign level = 3'(scr_valid) + 3'(spare_valid) + 3'(capture_valid) + 3'(pair_valid) + 3'(res_valid);
   assign stall_next = !ready_registered && level >= 3'(STALL_LEVEL);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The replicas gate the SRAM enables, so they clear on a clock edge only:
+  // an asynchronous clear could move an enable inside an SRAM setup window.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall_lane <= '0;
       stall_west <= 1'b0;

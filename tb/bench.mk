@@ -36,7 +36,7 @@ bench-build: $(BENCH_BINARY)
 $(BENCH_BINARY): $(BENCH_TB) $(BENCH_RTL) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building with Verilator ($(words $(BENCH_RTL)) RTL files)"
-	$(BENCH_PIN) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	$(BENCH_PIN) verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--top-module htd_tb -Mdir $(BENCH_DIR)/obj --build-jobs $(BENCH_JOBS) -o htd_tb \
 		$(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
