@@ -5,7 +5,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place image ci-flow eqcheck early floorplan-check model-test signoff-function test versions FORCE
 
-LANES ?= 8
+# The RTL's own LANES unless one is given here
+LANES ?=
 WIDE_CPUS ?= 7-14
 WIDE_THREADS ?= 8
 NARROW_CPUS ?= 11-14
@@ -39,27 +40,28 @@ endef
 $(FLOW)/synth.inputs: FORCE
 	$(call stamp,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
 $(FLOW)/synth.v: $(FLOW)/synth.inputs
-	@echo "synth: LANES=$(LANES), $(words $(RTL_FILES)) RTL files"
+	@echo "synth: LANES=$(or $(LANES),as in the RTL), $(words $(RTL_FILES)) RTL files"
 	rm -rf $(FLOW)/synth_stages
 	SDC=$(FUNC_SDC) THREADS=$(WIDE_THREADS) $(SYNTHESIZE) > $(FLOW)/synth.log 2>&1 || { tail -20 $(FLOW)/synth.log; exit 1; }
 	$(LOG_CHECK) synthesis $(FLOW)/synth.log
 	python3 scripts/cell_counts.py $@ --liberty $(STDCELL_SLOW_LIB) --output $(FLOW)/synth_units.rpt
 synth: $(FLOW)/synth.v
 
-# Layout stages, each from the checkpoint before it
-$(FLOW)/floorplan.inputs: FORCE
+# Layout stages, each from the checkpoint before it. A stamp is taken once
+# the stage before has been brought up to date, so that it sees the new file.
+$(FLOW)/floorplan.inputs: $(FLOW)/synth.v FORCE
 	$(call stamp,$(FLOW)/synth.v $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/check_macros.tcl)
-$(FLOW)/scan.inputs: FORCE
+$(FLOW)/scan.inputs: $(FLOW)/floorplan.odb FORCE
 	$(call stamp,$(FLOW)/floorplan.odb $(LAYOUT_SETTINGS) flow/scan.tcl)
-$(FLOW)/pdn.inputs: FORCE
+$(FLOW)/pdn.inputs: $(FLOW)/scan.odb FORCE
 	$(call stamp,$(FLOW)/scan.odb $(LAYOUT_SETTINGS) flow/pdn.tcl flow/check_supply.tcl)
-$(FLOW)/place.inputs: FORCE
+$(FLOW)/place.inputs: $(FLOW)/pdn.odb FORCE
 	$(call stamp,$(FLOW)/pdn.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/place.tcl flow/stitch.tcl flow/check_macros.tcl flow/check_supply.tcl)
 
-$(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs $(FLOW)/synth.v
-$(FLOW)/scan.odb: $(FLOW)/scan.inputs $(FLOW)/floorplan.odb
-$(FLOW)/pdn.odb: $(FLOW)/pdn.inputs $(FLOW)/scan.odb
-$(FLOW)/placed.odb: $(FLOW)/place.inputs $(FLOW)/pdn.odb
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
+$(FLOW)/scan.odb: $(FLOW)/scan.inputs
+$(FLOW)/pdn.odb: $(FLOW)/pdn.inputs
+$(FLOW)/placed.odb: $(FLOW)/place.inputs
 $(FLOW)/floorplan.odb $(FLOW)/scan.odb $(FLOW)/pdn.odb $(FLOW)/placed.odb:
 	@echo "layout: $(basename $(@F)) stage"
 	$(RUN_LAYOUT) flow/$(patsubst placed,place,$(basename $(@F))).tcl > $(basename $@).log 2>&1 \
@@ -80,22 +82,24 @@ image: $(FLOW)/placed.png
 ci-flow: place
 
 # Equivalence of the placed netlist with the RTL
-$(FLOW)/eqcheck.inputs: FORCE
+$(FLOW)/eqcheck.inputs: $(FLOW)/placed.odb FORCE
 	$(call stamp,$(FLOW)/placed.odb $(RTL_FILES) $(EQUIVALENCE_JOB) tools/eqcheck/netlist_copy.py,LANES=$(LANES))
-$(FLOW)/eqcheck.pass: $(FLOW)/eqcheck.inputs $(FLOW)/placed.odb
+$(FLOW)/eqcheck.pass: $(FLOW)/eqcheck.inputs
 	$(run_equivalence)
 eqcheck: $(FLOW)/eqcheck.pass
 
 # Constraints of every mode on the placed layout
-$(FLOW)/early.inputs: FORCE
-	$(call stamp,$(FLOW)/placed.odb $(FUNC_SDC) $(SHIFT_SDC) signoff/htd.toml signoff/htd.limits.toml design.json)
-$(FLOW)/early.pass: $(FLOW)/early.inputs $(FLOW)/placed.odb
+$(FLOW)/early.inputs: $(FLOW)/placed.odb FORCE
+	$(call stamp,$(FLOW)/placed.def $(FUNC_SDC) $(SHIFT_SDC) signoff/htd.toml signoff/htd.limits.toml design.json)
+$(FLOW)/early.pass: $(FLOW)/early.inputs
 	taskset -c $(NARROW_CPUS) signoff run signoff/htd.toml --early $(FLOW)/placed.def 2>&1 | tee $(FLOW)/early.log
 	touch $@
 early: $(FLOW)/early.pass
 
 # Floorplan and scan targets on the placed layout
-$(FLOW)/floorplan-check.pass: $(FLOW)/placed.odb scripts/check_floorplan.py $(LAYOUT_SETTINGS)
+$(FLOW)/floorplan-check.inputs: $(FLOW)/placed.odb FORCE
+	$(call stamp,$(FLOW)/placed.def scripts/check_floorplan.py scripts/cell_counts.py $(LAYOUT_SETTINGS) signoff/htd.limits.toml)
+$(FLOW)/floorplan-check.pass: $(FLOW)/floorplan-check.inputs
 	python3 scripts/check_floorplan.py $(FLOW)/placed.def --settings $(LAYOUT_SETTINGS) \
 		--report $(FLOW)/floorplan_check.rpt
 	touch $@

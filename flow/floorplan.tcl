@@ -104,7 +104,10 @@ if {$centre_width < 3 * $sram_halo || $channel_height < 3 * $sram_halo} {
 
 # Place the SRAMs in four rows of two around the centre column. Each lane
 # channel lies between a row with its pins down and a row with its pins up,
-# and the two middle rows stand back to back.
+# and the two middle rows stand back to back. Banks 0 to 3 face the north
+# channel and 4 to 7 the south one; each pair of banks faces itself across
+# one side of its channel, so that a lane that owns two banks holds a
+# quarter of the channel, and one that owns a single bank half of that.
 set left_x [expr {$core_x0 + $west_width}]
 set right_x [expr {$left_x + $sram_width + $centre_width}]
 set row_y [list \
@@ -117,8 +120,8 @@ foreach inst $srams {
     if {![regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank]} {
         error "floorplan: no bank index in [$inst getName]"
     }
-    set row [expr {$bank / 2}]
-    set x [expr {$bank % 2 ? $right_x : $left_x}]
+    set row [expr {2 * ($bank / 4) + $bank % 2}]
+    set x [expr {($bank / 2) % 2 ? $right_x : $left_x}]
     place_macro -macro_name [$inst getName] -location [list $x [lindex $row_y $row]] \
         -orientation [lindex $row_orient $row] -exact
     $inst setPlacementStatus FIRM

@@ -42,60 +42,69 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength [$west getRegionInsts]] cells in the west column, [llength [$east getRegionInsts]] in the east column"
 
-# Hold each lane and its bank's registers along the bank's pin edge: the half
-# of the channel that the bank's pins face, and the half of the centre column
-# beside the bank.
-# Where the channels cross the centre column no region lies, which leaves
-# room for the top level's cells.
+# Hold each lane and its banks' registers along the banks' pin edges: the
+# half of the channel that each bank's pins face, and the half of the centre
+# column beside each bank. Where the channels cross the centre column no
+# region lies, which leaves room for the top level's cells.
 set sram_boxes {}
 foreach inst [get_cells -filter "ref_name == $sram_master" *] {
     set sram [$block findInst [get_full_name $inst]]
-    lappend sram_boxes [list $sram [$sram getBBox]]
+    if {![regexp {g_bank\\?\[(\d+)\\?\]} [$sram getName] -> bank]} {
+        error "place: no bank index in [$sram getName]"
+    }
+    dict set sram_boxes $bank [list $sram [$sram getBBox]]
 }
 set centre_x0 [$core xMin]
 set centre_x1 [$core xMax]
-foreach entry $sram_boxes {
+dict for {bank entry} $sram_boxes {
     set box [lindex $entry 1]
     if {[$box xMin] > $sram_x0} { set centre_x1 [expr {min($centre_x1, [$box xMin])}] }
     if {[$box xMax] < $sram_x1} { set centre_x0 [expr {max($centre_x0, [$box xMax])}] }
 }
 set centre_middle [expr {($centre_x0 + $centre_x1) / 2}]
+set lanes 0
+while {[llength [get_cells -quiet "g_lane\\\[$lanes\\\].u_lane.*"]]} {
+    incr lanes
+}
+if {$lanes == 0 || [dict size $sram_boxes] % $lanes} {
+    error "place: $lanes lanes for [dict size $sram_boxes] banks"
+}
+set banks_per_lane [expr {[dict size $sram_boxes] / $lanes}]
 set regions [list $west $east]
-foreach entry $sram_boxes {
-    lassign $entry sram box
-    if {![regexp {g_bank\\?\[(\d+)\\?\]} [$sram getName] -> bank]} continue
-    set lane_cells [get_cells "g_lane\\\[$bank\\\].u_lane.*"]
-    if {![llength $lane_cells]} continue
-    set bank_cells [get_cells -filter "ref_name != $sram_master" "g_bank\\\[$bank\\\].u_bank.*"]
-    set pins_down [expr {[$sram getOrient] eq "R0"}]
-    set facing [expr {$pins_down ? [$core yMin] : [$core yMax]}]
-    foreach other $sram_boxes {
-        set other_box [lindex $other 1]
-        if {[$other_box xMin] != [$box xMin]} continue
-        if {$pins_down && [$other_box yMax] <= [$box yMin]} { set facing [expr {max($facing, [$other_box yMax])}] }
-        if {!$pins_down && [$other_box yMin] >= [$box yMax]} { set facing [expr {min($facing, [$other_box yMin])}] }
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set region [odb::dbRegion_create $block lane_$lane]
+    set members [get_cells "g_lane\\\[$lane\\\].u_lane.* u_score.stall_lane\\\[$lane\\\]*"]
+    for {set bank [expr {$lane * $banks_per_lane}]} {$bank < ($lane + 1) * $banks_per_lane} {incr bank} {
+        lassign [dict get $sram_boxes $bank] sram box
+        set pins_down [expr {[$sram getOrient] eq "R0"}]
+        set facing [expr {$pins_down ? [$core yMin] : [$core yMax]}]
+        dict for {other other_entry} $sram_boxes {
+            set other_box [lindex $other_entry 1]
+            if {[$other_box xMin] != [$box xMin]} continue
+            if {$pins_down && [$other_box yMax] <= [$box yMin]} { set facing [expr {max($facing, [$other_box yMax])}] }
+            if {!$pins_down && [$other_box yMin] >= [$box yMax]} { set facing [expr {min($facing, [$other_box yMin])}] }
+        }
+        set pin_edge [expr {$pins_down ? [$box yMin] : [$box yMax]}]
+        set channel_middle [expr {($pin_edge + $facing) / 2}]
+        odb::dbBox_create $region [$box xMin] [expr {min($pin_edge, $channel_middle)}] [$box xMax] [expr {max($pin_edge, $channel_middle)}]
+        if {[$box xMax] <= $centre_middle} {
+            odb::dbBox_create $region [$box xMax] [$box yMin] $centre_middle [$box yMax]
+        } else {
+            odb::dbBox_create $region $centre_middle [$box yMin] [$box xMin] [$box yMax]
+        }
+        set members [concat $members [get_cells -filter "ref_name != $sram_master" "g_bank\\\[$bank\\\].u_bank.*"]]
     }
-    set pin_edge [expr {$pins_down ? [$box yMin] : [$box yMax]}]
-    set channel_middle [expr {($pin_edge + $facing) / 2}]
-    set region [odb::dbRegion_create $block lane_$bank]
-    odb::dbBox_create $region [$box xMin] [expr {min($pin_edge, $channel_middle)}] [$box xMax] [expr {max($pin_edge, $channel_middle)}]
-    if {[$box xMax] <= $centre_middle} {
-        odb::dbBox_create $region [$box xMax] [$box yMin] $centre_middle [$box yMax]
-    } else {
-        odb::dbBox_create $region $centre_middle [$box yMin] [$box xMin] [$box yMax]
-    }
-    foreach cell [concat $lane_cells $bank_cells] {
-        $region addInst [$block findInst [get_full_name $cell]]
-    }
-    lappend regions $region
-    puts "place: [llength $lane_cells] cells of lane $bank and [llength $bank_cells] of its bank along the pin edge of [$sram getName]"
 
-    # Move the lane's stall replica from the score unit to the lane
-    foreach cell [get_cells "u_score.stall_lane\\\[$bank\\\]*"] {
+    # Take the lane's stall replica from the score unit into the lane
+    foreach cell $members {
         set inst [$block findInst [get_full_name $cell]]
-        $east removeInst $inst
+        if {[$inst getRegion] ne "NULL"} {
+            [$inst getRegion] removeInst $inst
+        }
         $region addInst $inst
     }
+    lappend regions $region
+    puts "place: [llength $members] cells of lane $lane and its banks along the banks' pin edges"
 }
 
 # Move the west column's stall replica from the score unit to the west column
@@ -124,7 +133,21 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
-# Legalize
+# Legalize, and keep the paths as the netlist gives them, ahead of any
+# timing repair
+detailed_placement
+estimate_parasitics -placement
+with_output_to_variable unrepaired {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+}
+report_checks -path_delay max -group_path_count 300 -sort_by_slack -format end > $flow_dir/place_ends_unrepaired.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 \
+    > $flow_dir/place_paths_unrepaired.rpt
+
+# Repair setup, since repair_design buffers long nets for slew alone and can
+# leave a near load at the end of a far tree
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -143,6 +166,7 @@ with_output_to_variable summary {
     report_tns -digits 3
     report_design_area
 }
+set summary "before timing repair\n$unrepaired\nafter timing repair\n$summary"
 puts $summary
 set report [open $flow_dir/place_summary.rpt w]
 puts $report $summary

@@ -212,10 +212,13 @@ def main():
         for name in sorted(rows[y]):
             flipped = srams[name]["orient"] in ("FS", "S")
             facing = "down" if native_bottom != flipped else "up"
-            bank = re.search(r"g_bank\\?\[(\d+)\\?\]", name)
-            bank_row = int(bank.group(1)) // 2 if bank else -1
-            check.expect(facing == expected[index] and bank_row == index,
-                         f"{name} in row {index + 1} ({srams[name]['orient']}), pins {facing}, bank row {bank_row + 1}")
+            bank = int(re.search(r"g_bank\\?\[(\d+)\\?\]", name).group(1))
+            bank_row = 2 * (bank // 4) + bank % 2
+            bank_side = "east" if (bank // 2) % 2 else "west"
+            side = "east" if boxes[name][0] > min(b[0] for b in boxes.values()) else "west"
+            check.expect(facing == expected[index] and bank_row == index and side == bank_side,
+                         f"{name} in row {index + 1} on the {side} ({srams[name]['orient']}), pins {facing}, "
+                         f"planned row {bank_row + 1} on the {bank_side}")
     if len(ordered) == 4:
         top, second, third, bottom = (boxes[rows[y][0]] for y in ordered)
         check.expect(abs(top[3] - core[3]) < 0.01, "top SRAM row at the north core edge")
@@ -278,8 +281,9 @@ def main():
     check.expect(not strays, f"side-column units inside their columns, {STRAY_SHARE:.0%} of a unit's cells or {STRAY_CELLS} aside" +
                  "".join(f", {unit} has {count} outside" for unit, count in sorted(misplaced.items())))
 
-    # Each lane along its bank's pin edge: the half of the channel that the
-    # pins face, or the half of the centre column beside the bank
+    # Each lane along its banks' pin edges: the half of the channel that the
+    # pins of each of its banks face, or the half of the centre column beside
+    # each of its banks
     centre_left = max(b[2] for b in boxes.values() if b[0] == sram_x0)
     centre_right = min(b[0] for b in boxes.values() if b[0] > sram_x0)
     centre_middle = (centre_left + centre_right) / 2
@@ -288,26 +292,27 @@ def main():
         match = re.match(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.", name)
         if match and box:
             lane_cells[int(match.group(1))].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    bank_of = {int(re.search(r"g_bank\\?\[(\d+)\\?\]", n).group(1)): n for n in srams}
+    banks_per_lane = len(bank_of) // max(1, len(lane_cells))
     for lane in sorted(lane_cells):
-        bank = next((n for n in srams if re.search(rf"g_bank\\?\[{lane}\\?\]", n)), None)
-        if bank is None:
-            check.expect(False, f"lane {lane} has no bank {lane}")
-            continue
-        box = boxes[bank]
-        below = native_bottom != (srams[bank]["orient"] in ("FS", "S"))
-        edge = box[1] if below else box[3]
-        facing = [b[3] if below else b[1] for b in boxes.values()
-                  if abs(b[0] - box[0]) < 1 and ((b[3] <= box[1]) if below else (b[1] >= box[3]))]
-        other = (max(facing) if below else min(facing)) if facing else (core[1] if below else core[3])
-        middle = (edge + other) / 2
-        west_side = box[2] <= centre_middle
-        areas = [(box[0], min(edge, middle), box[2], max(edge, middle)),
-                 (box[2], box[1], centre_middle, box[3]) if west_side else (centre_middle, box[1], box[0], box[3])]
+        areas = []
+        for bank in range(lane * banks_per_lane, (lane + 1) * banks_per_lane):
+            box = boxes[bank_of[bank]]
+            below = native_bottom != (srams[bank_of[bank]]["orient"] in ("FS", "S"))
+            edge = box[1] if below else box[3]
+            facing = [b[3] if below else b[1] for b in boxes.values()
+                      if abs(b[0] - box[0]) < 1 and ((b[3] <= box[1]) if below else (b[1] >= box[3]))]
+            other = (max(facing) if below else min(facing)) if facing else (core[1] if below else core[3])
+            middle = (edge + other) / 2
+            areas.append((box[0], min(edge, middle), box[2], max(edge, middle)))
+            areas.append((box[2], box[1], centre_middle, box[3]) if box[2] <= centre_middle
+                         else (centre_middle, box[1], box[0], box[3]))
         points = lane_cells[lane]
         inside = sum(1 for x, y in points if any(a[0] <= x <= a[2] and a[1] <= y <= a[3] for a in areas))
         share = inside / len(points)
-        check.expect(share >= LANE_SHARE, f"lane {lane}: {share:.0%} of {len(points)} cells along bank {lane}'s pin edge "
-                     f"or beside the bank in the centre column")
+        banks = ", ".join(str(b) for b in range(lane * banks_per_lane, (lane + 1) * banks_per_lane))
+        check.expect(share >= LANE_SHARE, f"lane {lane}: {share:.0%} of {len(points)} cells along the pin edges "
+                     f"of bank {banks} or beside them in the centre column")
 
     # Pins on their edges
     margin = 1.0
