@@ -23,7 +23,12 @@ set_design_rules -same_polarity
 # Keep every module so that cell names carry their unit, but optimise across
 set_keep_hierarchy -all -across
 
-read_rtl -top htd -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+# Take the RTL's own lane count unless one is given
+if {$::env(LANES) ne ""} {
+    read_rtl -top htd -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+} else {
+    read_rtl -top htd {*}$::env(RTL_FILES)
+}
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SDC)
 
 set_thread_count $::env(THREADS)

@@ -7,7 +7,7 @@ SYNTHESIZE = taskset -c $(WIDE_CPUS) gatesyn tools/synth.tcl
 RUN_LAYOUT = taskset -c $(WIDE_CPUS) laypnr -threads $(WIDE_THREADS) -exit
 
 # Equivalence of the placed netlist with the RTL
-REFERENCE = taskset -c $(NARROW_CPUS) gatesyn ref --top htd -G LANES=$(LANES) \
+REFERENCE = taskset -c $(NARROW_CPUS) gatesyn ref --top htd $(if $(LANES),-G LANES=$(LANES)) \
 	--lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out
 RUN_EQUIVALENCE = taskset -c $(NARROW_CPUS) eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck/job.yaml
