@@ -9,13 +9,10 @@ Synthesis
 ---------
 
 Synthesis gave 78,993 cells with 11,222 registers, 2.3 times the planned
-32,000. Its estimate of the layout met the clock with 0.25 ns to spare, the
-latest path running through the lane multiplier::
-
-    Note: [FLOW-040] 78993 cells, 11222 of them registers, area 2362614.1; the clock of 8.33 ns
-          is met with 0.25 ns to spare
-    Path from g_lane[4].u_lane/operand[48]$_DFFE_PP_/Q to g_lane[4].u_lane/multiply_low[21]$_DFFE_PP_/D:
-          starts at 0.000, arrives at 7.599, is needed at 7.852, slack 0.253
+32,000. Its estimate of the layout met the clock with 0.25 ns to spare. The
+latest path ran through the lane multiplier, from
+``g_lane[4].u_lane.operand[48]`` to ``multiply_low[21]``, 38 cells deep and
+arriving at 7.599 ns against 7.852 ns.
 
 The count per unit, without buffers and ties, from ``scripts/cell_counts.py``:
 
@@ -86,13 +83,10 @@ Placement
 ---------
 
 The first placement missed by 1.98 ns on one path. The score unit's stall
-replica for the west column stood with the score unit in the east column, and
-its net crossed the die to the collector's enables::
-
-    Startpoint: u_score.stall_west$_DFF_PP0_
-    Endpoint: u_collect.narrow_value[21]$_DFFE_PP_
-    ... 18 repair inverters and buffers, slews up to 1.14 ns ...
-                                    -1.976   slack (VIOLATED)
+replica for the west column (``u_score.stall_west``) stood with the score unit
+in the east column, and its net crossed the die to the collector's enables
+(``u_collect.narrow_value[21]``) through 18 repair inverters and buffers with
+slews up to 1.14 ns.
 
 Placement now takes each stall replica to the region of the logic that it
 freezes. The next worst path ran from a lane's result register over about a

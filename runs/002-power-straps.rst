@@ -5,11 +5,8 @@ RTL commit c408440, which gates the core's register groups and trims the lane,
 gave 59,980 cells with 10,806 registers at eight lanes, and a core of
 2213.28 x 1470.42 um. Placement (``make place``, flow commit 2ad1415) met setup
 by 0.688 ns, but the global route after it left 46 gcell edges short of tracks,
-all of them on Metal1, and 21% of the die above what detailed routing can fill::
-
-    [WARNING GRT-9012] 21% of the die asks for more than detailed routing can fill, up to 177%
-    near (720.0, 1267.2) um. With 16977 tracks over 115% and 46 gcell edges short of free
-    tracks (1.3 tracks a crowded gcell), it is unlikely to close
+all of them on Metal1; 21% of the die asked for more than detailed routing can
+fill, up to 177% near (720, 1267) um.
 
 The short edges lined up in columns, such as x = 777.6 um from y = 302 to
 446 um, under the TopMetal1 straps. Each strap reaches the Metal1 rails through
