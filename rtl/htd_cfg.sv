@@ -86,18 +86,26 @@ module htd_cfg #(
   end
 
   // Write registers
+  logic [23:0] threshold [8];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      thresholds <= {8{24'h7FFFFF}};
+      for (int index = 0; index < 8; index++) begin
+        threshold[index] <= 24'h7FFFFF;
+      end
       loading <= 17'h00040;
     end else if (register_write) begin
       if (is_threshold) begin
-        thresholds[24*frame_addr[2:0] +: 24] <= frame_data;
+        threshold[frame_addr[2:0]] <= frame_data;
       end
       if (frame_addr == ADDR_LOADING) begin
         loading <= frame_data[16:0];
       end
     end
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_threshold
+    assign thresholds[24*index +: 24] = threshold[index];
   end
 
   // Set commit on any write, clear when the copy starts
@@ -117,7 +125,7 @@ module htd_cfg #(
   always_comb begin
     read_data = 24'd0;
     if (is_threshold) begin
-      read_data = thresholds[24*frame_addr[2:0] +: 24];
+      read_data = threshold[frame_addr[2:0]];
     end
     case (frame_addr)
       ADDR_LOADING: read_data = {7'd0, loading};
