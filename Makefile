@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place image ci-flow eqcheck early floorplan-check model-test signoff-function test versions FORCE
+.PHONY: all synth floorplan scan pdn place image ci-flow equivalence early floorplan-check model-test signoff-function test versions FORCE
 
 # The RTL's own LANES unless one is given here
 LANES ?=
@@ -82,11 +82,11 @@ image: $(FLOW)/placed.png
 ci-flow: place
 
 # Equivalence of the placed netlist with the RTL
-$(FLOW)/eqcheck.inputs: $(FLOW)/placed.odb FORCE
-	$(call stamp,$(FLOW)/placed.odb $(RTL_FILES) $(EQUIVALENCE_JOB) tools/eqcheck/netlist_copy.py,LANES=$(LANES))
-$(FLOW)/eqcheck.pass: $(FLOW)/eqcheck.inputs
+$(FLOW)/equivalence.inputs: $(FLOW)/placed.odb FORCE
+	$(call stamp,$(FLOW)/placed.odb $(RTL_FILES) $(EQUIVALENCE_FILES),LANES=$(LANES))
+$(FLOW)/equivalence.pass: $(FLOW)/equivalence.inputs
 	$(run_equivalence)
-eqcheck: $(FLOW)/eqcheck.pass
+equivalence: $(FLOW)/equivalence.pass
 
 # Constraints of every mode on the placed layout
 $(FLOW)/early.inputs: $(FLOW)/placed.odb FORCE
@@ -115,7 +115,7 @@ signoff-function:
 	signoff run signoff/htd.toml --only $(SIGNOFF_FUNCTION)
 
 # Continuous integration: every step runs, and the count of passes and failures closes the log
-TEST_STEPS := model-test signoff-function ci-flow eqcheck early floorplan-check
+TEST_STEPS := model-test signoff-function ci-flow equivalence early floorplan-check
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
