@@ -11,6 +11,7 @@ REFERENCE = taskset -c $(NARROW_CPUS) gatesyn ref --top htd $(if $(LANES),-G LAN
 	--lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out
 RUN_EQUIVALENCE = taskset -c $(NARROW_CPUS) eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck/job.yaml
+EQUIVALENCE_FILES = $(EQUIVALENCE_JOB) tools/eqcheck/netlist_copy.py
 
 # Messages that stop a stage
 LOG_CHECK = python3 tools/check_log.py
