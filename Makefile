@@ -109,10 +109,11 @@ floorplan-check: $(FLOW)/floorplan-check.pass
 model-test:
 	python3 -m pytest -q model
 
-# Function checks of the sign-off that need only the sources
-SIGNOFF_FUNCTION ?= lock,design,bench
+# Function checks of the sign-off that need only the sources; the testbench
+# passes, so its mutants run too
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 signoff-function:
-	signoff run signoff/htd.toml --only $(SIGNOFF_FUNCTION)
+	taskset -c $(NARROW_CPUS) signoff run signoff/htd.toml --only $(SIGNOFF_FUNCTION)
 
 # Continuous integration: every step runs, and the count of passes and failures closes the log
 TEST_STEPS := model-test signoff-function ci-flow equivalence early floorplan-check
