@@ -11,6 +11,8 @@ from htd_model import BANDS, PIXELS, TARGETS, Detector, Event
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 FULL_SCALE = 4095
+QUEUE_END = 120
+TAIL = 16
 WAVELENGTHS = [400.0 + 600.0 * band / (BANDS - 1) for band in range(BANDS)]
 
 
@@ -133,6 +135,7 @@ class Case:
         self.beats = []
         self.events = []
         self.threshold_events = []
+        self.queued = []
 
     def event(self, kind, write=False, address=0, data=0):
         event = Event(len(self.beats), kind, write, address, data)
@@ -167,11 +170,32 @@ class Case:
             self.write(model.THRESHOLD_BASE + k, 0 if thresholds is None else thresholds[k] & 0xFFFFFF)
 
     def configure(self, targets, loading=0x40):
-        self.load_signatures(targets)
-        self.set_thresholds()
-        self.write(model.LOADING, loading)
-        self.write(model.COMMIT, 1)
-        self.read(model.COMMIT)
+        """Queue the signatures, thresholds, loading and a commit for the first block to carry."""
+        for k, target in enumerate(targets):
+            for band, value in enumerate(target):
+                self.queue(True, (k << 5) | band, value)
+        for k in range(TARGETS):
+            self.queue(True, model.THRESHOLD_BASE + k, 0)
+        self.queue(True, model.LOADING, loading)
+        self.queue(True, model.COMMIT, 1)
+        self.queue(False, model.COMMIT)
+
+    def queue(self, write, address, data=0):
+        self.queued.append((write, address, data))
+
+    # The ring takes longer for a frame than the lanes for a pixel, so the configuration
+    # runs beside the first block, which has no statistics, rather than ahead of it.
+    def send_queued(self, p):
+        """Send the queued frames evenly over pixels p to QUEUE_END - 1 of a block."""
+        if not self.queued or p >= QUEUE_END:
+            return
+        count = -(-len(self.queued) // (QUEUE_END - p))
+        for write, address, data in self.queued[:count]:
+            if write:
+                self.write(address, data)
+            else:
+                self.read(address)
+        del self.queued[:count]
 
     def sync(self):
         self.beats.append(([0] * 4, True, True))
@@ -183,11 +207,14 @@ class Case:
 
     def send_block(self, pixels, hook=None):
         for p, pixel in enumerate(pixels):
+            self.send_queued(p)
             if hook is not None:
                 hook(self, p)
             self.send_pixel(pixel, last=p == PIXELS - 1)
 
     def simulate(self):
+        if self.queued:
+            raise ValueError("%s: %d queued frames were never sent" % (self.name, len(self.queued)))
         detector = Detector()
         output = detector.run(self.beats, self.events)
         return detector, output
@@ -234,11 +261,11 @@ def case_smoke():
     case = Case("smoke")
     scene = Scene(101)
     case.configure(scene.targets)
-    case.read(model.THRESHOLD_BASE + 3)
-    case.read(model.LOADING)
+    case.queue(False, model.THRESHOLD_BASE + 3)
+    case.queue(False, model.LOADING)
     case.sync()
     case.send_block(scene.block())
-    case.send_block(scene.block(), hook=lambda c, p: p == 20 and (c.read(model.STATUS), c.read(model.BLOCKS)))
+    case.send_block(scene.block()[:24], hook=lambda c, p: p == 20 and (c.read(model.STATUS), c.read(model.BLOCKS)))
     case.tune_thresholds(QUANTILES)
     return case
 
@@ -248,7 +275,7 @@ def case_workload():
     scene = Scene(202, noise=16.0)
     case.configure(scene.targets, loading=0x30)
     case.sync()
-    for number in range(5):
+    for number in range(4):
         def hook(c, p, number=number):
             if number == 3 and p == 40:
                 c.read(model.STATUS)
@@ -258,6 +285,9 @@ def case_workload():
     return case
 
 
+RESET_PIXEL = 12
+
+
 def case_reset_core():
     case = Case("reset_core")
     scene = Scene(303)
@@ -265,9 +295,9 @@ def case_reset_core():
     case.sync()
     case.send_block(scene.block())
     interrupted = scene.block()
-    for p in range(40):
+    for p in range(RESET_PIXEL):
         case.send_pixel(interrupted[p], last=False)
-    case.send_pixel(interrupted[40], upto=3)
+    case.send_pixel(interrupted[RESET_PIXEL], upto=3)
 
     # reset in mid-pixel, then check the reset values
     case.core_reset()
@@ -279,11 +309,11 @@ def case_reset_core():
 
     # the sensor carries on with its block, which is discarded through its eob
     for beat in range(3, 8):
-        case.beats.append((interrupted[40][4 * beat:4 * beat + 4], beat == 7, False))
-    for p in range(41, PIXELS):
+        case.beats.append((interrupted[RESET_PIXEL][4 * beat:4 * beat + 4], beat == 7, False))
+    for p in range(RESET_PIXEL + 1, PIXELS):
         case.send_pixel(interrupted[p], last=p == PIXELS - 1)
     case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
     case.tune_thresholds(QUANTILES)
     return case
 
@@ -300,14 +330,16 @@ def case_reset_ring():
             c.read(model.THRESHOLD_BASE + 5)
             c.read(model.LOADING)
     case.send_block(scene.block(), hook=hook)
-    case.send_block(scene.block(), hook=lambda c, p: p == 30 and (c.ring_reset(), c.read(model.STATUS)))
+    case.send_block(scene.block()[:40], hook=lambda c, p: p == 30 and (c.ring_reset(), c.read(model.STATUS)))
     case.tune_thresholds(QUANTILES)
     return case
 
 
-def misframed_block(case, pixels, bad_pixel, bad_beat, eop, eob):
+def misframed_block(case, pixels, bad_pixel, bad_beat, eop, eob, hook=None):
     """Send a block whose beat bad_beat of pixel bad_pixel carries the given flags."""
     for p, pixel in enumerate(pixels):
+        if hook is not None:
+            hook(case, p)
         for beat in range(8):
             flags = (beat == 7, beat == 7 and p == PIXELS - 1)
             if (p, beat) == (bad_pixel, bad_beat):
@@ -321,9 +353,9 @@ def case_frame_eop():
     case.configure(scene.targets)
     case.sync()
     case.send_block(scene.block())
-    misframed_block(case, scene.block(), 50, 3, True, False)
+    misframed_block(case, scene.block(), 12, 3, True, False)
     case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.FRAMING), c.read(model.BLOCKS)))
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
     case.tune_thresholds(QUANTILES)
     return case
 
@@ -336,9 +368,13 @@ def case_frame_eob():
     case.send_block(scene.block())
 
     # the misplaced eob ends discard at once, and the rest of the block misframes again
-    misframed_block(case, scene.block(), 70, 5, False, True)
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.FRAMING))
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
+    misframed_block(case, scene.block(), 12, 5, False, True)
+
+    # An early eob on a pixel's last beat also ends the block at once. The sensor starts the next
+    # block straight away, so its first pixel waits behind the abort token.
+    misframed_block(case, scene.block()[:21], 20, 7, True, True, hook=lambda c, p: p == 10 and c.read(model.FRAMING))
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.FRAMING), c.read(model.BLOCKS)))
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
     case.tune_thresholds(QUANTILES)
     return case
 
@@ -350,14 +386,18 @@ def case_reload():
     case.sync()
     case.send_block(scene.block())
 
-    # reload every staged word in block 2, some after the commit
+    # reload every staged word in block 2, about half of them after the commit
     fresh = signatures(3600.0)
     fresh = [list(reversed(fresh[k])) if k % 2 else fresh[k] for k in range(TARGETS)]
     words = [(k, band) for k in range(TARGETS) for band in range(BANDS)]
+    first = 4
+    span = QUEUE_END - first
 
     def hook(c, p):
-        if 4 <= p < 4 + 64:
-            for k, band in words[4 * (p - 4):4 * (p - 4) + 4]:
+        if first <= p < QUEUE_END:
+            start = len(words) * (p - first) // span
+            end = len(words) * (p + 1 - first) // span
+            for k, band in words[start:end]:
                 c.write((k << 5) | band, fresh[k][band])
         if p == 60:
             c.drain()
@@ -367,7 +407,7 @@ def case_reload():
             c.read(model.COMMIT)
     case.send_block(scene.block(), hook=hook)
     scene.targets = fresh
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.COMMIT))
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.COMMIT))
     case.tune_thresholds(QUANTILES)
     return case
 
@@ -386,7 +426,7 @@ def case_bright():
     case.send_block(bright_block())
     case.send_block(bright_block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
     case.send_block(flat_block([FULL_SCALE] * BANDS), hook=lambda c, p: p == 10 and c.read(model.STATUS))
-    case.send_block(bright_block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.send_block(bright_block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
     case.tune_thresholds(QUANTILES)
     return case
 
@@ -400,7 +440,7 @@ def case_flat():
     case.send_block(flat_block([clip12(v) for v in scene.endmembers[0]]))
     case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
     saturated = [[clip12(2.5 * v) for v in x] for x in scene.block()]
-    case.send_block(saturated, hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.send_block(saturated[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
     case.tune_thresholds(QUANTILES)
     return case
 
@@ -454,7 +494,7 @@ def case_scale():
     case.send_block(first)
     case.send_block(second, hook=lambda c, p: p == 10 and c.read(model.STATUS))
     case.send_block(first_scaled, hook=lambda c, p: p == 64 and c.write(model.LOADING, SCALE_LOADING * 9))
-    case.send_block(second_scaled, hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.send_block(second_scaled[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
     case.tune_thresholds(QUANTILES)
     return case
 

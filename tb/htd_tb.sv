@@ -146,6 +146,8 @@ module htd_tb;
   // ring master
   realtime ring_aligned_at = -1.0;
   realtime core_aligned_at = -1.0;
+  realtime core_edge_at = -1.0;
+  realtime ring_edge_at = -1.0;
   bit ring_busy = 1'b0;
   bit pending_valid = 1'b0;
   logic [35:0] pending_response = '0;
@@ -277,6 +279,7 @@ module htd_tb;
   task automatic run_core_clock();
     forever begin
       #(period_ns / 2.0) clk = ~clk;
+      if (clk) core_edge_at = $realtime;
     end
   endtask
 
@@ -286,6 +289,7 @@ module htd_tb;
     forever begin
       jitter = (real'(draw(clock_random, 301)) - 150.0) / 1000.0;
       ring_clk = 1'b1;
+      ring_edge_at = $realtime;
       #(20.0 + jitter);
       jitter = (real'(draw(clock_random, 301)) - 150.0) / 1000.0;
       ring_clk = 1'b0;
@@ -603,9 +607,22 @@ module htd_tb;
 
   task automatic apply_core_reset(input int index, input bit present);
     logic [23:0] data;
+    logic [35:0] previous;
     int hold;
     ring_acquire();
     ring_flush();
+
+    // Hand the core a threshold write just before the reset, which must answer it with the core-in-reset bit
+    if (test_name == "reset_core") begin
+      ring_shift_frame({2'b01, ADDR_THRESHOLD0, ~threshold_written[0]}, previous);
+      ring_update = 1'b1;
+      ring_align();
+      ring_update = 1'b0;
+      pending_valid = 1'b1;
+      pending_response = {2'b11, ADDR_THRESHOLD0, 24'd0};
+      pending_what = "threshold write in progress at a core reset";
+      ring_accesses = ring_accesses + 1;
+    end
     core_align();
     #(period_ns * (0.05 + 0.2 * real'(draw(sample_random, 1000)) / 1000.0));
     rst_n = 1'b0;
@@ -652,6 +669,7 @@ module htd_tb;
     end
     beat_presented = present;
     if (test_name == "reset_core") begin
+      repeat (RESPONSE_WAIT) ring_align();
       ring_read(ADDR_IDENT, 1'b1, data);
       if (data !== 24'd0) fail($sformatf("ring read during core reset returned data %06h", data));
       else $display("[%0t] ring read during core reset answered core in reset", $time);
@@ -682,17 +700,43 @@ module htd_tb;
     ring_aligned_at = $realtime;
   endtask
 
-  // Reset the ring shortly after an update: the write lands whole or not at all.
-  task automatic reset_after_update(input logic [23:0] value);
+  // Time from a moment to the next rising edge of the core clock
+  function automatic real core_edge_gap(input realtime moment);
+    real since;
+    since = moment - core_edge_at;
+    while (since >= period_ns) since = since - period_ns;
+    return period_ns - since;
+  endfunction
+
+  // Reset the ring shortly after an update: the write lands whole or not at all. With early set, the reset
+  // comes before any core clock edge has sampled the request where the phase of the clocks allows it, and
+  // otherwise just after the first such edge, so that the core takes a request that is then withdrawn.
+  task automatic reset_after_update(input logic [23:0] value, input bit early);
     logic [23:0] other;
     logic [23:0] data;
     logic [35:0] previous;
-    other = value ^ 24'h0F3C5A;
+    realtime taken_at;
+    other = value ^ (early ? 24'h0F3C5A : 24'h30C3A5);
     ring_shift_frame({2'b01, ADDR_THRESHOLD0, other}, previous);
+
+    // The two clocks keep nearly the same phase for many cycles, so wait for a ring edge at least 2 ns
+    // ahead of a core edge
+    if (early)
+      for (int tries = 0; tries < 5 && core_edge_gap(ring_edge_at + 40.0) < 2.0; tries++) ring_align();
     ring_update = 1'b1;
-    ring_align();
+    @(posedge ring_clk);
+    taken_at = $realtime;
+    #(0.5);
     ring_update = 1'b0;
-    #(12.0 - RING_DRIVE_NS);
+    if (core_edge_at > taken_at) begin
+      $display("[%0t] ring reset after the first core edge that sampled the update", $time);
+    end else if (early && core_edge_at + period_ns - $realtime > 1.0) begin
+      $display("[%0t] ring reset before any core edge sampled the update", $time);
+    end else begin
+      @(posedge clk);
+      #(1.0);
+      $display("[%0t] ring reset 1 ns after the first core edge that sampled the update", $time);
+    end
     ring_rst_n = 1'b0;
     repeat (3) ring_align();
     release_ring_reset();
@@ -701,8 +745,8 @@ module htd_tb;
     if (data !== value && data !== other)
       fail($sformatf("ring reset after an update left threshold 0 at %06h, expected %06h or %06h", data, value,
                      other));
-    else if (data == other) $display("[%0t] ring reset 12 ns after an update: the write landed whole", $time);
-    else $display("[%0t] ring reset 12 ns after an update: the write was dropped whole", $time);
+    else if (data == other) $display("[%0t] ring reset after an update: the write landed whole", $time);
+    else $display("[%0t] ring reset after an update: the write was dropped whole", $time);
     if (data !== value) begin
       ring_write(ADDR_THRESHOLD0, value);
       ring_flush();
@@ -721,7 +765,10 @@ module htd_tb;
     int cut;
     ring_acquire();
     ring_read(ADDR_THRESHOLD0, 1'b0, value);
-    if (test_name == "reset_ring") reset_after_update(value);
+    if (test_name == "reset_ring") begin
+      reset_after_update(value, 1'b1);
+      reset_after_update(value, 1'b0);
+    end
 
     cut = 1 + draw(ring_random, 35);
     for (int i = 0; i < cut; i++) begin
