@@ -26,6 +26,7 @@ LAYOUT_SETTINGS := flow/settings.tcl
 
 include tools/tools.mk
 include $(wildcard tb/*.mk) $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+include $(wildcard flow/*.mk)
 
 all: place image
 
