@@ -355,7 +355,10 @@ def case_frame_eop():
     case.send_block(scene.block())
     misframed_block(case, scene.block(), 12, 3, True, False)
     case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.FRAMING), c.read(model.BLOCKS)))
-    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
+
+    # A misplaced eop in the first pixel, with statistics valid, leaves no pixel to abort
+    misframed_block(case, scene.block(), 0, 3, True, False)
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.FRAMING)))
     case.tune_thresholds(QUANTILES)
     return case
 
@@ -373,7 +376,7 @@ def case_frame_eob():
     # An early eob on a pixel's last beat also ends the block at once. The sensor starts the next
     # block straight away, so its first pixel waits behind the abort token.
     misframed_block(case, scene.block()[:21], 20, 7, True, True, hook=lambda c, p: p == 10 and c.read(model.FRAMING))
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.FRAMING), c.read(model.BLOCKS)))
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.FRAMING)))
     case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
     case.tune_thresholds(QUANTILES)
     return case
