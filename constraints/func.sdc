@@ -63,8 +63,12 @@ set_output_delay {*}$ring_arrival -min 0.0 [get_ports ring_out]
 # Scan ports, north
 set_input_delay {*}$core_arrival -max 18.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_arrival -max 18.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_arrival -min 0.0 [get_ports {scan_out[*]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_arrival -max 18.0 $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
+# Chain 7 ends in the ring domain, so its output counts from the ring clock.
+set_output_delay {*}$ring_arrival -max 18.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[7]}]
 # Scan enable is held at 0, so no flip-flop selects its scan input and the
 # chain heads never sample scan_in. Setup is checked in scan_shift, hold here.
 set_false_path -setup -from [get_ports {scan_in[*]}]

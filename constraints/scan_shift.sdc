@@ -40,7 +40,7 @@ set ring_arrival [at_mean_arrival ring_clk]
 set core_inputs [get_ports {rst_n smp_valid smp_data[*] smp_eop smp_eob scr_ready scan_en scan_in[*]}]
 set_input_delay {*}$core_arrival -max 18.0 $core_inputs
 set_input_delay {*}$core_arrival -min 0.0 $core_inputs
-set core_outputs [get_ports {smp_ready scr_valid scr_data[*] scan_out[*]}]
+set core_outputs [get_ports {smp_ready scr_valid scr_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_arrival -max 18.0 $core_outputs
 set_output_delay {*}$core_arrival -min 0.0 $core_outputs
 
@@ -48,5 +48,7 @@ set_output_delay {*}$core_arrival -min 0.0 $core_outputs
 set ring_inputs [get_ports {ring_rst_n ring_in ring_shift ring_update}]
 set_input_delay {*}$ring_arrival -max 18.0 $ring_inputs
 set_input_delay {*}$ring_arrival -min 0.0 $ring_inputs
-set_output_delay {*}$ring_arrival -max 18.0 [get_ports ring_out]
-set_output_delay {*}$ring_arrival -min 0.0 [get_ports ring_out]
+# Chain 7 ends in the ring domain, so scan_out[7] counts from the ring clock.
+set ring_outputs [get_ports {ring_out scan_out[7]}]
+set_output_delay {*}$ring_arrival -max 18.0 $ring_outputs
+set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
