@@ -130,7 +130,7 @@ module htd_cfg #(
     case (frame_addr)
       ADDR_LOADING: read_data = {7'd0, loading};
       ADDR_COMMIT:  read_data = {23'd0, commit_pending};
-      ADDR_STATUS:  read_data = {14'd0, discarding, exponent, 2'd0, clamped, stats_valid};
+      ADDR_STATUS:  read_data = {14'd0, discarding, exponent & {5{stats_valid}}, 2'd0, clamped && stats_valid, stats_valid};
       ADDR_FRAMING: read_data = framing_count;
       ADDR_CYCLES:  read_data = block_cycles;
       ADDR_STALLS:  read_data = stall_cycles;

@@ -1078,6 +1078,13 @@ module htd_seq #(
         clamped <= factor_clamped;
         exponent <= factor_exponent;
       end
+
+      // A framing error in a block's first pixel sends no abort token, so
+      // the resynchronized pixel clears the statistics itself. It can start
+      // in the cycle in which a factor update ends, so it comes last.
+      if (unit_start && pix_resync) begin
+        stats_valid <= 1'b0;
+      end
     end
   end
 
