@@ -146,8 +146,10 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanou
     > $flow_dir/place_paths_unrepaired.rpt
 
 # Repair setup, since repair_design buffers long nets for slew alone and can
-# leave a near load at the end of a far tree
-repair_timing -setup
+# leave a near load at the end of a far tree. The repair sizes and buffers
+# but keeps the logic as synthesized: cones that it rebuilt took the
+# equivalence proof past half an hour on the multipliers and squarers.
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement -verbose
