@@ -19,11 +19,14 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Overflow Cells     Core (mm2)
 2a    c408440   8     placed   +0.688    0.000     46       59,980    3.254       `Power straps and congestion`_
 2b    c408440   8     placed   +0.688    0.000     2        59,980    3.254       `Power straps and congestion`_
 3     18cebcd   4     placed   +0.835    0.000     0        45,131    2.835       `Four lanes`_
+4     35d0621   4     placed   +0.831    0.000     0        44,946    2.835       `Equivalence time`_
 ===== ========= ===== ======== ========= ========= ======== ========= =========== ====================================
 
-Cells are synthesis's count with buffers and ties, before layout. Run 3 repairs
-setup after legalization; runs 1 and 2 stop at the electrical repair.
+Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
+repair setup after legalization, run 4 without rebuilding logic; runs 1 and 2
+stop at the electrical repair.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
 .. _Four lanes: 003-four-lanes.rst
+.. _Equivalence time: 004-equivalence-time.rst
