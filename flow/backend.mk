@@ -1,0 +1,58 @@
+# Clock tree, routing and finish
+
+.PHONY: cts route eco finish gds signoff signoff-layout
+
+# Each stage starts from the checkpoint before it
+$(FLOW)/cts.inputs: $(FLOW)/placed.odb FORCE
+	$(call stamp,$(FLOW)/placed.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/scenes.tcl flow/cts.tcl \
+		flow/check_macros.tcl flow/check_supply.tcl)
+$(FLOW)/route.inputs: $(FLOW)/cts.odb FORCE
+	$(call stamp,$(FLOW)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/scenes.tcl flow/route.tcl \
+		flow/check_supply.tcl)
+$(FLOW)/eco.inputs: $(FLOW)/routed.odb FORCE
+	$(call stamp,$(FLOW)/routed.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/scenes.tcl flow/eco.tcl)
+$(FLOW)/finish.inputs: $(FLOW)/eco.odb FORCE
+	$(call stamp,$(FLOW)/eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/scenes.tcl flow/finish.tcl \
+		flow/check_macros.tcl flow/check_supply.tcl)
+
+$(FLOW)/cts.odb: $(FLOW)/cts.inputs
+$(FLOW)/routed.odb: $(FLOW)/route.inputs
+$(FLOW)/eco.odb: $(FLOW)/eco.inputs
+$(FLOW)/final.odb: $(FLOW)/finish.inputs
+$(FLOW)/cts.odb $(FLOW)/routed.odb $(FLOW)/eco.odb $(FLOW)/final.odb:
+	@echo "layout: $(basename $(@F)) stage"
+	$(RUN_LAYOUT) flow/$(patsubst routed,route,$(patsubst final,finish,$(basename $(@F)))).tcl \
+		> $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	$(LOG_CHECK) layout $(basename $@).log
+
+# Picture of each stage, drawn by OpenROAD from its DEF
+$(FLOW)/cts.png $(FLOW)/routed.png $(FLOW)/final.png: $(FLOW)/%.png: $(FLOW)/%.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/$*.def IMAGE_PNG=$@ \
+		taskset -c $(NARROW_CPUS) openroad -exit -no_init flow/image.tcl > $(FLOW)/$*_image.log 2>&1
+
+cts: $(FLOW)/cts.odb $(FLOW)/cts.png
+route: $(FLOW)/routed.odb $(FLOW)/routed.png
+eco: $(FLOW)/eco.odb
+finish: $(FLOW)/final.odb $(FLOW)/final.png
+
+# GDS: the routed DEF streamed by KLayout, with the kit's layouts of the
+# cells and of the SRAM in place of their abstracts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_NAME := RM_IHPSG13_2P_512x32_c2_bm_bist
+STREAM_VIEWS := --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	--lef $(KIT)/sg13g2_sram/lef/$(SRAM_NAME).lef \
+	--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(SRAM_NAME).gds
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/stream_gds.py
+	@echo "layout: GDS"
+	taskset -c $(NARROW_CPUS) $(PYTHON_EXE) flow/stream_gds.py --def $(FLOW)/final.def $(STREAM_VIEWS) \
+		--output $@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+	tail -1 $(FLOW)/gds.log
+gds: $(FLOW)/final.gds
+
+# Sign-off of the whole block, and of timing and limits alone between layouts
+signoff: $(FLOW)/final.gds
+	taskset -c $(WIDE_CPUS) signoff run signoff/htd.toml -j $(WIDE_THREADS)
+SIGNOFF_LAYOUT ?= slack,electrical,clocks
+signoff-layout: $(FLOW)/final.gds
+	taskset -c $(WIDE_CPUS) signoff run signoff/htd.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/be -j $(WIDE_THREADS)
