@@ -1,0 +1,247 @@
+Hopsack-HTD detector specification
+==================================
+
+The detector ``htd`` is the on-board target detector of a push-broom
+hyperspectral imager. It takes pixels of 32 bands from the sensor
+interface, keeps the statistics of each block of 128 pixels, and scores
+every pixel with the statistics of the block before it. Each score beat
+carries the RX anomaly distance, the best of eight matched-filter scores,
+its target index and eight threshold flags, so that the downlink needs to
+carry only cut-outs.
+
+The block is one flat level on IHP SG13G2, clocked at 120 MHz, with eight
+RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs. The sensor interface is its
+western neighbour and the downlink formatter its eastern one. What is
+seen at the ports and registers is given in the Interface document, and
+every rounding step in the Arithmetic document.
+
+Data flow
+---------
+
+Pixels arrive on the sample port at four bands a beat, eight beats a
+pixel. The sample stage fills one half of a double-buffered pixel register
+while the other half is broadcast, one band a cycle, to every lane over
+the operand bus. Each lane owns one bank and one multiply-accumulate unit.
+Results leave the lanes on the result bus to the collector beside the
+operand bus source, so that values computed by one lane can be broadcast
+to all lanes in the next pass. The score unit at the east edge forms the
+output beat and holds the output queue.
+
+=======================  ===============  =======  ==================================================
+unit                     module           count    function
+=======================  ===============  =======  ==================================================
+sample stage             ``htd_sample``   1        beat framing, double-buffered pixel register
+lane                     ``htd_lane``     LANES    18x18 signed multiply, 40-bit accumulate, bank access
+bank                     ``htd_bank``     8        wrapper of one 512x32 two-port SRAM
+collector                ``htd_collect``  1        result bus merge, operand bus source, RX sum
+factor unit              ``htd_factor``   1        block-end finalize, Cholesky, inversion, targets
+reciprocal square root   ``htd_rsqrt``    1        serial 1/sqrt for pivots and target norms
+score unit               ``htd_score``    1        flags, best score, output queue, stall source
+sequencer                ``htd_seq``      1        pass schedule, bank addresses, block counters
+configuration ring       ``htd_ring``     1        ring-clock shift segment and handshake
+configuration registers  ``htd_cfg``      1        thresholds, loading, commit, status, counters
+wrappers                 ``htd_sync``,    
+                         ``htd_reset_sync``,
+                         ``htd_clock_gate``        kit cells and synchronizers
+=======================  ===============  =======  ==================================================
+
+LANES is the one sizing parameter. It must divide 32, so it is 4 or 8, and
+the block is built with 8. The bank count stays at eight.
+
+Arithmetic
+----------
+
+The number formats and every narrowing are given in the Arithmetic
+document. In short, the banks hold the raw sums of a block exactly, and at
+block end the factor unit forms 16384 times the covariance exactly,
+normalizes it to 18-bit signed under an even block exponent, factors it
+with reciprocal diagonals, inverts the factor and whitens and normalizes
+the eight targets. Nothing after the reciprocal square root unit divides.
+Every narrowing rounds half to even and saturates, and the Python model
+(``model/htd_model.py``) is the reference for every bit of every beat.
+
+The factor keeps reciprocal diagonals, as in the Cholesky and matrix
+solver units of "Visual Inertial Odometry At the Edge: A Hardware-Software
+Co-design Approach for Ultra-low Latency and Power" (section III), so
+that both the inversion and the scoring multiply where they would
+otherwise divide. The inversion computes several columns of the inverse
+in parallel in the same way as that paper's column compute blocks.
+
+Stall
+-----
+
+The score port's ready is registered at the east edge. The stall is
+itself a register, computed from that registered ready and the level of
+the output queue, and is replicated once a lane, once for the west
+column and once for the east column. Every replica is loaded from the
+same next-state term, so all of them change in the same cycle. A stalled
+cycle freezes every pipeline register, every bank enable and every clock
+gate enable of the core, so that a stalled cycle adds exactly one cycle to
+the block.
+
+The two port ends stay outside the freeze. The output queue and the
+``scr_*`` registers pop on the live ``scr_valid`` and ``scr_ready``, and
+the registered ready feeds only the stall term. The sample stage keeps
+accepting beats into the half that it is filling, and ``smp_ready``
+follows the free space of that half. A beat is therefore never lost or
+taken twice at either port.
+
+The output queue holds two beats, the ``scr_data`` register and one
+spare. The stall asserts when the registered ready is low and the queue,
+its two forming stages and an arriving result together hold two beats.
+A beat can then only enter at that level if the port was ready two
+cycles earlier, in which case a queued beat has left, so the level never
+exceeds two. This needs results to arrive at least three cycles apart,
+and the core produces at most one every 32 cycles. The queue's overflow
+assertion and the spacing assertion run in every simulation, and a
+k-induction proof of the queue at spacings of 3 and 32 was run during
+development.
+
+Clocks, resets and modes
+------------------------
+
+=================  =======  ================================================  =========================================
+name               kind     value                                             notes
+=================  =======  ================================================  =========================================
+``clk``            clock    8.333 ns (120 MHz) in ``func``, 40 ns in          every core register and every SRAM port
+                            ``scan_shift``
+``ring_clk``       clock    40 ns (25 MHz), asynchronous to ``clk``           ring segment and its side of the handshake
+``rst_n``          reset    low, asynchronous assert, synchronous release     core domain, through ``htd_reset_sync``
+``ring_rst_n``     reset    low, asynchronous assert, synchronous release     ring domain, through ``htd_reset_sync``
+``func``           mode     ``scan_mode`` = 0, ``scan_en`` = 0                functional operation
+``scan_shift``     mode     ``scan_mode`` = 1, both clocks 40 ns              eight scan chains
+=================  =======  ================================================  =========================================
+
+A core reset alone clears the core state, empties the output queue and
+sets every configuration register to its reset value. Bank contents are
+kept, so the staged and live signatures survive, but the first block
+after a core reset is scored with no statistics. The sensor interface is
+not reset with the core, so after a core reset the sample stage discards
+beats up to and including the next beat with ``smp_eob`` and starts a new
+block there. ``smp_ready`` and ``scr_valid`` are low while the core is in
+reset, so no transfer is accepted then.
+
+A ring reset alone clears the ring segment and its request, and never
+produces a partial write in the core. The request and acknowledge between
+the two domains are level signals of a four-phase handshake. The core
+takes the held frame only on a new request, and the ring side never
+changes the held frame while its request is high. A frame requested
+before a ring reset is therefore written whole or not at all. While the
+core is in reset, or until it has seen the request low after its reset,
+the ring answers an update at once with the core-in-reset bit.
+
+Registers that the SRAMs or the other clock domain sample have no
+asynchronous clear: the SRAM address, data and write registers, the held
+ring frame and the response data register. The SRAM enables are cleared
+on a clock edge by a reset that asserts synchronously, so that a reset
+edge never falls inside an SRAM write window. Every synchronizer has two
+stages and stands behind ``htd_sync``.
+
+Lanes and banks
+---------------
+
+Lane l owns, in every group of 2 x LANES rows, the rows g 2L + l and
+g 2L + 2L - 1 - l, so that the row lengths of every lane add up to the
+same count. With the four lanes that are built, lane l owns the eight
+rows l, 7 - l, 8 + l, 15 - l, 16 + l, 23 - l, 24 + l and 31 - l (132
+words of every triangle), the band sums of those rows, and targets l and
+l + 4. It owns banks 2l and 2l + 1. With eight lanes a lane owns four
+rows, one bank and one target.
+
+The lane's word address has ten bits at four lanes, and bit 9 selects its
+second bank. Every region holds the lane's rows packed, row after row in
+the order of the lane's row slots.
+
+============  =============================================================
+words         contents (four lanes)
+============  =============================================================
+0-131         factor rows, packed: S, then A, then N and Lq in place; the
+              diagonal word holds g(j)
+160-291       inverse factor rows Mq, each in its own format; the diagonal
+              word holds rne(g(i), 2)
+320-327       band sum of each row slot's row; after the Cholesky, that
+              row's shift z(i)
+384-447       live signatures of targets l and l + 4 (band j at +j, +32)
+448-511       staged signatures of targets l and l + 4
+512-575       whitened targets wn of targets l and l + 4, in the second bank
+============  =============================================================
+
+The covariance sums and the inverse factor have one copy each, not the
+ping-pong pair named in the requirements, because the factor update never
+overlaps streaming in this schedule. The first pixel of a block writes
+its products and bands instead of adding them, so a copy never carries an
+earlier block's data, and the inverse factor is rewritten only between
+the last pixel of one block and the first pixel of the next.
+
+The lane pipeline runs from issue to bank write in seven cycles. The
+sequencer's command register is cycle t. The lane's issue register and
+the bank's address register hold the command in t+1, and the SRAM reads
+at the end of t+1. The read register, directly under the SRAM's output
+pins, feeds the multiplier in t+3. The partial products are registered at
+the end of t+3, the carry-save accumulate and 40-bit add at the end of
+t+4, and the narrowing shift at the end of t+5. Rounding and saturation
+load the bank's write register and the result bus at the end of t+6, and
+the bank writes at the end of t+7. A result reaches the collector in t+8.
+
+Schedule
+--------
+
+The sequencer issues at most one lane command, one operand bus selection
+and one collector command a cycle. ``model/htd_schedule.py`` lists that
+command stream for a scored pixel and for a factor update, with the idle
+cycles of the RTL, and the unstalled count of a block follows from it.
+
+Each pixel takes one row pass for each row slot, longest row first, and a
+matched-filter pass. A row pass sweeps the bands downward from the
+longest row of that slot, so that each lane starts its row when its own
+band arrives. Each band takes two cycles: one updates the covariance sum
+x(r) x(j) and one accumulates the whitening row Mq(r, j) v(j). One more
+cycle a pass updates the band sum. The whitened rows return over the
+result bus to the collector, which broadcasts them in the matched-filter
+pass. There lane l forms the scores of its targets and the collector
+squares each y for RX.
+
+At block end the factor update runs on the lanes:
+
+* commit copy: the staged signatures are copied to the live copy if a
+  commit is pending, in a phase of fixed length either way, so that the
+  unstalled count is a constant;
+* finalize: band sums, the loaded diagonals and the exponent, then every
+  entry normalized from four partial products;
+* Cholesky, left-looking by column: the row j of L is broadcast, every
+  lane forms its rows' sums, the owner of row j narrows the pivot for the
+  reciprocal square root unit, and the column is narrowed and scaled once
+  the root returns;
+* inverse factor, row-oriented from M L = I: the columns of L are
+  broadcast from column 30 down to 0, and every lane forms its own rows;
+* targets: each live target is whitened like a pixel, its norm formed in
+  the collector, and the scaled target written to its lane's bank.
+
+=========================  ============  ============
+phase                      four lanes    eight lanes
+=========================  ============  ============
+pixel (row passes + MF)    360           196
+128 pixels                 46,080        25,088
+commit copy                67            35
+finalize                   664           384
+Cholesky                   3,152         2,360
+inverse factor             2,180         1,438
+targets                    1,912         1,400
+factor update              7,975         5,617
+block, unstalled           54,055        30,705
+=========================  ============  ============
+
+The block with eight lanes meets the limit of 32,000 cycles, and the block
+with four lanes keeps the block cycles times the lane count at 216,220,
+under the limit of 256,000. At 120 MHz four lanes take 450 us a block
+(0.28 Mpixel/s) and eight lanes 256 us (0.50 Mpixel/s). The Cholesky
+waits the reciprocal square root unit's worst case of 24 cycles on every
+column, and the unit takes 21.
+
+Lane count
+----------
+
+The first synthesis, at eight lanes, gave 56,365 cells without buffers
+and ties, against an estimate of 32,000. Four lanes gave 42,364, which is
+nearer the estimate, so the block is built with four lanes. Both lane
+counts pass every bench run. The bench runs at four lanes in CI.
