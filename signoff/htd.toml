@@ -1,4 +1,4 @@
-include = "signoff/htd.limits.toml"
+include = ["signoff/htd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
