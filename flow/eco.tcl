@@ -31,7 +31,8 @@ if {[regexp {\(VIOLATED\)} $limits]} {
 # drops the router's patches from the database in memory.
 if {$missed} {
     remove_fillers
-    repair_routed_timing -hold_margin 0.05 -extract_args $extraction -route_args {-droute_end_iter 64}
+    repair_routed_timing -hold_margin 0.05 -extract_args $extraction -repair_args {-skip_pin_swap} \
+        -route_args {-droute_end_iter 64}
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     write_db $flow_dir/eco.odb

@@ -43,9 +43,11 @@ proc scene_summary {} {
 }
 
 # Repair setup, then hold with 0.1 ns in hand, which the SRAM inputs need at
-# sign-off. Delay cells are allowed for hold alone.
+# sign-off. Delay cells are allowed for hold alone. The setup repair sizes and
+# buffers but keeps the synthesized logic, as placement does, so that the
+# equivalence proof of the routed netlist stays short.
 proc repair_setup_hold {} {
-    repair_timing -setup
+    repair_timing -setup -skip_pin_swap
     set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 0.1
