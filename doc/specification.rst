@@ -245,3 +245,87 @@ The first synthesis, at eight lanes, gave 56,365 cells without buffers
 and ties, against an estimate of 32,000. Four lanes gave 42,364, which is
 nearer the estimate, so the block is built with four lanes. Both lane
 counts pass every bench run. The bench runs at four lanes in CI.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, sized so that the standard cells of the
+synthesized netlist, with every flip-flop counted as its scan equivalent,
+fill 56% of the core area less the eight SRAMs. ``flow/floorplan.tcl``
+computes it from the netlist and prints it. For the netlist of RTL commit
+35d0621:
+
+====================================  ================================
+item                                  value
+====================================  ================================
+standard cells, flip-flops as scan    903,606 um2
+eight SRAMs (685.49 x 219.77 um)      1,205,201 um2
+core area at 56%                      1,205,201 + 903,606 / 0.56
+                                      = 2,818,783 um2
+core, rounded to rows and sites       2065.92 x 1372.14 um
+                                      (2,834,731 um2, 55.5%)
+die, with a margin of two rows        2081.28 x 1387.26 um (2.887 mm2)
+====================================  ================================
+
+The SRAMs stand in four rows of two. The top row is at the north core edge
+with its pins down, and the second row has its pins up, so that the
+channel between them holds lanes 0 and 1. The third and fourth rows mirror
+this about the middle for lanes 2 and 3, and the second and third rows
+stand back to back. A lane's two banks are one above the other on one side
+of the centre column, both facing the lane's quarter of the channel, and
+the lane's read and write registers sit under their pins. A centre column
+splits the two SRAMs of every row. Each SRAM keeps a halo of 20.16 um.
+
+The west column holds the sample stage, the operand bus source, the
+collector, the sequencer, the factor unit and the reciprocal square root
+unit. The east column holds the score unit and the stall source, with the
+ring and configuration registers at its north end. Each column is sized
+from its own cells at the density of the whole, which gives:
+
+==============  ==========  ===============  ===============  =========
+region          width um    cells um2        rows um2         density
+==============  ==========  ===============  ===============  =========
+west column     391.7       328,806          517,931          0.635
+lanes           189.0       537,282          774,019          0.694
+east column     114.2       86,200           137,245          0.628
+==============  ==========  ===============  ===============  =========
+
+(Densities after placement and repair, from ``make floorplan-check`` on
+the same netlist.) Each channel is 246.5 um high. The sample pins are on
+the west edge at the height of the operand bus source, the score pins on
+the east edge, and the ring, reset, clock and scan pins on the north edge
+above the side columns.
+
+Signals route on Metal1 to TopMetal1. TopMetal2 stays empty for the chip
+grid. The grid has Metal1 rails, Metal5 horizontal straps over every SRAM
+that cross its Metal4 supply pins, and TopMetal1 vertical straps, 4 um
+wide in pairs every 151.2 um, which are the block's supply pins. At a
+pitch of 75.6 um the via stacks under the straps left 46 gcell edges short
+of tracks after placement, and at 151.2 um two.
+
+Clocking
+--------
+
+The clock tree of ``clk`` reaches every register, every clock gate and
+the sixteen SRAM clock pins, with leaves of at most eight sinks, since the
+kit's Liberty limits every net to a fanout of eight. Each SRAM is clocked
+from the same branch as its bank's clock gates, ahead of the lane read
+registers that capture its data, so the read register's clock never
+arrives early against the SRAM's. The tree of ``ring_clk`` serves the ring
+segment and its side of the handshake. ``scan_en`` has its own buffer
+tree. The constraints are read again once the tree is built, so that the
+port budgets count from the tree's mean arrival.
+
+The block is one flat level, so there is no hierarchy to time flat: the
+sign-off's timing of this level is the flat timing.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains, balanced
+within one flip-flop and stitched by placement. Clock gates are the kit's
+gate with a test enable, driven by ``scan_mode``. In ``scan_mode`` the
+reset synchronizers pass the reset ports through. The ring-domain
+flip-flops form the tail of chain 7 behind a lockup latch, and both clocks
+run at 25 MHz in shift. No chain ends at a synchronizer's first stage. The
+SRAM enables are held off while ``scan_en`` is high.
