@@ -23,9 +23,11 @@ estimate_parasitics -global_routing
 set global [scene_summary]
 puts "global route\n$global"
 
-# Repair limits, setup and hold on the global routes
+# Repair limits, setup and hold on the global routes. Slew and load keep a
+# fifth of each limit in hand, since sign-off's extraction and derates read a
+# long net's slew about a tenth slower than the estimate here.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_setup_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/route_congestion_repaired.rpt
