@@ -3,30 +3,38 @@ Runs
 
 Each row is one run of the flow on a committed RTL, from ``make place`` unless
 the notes say otherwise. Setup slack is at the slow corner (1.08 V, 125 C) with
-the 5% derates and the 250 ps uncertainty, on wires estimated from the
-placement and with ideal clocks, so hold is not judged before the clock tree.
-Overflow counts the gcell edges short of tracks after a global route of the
-placed design. No run has been routed, so no DRC count exists yet. Cell area
-counts the standard cells with flip-flops as placed (scan).
+the 5% derates and the 250 ps uncertainty. Placed runs are timed on wires
+estimated from the placement and with ideal clocks, so hold is not judged
+before the clock tree. Routed runs are timed on extracted wires with the tree
+propagated, and their hold column is the worst of both modes at the slow and
+the fast corner (1.32 V, -40 C). Overflow counts the gcell edges short of
+tracks after a global route, and DRC the router's markers after detailed
+routing. Cell area counts the standard cells with flip-flops as placed (scan).
 
-===== ========= ===== ======== ========= ========= ======== ========= =========== ====================================
-Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Overflow Cells     Core (mm2)  Record
-===== ========= ===== ======== ========= ========= ======== ========= =========== ====================================
-1a    4635d30   8     placed   -1.976    -19.572   --       78,993    3.579       `First synthesis and placement`_
-1b    4635d30   8     placed   -0.641    -5.784    --       78,993    3.579       `First synthesis and placement`_
-1c    4635d30   8     placed   -0.450    -0.450    --       78,993    3.579       `First synthesis and placement`_
-1d    4635d30   8     placed   +0.142    0.000     12       78,993    3.579       `First synthesis and placement`_
-2a    c408440   8     placed   +0.688    0.000     46       59,980    3.254       `Power straps and congestion`_
-2b    c408440   8     placed   +0.688    0.000     2        59,980    3.254       `Power straps and congestion`_
-3     18cebcd   4     placed   +0.835    0.000     0        45,131    2.835       `Four lanes`_
-4     35d0621   4     placed   +0.831    0.000     0        44,946    2.835       `Equivalence time`_
-===== ========= ===== ======== ========= ========= ======== ========= =========== ====================================
+===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
+Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cells     Core (mm2)  Record
+===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
+1a    4635d30   8     placed   -1.976    -19.572   --        --       --    78,993    3.579       `First synthesis and placement`_
+1b    4635d30   8     placed   -0.641    -5.784    --        --       --    78,993    3.579       `First synthesis and placement`_
+1c    4635d30   8     placed   -0.450    -0.450    --        --       --    78,993    3.579       `First synthesis and placement`_
+1d    4635d30   8     placed   +0.142    0.000     --        12       --    78,993    3.579       `First synthesis and placement`_
+2a    c408440   8     placed   +0.688    0.000     --        46       --    59,980    3.254       `Power straps and congestion`_
+2b    c408440   8     placed   +0.688    0.000     --        2        --    59,980    3.254       `Power straps and congestion`_
+3     18cebcd   4     placed   +0.835    0.000     --        0        --    45,131    2.835       `Four lanes`_
+4     35d0621   4     placed   +0.831    0.000     --        0        --    44,946    2.835       `Equivalence time`_
+5a    35d0621   4     routed   +0.921    0.000     +0.082    0        0     44,946    2.835       `Clock tree and routing`_
+5b    35d0621   4     routed   +0.868    0.000     +0.071    0        0     44,946    2.835       `Clock tree and routing`_
+5c    35d0621   4     routed   +1.009    0.000     +0.059    0        0     44,946    2.835       `Clock tree and routing`_
+5d    35d0621   4     routed   +1.001    0.000     +0.056    0        0     44,946    2.835       `Clock tree and routing`_
+===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
 repair setup after legalization, run 4 without rebuilding logic; runs 1 and 2
-stop at the electrical repair.
+stop at the electrical repair. Runs 5a to 5d go on from the placement to the
+GDS (``make gds``), and their slacks are the flow's own after extraction.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
 .. _Four lanes: 003-four-lanes.rst
 .. _Equivalence time: 004-equivalence-time.rst
+.. _Clock tree and routing: 005-clock-tree-and-routing.rst
