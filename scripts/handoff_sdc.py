@@ -11,7 +11,7 @@ ARRIVAL_USE = re.compile(r"\{\*\}\$(\w+)")
 PROPAGATE_BLOCK = re.compile(
     r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n(\s*set_propagated_clock [^\n]*)\n\}\n",
     re.M)
-LEFTOVERS = ("at_mean_arrival", "mean_clock_arrival", "{*}", "sdc.tcl", "clock_tree_built", "/opt/")
+LEFTOVERS = ("at_mean_arrival", "mean_clock_arrival", "{*}", "source ", "clock_tree_built")
 
 
 def commands(text):
