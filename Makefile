@@ -112,7 +112,7 @@ model-test:
 
 # Function checks of the sign-off that need only the sources; the testbench
 # passes, so its mutants run too
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
 	taskset -c $(NARROW_CPUS) signoff run signoff/htd.toml --only $(SIGNOFF_FUNCTION)
 
