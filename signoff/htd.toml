@@ -60,3 +60,8 @@ scheme = "qualified"
 from = ["u_cfg.frame_rdata"]
 to = ["u_ring.segment"]
 reason = "response data held from the core's acknowledge until the request drops; the ring loads it on the synchronized acknowledge"
+
+# The release bars of a block over 10,000 cells leave the kit's extra DRC
+# rules out, and they run on one core for most of an hour at this size.
+[decks]
+extra_rules = false
