@@ -329,3 +329,14 @@ reset synchronizers pass the reset ports through. The ring-domain
 flip-flops form the tail of chain 7 behind a lockup latch, and both clocks
 run at 25 MHz in shift. No chain ends at a synchronizer's first stage. The
 SRAM enables are held off while ``scan_en`` is high.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 35d0621. The first whole sign-off, on a
+layout of that RTL, found nothing that called for an RTL change: the
+bench, gate simulation, equivalence, the RTL match, crossings, coverage
+and the timing checks passed. The outline above is computed from the
+synthesized netlist of that commit. From now on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+and in runs/.
