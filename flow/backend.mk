@@ -51,8 +51,17 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/stream_gds.py
 gds: $(FLOW)/final.gds
 
 # Sign-off of the whole block, and of timing and limits alone between layouts
+# The project's own sign-off scripts run after the command, on its report,
+# and every one of them runs even when an earlier one fails
+SIGNOFF_SCRIPTS := scan-sim targets xcheck-poppy rsqrt-test
 signoff: $(FLOW)/final.gds
-	taskset -c $(WIDE_CPUS) signoff run signoff/htd.toml -j $(WIDE_THREADS)
+	@status=0; \
+	taskset -c $(WIDE_CPUS) signoff run signoff/htd.toml -j $(WIDE_THREADS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+		echo "signoff: $$script"; \
+		$(MAKE) --no-print-directory $$script || { echo "signoff: $$script FAILED"; status=1; }; \
+	done; \
+	exit $$status
 SIGNOFF_LAYOUT ?= slack,electrical,clocks
 signoff-layout: $(FLOW)/final.gds
 	taskset -c $(WIDE_CPUS) signoff run signoff/htd.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/be -j $(WIDE_THREADS)
