@@ -43,11 +43,12 @@ foreach bank $banks {
     set buffer [insert_buffer -buffer_cell $bank_buffer -load_pins $loads -location [list $x $y] \
         -buffer_name bank_clock -net_name bank_clock]
     set inst [$block findInst [get_full_name $buffer]]
-    # Names without brackets: a bracketed instance name reads as a bus bit
-    # in the parasitics, and the sign-off then cannot place its pins
-    $inst rename "bank_clock_$index"
+    # Names without brackets, and apart for the buffer and its net: a
+    # bracketed name reads as a bus bit in the parasitics, and a netlist
+    # reader refuses a cell named like a net
+    $inst rename "bank_clock_buffer_$index"
     [[$inst findITerm X] getNet] rename "bank_clock_$index"
-    set_dont_touch [get_cells "bank_clock_$index"]
+    set_dont_touch [get_cells "bank_clock_buffer_$index"]
 }
 detailed_placement
 
