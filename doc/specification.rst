@@ -292,9 +292,9 @@ east column     114.2       86,200           137,245          0.628
 
 (Densities after placement and repair, from ``make floorplan-check`` on
 the same netlist.) Each channel is 246.5 um high. The sample pins are on
-the west edge at the height of the operand bus source, the score pins on
-the east edge, and the ring, reset, clock and scan pins on the north edge
-above the side columns.
+the west edge at the height of the operand bus source, with ``clk`` and
+``rst_n``, the score pins on the east edge, and the ring and scan pins on
+the north edge above the side columns.
 
 Signals route on Metal1 to TopMetal1. TopMetal2 stays empty for the chip
 grid. The grid has Metal1 rails, Metal5 horizontal straps over every SRAM
