@@ -27,14 +27,16 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 5c    35d0621   4     routed   +1.009    0.000     +0.059    0        0     44,946    2.835       `Clock tree and routing`_
 5d    35d0621   4     routed   +1.001    0.000     +0.056    0        0     44,946    2.835       `Clock tree and routing`_
 6     35d0621   4     sign-off +0.751    0.000     +0.053    0        0     44,946    2.835       `First whole sign-off`_
+7     35d0621   4     sign-off +0.874    0.000     +0.048    0        0     44,938    2.835       `Whole sign-off that passed`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
 repair setup after legalization, run 4 without rebuilding logic; runs 1 and 2
 stop at the electrical repair. Runs 5a to 5d go on from the placement to the
 GDS (``make gds``), and their slacks are the flow's own after extraction.
-Run 6 is the whole sign-off of run 5b's layout, with its own extraction,
-and its DRC count is the kit's deck on the GDS.
+Runs 6 and 7 are whole sign-off runs, with the sign-off's own extraction,
+and their DRC count is the kit's deck on the GDS. Run 6 judged run 5b's
+layout, and run 7 the layout of commit 329c641, rebuilt from the same RTL.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -42,3 +44,4 @@ and its DRC count is the kit's deck on the GDS.
 .. _Equivalence time: 004-equivalence-time.rst
 .. _Clock tree and routing: 005-clock-tree-and-routing.rst
 .. _First whole sign-off: 006-first-signoff.rst
+.. _Whole sign-off that passed: 007-signoff-pass.rst
