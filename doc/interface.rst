@@ -120,7 +120,12 @@ progress when a core reset asserts gets the same response. It has then
 been executed whole or not at all: a signature word that the core had
 already taken may still reach its bank. A frame stays in progress until
 the core's acknowledge has returned low, and an update that arrives
-before that is ignored. Bits
+before that is ignored.
+
+A signature write is answered once the core holds the word, and the word
+reaches its bank within 40 cycles of ``clk`` after that. A core reset in
+that window can drop the word although its response was given, so write
+the signatures again after a core reset before you commit them. Bits
 of the frame are held unchanged in the ring domain until the core has
 taken them, so the core never samples a changing frame.
 
