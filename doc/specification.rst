@@ -330,6 +330,36 @@ flip-flops form the tail of chain 7 behind a lockup latch, and both clocks
 run at 25 MHz in shift. No chain ends at a synchronizer's first stage. The
 SRAM enables are held off while ``scan_en`` is high.
 
+Budgets
+-------
+
+The period is 8.333 ns. The setup uncertainty of 0.25 ns and the 5%
+late derate on cells and nets leave about 7.5 ns of logic and wire a
+stage at the slow corner, so every stage of the lane is kept to one
+multiplier half, one 40-bit add or one rounding shift.
+
+=============================  ===============================================
+item                           budget
+=============================  ===============================================
+sample port inputs             8.333 - 3.3 - 0.25 = 4.78 ns inside, so the
+                               inputs land in registers at the west edge
+score port outputs             8.333 - 4.2 - 0.25 = 3.88 ns inside, so the
+                               outputs come straight from registers at the east
+                               edge
+ring ports                     40 - 18 - 1.0 = 21 ns inside the ring domain
+SRAM read                      6.6 ns clock to output at the slow corner, so
+                               the read data goes straight into a register
+                               under the pins, and that register's clock comes
+                               0.22 to 0.29 ns after the SRAM's (run 5d)
+SRAM inputs                    address, data and enables from registers beside
+                               the pins, with hold repaired with 0.1 ns in hand
+ring crossings                 bounded by set_max_delay of 8.333 ns, with no
+                               hold check
+reciprocal square root         21 cycles, against the 24 that the Cholesky
+                               schedule waits
+static drop                    3% of 1.2 V, 36 mV, on VDD and on VSS
+=============================  ===============================================
+
 RTL freeze
 ----------
 
