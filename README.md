@@ -19,7 +19,8 @@ both modes (`func`, `scan_shift`) at the slow, typical and fast corners
 ([runs/007-signoff-pass.rst](runs/007-signoff-pass.rst)). The project's own
 sign-off scripts (scan shift simulation, targets check, four-state reset check,
 reciprocal square root bench) are run by `make signoff` after the command; the
-targets check passed on run 7's layout and report. Open points are listed under
+targets check passed on run 7's layout and report. The block is one flat
+level, so there is no hierarchy to time flat. Open points are listed under
 "What is open" below.
 
 ## Targets and results
