@@ -18,8 +18,10 @@ RTL commit 35d0621 (frozen), built by the layout scripts of commit 329c641, in
 both modes (`func`, `scan_shift`) at the slow, typical and fast corners
 ([runs/007-signoff-pass.rst](runs/007-signoff-pass.rst)). The project's own
 sign-off scripts (scan shift simulation, targets check, four-state reset check,
-reciprocal square root bench) are run by `make signoff` after the command; the
-targets check passed on run 7's layout and report. The block is one flat
+reciprocal square root bench) are run by `make signoff` after the command.
+`make signoff` in a clean checkout of commit 4834016 rebuilt the same layout,
+gave SIGNOFF PASS again, and every own script passed (run 8,
+[runs/008-make-signoff.rst](runs/008-make-signoff.rst)). The block is one flat
 level, so there is no hierarchy to time flat. Open points are listed under
 "What is open" below.
 
