@@ -9,7 +9,7 @@ XCHECK_TB := tb/htd_xcheck_tb.sv
 XCHECK_SEED ?= 1
 XCHECK_RTL ?= $(BENCH_RTL)
 
-.PHONY: xcheck-poppy
+.PHONY: xcheck-poppy xcheck
 
 $(XCHECK_DIR)/files.f: $(XCHECK_TB) $(XCHECK_RTL) tools/xcheck_poppy.mk
 	@mkdir -p $(@D)
@@ -24,3 +24,6 @@ xcheck-poppy: $(XCHECK_DIR)/files.f
 	grep -v '^poppy: ' $(XCHECK_DIR)/sim.log; \
 	last=$$(grep -v '^poppy: ' $(XCHECK_DIR)/sim.log | tail -n 1); \
 	test $$status -eq 0 && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(XCHECK_DIR)/sim.log
+
+# The tool-neutral name that the sign-off target runs
+xcheck: xcheck-poppy
