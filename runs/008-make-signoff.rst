@@ -28,7 +28,7 @@ scan shift simulation              pass, eight chains of 1,131 and 1,132
 targets check                      pass: outline 3:2, 55.5% at the
                                    floorplan, region densities, chains,
                                    pin sides, stall accounting
-four-state reset check (Poppy)     pass, no unknown control output after
+four-state reset check             pass, no unknown control output after
                                    reset
 reciprocal square root bench       pass, 21 cycles, 6,911 results
 =================================  =========================================
