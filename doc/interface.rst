@@ -37,6 +37,37 @@ port                width  dir  clock       function
 
 ``scan_mode`` and ``scan_en`` must be low in functional operation.
 
+Resets
+------
+
+Each clock domain has its own reset. ``ring_rst_n`` asserts
+asynchronously and is released through a two-stage synchronizer. It
+clears the ring segment, its request and the overrun bit, and never cuts
+a frame that the core is executing.
+
+``rst_n`` is sampled by a two-stage synchronizer, so that both its
+assertion and its release act on rising edges of ``clk``. ``clk`` must
+run while ``rst_n`` is low, and ``rst_n`` must stay low for at least 8
+cycles of ``clk``. Edges are counted from the first edge k at which the
+synchronizer's output is low, which is the second or third rising edge
+after ``rst_n`` falls.
+
+=========  ==============================================================
+edge       effect
+=========  ==============================================================
+k + 1      ``smp_ready`` and ``scr_valid`` go low, no ring frame is
+           taken, and every SRAM enable is held off
+k + 3      every other register of the core is cleared
+=========  ==============================================================
+
+The core is released three edges after the synchronizer's output rises,
+and the ports open and the SRAM enables are freed one edge after that.
+The SRAMs are therefore quiet for two edges before any register that
+drives their address, data or enables is cleared, and no SRAM write
+can take a partly cleared address. A sample beat taken before edge k + 1
+is dropped with its block. A score beat that has not been taken when
+``scr_valid`` falls is lost with the output queue.
+
 Sample port
 -----------
 
@@ -61,7 +92,7 @@ the error). The next beat starts a new block. That block is scored with
 no statistics, and its first score beat carries the resynchronized bit.
 
 ``smp_ready`` is high when the half of the pixel register being filled has
-room, and low while the core is in reset. After a core reset the sample
+room, and low while the core is in reset (see Resets). After a core reset the sample
 stage starts in discard, because the sensor interface is not reset with
 the core. You must therefore send a beat with ``smp_eob`` (any data) after
 a core reset before the first block.
@@ -86,7 +117,8 @@ bits       field
 =========  ==========================================================
 
 With statistics valid at 0, bits 58:0 other than bit 59 are zero. Bit 61
-is then zero too. ``scr_valid`` is low while the core is in reset, and the
+is then zero too. With statistics valid at 1 but targets valid (status
+bit 10) at 0, bits 58:24 are zero. ``scr_valid`` is low while the core is in reset, and the
 output queue is emptied by a core reset. A beat is held on ``scr_data``
 until it is taken.
 
@@ -108,26 +140,58 @@ bits       frame field
 =========  ======================================================
 
 A rising edge of ``ring_clk`` with ``ring_update`` high (and
-``ring_shift`` low) hands the frame to the core. The core writes the
-addressed register or signature word, or reads the addressed register.
-The ring segment is then loaded with the response: bit 35 at 1, bit 34 at
-0, the address in bits 33:24 and the read data (zero for a write) in bits
-23:0. The response is loaded within 16 ``ring_clk`` cycles of the update.
+``ring_shift`` low) hands the frame to the core and starts it. The core
+writes the addressed register or signature word, or reads the addressed
+register, or refuses the frame. The ring segment is then loaded with the
+response, and the frame ends when the handshake between the clock domains
+has returned to idle. No frame waits on the datapath, so the response is
+loaded within 8 ``ring_clk`` cycles of the update and the frame ends
+within 16.
 
-While the core is in reset a frame is not executed, and the response
-carries bit 34 at 1 (core in reset) with zero data. A frame that is in
-progress when a core reset asserts gets the same response. It has then
-been executed whole or not at all: a signature word that the core had
-already taken may still reach its bank. A frame stays in progress until
-the core's acknowledge has returned low, and an update that arrives
-before that is ignored.
+=========  ======================================================
+bits       response field
+=========  ======================================================
+[23:0]     read data, zero for a write, or the refusal reason
+[33:24]    address of the request
+[34]       refused (1): the frame was not executed
+[35]       response (1)
+=========  ======================================================
 
-A signature write is answered once the core holds the word, and the word
-reaches its bank within 40 cycles of ``clk`` after that. A core reset in
-that window can drop the word although its response was given, so write
-the signatures again after a core reset before you commit them. Bits
-of the frame are held unchanged in the ring domain until the core has
-taken them, so the core never samples a changing frame.
+=====  ==================================================================
+bit    refusal reason (response bits 23:0 with bit 34 at 1)
+=====  ==================================================================
+0      core in reset
+1      signature busy: the previous signature word still waits for its
+       write slot
+2      commit pending: signatures are locked from a write to ``commit``
+       until its copy ends
+3      overrun: an earlier update or shift came while a frame was in
+       progress
+=====  ==================================================================
+
+You must wait 16 ``ring_clk`` cycles after an update before you shift
+or update again. A shift or an update while a frame is in progress is an
+overrun. Such an update is ignored, and a shift still moves the segment,
+so the response of the frame in progress can land in the middle of the
+bits being shifted. The ring keeps a sticky overrun bit. The next update
+after the frame in progress has ended is refused with reason 3, and that
+refusal clears the overrun bit. Send both frames again after an overrun
+refusal, because the first one may have been executed or not.
+
+A refused frame changes no register and no signature word. Check the
+response of every frame, and send a refused frame again once its reason
+has gone: at once for reason 1 (the word waits at most about 40 cycles
+of ``clk`` for its slot), and after the next factor update for reason 2
+(read ``commit`` until bit 0 is 0).
+
+While the core is in reset a frame is refused with reason 0. A frame that
+is in progress when a core reset asserts gets the same response. It has
+then been executed whole or not at all: a signature word that the core
+had already taken may still reach its bank, or may be dropped. A core
+reset also ends every commit, so write all signatures again after a core
+reset, and then commit them. Bits of the frame are held unchanged in the
+ring domain until the core has taken them, so the core never samples a
+changing frame.
 
 Registers
 ---------
@@ -140,9 +204,9 @@ address        name        access  reset       function
 =============  ==========  ======  ==========  ==========================================
 0x000-0x0FF    signature   W       kept        staged band: target addr[7:5], band addr[4:0], data[11:0]
 0x100-0x107    threshold   RW      0x7FFFFF    threshold of target addr[2:0], signed, units of the score
-0x108          loading     RW      0x000040    diagonal loading, bits 16:0
+0x108          loading     RW      0x000040    diagonal loading, bits 16:0, taken at the start of each factor update
 0x109          commit      RW      0           write: copy staged signatures to live at the next factor update; read bit 0: commit pending
-0x10A          status      R       0           bit 0 statistics valid, bit 1 factor clamped, bits 8:4 exponent e, bit 9 in discard
+0x10A          status      R       0           bit 0 statistics valid, bit 1 factor clamped, bits 8:4 exponent e, bit 9 in discard, bit 10 targets valid
 0x10B          framing     R       0           framing error count, saturating
 0x10C          cycles      R       0           cycles of the last complete block, saturating
 0x10D          stalls      R       0           stalled cycles of the last complete block, saturating
@@ -151,17 +215,36 @@ address        name        access  reset       function
 0x110          blocks      R       0           complete blocks since reset, saturating
 =============  ==========  ======  ==========  ==========================================
 
-Status bits 8:1 read zero while statistics valid is 0. Statistics valid
+Status bits 10:1 read zero while statistics valid is 0. Statistics valid
 clears at a core reset, and when an abort token or the first pixel after
 a resynchronization reaches the lanes. It sets at the end of the next
-factor update. Any write to ``commit`` requests the copy, whatever
-its data. Bits of ``loading`` above bit 16 are ignored.
+factor update. Bits of ``loading`` above bit 16 are ignored.
 
-Signature words are write-only and are kept through a core reset, since
-they live in the banks. A signature write only changes the staged copy.
-A write to ``commit`` makes the sequencer copy all staged signatures into
+A write to ``loading`` changes the register at once, and its read-back
+shows the new value, but the factor unit copies the register at the start
+of each factor update and uses only that copy. A write that lands while a
+factor update runs therefore takes effect at the next one, and every
+entry of one factor update has the same loading.
+
+Signature words are write-only and live in the banks. A signature write
+only changes the staged copy. Any write to ``commit``, whatever its data,
+sets commit pending. The sequencer then copies all staged signatures into
 the live copy at the start of the next factor update, so every target of
-a block is whitened from one consistent set.
+a block is whitened from one consistent set. Commit pending clears when
+that copy ends. From the write to ``commit`` until then, every signature
+write is refused with reason 2, so the copy always takes the set that was
+committed.
+
+Targets valid (status bit 10) tells you whether the live targets come
+from a complete commit copy since the last core reset. A core reset
+clears it, because bank contents are kept through the reset but a copy
+or a signature word may have been cut short. The factor update that
+completes a commit copy sets it in the statistics it forms. While the
+statistics in use have targets valid at 0, the best score, its index and
+the flags of every score beat are zero, and RX is reported as usual.
+After power-up and after every core reset you must therefore load the
+signatures and commit them before the matched-filter fields mean
+anything.
 
 Cycle accounting
 ----------------

@@ -46,7 +46,8 @@ wrappers                 ``htd_sync``,
 =======================  ===============  =======  ==================================================
 
 LANES is the one sizing parameter. It must divide 32, so it is 4 or 8, and
-the block is built with 8. The bank count stays at eight.
+the block is built with 4, the count whose netlist comes nearest the
+planned 32,000 cells. The bank count stays at eight.
 
 Arithmetic
 ----------
@@ -106,7 +107,7 @@ name               kind     value                                             no
 ``clk``            clock    8.333 ns (120 MHz) in ``func``, 40 ns in          every core register and every SRAM port
                             ``scan_shift``
 ``ring_clk``       clock    40 ns (25 MHz), asynchronous to ``clk``           ring segment and its side of the handshake
-``rst_n``          reset    low, asynchronous assert, synchronous release     core domain, through ``htd_reset_sync``
+``rst_n``          reset    low, sampled by a two-stage synchronizer          core domain, through ``htd_reset_sync``
 ``ring_rst_n``     reset    low, asynchronous assert, synchronous release     ring domain, through ``htd_reset_sync``
 ``func``           mode     ``scan_mode`` = 0, ``scan_en`` = 0                functional operation
 ``scan_shift``     mode     ``scan_mode`` = 1, both clocks 40 ns              eight scan chains
@@ -115,11 +116,23 @@ name               kind     value                                             no
 A core reset alone clears the core state, empties the output queue and
 sets every configuration register to its reset value. Bank contents are
 kept, so the staged and live signatures survive, but the first block
-after a core reset is scored with no statistics. The sensor interface is
-not reset with the core, so after a core reset the sample stage discards
-beats up to and including the next beat with ``smp_eob`` and starts a new
-block there. ``smp_ready`` and ``scr_valid`` are low while the core is in
-reset, so no transfer is accepted then.
+after a core reset is scored with no statistics, and the matched-filter
+fields stay zero until the next complete commit copy (targets valid in
+the Interface document). The sensor interface is not reset with the
+core, so after a core reset the sample stage discards beats up to and
+including the next beat with ``smp_eob`` and starts a new block there.
+
+The core reset asserts and releases on clock edges only. ``rst_n`` goes
+through a two-stage synchronizer, and the synchronized level first closes
+the ports and holds every SRAM enable off. Two cycles later a
+synchronously asserted reset clears the core registers. Because the
+assertion is a register output, timing analysis checks it like the
+release, and no register that feeds an SRAM can be partly cleared while
+an SRAM enable is still on. An asynchronous assertion would clear the
+registers in the order the reset tree reaches them, and one SRAM write
+could then take a live enable with a half-cleared address. The edge
+sequence is given under Resets in the Interface document. The price is
+that ``clk`` must run during a core reset.
 
 A ring reset alone clears the ring segment and its request, and never
 produces a partial write in the core. The request and acknowledge between
@@ -128,7 +141,16 @@ takes the held frame only on a new request, and the ring side never
 changes the held frame while its request is high. A frame requested
 before a ring reset is therefore written whole or not at all. While the
 core is in reset, or until it has seen the request low after its reset,
-the ring answers an update at once with the core-in-reset bit.
+the ring refuses an update at once with the core-in-reset reason.
+
+Every ring frame is answered in bounded time, because no frame waits on
+the datapath. A signature word that finds the previous one still waiting
+for its write slot is refused, and so is every signature word from a
+write to ``commit`` until the end of its copy. The ring side keeps a
+sticky overrun bit, set by a shift or an update while a frame is in
+progress, and refuses the next frame to report it. A late response can
+then never be taken for the answer to a later frame, and a frame that a
+late response has overwritten in mid-shift is never executed.
 
 Registers that the SRAMs or the other clock domain sample have no
 asynchronous clear: the SRAM address, data and write registers, the held
@@ -203,9 +225,11 @@ squares each y for RX.
 
 At block end the factor update runs on the lanes:
 
-* commit copy: the staged signatures are copied to the live copy if a
-  commit is pending, in a phase of fixed length either way, so that the
-  unstalled count is a constant;
+* commit copy: the loading register is copied for this factor update,
+  and the staged signatures are copied to the live copy if a commit is
+  pending, in a phase of fixed length either way, so that the unstalled
+  count is a constant. Commit pending clears and targets valid sets when
+  the copy ends;
 * finalize: band sums, the loaded diagonals and the exponent, then every
   entry normalized from four partial products;
 * Cholesky, left-looking by column: the row j of L is broadcast, every
