@@ -36,6 +36,14 @@ EVENT_RING = 1
 EVENT_CORE_RESET = 2
 EVENT_RING_RESET = 3
 EVENT_DRAIN = 4
+EVENT_RING_LATE = 5
+
+# The model refuses only for a pending commit; the other reasons depend on timing.
+REASON_PENDING = 1 << 2
+
+# Beats of the next block after which the factor update has surely ended: the second
+# pixel fills the other half of the pixel register, and the third waits for the first.
+UPDATE_WINDOW = 24
 
 RESET_MARKER = 0x8000000000000001
 
@@ -199,14 +207,17 @@ class Statistics:
     clamped: bool
     Mq: list
     signatures: list
+    targets_valid: bool
     w: list = field(default_factory=list)
     wn: list = field(default_factory=list)
 
 
 def factor_update(S, s, loading, signatures):
-    """Statistics of one complete block, for scoring the next one."""
+    """Statistics of one complete block, for scoring the next one; signatures None if targets are not valid."""
+    targets_valid = signatures is not None
+    signatures = [list(t) for t in signatures] if targets_valid else []
     for target in signatures:
-        if target is None or any(band is None for band in target):
+        if any(band is None for band in target):
             raise ValueError("a live signature word was never written")
     C = covariance(S, s, loading)
     e = block_exponent(max(C[i][i] for i in range(BANDS)))
@@ -215,7 +226,7 @@ def factor_update(S, s, loading, signatures):
     Lq, g, z, pivots, clamped = cholesky(A)
     Mq = inverse_factor(Lq, g, z)
     stats = Statistics(C=C, e=e, A=A, m5=m5, Lq=Lq, g=g, z=z, pivots=pivots, clamped=clamped, Mq=Mq,
-                       signatures=[list(t) for t in signatures])
+                       signatures=signatures, targets_valid=targets_valid)
     for target in signatures:
         w = whiten(Mq, z, e, m5, target)
         stats.w.append(w)
@@ -239,6 +250,10 @@ def score_pixel(stats, bands, thresholds):
     y = whiten(stats.Mq, stats.z, stats.e, stats.m5, bands)
     rx_sum = sum(value * value for value in y)
     rx = satu24(rne(rx_sum, RX_SHIFT))
+
+    # zero matched-filter fields without valid targets
+    if not stats.targets_valid:
+        return Score(rx=rx, scores=[], best=0, index=0, flags=0, y=y)
     scores = []
     for wn in stats.wn:
         total = 0
@@ -308,12 +323,27 @@ class Event:
     write: bool = False
     address: int = 0
     data: int = 0
+    refused: bool = False
+    into_copy: bool = False
 
     def word(self):
         payload = 0
-        if self.kind == EVENT_RING:
-            payload = (int(self.write) << 34) | (self.address << 24) | (self.data & SATURATE24)
+        if self.kind in (EVENT_RING, EVENT_RING_LATE):
+            payload = (int(self.refused) << 35) | (int(self.write) << 34) | (self.address << 24) \
+                | (self.data & SATURATE24)
+        elif self.kind == EVENT_CORE_RESET:
+            payload = int(self.into_copy)
         return (self.index << 40) | (self.kind << 36) | payload
+
+
+@dataclass
+class Response:
+    address: int
+    data: int = 0
+    refused: bool = False
+
+    def frame(self):
+        return (1 << 35) | (int(self.refused) << 34) | (self.address << 24) | self.data
 
 
 @dataclass
@@ -332,6 +362,8 @@ class Detector:
     def __init__(self):
         self.staged = [[None] * BANDS for _ in range(TARGETS)]
         self.live = [[None] * BANDS for _ in range(TARGETS)]
+        self.beats_since_update = None
+        self.copied = False
         self.output = []
         self.records = []
         self.block_number = 0
@@ -340,10 +372,18 @@ class Detector:
 
     # resets
 
-    def core_reset(self):
+    def core_reset(self, into_copy=False):
+        """Reset the core; into_copy cuts the commit copy of the factor update that has just run."""
+        if into_copy:
+            if not (self.copied and self.beats_since_update == 0):
+                raise ValueError("a reset timed into a commit copy must follow at once a factor update that copies")
+            self.live = [[None] * BANDS for _ in range(TARGETS)]
+        self.beats_since_update = None
+        self.copied = False
         self.thresholds = [THRESHOLD_RESET] * TARGETS
         self.loading = LOADING_RESET
         self.commit_pending = False
+        self.targets_copied = False
         self.framing_errors = 0
         self.blocks = 0
         self.stats = None
@@ -361,18 +401,25 @@ class Detector:
     # configuration ring
 
     def ring(self, write, address, data=0):
-        """Execute one frame; return the response data."""
-        data &= SATURATE24
+        """Execute or refuse one frame; return its response."""
         if write:
-            if address <= SIGNATURE_LAST:
-                self.staged[address >> 5][address & 31] = data & 0xFFF
-            elif THRESHOLD_BASE <= address < THRESHOLD_BASE + TARGETS:
-                self.thresholds[address - THRESHOLD_BASE] = data
-            elif address == LOADING:
-                self.loading = data & 0x1FFFF
-            elif address == COMMIT:
-                self.commit_pending = True
-            return 0
+            return self.ring_write(address, data & SATURATE24)
+        return Response(address, self.read(address))
+
+    def ring_write(self, address, data):
+        if address <= SIGNATURE_LAST:
+            if self.commit_pending:
+                return Response(address, REASON_PENDING, refused=True)
+            self.staged[address >> 5][address & 31] = data & 0xFFF
+        elif THRESHOLD_BASE <= address < THRESHOLD_BASE + TARGETS:
+            self.thresholds[address - THRESHOLD_BASE] = data
+        elif address == LOADING:
+            self.loading = data & 0x1FFFF
+        elif address == COMMIT:
+            self.commit_pending = True
+        return Response(address)
+
+    def read(self, address):
         if THRESHOLD_BASE <= address < THRESHOLD_BASE + TARGETS:
             return self.thresholds[address - THRESHOLD_BASE]
         if address == LOADING:
@@ -392,12 +439,14 @@ class Detector:
     def status(self):
         value = int(self.discard) << 9
         if self.stats is not None:
-            value |= 1 | (int(self.stats.clamped) << 1) | (self.stats.e << 4)
+            value |= 1 | (int(self.stats.clamped) << 1) | (self.stats.e << 4) | (int(self.stats.targets_valid) << 10)
         return value
 
     # sample port
 
     def beat(self, bands4, eop, eob):
+        if self.beats_since_update is not None:
+            self.beats_since_update += 1
         if self.discard:
             if eob:
                 self.start_block(None)
@@ -448,10 +497,14 @@ class Detector:
             self.update_factor()
 
     def update_factor(self):
-        if self.commit_pending:
+        self.copied = self.commit_pending
+        if self.copied:
             self.live = [list(target) for target in self.staged]
             self.commit_pending = False
-        self.stats = factor_update(self.sums.S, self.sums.s, self.loading, self.live)
+            self.targets_copied = True
+        self.beats_since_update = 0
+        self.stats = factor_update(self.sums.S, self.sums.s, self.loading,
+                                   self.live if self.targets_copied else None)
         self.blocks = min(self.blocks + 1, SATURATE24)
         self.start_block(self.stats)
 
@@ -472,13 +525,35 @@ class Detector:
         return self.output
 
     def apply(self, event):
-        if event.kind == EVENT_RING:
+        self.check_placement(event)
+        if event.kind in (EVENT_RING, EVENT_RING_LATE):
             response = self.ring(event.write, event.address, event.data)
+            event.refused = response.refused
             if not event.write:
-                event.data = response
+                event.data = response.data
         elif event.kind == EVENT_CORE_RESET:
-            self.core_reset()
+            self.core_reset(event.into_copy)
         elif event.kind == EVENT_RING_RESET:
             self.ring_reset()
         elif event.kind != EVENT_DRAIN:
             raise ValueError("unknown event kind %d" % event.kind)
+
+    def check_placement(self, event):
+        """Refuse an event whose outcome would depend on the timing of a factor update."""
+        timed = event.kind == EVENT_RING_LATE or (event.kind == EVENT_CORE_RESET and event.into_copy)
+        if timed and self.beats_since_update != 0:
+            raise ValueError("timed event at index %d is not right after a block's last beat" % event.index)
+        if event.kind == EVENT_RING_LATE and not (event.address == LOADING or
+                                                  THRESHOLD_BASE <= event.address < THRESHOLD_BASE + TARGETS):
+            raise ValueError("late frame at index %d is not for loading or a threshold" % event.index)
+        if event.kind == EVENT_RING and event.write and THRESHOLD_BASE <= event.address < THRESHOLD_BASE + TARGETS \
+                and self.stats is not None and self.stats.targets_valid:
+            raise ValueError("threshold write at index %d while pixels are scored against targets" % event.index)
+        if timed or self.beats_since_update is None or self.beats_since_update >= UPDATE_WINDOW:
+            return
+
+        # Only a signature word that no commit copy can take may go in before the update has surely ended.
+        signature = event.kind == EVENT_RING and event.write and event.address <= SIGNATURE_LAST
+        if event.kind == EVENT_CORE_RESET or (event.kind == EVENT_RING and
+                                              not (signature and not self.copied and not self.commit_pending)):
+            raise ValueError("event at index %d falls inside a factor update" % event.index)

@@ -540,25 +540,45 @@ def test_commit_takes_effect_at_next_factor_update(scene_blocks):
 
     # staged writes alone change nothing
     for band in range(BANDS):
-        detector.ring(True, (2 << 5) | band, new[2][band])
+        assert not detector.ring(True, (2 << 5) | band, new[2][band]).refused
     play(detector, block_beats(blocks[1]))
     assert detector.stats.signatures == old
 
-    # commit in mid-block, with more staged writes after it
+    # commit in mid-block, then writes that the lock refuses
     beats = block_beats(blocks[2])
     play(detector, beats[:400])
-    detector.ring(True, model.COMMIT, 1)
-    assert detector.ring(False, model.COMMIT) == 1
+    assert detector.ring(True, model.COMMIT, 1).frame() == (1 << 35) | (model.COMMIT << 24)
+    assert detector.ring(False, model.COMMIT).data == 1
+    staged = [list(t) for t in detector.staged]
     for band in range(BANDS):
-        detector.ring(True, (5 << 5) | band, new[5][band])
+        response = detector.ring(True, (5 << 5) | band, new[5][band])
+        assert response.frame() == (1 << 35) | (1 << 34) | (((5 << 5) | band) << 24) | model.REASON_PENDING
+    assert detector.staged == staged
     play(detector, beats[400:])
     expected = [list(t) for t in old]
     expected[2] = list(new[2])
-    expected[5] = list(new[5])
     assert detector.stats.signatures == expected
-    assert detector.ring(False, model.COMMIT) == 0
+    assert detector.ring(False, model.COMMIT).data == 0
     S, s = model.block_sums(blocks[2])
     assert detector.stats.wn == model.factor_update(S, s, 0x40, expected).wn
+
+    # the refused words never reach the live set, even through a later commit
+    detector.ring(True, model.COMMIT, 1)
+    play(detector, block_beats(blocks[0]))
+    assert detector.live == expected and detector.stats.signatures == expected
+
+
+def test_commit_pending_until_copying_update(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    beats = [SYNC] + block_beats(blocks[0])
+    play(detector, beats[:-1])
+    assert detector.ring(False, model.COMMIT).data == 1
+    assert detector.ring(True, 7, 100).refused
+    play(detector, beats[-1:])
+    assert detector.ring(False, model.COMMIT).data == 0
+    assert not detector.ring(True, 7, 100).refused and detector.staged[0][7] == 100
+    assert detector.live[0][7] == scene.targets[0][7]
 
 
 def test_core_reset_drops_pending_commit(scene_blocks):
@@ -569,9 +589,162 @@ def test_core_reset_drops_pending_commit(scene_blocks):
         detector.ring(True, band, 4095)
     detector.ring(True, model.COMMIT, 1)
     detector.core_reset()
-    assert detector.ring(False, model.COMMIT) == 0
+    assert detector.ring(False, model.COMMIT).data == 0
     play(detector, [SYNC] + block_beats(blocks[1]))
-    assert detector.stats.signatures == scene.targets
+    assert detector.live == scene.targets and not detector.stats.targets_valid
+
+    # the staged words survive the reset and go live with the next commit
+    detector.ring(True, model.COMMIT, 1)
+    play(detector, block_beats(blocks[2]))
+    assert detector.stats.signatures == [[4095] * BANDS] + scene.targets[1:]
+
+
+# Targets valid
+
+def matched_fields(beat):
+    return beat >> 24 & ((1 << 35) - 1)
+
+
+def test_targets_invalid_at_power_up(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = Detector()
+    for k in range(TARGETS):
+        for band in range(BANDS):
+            detector.ring(True, (k << 5) | band, scene.targets[k][band])
+        detector.ring(True, model.THRESHOLD_BASE + k, 0)
+    out = play(detector, [SYNC] + block_beats(blocks[0]) + block_beats(blocks[1]))
+    assert detector.status() & 0x401 == 1
+
+    # RX as usual, best score, index and flags zero
+    S, s = model.block_sums(blocks[0])
+    with_targets = model.factor_update(S, s, 0x40, scene.targets)
+    for beat, x in zip(out[PIXELS:], blocks[1]):
+        fields = model.unpack_beat(beat)
+        assert fields["valid"] and matched_fields(beat) == 0
+        assert fields["rx"] == model.score_pixel(with_targets, x, [0] * TARGETS).rx > 0
+    assert model.unpack_beat(out[-1])["last"]
+
+
+def test_targets_valid_after_commit(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    play(detector, [SYNC])
+    assert detector.status() & 0x401 == 0
+    out = play(detector, block_beats(blocks[0]) + block_beats(blocks[1]))
+    assert detector.status() & 0x401 == 0x401
+    S, s = model.block_sums(blocks[0])
+    stats = model.factor_update(S, s, 0x40, scene.targets)
+    for beat, x in zip(out[PIXELS:], blocks[1]):
+        score = model.score_pixel(stats, x, [0] * TARGETS)
+        fields = model.unpack_beat(beat)
+        assert (fields["best"], fields["index"], fields["flags"]) == (score.best, score.index, score.flags)
+    assert sum(1 for beat in out[PIXELS:] if matched_fields(beat)) > PIXELS // 2
+
+
+def test_core_reset_clears_targets_valid(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    play(detector, [SYNC] + block_beats(blocks[0]) + block_beats(blocks[1]))
+    assert detector.status() >> 10 & 1
+    detector.core_reset()
+    assert detector.status() == 0x200
+    out = play(detector, [SYNC] + block_beats(blocks[0]) + block_beats(blocks[1]))
+    assert detector.status() & 0x401 == 1
+    assert all(model.unpack_beat(beat)["valid"] and matched_fields(beat) == 0 for beat in out[PIXELS:])
+
+    # a commit of the kept staged set makes them valid again
+    detector.ring(True, model.COMMIT, 1)
+    out = play(detector, block_beats(blocks[2]) + block_beats(blocks[0]))
+    assert all(matched_fields(beat) == 0 for beat in out[:PIXELS])
+    assert any(matched_fields(beat) for beat in out[PIXELS:]) and detector.status() >> 10 & 1
+
+
+def test_reset_into_copy_loses_live_set(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    beats = [SYNC] + block_beats(blocks[0])
+    play(detector, beats)
+    detector.core_reset(into_copy=True)
+    assert all(word is None for target in detector.live for word in target)
+
+    # with targets invalid the lost set is never used, and a commit restores it from the staged copy
+    play(detector, [SYNC] + block_beats(blocks[1]) + block_beats(blocks[2]))
+    assert not detector.stats.targets_valid
+    detector.ring(True, model.COMMIT, 1)
+    play(detector, block_beats(blocks[0]))
+    assert detector.stats.targets_valid and detector.stats.signatures == scene.targets
+
+
+def test_reset_into_copy_needs_a_copy(scene_blocks):
+    scene, blocks = scene_blocks
+    detector = configured(scene.targets)
+    play(detector, [SYNC] + block_beats(blocks[0]))
+    play(detector, block_beats(blocks[1]))
+    with pytest.raises(ValueError):
+        detector.core_reset(into_copy=True)
+
+
+# Events near a factor update
+
+def configured_run(scene, blocks, events):
+    """Run the configured detector over a sync beat and the given blocks with events."""
+    detector = configured(scene.targets)
+    beats = [SYNC] + [beat for block in blocks for beat in block_beats(block)]
+    detector.run(beats, events)
+    return detector
+
+
+BLOCK_END = 1 + PIXELS * 8
+
+
+def test_late_loading_taken_by_the_next_update(scene_blocks):
+    scene, blocks = scene_blocks
+    late = Event(BLOCK_END, model.EVENT_RING_LATE, True, model.LOADING, 0x1FFFF)
+    detector = configured_run(scene, blocks[:2], [late])
+    assert not late.refused and detector.loading == 0x1FFFF
+    first = [r for r in detector.records if r.block == 2]
+    S, s = model.block_sums(blocks[0])
+    assert first[0].stats.C == model.covariance(S, s, 0x40)
+    S, s = model.block_sums(blocks[1])
+    assert detector.stats.C == model.covariance(S, s, 0x1FFFF)
+    assert detector.stats.e != model.factor_update(S, s, 0x40, scene.targets).e
+
+
+@pytest.mark.parametrize("event", [
+    Event(BLOCK_END, model.EVENT_RING, False, model.STATUS),
+    Event(BLOCK_END + 23, model.EVENT_RING, True, model.LOADING, 5),
+    Event(BLOCK_END + 8, model.EVENT_RING, True, model.COMMIT, 1),
+    Event(BLOCK_END + 3, model.EVENT_CORE_RESET),
+    Event(BLOCK_END + 1, model.EVENT_RING_LATE, True, model.LOADING, 5),
+    Event(BLOCK_END, model.EVENT_RING_LATE, True, model.COMMIT, 1),
+    Event(BLOCK_END + 8 * 20, model.EVENT_RING, True, model.THRESHOLD_BASE, 0),
+    Event(BLOCK_END + 8 * 128, model.EVENT_CORE_RESET, into_copy=True),
+], ids=["read", "loading", "commit", "reset", "late_mid_block", "late_commit", "threshold", "reset_without_copy"])
+def test_placement_rule_refuses(scene_blocks, event):
+    scene, blocks = scene_blocks
+    with pytest.raises(ValueError):
+        configured_run(scene, blocks[:3], [event])
+
+
+def test_placement_rule_allows(scene_blocks):
+    scene, blocks = scene_blocks
+    events = [Event(BLOCK_END, model.EVENT_CORE_RESET, into_copy=True),
+              Event(BLOCK_END, model.EVENT_RING, False, model.STATUS),
+              Event(BLOCK_END + 24, model.EVENT_RING, True, model.THRESHOLD_BASE, 9),
+              Event(BLOCK_END + 9 * 8, model.EVENT_RING, True, 3, 77),
+              Event(BLOCK_END + 9 * 8, model.EVENT_RING, True, model.COMMIT, 1),
+              Event(2 * BLOCK_END - 1, model.EVENT_RING, True, 4, 78),
+              Event(2 * BLOCK_END - 1 + 23, model.EVENT_RING, False, model.COMMIT)]
+    # a core reset ends the window, and the stream after it has no update until the commit
+    detector = configured_run(scene, blocks[:3], events)
+    assert events[1].data == 0x200 and events[-1].data == 1
+    assert events[5].refused and not events[3].refused
+    assert detector.staged[0][3] == 77 and detector.staged[0][4] == scene.targets[0][4]
+
+    # a signature word right after an update that copies nothing is timing-free
+    words = [Event(3 * BLOCK_END - 2, model.EVENT_RING, True, 6, 79)]
+    detector = configured_run(scene, blocks[:3], words)
+    assert detector.staged[0][6] == 79 and not words[0].refused
 
 
 def test_unwritten_signature_is_an_error(scene_blocks):
@@ -758,3 +931,8 @@ def test_event_word_layout():
     event = Event(0x12345, model.EVENT_RING, True, 0x108, 0x40)
     assert event.word() == (0x12345 << 40) | (1 << 36) | (1 << 34) | (0x108 << 24) | 0x40
     assert Event(7, model.EVENT_CORE_RESET).word() == (7 << 40) | (2 << 36)
+    assert Event(7, model.EVENT_CORE_RESET, into_copy=True).word() == (7 << 40) | (2 << 36) | 1
+    assert Event(9, model.EVENT_RING, True, 0x25, 3, refused=True).word() == \
+        (9 << 40) | (1 << 36) | (3 << 34) | (0x25 << 24) | 3
+    assert Event(9, model.EVENT_RING_LATE, True, 0x108, 3).word() == (9 << 40) | (5 << 36) | (1 << 34) | (0x108 << 24) | 3
+
