@@ -151,45 +151,48 @@ class Case:
     def read(self, address):
         return self.event(model.EVENT_RING, False, address)
 
+    def commit(self):
+        self.write(model.COMMIT, 1)
+        self.read(model.COMMIT)
+
     def drain(self):
         self.event(model.EVENT_DRAIN)
 
-    def core_reset(self):
-        self.event(model.EVENT_CORE_RESET)
+    def core_reset(self, into_copy=False):
+        self.event(model.EVENT_CORE_RESET).into_copy = into_copy
+
+    def late_write(self, address, data):
+        """Write a register while the factor update that has just started runs its finalize."""
+        return self.event(model.EVENT_RING_LATE, True, address, data)
 
     def ring_reset(self):
         self.event(model.EVENT_RING_RESET)
 
-    def load_signatures(self, targets):
-        for k, target in enumerate(targets):
-            for band, value in enumerate(target):
-                self.write((k << 5) | band, value)
-
-    def set_thresholds(self, thresholds=None):
-        for k in range(TARGETS):
-            self.write(model.THRESHOLD_BASE + k, 0 if thresholds is None else thresholds[k] & 0xFFFFFF)
-
-    def configure(self, targets, loading=0x40):
-        """Queue the signatures, thresholds, loading and a commit for the first block to carry."""
-        for k, target in enumerate(targets):
-            for band, value in enumerate(target):
+    def queue_signatures(self, targets, which=range(TARGETS)):
+        for k in which:
+            for band, value in enumerate(targets[k]):
                 self.queue(True, (k << 5) | band, value)
+
+    def configure(self, targets, loading=0x40, commit=True):
+        """Queue the signatures, thresholds, loading and a commit for a block with no statistics to carry."""
+        self.queue_signatures(targets)
         for k in range(TARGETS):
             self.queue(True, model.THRESHOLD_BASE + k, 0)
         self.queue(True, model.LOADING, loading)
-        self.queue(True, model.COMMIT, 1)
-        self.queue(False, model.COMMIT)
+        if commit:
+            self.queue(True, model.COMMIT, 1)
+            self.queue(False, model.COMMIT)
 
     def queue(self, write, address, data=0):
         self.queued.append((write, address, data))
 
     # The ring takes longer for a frame than the lanes for a pixel, so the configuration
     # runs beside the first block, which has no statistics, rather than ahead of it.
-    def send_queued(self, p):
-        """Send the queued frames evenly over pixels p to QUEUE_END - 1 of a block."""
-        if not self.queued or p >= QUEUE_END:
+    def send_queued(self, p, start=0, end=QUEUE_END):
+        """Send the queued frames evenly over pixels start to end - 1 of a block."""
+        if not self.queued or not start <= p < end:
             return
-        count = -(-len(self.queued) // (QUEUE_END - p))
+        count = -(-len(self.queued) // (end - p))
         for write, address, data in self.queued[:count]:
             if write:
                 self.write(address, data)
@@ -205,9 +208,9 @@ class Case:
             eop = beat == 7
             self.beats.append((pixel[4 * beat:4 * beat + 4], eop, eop and last))
 
-    def send_block(self, pixels, hook=None):
+    def send_block(self, pixels, hook=None, start=0, end=QUEUE_END):
         for p, pixel in enumerate(pixels):
-            self.send_queued(p)
+            self.send_queued(p, start, end)
             if hook is not None:
                 hook(self, p)
             self.send_pixel(pixel, last=p == PIXELS - 1)
@@ -224,7 +227,7 @@ class Case:
         detector, _ = self.simulate()
         scores = [[] for _ in range(TARGETS)]
         for record in detector.records:
-            if record.score is not None:
+            if record.score is not None and record.score.scores:
                 for k in range(TARGETS):
                     scores[k].append(record.score.scores[k])
         thresholds = []
@@ -256,6 +259,16 @@ QUANTILES = [0.90, 0.95, 0.80, 0.97, 0.70, 0.93, 0.85, 0.99]
 
 
 # Cases
+
+def opened_case(name, seed):
+    """Start a case whose configuration rides on a first block with no statistics."""
+    case = Case(name)
+    scene = Scene(seed)
+    case.configure(scene.targets)
+    case.sync()
+    case.send_block(scene.block())
+    return case, scene
+
 
 def case_smoke():
     case = Case("smoke")
@@ -305,14 +318,17 @@ def case_reset_core():
     case.read(model.THRESHOLD_BASE + 0)
     case.read(model.LOADING)
     case.read(model.COMMIT)
-    case.set_thresholds()
 
     # the sensor carries on with its block, which is discarded through its eob
     for beat in range(3, 8):
         case.beats.append((interrupted[RESET_PIXEL][4 * beat:4 * beat + 4], beat == 7, False))
     for p in range(RESET_PIXEL + 1, PIXELS):
         case.send_pixel(interrupted[p], last=p == PIXELS - 1)
+
+    # load again; the next block has statistics but no targets until the commit in it takes effect
+    case.configure(scene.targets, loading=0x20, commit=False)
     case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.write(model.COMMIT, 1)))
     case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
     case.tune_thresholds(QUANTILES)
     return case
@@ -348,11 +364,7 @@ def misframed_block(case, pixels, bad_pixel, bad_beat, eop, eob, hook=None):
 
 
 def case_frame_eop():
-    case = Case("frame_eop")
-    scene = Scene(505)
-    case.configure(scene.targets)
-    case.sync()
-    case.send_block(scene.block())
+    case, scene = opened_case("frame_eop", 505)
     misframed_block(case, scene.block(), 12, 3, True, False)
     case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.FRAMING), c.read(model.BLOCKS)))
 
@@ -364,11 +376,7 @@ def case_frame_eop():
 
 
 def case_frame_eob():
-    case = Case("frame_eob")
-    scene = Scene(606)
-    case.configure(scene.targets)
-    case.sync()
-    case.send_block(scene.block())
+    case, scene = opened_case("frame_eob", 606)
 
     # the misplaced eob ends discard at once, and the rest of the block misframes again
     misframed_block(case, scene.block(), 12, 5, False, True)
@@ -383,32 +391,20 @@ def case_frame_eob():
 
 
 def case_reload():
-    case = Case("reload")
-    scene = Scene(707)
-    case.configure(scene.targets)
-    case.sync()
-    case.send_block(scene.block())
+    case, scene = opened_case("reload", 707)
 
-    # reload every staged word in block 2, about half of them after the commit
+    # reload every staged word in block 2, then commit in mid-block
     fresh = signatures(3600.0)
     fresh = [list(reversed(fresh[k])) if k % 2 else fresh[k] for k in range(TARGETS)]
-    words = [(k, band) for k in range(TARGETS) for band in range(BANDS)]
-    first = 4
-    span = QUEUE_END - first
+    case.queue_signatures(fresh)
 
     def hook(c, p):
-        if first <= p < QUEUE_END:
-            start = len(words) * (p - first) // span
-            end = len(words) * (p + 1 - first) // span
-            for k, band in words[start:end]:
-                c.write((k << 5) | band, fresh[k][band])
-        if p == 60:
+        if p == 104:
             c.drain()
-            c.write(model.COMMIT, 1)
+            c.commit()
+        if p == 115:
             c.read(model.COMMIT)
-        if p == 100:
-            c.read(model.COMMIT)
-    case.send_block(scene.block(), hook=hook)
+    case.send_block(scene.block(), hook=hook, start=4, end=100)
     scene.targets = fresh
     case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.COMMIT))
     case.tune_thresholds(QUANTILES)
@@ -502,8 +498,124 @@ def case_scale():
     return case
 
 
+LOCKED_TARGET = 3
+
+
+def replaced(targets, k, version):
+    targets = [list(target) for target in targets]
+    targets[k] = [clip12(value) for value in version]
+    return targets
+
+
+def case_commit_lock():
+    case, scene = opened_case("commit_lock", 1111)
+
+    # commit early in block 2, so that the second version of one target written after it is refused
+    case.queue_signatures(replaced(scene.targets, LOCKED_TARGET, counts(vegetation)), [LOCKED_TARGET])
+
+    def locked(c, p):
+        if p == 4:
+            c.commit()
+        if p == 100:
+            c.read(model.COMMIT)
+    case.send_block(scene.block(), hook=locked, start=5, end=60)
+
+    # a third version after the copy, committed in block 3 and live for block 4
+    case.queue_signatures(replaced(scene.targets, LOCKED_TARGET, counts(water, 9000.0)), [LOCKED_TARGET])
+
+    def unlocked(c, p):
+        if p == 4:
+            c.read(model.COMMIT)
+        if p == 50:
+            c.commit()
+    case.send_block(scene.block(), hook=unlocked, start=5, end=40)
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def case_reset_copy():
+    case, scene = opened_case("reset_copy", 1212)
+
+    # half the targets change in block 2, and a core reset cuts the copy of their commit
+    case.queue_signatures(signatures(3300.0), range(TARGETS // 2))
+    case.send_block(scene.block(), hook=lambda c, p: p == 104 and c.write(model.COMMIT, 1), start=4, end=100)
+    case.core_reset(into_copy=True)
+    case.read(model.STATUS)
+    case.read(model.COMMIT)
+    case.sync()
+
+    # block 3 has no statistics and block 4 no targets; a reloaded set is committed in block 4
+    reloaded = [list(reversed(target)) for target in scene.targets]
+    case.configure(reloaded, commit=False)
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
+
+    def commit(c, p):
+        if p == 10:
+            c.read(model.STATUS)
+            c.commit()
+    case.send_block(scene.block(), hook=commit)
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+LATE_LOADING = 0x1FFFF
+
+
+def case_loading_late():
+    case, scene = opened_case("loading_late", 1313)
+
+    # the loading written during the finalize of block 1 is taken by the next update only
+    case.late_write(model.LOADING, LATE_LOADING)
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.LOADING), c.read(model.STATUS)))
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+def case_frame_late_eob():
+    case, scene = opened_case("frame_late_eob", 1414)
+
+    # eob on the last beat of pixel 127 ends the block there, and the next block follows at once
+    misframed_block(case, scene.block()[:PIXELS - 1], PIXELS - 2, 7, True, True)
+    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.FRAMING), c.read(model.STATUS)))
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
+BUSY_WORDS = 16
+
+
+def case_ring_busy():
+    case, scene = opened_case("ring_busy", 1515)
+
+    # two targets change in block 2, their last words sent right after its last beat
+    fresh = replaced(replaced(scene.targets, 2, counts(soil, 5000.0)), 6, counts(water, 12000.0))
+    case.queue_signatures(fresh, [2, 6])
+    after = case.queued[-BUSY_WORDS:]
+    del case.queued[-BUSY_WORDS:]
+    case.send_block(scene.block(), hook=lambda c, p: p in (30, 70) and c.read(model.STATUS), start=4, end=100)
+    for write, address, data in after:
+        case.write(address, data)
+
+    # the commit in block 3 makes them live for block 4
+    def commit(c, p):
+        if p == 10:
+            c.read(model.COMMIT)
+            c.commit()
+        if p == 60:
+            c.read(model.STATUS)
+    case.send_block(scene.block(), hook=commit)
+    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
+    case.tune_thresholds(QUANTILES)
+    return case
+
+
 CASES = [case_smoke, case_workload, case_reset_core, case_reset_ring, case_frame_eop, case_frame_eob,
-         case_reload, case_bright, case_flat, case_scale]
+         case_reload, case_bright, case_flat, case_scale, case_commit_lock, case_reset_copy, case_loading_late,
+         case_frame_late_eob, case_ring_busy]
 
 
 def main(argv):
@@ -514,7 +626,7 @@ def main(argv):
         detector, output = case.save(directory)
         beats = sum(1 for line in output if line != model.RESET_MARKER)
         flagged = sum(1 for record in detector.records if record.score is not None and record.score.flags)
-        print("%-11s %6d beats in %3d events %5d beats out %4d flagged" % (
+        print("%-14s %6d beats in %3d events %5d beats out %4d flagged" % (
             case.name, len(case.beats), len(case.events), beats, flagged))
     if model.unstalled_block_cycles is not None:
         with open(os.path.join(directory, "schedule.hex"), "w") as handle:

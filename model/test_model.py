@@ -17,7 +17,7 @@ from htd_model import BANDS, PIXELS, TARGETS, Detector, Event
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 SIGMAS = 6
 CASE_NAMES = ["smoke", "workload", "reset_core", "reset_ring", "frame_eop", "frame_eob", "reload", "bright",
-              "flat", "scale"]
+              "flat", "scale", "commit_lock", "reset_copy", "loading_late", "frame_late_eob", "ring_busy"]
 
 
 # Helpers
@@ -934,5 +934,114 @@ def test_event_word_layout():
     assert Event(7, model.EVENT_CORE_RESET, into_copy=True).word() == (7 << 40) | (2 << 36) | 1
     assert Event(9, model.EVENT_RING, True, 0x25, 3, refused=True).word() == \
         (9 << 40) | (1 << 36) | (3 << 34) | (0x25 << 24) | 3
-    assert Event(9, model.EVENT_RING_LATE, True, 0x108, 3).word() == (9 << 40) | (5 << 36) | (1 << 34) | (0x108 << 24) | 3
+    assert Event(9, model.EVENT_RING_LATE, True, 0x108, 3).word() == \
+        (9 << 40) | (5 << 36) | (1 << 34) | (0x108 << 24) | 3
+
+
+
+def test_refusals_in_case_files():
+    """Every refused write in the events is a signature write, and only refused writes carry bit 35."""
+    seen = 0
+    for name in CASE_NAMES:
+        for word in read_hex(os.path.join(CASES_DIR, name + ".ev.hex"))[:-1]:
+            kind = word >> 36 & 0xF
+            assert kind in (1, 2, 3, 4, 5), (name, hex(word))
+            if word >> 35 & 1 and kind in (1, 5):
+                assert kind == 1 and word >> 34 & 1 and word >> 24 & 0x3FF <= model.SIGNATURE_LAST, (name, hex(word))
+                seen += 1
+            if kind == 2:
+                assert word & ((1 << 36) - 2) == 0, (name, hex(word))
+    assert seen >= 32
+
+
+# Points of the directed cases
+
+def case_blocks(build):
+    case = build()
+    detector, _ = case.simulate()
+    blocks = {}
+    for record in detector.records:
+        blocks.setdefault(record.block, []).append(record)
+    return case, detector, [blocks[number] for number in sorted(blocks)]
+
+
+def beats_with(records, stats, thresholds):
+    """Score beats of the records as other statistics would give them."""
+    return [model.pack_beat(model.score_pixel(stats, r.bands, thresholds), r.pixel == PIXELS - 1, True,
+                            stats.clamped, False) for r in records]
+
+
+def test_commit_lock_case():
+    case, detector, blocks = case_blocks(gen_cases.case_commit_lock)
+    k = gen_cases.LOCKED_TARGET
+    refused = [event for event in case.events if event.refused]
+    assert len(refused) == BANDS and {event.address >> 5 for event in refused} == {k}
+    first, third, fourth = blocks[1][0].stats, blocks[2][0].stats, blocks[3][0].stats
+    assert third.signatures == first.signatures
+    assert fourth.signatures[k] != first.signatures[k] and fourth.signatures[:k] == first.signatures[:k]
+
+    # the second version, whole or in part, would have changed the beats of block 3
+    S, s = model.block_sums([r.bands for r in blocks[1]])
+    second = gen_cases.replaced(first.signatures, k, gen_cases.counts(gen_cases.vegetation))
+    mixed = [list(t) for t in first.signatures]
+    mixed[k] = first.signatures[k][:BANDS // 2] + second[k][BANDS // 2:]
+    for signatures in (second, mixed):
+        stats = model.factor_update(S, s, detector.loading, signatures)
+        changed = sum(a != r.beat for a, r in zip(beats_with(blocks[2], stats, detector.thresholds), blocks[2]))
+        print("commit_lock: %d beats of block 3 would change" % changed)
+        assert changed > 10
+
+
+def test_loading_late_case():
+    case, detector, blocks = case_blocks(gen_cases.case_loading_late)
+    assert [event.kind for event in case.events].count(model.EVENT_RING_LATE) == 1
+    used = blocks[1][0].stats
+    S, s = model.block_sums([r.bands for r in blocks[0]])
+    assert used.C == model.covariance(S, s, 0x40)
+    early = model.factor_update(S, s, gen_cases.LATE_LOADING, used.signatures)
+    assert early.e != used.e
+    changed = sum(a != r.beat for a, r in zip(beats_with(blocks[1], early, detector.thresholds), blocks[1]))
+    print("loading_late: e %d, %d with the late loading, which would change %d beats" % (used.e, early.e, changed))
+    assert changed == PIXELS
+    S, s = model.block_sums([r.bands for r in blocks[1]])
+    assert blocks[2][0].stats.C == model.covariance(S, s, gen_cases.LATE_LOADING)
+
+
+def matched_count(records):
+    return sum(1 for r in records if matched_fields(r.beat))
+
+
+def test_reset_copy_case():
+    case, detector, blocks = case_blocks(gen_cases.case_reset_copy)
+    reset = [event for event in case.events if event.kind == model.EVENT_CORE_RESET]
+    assert len(reset) == 1 and reset[0].into_copy
+    ends = [i + 1 for i, beat in enumerate(case.beats) if beat[2]]
+    assert reset[0].index == ends[2]
+    assert [len(b) for b in blocks] == [PIXELS] * 4 + [gen_cases.TAIL]
+    assert matched_count(blocks[1]) > PIXELS // 2
+    assert all(r.stats is None for r in blocks[2])
+    assert all(model.unpack_beat(r.beat)["valid"] for r in blocks[3]) and matched_count(blocks[3]) == 0
+    reloaded = blocks[4][0].stats.signatures
+    assert matched_count(blocks[4]) > 0 and reloaded[0] == list(reversed(blocks[1][0].stats.signatures[0]))
+
+
+def test_frame_late_eob_case():
+    case, detector, blocks = case_blocks(gen_cases.case_frame_late_eob)
+    assert [len(b) for b in blocks] == [PIXELS, PIXELS - 2, PIXELS, gen_cases.TAIL]
+    beats = [model.unpack_beat(r.beat) for r in blocks[1]]
+    assert all(b["valid"] and not b["last"] for b in beats)
+    beats = [model.unpack_beat(r.beat) for r in blocks[2]]
+    assert beats[0]["resync"] and not any(b["valid"] for b in beats) and beats[-1]["last"]
+    assert all(r.stats is not None for r in blocks[3]) and detector.framing_errors == 1
+
+
+def test_ring_busy_case():
+    case, detector, blocks = case_blocks(gen_cases.case_ring_busy)
+    ends = [i + 1 for i, beat in enumerate(case.beats) if beat[2]]
+    after = [e for e in case.events if e.index == ends[2]]
+    assert len(after) == gen_cases.BUSY_WORDS and all(e.write and e.address <= model.SIGNATURE_LAST for e in after)
+    assert not any(e.refused for e in case.events)
+    live = blocks[3][0].stats.signatures
+    assert blocks[2][0].stats.signatures == blocks[1][0].stats.signatures != live
+    assert all(live[e.address >> 5][e.address & 31] == e.data for e in after)
 
