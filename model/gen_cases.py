@@ -325,10 +325,25 @@ def case_reset_core():
     for p in range(RESET_PIXEL + 1, PIXELS):
         case.send_pixel(interrupted[p], last=p == PIXELS - 1)
 
-    # load again; the next block has statistics but no targets until the commit in it takes effect
-    case.configure(scene.targets, loading=0x20, commit=False)
+    # half the targets change and are committed at the end of a block with no statistics
+    case.queue_signatures(signatures(3300.0), range(TARGETS // 2))
+    case.send_block(scene.block(), hook=lambda c, p: p == 104 and c.write(model.COMMIT, 1), start=4, end=100)
+
+    # a second reset cuts the copy of that commit
+    case.core_reset(into_copy=True)
+    case.read(model.STATUS)
+    case.read(model.COMMIT)
+    case.sync()
+
+    # the next block has no statistics and the one after no targets; a reversed set committed in it goes live
+    case.configure([list(reversed(target)) for target in scene.targets], loading=0x20, commit=False)
     case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.write(model.COMMIT, 1)))
+
+    def commit(c, p):
+        if p == 10:
+            c.read(model.STATUS)
+            c.commit()
+    case.send_block(scene.block(), hook=commit)
     case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
     case.tune_thresholds(QUANTILES)
     return case
@@ -384,6 +399,10 @@ def case_frame_eob():
     # An early eob on a pixel's last beat also ends the block at once. The sensor starts the next
     # block straight away, so its first pixel waits behind the abort token.
     misframed_block(case, scene.block()[:21], 20, 7, True, True, hook=lambda c, p: p == 10 and c.read(model.FRAMING))
+
+    # a dropped pixel puts eob on the last beat of pixel 127, and the block after it is taken whole
+    misframed_block(case, scene.block()[:PIXELS - 1], PIXELS - 2, 7, True, True,
+                    hook=lambda c, p: p == 10 and c.read(model.FRAMING))
     case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.FRAMING)))
     case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
     case.tune_thresholds(QUANTILES)
@@ -499,6 +518,7 @@ def case_scale():
 
 
 LOCKED_TARGET = 3
+LATE_LOADING = 0x1FFFF
 
 
 def replaced(targets, k, version):
@@ -508,79 +528,32 @@ def replaced(targets, k, version):
 
 
 def case_commit_lock():
-    case, scene = opened_case("commit_lock", 1111)
+    case = Case("commit_lock")
+    scene = Scene(1111)
 
-    # commit early in block 2, so that the second version of one target written after it is refused
+    # the configuration commits, so a second version of one target written after it is refused
+    case.configure(scene.targets)
     case.queue_signatures(replaced(scene.targets, LOCKED_TARGET, counts(vegetation)), [LOCKED_TARGET])
+    case.queue(False, model.COMMIT)
+    case.sync()
+    case.send_block(scene.block())
 
-    def locked(c, p):
-        if p == 4:
-            c.commit()
-        if p == 100:
-            c.read(model.COMMIT)
-    case.send_block(scene.block(), hook=locked, start=5, end=60)
+    # the loading written during the finalize of this update is taken by the next one only
+    case.late_write(model.LOADING, LATE_LOADING)
 
-    # a third version after the copy, committed in block 3 and live for block 4
+    # a third version after the copy, committed in block 2 and live for block 3
     case.queue_signatures(replaced(scene.targets, LOCKED_TARGET, counts(water, 9000.0)), [LOCKED_TARGET])
 
     def unlocked(c, p):
         if p == 4:
             c.read(model.COMMIT)
+        if p == 10:
+            c.read(model.LOADING)
+            c.read(model.STATUS)
         if p == 50:
             c.commit()
     case.send_block(scene.block(), hook=unlocked, start=5, end=40)
     case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
-    case.tune_thresholds(QUANTILES)
-    return case
-
-
-def case_reset_copy():
-    case, scene = opened_case("reset_copy", 1212)
-
-    # half the targets change in block 2, and a core reset cuts the copy of their commit
-    case.queue_signatures(signatures(3300.0), range(TARGETS // 2))
-    case.send_block(scene.block(), hook=lambda c, p: p == 104 and c.write(model.COMMIT, 1), start=4, end=100)
-    case.core_reset(into_copy=True)
-    case.read(model.STATUS)
-    case.read(model.COMMIT)
-    case.sync()
-
-    # block 3 has no statistics and block 4 no targets; a reloaded set is committed in block 4
-    reloaded = [list(reversed(target)) for target in scene.targets]
-    case.configure(reloaded, commit=False)
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and c.read(model.STATUS))
-
-    def commit(c, p):
-        if p == 10:
-            c.read(model.STATUS)
-            c.commit()
-    case.send_block(scene.block(), hook=commit)
-    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
-    case.tune_thresholds(QUANTILES)
-    return case
-
-
-LATE_LOADING = 0x1FFFF
-
-
-def case_loading_late():
-    case, scene = opened_case("loading_late", 1313)
-
-    # the loading written during the finalize of block 1 is taken by the next update only
-    case.late_write(model.LOADING, LATE_LOADING)
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.LOADING), c.read(model.STATUS)))
-    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and c.read(model.STATUS))
-    case.tune_thresholds(QUANTILES)
-    return case
-
-
-def case_frame_late_eob():
-    case, scene = opened_case("frame_late_eob", 1414)
-
-    # eob on the last beat of pixel 127 ends the block there, and the next block follows at once
-    misframed_block(case, scene.block()[:PIXELS - 1], PIXELS - 2, 7, True, True)
-    case.send_block(scene.block(), hook=lambda c, p: p == 10 and (c.read(model.FRAMING), c.read(model.STATUS)))
-    case.send_block(scene.block()[:TAIL], hook=lambda c, p: p == 10 and (c.read(model.STATUS), c.read(model.BLOCKS)))
     case.tune_thresholds(QUANTILES)
     return case
 
@@ -614,8 +587,7 @@ def case_ring_busy():
 
 
 CASES = [case_smoke, case_workload, case_reset_core, case_reset_ring, case_frame_eop, case_frame_eob,
-         case_reload, case_bright, case_flat, case_scale, case_commit_lock, case_reset_copy, case_loading_late,
-         case_frame_late_eob, case_ring_busy]
+         case_reload, case_bright, case_flat, case_scale, case_commit_lock, case_ring_busy]
 
 
 def main(argv):

@@ -17,7 +17,7 @@ from htd_model import BANDS, PIXELS, TARGETS, Detector, Event
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 SIGMAS = 6
 CASE_NAMES = ["smoke", "workload", "reset_core", "reset_ring", "frame_eop", "frame_eob", "reload", "bright",
-              "flat", "scale", "commit_lock", "reset_copy", "loading_late", "frame_late_eob", "ring_busy"]
+              "flat", "scale", "commit_lock", "ring_busy"]
 
 
 # Helpers
@@ -971,68 +971,103 @@ def beats_with(records, stats, thresholds):
                             stats.clamped, False) for r in records]
 
 
-def test_commit_lock_case():
-    case, detector, blocks = case_blocks(gen_cases.case_commit_lock)
-    k = gen_cases.LOCKED_TARGET
-    refused = [event for event in case.events if event.refused]
-    assert len(refused) == BANDS and {event.address >> 5 for event in refused} == {k}
-    first, third, fourth = blocks[1][0].stats, blocks[2][0].stats, blocks[3][0].stats
-    assert third.signatures == first.signatures
-    assert fourth.signatures[k] != first.signatures[k] and fourth.signatures[:k] == first.signatures[:k]
-
-    # the second version, whole or in part, would have changed the beats of block 3
-    S, s = model.block_sums([r.bands for r in blocks[1]])
-    second = gen_cases.replaced(first.signatures, k, gen_cases.counts(gen_cases.vegetation))
-    mixed = [list(t) for t in first.signatures]
-    mixed[k] = first.signatures[k][:BANDS // 2] + second[k][BANDS // 2:]
-    for signatures in (second, mixed):
-        stats = model.factor_update(S, s, detector.loading, signatures)
-        changed = sum(a != r.beat for a, r in zip(beats_with(blocks[2], stats, detector.thresholds), blocks[2]))
-        print("commit_lock: %d beats of block 3 would change" % changed)
-        assert changed > 10
-
-
-def test_loading_late_case():
-    case, detector, blocks = case_blocks(gen_cases.case_loading_late)
-    assert [event.kind for event in case.events].count(model.EVENT_RING_LATE) == 1
-    used = blocks[1][0].stats
-    S, s = model.block_sums([r.bands for r in blocks[0]])
-    assert used.C == model.covariance(S, s, 0x40)
-    early = model.factor_update(S, s, gen_cases.LATE_LOADING, used.signatures)
-    assert early.e != used.e
-    changed = sum(a != r.beat for a, r in zip(beats_with(blocks[1], early, detector.thresholds), blocks[1]))
-    print("loading_late: e %d, %d with the late loading, which would change %d beats" % (used.e, early.e, changed))
-    assert changed == PIXELS
-    S, s = model.block_sums([r.bands for r in blocks[1]])
-    assert blocks[2][0].stats.C == model.covariance(S, s, gen_cases.LATE_LOADING)
+def block_ends(case):
+    return [i + 1 for i, beat in enumerate(case.beats) if beat[2]]
 
 
 def matched_count(records):
     return sum(1 for r in records if matched_fields(r.beat))
 
 
-def test_reset_copy_case():
-    case, detector, blocks = case_blocks(gen_cases.case_reset_copy)
-    reset = [event for event in case.events if event.kind == model.EVENT_CORE_RESET]
-    assert len(reset) == 1 and reset[0].into_copy
-    ends = [i + 1 for i, beat in enumerate(case.beats) if beat[2]]
-    assert reset[0].index == ends[2]
-    assert [len(b) for b in blocks] == [PIXELS] * 4 + [gen_cases.TAIL]
-    assert matched_count(blocks[1]) > PIXELS // 2
+def test_commit_lock_case():
+    case, detector, blocks = case_blocks(gen_cases.case_commit_lock)
+    assert [len(b) for b in blocks] == [PIXELS, PIXELS, gen_cases.TAIL]
+    k = gen_cases.LOCKED_TARGET
+    refused = [event for event in case.events if event.refused]
+    assert len(refused) == BANDS and {event.address >> 5 for event in refused} == {k}
+    first, last = blocks[1][0].stats, blocks[2][0].stats
+    assert any(event.data != first.signatures[k][event.address & 31] for event in refused)
+    assert last.signatures[k] != first.signatures[k] and last.signatures[:k] == first.signatures[:k]
+    assert last.signatures[k] == gen_cases.replaced(first.signatures, k, gen_cases.counts(gen_cases.water, 9000.0))[k]
+
+    # the second version, whole or in part, would have changed the beats of block 2
+    S, s = model.block_sums([r.bands for r in blocks[0]])
+    assert first.C == model.covariance(S, s, 0x40)
+    second = gen_cases.replaced(first.signatures, k, gen_cases.counts(gen_cases.vegetation))
+    mixed = [list(t) for t in first.signatures]
+    mixed[k] = first.signatures[k][:BANDS // 2] + second[k][BANDS // 2:]
+    for signatures in (second, mixed):
+        stats = model.factor_update(S, s, 0x40, signatures)
+        changed = sum(a != r.beat for a, r in zip(beats_with(blocks[1], stats, detector.thresholds), blocks[1]))
+        print("commit_lock: %d beats of block 2 would change" % changed)
+        assert changed > 10
+
+    # the loading written in the finalize of block 1 moves the exponent one update later
+    late = [event for event in case.events if event.kind == model.EVENT_RING_LATE]
+    assert len(late) == 1 and late[0].index == block_ends(case)[1]
+    assert (late[0].address, late[0].data) == (model.LOADING, gen_cases.LATE_LOADING)
+    readback = [e for e in case.events if not e.write and e.address == model.LOADING and e.index > late[0].index]
+    assert readback and readback[0].data == gen_cases.LATE_LOADING
+    early = model.factor_update(S, s, gen_cases.LATE_LOADING, first.signatures)
+    assert early.e != first.e
+    changed = sum(a != r.beat for a, r in zip(beats_with(blocks[1], early, detector.thresholds), blocks[1]))
+    print("commit_lock: e %d, %d with the late loading, which would change %d beats" % (first.e, early.e, changed))
+    assert changed == PIXELS
+    S, s = model.block_sums([r.bands for r in blocks[1]])
+    assert last.C == model.covariance(S, s, gen_cases.LATE_LOADING) and last.e != first.e
+
+
+def test_reset_core_case():
+    case, detector, blocks = case_blocks(gen_cases.case_reset_core)
+    resets = [event for event in case.events if event.kind == model.EVENT_CORE_RESET]
+    assert [event.into_copy for event in resets] == [False, True]
+    assert detector.output.count(model.RESET_MARKER) == 2
+    assert [len(b) for b in blocks] == [PIXELS, gen_cases.RESET_PIXEL, PIXELS, PIXELS, PIXELS, gen_cases.TAIL]
+
+    # the first reset falls in mid-pixel, and the rest of that block is discarded through its eob
+    ends = block_ends(case)
+    assert ends[1] < resets[0].index < ends[2] and (resets[0].index - ends[1]) % 8 != 0
+    assert matched_count(blocks[1]) > gen_cases.RESET_PIXEL // 2
     assert all(r.stats is None for r in blocks[2])
-    assert all(model.unpack_beat(r.beat)["valid"] for r in blocks[3]) and matched_count(blocks[3]) == 0
-    reloaded = blocks[4][0].stats.signatures
-    assert matched_count(blocks[4]) > 0 and reloaded[0] == list(reversed(blocks[1][0].stats.signatures[0]))
+    assert model.unpack_beat(blocks[2][0].beat)["resync"]
+    assert blocks[2][0].bands == [value for beat in case.beats[ends[2]:ends[2] + 8] for value in beat[0]]
+
+    # the second is timed into the copy of a commit written in the block before it
+    assert resets[1].index == ends[3]
+    commits = [e for e in case.events if e.write and e.address == model.COMMIT and ends[2] < e.index < ends[3]]
+    assert commits
+    half = [e for e in case.events if e.write and e.address <= model.SIGNATURE_LAST and ends[2] < e.index < ends[3]]
+    live = blocks[1][0].stats.signatures
+    assert {e.address >> 5 for e in half} == set(range(TARGETS // 2))
+    assert sum(e.data != live[e.address >> 5][e.address & 31] for e in half) > BANDS
+
+    # then a block with no statistics, one with statistics but no targets, and a reversed set live
+    assert all(r.stats is None for r in blocks[3])
+    assert all(model.unpack_beat(r.beat)["valid"] for r in blocks[4]) and matched_count(blocks[4]) == 0
+    assert not blocks[4][0].stats.targets_valid
+    reloaded = blocks[5][0].stats.signatures
+    assert reloaded == [list(reversed(target)) for target in live]
+    assert blocks[5][0].stats.targets_valid and matched_count(blocks[5]) > 0
+    assert all(model.unpack_beat(r.beat)["valid"] for r in blocks[5])
 
 
-def test_frame_late_eob_case():
-    case, detector, blocks = case_blocks(gen_cases.case_frame_late_eob)
-    assert [len(b) for b in blocks] == [PIXELS, PIXELS - 2, PIXELS, gen_cases.TAIL]
-    beats = [model.unpack_beat(r.beat) for r in blocks[1]]
-    assert all(b["valid"] and not b["last"] for b in beats)
-    beats = [model.unpack_beat(r.beat) for r in blocks[2]]
+def test_frame_eob_case():
+    case, detector, blocks = case_blocks(gen_cases.case_frame_eob)
+    assert [len(b) for b in blocks] == [PIXELS, 12, 20, PIXELS - 2, PIXELS, gen_cases.TAIL]
+    assert detector.framing_errors == 4
+
+    # eob on the last beat of the 127th pixel, and the next block at once
+    ends = block_ends(case)
+    late = ends[-2]
+    assert late - ends[-3] == (PIXELS - 1) * 8 and case.beats[late - 1][1]
+    assert ends[-1] - late == PIXELS * 8
+    beats = [model.unpack_beat(r.beat) for r in blocks[3]]
+    assert beats[0]["resync"] and not any(b["valid"] or b["last"] for b in beats)
+    beats = [model.unpack_beat(r.beat) for r in blocks[4]]
     assert beats[0]["resync"] and not any(b["valid"] for b in beats) and beats[-1]["last"]
-    assert all(r.stats is not None for r in blocks[3]) and detector.framing_errors == 1
+    assert not any(b["resync"] for b in beats[1:])
+    S, s = model.block_sums([r.bands for r in blocks[4]])
+    assert blocks[5][0].stats.C == model.covariance(S, s, 0x40)
 
 
 def test_ring_busy_case():
