@@ -40,7 +40,9 @@
       "+test=reload +seed=7",
       "+test=bright +seed=8",
       "+test=flat +seed=9",
-      "+test=scale +seed=10"
+      "+test=scale +seed=10",
+      "+test=commit_lock +seed=11",
+      "+test=ring_busy +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,7 +22,7 @@ BENCH_MODELS := \
 BENCH_DEFAULT_RUNS := \
 	+test=smoke,+seed=1 +test=workload,+seed=2 +test=reset_core,+seed=3 +test=reset_ring,+seed=4 \
 	+test=frame_eop,+seed=5 +test=frame_eob,+seed=6 +test=reload,+seed=7 +test=bright,+seed=8 \
-	+test=flat,+seed=9 +test=scale,+seed=10
+	+test=flat,+seed=9 +test=scale,+seed=10 +test=commit_lock,+seed=11 +test=ring_busy,+seed=12
 
 # Take the runs from design.json when it lists them, one word a run with its plusargs joined by commas.
 BENCH_RUNS := $(or $(shell python3 -c 'import json; print(" ".join(",".join(a.split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null),$(BENCH_DEFAULT_RUNS))

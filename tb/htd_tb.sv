@@ -8,13 +8,34 @@ module htd_tb;
   localparam int EVENT_DEPTH = 4096;
   localparam int OUT_DEPTH = 4096;
   localparam int SCHEDULE_DEPTH = 16;
-  localparam int ERROR_LIMIT = 20;
   localparam int IDLE_LIMIT = 60000;
   localparam int POLL_CYCLES = 1024;
   localparam int RESPONSE_WAIT = 16;
+  localparam int RESEND_LIMIT = 40;
   localparam int STARVE_CYCLES = 3000;
   localparam int STARVE_MARGIN = 1000;
   localparam real RING_DRIVE_NS = 5.0;
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real RESET_LEAD_NS = 0.5;
+
+  // core reset edges, counted from the fall and from the rise of rst_n
+  localparam int RESET_LOW_MIN = 8;
+  localparam int CLOSED_FROM = 4;
+  localparam int OPEN_EARLIEST = 6;
+  localparam int OPEN_LATEST = 7;
+
+  // delays from the last score beat of a block
+  // The last score beat leaves within a few cycles of the start of the factor update, so 24 cycles and the three
+  // edges that the reset needs to act land near the middle of the 67-cycle commit copy at four lanes.
+  localparam int COPY_DELAY = 24;
+  // The finalize spans cycles 67 to 731 of the factor update at four lanes, so 400 cycles land near its middle.
+  localparam int FINALIZE_DELAY = 400;
+
+  // signature-busy window
+  localparam int BUSY_HOLD = 600;
+  localparam int BUSY_MARGIN = 40;
+  localparam int PIXEL_CYCLES_FOUR = 360;
+  localparam int PIXEL_CYCLES_EIGHT = 196;
 
   localparam logic [51:0] IN_END = '1;
   localparam logic [59:0] EVENT_END = '1;
@@ -29,11 +50,43 @@ module htd_tb;
   localparam logic [9:0] ADDR_WAITS = 10'h10E;
   localparam logic [9:0] ADDR_IDENT = 10'h10F;
   localparam logic [9:0] ADDR_BLOCKS = 10'h110;
+  localparam logic [23:0] THRESHOLD_RESET = 24'h7FFFFF;
 
   localparam int EVENT_RING = 1;
   localparam int EVENT_CORE_RESET = 2;
   localparam int EVENT_RING_RESET = 3;
   localparam int EVENT_DRAIN = 4;
+  localparam int EVENT_TIMED_RING = 5;
+
+  // refusal reasons, response bits 23:0
+  localparam logic [23:0] REASON_IN_RESET = 24'h000001;
+  localparam logic [23:0] REASON_BUSY = 24'h000002;
+  localparam logic [23:0] REASON_LOCKED = 24'h000004;
+  localparam logic [23:0] REASON_OVERRUN = 24'h000008;
+
+  // expected outcome of a ring frame
+  localparam int EXPECT_DONE = 0;
+  localparam int EXPECT_READ = 1;
+  localparam int EXPECT_LOCKED = 2;
+  localparam int EXPECT_IN_RESET = 3;
+  localparam int EXPECT_RELEASE = 4;
+  localparam int EXPECT_ANY = 5;
+
+  // verdict on a response
+  localparam int RING_OK = 0;
+  localparam int RING_RESEND = 1;
+  localparam int RING_RESEND_BOTH = 2;
+
+  typedef struct {
+    logic [35:0] frame;
+    logic [35:0] response;
+    int outcome;
+    int provoke;
+    int delay;
+    bit at_release;
+    int tries;
+    string what;
+  } ring_item_t;
 
   // run settings
   string test_name = "smoke";
@@ -42,6 +95,8 @@ module htd_tb;
   real drive_ns = 1.6;
   real ring_phase_ns = 0.0;
   bit workload = 1'b0;
+  int copy_delay = COPY_DELAY;
+  int finalize_delay = FINALIZE_DELAY;
 
   // ports
   logic clk = 1'b0;
@@ -106,18 +161,25 @@ module htd_tb;
 
   // results
   int errors = 0;
+  int error_limit = 20;
   bit finished = 1'b0;
   longint cycle = 0;
   longint last_progress = 0;
   longint cycle_limit = 0;
 
-  // reset state
-  int core_reset_edges = 0;
+  // core reset edges
+  bit core_low = 1'b0;
+  bit releasing = 1'b0;
+  bit monitor_on = 1'b0;
+  int fall_edges = 0;
+  int rise_edges = 0;
+  longint rise_cycle = 0;
   int ring_reset_edges = 0;
   int ring_low_edges = 0;
-  bit core_acted = 1'b0;
   bit ring_acted = 1'b0;
   int core_generation = 0;
+  int busy_lane_resets = 0;
+  int timed_resets = 0;
 
   // score checker
   int out_pointer = 0;
@@ -125,16 +187,17 @@ module htd_tb;
   int segment_matched = 0;
   int beats_seen = 0;
   int last_pixel_beats = 0;
+  longint last_beat_cycle = -1;
   int core_resets = 0;
   bit scr_hold = 1'b0;
   logic [63:0] scr_held = '0;
-  int scr_hold_generation = 0;
   longint ready_low_cycles = 0;
 
   // sample driver and framing tracker
   bit smp_hold = 1'b0;
   bit beat_presented = 1'b0;
   bit beat_in_flight = 1'b0;
+  bit offered_in_reset = 1'b0;
   logic [49:0] smp_held = '0;
   int accepted_beats = 0;
   bit track_discard = 1'b1;
@@ -143,16 +206,42 @@ module htd_tb;
   int track_pixels = 0;
   int track_framing = 0;
 
-  // ring master
+  // ring host
   realtime ring_aligned_at = -1.0;
   realtime core_aligned_at = -1.0;
   realtime core_edge_at = -1.0;
   realtime ring_edge_at = -1.0;
   bit ring_busy = 1'b0;
+  ring_item_t ring_queue [$];
+  ring_item_t pending;
   bit pending_valid = 1'b0;
-  logic [35:0] pending_response = '0;
-  string pending_what = "";
+  ring_item_t overrun_victim;
+  bit overrun_armed = 1'b0;
+  logic [35:0] segment_echo = '0;
+  bit echo_valid = 1'b0;
+  logic [23:0] read_data = '0;
+  logic [23:0] ident_value = '0;
   int ring_accesses = 0;
+  int ring_events = 0;
+  int timed_frames = 0;
+
+  // refusals seen
+  int busy_refusals = 0;
+  int locked_refusals = 0;
+  int locked_expected = 0;
+  int reset_refusals = 0;
+  int release_refusals = 0;
+  int overrun_refusals = 0;
+  int overruns_provoked = 0;
+
+  // signature-busy window
+  bit busy_arm = 1'b0;
+  bit busy_holding = 1'b0;
+  int busy_target = 0;
+  longint busy_release_at = -1;
+  int busy_window_index = -1;
+  int busy_windows = 0;
+  int window_refusals = 0;
 
   // configuration registers as written
   logic [23:0] threshold_written [8];
@@ -187,7 +276,7 @@ module htd_tb;
 
   function automatic void fail(input string message);
     errors = errors + 1;
-    if (errors <= ERROR_LIMIT) $display("ERROR [%0t] %s", $time, message);
+    if (errors <= error_limit) $display("ERROR [%0t] %s", $time, message);
   endfunction
 
   function automatic void note_progress();
@@ -326,6 +415,7 @@ module htd_tb;
     if (seen[63] !== 1'b0) fail($sformatf("score beat %0d: bit 63 is not zero (%016h)", beats_seen - 1, seen));
     if (seen[60] === 1'b0 && (seen[58:0] !== 59'd0 || seen[61] !== 1'b0))
       fail($sformatf("score beat %0d: fields set without statistics (%016h)", beats_seen - 1, seen));
+    if (seen[59] === 1'b1) last_beat_cycle = cycle;
     if (out_pointer >= out_count) begin
       fail($sformatf("score beat %0d: %016h after the last expected beat", beats_seen - 1, seen));
       return;
@@ -349,19 +439,70 @@ module htd_tb;
     end
   endfunction
 
-  // core port monitor: a transfer takes place at the next rising edge
-  always @(negedge clk) begin : core_monitor
-    cycle = cycle + 1;
-    if (rst_n !== 1'b1) core_reset_edges = core_reset_edges + 1;
-    if (core_reset_edges >= 2) core_acted = 1'b1;
-    if (core_acted && !finished) begin
-      assert (!$isunknown({smp_ready, scr_valid}))
-      else fail($sformatf("unknown value on smp_ready (%b) or scr_valid (%b)", smp_ready, scr_valid));
-      if (rst_n !== 1'b1) begin
-        assert (smp_ready === 1'b0) else fail("smp_ready high while the core is in reset");
-        assert (scr_valid === 1'b0) else fail("scr_valid high while the core is in reset");
+  // Skip the beats that a core reset cut off and restart the checker after the reset mark.
+  function automatic void restart_segment();
+    int mark;
+    mark = -1;
+    for (int i = out_pointer; i < out_count && mark < 0; i++) if (out_mem[i] == RESET_MARK) mark = i;
+    if (mark < 0) begin
+      fail($sformatf("core reset %0d: %s has no reset mark left", core_resets, out_path));
+      mark = out_count - 1;
+    end else begin
+      check_segment_length(mark, $sformatf("core reset %0d", core_resets));
+    end
+    $display("[%0t] core reset %0d: %0d of %0d beats of the segment were emitted", $time, core_resets,
+             segment_matched, mark - segment_start);
+    out_pointer = mark + 1;
+    segment_start = out_pointer;
+    segment_matched = 0;
+  endfunction
+
+  // count clk edges from each fall and rise of rst_n
+  always @(posedge clk) begin : reset_edges
+    if (rst_n !== 1'b1) begin
+      if (!core_low) fall_edges = 0;
+      core_low = 1'b1;
+      fall_edges = fall_edges + 1;
+    end else begin
+      if (core_low) begin
+        if (fall_edges < RESET_LOW_MIN)
+          fail($sformatf("rst_n was low for only %0d clk edges, at least %0d are needed", fall_edges,
+                         RESET_LOW_MIN));
+        rise_edges = 0;
+        releasing = core_resets > 0;
       end
-      if (scr_hold && scr_hold_generation == core_generation)
+      core_low = 1'b0;
+      rise_edges = rise_edges + 1;
+    end
+  end
+
+  // Check the core ports at the falling edge, for a transfer at the next rising edge. The ports must be closed
+  // from edge k + 1 after rst_n falls, which is at most the fourth edge, and after a core reset in mid-traffic
+  // until the fifth edge after rst_n rises, and open at the seventh. A held score beat may only be withdrawn once
+  // the third edge has passed.
+  always @(negedge clk) begin : core_monitor
+    bit closed;
+    bit settling;
+    cycle = cycle + 1;
+    settling = core_low && fall_edges < CLOSED_FROM;
+    closed = (core_low && !settling) || (!core_low && releasing && rise_edges < OPEN_EARLIEST);
+    if (core_low && !settling) monitor_on = 1'b1;
+    if (monitor_on && !finished) begin
+      if (!settling)
+        assert (!$isunknown({smp_ready, scr_valid}))
+        else fail($sformatf("unknown value on smp_ready (%b) or scr_valid (%b)", smp_ready, scr_valid));
+      if (closed) begin
+        assert (smp_ready === 1'b0)
+        else fail($sformatf("smp_ready high %0d clk edges after rst_n %s", core_low ? fall_edges : rise_edges,
+                            core_low ? "fell" : "rose"));
+        assert (scr_valid === 1'b0)
+        else fail($sformatf("scr_valid high %0d clk edges after rst_n %s", core_low ? fall_edges : rise_edges,
+                            core_low ? "fell" : "rose"));
+      end
+      if (!core_low && releasing && rise_edges == OPEN_LATEST)
+        assert (smp_ready === 1'b1)
+        else fail($sformatf("smp_ready still low %0d clk edges after rst_n rose", OPEN_LATEST));
+      if (scr_hold && !(core_low && fall_edges >= CLOSED_FROM - 1))
         assert (scr_valid === 1'b1 && scr_data === scr_held)
         else fail($sformatf("score beat %016h withdrawn or changed to %016h (valid %b) before it was taken",
                             scr_held, scr_data, scr_valid));
@@ -371,11 +512,11 @@ module htd_tb;
       if (scr_valid === 1'b1 && scr_ready === 1'b1) check_score_beat(scr_data);
       scr_hold = scr_valid === 1'b1 && scr_ready !== 1'b1;
       scr_held = scr_data;
-      scr_hold_generation = core_generation;
       smp_hold = smp_valid === 1'b1 && smp_ready !== 1'b1;
       smp_held = {smp_eob, smp_eop, smp_data};
       if (scr_ready !== 1'b1) ready_low_cycles = ready_low_cycles + 1;
     end
+    if (!core_low && rise_edges > OPEN_LATEST) releasing = 1'b0;
   end
 
   // ring port monitor
@@ -395,6 +536,7 @@ module htd_tb;
     int remaining;
     bit open;
     int percent;
+    bit taken;
     remaining = 0;
     open = 1'b1;
     percent = 100;
@@ -415,8 +557,41 @@ module htd_tb;
         end
       end
       remaining = remaining - 1;
-      scr_ready = (draw(score_random, 100) < percent) || ready_forced;
+      taken = draw(score_random, 100) < percent;
+
+      // hold ready low from the beat before the last of a block for the signature-busy window
+      if (busy_arm && segment_matched >= busy_target) begin
+        busy_arm = 1'b0;
+        busy_holding = 1'b1;
+      end
+      if (busy_holding && busy_release_at >= 0 && cycle >= busy_release_at) begin
+        busy_holding = 1'b0;
+        busy_release_at = -1;
+        $display("[%0t] scr_ready free again after the signature-busy window", $time);
+      end
+      scr_ready = ready_forced || (taken && !busy_holding);
     end
+  endtask
+
+  // Take every score beat at once and wait until the beat with the last pixel of the block has been taken,
+  // then the given number of clk cycles. The wait ends just after a rising edge.
+  task automatic wait_after_block_end(input int delay, input string what);
+    longint start;
+    ready_forced = 1'b1;
+    start = cycle;
+    while (segment_matched < track_pixels && cycle - start < IDLE_LIMIT && !finished) @(posedge clk);
+    if (segment_matched < track_pixels || segment_matched == 0 ||
+        out_mem[segment_start + segment_matched - 1][59] !== 1'b1) begin
+      fail($sformatf("%s: the block's last score beat was not taken (%0d of %0d beats)", what, segment_matched,
+                     track_pixels));
+      return;
+    end
+    @(posedge clk);
+    if (cycle - last_beat_cycle > delay)
+      fail($sformatf("%s: the last score beat was taken %0d cycles ago, later than the delay of %0d", what,
+                     cycle - last_beat_cycle, delay));
+    while (cycle - last_beat_cycle < delay) @(posedge clk);
+    $display("[%0t] %s %0d clk cycles after the last score beat of the block was taken", $time, what, delay);
   endtask
 
   // sample port
@@ -466,6 +641,15 @@ module htd_tb;
 
   task automatic complete_beat(input int index);
     do @(negedge clk); while (smp_ready !== 1'b1);
+    if (offered_in_reset) begin
+      offered_in_reset = 1'b0;
+      if (core_low || rise_edges + 1 > OPEN_LATEST + 1)
+        fail($sformatf("sample beat offered through a core reset taken only at edge %0d after rst_n rose",
+                       rise_edges + 1));
+      else
+        $display("[%0t] sample beat offered through a core reset taken at edge %0d after rst_n rose", $time,
+                 rise_edges + 1);
+    end
     core_align();
     smp_valid = 1'b0;
     accepted_beats = accepted_beats + 1;
@@ -512,6 +696,20 @@ module htd_tb;
     ring_busy = 1'b0;
   endtask
 
+  function automatic ring_item_t make_item(input logic [35:0] frame, input logic [35:0] response, input int outcome,
+                                           input string what);
+    ring_item_t item;
+    item.frame = frame;
+    item.response = response;
+    item.outcome = outcome;
+    item.provoke = 0;
+    item.delay = -1;
+    item.at_release = 1'b0;
+    item.tries = 0;
+    item.what = what;
+    return item;
+  endfunction
+
   task automatic ring_shift_frame(input logic [35:0] frame, output logic [35:0] previous);
     if (ring_aligned_at != $realtime) ring_align();
     for (int i = 0; i < 36; i++) begin
@@ -525,55 +723,219 @@ module htd_tb;
     ring_in = 1'b0;
   endtask
 
-  task automatic ring_pulse_update();
+  // Raise ring_update at once, clear of the next ring edge, and lower it after the edge that takes it.
+  task automatic ring_update_now(output longint taken_cycle);
+    if ($realtime - ring_edge_at > RING_PERIOD_NS - 2.0) begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+    end
     ring_update = 1'b1;
-    ring_align();
+    @(posedge ring_clk);
+    taken_cycle = cycle;
+    #(RING_DRIVE_NS);
+    ring_aligned_at = $realtime;
     ring_update = 1'b0;
+  endtask
+
+  function automatic string ring_expectation(input ring_item_t item);
+    case (item.outcome)
+      EXPECT_READ: return $sformatf("expected a read response with header %03h", {2'b10, item.frame[33:24]});
+      EXPECT_LOCKED: return $sformatf("expected %09h (commit pending)", {2'b11, item.frame[33:24], REASON_LOCKED});
+      EXPECT_IN_RESET: return $sformatf("expected %09h (core in reset)", {2'b11, item.frame[33:24], REASON_IN_RESET});
+      default: return $sformatf("expected %09h", item.response);
+    endcase
+  endfunction
+
+  // Judge the response of the pending frame, which has just been shifted out. Signature busy and, just after a
+  // core reset, core in reset ask for the frame again; an overrun refusal asks for the frame of the overrun and
+  // the refused one again. Every other refusal, and every other response, fails unless it was expected.
+  function automatic int ring_judge(input logic [35:0] seen);
+    logic [9:0] address;
+    logic [23:0] reason;
+    bit refused;
+    if (echo_valid && seen !== segment_echo)
+      fail($sformatf("ring segment returned %09h where %09h had been shifted in", seen, segment_echo));
+    echo_valid = 1'b0;
+    if (!pending_valid) return RING_OK;
+    pending_valid = 1'b0;
+    address = pending.frame[33:24];
+    refused = seen[35:34] === 2'b11 && seen[33:24] === address;
+    reason = seen[23:0];
+
+    if (pending.outcome == EXPECT_ANY) return RING_OK;
+    if (overrun_armed) begin
+      overrun_armed = 1'b0;
+      if (refused && reason === REASON_OVERRUN) begin
+        overrun_refusals = overrun_refusals + 1;
+        $display("[%0t] ring overrun refused %s with %09h, sending both frames again", $time, pending.what, seen);
+        return RING_RESEND_BOTH;
+      end
+      fail($sformatf("ring response to %s after an overrun: expected %09h, seen %09h", pending.what,
+                     {2'b11, address, REASON_OVERRUN}, seen));
+      return RING_OK;
+    end
+
+    case (pending.outcome)
+      EXPECT_READ: begin
+        if (seen[35:24] === {2'b10, address}) begin
+          read_data = seen[23:0];
+          return RING_OK;
+        end
+      end
+      EXPECT_LOCKED: begin
+        if (refused && reason === REASON_LOCKED) begin
+          locked_refusals = locked_refusals + 1;
+          return RING_OK;
+        end
+      end
+      EXPECT_IN_RESET: begin
+        if (refused && reason === REASON_IN_RESET) begin
+          reset_refusals = reset_refusals + 1;
+          return RING_OK;
+        end
+      end
+      default: begin
+        if (seen === pending.response) return RING_OK;
+        if (pending.outcome == EXPECT_RELEASE && refused && reason === REASON_IN_RESET) begin
+          release_refusals = release_refusals + 1;
+          $display("[%0t] %s refused as in reset, sending it again", $time, pending.what);
+          return RING_RESEND;
+        end
+        if (refused && reason === REASON_BUSY && pending.frame[34] && address < 10'h100) begin
+          busy_refusals = busy_refusals + 1;
+          return RING_RESEND;
+        end
+      end
+    endcase
+    fail($sformatf("ring response to %s: %s, seen %09h", pending.what, ring_expectation(pending), seen));
+    return RING_OK;
+  endfunction
+
+  // Put the refused frame back at the head of the queue, behind the frame of the overrun where there was one.
+  function automatic void ring_requeue(input int verdict);
+    ring_item_t again;
+    again = pending;
+    again.tries = again.tries + 1;
+    again.provoke = 0;
+    again.delay = -1;
+    again.at_release = 1'b0;
+    if (again.tries > RESEND_LIMIT) begin
+      fail($sformatf("%s still refused after %0d resends", again.what, RESEND_LIMIT));
+      return;
+    end
+    ring_queue.push_front(again);
+    if (verdict == RING_RESEND_BOTH) begin
+      again = overrun_victim;
+      again.provoke = 0;
+      again.tries = 0;
+      ring_queue.push_front(again);
+    end
+  endfunction
+
+  // Hand the frame in the segment to the core. A provoked overrun adds a second update or a shift two ring
+  // cycles later, while the frame is still in progress, and its response is then left unchecked. Every update
+  // is followed by the 16 ring cycles that a frame may take.
+  task automatic ring_update_item(input ring_item_t item);
+    longint taken;
+    if (item.at_release) release_core_reset();
+    if (item.delay >= 0) wait_after_block_end(item.delay, {"update of ", item.what});
+    if (item.at_release || item.delay >= 0) begin
+      ring_update_now(taken);
+      if (item.at_release)
+        $display("[%0t] %s: update taken %0d clk cycles after rst_n rose", $time, item.what, taken - rise_cycle);
+      else
+        $display("[%0t] %s: update taken %0d clk cycles after the last score beat", $time, item.what,
+                 taken - last_beat_cycle);
+      ready_forced = 1'b0;
+    end else begin
+      ring_update = 1'b1;
+      ring_align();
+      ring_update = 1'b0;
+    end
+    if (item.provoke != 0) begin
+      ring_align();
+      if (item.provoke == 1) begin
+        ring_update = 1'b1;
+      end else begin
+        ring_shift = 1'b1;
+        ring_in = 1'b0;
+      end
+      ring_align();
+      ring_update = 1'b0;
+      ring_shift = 1'b0;
+      overruns_provoked = overruns_provoked + 1;
+      $display("[%0t] ring overrun provoked by a second %s two ring cycles after the update of %s", $time,
+               item.provoke == 1 ? string'("update") : string'("shift"), item.what);
+    end
     repeat (RESPONSE_WAIT) ring_align();
     ring_accesses = ring_accesses + 1;
     note_progress();
-  endtask
-
-  task automatic ring_check_previous(input logic [35:0] previous);
-    if (pending_valid && previous !== pending_response)
-      fail($sformatf("ring response to %s: expected %09h, seen %09h", pending_what, pending_response, previous));
-    pending_valid = 1'b0;
-  endtask
-
-  // Shift a frame in while the previous response shifts out, so that consecutive frames cost no extra shifts.
-  task automatic ring_request(input logic [35:0] frame, input logic [35:0] response, input string what);
-    logic [35:0] previous;
-    ring_shift_frame(frame, previous);
-    ring_check_previous(previous);
-    ring_pulse_update();
+    pending = item;
     pending_valid = 1'b1;
-    pending_response = response;
-    pending_what = what;
-  endtask
-
-  task automatic ring_flush();
-    logic [35:0] previous;
-    if (pending_valid) begin
-      ring_shift_frame(36'd0, previous);
-      ring_check_previous(previous);
+    if (item.provoke != 0) begin
+      overrun_victim = item;
+      overrun_armed = 1'b1;
+      pending.outcome = EXPECT_ANY;
     end
   endtask
 
-  task automatic ring_read(input logic [9:0] address, input bit core_in_reset, output logic [23:0] data);
-    logic [35:0] response;
-    ring_flush();
-    ring_shift_frame({2'b00, address, 24'd0}, response);
-    ring_pulse_update();
-    ring_shift_frame(36'd0, response);
-    if (response[35:24] !== {1'b1, core_in_reset, address})
-      fail($sformatf("ring read of %s: response header %03h, expected %03h", ring_name(address), response[35:24],
-                     {1'b1, core_in_reset, address}));
-    data = response[23:0];
+  // Send the queued frames in order. Each frame is shifted in while the response of the one before shifts out,
+  // so that consecutive frames cost no extra shifts, and a frame that must be sent again goes before the rest.
+  task automatic ring_run();
+    logic [35:0] seen;
+    ring_item_t item;
+    int verdict;
+    while (ring_queue.size() > 0 && !finished) begin
+      item = ring_queue[0];
+      ring_shift_frame(item.frame, seen);
+      verdict = ring_judge(seen);
+      if (verdict != RING_OK) begin
+        ring_requeue(verdict);
+        segment_echo = item.frame;
+        echo_valid = 1'b1;
+      end else begin
+        void'(ring_queue.pop_front());
+        ring_update_item(item);
+      end
+    end
   endtask
 
-  function automatic logic [35:0] write_response(input logic [9:0] address);
-    return {2'b10, address, 24'd0};
+  task automatic ring_send(input ring_item_t item);
+    ring_queue.push_back(item);
+    ring_run();
+  endtask
+
+  // Shift the last response out, leaving zeros in the segment.
+  task automatic ring_flush();
+    logic [35:0] seen;
+    int verdict;
+    while (pending_valid && !finished) begin
+      ring_shift_frame(36'd0, seen);
+      verdict = ring_judge(seen);
+      segment_echo = '0;
+      echo_valid = 1'b1;
+      if (verdict != RING_OK) begin
+        ring_requeue(verdict);
+        ring_run();
+      end
+    end
+  endtask
+
+  // Forget the segment after a ring reset, which clears it.
+  function automatic void ring_cleared();
+    pending_valid = 1'b0;
+    overrun_armed = 1'b0;
+    segment_echo = '0;
+    echo_valid = 1'b1;
   endfunction
+
+  task automatic ring_read(input logic [9:0] address, input bit core_in_reset, output logic [23:0] data);
+    ring_send(make_item({2'b00, address, 24'd0}, '0, core_in_reset ? EXPECT_IN_RESET : EXPECT_READ,
+                        $sformatf("read %s", ring_name(address))));
+    read_data = 'x;
+    ring_flush();
+    data = read_data;
+  endtask
 
   function automatic void note_write(input logic [9:0] address, input logic [23:0] data);
     if (address >= 10'h100 && address < 10'h108) threshold_written[address[2:0]] = data;
@@ -581,73 +943,194 @@ module htd_tb;
   endfunction
 
   function automatic void reset_registers();
-    for (int k = 0; k < 8; k++) threshold_written[k] = 24'h7FFFFF;
+    for (int k = 0; k < 8; k++) threshold_written[k] = THRESHOLD_RESET;
     loading_written = 24'h000040;
   endfunction
 
   task automatic ring_write(input logic [9:0] address, input logic [23:0] data);
     note_write(address, data);
-    ring_request({2'b01, address, data}, write_response(address),
-                 $sformatf("write %s <= %06h", ring_name(address), data));
+    ring_send(make_item({2'b01, address, data}, {2'b10, address, 24'd0}, EXPECT_DONE,
+                        $sformatf("write %s <= %06h", ring_name(address), data)));
   endtask
 
   // events
 
-  task automatic apply_ring_event(input logic [35:0] payload);
+  function automatic ring_item_t event_item(input logic [35:0] payload);
     logic [9:0] address;
     address = payload[33:24];
+    if (!payload[34])
+      return make_item({2'b00, address, 24'd0}, {2'b10, address, payload[23:0]}, EXPECT_DONE,
+                       $sformatf("read %s", ring_name(address)));
+    if (payload[35]) begin
+      locked_expected = locked_expected + 1;
+      return make_item({2'b01, address, payload[23:0]}, '0, EXPECT_LOCKED,
+                       $sformatf("write %s <= %06h (locked)", ring_name(address), payload[23:0]));
+    end
+    note_write(address, payload[23:0]);
+    return make_item({2'b01, address, payload[23:0]}, {2'b10, address, 24'd0}, EXPECT_DONE,
+                     $sformatf("write %s <= %06h", ring_name(address), payload[23:0]));
+  endfunction
+
+  // In ring_busy, precede some ring events with a read of ident and a second update or shift while it is in
+  // progress, alternately, away from block ends and from frames whose timing matters.
+  function automatic bit at_block_end();
+    return !track_discard && track_pixels >= 2 && track_pixel == 0 && track_beat == 0;
+  endfunction
+
+  function automatic int overrun_due(input logic [35:0] payload, input bit timed);
+    if (test_name != "ring_busy" || timed || payload[35] || at_block_end()) return 0;
+    if (draw(ring_random, 12) != 0) return 0;
+    return 1 + (overruns_provoked % 2);
+  endfunction
+
+  task automatic apply_ring_event(input int index, input logic [35:0] payload, input bit timed);
+    ring_item_t item;
+    ring_item_t probe;
+    int provoke;
+    ring_events = ring_events + 1;
+    item = event_item(payload);
+    provoke = overrun_due(payload, timed);
+    if (timed) begin
+      item.delay = finalize_delay;
+      timed_frames = timed_frames + 1;
+    end
     ring_acquire();
-    if (payload[34])
-      ring_write(address, payload[23:0]);
-    else
-      ring_request({2'b00, address, 24'd0}, {2'b10, address, payload[23:0]},
-                   $sformatf("read %s", ring_name(address)));
+    if (provoke != 0) begin
+      probe = make_item({2'b00, ADDR_IDENT, 24'd0}, {2'b10, ADDR_IDENT, ident_value}, EXPECT_DONE, "read ident");
+      probe.provoke = provoke;
+      ring_queue.push_back(probe);
+    end
+    ring_send(item);
+
+    // resend both frames before the next beat, because the model applies the event at this beat
+    if (provoke != 0) ring_flush();
     ring_release();
   endtask
 
-  task automatic apply_core_reset(input int index, input bit present);
-    logic [23:0] data;
-    logic [35:0] previous;
-    int hold;
+  // In ring_busy, send the signature writes placed right after a block's last beat while the core stalls: hold
+  // scr_ready low from the beat before the last, so that the last one fills the output queue, and start the
+  // writes when it should have done so. The first write then waits for its slot, and the next must be refused.
+  function automatic bit busy_window_due(input int index, input logic [59:0] entry);
+    if (test_name != "ring_busy" || busy_window_index == index || !at_block_end()) return 0;
+    return int'(entry[39:36]) == EVENT_RING && entry[34] && !entry[35] && entry[33:24] < 10'h100;
+  endfunction
+
+  task automatic apply_busy_window(input int index, inout int pointer);
+    longint start;
+    longint presented;
+    longint stall_from;
+    int refused_before;
+    int words;
+    int shift_cycles;
+    busy_window_index = index;
+    core_align();
+    if (segment_matched > track_pixels - 2) begin
+      $display("[%0t] signature-busy window skipped: the beat before the last of the block was already taken",
+               $time);
+      return;
+    end
+    busy_windows = busy_windows + 1;
+    busy_target = track_pixels - 2;
+    if (segment_matched >= busy_target) begin
+      busy_holding = 1'b1;
+      scr_ready = 1'b0;
+    end else begin
+      busy_arm = 1'b1;
+    end
+    ring_acquire();
+
+    // wait for the beat before the last at the port
+    start = cycle;
+    while (!(busy_holding && segment_matched == busy_target && scr_valid === 1'b1) && cycle - start < IDLE_LIMIT
+           && !finished)
+      @(posedge clk);
+    presented = cycle;
+    stall_from = presented + (lanes >= 8 ? PIXEL_CYCLES_EIGHT : PIXEL_CYCLES_FOUR) + BUSY_MARGIN;
+    busy_release_at = stall_from + BUSY_HOLD;
+    $display("[%0t] signature-busy window: beat before the last held at the port, stall expected from cycle %0d to %0d",
+             $time, stall_from, busy_release_at);
+
+    // queue the writes and time the first update to the start of the stall
+    words = 0;
+    while (pointer < event_count && int'(event_mem[pointer][59:40]) == index &&
+           int'(event_mem[pointer][39:36]) == EVENT_RING) begin
+      ring_events = ring_events + 1;
+      ring_queue.push_back(event_item(event_mem[pointer][35:0]));
+      pointer = pointer + 1;
+      words = words + 1;
+    end
+    shift_cycles = int'(36.0 * RING_PERIOD_NS / period_ns) + 10;
+    while (cycle < stall_from - shift_cycles) @(posedge clk);
+    refused_before = busy_refusals;
+    ring_run();
+    window_refusals = window_refusals + busy_refusals - refused_before;
+    $display("[%0t] signature-busy window: %0d frames sent back to back, %0d refused as signature busy and sent again",
+             $time, words, busy_refusals - refused_before);
+    ring_release();
+  endtask
+
+  // Drop rst_n half a nanosecond before a rising edge, the latest moment at which the synchronizer still takes
+  // it at that edge, or at a random point of the cycle.
+  task automatic drive_core_reset(input logic level, input bit late);
+    if (late) begin
+      @(posedge clk);
+      #(period_ns - RESET_LEAD_NS);
+    end else begin
+      core_align();
+      #(period_ns * (0.05 + 0.2 * real'(draw(sample_random, 1000)) / 1000.0));
+    end
+    rst_n = level;
+  endtask
+
+  task automatic release_core_reset();
+    drive_core_reset(1'b1, test_name == "reset_core");
+    rise_cycle = cycle;
+    while (!(rst_n === 1'b1 && !core_low && rise_edges >= OPEN_LATEST)) @(posedge clk);
+    #(0.1);
+  endtask
+
+  // Reset the core in mid-traffic. Score beats may still be taken up to the fourth edge after rst_n falls, and
+  // are checked against the beats before the reset mark until then. The next sample beat and a read of
+  // threshold 0 are made ready during the reset and go out in the first cycle after it.
+  task automatic apply_core_reset(input int index, input bit present, input bit timed);
+    ring_item_t item;
+    logic [35:0] seen;
+    bit late;
     ring_acquire();
     ring_flush();
 
-    // Hand the core a threshold write just before the reset, which must answer it with the core-in-reset bit
-    if (test_name == "reset_core") begin
-      ring_shift_frame({2'b01, ADDR_THRESHOLD0, ~threshold_written[0]}, previous);
+    // hand the core a threshold write just before the reset, which must refuse it as in reset
+    if (test_name == "reset_core" && !timed) begin
+      item = make_item({2'b01, ADDR_THRESHOLD0, ~threshold_written[0]}, '0, EXPECT_IN_RESET,
+                       "threshold write in progress at a core reset");
+      ring_shift_frame(item.frame, seen);
+      void'(ring_judge(seen));
       ring_update = 1'b1;
       ring_align();
       ring_update = 1'b0;
+      pending = item;
       pending_valid = 1'b1;
-      pending_response = {2'b11, ADDR_THRESHOLD0, 24'd0};
-      pending_what = "threshold write in progress at a core reset";
       ring_accesses = ring_accesses + 1;
     end
-    core_align();
-    #(period_ns * (0.05 + 0.2 * real'(draw(sample_random, 1000)) / 1000.0));
-    rst_n = 1'b0;
+
+    // time the reset into the commit copy
+    if (timed) begin
+      timed_resets = timed_resets + 1;
+      wait_after_block_end(copy_delay, "core reset");
+    end
+    late = timed || test_name == "reset_core";
+    if (!track_discard && track_pixel > 0) busy_lane_resets = busy_lane_resets + 1;
+    drive_core_reset(1'b0, late);
+    ready_forced = 1'b0;
     core_generation = core_generation + 1;
     core_resets = core_resets + 1;
-    $display("[%0t] core reset %0d before sample beat %0d (beat %0d of a pixel), %0d score beats seen", $time,
-             core_resets, index, track_beat, beats_seen);
+    $display("[%0t] core reset %0d before sample beat %0d (beat %0d of pixel %0d), rst_n falls %s, %0d score beats seen",
+             $time, core_resets, index, track_beat, track_pixel,
+             late ? "0.5 ns before a clk edge" : "in mid-cycle", beats_seen);
 
-    // restart the score segment after the reset mark
-    begin
-      int mark;
-      mark = -1;
-      for (int i = out_pointer; i < out_count && mark < 0; i++) if (out_mem[i] == RESET_MARK) mark = i;
-      if (mark < 0) begin
-        fail($sformatf("core reset %0d: %s has no reset mark left", core_resets, out_path));
-        mark = out_count - 1;
-      end else begin
-        check_segment_length(mark, $sformatf("core reset %0d", core_resets));
-      end
-      $display("[%0t] core reset %0d: %0d of %0d beats of the segment were emitted", $time, core_resets,
-               segment_matched, mark - segment_start);
-      out_pointer = mark + 1;
-      segment_start = out_pointer;
-      segment_matched = 0;
-    end
+    // follow the segment until the ports have closed
+    repeat (CLOSED_FROM) @(posedge clk);
+    restart_segment();
     track_discard = 1'b1;
     track_beat = 0;
     track_pixel = 0;
@@ -663,23 +1146,22 @@ module htd_tb;
     if (present) begin
       present_beat(index);
       beat_in_flight = 1'b1;
+      offered_in_reset = 1'b1;
       fork
         complete_beat(index);
       join_none
     end
     beat_presented = present;
+
+    // read ident in reset, then read threshold 0 at once after the release
     if (test_name == "reset_core") begin
       repeat (RESPONSE_WAIT) ring_align();
-      ring_read(ADDR_IDENT, 1'b1, data);
-      if (data !== 24'd0) fail($sformatf("ring read during core reset returned data %06h", data));
-      else $display("[%0t] ring read during core reset answered core in reset", $time);
-    end else begin
-      hold = 4 + draw(sample_random, 40);
-      repeat (hold) @(posedge clk);
+      ring_send(make_item({2'b00, ADDR_IDENT, 24'd0}, '0, EXPECT_IN_RESET, "read ident during a core reset"));
     end
-    core_align();
-    #(period_ns * (0.05 + 0.2 * real'(draw(sample_random, 1000)) / 1000.0));
-    rst_n = 1'b1;
+    item = make_item({2'b00, ADDR_THRESHOLD0, 24'd0}, {2'b10, ADDR_THRESHOLD0, THRESHOLD_RESET}, EXPECT_RELEASE,
+                     "read threshold 0 after a core reset");
+    item.at_release = 1'b1;
+    ring_send(item);
     ring_release();
     note_progress();
   endtask
@@ -698,6 +1180,7 @@ module htd_tb;
     #(RING_DRIVE_NS + real'(draw(ring_random, 10)));
     ring_rst_n = 1'b1;
     ring_aligned_at = $realtime;
+    ring_cleared();
   endtask
 
   // Time from a moment to the next rising edge of the core clock
@@ -718,11 +1201,12 @@ module htd_tb;
     realtime taken_at;
     other = value ^ (early ? 24'h0F3C5A : 24'h30C3A5);
     ring_shift_frame({2'b01, ADDR_THRESHOLD0, other}, previous);
+    void'(ring_judge(previous));
 
     // The two clocks keep nearly the same phase for many cycles, so wait for a ring edge at least 2 ns
     // ahead of a core edge
     if (early)
-      for (int tries = 0; tries < 5 && core_edge_gap(ring_edge_at + 40.0) < 2.0; tries++) ring_align();
+      for (int tries = 0; tries < 5 && core_edge_gap(ring_edge_at + RING_PERIOD_NS) < 2.0; tries++) ring_align();
     ring_update = 1'b1;
     @(posedge ring_clk);
     taken_at = $realtime;
@@ -757,11 +1241,8 @@ module htd_tb;
   // the release. That frame is the next event when it is a ring frame at the same beat, else a read.
   task automatic apply_ring_reset(input int index, inout int pointer);
     logic [23:0] value;
-    logic [35:0] previous;
     logic [59:0] next;
-    logic [35:0] frame;
-    logic [35:0] response;
-    string what;
+    ring_item_t item;
     int cut;
     ring_acquire();
     ring_read(ADDR_THRESHOLD0, 1'b0, value);
@@ -790,22 +1271,17 @@ module htd_tb;
     next = pointer + 1 < event_count ? event_mem[pointer + 1] : EVENT_END;
     if (int'(next[59:40]) == index && int'(next[39:36]) == EVENT_RING) begin
       pointer = pointer + 1;
-      if (next[34]) note_write(next[33:24], next[23:0]);
-      frame = {1'b0, next[34:24], next[34] ? next[23:0] : 24'd0};
-      response = {2'b10, next[33:24], next[34] ? 24'd0 : next[23:0]};
-      what = {next[34] ? string'("write ") : string'("read "), ring_name(next[33:24]), " after a ring reset"};
+      ring_events = ring_events + 1;
+      item = event_item(next[35:0]);
     end else begin
-      frame = {2'b00, ADDR_THRESHOLD0, 24'd0};
-      response = {2'b10, ADDR_THRESHOLD0, value};
-      what = "read threshold 0 after a ring reset";
+      item = make_item({2'b00, ADDR_THRESHOLD0, 24'd0}, {2'b10, ADDR_THRESHOLD0, value}, EXPECT_DONE,
+                       "read threshold 0");
     end
+    item.what = {item.what, " after a ring reset"};
     release_ring_reset();
-    ring_shift_frame(frame, previous);
-    if (previous !== 36'd0) fail($sformatf("ring segment holds %09h after a ring reset", previous));
-    ring_pulse_update();
-    ring_shift_frame(36'd0, previous);
-    if (previous !== response) fail($sformatf("%s: expected %09h, seen %09h", what, response, previous));
-    else $display("[%0t] %s in the first ring cycle after the release: %09h", $time, what, previous);
+    $display("[%0t] %s shifted in from the first ring cycle after the release", $time, item.what);
+    ring_send(item);
+    ring_flush();
     ring_release();
   endtask
 
@@ -821,14 +1297,19 @@ module htd_tb;
     logic [59:0] entry;
     while (pointer < event_count && int'(event_mem[pointer][59:40]) <= index && !finished) begin
       entry = event_mem[pointer];
+      if (busy_window_due(index, entry)) begin
+        apply_busy_window(index, pointer);
+        continue;
+      end
       case (int'(entry[39:36]))
-        EVENT_RING: apply_ring_event(entry[35:0]);
+        EVENT_RING: apply_ring_event(index, entry[35:0], 1'b0);
+        EVENT_TIMED_RING: apply_ring_event(index, entry[35:0], 1'b1);
         EVENT_CORE_RESET: begin
           bit last;
           last = pointer + 1 >= event_count || int'(event_mem[pointer + 1][59:40]) != index;
           // A beat without smp_eob is dropped in discard whenever it arrives, so it may be taken before the
           // events that follow at its index.
-          apply_core_reset(index, index < in_count && (last || !in_mem[index][50]));
+          apply_core_reset(index, index < in_count && (last || !in_mem[index][50]), entry[0]);
         end
         EVENT_RING_RESET: apply_ring_reset(index, pointer);
         EVENT_DRAIN: apply_drain();
@@ -919,6 +1400,35 @@ module htd_tb;
     ring_release();
   endtask
 
+  // Fail a run whose case did not reach the situation that it was written for.
+  task automatic check_coverage();
+    int listed_resets;
+    int listed_frames;
+    listed_resets = 0;
+    listed_frames = 0;
+    for (int i = 0; i < event_count; i++) begin
+      if (int'(event_mem[i][39:36]) == EVENT_CORE_RESET && event_mem[i][0]) listed_resets = listed_resets + 1;
+      if (int'(event_mem[i][39:36]) == EVENT_TIMED_RING) listed_frames = listed_frames + 1;
+    end
+    if (timed_resets != listed_resets)
+      fail($sformatf("%0d core resets timed into a copy, %0d listed", timed_resets, listed_resets));
+    if (timed_frames != listed_frames)
+      fail($sformatf("%0d ring frames timed into a finalize, %0d listed", timed_frames, listed_frames));
+    if (locked_refusals != locked_expected)
+      fail($sformatf("%0d writes refused as commit pending, %0d expected", locked_refusals, locked_expected));
+    if (test_name == "reset_core" && busy_lane_resets == 0) fail("reset_core: no core reset fell in mid-block");
+    if (test_name == "reset_core" && timed_resets == 0) fail("reset_core: no core reset was timed into a copy");
+    if (test_name == "commit_lock" && (locked_expected == 0 || timed_frames == 0))
+      fail("commit_lock: the case has no refused write or no frame timed into a finalize");
+    if (test_name == "ring_busy") begin
+      if (overrun_refusals == 0) fail("ring_busy: no overrun was provoked and refused");
+      if (window_refusals == 0)
+        fail($sformatf("ring_busy: no signature write was refused as busy in %0d stall windows", busy_windows));
+      $display("ring_busy: %0d overrun refusals, %0d signature-busy refusals in %0d stall windows", overrun_refusals,
+               window_refusals, busy_windows);
+    end
+  endtask
+
   // watchdog
 
   task automatic finish_run(input bit completed);
@@ -930,8 +1440,11 @@ module htd_tb;
       $display("FIGURE stall_cycles %0d", stall_total);
       $display("FIGURE lanes %0d", lanes);
     end
+    $display("ring: %0d updates, resent %0d as signature busy and %0d as in reset after a release, %0d overruns provoked and refused %0d times, %0d refused as commit pending (%0d expected), %0d as in reset",
+             ring_accesses, busy_refusals, release_refusals, overruns_provoked, overrun_refusals, locked_refusals,
+             locked_expected, reset_refusals);
     $display("run test=%s,seed=%0d: %0d sample beats, %0d score beats, %0d ring frames, %0d blocks accounted, %0d stalls, %0d core cycles, %0d errors",
-             test_name, seed, accepted_beats, beats_seen, ring_accesses, blocks_accounted, stall_total, cycle, errors);
+             test_name, seed, accepted_beats, beats_seen, ring_events, blocks_accounted, stall_total, cycle, errors);
     if (completed && errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish(0);
@@ -940,7 +1453,7 @@ module htd_tb;
   task automatic run_watchdog();
     forever begin
       @(posedge clk);
-      if (errors >= ERROR_LIMIT) begin
+      if (errors >= error_limit) begin
         $display("stopping after %0d errors", errors);
         finish_run(1'b0);
       end
@@ -968,6 +1481,9 @@ module htd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("copy_delay=%d", copy_delay));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("finalize_delay=%d", finalize_delay));
     if (period_ns < 1.0 || period_ns > 1000.0) begin
       $display("ERROR period_ns %f out of range", period_ns);
       period_ns = 8.333;
@@ -982,6 +1498,8 @@ module htd_tb;
     ring_phase_ns = real'(draw(clock_random, 40000)) / 1000.0;
     $display("run test=%s,seed=%0d: clk %.3f ns, ring_clk 40 ns from %.3f ns", test_name, seed, period_ns,
              ring_phase_ns);
+    $display("run test=%s,seed=%0d: timed core resets %0d and timed ring updates %0d clk cycles after a block's last score beat",
+             test_name, seed, copy_delay, finalize_delay);
 
     load_vectors();
     reset_registers();
@@ -1013,6 +1531,7 @@ module htd_tb;
     ring_acquire();
     ring_read(ADDR_IDENT, 1'b0, ident);
     ring_release();
+    ident_value = ident;
     lanes = int'(ident[7:0]);
     if (ident[23:8] !== 16'h4801 || lanes < 4 || lanes > 8) fail($sformatf("ident reads %06h", ident));
     unstalled = schedule_cycles(lanes);
@@ -1057,6 +1576,7 @@ module htd_tb;
     if (stall_total > ready_low_cycles + 2 * blocks_accounted)
       fail($sformatf("%0d stalls reported with scr_ready low for only %0d cycles", stall_total, ready_low_cycles));
     if (workload && stall_total == 0) fail("workload: back-pressure never stalled the lanes");
+    check_coverage();
     finish_run(1'b1);
   endtask
 
