@@ -185,9 +185,12 @@ of ``clk`` for its slot), and after the next factor update for reason 2
 (read ``commit`` until bit 0 is 0).
 
 While the core is in reset a frame is refused with reason 0. A frame that
-is in progress when a core reset asserts gets the same response. It has
-then been executed whole or not at all: a signature word that the core
-had already taken may still reach its bank, or may be dropped. A core
+is in progress when a core reset asserts is answered either as executed or
+with reason 0, depending on whether the core's acknowledge crossed back
+before the reset cleared it. It has been executed whole or not at all,
+and the reset then sets every register to its reset value, so the answer
+tells you nothing about the state after the reset. A signature word that
+the core had already taken may still reach its bank, or may be dropped. A core
 reset also ends every commit, so write all signatures again after a core
 reset, and then commit them. Bits of the frame are held unchanged in the
 ring domain until the core has taken them, so the core never samples a

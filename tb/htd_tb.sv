@@ -71,6 +71,7 @@ module htd_tb;
   localparam int EXPECT_IN_RESET = 3;
   localparam int EXPECT_RELEASE = 4;
   localparam int EXPECT_ANY = 5;
+  localparam int EXPECT_CUT = 6;
 
   // verdict on a response
   localparam int RING_OK = 0;
@@ -742,6 +743,8 @@ module htd_tb;
       EXPECT_READ: return $sformatf("expected a read response with header %03h", {2'b10, item.frame[33:24]});
       EXPECT_LOCKED: return $sformatf("expected %09h (commit pending)", {2'b11, item.frame[33:24], REASON_LOCKED});
       EXPECT_IN_RESET: return $sformatf("expected %09h (core in reset)", {2'b11, item.frame[33:24], REASON_IN_RESET});
+      EXPECT_CUT: return $sformatf("expected %09h (executed) or %09h (core in reset)", {2'b10, item.frame[33:24], 24'd0},
+                                   {2'b11, item.frame[33:24], REASON_IN_RESET});
       default: return $sformatf("expected %09h", item.response);
     endcase
   endfunction
@@ -791,6 +794,17 @@ module htd_tb;
       EXPECT_IN_RESET: begin
         if (refused && reason === REASON_IN_RESET) begin
           reset_refusals = reset_refusals + 1;
+          return RING_OK;
+        end
+      end
+      EXPECT_CUT: begin
+        if (refused && reason === REASON_IN_RESET) begin
+          reset_refusals = reset_refusals + 1;
+          $display("[%0t] %s answered as in reset", $time, pending.what);
+          return RING_OK;
+        end
+        if (seen === {2'b10, address, 24'd0}) begin
+          $display("[%0t] %s answered as executed, before the reset cleared it", $time, pending.what);
           return RING_OK;
         end
       end
@@ -1099,9 +1113,9 @@ module htd_tb;
     ring_acquire();
     ring_flush();
 
-    // hand the core a threshold write just before the reset, which must refuse it as in reset
+    // hand the core a threshold write just before the reset, which is answered either way and then undone
     if (test_name == "reset_core" && !timed) begin
-      item = make_item({2'b01, ADDR_THRESHOLD0, ~threshold_written[0]}, '0, EXPECT_IN_RESET,
+      item = make_item({2'b01, ADDR_THRESHOLD0, ~threshold_written[0]}, '0, EXPECT_CUT,
                        "threshold write in progress at a core reset");
       ring_shift_frame(item.frame, seen);
       void'(ring_judge(seen));
