@@ -34,27 +34,26 @@ module htd #(
 
   // Resets
   logic core_rst_n;
+  logic halt;
   logic ring_core_rst_n;
-  logic bank_enable_reset;
 
-  htd_reset_sync u_rst_sync (
+  htd_reset_sync #(
+    .EDGE_ASSERT (1'b1)
+  ) u_rst_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .halt      (halt)
   );
 
   htd_reset_sync u_ring_rst_sync (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (ring_core_rst_n)
+    .rst_n_out (ring_core_rst_n),
+    .halt      ()
   );
-
-  // Clear the SRAM enables with a reset that asserts on a clock edge
-  always_ff @(posedge clk) begin
-    bank_enable_reset <= !core_rst_n;
-  end
 
   // Stall replicas
   logic [LANES-1:0] stall_lane;
@@ -71,12 +70,13 @@ module htd #(
   logic         pix_take;
   logic [23:0]  framing_count;
   logic         discarding;
+  logic         sample_ready;
 
   htd_sample u_sample (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .smp_valid     (smp_valid),
-    .smp_ready     (smp_ready),
+    .smp_ready     (sample_ready),
     .smp_data      (smp_data),
     .smp_eop       (smp_eop),
     .smp_eob       (smp_eob),
@@ -97,17 +97,19 @@ module htd #(
   logic [9:0]   frame_addr;
   logic [23:0]  frame_data;
   logic         frame_done;
+  logic         frame_refused;
   logic [23:0]  frame_rdata;
   logic [191:0] thresholds;
   logic [16:0]  loading;
   logic         commit_pending;
-  logic         commit_taken;
+  logic         commit_done;
   logic         sig_valid;
   logic [2:0]   sig_target;
   logic [4:0]   sig_band;
   logic [11:0]  sig_data;
   logic         sig_ready;
   logic         stats_valid;
+  logic         targets_valid;
   logic         clamped;
   logic [4:0]   exponent;
   logic [23:0]  block_cycles;
@@ -116,20 +118,22 @@ module htd #(
   logic [23:0]  blocks_done;
 
   htd_ring u_ring (
-    .ring_clk    (ring_clk),
-    .ring_rst_n  (ring_core_rst_n),
-    .ring_in     (ring_in),
-    .ring_shift  (ring_shift),
-    .ring_update (ring_update),
-    .ring_out    (ring_out),
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .frame_valid (frame_valid),
-    .frame_write (frame_write),
-    .frame_addr  (frame_addr),
-    .frame_data  (frame_data),
-    .frame_done  (frame_done),
-    .frame_rdata (frame_rdata)
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_core_rst_n),
+    .ring_in       (ring_in),
+    .ring_shift    (ring_shift),
+    .ring_update   (ring_update),
+    .ring_out      (ring_out),
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .halt          (halt),
+    .frame_valid   (frame_valid),
+    .frame_write   (frame_write),
+    .frame_addr    (frame_addr),
+    .frame_data    (frame_data),
+    .frame_done    (frame_done),
+    .frame_refused (frame_refused),
+    .frame_rdata   (frame_rdata)
   );
 
   htd_cfg #(
@@ -142,17 +146,19 @@ module htd #(
     .frame_addr     (frame_addr),
     .frame_data     (frame_data),
     .frame_done     (frame_done),
+    .frame_refused  (frame_refused),
     .frame_rdata    (frame_rdata),
     .thresholds     (thresholds),
     .loading        (loading),
     .commit_pending (commit_pending),
-    .commit_taken   (commit_taken),
+    .commit_done    (commit_done),
     .sig_valid      (sig_valid),
     .sig_target     (sig_target),
     .sig_band       (sig_band),
     .sig_data       (sig_data),
     .sig_ready      (sig_ready),
     .stats_valid    (stats_valid),
+    .targets_valid  (targets_valid),
     .clamped        (clamped),
     .exponent       (exponent),
     .discarding     (discarding),
@@ -199,6 +205,7 @@ module htd #(
   logic        col_result;
   logic [2:0]  col_target;
   logic        flag_stats_valid;
+  logic        flag_targets_valid;
   logic        flag_clamped;
   logic        flag_resync;
   logic        flag_last;
@@ -219,78 +226,80 @@ module htd #(
   htd_seq #(
     .LANES (LANES)
   ) u_seq (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .stall            (stall_west),
-    .scan_mode        (scan_mode),
-    .pix_valid        (pix_valid),
-    .pix_abort        (pix_abort),
-    .pix_first        (pix_first),
-    .pix_last         (pix_last),
-    .pix_resync       (pix_resync),
-    .pix_take         (pix_take),
-    .loading          (loading),
-    .commit_pending   (commit_pending),
-    .commit_taken     (commit_taken),
-    .sig_valid        (sig_valid),
-    .sig_target       (sig_target),
-    .sig_band         (sig_band),
-    .sig_data         (sig_data),
-    .sig_ready        (sig_ready),
-    .stats_valid      (stats_valid),
-    .clamped          (clamped),
-    .exponent         (exponent),
-    .block_cycles     (block_cycles),
-    .stall_cycles     (stall_cycles),
-    .wait_cycles      (wait_cycles),
-    .blocks_done      (blocks_done),
-    .factor_exponent  (factor_exponent),
-    .factor_clamped   (factor_clamped),
-    .root_shift       (root_shift),
-    .root_busy        (root_busy),
-    .factor_clear     (factor_clear),
-    .cmd_valid        (cmd_valid),
-    .cmd_cond         (cmd_cond),
-    .cmd_slot         (cmd_slot),
-    .cmd_index        (cmd_index),
-    .cmd_cidx         (cmd_cidx),
-    .cmd_lane         (cmd_lane),
-    .cmd_amode        (cmd_amode),
-    .cmd_read         (cmd_read),
-    .cmd_asel         (cmd_asel),
-    .cmd_bsel         (cmd_bsel),
-    .cmd_mul          (cmd_mul),
-    .cmd_pshift       (cmd_pshift),
-    .cmd_sub          (cmd_sub),
-    .cmd_addend       (cmd_addend),
-    .cmd_accwe        (cmd_accwe),
-    .cmd_nshift       (cmd_nshift),
-    .cmd_zadd         (cmd_zadd),
-    .cmd_floor        (cmd_floor),
-    .cmd_sat          (cmd_sat),
-    .cmd_write        (cmd_write),
-    .cmd_wralt        (cmd_wralt),
-    .cmd_emit         (cmd_emit),
-    .cmd_erow         (cmd_erow),
-    .cmd_tag          (cmd_tag),
-    .cmd_latch        (cmd_latch),
-    .bus_source       (bus_source),
-    .bus_index        (bus_index),
-    .bus_const        (bus_const),
-    .col_op           (col_op),
-    .col_index        (col_index),
-    .col_first        (col_first),
-    .col_last         (col_last),
-    .col_result       (col_result),
-    .col_target       (col_target),
-    .flag_stats_valid (flag_stats_valid),
-    .flag_clamped     (flag_clamped),
-    .flag_resync      (flag_resync),
-    .flag_last        (flag_last),
-    .sig_write        (sig_write),
-    .sig_lane         (sig_lane),
-    .sig_address      (sig_address),
-    .sig_word         (sig_word)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .stall              (stall_west),
+    .scan_mode          (scan_mode),
+    .pix_valid          (pix_valid),
+    .pix_abort          (pix_abort),
+    .pix_first          (pix_first),
+    .pix_last           (pix_last),
+    .pix_resync         (pix_resync),
+    .pix_take           (pix_take),
+    .loading            (loading),
+    .commit_pending     (commit_pending),
+    .commit_done        (commit_done),
+    .sig_valid          (sig_valid),
+    .sig_target         (sig_target),
+    .sig_band           (sig_band),
+    .sig_data           (sig_data),
+    .sig_ready          (sig_ready),
+    .stats_valid        (stats_valid),
+    .targets_valid      (targets_valid),
+    .clamped            (clamped),
+    .exponent           (exponent),
+    .block_cycles       (block_cycles),
+    .stall_cycles       (stall_cycles),
+    .wait_cycles        (wait_cycles),
+    .blocks_done        (blocks_done),
+    .factor_exponent    (factor_exponent),
+    .factor_clamped     (factor_clamped),
+    .root_shift         (root_shift),
+    .root_busy          (root_busy),
+    .factor_clear       (factor_clear),
+    .cmd_valid          (cmd_valid),
+    .cmd_cond           (cmd_cond),
+    .cmd_slot           (cmd_slot),
+    .cmd_index          (cmd_index),
+    .cmd_cidx           (cmd_cidx),
+    .cmd_lane           (cmd_lane),
+    .cmd_amode          (cmd_amode),
+    .cmd_read           (cmd_read),
+    .cmd_asel           (cmd_asel),
+    .cmd_bsel           (cmd_bsel),
+    .cmd_mul            (cmd_mul),
+    .cmd_pshift         (cmd_pshift),
+    .cmd_sub            (cmd_sub),
+    .cmd_addend         (cmd_addend),
+    .cmd_accwe          (cmd_accwe),
+    .cmd_nshift         (cmd_nshift),
+    .cmd_zadd           (cmd_zadd),
+    .cmd_floor          (cmd_floor),
+    .cmd_sat            (cmd_sat),
+    .cmd_write          (cmd_write),
+    .cmd_wralt          (cmd_wralt),
+    .cmd_emit           (cmd_emit),
+    .cmd_erow           (cmd_erow),
+    .cmd_tag            (cmd_tag),
+    .cmd_latch          (cmd_latch),
+    .bus_source         (bus_source),
+    .bus_index          (bus_index),
+    .bus_const          (bus_const),
+    .col_op             (col_op),
+    .col_index          (col_index),
+    .col_first          (col_first),
+    .col_last           (col_last),
+    .col_result         (col_result),
+    .col_target         (col_target),
+    .flag_stats_valid   (flag_stats_valid),
+    .flag_targets_valid (flag_targets_valid),
+    .flag_clamped       (flag_clamped),
+    .flag_resync        (flag_resync),
+    .flag_last          (flag_last),
+    .sig_write          (sig_write),
+    .sig_lane           (sig_lane),
+    .sig_address        (sig_address),
+    .sig_word           (sig_word)
   );
 
   // Factor unit and reciprocal square root
@@ -346,6 +355,7 @@ module htd #(
   logic [23:0]                res_rx;
   logic [191:0]               res_score;
   logic                       res_stats_valid;
+  logic                       res_targets_valid;
   logic                       res_clamped;
   logic                       res_resync;
   logic                       res_last;
@@ -353,72 +363,83 @@ module htd #(
   htd_collect #(
     .LANES (LANES)
   ) u_collect (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .stall            (stall_west),
-    .scan_mode        (scan_mode),
-    .bus_source       (bus_source),
-    .bus_index        (bus_index),
-    .bus_const        (bus_const),
-    .pix_bands        (pix_bands),
-    .root             (root_result),
-    .bus_value        (bus_value),
-    .col_op           (col_op),
-    .col_index        (col_index),
-    .col_first        (col_first),
-    .col_last         (col_last),
-    .col_result       (col_result),
-    .col_target       (col_target),
-    .flag_stats_valid (flag_stats_valid),
-    .flag_clamped     (flag_clamped),
-    .flag_resync      (flag_resync),
-    .flag_last        (flag_last),
-    .scale_shift      (root_shift),
-    .lane_valid       (lane_valid),
-    .lane_tag         (lane_tag),
-    .lane_index       (lane_index),
-    .lane_row         (lane_row),
-    .lane_value       (lane_value),
-    .wb_valid         (wb_valid),
-    .wb_target        (wb_target),
-    .wb_column        (wb_column),
-    .wb_data          (wb_data),
-    .diagonal_valid   (diagonal_valid),
-    .diagonal_value   (diagonal_value),
-    .pivot_valid      (pivot_valid),
-    .pivot_value      (pivot_value),
-    .norm_valid       (norm_valid),
-    .norm_value       (norm_value),
-    .res_valid        (res_valid),
-    .res_rx           (res_rx),
-    .res_score        (res_score),
-    .res_stats_valid  (res_stats_valid),
-    .res_clamped      (res_clamped),
-    .res_resync       (res_resync),
-    .res_last         (res_last)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .stall              (stall_west),
+    .scan_mode          (scan_mode),
+    .bus_source         (bus_source),
+    .bus_index          (bus_index),
+    .bus_const          (bus_const),
+    .pix_bands          (pix_bands),
+    .root               (root_result),
+    .bus_value          (bus_value),
+    .col_op             (col_op),
+    .col_index          (col_index),
+    .col_first          (col_first),
+    .col_last           (col_last),
+    .col_result         (col_result),
+    .col_target         (col_target),
+    .flag_stats_valid   (flag_stats_valid),
+    .flag_targets_valid (flag_targets_valid),
+    .flag_clamped       (flag_clamped),
+    .flag_resync        (flag_resync),
+    .flag_last          (flag_last),
+    .scale_shift        (root_shift),
+    .lane_valid         (lane_valid),
+    .lane_tag           (lane_tag),
+    .lane_index         (lane_index),
+    .lane_row           (lane_row),
+    .lane_value         (lane_value),
+    .wb_valid           (wb_valid),
+    .wb_target          (wb_target),
+    .wb_column          (wb_column),
+    .wb_data            (wb_data),
+    .diagonal_valid     (diagonal_valid),
+    .diagonal_value     (diagonal_value),
+    .pivot_valid        (pivot_valid),
+    .pivot_value        (pivot_value),
+    .norm_valid         (norm_valid),
+    .norm_value         (norm_value),
+    .res_valid          (res_valid),
+    .res_rx             (res_rx),
+    .res_score          (res_score),
+    .res_stats_valid    (res_stats_valid),
+    .res_targets_valid  (res_targets_valid),
+    .res_clamped        (res_clamped),
+    .res_resync         (res_resync),
+    .res_last           (res_last)
   );
 
   // Score unit
+  logic score_valid;
+
   htd_score #(
     .LANES (LANES)
   ) u_score (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .res_valid       (res_valid),
-    .res_rx          (res_rx),
-    .res_score       (res_score),
-    .res_stats_valid (res_stats_valid),
-    .res_clamped     (res_clamped),
-    .res_resync      (res_resync),
-    .res_last        (res_last),
-    .thresholds      (thresholds),
-    .scr_valid       (scr_valid),
-    .scr_ready       (scr_ready),
-    .scr_data        (scr_data),
-    .stall_lane      (stall_lane),
-    .stall_west      (stall_west),
-    .stall_east      (stall_east)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .res_valid         (res_valid),
+    .res_rx            (res_rx),
+    .res_score         (res_score),
+    .res_stats_valid   (res_stats_valid),
+    .res_targets_valid (res_targets_valid),
+    .res_clamped       (res_clamped),
+    .res_resync        (res_resync),
+    .res_last          (res_last),
+    .thresholds        (thresholds),
+    .scr_valid         (score_valid),
+    .scr_ready         (scr_ready),
+    .scr_data          (scr_data),
+    .stall_lane        (stall_lane),
+    .stall_west        (stall_west),
+    .stall_east        (stall_east)
   );
+
+  // Close both data ports while the core halts
+  // The units behind them may still move until the core clear two edges
+  // later, which drops whatever they took.
+  assign smp_ready = sample_ready && !halt;
+  assign scr_valid = score_valid && !halt;
 
   // Lanes and banks
   logic [BANKS-1:0]       bank_read_enable;
@@ -495,7 +516,7 @@ module htd #(
 
     htd_bank u_bank (
       .clk           (clk),
-      .enable_reset  (bank_enable_reset),
+      .enable_reset  (halt),
       .stall         (bank_stall[bank]),
       .scan_mode     (scan_mode),
       .scan_en       (scan_en),
@@ -509,6 +530,14 @@ module htd #(
       .sig_data      (sig_word),
       .read_data     (bank_read_data[bank])
     );
+
+    // Check that the SRAM is idle while the core clears and for two edges before
+    logic sram_enabled;
+
+    assign sram_enabled = u_bank.port_a_enable || u_bank.port_b_enable;
+
+    assert property (@(posedge clk) disable iff (scan_mode)
+                     !core_rst_n |-> !sram_enabled && !$past(sram_enabled, 1) && !$past(sram_enabled, 2));
   end
 
 endmodule

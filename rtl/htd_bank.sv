@@ -51,8 +51,8 @@ module htd_bank (
   );
 
   // Enables clear on a clock edge only
-  // The reset that clears them is asserted synchronously, so that a reset edge never falls
-  // inside an SRAM write window.
+  // The halt that clears them is a register, so that its edge never falls inside an SRAM
+  // write window.
   always_ff @(posedge port_clk) begin
     if (enable_reset) begin
       read_enable_q <= 1'b0;
@@ -71,10 +71,10 @@ module htd_bank (
   end
 
   // Signature word, outside the freeze
-  // The ring must be answered within a bounded time even while the score port holds the core
-  // stalled, so a signature word waits here for a cycle in which the pipeline leaves port B
-  // idle: one without a pending lane write, or any stalled cycle. The sequencer spaces its
-  // grants so that the word is written before the next one arrives.
+  // A signature word must not wait for the score port, or the ring would refuse the next word
+  // for as long as the core is stalled, so it waits here for a cycle in which the pipeline
+  // leaves port B idle: one without a pending lane write, or any stalled cycle. The sequencer
+  // spaces its grants so that the word is written before the next one arrives.
   always_ff @(posedge clk) begin
     if (enable_reset) begin
       sig_pending <= 1'b0;
@@ -92,9 +92,10 @@ module htd_bank (
 
   assign sig_port = sig_pending && (!write_enable_q || stall);
 
-  // Hold both ports off in a stalled cycle and while shifting
-  assign port_a_enable = read_enable_q && !stall && !scan_en;
-  assign port_b_enable = (sig_port || (write_enable_q && !stall)) && !scan_en;
+  // Hold both ports off in a stalled cycle, while halted and while shifting
+  // The halt also gates the enables after their registers, which clear only at the next edge.
+  assign port_a_enable = read_enable_q && !stall && !enable_reset && !scan_en;
+  assign port_b_enable = (sig_port || (write_enable_q && !stall)) && !enable_reset && !scan_en;
   assign port_b_address = sig_port ? sig_address_q : write_address_q;
   assign port_b_data = sig_port ? {20'b0, sig_data_q} : write_data_q;
 
@@ -141,10 +142,11 @@ module htd_bank (
   );
 
   // Check that the ports never meet on one address
-  assert property (@(posedge clk) disable iff (enable_reset)
+  // The checks wait for a known halt, which is unknown until the reset has been sampled.
+  assert property (@(posedge clk) disable iff (enable_reset !== 1'b0)
                    !(port_a_enable && port_b_enable && read_address_q == port_b_address));
 
   // Check that a signature word is written before the next one arrives
-  assert property (@(posedge clk) disable iff (enable_reset) sig_write |-> !sig_pending || sig_port);
+  assert property (@(posedge clk) disable iff (enable_reset !== 1'b0) sig_write |-> !sig_pending || sig_port);
 
 endmodule

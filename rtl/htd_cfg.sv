@@ -10,17 +10,19 @@ module htd_cfg #(
   input  logic [9:0]   frame_addr,
   input  logic [23:0]  frame_data,
   output logic         frame_done,
+  output logic         frame_refused,
   output logic [23:0]  frame_rdata,
   output logic [191:0] thresholds,
   output logic [16:0]  loading,
   output logic         commit_pending,
-  input  logic         commit_taken,
+  input  logic         commit_done,
   output logic         sig_valid,
   output logic [2:0]   sig_target,
   output logic [4:0]   sig_band,
   output logic [11:0]  sig_data,
   input  logic         sig_ready,
   input  logic         stats_valid,
+  input  logic         targets_valid,
   input  logic         clamped,
   input  logic [4:0]   exponent,
   input  logic         discarding,
@@ -44,36 +46,34 @@ module htd_cfg #(
   localparam logic [23:0] IDENT = {16'h4801, 8'(LANES)};
 
   // Decode the frame
-  logic is_signature;
-  logic is_threshold;
-  logic register_write;
-  logic signature_request;
-  logic signature_waiting;
-  logic holder_free;
-  logic signature_load;
+  logic        is_signature;
+  logic        is_threshold;
+  logic        register_write;
+  logic        signature_write;
+  logic        holder_free;
+  logic        refused;
+  logic [23:0] reasons;
+  logic        signature_load;
 
   assign is_signature = frame_addr[9:8] == 2'b00;
   assign is_threshold = frame_addr[9:3] == ADDR_THRESHOLD[9:3];
   assign register_write = frame_valid && frame_write && !is_signature;
+  assign signature_write = frame_valid && frame_write && is_signature;
+
+  // Refuse a signature word that would wait for the holder or change a committed set
+  assign holder_free = !sig_valid || sig_ready;
+  assign refused = signature_write && (!holder_free || commit_pending);
+  assign reasons = {21'd0, commit_pending, !holder_free, 1'b0};
+  assign signature_load = signature_write && !refused;
 
   // Hold a signature word for the next write slot
-  // A second word waits here until the holder is free, so its frame_done
-  // and the ring response are delayed by the same time.
-  assign signature_request = (frame_valid && frame_write && is_signature) || signature_waiting;
-  assign holder_free = !sig_valid || sig_ready;
-  assign signature_load = signature_request && holder_free;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      signature_waiting <= 1'b0;
       sig_valid <= 1'b0;
-    end else begin
-      signature_waiting <= signature_request && !holder_free;
-      if (signature_load) begin
-        sig_valid <= 1'b1;
-      end else if (sig_ready) begin
-        sig_valid <= 1'b0;
-      end
+    end else if (signature_load) begin
+      sig_valid <= 1'b1;
+    end else if (sig_ready) begin
+      sig_valid <= 1'b0;
     end
   end
 
@@ -108,13 +108,13 @@ module htd_cfg #(
     assign thresholds[24*index +: 24] = threshold[index];
   end
 
-  // Set commit on any write, clear when the copy starts
+  // Set commit on any write, clear when a copy ends
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
     end else if (register_write && frame_addr == ADDR_COMMIT) begin
       commit_pending <= 1'b1;
-    end else if (commit_taken) begin
+    end else if (commit_done) begin
       commit_pending <= 1'b0;
     end
   end
@@ -130,7 +130,7 @@ module htd_cfg #(
     case (frame_addr)
       ADDR_LOADING: read_data = {7'd0, loading};
       ADDR_COMMIT:  read_data = {23'd0, commit_pending};
-      ADDR_STATUS:  read_data = {14'd0, discarding, exponent & {5{stats_valid}}, 2'd0, clamped && stats_valid, stats_valid};
+      ADDR_STATUS:  read_data = {13'd0, targets_valid && stats_valid, discarding, exponent & {5{stats_valid}}, 2'd0, clamped && stats_valid, stats_valid};
       ADDR_FRAMING: read_data = framing_count;
       ADDR_CYCLES:  read_data = block_cycles;
       ADDR_STALLS:  read_data = stall_cycles;
@@ -141,24 +141,21 @@ module htd_cfg #(
     endcase
   end
 
-  // Answer the frame
-  // The response data has no reset because the ring clock samples it. It
-  // holds from frame_done until the next frame.
-  logic frame_answer;
-
-  assign frame_answer = (frame_valid && !(frame_write && is_signature)) || signature_load;
-
+  // Answer every frame in the next cycle
+  // The response has no reset because the ring clock samples it. It holds
+  // from frame_done until the next frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_done <= 1'b0;
     end else begin
-      frame_done <= frame_answer;
+      frame_done <= frame_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (frame_answer) begin
-      frame_rdata <= frame_write ? 24'd0 : read_data;
+    if (frame_valid) begin
+      frame_refused <= refused;
+      frame_rdata <= refused ? reasons : frame_write ? 24'd0 : read_data;
     end
   end
 

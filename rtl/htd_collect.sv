@@ -24,6 +24,7 @@ module htd_collect #(
   input  logic         col_result,
   input  logic [2:0]   col_target,
   input  logic         flag_stats_valid,
+  input  logic         flag_targets_valid,
   input  logic         flag_clamped,
   input  logic         flag_resync,
   input  logic         flag_last,
@@ -55,6 +56,7 @@ module htd_collect #(
   output logic [23:0]  res_rx,
   output logic [191:0] res_score,
   output logic         res_stats_valid,
+  output logic         res_targets_valid,
   output logic         res_clamped,
   output logic         res_resync,
   output logic         res_last
@@ -440,6 +442,7 @@ module htd_collect #(
   always_ff @(posedge pipe_clk) begin
     if (col_result) begin
       res_stats_valid <= flag_stats_valid;
+      res_targets_valid <= flag_targets_valid;
       res_clamped <= flag_clamped;
       res_resync <= flag_resync;
       res_last <= flag_last;

@@ -79,6 +79,8 @@ module htd_factor (
   assign root_value = pivot_pending ? (pivot_q == '0 ? 40'd1 : 40'(pivot_q)) : (norm_value == '0 ? 40'd1 : norm_value);
 
   // Check that a start never meets a busy root
-  assert property (@(posedge clk) disable iff (!rst_n) root_start |-> !root_busy);
+  // The check waits for a known release, since the registers are unknown until the reset
+  // sampled on clock edges has cleared them.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) root_start |-> !root_busy);
 
 endmodule

@@ -9,11 +9,13 @@ module htd_ring (
   output logic        ring_out,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        halt,
   output logic        frame_valid,
   output logic        frame_write,
   output logic [9:0]  frame_addr,
   output logic [23:0] frame_data,
   input  logic        frame_done,
+  input  logic        frame_refused,
   input  logic [23:0] frame_rdata
 );
 
@@ -25,7 +27,11 @@ module htd_ring (
   logic [23:0] hold_data;
   logic        acknowledge_ring;
   logic        blocked_ring;
+  logic        in_progress;
+  logic        overrun;
   logic        update_accepted;
+  logic        update_refused;
+  logic [23:0] refusal;
 
   // Core domain
   logic        request_core;
@@ -57,7 +63,23 @@ module htd_ring (
   );
 
   // Take an update only when both handshake levels are low
-  assign update_accepted = ring_update && !ring_shift && !request && !acknowledge_ring;
+  assign in_progress = request || acknowledge_ring;
+  assign update_accepted = ring_update && !ring_shift && !in_progress;
+
+  // Refuse an update at once after an overrun or while the core is in reset
+  assign update_refused = update_accepted && (overrun || blocked_ring);
+  assign refusal = {20'd0, overrun, 2'd0, blocked_ring};
+
+  // Note a shift or an update that lands inside a frame
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      overrun <= 1'b0;
+    end else if ((ring_shift || ring_update) && in_progress) begin
+      overrun <= 1'b1;
+    end else if (update_accepted) begin
+      overrun <= 1'b0;
+    end
+  end
 
   // Shift segment and request
   // A response load wins over a shift in the same cycle. A core that is
@@ -68,15 +90,15 @@ module htd_ring (
       segment <= 36'd0;
       request <= 1'b0;
     end else if (request && acknowledge_ring) begin
-      segment <= {1'b1, 1'b0, hold_addr, frame_rdata};
+      segment <= {1'b1, frame_refused, hold_addr, frame_rdata};
       request <= 1'b0;
     end else if (request && blocked_ring) begin
-      segment <= {1'b1, 1'b1, hold_addr, 24'd0};
+      segment <= {1'b1, 1'b1, hold_addr, 24'd1};
       request <= 1'b0;
     end else if (ring_shift) begin
       segment <= {ring_in, segment[35:1]};
-    end else if (update_accepted && blocked_ring) begin
-      segment <= {1'b1, 1'b1, segment[33:24], 24'd0};
+    end else if (update_refused) begin
+      segment <= {1'b1, 1'b1, segment[33:24], refusal};
     end else if (update_accepted) begin
       request <= 1'b1;
     end
@@ -88,7 +110,7 @@ module htd_ring (
   // No reset, and no load while the ring reset is asserted, so that a ring
   // reset never changes a frame that the core may be taking.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n && update_accepted && !blocked_ring) begin
+    if (ring_rst_n && update_accepted && !update_refused) begin
       hold_write <= segment[34];
       hold_addr <= segment[33:24];
       hold_data <= segment[23:0];
@@ -117,8 +139,8 @@ module htd_ring (
     end
   end
 
-  // Take the held frame on a new request
-  assign frame_take = request_core && !acknowledge && !busy && !blocked;
+  // Take the held frame on a new request, unless halted
+  assign frame_take = request_core && !acknowledge && !busy && !blocked && !halt;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -156,6 +156,8 @@ module htd_rsqrt (
   end
 
   // Check the start rule
-  assert property (@(posedge clk) disable iff (!rst_n) !start || !busy && !stall);
+  // The check waits for a known release, since the registers are unknown until the reset
+  // sampled on clock edges has cleared them.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || !busy && !stall);
 
 endmodule

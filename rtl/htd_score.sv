@@ -9,6 +9,7 @@ module htd_score #(
   input  logic [23:0]      res_rx,
   input  logic [191:0]     res_score,
   input  logic             res_stats_valid,
+  input  logic             res_targets_valid,
   input  logic             res_clamped,
   input  logic             res_resync,
   input  logic             res_last,
@@ -38,6 +39,7 @@ module htd_score #(
   logic [23:0]  capture_rx;
   logic [191:0] capture_score;
   logic         capture_stats_valid;
+  logic         capture_targets_valid;
   logic         capture_clamped;
   logic         capture_resync;
   logic         capture_last;
@@ -55,6 +57,7 @@ module htd_score #(
       capture_rx <= res_rx;
       capture_score <= res_score;
       capture_stats_valid <= res_stats_valid;
+      capture_targets_valid <= res_targets_valid;
       capture_clamped <= res_clamped;
       capture_resync <= res_resync;
       capture_last <= res_last;
@@ -87,6 +90,7 @@ module htd_score #(
   logic [7:0]              pair_flags;
   logic [23:0]             pair_rx;
   logic                    pair_stats_valid;
+  logic                    pair_targets_valid;
   logic                    pair_clamped;
   logic                    pair_resync;
   logic                    pair_last;
@@ -106,6 +110,7 @@ module htd_score #(
       pair_flags <= flags;
       pair_rx <= capture_rx;
       pair_stats_valid <= capture_stats_valid;
+      pair_targets_valid <= capture_targets_valid;
       pair_clamped <= capture_clamped;
       pair_resync <= capture_resync;
       pair_last <= capture_last;
@@ -135,13 +140,15 @@ module htd_score #(
 
   // Assemble the beat
   // Without statistics only the last-pixel, statistics and resync bits
-  // may be set.
+  // may be set, and without targets the matched-filter fields are zero.
   logic [63:0] beat;
+  logic        matched;
 
+  assign matched = pair_stats_valid && pair_targets_valid;
   assign beat[23:0] = pair_stats_valid ? pair_rx : 24'd0;
-  assign beat[47:24] = pair_stats_valid ? best_score : 24'd0;
-  assign beat[50:48] = pair_stats_valid ? best_index : 3'd0;
-  assign beat[58:51] = pair_stats_valid ? pair_flags : 8'd0;
+  assign beat[47:24] = matched ? best_score : 24'd0;
+  assign beat[50:48] = matched ? best_index : 3'd0;
+  assign beat[58:51] = matched ? pair_flags : 8'd0;
   assign beat[59] = pair_last;
   assign beat[60] = pair_stats_valid;
   assign beat[61] = pair_stats_valid && pair_clamped;

@@ -19,13 +19,14 @@ module htd_seq #(
   // Configuration registers
   input  logic [16:0] loading,
   input  logic        commit_pending,
-  output logic        commit_taken,
+  output logic        commit_done,
   input  logic        sig_valid,
   input  logic [2:0]  sig_target,
   input  logic [4:0]  sig_band,
   input  logic [11:0] sig_data,
   output logic        sig_ready,
   output logic        stats_valid,
+  output logic        targets_valid,
   output logic        clamped,
   output logic [4:0]  exponent,
   output logic [23:0] block_cycles,
@@ -80,6 +81,7 @@ module htd_seq #(
   output logic        col_result,
   output logic [2:0]  col_target,
   output logic        flag_stats_valid,
+  output logic        flag_targets_valid,
   output logic        flag_clamped,
   output logic        flag_resync,
   output logic        flag_last,
@@ -251,7 +253,9 @@ module htd_seq #(
   logic                 pixel_resync;
   logic                 copy_enable;
   logic                 take_q;
-  logic                 commit_taken_q;
+  logic                 commit_done_q;
+  logic                 targets_copied;
+  logic [16:0]          loading_copy;
   logic [31:0][4:0]     root_table;
 
   phase_t               phase_next;
@@ -265,6 +269,7 @@ module htd_seq #(
   logic                 abort_take;
   logic                 factor_end;
   logic                 start_copy;
+  logic                 end_copy;
 
   // Next command
   typedef struct packed {
@@ -358,6 +363,7 @@ module htd_seq #(
     abort_take = 1'b0;
     factor_end = 1'b0;
     start_copy = 1'b0;
+    end_copy = 1'b0;
 
     op = '0;
     op.slot = 3'(slot);
@@ -495,6 +501,7 @@ module htd_seq #(
         if (band == 5'd31) begin
           target_next = target + 1'b1;
           if (32'(target) == PER_LANE - 1) begin
+            end_copy = 1'b1;
             phase_next = SUMS;
             slot_next = '0;
           end
@@ -552,7 +559,7 @@ module htd_seq #(
             op.emit = E_ALL;
             op.tag = T_DIAG;
             op.bus = B_CONST;
-            op.constant = 18'(loading);
+            op.constant = 18'(loading_copy);
           end
         endcase
         step_next = step + 3'd1;
@@ -619,7 +626,7 @@ module htd_seq #(
             op.sat = SAT_18;
             op.write = 1'b1;
             op.bus = B_CONST;
-            op.constant = 18'(loading);
+            op.constant = 18'(loading_copy);
             step_next = '0;
             column_next = column + 5'd1;
             slot_next = first_slot(column + 5'd1);
@@ -989,6 +996,13 @@ module htd_seq #(
     .gclk      (pipe_clk)
   );
 
+  // Loading of this factor update
+  always_ff @(posedge pipe_clk) begin
+    if (start_copy) begin
+      loading_copy <= loading;
+    end
+  end
+
   // Root shifts of the columns, for the inverse factor
   always_ff @(posedge pipe_clk) begin
     if (phase == NARROW && count == 8'd0) begin
@@ -1000,7 +1014,7 @@ module htd_seq #(
   // A bank writes a granted word in its first cycle with port B free, at most 34 cycles later
   // (a scaled target takes port B for 32 cycles). Grants are spaced wider than that, so that a
   // bank never holds two words, and are refused from the start of the factor update to the end
-  // of the commit copy. They run in stalled cycles too, so that the ring is answered in time.
+  // of the commit copy. They run in stalled cycles too, so that the holder frees in time.
   localparam int GRANT_SPACING = 40;
 
   logic       grant;
@@ -1049,9 +1063,11 @@ module htd_seq #(
       copy_enable <= 1'b0;
       take_q <= 1'b0;
       stats_valid <= 1'b0;
+      targets_valid <= 1'b0;
       clamped <= 1'b0;
       exponent <= '0;
-      commit_taken_q <= 1'b0;
+      commit_done_q <= 1'b0;
+      targets_copied <= 1'b0;
     end else begin
       phase <= phase_next;
       slot <= slot_next;
@@ -1061,9 +1077,12 @@ module htd_seq #(
       count <= count_next;
       target <= target_next;
       take_q <= op.take;
-      commit_taken_q <= start_copy && commit_pending;
+      commit_done_q <= end_copy && copy_enable;
       if (start_copy) begin
         copy_enable <= commit_pending;
+      end
+      if (end_copy && copy_enable) begin
+        targets_copied <= 1'b1;
       end
       if (unit_start) begin
         pixel_first <= pix_first;
@@ -1075,6 +1094,7 @@ module htd_seq #(
       end
       if (factor_end) begin
         stats_valid <= 1'b1;
+        targets_valid <= targets_copied;
         clamped <= factor_clamped;
         exponent <= factor_exponent;
       end
@@ -1090,7 +1110,7 @@ module htd_seq #(
 
   // Pulses to units outside the freeze
   assign pix_take = take_q && !stall;
-  assign commit_taken = commit_taken_q && !stall;
+  assign commit_done = commit_done_q && !stall;
   assign factor_clear = phase == START && count == 8'd0;
 
   // Command registers
@@ -1139,6 +1159,7 @@ module htd_seq #(
     col_last <= op.col_last;
     col_target <= op.col_target;
     flag_stats_valid <= stats_valid;
+    flag_targets_valid <= targets_valid;
     flag_clamped <= clamped;
     flag_resync <= pixel_resync;
     flag_last <= pixel_last;
@@ -1199,7 +1220,9 @@ module htd_seq #(
   end
 
   // Check that the fixed waits cover the root's latency
-  assert property (@(posedge clk) disable iff (!rst_n) phase == NARROW && count == 8'd0 |-> !root_busy);
-  assert property (@(posedge clk) disable iff (!rst_n) phase == TARGETS && 32'(count) == SCALES |-> !root_busy);
+  // The checks wait for a known release, since the registers are unknown until the reset
+  // sampled on clock edges has cleared them.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) phase == NARROW && count == 8'd0 |-> !root_busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) phase == TARGETS && 32'(count) == SCALES |-> !root_busy);
 
 endmodule
