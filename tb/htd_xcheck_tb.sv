@@ -63,10 +63,12 @@ module htd_xcheck_tb;
   end
 
   // Check the control outputs at every falling edge once the reset has acted
+  // The core reset is sampled on clock edges. It falls before the first edge here, so the
+  // synchronizer is low from the second edge and the ports close on the third.
   always @(negedge clk) begin
     cycle = cycle + 1;
     if (rst_n !== 1'b1) core_reset_edges = core_reset_edges + 1;
-    if (core_reset_edges >= 2 && !finished) begin
+    if (core_reset_edges >= 3 && !finished) begin
       checked_edges = checked_edges + 1;
       if ($isunknown({smp_ready, scr_valid}))
         fail($sformatf("smp_ready %b, scr_valid %b", smp_ready, scr_valid));
