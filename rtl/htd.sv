@@ -34,25 +34,28 @@ module htd #(
 
   // Resets
   logic core_rst_n;
+  logic core_rst_n_level;
   logic halt;
   logic ring_core_rst_n;
 
   htd_reset_sync #(
     .EDGE_ASSERT (1'b1)
   ) u_rst_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n),
-    .halt      (halt)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (core_rst_n),
+    .rst_n_level (core_rst_n_level),
+    .halt        (halt)
   );
 
   htd_reset_sync u_ring_rst_sync (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (ring_core_rst_n),
-    .halt      ()
+    .clk         (ring_clk),
+    .rst_n_in    (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (ring_core_rst_n),
+    .rst_n_level (),
+    .halt        ()
   );
 
   // Stall replicas
@@ -126,6 +129,7 @@ module htd #(
     .ring_out      (ring_out),
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .rst_n_level   (core_rst_n_level),
     .halt          (halt),
     .frame_valid   (frame_valid),
     .frame_write   (frame_write),

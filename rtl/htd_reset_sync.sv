@@ -8,6 +8,7 @@ module htd_reset_sync #(
   input  logic rst_n_in,
   input  logic scan_mode,
   output logic rst_n_out,
+  output logic rst_n_level,
   output logic halt
 );
 
@@ -45,5 +46,6 @@ module htd_reset_sync #(
 
   // Pass the reset port through in scan mode
   assign rst_n_out = scan_mode ? rst_n_in : released;
+  assign rst_n_level = scan_mode ? rst_n_in : level;
 
 endmodule

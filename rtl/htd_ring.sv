@@ -9,6 +9,7 @@ module htd_ring (
   output logic        ring_out,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_level,
   input  logic        halt,
   output logic        frame_valid,
   output logic        frame_write,
@@ -161,7 +162,9 @@ module htd_ring (
   // Acknowledge the frame once it is done
   // A request that drops while its frame runs was withdrawn by a ring
   // reset. Its frame still completes whole but is not acknowledged, so an
-  // acknowledge always answers the request that is up.
+  // acknowledge always answers the request that is up. No frame is
+  // acknowledged once the core reset has been sampled, so that a frame still
+  // in progress then is refused as in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -178,7 +181,7 @@ module htd_ring (
       end
 
       if (frame_done) begin
-        acknowledge <= request_core && !request_lost;
+        acknowledge <= request_core && !request_lost && rst_n_level;
       end else if (!request_core) begin
         acknowledge <= 1'b0;
       end
