@@ -521,6 +521,7 @@ module htd #(
     htd_bank u_bank (
       .clk           (clk),
       .enable_reset  (halt),
+      .core_rst_n    (core_rst_n),
       .stall         (bank_stall[bank]),
       .scan_mode     (scan_mode),
       .scan_en       (scan_en),
@@ -534,14 +535,6 @@ module htd #(
       .sig_data      (sig_word),
       .read_data     (bank_read_data[bank])
     );
-
-    // Check that the SRAM is idle while the core clears and for two edges before
-    logic sram_enabled;
-
-    assign sram_enabled = u_bank.port_a_enable || u_bank.port_b_enable;
-
-    assert property (@(posedge clk) disable iff (scan_mode)
-                     !core_rst_n |-> !sram_enabled && !$past(sram_enabled, 1) && !$past(sram_enabled, 2));
   end
 
 endmodule

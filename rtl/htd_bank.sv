@@ -3,6 +3,7 @@
 module htd_bank (
   input  logic        clk,
   input  logic        enable_reset,
+  input  logic        core_rst_n,
   input  logic        stall,
   input  logic        scan_mode,
   input  logic        scan_en,
@@ -148,5 +149,14 @@ module htd_bank (
 
   // Check that a signature word is written before the next one arrives
   assert property (@(posedge clk) disable iff (enable_reset !== 1'b0) sig_write |-> !sig_pending || sig_port);
+
+  // Check that the SRAM is idle while the core clears and for two edges before
+  // The core reset reaches this wrapper for this check alone.
+  logic sram_enabled;
+
+  assign sram_enabled = port_a_enable || port_b_enable;
+
+  assert property (@(posedge clk) disable iff (scan_mode)
+                   !core_rst_n |-> !sram_enabled && !$past(sram_enabled, 1) && !$past(sram_enabled, 2));
 
 endmodule
