@@ -32,9 +32,9 @@ reason = "lockup latch between the core part of chain 7 and its ring-domain tail
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.u_sync.sync_first", "u_rst_sync.u_sync.sync_second"]
+to = ["u_rst_sync.u_sync.sync_first"]
 modes = ["func"]
-reason = "core reset port, asserted asynchronously and released through a two-stage synchronizer"
+reason = "core reset port, sampled by a two-stage synchronizer on both edges; the synchronized level closes the ports and a register-launched reset clears the core"
 
 [[crossing]]
 scheme = "reset"
@@ -57,9 +57,9 @@ reason = "held ring frame, unchanged while the request is high; the core loads i
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cfg.frame_rdata"]
+from = ["u_cfg.frame_rdata", "u_cfg.frame_refused"]
 to = ["u_ring.segment"]
-reason = "response data held from the core's acknowledge until the request drops; the ring loads it on the synchronized acknowledge"
+reason = "response data and refused bit held from the core's acknowledge until the request drops; the ring loads them on the synchronized acknowledge"
 
 # The release bars of a block over 10,000 cells leave the kit's extra DRC
 # rules out, and they run on one core for most of an hour at this size.
