@@ -180,9 +180,11 @@ refusal, because the first one may have been executed or not.
 
 A refused frame changes no register and no signature word. Check the
 response of every frame, and send a refused frame again once its reason
-has gone: at once for reason 1 (the word waits at most about 40 cycles
-of ``clk`` for its slot), and after the next factor update for reason 2
-(read ``commit`` until bit 0 is 0).
+has gone: at once for reason 1, and after the next factor update for
+reason 2 (read ``commit`` until bit 0 is 0). A signature word normally
+waits at most about 40 cycles of ``clk`` for its slot, and longer only
+while the score port holds the core stalled at the start of a factor
+update.
 
 While the core is in reset a frame is refused with reason 0. A frame that
 is in progress when a core reset asserts is answered either as executed or
@@ -218,7 +220,7 @@ address        name        access  reset       function
 0x110          blocks      R       0           complete blocks since reset, saturating
 =============  ==========  ======  ==========  ==========================================
 
-Status bits 10:1 read zero while statistics valid is 0. Statistics valid
+Status bits 10 and 8:1 read zero while statistics valid is 0. Statistics valid
 clears at a core reset, and when an abort token or the first pixel after
 a resynchronization reaches the lanes. It sets at the end of the next
 factor update. Bits of ``loading`` above bit 16 are ignored.
