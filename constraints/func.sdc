@@ -76,8 +76,12 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 # Setup is checked in scan_shift, hold here.
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
-# Both resets assert asynchronously and are released through two-stage
-# synchronizers, so each is bounded to one core period without a hold check.
+# The core reset port is sampled by a two-stage synchronizer on both edges,
+# and the ring reset asserts asynchronously and is released through one, so
+# each is bounded to one core period without a hold check. The core reset
+# gets a clock reference so that its path into the synchronizer's data input
+# counts as constrained by the maximum delay.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Reset release is resynchronized, so the input has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
