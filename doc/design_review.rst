@@ -141,3 +141,88 @@ Model tests are in ``model/test_model.py``.
        register.
      - Slow and fast corner hold and setup reports after the clock tree
        and after routing.
+
+Second review
+-------------
+
+A second review of the plan, after the first sign-off, worked six more
+cases through it. Each held against the plan's text. The first five also
+held against the frozen RTL and led to the changes below, and the sixth
+was already settled in the Interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A core reset falls about 0.5 ns before a clock edge in mid-block.
+       The reset tree clears some registers that feed an SRAM's address
+       before the edge and the write enable's source after it, so the
+       enable register takes a 1 with a half-cleared address, and the
+       SRAM writes a sum over a kept signature at the next edge. Timing
+       analysis never checks the assertion of an asynchronous reset.
+     - high
+     - ``rst_n`` is synchronized on both edges. The synchronized level
+       closes the ports and holds every SRAM enable off, and a
+       register-launched reset clears the core two edges later, so the
+       assertion is timed like the release.
+     - Assertion in ``htd_bank`` that no SRAM enable is on at an edge
+       with the core reset low or in the two edges before it falls.
+       Bench run ``reset_core`` with ``rst_n`` falling 0.5 ns before an
+       edge in mid-block. Recovery and removal checks in the sign-off
+       timing.
+   * - S2
+     - The host commits version 2 of a target early in a block and
+       starts loading version 3 before the copy at the next factor
+       update. The copy takes 16 bands of each version and the mixed
+       target is used with statistics valid.
+     - high
+     - From the write to ``commit`` until its copy ends, signature writes
+       are refused with the commit-pending reason.
+     - Bench run ``commit_lock``. Model tests of the refusal.
+   * - S3
+     - The score port holds the core stalled for 500 cycles while a
+       signature word waits for its write slot. The next frame's update
+       is ignored without any sign, and the late response can land in
+       the middle of the host's next frame.
+     - high
+     - No frame waits: a signature word that finds the previous one
+       still waiting is refused with the busy reason. A shift or update
+       while a frame is in progress sets a sticky overrun, which refuses
+       the next frame. Every response carries a refused bit and reason.
+     - Bench run ``ring_busy``.
+   * - S4
+     - A ring write of the loading register lands during the finalize.
+       Part of the diagonal takes the old loading and part the new, or
+       the exponent comes from the old and the entries from the new, so
+       RX is far off for a whole block with statistics valid.
+     - high
+     - The factor update copies the loading register at its start and
+       uses only that copy.
+     - Bench run ``commit_lock``, with a loading write timed into the
+       finalize.
+   * - S5
+     - A core reset lands in the middle of the commit copy. Bank
+       contents are kept, so every target's live copy has bands of two
+       versions, and later blocks whiten and score them as valid.
+     - high
+     - A core reset clears targets valid, which only a complete commit
+       copy sets again. Without it the best score, its index and the
+       flags are zero, and the host must load and commit the signatures
+       after every core reset.
+     - Bench run ``reset_core``, with a reset timed into the commit copy.
+       Model tests of targets valid.
+   * - S6
+     - The sensor drops a pixel, so ``smp_eob`` arrives on the last beat
+       of the 127th pixel. Read literally, the discard runs to the end of
+       the following block and loses it.
+     - medium
+     - None needed. The Interface document already ends the discard with
+       the failing beat when it carries ``smp_eob``, and the model and
+       the RTL do so.
+     - Bench run ``frame_eob``, with ``smp_eob`` on the 127th pixel.
