@@ -1,4 +1,4 @@
-# Timing repair on the routed design
+# Repair on the routed design
 
 source flow/scenes.tcl
 read_db $flow_dir/routed.odb
@@ -7,10 +7,10 @@ read_mode func
 read_mode scan_shift
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Find what misses on the extracted wires
-extract_parasitics -for_timing {*}$extraction
+time_extracted eco_routed
 set before [scene_summary]
 puts "routed\n$before"
 set missed 0
@@ -25,25 +25,78 @@ if {[regexp {\(VIOLATED\)} $limits]} {
     incr missed
 }
 
-# Repair in rounds of sizing and buffering, each routed and extracted again.
-# The fill cells make way for the new cells and return afterwards. With
-# nothing to repair the routed design passes on unchanged, since extraction
-# drops the router's patches from the database in memory.
+# List each signal net's pins with their cells' places, so that the nets
+# that a repair touches can be found afterwards
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# Repair limits, setup and hold on the extracted parasitics, with the same
+# margins as at global route. The fill cells make way for new cells. Every
+# net whose pins changed or moved loses its wires and is routed again, and
+# the rest keep theirs.
 if {$missed} {
     remove_fillers
-    repair_routed_timing -hold_margin 0.05 -extract_args $extraction -repair_args {-skip_pin_swap} \
-        -route_args {-droute_end_iter 64}
+    set pins_before [net_pins]
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_setup_hold
+    detailed_placement
+    set rerouted 0
+    dict for {name terms} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+            continue
+        }
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "eco: $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    source flow/check_supply.tcl
+    detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+    # Check the new wires for antennas, and where they break the rule, make
+    # room for diodes, protect the nets and route again
+    check_antennas -report_file $flow_dir/eco_antennas.rpt
+    set antennas [ant::antenna_violation_count]
+    puts "eco: $antennas antenna violations after detailed routing"
+    if {$antennas} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -ratio_margin 20
+        detailed_placement
+        filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+        check_antennas -report_file $flow_dir/eco_antennas.rpt
+        puts "eco: [ant::antenna_violation_count] antenna violations after the second route"
+    }
     write_db $flow_dir/eco.odb
     write_def $flow_dir/eco.def
-    extract_parasitics -for_timing {*}$extraction
+    time_extracted eco_repaired
 } else {
     file copy -force $flow_dir/routed.odb $flow_dir/eco.odb
     file copy -force $flow_dir/routed.def $flow_dir/eco.def
 }
 set after [scene_summary]
+with_output_to_variable limits_after {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 puts "repaired\n$after"
 set report [open $flow_dir/eco_summary.rpt w]
-puts $report "routed\n$before\n\nrepaired\n$after\n\n$limits"
+puts $report "routed\n$before\n\nrepaired\n$after\n\nbefore repair\n$limits\n\nafter repair\n$limits_after"
 close $report

@@ -36,9 +36,7 @@ write_verilog -remove_cells [get_lib_cells {sg13g2_fill_* sg13g2_decap_*}] $flow
 
 # Write the parasitics with their couplings, and time the extracted design
 # at every scene
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+time_extracted final
 with_output_to_variable area {report_design_area}
 set summary "routed and extracted\n[scene_summary]\n\nrouter markers $markers, antenna violations $antennas\n$area"
 write_timing_reports final $summary

@@ -75,7 +75,7 @@ write_db $flow_dir/routed.odb
 write_def $flow_dir/routed.def
 
 # Time the extracted design at every scene
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+time_extracted routed
 set routed [scene_summary]
 with_output_to_variable area {report_design_area}
 set summary "global route\n$global\n\nglobal route, repaired\n$repaired\n\nrouted and extracted\n$routed\n\nantenna violations $antennas\n$area"

@@ -70,3 +70,11 @@ proc write_timing_reports {stage summary} {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::flow_dir/${stage}_electrical.rpt
 }
+
+# Extract the routed wires and give the timer their parasitics at every
+# scene
+proc time_extracted {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::flow_dir/$name.spef
+    read_spef $::flow_dir/$name.spef
+}
