@@ -387,10 +387,13 @@ static drop                    3% of 1.2 V, 36 mV, on VDD and on VSS
 RTL freeze
 ----------
 
-The RTL is frozen at commit 35d0621. The first whole sign-off, on a
-layout of that RTL, found nothing that called for an RTL change: the
-bench, gate simulation, equivalence, the RTL match, crossings, coverage
-and the timing checks passed. The outline above is computed from the
-synthesized netlist of that commit. From now on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit
-and in runs/.
+The RTL was first frozen at commit 35d0621. The first whole sign-off, on
+a layout of that RTL, found nothing that called for an RTL change, and
+the outline above is computed from the synthesized netlist of that
+commit. A second review of the plan then showed five faults that the
+frozen RTL shared (S1 to S5 in the Design review document). They were
+fixed in the core reset, the ring responses, the commit lock, the
+loading copy and targets valid, which added 18 logic cells and 27
+registers (runs 7 and 10), so the outline stands. The RTL is frozen again at commit
+23c3654. An RTL change needs a reason from a report, a review or a
+failing test, written in its commit and in runs/.

@@ -29,6 +29,8 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 6     35d0621   4     sign-off +0.751    0.000     +0.053    0        0     44,946    2.835       `First whole sign-off`_
 7     35d0621   4     sign-off +0.874    0.000     +0.048    0        0     44,938    2.835       `Whole sign-off that passed`_
 8     35d0621   4     sign-off +0.874    0.000     +0.048    0        0     44,938    2.835       `Make signoff from a clean checkout`_
+9     23c3654   4     function --        --        --        --       --    --        --          `Cases of the second review`_
+10    23c3654   4     sign-off +0.386    0.000     +0.078    0        0     45,015    2.835       `Sign-off after the second review`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -38,7 +40,10 @@ GDS (``make gds``), and their slacks are the flow's own after extraction.
 Runs 6 and 7 are whole sign-off runs, with the sign-off's own extraction,
 and their DRC count is the kit's deck on the GDS. Run 6 judged run 5b's
 layout, and run 7 the layout of commit 329c641, rebuilt from the same RTL.
-Run 8 is ``make signoff`` in a clean checkout of commit 4834016.
+Run 8 is ``make signoff`` in a clean checkout of commit 4834016. Run 9 is
+the sign-off's function checks (lock, design, bench, coverage, mutants) on
+the RTL fixed after the second review, and run 10 is ``make signoff`` in a
+clean checkout of commit 12b5a42.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -48,3 +53,5 @@ Run 8 is ``make signoff`` in a clean checkout of commit 4834016.
 .. _First whole sign-off: 006-first-signoff.rst
 .. _Whole sign-off that passed: 007-signoff-pass.rst
 .. _Make signoff from a clean checkout: 008-make-signoff.rst
+.. _Cases of the second review: 009-review-cases.rst
+.. _Sign-off after the second review: 010-signoff-after-review.rst
