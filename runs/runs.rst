@@ -31,6 +31,7 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 8     35d0621   4     sign-off +0.874    0.000     +0.048    0        0     44,938    2.835       `Make signoff from a clean checkout`_
 9     23c3654   4     function --        --        --        --       --    --        --          `Cases of the second review`_
 10    23c3654   4     sign-off +0.386    0.000     +0.078    0        0     45,015    2.835       `Sign-off after the second review`_
+11    23c3654   4     sign-off +0.386    0.000     +0.078    0        0     45,015    2.835       `Sign-off pass with the renewed record`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -43,7 +44,8 @@ layout, and run 7 the layout of commit 329c641, rebuilt from the same RTL.
 Run 8 is ``make signoff`` in a clean checkout of commit 4834016. Run 9 is
 the sign-off's function checks (lock, design, bench, coverage, mutants) on
 the RTL fixed after the second review, and run 10 is ``make signoff`` in a
-clean checkout of commit 12b5a42.
+clean checkout of commit 12b5a42. Run 11 is ``make signoff`` in a checkout
+of commit ce3d17b on run 10's build folder, with the renewed record.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -55,3 +57,4 @@ clean checkout of commit 12b5a42.
 .. _Make signoff from a clean checkout: 008-make-signoff.rst
 .. _Cases of the second review: 009-review-cases.rst
 .. _Sign-off after the second review: 010-signoff-after-review.rst
+.. _Sign-off pass with the renewed record: 011-signoff-pass.rst
