@@ -83,3 +83,14 @@ load_ff = 10
 figure = "block_cycles_x_lanes"
 value = "bench_block_cycles * bench_lanes"
 max = 256000
+
+# lanes: planned 8, accepted 4 to 8
+[[goal]]
+figure = "bench_lanes"
+min = 4
+max = 8
+
+# outline, fixed at RTL freeze: 2081.28 x 1387.26 um (3:2) from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2887300
