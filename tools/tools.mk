@@ -1,15 +1,15 @@
 # Tool commands of the flow
 
 # Synthesis runs gatesyn on tools/synth.tcl
-SYNTHESIZE = taskset -c $(WIDE_CPUS) gatesyn tools/synth.tcl
+SYNTHESIZE = $(PIN_WIDE) gatesyn tools/synth.tcl
 
 # Layout scripts run in laypnr, which takes OpenROAD's Tcl
-RUN_LAYOUT = taskset -c $(WIDE_CPUS) laypnr -threads $(WIDE_THREADS) -exit
+RUN_LAYOUT = $(PIN_WIDE) laypnr -threads $(WIDE_THREADS) -exit
 
 # Equivalence of the placed netlist with the RTL
-REFERENCE = taskset -c $(NARROW_CPUS) gatesyn ref --top htd $(if $(LANES),-G LANES=$(LANES)) \
+REFERENCE = $(PIN_NARROW) gatesyn ref --top htd $(if $(LANES),-G LANES=$(LANES)) \
 	--lib $(STDCELL_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out
-RUN_EQUIVALENCE = taskset -c $(NARROW_CPUS) eqcheck --config
+RUN_EQUIVALENCE = $(PIN_NARROW) eqcheck --config
 EQUIVALENCE_JOB = tools/eqcheck/job.yaml
 EQUIVALENCE_FILES = $(EQUIVALENCE_JOB) tools/eqcheck/netlist_copy.py
 

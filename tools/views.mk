@@ -3,4 +3,4 @@
 # The abstract and the timing views are written by laypnr from the routed
 # database, one corner a session
 VIEW_THREADS ?= 4
-WRITE_VIEW = taskset -c $(NARROW_CPUS) laypnr -threads $(VIEW_THREADS) -exit
+WRITE_VIEW = $(PIN_NARROW) laypnr -threads $(VIEW_THREADS) -exit
