@@ -7,9 +7,13 @@ SHELL := /bin/bash
 
 # The RTL's own LANES unless one is given here
 LANES ?=
-WIDE_CPUS ?= 7-14
+# Thread counts are fixed, so that runs repeat on any machine. CPU sets are
+# optional (WIDE_CPUS=0-7, say) and keep runs side by side from sharing cores.
 WIDE_THREADS ?= 8
-NARROW_CPUS ?= 11-14
+WIDE_CPUS ?=
+NARROW_CPUS ?=
+PIN_WIDE = $(if $(WIDE_CPUS),taskset -c $(WIDE_CPUS))
+PIN_NARROW = $(if $(NARROW_CPUS),taskset -c $(NARROW_CPUS))
 FLOW := build/flow
 export FLOW_DIR := $(abspath $(FLOW))
 export SIGNOFF_HOME ?= /opt/signoff
@@ -77,7 +81,7 @@ place: $(FLOW)/placed.odb
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 $(FLOW)/placed.png: $(FLOW)/placed.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/placed.def IMAGE_PNG=$@ \
-		taskset -c $(NARROW_CPUS) openroad -exit -no_init flow/image.tcl > $(FLOW)/image.log 2>&1
+		$(PIN_NARROW) openroad -exit -no_init flow/image.tcl > $(FLOW)/image.log 2>&1
 image: $(FLOW)/placed.png
 
 ci-flow: place
@@ -93,7 +97,7 @@ equivalence: $(FLOW)/equivalence.pass
 $(FLOW)/early.inputs: $(FLOW)/placed.odb FORCE
 	$(call stamp,$(FLOW)/placed.def $(FUNC_SDC) $(SHIFT_SDC) signoff/htd.toml signoff/htd.limits.toml design.json)
 $(FLOW)/early.pass: $(FLOW)/early.inputs
-	taskset -c $(NARROW_CPUS) signoff run signoff/htd.toml --early $(FLOW)/placed.def 2>&1 | tee $(FLOW)/early.log
+	$(PIN_NARROW) signoff run signoff/htd.toml --early $(FLOW)/placed.def 2>&1 | tee $(FLOW)/early.log
 	touch $@
 early: $(FLOW)/early.pass
 
@@ -114,7 +118,7 @@ model-test:
 # passes, so its mutants run too
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
-	taskset -c $(NARROW_CPUS) signoff run signoff/htd.toml --only $(SIGNOFF_FUNCTION)
+	$(PIN_NARROW) signoff run signoff/htd.toml --only $(SIGNOFF_FUNCTION)
 
 # Continuous integration: every step runs, and the count of passes and failures closes the log
 TEST_STEPS := model-test signoff-function ci-flow equivalence early floorplan-check

@@ -28,7 +28,7 @@ $(FLOW)/cts.odb $(FLOW)/routed.odb $(FLOW)/eco.odb $(FLOW)/final.odb:
 # Picture of each stage, drawn by OpenROAD from its DEF
 $(FLOW)/cts.png $(FLOW)/routed.png $(FLOW)/final.png: $(FLOW)/%.png: $(FLOW)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/$*.def IMAGE_PNG=$@ \
-		taskset -c $(NARROW_CPUS) openroad -exit -no_init flow/image.tcl > $(FLOW)/$*_image.log 2>&1
+		$(PIN_NARROW) openroad -exit -no_init flow/image.tcl > $(FLOW)/$*_image.log 2>&1
 
 cts: $(FLOW)/cts.odb $(FLOW)/cts.png
 route: $(FLOW)/routed.odb $(FLOW)/routed.png
@@ -45,7 +45,7 @@ STREAM_VIEWS := --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.m
 	--gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds --gds $(KIT)/sg13g2_sram/gds/$(SRAM_NAME).gds
 $(FLOW)/final.gds: $(FLOW)/final.odb flow/stream_gds.py
 	@echo "layout: GDS"
-	taskset -c $(NARROW_CPUS) $(PYTHON_EXE) flow/stream_gds.py --def $(FLOW)/final.def $(STREAM_VIEWS) \
+	$(PIN_NARROW) $(PYTHON_EXE) flow/stream_gds.py --def $(FLOW)/final.def $(STREAM_VIEWS) \
 		--output $@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
 	tail -1 $(FLOW)/gds.log
 gds: $(FLOW)/final.gds
@@ -56,7 +56,7 @@ gds: $(FLOW)/final.gds
 SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test
 signoff: $(FLOW)/final.gds
 	@status=0; \
-	taskset -c $(WIDE_CPUS) signoff run signoff/htd.toml -j $(WIDE_THREADS) || status=1; \
+	$(PIN_WIDE) signoff run signoff/htd.toml -j $(WIDE_THREADS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
 		$(MAKE) --no-print-directory $$script || { echo "signoff: $$script FAILED"; status=1; }; \
@@ -64,4 +64,4 @@ signoff: $(FLOW)/final.gds
 	exit $$status
 SIGNOFF_LAYOUT ?= slack,electrical,clocks
 signoff-layout: $(FLOW)/final.gds
-	taskset -c $(WIDE_CPUS) signoff run signoff/htd.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/be -j $(WIDE_THREADS)
+	$(PIN_WIDE) signoff run signoff/htd.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/be -j $(WIDE_THREADS)

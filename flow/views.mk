@@ -10,7 +10,7 @@ VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/htd_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/htd_$(corner).spef)
 view_sdc = $(VIEWS)/htd$(if $(filter-out slow,$(1)),_$(1)).sdc
 VIEW_SDCS := $(foreach corner,$(VIEW_CORNERS),$(call view_sdc,$(corner)))
-TIME_PORTS = taskset -c $(NARROW_CPUS) sta -no_splash -threads $(VIEW_THREADS) -exit flow/views_ports.tcl
+TIME_PORTS = $(PIN_NARROW) sta -no_splash -threads $(VIEW_THREADS) -exit flow/views_ports.tcl
 
 # Copy the merged GDS and the final netlist
 $(VIEWS)/htd.gds: $(FLOW)/final.gds
@@ -89,10 +89,10 @@ $(VIEW_WORK)/abstract.pass: $(VIEWS)/htd.lef $(VIEWS)/htd.gds $(FLOW)/final.odb 
 # Read each timing view in OpenSTA and Yosys, and check its pins against the
 # abstract and its clock-to-output against the other corners
 $(VIEW_WORK)/%_lib.pins: $(VIEWS)/htd_%.lib scripts/liberty_pins.tcl
-	VIEW_LIB=$< VIEW_PINS=$@ taskset -c $(NARROW_CPUS) sta -no_splash -exit scripts/liberty_pins.tcl \
+	VIEW_LIB=$< VIEW_PINS=$@ $(PIN_NARROW) sta -no_splash -exit scripts/liberty_pins.tcl \
 		> $(VIEW_WORK)/lib_pins_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/lib_pins_$*.log; exit 1; }
 $(VIEW_WORK)/%_lib.json: $(VIEWS)/htd_%.lib
-	taskset -c $(NARROW_CPUS) yosys -q -p "read_liberty -lib $<; write_json $@" \
+	$(PIN_NARROW) yosys -q -p "read_liberty -lib $<; write_json $@" \
 		> $(VIEW_WORK)/lib_json_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/lib_json_$*.log; exit 1; }
 $(VIEW_WORK)/liberty.pass: $(VIEWS)/htd.lef $(VIEW_LIBS) $(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.pins) \
 		$(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.json) scripts/check_views.py

@@ -2,7 +2,7 @@
 
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 2
-BENCH_CPUS ?= 5-6
+BENCH_CPUS ?=
 BENCH_PIN := $(if $(BENCH_CPUS),taskset -c $(BENCH_CPUS))
 BENCH_COMMA := ,
 
