@@ -273,11 +273,12 @@ counts pass every bench run. The bench runs at four lanes in CI.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, sized so that the standard cells of the
-synthesized netlist, with every flip-flop counted as its scan equivalent,
-fill 56% of the core area less the eight SRAMs. ``flow/floorplan.tcl``
-computes it from the netlist and prints it. For the netlist of RTL commit
-35d0621:
+The outline is a 3:2 rectangle, sized at the RTL freeze so that the
+standard cells of the synthesized netlist, with every flip-flop counted
+as its scan equivalent, fill 56% of the core area less the eight SRAMs.
+The die and core boxes are constants in ``flow/settings.tcl``, because
+chip integration reserves the outline and a netlist change must not move
+it. They were derived from the netlist of RTL commit 35d0621:
 
 ====================================  ================================
 item                                  value
@@ -286,10 +287,25 @@ standard cells, flip-flops as scan    903,606 um2
 eight SRAMs (685.49 x 219.77 um)      1,205,201 um2
 core area at 56%                      1,205,201 + 903,606 / 0.56
                                       = 2,818,783 um2
-core, rounded to rows and sites       2065.92 x 1372.14 um
+core margin                           7.56 um (two rows) north and
+                                      south, 7.68 um (16 sites) west
+                                      and east
+core height, die 3:2                  1368.40 um, rounded up to 363 rows
+                                      of 3.78 um = 1372.14 um
+core width                            1.5 x 1387.26 - 2 x 7.68
+                                      = 2065.53 um, rounded up to 4304
+                                      sites of 0.48 um = 2065.92 um
+core box                              (7.68, 7.56) to (2073.60, 1379.70)
                                       (2,834,731 um2, 55.5%)
-die, with a margin of two rows        2081.28 x 1387.26 um (2.887 mm2)
+die box                               (0, 0) to (2081.28, 1387.26)
+                                      (2.887 mm2, aspect 1.5003)
 ====================================  ================================
+
+The core height solves 1.5 (h + 2 x 7.56) - 2 x 7.68 = w with w h equal
+to the core area. The floorplan stage prints the utilization that the
+current netlist reaches at this outline (55.6% for RTL commit 23c3654),
+and the floorplan check holds the DEF's die box and the extent of its rows
+to the two boxes, to the database unit.
 
 The SRAMs stand in four rows of two. The top row is at the north core edge
 with its pins down, and the second row has its pins up, so that the

@@ -47,28 +47,18 @@ if {[llength $srams] != 8} {
 }
 set cell_area [tcl::mathop::+ {*}[dict values $region_area]]
 
-# Size the core so that the cells fill the target share of the area that the
-# SRAMs leave, inside a 3:2 die with a margin of two rows for the pins
-set core_area [expr {$sram_area + $cell_area / $target_density}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y $core_margin
-set linear [expr {$die_aspect * 2 * $margin_y - 2 * $margin_x}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {$die_aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+# Report the utilization at the fixed outline
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+lassign $die_box die_x0 die_y0 die_width die_height
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set density [expr {$cell_area / ($core_width * $core_height - $sram_area)}]
 puts [format "floorplan: cells %.0f um2 (flip-flops as scan), SRAMs %.0f um2" $cell_area $sram_area]
-puts [format "floorplan: core %.2f x %.2f um = %.0f um2, cell density %.3f" $core_width $core_height [expr {$core_width * $core_height}] $density]
+puts [format "floorplan: core %.2f x %.2f um = %.0f um2, cell density %.3f (target %.2f)" \
+    $core_width $core_height [expr {$core_width * $core_height}] $density $target_density]
 
 # Core and die
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_x1 + $margin_x}]
-set die_height [expr {$core_y1 + $margin_y}]
-initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
 
 # Make tracks as the kit lists them
 set tracks [open $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/sg13g2_stdcell/tracks.info]

@@ -13,13 +13,15 @@ read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 
-# Floorplan
+# Floorplan. The die and core boxes were sized at the RTL freeze for 56%
+# utilization and stay fixed, because chip integration reserves the outline.
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set target_density 0.56
 set die_aspect 1.5
-set core_margin 7.56
+set die_box {0 0 2081.28 1387.26}
+set core_box {7.68 7.56 2073.60 1379.70}
 set sram_halo 20.16
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4

@@ -196,6 +196,14 @@ def main():
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[0] + r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + float(settings["row_height"]))
 
+    # Hold the die and the rows' extent to the boxes fixed at the RTL freeze, to the database unit
+    resolution = 0.5 / design["units"]
+    for name, found in (("die", die), ("core", core)):
+        fixed = tuple(float(v) for v in settings[name + "_box"].split())
+        same = all(abs(a - b) < resolution for a, b in zip(found, fixed))
+        check.expect(same, f"{name} box ({' '.join(f'{v:.2f}' for v in found)}) equal to the fixed "
+                           f"({' '.join(f'{v:.2f}' for v in fixed)})")
+
     # SRAM rows: pins down at the north edge, up, down back to back, up at the south edge
     srams = {name: c for name, c in design["components"].items() if c["master"] == sram_master}
     check.expect(len(srams) == 8, f"{len(srams)} SRAMs of {sram_master}")
