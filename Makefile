@@ -55,13 +55,14 @@ synth: $(FLOW)/synth.v
 # Layout stages, each from the checkpoint before it. A stamp is taken once
 # the stage before has been brought up to date, so that it sees the new file.
 $(FLOW)/floorplan.inputs: $(FLOW)/synth.v FORCE
-	$(call stamp,$(FLOW)/synth.v $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/floorplan.tcl flow/check_macros.tcl)
+	$(call stamp,$(FLOW)/synth.v $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/floorplan.tcl flow/check_macros.tcl)
 $(FLOW)/scan.inputs: $(FLOW)/floorplan.odb FORCE
 	$(call stamp,$(FLOW)/floorplan.odb $(LAYOUT_SETTINGS) flow/scan.tcl)
 $(FLOW)/pdn.inputs: $(FLOW)/scan.odb FORCE
 	$(call stamp,$(FLOW)/scan.odb $(LAYOUT_SETTINGS) flow/pdn.tcl flow/check_supply.tcl)
 $(FLOW)/place.inputs: $(FLOW)/pdn.odb FORCE
-	$(call stamp,$(FLOW)/pdn.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/place.tcl flow/stitch.tcl flow/check_macros.tcl flow/check_supply.tcl)
+	$(call stamp,$(FLOW)/pdn.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/place.tcl flow/stitch.tcl flow/fanout.tcl \
+		flow/check_macros.tcl flow/check_supply.tcl)
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs
 $(FLOW)/scan.odb: $(FLOW)/scan.inputs

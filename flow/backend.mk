@@ -4,15 +4,15 @@
 
 # Each stage starts from the checkpoint before it
 $(FLOW)/cts.inputs: $(FLOW)/placed.odb FORCE
-	$(call stamp,$(FLOW)/placed.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/scenes.tcl flow/cts.tcl \
+	$(call stamp,$(FLOW)/placed.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/scenes.tcl scripts/scale_spef.py flow/cts.tcl \
 		flow/check_macros.tcl flow/check_supply.tcl)
 $(FLOW)/route.inputs: $(FLOW)/cts.odb FORCE
-	$(call stamp,$(FLOW)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/scenes.tcl flow/route.tcl \
+	$(call stamp,$(FLOW)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/scenes.tcl scripts/scale_spef.py flow/route.tcl \
 		flow/check_supply.tcl)
 $(FLOW)/eco.inputs: $(FLOW)/routed.odb FORCE
-	$(call stamp,$(FLOW)/routed.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/scenes.tcl flow/eco.tcl)
+	$(call stamp,$(FLOW)/routed.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/scenes.tcl scripts/scale_spef.py flow/eco.tcl)
 $(FLOW)/finish.inputs: $(FLOW)/eco.odb FORCE
-	$(call stamp,$(FLOW)/eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/scenes.tcl flow/finish.tcl \
+	$(call stamp,$(FLOW)/eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/scenes.tcl scripts/scale_spef.py flow/finish.tcl \
 		flow/check_macros.tcl flow/check_supply.tcl)
 
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
@@ -65,3 +65,4 @@ signoff: $(FLOW)/final.gds
 SIGNOFF_LAYOUT ?= slack,electrical,clocks
 signoff-layout: $(FLOW)/final.gds
 	$(PIN_WIDE) signoff run signoff/htd.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/be -j $(WIDE_THREADS)
+

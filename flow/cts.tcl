@@ -3,7 +3,7 @@
 source flow/scenes.tcl
 read_db $flow_dir/placed.odb
 read_mode func
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 

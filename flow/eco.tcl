@@ -5,18 +5,19 @@ read_db $flow_dir/routed.odb
 set ::clock_tree_built 1
 read_mode func
 read_mode scan_shift
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Find what misses on the extracted wires
+# Find what misses on the extracted wires, taking hold below the repair's
+# margin as a miss, since the estimates before routing hid it
 time_extracted eco_routed
 set before [scene_summary]
 puts "routed\n$before"
 set missed 0
 foreach line [lrange [split $before \n] 1 end] {
     lassign $line scene setup setup_tns hold hold_tns
-    if {$setup < 0 || $hold < 0} {
+    if {$setup < 0 || $hold < $hold_margin} {
         incr missed
     }
 }

@@ -5,7 +5,7 @@ read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 read_mode func
 read_mode scan_shift
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 
 # Check placement, macros, supplies and antennas of the routed design
 check_placement -verbose

@@ -4,7 +4,7 @@ source flow/settings.tcl
 read_verilog $flow_dir/synth.v
 link_design htd
 read_sdc constraints/func.sdc
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -9,7 +9,7 @@ puts -nonewline $sdc_messages
 if {[string match -nocase *warning* $sdc_messages]} {
     error "place: the constraints read with warnings"
 }
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
@@ -118,6 +118,15 @@ foreach cell [get_cells {u_score.stall_west*}] {
     $west addInst $inst
 }
 
+# Keep the placer's repair off the tie nets and the scan enable, whose
+# trees are built by location once the cells are placed
+source flow/fanout.tcl
+set scan_enable [$block findNet scan_en]
+set located_nets [concat [wide_tie_nets $fanout_group] $scan_enable]
+foreach net $located_nets {
+    $net setDoNotTouch 1
+}
+
 # Place globally for timing, then free the regions so that repair and
 # legalization place new cells where their nets need them
 global_placement -timing_driven -density $place_density
@@ -127,6 +136,21 @@ foreach region $regions {
 
 # Stitch the scan chains by location
 source flow/stitch.tcl
+
+# Tie each group of nearby constant pins to a tie cell of its own, and
+# drive the scan enable pins through a tree built by location, ahead of the
+# repair, which buffers large nets by fanout across the whole core
+foreach net $located_nets {
+    $net setDoNotTouch 0
+}
+split_tie_nets $fanout_group
+set scan_pins {}
+foreach pin [$scan_enable getITerms] {
+    if {[[$pin getMTerm] getName] eq "SCE"} {
+        lappend scan_pins $pin
+    }
+}
+location_tree $scan_enable $scan_pins [$db findMaster $fanout_buffer] $fanout_group
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -5,7 +5,7 @@ read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
 read_mode func
 read_mode scan_shift
-source $platform/setRC.tcl
+source flow/parasitics.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 

@@ -46,11 +46,12 @@ proc scene_summary {} {
 # sign-off. Delay cells are allowed for hold alone. The setup repair sizes and
 # buffers but keeps the synthesized logic, as placement does, so that the
 # equivalence proof of the routed netlist stays short.
+set hold_margin 0.1
 proc repair_setup_hold {} {
     repair_timing -setup -skip_pin_swap
     set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 0.1
+    repair_timing -hold -hold_margin $::hold_margin
     set_dont_use $delay_cells
 }
 
@@ -71,10 +72,16 @@ proc write_timing_reports {stage summary} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::flow_dir/${stage}_electrical.rpt
 }
 
-# Extract the routed wires and give the timer their parasitics at every
-# scene
+# Extract the routed wires, and give each scene their parasitics at its
+# corner: 12% more capacitance at slow and 12% less at fast, as the
+# sign-off's corners take them
 proc time_extracted {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::flow_dir/$name.spef
-    read_spef $::flow_dir/$name.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec python3 scripts/scale_spef.py $::flow_dir/$name.spef $::flow_dir/${name}_$corner.spef --capacitance $scale
+        foreach scene [get_scenes *_$corner] {
+            read_spef -corner [get_name $scene] $::flow_dir/${name}_$corner.spef
+        }
+    }
 }

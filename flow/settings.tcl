@@ -11,6 +11,14 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Keep the technology LEF's cut resistances, in ohms
+set cut_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set cut_resistance [$layer getName] [$layer getResistance]
+    }
+}
 read_liberty $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
 
 # Floorplan. The die and core boxes were sized at the RTL freeze for 56%
@@ -31,6 +39,8 @@ set signal_layers Metal1-TopMetal1
 
 # Placement
 set place_density 0.62
+set fanout_group 8
+set fanout_buffer sg13g2_buf_4
 set dont_use_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_dlygate4sd* sg13g2_sighold sg13g2_lgcp_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Scan
