@@ -1,6 +1,6 @@
 # Clock tree, routing and finish
 
-.PHONY: cts route eco finish gds signoff signoff-layout
+.PHONY: cts route eco finish gds signoff signoff-layout drc-extra
 
 # Each stage starts from the checkpoint before it
 $(FLOW)/cts.inputs: $(FLOW)/placed.odb FORCE
@@ -66,3 +66,11 @@ SIGNOFF_LAYOUT ?= slack,electrical,clocks
 signoff-layout: $(FLOW)/final.gds
 	$(PIN_WIDE) signoff run signoff/htd.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/be -j $(WIDE_THREADS)
 
+# The kit's extra DRC rules, which the sign-off leaves out above 10,000 cells
+# and which run on one core for about an hour: once on a final layout, with
+# a copy of the configuration that turns them on
+drc-extra: $(FLOW)/final.gds
+	mkdir -p build/drc_extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/htd.toml > build/drc_extra/htd.toml
+	grep -q '^extra_rules = true$$' build/drc_extra/htd.toml
+	$(PIN_NARROW) signoff run build/drc_extra/htd.toml --only drc --out build/signoff/drc_extra
