@@ -1,0 +1,17 @@
+# Worst paths of each group, in both modes at both corners
+
+.PHONY: paths
+
+PATHS_DIR := $(FLOW)/paths
+PATHS_THREADS ?= 4
+paths: $(FLOW)/final.odb flow/paths.tcl scripts/path_table.py
+	rm -rf $(PATHS_DIR)
+	mkdir -p $(PATHS_DIR)
+	for mode in func scan_shift; do \
+		for corner in slow fast; do \
+			PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DIR=$(PATHS_DIR) \
+				$(PIN_NARROW) sta -no_splash -threads $(PATHS_THREADS) -exit flow/paths.tcl \
+				> $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 || { tail -20 $(PATHS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+		done; \
+	done
+	python3 scripts/path_table.py $(PATHS_DIR) | tee $(PATHS_DIR)/table.txt
