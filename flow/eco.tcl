@@ -91,8 +91,13 @@ if {$missed} {
     write_def $flow_dir/eco.def
     time_extracted eco_repaired
 } else {
-    file copy -force $flow_dir/routed.odb $flow_dir/eco.odb
-    file copy -force $flow_dir/routed.def $flow_dir/eco.def
+    # Copy the routed design unchanged. A copy keeps the time of its source,
+    # which is older than this stage's stamp, so give it the time of the copy
+    # to keep make from running the stage again.
+    foreach kind {odb def} {
+        file copy -force $flow_dir/routed.$kind $flow_dir/eco.$kind
+        file mtime $flow_dir/eco.$kind [clock seconds]
+    }
 }
 set after [scene_summary]
 with_output_to_variable limits_after {report_check_types -max_slew -max_capacitance -max_fanout -violators}
