@@ -8,10 +8,12 @@ import sys
 HELPER = re.compile(r"^\s*source\s+\S*/sdc\.tcl\s*$")
 ARRIVAL_SET = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 ARRIVAL_USE = re.compile(r"\{\*\}\$(\w+)")
+OBJECT_SET = re.compile(r"^\s*set\s+(\w+)\s+(\[get_(?:ports|pins|cells|nets|clocks)\s.*\])\s*$")
+VARIABLE_USE = re.compile(r"\$(\w+)\b")
 PROPAGATE_BLOCK = re.compile(
     r"^if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n(\s*set_propagated_clock [^\n]*)\n\}\n",
     re.M)
-LEFTOVERS = ("at_mean_arrival", "mean_clock_arrival", "{*}", "source ", "clock_tree_built")
+LEFTOVERS = ("at_mean_arrival", "mean_clock_arrival", "{*}", "source ", "clock_tree_built", "$")
 
 
 def commands(text):
@@ -51,6 +53,7 @@ def literal(text, arrivals, corner):
     if count != 1:
         sys.exit("handoff_sdc: the conditional set_propagated_clock block was not found once")
     names = {}
+    objects = {}
     lines = []
     for line in commands(text):
         if HELPER.match(line):
@@ -67,6 +70,15 @@ def literal(text, arrivals, corner):
                 sys.exit(f"handoff_sdc: no arrival measured for clock {clock}")
             names[variable] = clock
             continue
+
+        # Write each object list in place of the variable that holds it
+        match = OBJECT_SET.match(line)
+        if match:
+            objects[match.group(1)] = match.group(2)
+            continue
+        for variable in VARIABLE_USE.findall(line):
+            if variable in objects:
+                line = line.replace(f"${variable}", objects[variable])
         uses = ARRIVAL_USE.findall(line)
         if uses:
             if len(uses) != 1 or uses[0] not in names:
@@ -75,6 +87,8 @@ def literal(text, arrivals, corner):
             line = shifted(ARRIVAL_USE.sub(f"-clock {clock}", line), arrivals[clock])
         lines.append(line)
     body = "\n".join(line for line in lines if not line.lstrip().startswith("#"))
+    if re.search(r"^\s*(set|if|proc|foreach)\s", body, re.M):
+        sys.exit("handoff_sdc: a Tcl command is left in the literal constraints")
     for word in LEFTOVERS:
         if word in body:
             sys.exit(f"handoff_sdc: '{word}' is left in the literal constraints")
