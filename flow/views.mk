@@ -1,23 +1,38 @@
 # Hand-off views
 
-.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-check
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-model views-check views-table
 
 VIEWS := build/views
 VIEW_WORK := $(VIEWS)/work
 VIEW_CORNERS := slow fast typ
+VIEW_MODES := func scan_shift
+VIEW_SDC_func := $(FUNC_SDC)
+VIEW_SDC_scan_shift := $(SHIFT_SDC)
 VIEW_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/htd_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/htd_$(corner).spef)
-view_sdc = $(VIEWS)/htd$(if $(filter-out slow,$(1)),_$(1)).sdc
-VIEW_SDCS := $(foreach corner,$(VIEW_CORNERS),$(call view_sdc,$(corner)))
+view_sdc = $(VIEWS)/htd_$(1)_$(2).sdc
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_sdc,$(mode),$(corner))))
 TIME_PORTS = $(PIN_NARROW) sta -no_splash -threads $(VIEW_THREADS) -exit flow/views_ports.tcl
+VIEW_PORT_SCRIPTS := flow/views_corner.tcl flow/views_ports.tcl
+
+# Follow a built file's inputs by content, as the layout stages do. The stamp
+# lies in the work folder and changes only when an input's content does.
+define follow
+$(VIEW_WORK)/$(notdir $(1)).inputs: $(2) FORCE
+	$$(call stamp,$(2),$(3))
+$(1): $(VIEW_WORK)/$(notdir $(1)).inputs
+endef
+
+# The finish stage writes its netlist, DEF and parasitics with the database
+$(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.spef: $(FLOW)/final.odb ;
 
 # Copy the merged GDS and the final netlist
-$(VIEWS)/htd.gds: $(FLOW)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/htd.v: $(FLOW)/final.odb
-	@mkdir -p $(@D)
+$(eval $(call follow,$(VIEWS)/htd.gds,$(FLOW)/final.gds))
+$(VIEWS)/htd.gds:
+	cp $(FLOW)/final.gds $@
+$(eval $(call follow,$(VIEWS)/htd.v,$(FLOW)/final.v))
+$(VIEWS)/htd.v:
 	cp $(FLOW)/final.v $@
 
 # Scale the routed design's extraction to each corner. The sign-off's corners
@@ -25,13 +40,13 @@ $(VIEWS)/htd.v: $(FLOW)/final.odb
 CAPACITANCE_SCALE_slow := 1.12
 CAPACITANCE_SCALE_fast := 0.88
 CAPACITANCE_SCALE_typ := 1
-$(VIEWS)/htd_%.spef: $(FLOW)/final.odb scripts/scale_spef.py
-	@mkdir -p $(@D)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call follow,$(VIEWS)/htd_$(corner).spef,$(FLOW)/final.spef scripts/scale_spef.py,$(CAPACITANCE_SCALE_$(corner)))))
+$(VIEW_SPEFS): $(VIEWS)/htd_%.spef:
 	python3 scripts/scale_spef.py $(FLOW)/final.spef $@ --capacitance $(CAPACITANCE_SCALE_$*)
 
 # Write the abstract
-$(VIEWS)/htd.lef: $(FLOW)/final.odb flow/views_lef.tcl
-	@mkdir -p $(VIEW_WORK)
+$(eval $(call follow,$(VIEWS)/htd.lef,$(FLOW)/final.odb flow/views_lef.tcl))
+$(VIEWS)/htd.lef:
 	@echo "views: abstract"
 	VIEW_DIR=$(VIEWS) $(WRITE_VIEW) flow/views_lef.tcl > $(VIEW_WORK)/lef.log 2>&1 \
 		|| { tail -20 $(VIEW_WORK)/lef.log; exit 1; }
@@ -39,11 +54,12 @@ $(VIEWS)/htd.lef: $(FLOW)/final.odb flow/views_lef.tcl
 
 # Write each corner's timing view in a session of its own, from the
 # functional constraints without port drivers
-$(VIEW_WORK)/model.sdc: $(FUNC_SDC) scripts/handoff_sdc.py
-	@mkdir -p $(@D)
-	python3 scripts/handoff_sdc.py model $< $@
-$(VIEWS)/htd_%.lib: $(FLOW)/final.odb $(VIEWS)/htd_%.spef $(VIEW_WORK)/model.sdc flow/views_corner.tcl \
-		flow/views_timing.tcl
+$(eval $(call follow,$(VIEW_WORK)/model.sdc,$(FUNC_SDC) scripts/handoff_sdc.py))
+$(VIEW_WORK)/model.sdc:
+	python3 scripts/handoff_sdc.py model $(FUNC_SDC) $@
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call follow,$(VIEWS)/htd_$(corner).lib,$(FLOW)/final.odb \
+	$(VIEWS)/htd_$(corner).spef $(VIEW_WORK)/model.sdc flow/views_corner.tcl flow/views_timing.tcl)))
+$(VIEW_LIBS): $(VIEWS)/htd_%.lib:
 	@echo "views: $* timing view"
 	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_REPORT=$(VIEW_WORK)/timing_$*.rpt \
 		$(WRITE_VIEW) flow/views_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 \
@@ -51,82 +67,137 @@ $(VIEWS)/htd_%.lib: $(FLOW)/final.odb $(VIEWS)/htd_%.spef $(VIEW_WORK)/model.sdc
 	$(LOG_CHECK) layout $(VIEW_WORK)/timing_$*.log
 	head -2 $(VIEW_WORK)/timing_$*.rpt
 
-# Time the netlist with the committed constraints, whose port delays count
-# from the mean clock arrival at the registers, and note that arrival
-$(VIEW_WORK)/%.arrivals $(VIEW_WORK)/%_helper.slacks: $(VIEWS)/htd.v $(VIEWS)/htd_%.spef $(FUNC_SDC) \
-		flow/views_corner.tcl flow/views_ports.tcl
-	@mkdir -p $(VIEW_WORK)
-	@echo "views: $* port timing, committed constraints"
-	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(FUNC_SDC) VIEW_ARRIVALS=$(VIEW_WORK)/$*.arrivals \
-		VIEW_PORTS=$(VIEW_WORK)/$*_helper.slacks $(TIME_PORTS) > $(VIEW_WORK)/ports_helper_$*.log 2>&1 \
-		|| { tail -20 $(VIEW_WORK)/ports_helper_$*.log; exit 1; }
+# Time the netlist in each mode with the committed constraints, whose port
+# delays count from the mean clock arrival at the registers, and note that
+# arrival. Write the mode's constraints for the corner with those arrivals as
+# numbers, and time the netlist with them in a session of their own.
+define mode_corner
+$(eval $(call follow,$(VIEW_WORK)/$(1)_$(2).arrivals,$(VIEWS)/htd.v $(VIEWS)/htd_$(2).spef \
+	$(VIEW_SDC_$(1)) $(VIEW_PORT_SCRIPTS)))
+$(VIEW_WORK)/$(1)_$(2).arrivals:
+	@echo "views: $(1) $(2) port timing, committed constraints"
+	VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_ARRIVALS=$$@.new \
+		VIEW_PORTS=$(VIEW_WORK)/$(1)_$(2)_helper.slacks $$(TIME_PORTS) > $(VIEW_WORK)/ports_helper_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(VIEW_WORK)/ports_helper_$(1)_$(2).log; exit 1; }
+	mv $$@.new $$@
+$(VIEW_WORK)/$(1)_$(2)_helper.slacks: $(VIEW_WORK)/$(1)_$(2).arrivals
 
-# Write each corner's constraints with those arrivals as numbers, and time
-# the netlist with them
-define corner_constraints
-$(call view_sdc,$(1)): $(VIEW_WORK)/$(1).arrivals $(FUNC_SDC) scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py literal $(FUNC_SDC) $$@ --arrivals $$< --corner $(1)
-$(VIEW_WORK)/$(1)_literal.slacks: $(call view_sdc,$(1)) $(VIEWS)/htd.v $(VIEWS)/htd_$(1).spef \
-		flow/views_corner.tcl flow/views_ports.tcl
-	@echo "views: $(1) port timing, literal constraints"
-	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$$< VIEW_PORTS=$$@ $$(TIME_PORTS) \
-		> $(VIEW_WORK)/ports_literal_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/ports_literal_$(1).log; exit 1; }
-$(VIEW_WORK)/$(1)_model.slacks: $(call view_sdc,$(1)) $(VIEWS)/htd_$(1).lib $(VIEW_WORK)/$(1)_wrapper.v \
-		flow/views_corner.tcl flow/views_ports.tcl
+$(eval $(call follow,$(call view_sdc,$(1),$(2)),$(VIEW_WORK)/$(1)_$(2).arrivals $(VIEW_SDC_$(1)) scripts/handoff_sdc.py))
+$(call view_sdc,$(1),$(2)):
+	python3 scripts/handoff_sdc.py literal $(VIEW_SDC_$(1)) $$@ --arrivals $(VIEW_WORK)/$(1)_$(2).arrivals --corner $(2)
+
+$(eval $(call follow,$(VIEW_WORK)/$(1)_$(2)_literal.slacks,$(call view_sdc,$(1),$(2)) $(VIEWS)/htd.v \
+	$(VIEWS)/htd_$(2).spef $(VIEW_PORT_SCRIPTS)))
+$(VIEW_WORK)/$(1)_$(2)_literal.slacks:
+	@echo "views: $(1) $(2) port timing, hand-off constraints"
+	VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS) VIEW_SDC=$(call view_sdc,$(1),$(2)) VIEW_PORTS=$$@ $$(TIME_PORTS) \
+		> $(VIEW_WORK)/ports_literal_$(1)_$(2).log 2>&1 || { tail -20 $(VIEW_WORK)/ports_literal_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_corner,$(mode),$(corner)))))
+
+# Time each timing view as a cell under the functional hand-off constraints
+define view_ports
+$(eval $(call follow,$(VIEW_WORK)/$(1)_wrapper.v,$(VIEW_WORK)/$(1)_lib.json scripts/check_views.py))
+$(VIEW_WORK)/$(1)_wrapper.v:
+	python3 scripts/check_views.py wrapper $(VIEW_WORK)/$(1)_lib.json $$@
+$(eval $(call follow,$(VIEW_WORK)/func_$(1)_model.slacks,$(call view_sdc,func,$(1)) $(VIEWS)/htd_$(1).lib \
+	$(VIEW_WORK)/$(1)_wrapper.v $(VIEW_PORT_SCRIPTS)))
+$(VIEW_WORK)/func_$(1)_model.slacks:
 	@echo "views: $(1) port timing of the timing view"
-	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$$< VIEW_MODEL=$(VIEWS)/htd_$(1).lib \
+	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$(call view_sdc,func,$(1)) VIEW_MODEL=$(VIEWS)/htd_$(1).lib \
 		VIEW_NETLIST=$(VIEW_WORK)/$(1)_wrapper.v VIEW_PORTS=$$@ $$(TIME_PORTS) \
 		> $(VIEW_WORK)/ports_model_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/ports_model_$(1).log; exit 1; }
+
+# Read the timing view in OpenSTA and Yosys for its pins
+$(eval $(call follow,$(VIEW_WORK)/$(1)_lib.pins,$(VIEWS)/htd_$(1).lib scripts/liberty_pins.tcl))
+$(VIEW_WORK)/$(1)_lib.pins:
+	VIEW_LIB=$(VIEWS)/htd_$(1).lib VIEW_PINS=$$@ $$(PIN_NARROW) sta -no_splash -exit scripts/liberty_pins.tcl \
+		> $(VIEW_WORK)/lib_pins_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/lib_pins_$(1).log; exit 1; }
+$(eval $(call follow,$(VIEW_WORK)/$(1)_lib.json,$(VIEWS)/htd_$(1).lib))
+$(VIEW_WORK)/$(1)_lib.json:
+	$$(PIN_NARROW) yosys -q -p "read_liberty -lib $(VIEWS)/htd_$(1).lib; write_json $$@" \
+		> $(VIEW_WORK)/lib_json_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/lib_json_$(1).log; exit 1; }
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_constraints,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_ports,$(corner))))
+
+# Copy the model with its notes, and the generator of the testbench's cases
+MODEL_HANDOFF := model/README.rst model/htd_model.py model/htd_arith.py model/htd_schedule.py model/gen_cases.py
+$(eval $(call follow,$(VIEWS)/model/README.rst,$(MODEL_HANDOFF)))
+$(VIEWS)/model/README.rst:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(filter-out model/README.rst,$(MODEL_HANDOFF)) $(@D)
+	cp model/README.rst $@
 
 # Check the abstract against the layout and the GDS
-$(VIEW_WORK)/abstract.pass: $(VIEWS)/htd.lef $(VIEWS)/htd.gds $(FLOW)/final.odb scripts/check_views.py
+$(eval $(call follow,$(VIEW_WORK)/abstract.pass,$(VIEWS)/htd.lef $(VIEWS)/htd.gds $(FLOW)/final.def \
+	scripts/check_views.py $(LAYOUT_SETTINGS)))
+$(VIEW_WORK)/abstract.pass:
 	python3 scripts/check_views.py abstract $(VIEWS)/htd.lef $(FLOW)/final.def --gds $(VIEWS)/htd.gds \
 		--tech-lef $(VIEW_TECH_LEF) | tee $(VIEW_WORK)/abstract_check.rpt
 	touch $@
 
-# Read each timing view in OpenSTA and Yosys, and check its pins against the
-# abstract and its clock-to-output against the other corners
-$(VIEW_WORK)/%_lib.pins: $(VIEWS)/htd_%.lib scripts/liberty_pins.tcl
-	VIEW_LIB=$< VIEW_PINS=$@ $(PIN_NARROW) sta -no_splash -exit scripts/liberty_pins.tcl \
-		> $(VIEW_WORK)/lib_pins_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/lib_pins_$*.log; exit 1; }
-$(VIEW_WORK)/%_lib.json: $(VIEWS)/htd_%.lib
-	$(PIN_NARROW) yosys -q -p "read_liberty -lib $<; write_json $@" \
-		> $(VIEW_WORK)/lib_json_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/lib_json_$*.log; exit 1; }
-$(VIEW_WORK)/liberty.pass: $(VIEWS)/htd.lef $(VIEW_LIBS) $(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.pins) \
-		$(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.json) scripts/check_views.py
+# Check each timing view's pins against the abstract, and its clock-to-output
+# against the other corners
+$(eval $(call follow,$(VIEW_WORK)/liberty.pass,$(VIEWS)/htd.lef $(VIEW_LIBS) $(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.pins) \
+	$(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.json) scripts/check_views.py))
+$(VIEW_WORK)/liberty.pass:
 	python3 scripts/check_views.py liberty $(VIEWS)/htd.lef \
 		$(foreach corner,$(VIEW_CORNERS),--view $(corner):$(VIEWS)/htd_$(corner).lib:$(VIEW_WORK)/$(corner)_lib.pins:$(VIEW_WORK)/$(corner)_lib.json) \
 		| tee $(VIEW_WORK)/liberty_check.rpt
 	touch $@
 
-# Check that the literal constraints time every port as the committed ones
-# do, to the 1 ps that the delays are written to
-$(VIEW_WORK)/constraints.pass: $(VIEW_CORNERS:%=$(VIEW_WORK)/%_helper.slacks) \
-		$(VIEW_CORNERS:%=$(VIEW_WORK)/%_literal.slacks) scripts/check_views.py
-	python3 scripts/check_views.py ports --names helper,literal --tolerance 0.002 \
-		$(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(VIEW_WORK)/$(corner)_helper.slacks:$(VIEW_WORK)/$(corner)_literal.slacks) \
+# Check that each mode's hand-off constraints read without a warning and time
+# every port as the committed ones do, to the 1 ps that delays are written to
+CONSTRAINT_SLACKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(VIEW_WORK)/$(mode)_$(corner)_helper.slacks $(VIEW_WORK)/$(mode)_$(corner)_literal.slacks))
+$(eval $(call follow,$(VIEW_WORK)/constraints.pass,$(CONSTRAINT_SLACKS) scripts/check_views.py))
+$(VIEW_WORK)/constraints.pass:
+	python3 scripts/check_views.py logs \
+		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/ports_literal_$(mode)_$(corner).log)) \
 		| tee $(VIEW_WORK)/constraints_check.rpt
+	python3 scripts/check_views.py ports --names helper,literal --tolerance 0.002 \
+		$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+		--corner $(mode)_$(corner):$(VIEW_WORK)/$(mode)_$(corner)_helper.slacks:$(VIEW_WORK)/$(mode)_$(corner)_literal.slacks)) \
+		| tee -a $(VIEW_WORK)/constraints_check.rpt
 	touch $@
 
-# Time each timing view as a cell under the same constraints, and compare its
-# ports with the netlist's. The view's arcs carry no on-chip variation, and
-# the top derates its delays but not its checks, so a port may move by 5% of
-# the clock latency (0.1 ns at slow). Clock ports have no path of their own,
-# and the resets are bounded with -ignore_clock_latency, which an arc from the
-# clock pin can't express, so neither is compared.
+# Compare each timing view's port slack with the netlist's. The view's arcs
+# carry no on-chip variation, and the top derates its delays but not its
+# checks, so a port may move by 5% of the clock latency (0.1 ns at slow).
+# Clock ports have no path of their own, and the resets are bounded with
+# -ignore_clock_latency, which an arc from the clock pin can't express, so
+# neither is compared.
 MODEL_SLACK_TOLERANCE := 0.1
 MODEL_UNCOMPARED := clk ring_clk rst_n ring_rst_n
-$(VIEW_WORK)/%_wrapper.v: $(VIEW_WORK)/%_lib.json scripts/check_views.py
-	python3 scripts/check_views.py wrapper $< $@
-$(VIEW_WORK)/model.pass: $(VIEW_CORNERS:%=$(VIEW_WORK)/%_literal.slacks) $(VIEW_CORNERS:%=$(VIEW_WORK)/%_model.slacks) \
-		scripts/check_views.py
+$(eval $(call follow,$(VIEW_WORK)/model.pass,$(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_literal.slacks) \
+	$(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_model.slacks) scripts/check_views.py,$(MODEL_SLACK_TOLERANCE) $(MODEL_UNCOMPARED)))
+$(VIEW_WORK)/model.pass:
 	python3 scripts/check_views.py ports --names netlist,view --tolerance $(MODEL_SLACK_TOLERANCE) \
 		--skip $(MODEL_UNCOMPARED) \
-		$(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(VIEW_WORK)/$(corner)_literal.slacks:$(VIEW_WORK)/$(corner)_model.slacks) \
+		$(foreach corner,$(VIEW_CORNERS),--corner $(corner):$(VIEW_WORK)/func_$(corner)_literal.slacks:$(VIEW_WORK)/func_$(corner)_model.slacks) \
 		| tee $(VIEW_WORK)/model_check.rpt
+	python3 scripts/check_views.py logs $(VIEW_CORNERS:%=$(VIEW_WORK)/ports_model_%.log) \
+		| tee -a $(VIEW_WORK)/model_check.rpt
 	touch $@
+
+# Run the hand-off copy of the model alone, outside the checkout, and check
+# that it writes the testbench's cases exactly as they are committed
+MODEL_CASES := $(filter-out tests/cases/rsqrt.hex,$(wildcard tests/cases/*.hex))
+$(eval $(call follow,$(VIEW_WORK)/handoff_model.pass,$(VIEWS)/model/README.rst $(MODEL_CASES) scripts/check_views.py))
+$(VIEW_WORK)/handoff_model.pass:
+	rm -rf $(VIEW_WORK)/model_cases
+	cd $(VIEWS)/model && env -u PYTHONPATH $(PIN_NARROW) python3 gen_cases.py $(abspath $(VIEW_WORK))/model_cases \
+		> $(abspath $(VIEW_WORK))/model_cases.log 2>&1 || { tail -20 $(abspath $(VIEW_WORK))/model_cases.log; exit 1; }
+	python3 scripts/check_views.py cases $(VIEW_WORK)/model_cases tests/cases $(notdir $(MODEL_CASES)) \
+		| tee $(VIEW_WORK)/handoff_model_check.rpt
+	touch $@
+
+# Print what the views give at each port group beside its budget
+$(eval $(call follow,$(VIEW_WORK)/ports_table.rpt,$(VIEW_LIBS) $(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_model.slacks) \
+	scripts/views_table.py scripts/check_views.py))
+$(VIEW_WORK)/ports_table.rpt:
+	python3 scripts/views_table.py --views $(VIEWS) | tee $@
 
 views-gds: $(VIEWS)/htd.gds
 views-lef: $(VIEWS)/htd.lef
@@ -134,6 +205,9 @@ views-lib: $(VIEW_LIBS)
 views-netlist: $(VIEWS)/htd.v
 views-spef: $(VIEW_SPEFS)
 views-sdc: $(VIEW_SDCS)
-views-check: $(VIEW_WORK)/abstract.pass $(VIEW_WORK)/liberty.pass $(VIEW_WORK)/constraints.pass $(VIEW_WORK)/model.pass
-views: views-gds views-lef views-lib views-netlist views-spef views-sdc views-check
-	@ls -l $(VIEWS)/htd*
+views-model: $(VIEWS)/model/README.rst
+views-check: $(VIEW_WORK)/abstract.pass $(VIEW_WORK)/liberty.pass $(VIEW_WORK)/constraints.pass $(VIEW_WORK)/model.pass \
+	$(VIEW_WORK)/handoff_model.pass
+views-table: $(VIEW_WORK)/ports_table.rpt
+views: views-gds views-lef views-lib views-netlist views-spef views-sdc views-model views-check views-table
+	@ls -l $(VIEWS)/htd* $(VIEWS)/model

@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import json
+import os
 import re
 import sys
 
@@ -264,13 +265,18 @@ def table_value(templates, name, table, point):
     return interpolate(axes[0], column, at[0])
 
 
-def read_view(path):
-    _, arguments, library = parse_liberty(path)
+def read_templates(library):
     templates = {}
     for names, body in groups(library, "lu_table_template"):
         template = {key: value for key, value, children in body if children is None}
         template.update({key: value[0] for key, value, children in body if key.startswith("index_")})
         templates[names[0]] = template
+    return templates
+
+
+def read_view(path):
+    _, arguments, library = parse_liberty(path)
+    templates = read_templates(library)
     cells = groups(library, "cell")
     if len(cells) != 1 or cells[0][0] != ["htd"]:
         sys.exit(f"check_views: {path} does not hold exactly the cell htd")
@@ -400,6 +406,43 @@ def check_ports(args):
     check.finish()
 
 
+# Logs of the timing sessions
+
+STA_COMPLETE = "views_ports: port slacks written"
+
+
+def check_logs(args):
+    check = Check("log")
+    for path in args.log:
+        lines = open(path).read().splitlines()
+        messages = [line for line in lines if re.match(r"\s*(Warning|Error)\b", line)]
+        check.expect(not messages, f"{path}: {len(messages)} warnings or errors; first {messages[:3]}")
+        check.expect(any(line.startswith(STA_COMPLETE) for line in lines),
+                     f"{path}: the session wrote its port slacks")
+    check.finish()
+
+
+# Cases written by the hand-off copy of the model
+
+def check_cases(args):
+    check = Check("model case")
+    written = sorted(name for name in os.listdir(args.written) if name.endswith(".hex"))
+    check.expect(written == sorted(args.name),
+                 f"{len(written)} case files written, {len(args.name)} committed; "
+                 f"differing {sorted(set(written) ^ set(args.name))[:5]}")
+    for name in sorted(args.name):
+        path = os.path.join(args.written, name)
+        ours = open(path).read().splitlines() if os.path.exists(path) else []
+        theirs = open(os.path.join(args.committed, name)).read().splitlines()
+        first = next((index for index, (a, b) in enumerate(zip(ours, theirs)) if a != b), None)
+        if first is None and len(ours) != len(theirs):
+            first = min(len(ours), len(theirs))
+        check.expect(first is None and bool(theirs),
+                     f"{name}: {len(ours)} lines, committed {len(theirs)}"
+                     + ("" if first is None else f"; first difference at line {first + 1}"))
+    check.finish()
+
+
 # Top-level netlist around the timing view, for timing it as a cell
 
 def write_wrapper(args):
@@ -436,13 +479,19 @@ def main():
     ports.add_argument("--names", default="first,second")
     ports.add_argument("--tolerance", type=float, required=True)
     ports.add_argument("--skip", nargs="*", default=[])
+    logs = commands.add_parser("logs")
+    logs.add_argument("log", nargs="+")
+    cases = commands.add_parser("cases")
+    cases.add_argument("written")
+    cases.add_argument("committed")
+    cases.add_argument("name", nargs="+")
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("json")
     wrapper.add_argument("output")
     args = parser.parse_args()
     print(f"check_views: {args.command}")
-    {"abstract": check_abstract, "liberty": check_liberty, "ports": check_ports,
-     "wrapper": write_wrapper}[args.command](args)
+    {"abstract": check_abstract, "liberty": check_liberty, "ports": check_ports, "logs": check_logs,
+     "cases": check_cases, "wrapper": write_wrapper}[args.command](args)
 
 
 if __name__ == "__main__":
