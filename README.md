@@ -106,7 +106,9 @@ netlist with the RTL, the early sign-off of both modes on the placed layout,
 and the floorplan check, in about 15 minutes (CI run of commit 0a54af9). `make signoff` rebuilds the
 layout to GDS from the checkout, runs the whole sign-off and then the project's
 own sign-off scripts. `make views` builds the hand-off views (GDS, LEF, Liberty
-at three corners, netlist, SPEF, SDC) into `build/views/`.
+at three corners, netlist, SPEF, the SDC of both modes at each corner, and a
+copy of the model) into `build/views/` and checks them against each other
+(run 13, [runs/013-handoff-views.rst](runs/013-handoff-views.rst)).
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
