@@ -8,7 +8,10 @@ Hand-off views
 (``NARROW_CPUS=12-14 VIEW_THREADS=3``). From an empty ``build/views`` it
 wrote every view and passed every check in 12 minutes 8 seconds, and a
 second call with nothing changed took 9 seconds. No layout stage ran in
-that call, and the final database is the signed one, byte for byte.
+that call, and the final database is the signed one, byte for byte. With
+``make -j3`` and ``VIEW_THREADS=1`` on the same three CPUs the views took
+4 minutes 31 seconds and came out the same, byte for byte, since most of
+the time goes to OpenSTA sessions that read the parasitics on one thread.
 
 Before this run, ``make views`` wrote the functional constraints alone and
 followed file times, so a fresh checkout on an old build wrote every view
