@@ -40,12 +40,14 @@ keeps the source's time, which is older than the stage's stamp, so every
 make call ran that stage again. Commit 13107a9 gives the copy the time of
 the copy. The stage ran twice in this build folder, once from the fault
 and once because its script had changed, and each time wrote a database
-identical to the signed one, so the finish stage did not run. The GDS merge still follows file times, so in
-a newer checkout make merges the GDS again. This run kept the signed GDS
-with ``make -o build/flow/final.gds``, since ``flow/stream_gds.py`` is the
-same as in the build. ``make -n`` shows every stamped stage as out of date,
-because the stamps are remade on each call, so the stages were checked by
-comparing each stamp's content with a fresh one.
+identical to the signed one, so the finish stage did not run. The GDS
+merge still follows file times, so in a newer checkout make merges the
+GDS again. This run kept the signed GDS with ``make -o
+build/flow/final.gds``, since ``flow/stream_gds.py`` is the same as in the
+build. ``make -n`` shows every stamped stage as out of date, because the
+stamps are remade on each call, so the stages were checked beforehand by
+comparing each stamp's content with a fresh one. That comparison could
+not show the first fault, which lies in file times.
 
 Port figures
 ------------
