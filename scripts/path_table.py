@@ -69,8 +69,8 @@ def main():
                 continue
             print(f"{mode:<10} {corner:<5} {group:<20} {check:<5} {'none':>7}")
             continue
-        for path in paths[:args.count]:
-            entry = summary(path)
+        entries = sorted((summary(path) for path in paths), key=lambda entry: entry["slack"])
+        for entry in entries[:args.count]:
             delay, pin, cell = entry["largest"]
             print(f"{mode:<10} {corner:<5} {group:<20} {check:<5} {entry['slack']:>7.3f} {entry['launch']:>6.3f} "
                   f"{entry['data']:>6.3f} {entry['cells']:>5}  {entry['start']} -> {entry['end']} "
