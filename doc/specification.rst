@@ -352,9 +352,20 @@ kit's Liberty limits every net to a fanout of eight. Each SRAM is clocked
 from the same branch as its bank's clock gates, ahead of the lane read
 registers that capture its data, so the read register's clock never
 arrives early against the SRAM's. The tree of ``ring_clk`` serves the ring
-segment and its side of the handshake. ``scan_en`` has its own buffer
-tree. The constraints are read again once the tree is built, so that the
-port budgets count from the tree's mean arrival.
+segment and its side of the handshake. The constraints are read again once
+the tree is built, so that the port budgets count from the tree's mean
+arrival.
+
+``scan_en`` has a buffer tree of its own, built from the placed locations
+of its 9,079 scan enable pins. The pins are split into groups of at most
+eight by halving the wider side of their bounding box, each group gets a
+buffer at its centre, and the buffers are grouped in the same way until
+the port drives at most eight. Constant inputs (the reset pins of the
+flip-flops without a reset, and the SRAMs' tied pins) get one tie cell for
+each group of at most eight nearby pins. Synthesis ties all of them to one
+cell, and the placer's fanout repair had spread that net and ``scan_en``
+across the whole core, with 0.9 m and 0.7 m of wire, so it is kept off
+both nets until the trees are built.
 
 The block is one flat level, so there is no hierarchy to time flat: the
 sign-off's timing of this level is the flat timing.
