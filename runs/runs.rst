@@ -33,6 +33,10 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 10    23c3654   4     sign-off +0.386    0.000     +0.078    0        0     45,015    2.835       `Sign-off after the second review`_
 11    23c3654   4     sign-off +0.386    0.000     +0.078    0        0     45,015    2.835       `Sign-off pass with the renewed record`_
 13    23c3654   4     views    --        --        --        --       --    --        --          `Hand-off views`_
+14a   23c3654   4     sign-off +0.386    0.000     +0.078    0        0     45,015    2.835       `Worst paths and the lost setup margin`_
+14b   35d0621   4     routed   +0.790    0.000     +0.052    0        0     44,938    2.835       `Worst paths and the lost setup margin`_
+14c   23c3654   4     routed   +0.994    0.000     +0.038    0        0     45,015    2.835       `Worst paths and the lost setup margin`_
+14d   23c3654   4     routed   +0.991    0.000     +0.129    0        0     45,015    2.835       `Worst paths and the lost setup margin`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -48,7 +52,11 @@ the RTL fixed after the second review, and run 10 is ``make signoff`` in a
 clean checkout of commit 12b5a42. Run 11 is ``make signoff`` in a checkout
 of commit ce3d17b on run 10's build folder, with the renewed record. Run
 13 is ``make views`` on the signed build of commit 7831fb4, whose layout
-gives run 10's figures.
+gives run 10's figures. Run 14a is ``make signoff`` in a clean checkout of
+commit f2151da, which repeated run 11 to the last digit. Run 14b is run 7's
+layout rebuilt, timed by the flow with the corrected extraction of run 14.
+Runs 14c and 14d are the layouts of the flow's fixes, with the slacks of
+the sign-off's timing checks alone.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -62,3 +70,4 @@ gives run 10's figures.
 .. _Sign-off after the second review: 010-signoff-after-review.rst
 .. _Sign-off pass with the renewed record: 011-signoff-pass.rst
 .. _Hand-off views: 013-handoff-views.rst
+.. _Worst paths and the lost setup margin: 014-worst-paths.rst
