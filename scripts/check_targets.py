@@ -51,10 +51,12 @@ def declared_counts(path):
 def floorplan_figures(path):
     text = read_text(path)
     cells = re.search(r"^floorplan: cells (\d+(?:\.\d+)?) um2 \(flip-flops as scan\), SRAMs (\d+(?:\.\d+)?) um2$", text, re.M)
-    core = re.search(r"^floorplan: core (\d+\.\d+) x (\d+\.\d+) um = (\d+) um2, cell density (\d\.\d+)$", text, re.M)
+    core = re.search(r"^floorplan: core (\d+\.\d+) x (\d+\.\d+) um = (\d+) um2, cell density (\d\.\d+) \(target (\d\.\d+)\)$",
+                     text, re.M)
     need(cells and core, f"{path} has no 'floorplan: cells' and 'floorplan: core' lines")
     return {"cells": float(cells.group(1)), "srams": float(cells.group(2)),
-            "width": float(core.group(1)), "height": float(core.group(2)), "density": float(core.group(4))}
+            "width": float(core.group(1)), "height": float(core.group(2)), "density": float(core.group(4)),
+            "target": float(core.group(5))}
 
 
 def side_of(location, die):
@@ -122,21 +124,25 @@ def main():
                  f"outline {width:.2f} x {height:.2f} um, {width - aspect * height:+.2f} um off {ASPECT[0]}:{ASPECT[1]} "
                  f"(limit one site, {site} um)")
 
-    # Utilization at the floorplan: at most the target, with less than one
-    # row and one site of the core to spare
+    # Outline fixed at the RTL freeze: the die and the rows' extent equal
+    # the boxes of the settings, and the floorplan stage built that core
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[0] + r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + row)
+    for name, found in (("die", die), ("core", core)):
+        fixed = tuple(float(v) for v in settings[name + "_box"].split())
+        check.expect(all(abs(a - b) < 0.0005 for a, b in zip(found, fixed)),
+                     f"{name} box {' '.join(f'{v:.2f}' for v in found)}, fixed at {' '.join(f'{v:.2f}' for v in fixed)}")
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     check.expect(abs(core_width - floorplan["width"]) < 0.01 and abs(core_height - floorplan["height"]) < 0.01,
                  f"core {core_width:.2f} x {core_height:.2f} um, as floorplanned {floorplan['width']:.2f} x {floorplan['height']:.2f} um")
+
+    # Utilization of this netlist at that outline: at most the target
     free = floorplan["width"] * floorplan["height"] - floorplan["srams"]
     utilization = floorplan["cells"] / free
-    smaller = (floorplan["width"] - aspect * row - site) * (floorplan["height"] - row) - floorplan["srams"]
     check.expect(f"{utilization:.3f}" == f"{floorplan['density']:.3f}",
                  f"floorplan utilization {utilization:.4f} recomputed, {floorplan['density']:.3f} logged")
-    check.expect(utilization <= UTILIZATION < floorplan["cells"] / smaller,
-                 f"floorplan utilization {utilization:.4f} of the core less the SRAMs, target {UTILIZATION} "
-                 f"(a core one row and one site smaller would be at {floorplan['cells'] / smaller:.4f})")
+    check.expect(utilization <= UTILIZATION and floorplan["target"] == UTILIZATION,
+                 f"floorplan utilization {utilization:.4f} of the core less the SRAMs, target {UTILIZATION}")
 
     # Density of each region on the final layout
     check.expect(len(sram_boxes) == 8, f"{len(sram_boxes)} SRAMs, 8 planned")
