@@ -601,10 +601,14 @@ def main(argv):
         print("%-14s %6d beats in %3d events %5d beats out %4d flagged" % (
             case.name, len(case.beats), len(case.events), beats, flagged))
     if model.unstalled_block_cycles is not None:
+        import htd_schedule as schedule
         with open(os.path.join(directory, "schedule.hex"), "w") as handle:
             for lanes in (4, 8):
-                handle.write("%02X%06X\n" % (lanes, model.unstalled_block_cycles(lanes)))
-            handle.write("F" * 8 + "\n")
+                handle.write("%02X%06X%04X%04X%04X\n" % (lanes, model.unstalled_block_cycles(lanes),
+                                                           len(schedule.pixel_cycles(lanes, False)),
+                                                           len(schedule.copy_cycles(lanes)),
+                                                           len(schedule.finalize_cycles(lanes))))
+            handle.write("F" * 20 + "\n")
         print("schedule.hex written")
     else:
         print("schedule.hex not written: no schedule model")

@@ -11,6 +11,7 @@ import pytest
 
 import gen_cases
 import htd_model as model
+import htd_schedule
 from htd_arith import OPERAND_MAX, rne, rsqrt, rsqrtn, sat18, sats24, satu24
 from htd_model import BANDS, PIXELS, TARGETS, Detector, Event
 
@@ -909,8 +910,14 @@ def test_schedule_file():
     path = os.path.join(CASES_DIR, "schedule.hex")
     assert model.unstalled_block_cycles is not None, "no schedule model to check schedule.hex against"
     lines = read_hex(path)
-    assert lines[-1] == 0xFFFFFFFF
-    assert lines[:-1] == [(lanes << 24) | model.unstalled_block_cycles(lanes) for lanes in (4, 8)]
+    assert lines[-1] == (1 << 80) - 1
+    assert lines[:-1] == [(lanes << 72) | (model.unstalled_block_cycles(lanes) << 48)
+                          | (len(htd_schedule.pixel_cycles(lanes, False)) << 32)
+                          | (len(htd_schedule.copy_cycles(lanes)) << 16) | len(htd_schedule.finalize_cycles(lanes))
+                          for lanes in (4, 8)]
+    assert [len(htd_schedule.pixel_cycles(lanes, False)) for lanes in (4, 8)] == [360, 196]
+    assert [len(htd_schedule.copy_cycles(lanes)) for lanes in (4, 8)] == [67, 35]
+    assert [len(htd_schedule.finalize_cycles(lanes)) for lanes in (4, 8)] == [664, 384]
     assert model.unstalled_block_cycles(8) <= 32000
 
 

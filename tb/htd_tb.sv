@@ -24,26 +24,22 @@ module htd_tb;
   localparam int OPEN_EARLIEST = 6;
   localparam int OPEN_LATEST = 7;
 
-  // delays from the last score beat of a block
-  // The last score beat leaves within a few cycles of the start of the factor update, so 24 cycles and the three
-  // edges that the reset needs to act land near the middle of the 67-cycle commit copy at four lanes.
-  localparam int COPY_DELAY = 24;
-  // The finalize spans cycles 67 to 731 of the factor update at four lanes, so 400 cycles land near its middle.
-  localparam int FINALIZE_DELAY = 400;
-
-  // signature-busy window
-  localparam int BUSY_HOLD = 600;
-  localparam int BUSY_MARGIN = 40;
-  localparam int PIXEL_CYCLES_FOUR = 360;
-  localparam int PIXEL_CYCLES_EIGHT = 196;
+  // core held in its commit copy
+  // The last result of a block arrives at most a pixel and the lane and score latencies after the beat before
+  // it was presented, and the margin covers those latencies.
+  localparam int HOLD_MARGIN = 40;
+  localparam int RELEASE_CYCLES = 4;
+  localparam int TAKE_CYCLES = 4;
+  localparam int BUSY_REFUSALS = 4;
 
   localparam logic [51:0] IN_END = '1;
   localparam logic [59:0] EVENT_END = '1;
   localparam logic [63:0] OUT_END = '1;
-  localparam logic [31:0] SCHEDULE_END = '1;
+  localparam logic [79:0] SCHEDULE_END = '1;
   localparam logic [63:0] RESET_MARK = 64'h8000_0000_0000_0001;
 
   localparam logic [9:0] ADDR_THRESHOLD0 = 10'h100;
+  localparam logic [9:0] ADDR_COMMIT = 10'h109;
   localparam logic [9:0] ADDR_FRAMING = 10'h10B;
   localparam logic [9:0] ADDR_CYCLES = 10'h10C;
   localparam logic [9:0] ADDR_STALLS = 10'h10D;
@@ -83,7 +79,7 @@ module htd_tb;
     logic [35:0] response;
     int outcome;
     int provoke;
-    int delay;
+    bit in_finalize;
     bit at_release;
     int tries;
     string what;
@@ -96,8 +92,6 @@ module htd_tb;
   real drive_ns = 1.6;
   real ring_phase_ns = 0.0;
   bit workload = 1'b0;
-  int copy_delay = COPY_DELAY;
-  int finalize_delay = FINALIZE_DELAY;
 
   // ports
   logic clk = 1'b0;
@@ -148,7 +142,7 @@ module htd_tb;
   logic [51:0] in_mem [IN_DEPTH];
   logic [59:0] event_mem [EVENT_DEPTH];
   logic [63:0] out_mem [OUT_DEPTH];
-  logic [31:0] schedule_mem [SCHEDULE_DEPTH];
+  logic [79:0] schedule_mem [SCHEDULE_DEPTH];
   int in_count = 0;
   int event_count = 0;
   int out_count = 0;
@@ -235,14 +229,18 @@ module htd_tb;
   int overrun_refusals = 0;
   int overruns_provoked = 0;
 
-  // signature-busy window
+  // score beats held to stall the core in its commit copy
   bit busy_arm = 1'b0;
   bit busy_holding = 1'b0;
   int busy_target = 0;
-  longint busy_release_at = -1;
+  longint hold_released_at = -1;
   int busy_window_index = -1;
   int busy_windows = 0;
+  bit busy_window_open = 1'b0;
+  int busy_window_start = 0;
   int window_refusals = 0;
+  int window_refusals_least = -1;
+  int hold_event_index = -1;
 
   // configuration registers as written
   logic [23:0] threshold_written [8];
@@ -251,6 +249,9 @@ module htd_tb;
   // block accounting
   int lanes = 0;
   int unstalled = 0;
+  int pixel_cycles = 0;
+  int copy_cycles = 0;
+  int finalize_cycles = 0;
   int blocks_checked = 0;
   longint stall_total = 0;
   int block_cycles_max = -1;
@@ -357,12 +358,17 @@ module htd_tb;
     $display("vectors: %0d input beats, %0d events, %0d score lines", in_count, event_count, out_count);
   endtask
 
-  function automatic int schedule_cycles(input int lane_count);
+  // Take the unstalled block, pixel, commit copy and finalize cycles of a lane count
+  task automatic load_schedule(input int lane_count);
     for (int i = 0; i < SCHEDULE_DEPTH; i++)
-      if (!$isunknown(schedule_mem[i]) && schedule_mem[i] !== SCHEDULE_END && int'(schedule_mem[i][31:24]) == lane_count)
-        return int'(schedule_mem[i][23:0]);
-    return 0;
-  endfunction
+      if (!$isunknown(schedule_mem[i]) && schedule_mem[i] !== SCHEDULE_END && int'(schedule_mem[i][79:72]) == lane_count)
+      begin
+        unstalled = int'(schedule_mem[i][71:48]);
+        pixel_cycles = int'(schedule_mem[i][47:32]);
+        copy_cycles = int'(schedule_mem[i][31:16]);
+        finalize_cycles = int'(schedule_mem[i][15:0]);
+      end
+  endtask
 
   // clocks
 
@@ -565,34 +571,58 @@ module htd_tb;
         busy_arm = 1'b0;
         busy_holding = 1'b1;
       end
-      if (busy_holding && busy_release_at >= 0 && cycle >= busy_release_at) begin
-        busy_holding = 1'b0;
-        busy_release_at = -1;
-        $display("[%0t] scr_ready free again after the signature-busy window", $time);
-      end
       scr_ready = ready_forced || (taken && !busy_holding);
     end
   endtask
 
-  // Take every score beat at once and wait until the beat with the last pixel of the block has been taken,
-  // then the given number of clk cycles. The wait ends just after a rising edge.
-  task automatic wait_after_block_end(input int delay, input string what);
+  // Hold scr_ready low from the beat before the last of a block, so that the output queue is full when the last
+  // result arrives and the stall freezes the core at the start of its factor update. The hold is armed as the
+  // block's 127th pixel starts, before its beat can have been taken.
+  function automatic void arm_hold();
+    busy_target = track_pixels;
+    busy_arm = 1'b1;
+    $display("[%0t] scr_ready to be held low from score beat %0d of the segment", $time, busy_target);
+  endfunction
+
+  function automatic void release_hold(input string what);
+    if (!busy_holding && !busy_arm) return;
+    busy_arm = 1'b0;
+    busy_holding = 1'b0;
+    hold_released_at = cycle;
+    $display("[%0t] scr_ready free again after %s", $time, what);
+  endfunction
+
+  // Wait until the beat before the last is held at the port, and then until the last result must have stalled
+  // the core. Fail when the hold was never armed, since the stall then cannot happen.
+  task automatic hold_in_copy(input string what);
     longint start;
-    ready_forced = 1'b1;
+    longint held_at;
     start = cycle;
-    while (segment_matched < track_pixels && cycle - start < IDLE_LIMIT && !finished) @(posedge clk);
-    if (segment_matched < track_pixels || segment_matched == 0 ||
-        out_mem[segment_start + segment_matched - 1][59] !== 1'b1) begin
-      fail($sformatf("%s: the block's last score beat was not taken (%0d of %0d beats)", what, segment_matched,
-                     track_pixels));
+    if (!busy_arm && !busy_holding) begin
+      fail($sformatf("%s: scr_ready was not held from the beat before the last of the block", what));
       return;
     end
-    @(posedge clk);
-    if (cycle - last_beat_cycle > delay)
-      fail($sformatf("%s: the last score beat was taken %0d cycles ago, later than the delay of %0d", what,
-                     cycle - last_beat_cycle, delay));
-    while (cycle - last_beat_cycle < delay) @(posedge clk);
-    $display("[%0t] %s %0d clk cycles after the last score beat of the block was taken", $time, what, delay);
+    while (!(busy_holding && segment_matched == busy_target && scr_valid === 1'b1) && cycle - start < IDLE_LIMIT
+           && !finished)
+      @(posedge clk);
+    held_at = cycle;
+    if (segment_matched != busy_target || scr_valid !== 1'b1)
+      fail($sformatf("%s: the beat before the last of the block never reached the port", what));
+    while (cycle < (held_at > start ? held_at : start) + pixel_cycles + HOLD_MARGIN && !finished) @(posedge clk);
+    $display("[%0t] %s: beat before the last held at the port from cycle %0d, core stalled by cycle %0d", $time,
+             what, held_at, cycle);
+  endtask
+
+  // Read commit while the core is held. Pending still set shows that the stall froze the core before its commit
+  // copy ended.
+  task automatic check_commit_pending(input string what);
+    logic [23:0] data;
+    ring_read(ADDR_COMMIT, 1'b0, data);
+    if (data !== 24'd1)
+      fail($sformatf("%s: commit reads %06h while the core is held stalled, so its commit copy had already ended",
+                     what, data));
+    else
+      $display("[%0t] %s: commit still pending while the core is held stalled in its commit copy", $time, what);
   endtask
 
   // sample port
@@ -704,7 +734,7 @@ module htd_tb;
     item.response = response;
     item.outcome = outcome;
     item.provoke = 0;
-    item.delay = -1;
+    item.in_finalize = 1'b0;
     item.at_release = 1'b0;
     item.tries = 0;
     item.what = what;
@@ -817,6 +847,8 @@ module htd_tb;
         end
         if (refused && reason === REASON_BUSY && pending.frame[34] && address < 10'h100) begin
           busy_refusals = busy_refusals + 1;
+          if (busy_window_open && busy_refusals - busy_window_start >= BUSY_REFUSALS)
+            release_hold($sformatf("%0d signature-busy refusals", BUSY_REFUSALS));
           return RING_RESEND;
         end
       end
@@ -831,7 +863,7 @@ module htd_tb;
     again = pending;
     again.tries = again.tries + 1;
     again.provoke = 0;
-    again.delay = -1;
+    again.in_finalize = 1'b0;
     again.at_release = 1'b0;
     if (again.tries > RESEND_LIMIT) begin
       fail($sformatf("%s still refused after %0d resends", again.what, RESEND_LIMIT));
@@ -846,21 +878,40 @@ module htd_tb;
     end
   endfunction
 
+  // The core resumed at most RELEASE_CYCLES after the hold was released, with at most the whole commit copy left,
+  // and takes a frame at most TAKE_CYCLES after the ring edge of its update. Its finalize therefore starts by
+  // cycle RELEASE_CYCLES + copy_cycles after the release and runs at least until cycle finalize_cycles.
+  function automatic void check_in_finalize(input string what, input longint taken);
+    longint first;
+    longint last;
+    first = RELEASE_CYCLES + copy_cycles;
+    last = finalize_cycles;
+    if (taken < first || taken + TAKE_CYCLES > last)
+      fail($sformatf("%s: update taken %0d clk cycles after the hold was released, outside the finalize, which spans cycles %0d to %0d after it at %0d lanes",
+                     what, taken, first, last, lanes));
+    else
+      $display("[%0t] %s: update taken %0d clk cycles after the hold was released, inside the finalize (cycles %0d to %0d)",
+               $time, what, taken, first, last);
+  endfunction
+
   // Hand the frame in the segment to the core. A provoked overrun adds a second update or a shift two ring
   // cycles later, while the frame is still in progress, and its response is then left unchecked. Every update
   // is followed by the 16 ring cycles that a frame may take.
   task automatic ring_update_item(input ring_item_t item);
     longint taken;
+    longint due;
     if (item.at_release) release_core_reset();
-    if (item.delay >= 0) wait_after_block_end(item.delay, {"update of ", item.what});
-    if (item.at_release || item.delay >= 0) begin
+    if (item.in_finalize) begin
+      release_hold("the commit copy");
+      due = hold_released_at + RELEASE_CYCLES + (copy_cycles + finalize_cycles) / 2;
+      while (cycle < due && !finished) @(posedge clk);
+    end
+    if (item.at_release || item.in_finalize) begin
       ring_update_now(taken);
       if (item.at_release)
         $display("[%0t] %s: update taken %0d clk cycles after rst_n rose", $time, item.what, taken - rise_cycle);
       else
-        $display("[%0t] %s: update taken %0d clk cycles after the last score beat", $time, item.what,
-                 taken - last_beat_cycle);
-      ready_forced = 1'b0;
+        check_in_finalize(item.what, taken - hold_released_at);
     end else begin
       ring_update = 1'b1;
       ring_align();
@@ -1005,10 +1056,14 @@ module htd_tb;
     item = event_item(payload);
     provoke = overrun_due(payload, timed);
     if (timed) begin
-      item.delay = finalize_delay;
+      item.in_finalize = 1'b1;
       timed_frames = timed_frames + 1;
     end
     ring_acquire();
+    if (timed) begin
+      hold_in_copy(item.what);
+      check_commit_pending(item.what);
+    end
     if (provoke != 0) begin
       probe = make_item({2'b00, ADDR_IDENT, 24'd0}, {2'b10, ADDR_IDENT, ident_value}, EXPECT_DONE, "read ident");
       probe.provoke = provoke;
@@ -1021,50 +1076,26 @@ module htd_tb;
     ring_release();
   endtask
 
-  // In ring_busy, send the signature writes placed right after a block's last beat while the core stalls: hold
-  // scr_ready low from the beat before the last, so that the last one fills the output queue, and start the
-  // writes when it should have done so. The first write then waits for its slot, and the next must be refused.
+  // In ring_busy, send the signature writes placed right after a block's last beat while the core is held
+  // stalled in its commit copy, where no signature word gets a write slot. The first write then waits for its
+  // slot, and every later one is refused until the hold is released after BUSY_REFUSALS refusals.
   function automatic bit busy_window_due(input int index, input logic [59:0] entry);
     if (test_name != "ring_busy" || busy_window_index == index || !at_block_end()) return 0;
+    return busy_window_entry(entry);
+  endfunction
+
+  function automatic bit busy_window_entry(input logic [59:0] entry);
     return int'(entry[39:36]) == EVENT_RING && entry[34] && !entry[35] && entry[33:24] < 10'h100;
   endfunction
 
   task automatic apply_busy_window(input int index, inout int pointer);
-    longint start;
-    longint presented;
-    longint stall_from;
-    int refused_before;
+    int refusals;
     int words;
-    int shift_cycles;
     busy_window_index = index;
-    core_align();
-    if (segment_matched > track_pixels - 2) begin
-      $display("[%0t] signature-busy window skipped: the beat before the last of the block was already taken",
-               $time);
-      return;
-    end
     busy_windows = busy_windows + 1;
-    busy_target = track_pixels - 2;
-    if (segment_matched >= busy_target) begin
-      busy_holding = 1'b1;
-      scr_ready = 1'b0;
-    end else begin
-      busy_arm = 1'b1;
-    end
     ring_acquire();
+    hold_in_copy("signature-busy window");
 
-    // wait for the beat before the last at the port
-    start = cycle;
-    while (!(busy_holding && segment_matched == busy_target && scr_valid === 1'b1) && cycle - start < IDLE_LIMIT
-           && !finished)
-      @(posedge clk);
-    presented = cycle;
-    stall_from = presented + (lanes >= 8 ? PIXEL_CYCLES_EIGHT : PIXEL_CYCLES_FOUR) + BUSY_MARGIN;
-    busy_release_at = stall_from + BUSY_HOLD;
-    $display("[%0t] signature-busy window: beat before the last held at the port, stall expected from cycle %0d to %0d",
-             $time, stall_from, busy_release_at);
-
-    // queue the writes and time the first update to the start of the stall
     words = 0;
     while (pointer < event_count && int'(event_mem[pointer][59:40]) == index &&
            int'(event_mem[pointer][39:36]) == EVENT_RING) begin
@@ -1073,15 +1104,36 @@ module htd_tb;
       pointer = pointer + 1;
       words = words + 1;
     end
-    shift_cycles = int'(36.0 * RING_PERIOD_NS / period_ns) + 10;
-    while (cycle < stall_from - shift_cycles) @(posedge clk);
-    refused_before = busy_refusals;
+    busy_window_start = busy_refusals;
+    busy_window_open = 1'b1;
     ring_run();
-    window_refusals = window_refusals + busy_refusals - refused_before;
+    busy_window_open = 1'b0;
+    release_hold("the signature-busy window");
+    refusals = busy_refusals - busy_window_start;
+    window_refusals = window_refusals + refusals;
+    if (window_refusals_least < 0 || refusals < window_refusals_least) window_refusals_least = refusals;
+    if (refusals < BUSY_REFUSALS)
+      fail($sformatf("ring_busy: %0d signature-busy refusals while the core was held in its commit copy, at least %0d expected",
+                     refusals, BUSY_REFUSALS));
     $display("[%0t] signature-busy window: %0d frames sent back to back, %0d refused as signature busy and sent again",
-             $time, words, busy_refusals - refused_before);
+             $time, words, refusals);
     ring_release();
   endtask
+
+  // Arm the hold as the 127th pixel of a block starts when a timed event follows the block's last beat: a core
+  // reset into the commit copy, a frame into the finalize or a signature-busy window.
+  function automatic bit hold_due(input int index, input int pointer);
+    logic [59:0] entry;
+    if (track_discard || track_pixel != 126 || track_beat != 0 || busy_arm || busy_holding) return 0;
+    for (int i = pointer; i < event_count && int'(event_mem[i][59:40]) <= index + 16; i++) begin
+      entry = event_mem[i];
+      if (int'(entry[59:40]) != index + 16) continue;
+      if (int'(entry[39:36]) == EVENT_CORE_RESET && entry[0]) return 1;
+      if (int'(entry[39:36]) == EVENT_TIMED_RING) return 1;
+      if (test_name == "ring_busy" && busy_window_entry(entry)) return 1;
+    end
+    return 0;
+  endfunction
 
   // Drop rst_n half a nanosecond before a rising edge, the latest moment at which the synchronizer still takes
   // it at that edge, or at a random point of the cycle.
@@ -1130,12 +1182,14 @@ module htd_tb;
     // time the reset into the commit copy
     if (timed) begin
       timed_resets = timed_resets + 1;
-      wait_after_block_end(copy_delay, "core reset");
+      hold_in_copy("core reset");
+      check_commit_pending("core reset");
     end
     late = timed || test_name == "reset_core";
     if (!track_discard && track_pixel > 0) busy_lane_resets = busy_lane_resets + 1;
     drive_core_reset(1'b0, late);
-    ready_forced = 1'b0;
+    if (timed && !(busy_holding && scr_valid === 1'b1 && scr_ready === 1'b0))
+      fail("core reset: the core was no longer held stalled in its commit copy when rst_n fell");
     core_generation = core_generation + 1;
     core_resets = core_resets + 1;
     $display("[%0t] core reset %0d before sample beat %0d (beat %0d of pixel %0d), rst_n falls %s, %0d score beats seen",
@@ -1144,6 +1198,7 @@ module htd_tb;
 
     // follow the segment until the ports have closed
     repeat (CLOSED_FROM) @(posedge clk);
+    if (timed) release_hold("a core reset in the commit copy");
     restart_segment();
     track_discard = 1'b1;
     track_beat = 0;
@@ -1436,10 +1491,9 @@ module htd_tb;
       fail("commit_lock: the case has no refused write or no frame timed into a finalize");
     if (test_name == "ring_busy") begin
       if (overrun_refusals == 0) fail("ring_busy: no overrun was provoked and refused");
-      if (window_refusals == 0)
-        fail($sformatf("ring_busy: no signature write was refused as busy in %0d stall windows", busy_windows));
-      $display("ring_busy: %0d overrun refusals, %0d signature-busy refusals in %0d stall windows", overrun_refusals,
-               window_refusals, busy_windows);
+      if (busy_windows == 0) fail("ring_busy: no signature-busy window took place");
+      $display("ring_busy: %0d overrun refusals, %0d signature-busy refusals in %0d stall windows, at least %0d in each",
+               overrun_refusals, window_refusals, busy_windows, window_refusals_least);
     end
   endtask
 
@@ -1495,9 +1549,7 @@ module htd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("copy_delay=%d", copy_delay));
     void'($value$plusargs("error_limit=%d", error_limit));
-    void'($value$plusargs("finalize_delay=%d", finalize_delay));
     if (period_ns < 1.0 || period_ns > 1000.0) begin
       $display("ERROR period_ns %f out of range", period_ns);
       period_ns = 8.333;
@@ -1512,8 +1564,6 @@ module htd_tb;
     ring_phase_ns = real'(draw(clock_random, 40000)) / 1000.0;
     $display("run test=%s,seed=%0d: clk %.3f ns, ring_clk 40 ns from %.3f ns", test_name, seed, period_ns,
              ring_phase_ns);
-    $display("run test=%s,seed=%0d: timed core resets %0d and timed ring updates %0d clk cycles after a block's last score beat",
-             test_name, seed, copy_delay, finalize_delay);
 
     load_vectors();
     reset_registers();
@@ -1548,9 +1598,11 @@ module htd_tb;
     ident_value = ident;
     lanes = int'(ident[7:0]);
     if (ident[23:8] !== 16'h4801 || lanes < 4 || lanes > 8) fail($sformatf("ident reads %06h", ident));
-    unstalled = schedule_cycles(lanes);
-    if (unstalled <= 0) fail($sformatf("schedule.hex gives no unstalled count for %0d lanes", lanes));
-    $display("[%0t] ident %06h: %0d lanes, %0d unstalled cycles a block", $time, ident, lanes, unstalled);
+    load_schedule(lanes);
+    if (unstalled <= 0 || pixel_cycles <= 0 || copy_cycles <= 0 || finalize_cycles <= copy_cycles)
+      fail($sformatf("schedule.hex gives no usable schedule for %0d lanes", lanes));
+    $display("[%0t] ident %06h: %0d lanes, %0d unstalled cycles a block, pixel %0d, commit copy %0d, finalize %0d",
+             $time, ident, lanes, unstalled, pixel_cycles, copy_cycles, finalize_cycles);
     if (errors > 0) return;
     note_progress();
 
@@ -1559,6 +1611,14 @@ module htd_tb;
     for (int index = 0; index < in_count && !finished; index++) begin
       beat_presented = 1'b0;
       apply_events(index, event_pointer);
+      if (index == hold_event_index && (busy_arm || busy_holding)) begin
+        fail($sformatf("scr_ready held for a timed event at sample beat %0d that did not take place", index));
+        release_hold("a missed timed event");
+      end
+      if (hold_due(index, event_pointer)) begin
+        hold_event_index = index + 16;
+        arm_hold();
+      end
       send_beat(index, beat_presented);
       if (index % 1024 == 1023) $display("[%0t] %0d of %0d sample beats sent", $time, index + 1, in_count);
     end
