@@ -268,7 +268,9 @@ Lane count
 The first synthesis, at eight lanes, gave 56,365 cells without buffers
 and ties, against an estimate of 32,000. Four lanes gave 42,364, which is
 nearer the estimate, so the block is built with four lanes. Both lane
-counts pass every bench run. The bench runs at four lanes in CI.
+counts pass every bench run (run 12). The bench runs at four lanes in CI,
+and ``make signoff`` runs it at eight lanes as well (``make
+bench-lanes8``).
 
 Floorplan
 ---------

@@ -29,17 +29,22 @@ BENCH_RUNS := $(or $(shell python3 -c 'import json; print(" ".join(",".join(a.sp
 
 BENCH_BINARY := $(BENCH_DIR)/obj/htd_tb
 
-.PHONY: bench bench-one bench-build
+.PHONY: bench bench-one bench-build bench-lanes8
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_TB) $(BENCH_RTL) tb/bench.mk
-	@mkdir -p $(BENCH_DIR)
-	@echo "bench: building with Verilator ($(words $(BENCH_RTL)) RTL files)"
+# Build the bench into the folder $(1) from the RTL files $(2)
+define BENCH_BUILD
+	@mkdir -p $(1)
+	@echo "bench: building with Verilator ($(words $(2)) RTL files) in $(1)"
 	$(BENCH_PIN) verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		--top-module htd_tb -Mdir $(BENCH_DIR)/obj --build-jobs $(BENCH_JOBS) -o htd_tb \
-		$(BENCH_TB) $(BENCH_RTL) $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
-		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+		--top-module htd_tb -Mdir $(1)/obj --build-jobs $(BENCH_JOBS) -o htd_tb \
+		$(BENCH_TB) $(2) $(BENCH_MODELS) > $(1)/build.log 2>&1 \
+		|| { tail -40 $(1)/build.log; exit 1; }
+endef
+
+$(BENCH_BINARY): $(BENCH_TB) $(BENCH_RTL) tb/bench.mk
+	$(call BENCH_BUILD,$(BENCH_DIR),$(BENCH_RTL))
 
 # Run each word of $(1) with the command $(2), logs in $(3). Pass only when every log ends in BENCH PASS,
 # leaving out the simulator's own closing report, whose lines match $(4).
@@ -74,3 +79,23 @@ bench: $(BENCH_BINARY)
 
 bench-one: $(BENCH_BINARY)
 	$(call BENCH_RUN,$(BENCH_ONE),./$(BENCH_BINARY),$(BENCH_DIR)/logs,^- )
+
+# Eight lanes
+# The bench sets no parameter of the design, so the top is copied with LANES at 8, and the runs are the same.
+BENCH8_DIR ?= build/bench8
+BENCH8_TOP := $(BENCH8_DIR)/rtl/htd.sv
+BENCH8_RTL := $(patsubst rtl/htd.sv,$(BENCH8_TOP),$(BENCH_RTL))
+BENCH8_BINARY := $(BENCH8_DIR)/obj/htd_tb
+
+$(BENCH8_TOP): rtl/htd.sv tb/bench.mk
+	@mkdir -p $(@D)
+	sed -e 's/^\(  parameter int LANES = \)4$$/\18/' $< > $@
+	@grep -q '^  parameter int LANES = 8$$' $@ || { echo "bench: no LANES = 4 line to set in $<"; rm -f $@; exit 1; }
+
+$(BENCH8_BINARY): $(BENCH_TB) $(BENCH8_RTL) tb/bench.mk
+	$(call BENCH_BUILD,$(BENCH8_DIR),$(BENCH8_RTL))
+
+bench-lanes8: $(BENCH8_BINARY)
+	$(call BENCH_RUN,$(BENCH_RUNS),./$(BENCH8_BINARY),$(BENCH8_DIR)/logs,^- )
+	@grep -h '^FIGURE' $(BENCH8_DIR)/logs/test=workload*.log | sed 's/^/bench: eight lanes, /'
+	@grep -q '^FIGURE lanes 8$$' $(BENCH8_DIR)/logs/test=workload*.log || { echo "bench: the workload did not run at eight lanes"; exit 1; }
