@@ -33,12 +33,16 @@ BENCH_BINARY := $(BENCH_DIR)/obj/htd_tb
 
 bench-build: $(BENCH_BINARY)
 
+# Optimize the model harder than the defaults. This cut the processor time of the twelve runs by about a fifth
+# in run 12, and lengthens the build by a few minutes.
+BENCH_OPTIMIZE := -O3 -MAKEFLAGS 'OPT_FAST=-O2 OPT_GLOBAL=-O2'
+
 # Build the bench into the folder $(1) from the RTL files $(2)
 define BENCH_BUILD
 	@mkdir -p $(1)
 	@echo "bench: building with Verilator ($(words $(2)) RTL files) in $(1)"
 	$(BENCH_PIN) verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		--top-module htd_tb -Mdir $(1)/obj --build-jobs $(BENCH_JOBS) -o htd_tb \
+		--top-module htd_tb -Mdir $(1)/obj --build-jobs $(BENCH_JOBS) $(BENCH_OPTIMIZE) -o htd_tb \
 		$(BENCH_TB) $(2) $(BENCH_MODELS) > $(1)/build.log 2>&1 \
 		|| { tail -40 $(1)/build.log; exit 1; }
 endef
