@@ -195,7 +195,9 @@ was already settled in the Interface document.
        still waiting is refused with the busy reason. A shift or update
        while a frame is in progress sets a sticky overrun, which refuses
        the next frame. Every response carries a refused bit and reason.
-     - Bench run ``ring_busy``.
+     - Bench run ``ring_busy``, which holds the core stalled in its commit
+       copy while it sends signature words and fails with fewer than four
+       busy refusals.
    * - S4
      - A ring write of the loading register lands during the finalize.
        Part of the diagonal takes the old loading and part the new, or
@@ -204,8 +206,9 @@ was already settled in the Interface document.
      - high
      - The factor update copies the loading register at its start and
        uses only that copy.
-     - Bench run ``commit_lock``, with a loading write timed into the
-       finalize.
+     - Bench run ``commit_lock``, with a loading write that the bench
+       places inside the finalize from the schedule's phase lengths, at
+       four and at eight lanes, and fails when it cannot.
    * - S5
      - A core reset lands in the middle of the commit copy. Bank
        contents are kept, so every target's live copy has bands of two
@@ -215,7 +218,8 @@ was already settled in the Interface document.
        copy sets again. Without it the best score, its index and the
        flags are zero, and the host must load and commit the signatures
        after every core reset.
-     - Bench run ``reset_core``, with a reset timed into the commit copy.
+     - Bench run ``reset_core``, with a reset while the core is held
+       stalled in the commit copy and ``commit`` still reads pending.
        Model tests of targets valid.
    * - S6
      - The sensor drops a pixel, so ``smp_eob`` arrives on the last beat
@@ -226,3 +230,14 @@ was already settled in the Interface document.
        the failing beat when it carries ``smp_eob``, and the model and
        the RTL do so.
      - Bench run ``frame_eob``, with ``smp_eob`` on the 127th pixel.
+
+The control mutant in which the sequencer's command valid register
+(``cmd_valid``) loses its reset is not caught by the bench. It differs from
+the design only while the core is in reset and halted, where every register
+that reads it is held in reset or cleared by the halt, so in functional
+mode no port or SRAM pin changes. A proof at four and at eight lanes shows
+that the register differs only then, under the core reset of the
+Interface document (``make seq-reset-proof``, run 12), and a fanout query
+of the RTL lists those registers as its only loads. The design is left as
+it is. Scan mode, where ``rst_n`` bypasses the synchronizer, is not covered
+by the proof.

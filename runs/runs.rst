@@ -32,6 +32,7 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 9     23c3654   4     function --        --        --        --       --    --        --          `Cases of the second review`_
 10    23c3654   4     sign-off +0.386    0.000     +0.078    0        0     45,015    2.835       `Sign-off after the second review`_
 11    23c3654   4     sign-off +0.386    0.000     +0.078    0        0     45,015    2.835       `Sign-off pass with the renewed record`_
+12    23c3654   4     function --        --        --        --       --    --        --          `Bench gaps`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -45,7 +46,9 @@ Run 8 is ``make signoff`` in a clean checkout of commit 4834016. Run 9 is
 the sign-off's function checks (lock, design, bench, coverage, mutants) on
 the RTL fixed after the second review, and run 10 is ``make signoff`` in a
 clean checkout of commit 12b5a42. Run 11 is ``make signoff`` in a checkout
-of commit ce3d17b on run 10's build folder, with the renewed record.
+of commit ce3d17b on run 10's build folder, with the renewed record. Run 12
+is the sign-off's bench, coverage and mutants on the re-timed bench, with
+the eight-lane runs and the proof of the surviving mutant.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -58,3 +61,4 @@ of commit ce3d17b on run 10's build folder, with the renewed record.
 .. _Cases of the second review: 009-review-cases.rst
 .. _Sign-off after the second review: 010-signoff-after-review.rst
 .. _Sign-off pass with the renewed record: 011-signoff-pass.rst
+.. _Bench gaps: 012-bench-gaps.rst

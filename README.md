@@ -73,26 +73,26 @@ run ([runs/009-review-cases.rst](runs/009-review-cases.rst)):
 
 ## What is open
 
-- The surviving control mutant `u_seq.cmd_valid` (never reset) changes no port
-  in any cycle of the reset run, but is not proved equivalent.
+- The control mutant `u_seq.cmd_valid` (never reset) still survives the
+  bench. A proof shows that in functional mode it differs from the design
+  only while the core is in reset and halted, where nothing reads it
+  (`make seq-reset-proof`, run 12). Scan mode is not covered.
 - The bank and inverse factor have one copy each rather than the ping-pong
   pairs that the requirements name, because the factor update never overlaps
   streaming (specification, Lanes and banks).
-- LANES = 8 meets the 32,000-cycle limit (30,705 cycles) and passed the bench
-  in development before the second review, but it is not simulated in CI and
-  not laid out.
+- LANES = 8 meets the 32,000-cycle limit (30,705 cycles, measured by the
+  bench) and passes every bench run (`make bench-lanes8`, run 12), which
+  `make signoff` runs but CI does not. It is not laid out.
 - The static drop rests on an assumed chip grid (integration notes, Power).
 - The kit's extra DRC rules last ran in run 6, on a layout of the first RTL
   freeze, and DRC density was not checked.
-- The bench's two timed stimuli (a reset into the commit copy, a loading write
-  into the finalize) are timed from the score port with delays taken from
-  the four-lane schedule, and `ring_busy` saw only one or two busy refusals a
-  run, so a change of the pixel time could leave it with none.
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
-- The twelve bench runs take 33.9 s of simulation (run 9), close to the
-  sign-off's guide of 40 s.
+- The twelve bench runs simulate 2.46 million core cycles, which took 33.9 s
+  in run 9 and 85 s in run 12 on a machine shared with other runs, against
+  the sign-off's guide of 40 s. The sign-off builds the bench with its own
+  options, and no saving was found in the bench's own work (run 12).
 
 ## Building and testing
 
