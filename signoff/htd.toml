@@ -26,7 +26,7 @@ reason = "the scan chains are stitched after the first placement; the RTL ties s
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
-reason = "lockup latch between the core part of chain 7 and its ring-domain tail, open while ring_clk is low"
+reason = "lockup latch between the core part of chain 7 and its ring-domain tail, open while clk at the last core flip-flop of the chain is low"
 
 # Resets
 [[crossing]]
