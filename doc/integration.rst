@@ -1,10 +1,30 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``htd`` between the sensor
-interface (west) and the downlink formatter (east). The block is one flat
-hard macro with no hierarchy to time across, so its Liberty views time all
-of it.
+``htd`` is the on-board target detector of the imager's payload
+processor. It takes pixels of 32 bands from the sensor interface on its
+west edge and sends one 64-bit score beat a pixel to the downlink
+formatter on its east edge. You configure it over a daisy-chained ring on
+its north edge. It is one flat hard macro on IHP SG13G2, clocked at
+120 MHz, with four multiply-accumulate lanes and eight
+RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs inside. There is no
+hierarchy to time across, so its timing views time all of it.
+
+The figures in these notes come from run 15 unless a table says
+otherwise. Run 15 is ``make signoff`` on a clean checkout of commit
+6ad1757, the release candidate, built from RTL commit 23c3654. Its worst
+setup slack is +0.991 ns at the slow corner and its worst hold slack
++0.129 ns at the fast corner. Every check of the sign-off that applies
+passed there but one. The record check compares
+the main figures with those recorded from run 10, the last signed
+layout, and the new layout's setup slack (+0.991 ns against +0.386 ns)
+and wire length (4.17 m against 5.63 m) lie outside its 2%. The verdict
+of run 15 is therefore SIGNOFF FAIL, and its layout is not signed off
+until the record is renewed and the sign-off passes on it. Of the
+project's own sign-off scripts, the scan shift simulation, the
+four-state reset check and the reciprocal square root bench passed. The
+targets check failed without running, because it could not read the
+utilization line of the floorplan log.
 
 Views
 -----
@@ -43,63 +63,233 @@ clock-to-output must stay under the slow one's. Each hand-off SDC must
 read without a warning and give every port the slack that the committed
 constraints give, to 2 ps, and each timing model, timed as a cell under
 them, must give every port's slack to 0.1 ns. The copy of the model must
-write the testbench's cases exactly as they are committed.
+write the testbench's cases exactly as they are committed. Every one of
+these checks passed on the views of run 15.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
 pin, beside the budget.
 
-Outline, pins and layers
-------------------------
+Outline
+-------
 
-The block is a 3:2 rectangle. Its size is given in the specification
-(Floorplan) and in the README for the commit that made it. The sample
-port's pins are on the west edge, at the height of the operand bus source,
-with ``clk`` and ``rst_n``. The score port's pins are on the east edge. The
-ring pins (``ring_clk`` and ``ring_rst_n`` among them) and the scan pins
-are on the north edge, above the two side columns. Signal pins are on
-Metal3 (west and east edges) and Metal4 (north edge).
+The block is a 3:2 rectangle whose die and core boxes were fixed at the
+RTL freeze, so that you can reserve the outline before the layout is
+final. The specification (Floorplan) derives them from 56% utilization
+of the core less the SRAMs. The abstract's origin is the lower left
+corner of the die.
 
-The block routes signals on Metal1 to TopMetal1. TopMetal2 is left empty
-for the chip grid.
+=====  ====================================  =================================
+box    corners (um)                          size
+=====  ====================================  =================================
+die    (0, 0) to (2081.28, 1387.26)          2081.28 x 1387.26 um, 2.887 mm2
+core   (7.68, 7.56) to (2073.60, 1379.70)    2065.92 x 1372.14 um, 2.835 mm2
+=====  ====================================  =================================
+
+The synthesized cells of run 15, with every flip-flop counted as its
+scan equivalent, fill 55.6% of the core less the SRAMs. The
+eight SRAMs stand in four rows of two in the middle of the block, with
+the lanes in the two channels between them. The west column holds the
+sample stage and the factor datapath, and the east column the score unit
+with the ring and configuration registers at its north end.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The pins of the west and east edges
+are 0.72 x 0.20 um on Metal3, and those of the north edge 0.20 x 0.72 um
+on Metal4. The south edge has no pin. Positions are pin centres along the
+edge, measured from the lower left corner of the die (y on the west and
+east edges, x on the north edge).
+
+============================  =====  =========  ====================  ==========  ====
+ports                         edge   layer      span along edge (um)  pitch (um)  pins
+============================  =====  =========  ====================  ==========  ====
+``smp_*``                     west   Metal3     624.12 to 762.72      2.52        52
+``clk``, ``rst_n``            west   Metal3     787.92 and 800.52     12.60       2
+``scr_*``                     east   Metal3     606.48 to 780.36      2.52        66
+``scan_in``, ``scan_mode``,   north  Metal4     189.12 to 220.80      2.88        10
+``scan_en``
+``ring_*``                    north  Metal4     1994.88 to 2009.28    2.88        6
+``scan_out``                  north  Metal4     2017.92 to 2038.08    2.88        8
+``VSS``                       face   TopMetal1  27.68 to 1993.28      151.20      14
+``VDD``                       face   TopMetal1  35.68 to 2001.28      151.20      14
+============================  =====  =========  ====================  ==========  ====
+
+(Run 15, final DEF.) The supply straps lie on the face of the block, and
+their span is across its width. The pitch is the smallest one in the
+group. The
+sample pins have one gap of 12.60 um (between 735.00 and 747.60 um), and
+the score pins gaps of 10.08 and 5.04 um (above 626.64 um). Bus bits do
+not follow their index along the edge, so take each pin's place from the
+abstract. The sample pins face the sensor interface at mid-height of the
+block, and the score pins face the formatter at the same height. The
+scan inputs lie above the west column and the ring pins and scan outputs
+above the east column.
+
+Layers and keep-outs
+--------------------
+
+The block routes its signals on Metal1 to TopMetal1, and its power grid
+uses Metal1, Metal5 and TopMetal1. The abstract obstructs Metal1 to
+TopMetal1 over the whole die box, so you must not route or place a via
+over the block on those layers. TopMetal2 holds no shape of the block
+(run 15 has no TopMetal2 wire), and the whole of it above the block is
+yours, for the chip grid and for chip signals. The only connections you
+make from above are the vias from TopMetal2 down to the TopMetal1 supply
+straps.
+
+The block asks for no halo outside its die box. Its cell rows stop
+7.68 um inside the west and east edges and 7.56 um inside the north and
+south edges, but its wires reach the die edge, and the supply straps run
+the full height of the die, to the north and south edges. Keep the kit's
+spacing rules to the whole die box on Metal1 to TopMetal1, as the
+abstract's obstructions ask. Nothing outside the die box is reserved for
+the block. Spacing across the block's edge was not checked, because there
+is no chip layout yet.
+
+Note that the block's parasitics were extracted with TopMetal2 empty. A
+chip wire on TopMetal2 above the block adds coupling to the block's
+TopMetal1 wires that its timing views leave out.
 
 Power
 -----
 
-The supply pins are the vertical TopMetal1 straps of VDD and VSS, 4 um
-wide, in pairs every 151.2 um across the whole height of the block. Join
-them from the chip's TopMetal2 grid with vias where the grid crosses them.
-The block has one supply pair, VDD and VSS at 1.2 V nominal, which also
-feeds the SRAM arrays.
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal,
+which also feeds the SRAM arrays. Its supply pins are the vertical
+TopMetal1 straps of the pin table, 4 um wide and 151.2 um apart, each
+``VDD`` strap 8 um right of its ``VSS`` strap (centre to centre). Every
+strap runs from the south edge of the die to the north edge. Join them
+from your TopMetal2 grid with vias wherever the grid crosses them. Inside,
+the straps reach the Metal1 rails of the cell rows, and Metal5 straps over
+each SRAM reach its Metal4 supply pins.
 
-The static drop of the block is analysed with the supply fed at the points
-where an assumed chip grid of horizontal TopMetal2 straps, one of each
-supply every 200 um starting 50 um above the lower edge of the die,
-crosses the TopMetal1 pins (``signoff/power_sources.toml``, generated by
-``scripts/power_sources.py``). The specification's limit of 3% a rail is
-the block's own share. The chip grid's drop adds to it, so the chip
-budget must leave room for both, and a coarser chip grid than the one
-assumed here raises the block's share.
+The static drop of the block was analysed with the supply fed, as an
+ideal source, at every point where an assumed chip grid crosses the
+TopMetal1 pins. That grid has horizontal TopMetal2 straps of each supply
+every 200 um, the first 50 um above the south edge of the die, which
+gives seven rows and 98 feed points on each net
+(``signoff/power_sources.toml``, written from the routed DEF by
+``scripts/power_sources.py``). The drop was analysed at the power of the
+workload below.
 
-Clocks and resets
------------------
+=====  =====================  ======================  ==========
+net    worst static drop      at (um)                 limit
+=====  =====================  ======================  ==========
+VDD    0.133%, 1.60 mV        (1115.7, 925.8)         3%, 36 mV
+VSS    0.143%, 1.72 mV        (1108.7, 484.1)         3%, 36 mV
+=====  =====================  ======================  ==========
+
+(Run 15.) Both worst points lie in the centre column between the SRAMs.
+
+The specification's limit of 3% a rail is the block's own share, and the
+drop of your grid adds to it, so the chip budget must leave room for both.
+A grid coarser than the assumed one feeds the straps at fewer points, so
+the current runs further along TopMetal1 and the block's own drop rises.
+That case was not analysed. To check your grid, set its pitch and offset
+in ``scripts/power_sources.py``, write the feed points again from the
+final DEF and run the sign-off's power and IR checks.
+
+The power below is the sign-off's figure for the testbench's workload
+run (``test=workload``, seed 2), simulated on the final netlist and
+annotated with the extracted parasitics. The run streams four blocks
+of 128 pixels with random gaps at the sample port, while the score port
+alternates between windows in which it takes 90% of the beats and
+windows in which it takes none, so the lanes stall for 61,978 cycles.
+It clocks ``clk`` at 8.334 ns and ``ring_clk`` at 40 ns in the ``func``
+mode, and its activity over its whole length of 2.59 ms gives the power at
+the typical corner (1.2 V, 25 C) alone.
+
+=============================  ============
+power at typical (run 15)      mW
+=============================  ============
+internal                       56.88
+switching                      14.62
+leakage                        0.02
+total                          71.51
+of which clock tree            13.03
+of which registers             33.05
+of which logic                 8.43
+of which SRAMs                 17.00
+=============================  ============
+
+No figure is given at the slow or fast corner, and glitch power is left
+out, because the activity comes from a simulation without cell delays.
+
+Clocks
+------
 
 ==============  ============================================================
 port            use
 ==============  ============================================================
-``clk``         core clock, 120 MHz; every core register and SRAM port
+``clk``         core clock, 120 MHz, every core register and SRAM port
 ``ring_clk``    configuration ring clock, 25 MHz, asynchronous to ``clk``
-``rst_n``       core reset, low; sampled on ``clk`` edges inside, so ``clk``
-                must run while it is low (at least 8 cycles)
-``ring_rst_n``  ring reset, low; asserts asynchronously, released inside
 ==============  ============================================================
 
-Both resets are synchronized inside the block, and each clock domain can be
-reset alone (Interface, Resets). After a core reset the signatures must be
-loaded and committed again before the matched-filter fields of the score
-beats are valid. The port budgets of the
-specification count from the mean clock arrival at the block's registers,
-so the chip's clock tree must treat the block's clock pins as sinks with
-the insertion delay given in the Liberty views.
+The port budgets of the specification count from the mean clock arrival
+at the block's registers, so your clock tree must treat each clock pin as
+a sink with the insertion delay below, and bring the clock to the block's
+mean register together with the neighbours' registers. A tree balanced
+to the earliest or the latest register instead moves every port of the
+group by the difference. The timing views give the insertion delay from
+the pin, and the budget reference is the late arrival at the register
+nearest the mean with an sg13g2_buf_4 driving the pin, as the committed
+constraints take it.
+
+============  ================  =======  =======  =======
+clock pin     insertion delay   slow     typical  fast
+============  ================  =======  =======  =======
+``clk``       earliest          1.596    1.019    0.678
+``clk``       latest            2.015    1.279    0.861
+``clk``       budget reference  2.086    1.310    0.864
+``ring_clk``  earliest          0.423    0.284    0.200
+``ring_clk``  latest            0.430    0.288    0.205
+``ring_clk``  budget reference  0.476    0.300    0.201
+============  ================  =======  =======  =======
+
+(Run 15, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+(1.32 V, -40 C). At the slow corner the registers of ``clk`` spread over
+0.42 ns, and those of ``ring_clk`` over 7 ps.
+
+Resets
+------
+
+==============  ============================================================
+port            use
+==============  ============================================================
+``rst_n``       core reset, low, sampled on ``clk`` edges inside, so ``clk``
+                must run while it is low (at least 8 cycles)
+``ring_rst_n``  ring reset, low, asserts asynchronously and is released
+                through a two-stage synchronizer on ``ring_clk``
+==============  ============================================================
+
+Each clock domain can be reset alone (Interface, Resets). Both
+synchronizers have two stages. The core reset asserts and releases on
+``clk`` edges, and the ports close two edges before the core registers
+clear, so that no SRAM write is cut. The block starts up as follows:
+
+#. Hold ``rst_n`` and ``ring_rst_n`` low, and ``scan_mode`` and
+   ``scan_en`` at 0, while the supply comes up.
+#. Run ``clk`` and ``ring_clk``, and keep ``rst_n`` low for at least 8
+   cycles of ``clk``.
+#. Release both resets. The core leaves reset three ``clk`` edges after
+   its synchronizer's output rises, and ``smp_ready`` can rise one edge
+   later. Until the core is out of reset the ring refuses every frame
+   with the core-in-reset reason.
+#. Send one sample beat with ``smp_eob`` (any data), because the sample
+   stage starts in discard after every core reset.
+#. Write the thresholds, the loading if it differs from its reset value,
+   and the signatures over the ring, and then write ``commit``.
+#. Stream pixels. The first block is scored with no statistics
+   (statistics valid at 0). The factor update at its end copies the
+   committed signatures, so the beats of the second block carry RX and
+   the matched-filter fields, if ``commit`` was written before the first
+   block ended.
+
+After a core reset alone, repeat steps 4 to 6. The bank contents survive
+the reset, but targets valid is cleared, so the signatures must be
+written and committed again. A ring reset alone needs no step of its
+own, but a frame that it cut must be sent again.
 
 Port budgets
 ------------
@@ -118,16 +308,165 @@ sees 10 fF in the block's analysis. The sample inputs land in registers at
 the west edge, and the score outputs come straight from registers at the
 east edge.
 
+The views give each port group the figures below at 0.1 ns of slew and
+10 fF. The slack in parentheses is the group's worst when the view of
+that corner is timed as a cell under the hand-off functional constraints
+of the corner, which hold the budget and the 5% derates.
+
+=================  ======================  ===============  ===============  ===============
+ports              figure (ns)             slow             typical          fast
+=================  ======================  ===============  ===============  ===============
+``smp_*`` inputs   setup                   1.349 (+1.420)   0.782 (+2.732)   0.453 (+3.487)
+``smp_*`` inputs   hold                    1.119 (+0.617)   0.737 (+0.342)   0.515 (+0.187)
+``smp_ready``      clock to output, late   3.662 (+2.889)   2.219 (+3.703)   1.411 (+4.143)
+``smp_ready``      clock to output, early  2.797 (+0.843)   1.752 (+0.484)   1.156 (+0.288)
+``scr_ready``      setup                   0.474 (+1.416)   0.262 (+2.365)   0.141 (+2.906)
+``scr_ready``      hold                    1.284 (+0.452)   0.814 (+0.267)   0.548 (+0.156)
+``scr_*`` outputs  clock to output, late   4.130 (+1.534)   2.540 (+2.486)   1.641 (+3.013)
+``scr_*`` outputs  clock to output, early  2.746 (+0.769)   1.712 (+0.430)   1.123 (+0.250)
+``ring_*`` inputs  setup                   2.705 (+17.862)  1.638 (+19.087)  1.034 (+19.777)
+``ring_*`` inputs  hold                    -0.059 (+0.404)  -0.020 (+0.225)  -0.006 (+0.133)
+``ring_out``       clock to output, late   0.994 (+20.387)  0.639 (+20.620)  0.433 (+20.753)
+``ring_out``       clock to output, early  0.981 (+0.490)   0.629 (+0.284)   0.427 (+0.168)
+=================  ======================  ===============  ===============  ===============
+
+(Run 15, timing views.) Every group meets its budget at every corner.
+The least room is setup at ``scr_ready`` at the slow corner (1.416 ns)
+and hold at the fast corner, 0.133 ns at the ring inputs and 0.156 ns at
+``scr_ready``.
+
+Configuration ring
+------------------
+
+The ring segment is a 36-bit shift register on ``ring_clk``, and you chain
+it with the other segments of the chip's ring. A frame carries a write
+flag, a 10-bit address and 24 bits of data, least significant bit first.
+You program the block as follows:
+
+#. Shift the frame in with ``ring_shift`` high.
+#. Raise ``ring_update`` for one ``ring_clk`` cycle, with ``ring_shift``
+   low. The block executes or refuses the frame and loads its response
+   into the segment within 8 cycles.
+#. Wait 16 ``ring_clk`` cycles, then shift the response out while you
+   shift the next frame in.
+#. Check the response's refused bit. A refused frame changed nothing.
+
+Signature words go to a staged copy. A write to ``commit`` makes the next
+factor update copy all of them into the live copy, and from that write
+until the copy ends every signature write is refused as commit pending.
+Read ``commit`` until its bit 0 is 0 before you write signatures again. A
+signature word that finds the previous one still waiting for its SRAM
+slot is refused as busy, and you send it again at once. A shift or an
+update within 16 cycles of an update is an overrun. The next update after
+it is refused with the overrun reason, and you must send both frames
+again. The Interface document gives the frame and response formats and
+the refusal reasons under Configuration ring, and the register map under
+Registers.
+
 Test
 ----
 
-``scan_mode`` at 1 opens every clock gate's test enable and passes the two
-reset ports around their synchronizers. ``scan_en`` at 1 shifts eight
-chains from ``scan_in[i]`` to ``scan_out[i]``, balanced within one
-flip-flop. The ring-domain flip-flops are the tail of chain 7, behind a
-lockup latch, so ``scan_out[7]`` is launched by ``ring_clk``. Run both
-clocks at 25 MHz while shifting. The SRAM enables are held off while
-``scan_en`` is 1, so shifting never writes a bank. The SRAMs have no BIST
-connection: their BIST inputs are tied off.
+``scan_mode`` at 1 opens every clock gate's test enable and passes the
+two reset ports around their synchronizers. ``scan_en`` at 1 shifts eight
+chains from ``scan_in[i]`` to ``scan_out[i]``. Run both clocks at 25 MHz
+and in phase while shifting, as the scan shift constraints time them. The
+SRAM enables are held off while ``scan_en`` is 1, so shifting never
+writes a bank. The ``scan_shift`` constraints time every path with
+``scan_mode`` at 1 and both clocks at 25 MHz, capture included.
 
-In functional operation ``scan_mode`` and ``scan_en`` must be 0.
+=====  ===========  ==========================================
+chain  flip-flops   contents
+=====  ===========  ==========================================
+0-6    1,135 each   core flip-flops
+7      1,134        1,055 core flip-flops, the lockup latch, then
+                    the 79 ring-domain flip-flops
+=====  ===========  ==========================================
+
+(Run 15, 9,079 scan flip-flops in all.) The chains are balanced within
+one flip-flop, so 1,135 shift cycles load or unload all of them. The
+order of the flip-flops follows the placement and is given in the
+final netlist, which you must use to build patterns.
+
+The ring-domain flip-flops are the tail of chain 7, behind a lockup latch
+(sg13g2_dllrq_1) that is open while the clock of the chain's last core
+flip-flop is low. ``scan_out[7]`` is therefore launched by ``ring_clk``.
+No chain ends at a synchronizer's first stage.
+
+The SRAMs' BIST ports are tied off inside the block, so the arrays are not
+tested through this block, and the scan chains reach only the registers
+around them. In functional operation ``scan_mode`` and ``scan_en`` must
+be 0.
+
+Departures from the requirements
+--------------------------------
+
+The block departs from the hand-over description of the requirements in
+two ways.
+
+It has four lanes, not the eight that were planned. The requirements
+accept four to eight once synthesis gives the area, and at eight lanes
+the first synthesis gave 56,365 cells against the estimate of 32,000,
+while four lanes gave 42,364 (specification, Lane count). Throughput
+scales with the lanes, so a block of 128 pixels takes 54,055 cycles
+without stalls instead of 30,705 (specification, Schedule).
+
+=================================  ===================  ===================
+figure                             four lanes (built)   eight lanes (plan)
+=================================  ===================  ===================
+cycles a block, unstalled          54,055               30,705
+time a block at 120 MHz            450 us               256 us
+pixel rate                         0.28 Mpixel/s        0.50 Mpixel/s
+cycles a block x lanes             216,220              245,640
+=================================  ===================  ===================
+
+The limit is 32,000 cycles a block at eight lanes, which is 256,000 for
+the product of cycles and lanes. The testbench's workload measured
+54,055 cycles a block at four lanes (run 15). The sensor
+interface must not deliver pixels faster than this on average, and
+``smp_ready`` holds it back when it does.
+
+The covariance sums and the inverse factor have one copy each instead of
+a ping-pong pair, because the factor update never overlaps streaming
+(specification, Lanes and banks). The first pixel of a block writes its
+sums instead of adding to them, and the inverse factor is rewritten only
+between the last pixel of one block and the first of the next. While the
+factor update runs (7,975 cycles, 66 us) the lanes take no pixel, so
+``smp_ready`` stays low once both halves of the pixel register are full,
+and the sensor interface must hold its data for that time.
+
+What was not checked
+--------------------
+
+Some checks were not run on the layout of run 15, and some figures rest
+on an assumption or an estimate.
+
+- The kit's extra DRC rules, which the sign-off leaves out above 10,000
+  cells, are being run on the layout of run 15, and their result is
+  pending.
+- The block is handed over without metal fill. The chip fills it, and
+  the metal density was not checked.
+- DRC and LVS take the SRAMs as black boxes, so the inside of each SRAM
+  is the kit's and was not checked here.
+- The static drop rests on the assumed chip grid of the Power section,
+  taken as an ideal source at its feed points, and current density was
+  not judged.
+- The power is a typical-corner figure without glitches. The SRAMs are
+  timed and powered from the kit's Liberty at the slow, typical and fast
+  corners, so no figure rests on an abstract SRAM model.
+- The extraction rules are nominal only, so the slow and fast parasitics
+  are the nominal capacitance times 1.12 and 0.88, in the sign-off and in
+  the views alike. The views' parasitics come from the flow's own
+  extraction, which was not compared with the sign-off's.
+- The final netlist was proved equal to the synthesized one with
+  ``scan_en`` at 0. Against the RTL, 230 of the 29,800 compare points
+  rest on 20,000 random cycles instead of a proof (run 15).
+- The targets check failed without running in run 15, so it did not hold
+  this layout to the outline, utilization, region densities, chains, pin
+  sides and stall accounting. The figures of these notes were read from
+  the run's DEF, floorplan log, scan check and sign-off report instead.
+- Eight lanes meet the throughput limit and passed the testbench in
+  development, but were not laid out, and the release's testbench runs
+  four.
+- The timing views were not used in a chip-level timing run, because
+  there is no chip netlist yet, and there is no view of the scan shift
+  mode.
