@@ -192,9 +192,9 @@ final DEF and run the sign-off's power and IR checks.
 The power below is the sign-off's figure for the testbench's workload
 run (``test=workload``, seed 2), simulated on the final netlist and
 annotated with the extracted parasitics. The run streams four blocks
-of 128 pixels with random gaps at the sample port, while the score port
-alternates between windows in which it takes 90% of the beats and
-windows in which it takes none, so the lanes stall for 61,978 cycles.
+of 128 pixels with random gaps at the sample port, while ``scr_ready``
+alternates between windows in which it is high in 90% of the cycles and
+windows in which it stays low, so the lanes stall for 61,978 cycles.
 It clocks ``clk`` at 8.334 ns and ``ring_clk`` at 40 ns in the ``func``
 mode, and its activity over its whole length of 2.59 ms gives the power at
 the typical corner (1.2 V, 25 C) alone.
@@ -357,7 +357,7 @@ until the copy ends every signature write is refused as commit pending.
 Read ``commit`` until its bit 0 is 0 before you write signatures again. A
 signature word that finds the previous one still waiting for its SRAM
 slot is refused as busy, and you send it again at once. A shift or an
-update within 16 cycles of an update is an overrun. The next update after
+update while a frame is still in progress is an overrun. The next update after
 it is refused with the overrun reason, and you must send both frames
 again. The Interface document gives the frame and response formats and
 the refusal reasons under Configuration ring, and the register map under
