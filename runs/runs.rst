@@ -38,6 +38,8 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 14b   35d0621   4     routed   +0.790    0.000     +0.052    0        0     44,938    2.835       `Worst paths and the lost setup margin`_
 14c   23c3654   4     routed   +0.994    0.000     +0.038    0        0     45,015    2.835       `Worst paths and the lost setup margin`_
 14d   23c3654   4     routed   +0.991    0.000     +0.129    0        0     45,015    2.835       `Worst paths and the lost setup margin`_
+15    23c3654   4     sign-off +0.991    0.000     +0.129    0        0     45,015    2.835       `Release 1.0`_
+16    23c3654   4     sign-off +0.991    0.000     +0.129    0        0     45,015    2.835       `Release 1.0`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -59,7 +61,10 @@ gives run 10's figures. Run 14a is ``make signoff`` in a clean checkout of
 commit f2151da, which repeated run 11 to the last digit. Run 14b is run 7's
 layout rebuilt, timed by the flow with the corrected extraction of run 14.
 Runs 14c and 14d are the layouts of the flow's fixes, with the slacks of
-the sign-off's timing checks alone.
+the sign-off's timing checks alone. Run 15 is ``make signoff`` in a clean
+checkout of commit 6ad1757, the release candidate, and run 16 the same in
+a clean checkout of commit 20a8958, release 1.0, with the release bars and
+the hand-off views on its build.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -75,3 +80,4 @@ the sign-off's timing checks alone.
 .. _Bench gaps: 012-bench-gaps.rst
 .. _Hand-off views: 013-handoff-views.rst
 .. _Worst paths and the lost setup margin: 014-worst-paths.rst
+.. _Release 1.0: 016-release-1.0.rst
