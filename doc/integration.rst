@@ -10,21 +10,13 @@ its north edge. It is one flat hard macro on IHP SG13G2, clocked at
 RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs inside. There is no
 hierarchy to time across, so its timing views time all of it.
 
-The figures in these notes come from run 15 unless a table says
-otherwise. Run 15 is ``make signoff`` on a clean checkout of commit
-6ad1757, the release candidate, built from RTL commit 23c3654. Its worst
-setup slack is +0.991 ns at the slow corner and its worst hold slack
-+0.129 ns at the fast corner. Every check of the sign-off that applies
-passed there but one. The record check compares
-the main figures with those recorded from run 10, the last signed
-layout, and the new layout's setup slack (+0.991 ns against +0.386 ns)
-and wire length (4.17 m against 5.63 m) lie outside its 2%. The verdict
-of run 15 is therefore SIGNOFF FAIL, and its layout is not signed off
-until the record is renewed and the sign-off passes on it. Of the
-project's own sign-off scripts, the scan shift simulation, the
-four-state reset check and the reciprocal square root bench passed. The
-targets check failed without running, because it could not read the
-utilization line of the floorplan log.
+The figures in these notes come from run 16, which signed off release
+1.0: ``make signoff`` in a clean checkout of commit 20a8958, built from
+RTL commit 23c3654, then ``make views`` on the same build. It gave
+SIGNOFF PASS with 30 checks, and every one of the project's own sign-off
+scripts passed. Its worst setup slack is +0.991 ns at the slow corner
+and its worst hold slack +0.129 ns at the fast corner. Run 15, the
+release candidate, built the same layout to the last figure.
 
 Views
 -----
@@ -64,7 +56,7 @@ read without a warning and give every port the slack that the committed
 constraints give, to 2 ps, and each timing model, timed as a cell under
 them, must give every port's slack to 0.1 ns. The copy of the model must
 write the testbench's cases exactly as they are committed. Every one of
-these checks passed on the views of run 15.
+these checks passed on the views of run 16.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
 pin, beside the budget.
@@ -85,7 +77,7 @@ die    (0, 0) to (2081.28, 1387.26)          2081.28 x 1387.26 um, 2.887 mm2
 core   (7.68, 7.56) to (2073.60, 1379.70)    2065.92 x 1372.14 um, 2.835 mm2
 =====  ====================================  =================================
 
-The synthesized cells of run 15, with every flip-flop counted as its
+The synthesized cells of run 16, with every flip-flop counted as its
 scan equivalent, fill 55.6% of the core less the SRAMs. The
 eight SRAMs stand in four rows of two in the middle of the block, with
 the lanes in the two channels between them. The west column holds the
@@ -115,7 +107,7 @@ ports                         edge   layer      span along edge (um)  pitch (um)
 ``VDD``                       face   TopMetal1  35.68 to 2001.28      151.20      14
 ============================  =====  =========  ====================  ==========  ====
 
-(Run 15, final DEF.) The supply straps lie on the face of the block, and
+(Run 16, final DEF.) The supply straps lie on the face of the block, and
 their span is across its width. The pitch is the smallest one in the
 group. The
 sample pins have one gap of 12.60 um (between 735.00 and 747.60 um), and
@@ -133,7 +125,7 @@ The block routes its signals on Metal1 to TopMetal1, and its power grid
 uses Metal1, Metal5 and TopMetal1. The abstract obstructs Metal1 to
 TopMetal1 over the whole die box, so you must not route or place a via
 over the block on those layers. TopMetal2 holds no shape of the block
-(run 15 has no TopMetal2 wire), and the whole of it above the block is
+(run 16 has no TopMetal2 wire), and the whole of it above the block is
 yours, for the chip grid and for chip signals. The only connections you
 make from above are the vias from TopMetal2 down to the TopMetal1 supply
 straps.
@@ -179,7 +171,7 @@ VDD    0.133%, 1.60 mV        (1115.7, 925.8)         3%, 36 mV
 VSS    0.143%, 1.72 mV        (1108.7, 484.1)         3%, 36 mV
 =====  =====================  ======================  ==========
 
-(Run 15.) Both worst points lie in the centre column between the SRAMs.
+(Run 16.) Both worst points lie in the centre column between the SRAMs.
 
 The specification's limit of 3% a rail is the block's own share, and the
 drop of your grid adds to it, so the chip budget must leave room for both.
@@ -200,7 +192,7 @@ mode, and its activity over its whole length of 2.59 ms gives the power at
 the typical corner (1.2 V, 25 C) alone.
 
 =============================  ============
-power at typical (run 15)      mW
+power at typical (run 16)      mW
 =============================  ============
 internal                       56.88
 switching                      14.62
@@ -246,7 +238,7 @@ clock pin     insertion delay   slow     typical  fast
 ``ring_clk``  budget reference  0.476    0.300    0.201
 ============  ================  =======  =======  =======
 
-(Run 15, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 16, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). At the slow corner the registers of ``clk`` spread over
 0.42 ns, and those of ``ring_clk`` over 7 ps.
@@ -330,7 +322,7 @@ ports              figure (ns)             slow             typical          fas
 ``ring_out``       clock to output, early  0.981 (+0.490)   0.629 (+0.284)   0.427 (+0.168)
 =================  ======================  ===============  ===============  ===============
 
-(Run 15, timing views.) Every group meets its budget at every corner.
+(Run 16, timing views.) Every group meets its budget at every corner.
 The least room is setup at ``scr_ready`` at the slow corner (1.416 ns)
 and hold at the fast corner, 0.133 ns at the ring inputs and 0.156 ns at
 ``scr_ready``.
@@ -382,7 +374,7 @@ chain  flip-flops   contents
                     the 79 ring-domain flip-flops
 =====  ===========  ==========================================
 
-(Run 15, 9,079 scan flip-flops in all.) The chains are balanced within
+(Run 16, 9,079 scan flip-flops in all.) The chains are balanced within
 one flip-flop, so 1,135 shift cycles load or unload all of them. The
 order of the flip-flops follows the placement and is given in the
 final netlist, which you must use to build patterns.
@@ -421,7 +413,7 @@ cycles a block x lanes             216,220              245,640
 
 The limit is 32,000 cycles a block at eight lanes, which is 256,000 for
 the product of cycles and lanes. The testbench's workload measured
-54,055 cycles a block at four lanes (run 15). The sensor
+54,055 cycles a block at four lanes (run 16). The sensor
 interface must not deliver pixels faster than this on average, and
 ``smp_ready`` holds it back when it does.
 
@@ -437,12 +429,12 @@ and the sensor interface must hold its data for that time.
 What was not checked
 --------------------
 
-Some checks were not run on the layout of run 15, and some figures rest
+Some checks were not run on the layout of run 16, and some figures rest
 on an assumption or an estimate.
 
 - The kit's extra DRC rules, which the sign-off leaves out above 10,000
-  cells, are being run on the layout of run 15, and their result is
-  pending.
+  cells, are outside the sign-off run. They ran once on the release
+  layout (``make drc-extra``, 862 rules) and found no marker.
 - The block is handed over without metal fill. The chip fills it, and
   the metal density was not checked.
 - DRC and LVS take the SRAMs as black boxes, so the inside of each SRAM
@@ -456,17 +448,14 @@ on an assumption or an estimate.
 - The extraction rules are nominal only, so the slow and fast parasitics
   are the nominal capacitance times 1.12 and 0.88, in the sign-off and in
   the views alike. The views' parasitics come from the flow's own
-  extraction, which was not compared with the sign-off's.
+  extraction. At the typical corner their total capacitance is 2.4%
+  above the sign-off's and their total resistance 0.5% below it (run
+  15); no net was compared alone.
 - The final netlist was proved equal to the synthesized one with
   ``scan_en`` at 0. Against the RTL, 230 of the 29,800 compare points
-  rest on 20,000 random cycles instead of a proof (run 15).
-- The targets check failed without running in run 15, so it did not hold
-  this layout to the outline, utilization, region densities, chains, pin
-  sides and stall accounting. The figures of these notes were read from
-  the run's DEF, floorplan log, scan check and sign-off report instead.
-- Eight lanes meet the throughput limit and passed the testbench in
-  development, but were not laid out, and the release's testbench runs
-  four.
+  rest on 20,000 random cycles instead of a proof (run 16).
+- Eight lanes meet the throughput limit and pass every testbench run
+  (run 16), but were not laid out. The release is built with four.
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.
