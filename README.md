@@ -13,44 +13,70 @@ SRAMs, and every beat is bit-exact against the Python model.
 
 ## Status
 
-The installed sign-off command gives **SIGNOFF PASS** on the layout of RTL
-commit 23c3654, frozen again after the second design review, in both modes
-(`func`, `scan_shift`) at the slow, typical and fast corners, and the
-project's own sign-off scripts (scan shift simulation, targets check,
-four-state reset check, reciprocal square root bench) pass (run 11,
-[runs/011-signoff-pass.rst](runs/011-signoff-pass.rst)). The layout was
-built by `make signoff` in a clean checkout of commit 12b5a42 (run 10,
-[runs/010-signoff-after-review.rst](runs/010-signoff-after-review.rst)),
-where every check passed but `record`, whose figures dated from the first
-RTL freeze. The record was then renewed from that layout, and run 11 is
-`make signoff` in a checkout of commit ce3d17b on run 10's build, which
-rebuilt nothing. The block is one flat level, so there is no hierarchy to
-time flat. Open points are listed under "What is open" below.
+Release 1.0 is signed off. `make signoff` in a clean checkout of commit
+20a8958 gave **SIGNOFF PASS** in both modes (`func`, `scan_shift`) at
+the slow, typical and fast corners, with the record check, and every one of
+the project's own sign-off scripts passed (run 16,
+[runs/016-release-1.0.rst](runs/016-release-1.0.rst)). The RTL is commit
+23c3654, frozen after the second design review. The figures below are run
+16's. The block is one flat level, so there is no hierarchy to time flat.
+Open points are listed under "What is open" below.
 
 ## Targets and results
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.386 ns | 10 |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.078 ns | 10 |
-| core reset assertion and release (recovery, removal) | slack >= 0 | met; recovery +1.936 ns | 10 |
-| ring clock 25 MHz, 1 ns uncertainty; scan shift mode | slack >= 0 | met in both modes | 10 |
-| sample port / score port / ring port budgets | 3.3 / 4.2 / 18 ns outside | met (sdc and slack checks) | 10 |
-| outline | 3:2 at 56% of core less SRAMs | die 2081.28 x 1387.26 um, core 2065.92 x 1372.14 um, 55.5% at RTL commit 35d0621 | 10 |
-| edges | samples west, scores east, ring and scan north | as specified (targets check) | 10 |
-| layers | Metal1 to TopMetal1, TopMetal2 empty | no wire on TopMetal2 | 10 |
-| static IR drop | 3% per rail | 0.14% (1.65 mV), fed from an assumed chip grid | 10 |
-| throughput | 32,000 cycles a block at 8 lanes; block x lanes <= 256,000 | 54,055 cycles at 4 lanes, 216,220 | 10 (bench) |
-| stall accounting | cycles = unstalled + stalled, no beat lost | holds in every block of every bench run; 61,978 stalled cycles in the workload | 10 (bench) |
-| size | about 32,000 cells (estimate) | 42,483 logic cells, 45,015 with buffers and ties | 10 |
-| power | not specified | 71.4 mW on the workload, typical corner | 10 |
-| DRC / LVS | clean | 0 / clean | 10 (main rules), 6 (extra rules, earlier RTL) |
-| coverage / mutants | 90% lines and branches / 26 of 30, 14 of 20 | 99.8% and 98.4% / 30 of 30, 19 of 20 | 10 |
+| target (specification) | limit | measured in run 16 |
+|---|---|---|
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.991 ns |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.129 ns |
+| core reset assertion and release (recovery, removal) | slack >= 0 | recovery +1.769 ns (slow), removal +0.350 ns (fast) |
+| ring clock 25 MHz, 1 ns uncertainty; scan shift mode | slack >= 0 | met in both modes |
+| sample port / score port / ring port budgets | 3.3 / 4.2 / 18 ns outside | met at every corner (sign-off, and the views of run 16) |
+| outline | 3:2, fixed at the RTL freeze from 56% of the core less the SRAMs | die 2081.28 x 1387.26 um (2.887 mm2, within the locked 2,887,300 um2), core 2065.92 x 1372.14 um; 55.6% for this netlist |
+| edges | samples west, scores east, ring and scan north | as specified (targets check) |
+| layers | Metal1 to TopMetal1, TopMetal2 empty | no wire on TopMetal2 |
+| static IR drop | 3% per rail | 0.14% (1.72 mV on VSS), fed from an assumed chip grid |
+| throughput | 32,000 cycles a block at 8 lanes; block x lanes <= 256,000 | 54,055 cycles at 4 lanes, 216,220; 30,705 cycles in the eight-lane bench |
+| stall accounting | cycles = unstalled + stalled, no beat lost | holds in every block of every bench run; 61,978 stalled cycles in the workload |
+| size | about 32,000 cells (estimate) | 42,483 logic cells, 45,015 with buffers and ties after synthesis |
+| power | not specified | 71.5 mW on the workload, typical corner |
+| DRC / LVS | clean | 0 / clean; the extra rules also 0 markers (862 rules, `make drc-extra` on the same layout) |
+| coverage / mutants | 90% lines and branches / 85% and 70% | 99.8% and 98.4% / 30 of 30, 19 of 20 |
 
 Four lanes were chosen because synthesis put them nearest the 32,000-cell
 estimate (42,364 cells against 56,365 at eight lanes); a block then takes
 54,055 cycles (0.28 Mpixel/s at 120 MHz) instead of 30,705 at eight lanes.
 Every figure's run is in [runs/runs.rst](runs/runs.rst).
+
+## Release 1.0
+
+Release 1.0 is commit 20a8958, tagged `v1.0`. It was signed off by
+run 16 ([runs/016-release-1.0.rst](runs/016-release-1.0.rst)): `make
+signoff` in a clean checkout with the lock beside it, then `make views`,
+then the sign-off's release bars (`signoff run signoff/htd.toml
+--release`), which also gave SIGNOFF PASS with 30 checks. The hand-off views and the notes for chip
+integration are described in [doc/integration.rst](doc/integration.rst).
+
+## What changed for the release
+
+- The die and core boxes are fixed at the RTL freeze's outline in the
+  layout settings, and the floorplan check holds the DEF to them
+  (specification, Floorplan).
+- The setup margin lost after the second review came from the flow, not
+  the RTL ([runs/014-worst-paths.rst](runs/014-worst-paths.rst)). The
+  placer's repair had spread the scan enable and a tie net of 8,279 pins
+  over the core, and the flow timed vias at a tenth of the kit's
+  resistance. Tie cells and the scan enable tree are now built by location,
+  and the flow times with the kit's vias and the sign-off's corner
+  capacitance. Setup slack rose from +0.386 to +0.991 ns and wire length
+  fell from 5.63 to 4.17 m.
+- The bench's timed stimuli now find their windows from what the bench
+  observes, the bench runs at eight lanes as part of `make signoff`, and a
+  proof covers the surviving mutant
+  ([runs/012-bench-gaps.rst](runs/012-bench-gaps.rst)).
+- The hand-off views gained the SDC of both modes and the model copy, each
+  with its check ([runs/013-handoff-views.rst](runs/013-handoff-views.rst)).
+- Thread counts are fixed and CPU sets optional, so the build runs on a
+  machine of any size.
 
 ## What was changed after the second review
 
@@ -81,18 +107,22 @@ run ([runs/009-review-cases.rst](runs/009-review-cases.rst)):
   pairs that the requirements name, because the factor update never overlaps
   streaming (specification, Lanes and banks).
 - LANES = 8 meets the 32,000-cycle limit (30,705 cycles, measured by the
-  bench) and passes every bench run (`make bench-lanes8`, run 12), which
+  bench) and passes every bench run (`make bench-lanes8`, run 16), which
   `make signoff` runs but CI does not. It is not laid out.
 - The static drop rests on an assumed chip grid (integration notes, Power).
-- The kit's extra DRC rules last ran in run 6, on a layout of the first RTL
-  freeze, and DRC density was not checked.
+- The block is handed over without metal fill, and DRC density was not
+  checked. The kit's extra DRC rules passed once on the release layout
+  (run 16), outside the sign-off's own DRC check, which leaves them out at
+  this size.
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
-- The twelve bench runs simulate 2.46 million core cycles, which took 33.9 s
-  in run 9 and 85 s in run 12 on a machine shared with other runs, against
-  the sign-off's guide of 40 s. The sign-off builds the bench with its own
-  options, and no saving was found in the bench's own work (run 12).
+- The twelve bench runs simulate 2.46 million core cycles. They took 33.9 s
+  in run 9 and 88 s in run 16 on this build machine, against the
+  sign-off's guide of 40 s. No saving was found that keeps every case and
+  check (run 12).
+- The sign-off proves 230 of its 29,800 RTL compare points by 20,000 random
+  cycles rather than formally (run 16).
 
 ## Building and testing
 
@@ -103,9 +133,16 @@ The test command, which CI runs, is:
 It runs the model's tests, the sign-off's function checks (lock, design, bench,
 coverage, mutants), the flow through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of both modes on the placed layout,
-and the floorplan check, in about 15 minutes (CI run of commit 0a54af9). `make signoff` rebuilds the
-layout to GDS from the checkout, runs the whole sign-off and then the project's
-own sign-off scripts. `make views` builds the hand-off views (GDS, LEF, Liberty
+and the floorplan check. On a clean clone of commit 20a8958 with an empty
+home folder and six CPUs, it took 20 minutes beside another run. Thread
+counts are fixed, so results repeat on any machine; `WIDE_CPUS=0-7`, say,
+pins the wide steps to a CPU set. `make signoff` rebuilds the layout to GDS
+from the checkout, runs the whole sign-off and then the project's own
+sign-off scripts (scan shift simulation, targets check, four-state reset
+check, reciprocal square root bench and the eight-lane bench). `make paths`
+reports the worst path of each group in both modes at both corners, and
+`make drc-extra` runs the kit's extra DRC rules (about 90 minutes on one
+core). `make views` builds the hand-off views (GDS, LEF, Liberty
 at three corners, netlist, SPEF, the SDC of both modes at each corner, and a
 copy of the model) into `build/views/` and checks them against each other
 (run 13, [runs/013-handoff-views.rst](runs/013-handoff-views.rst)).
@@ -113,7 +150,8 @@ copy of the model) into `build/views/` and checks them against each other
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Yosys, Verilator and
-Python 3.11 with pytest and numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+SymbiYosys for the mutant's proof, Python 3.11 with pytest and numpy, and
+the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Documents
 
