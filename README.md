@@ -111,9 +111,9 @@ run ([runs/009-review-cases.rst](runs/009-review-cases.rst)):
   `make signoff` runs but CI does not. It is not laid out.
 - The static drop rests on an assumed chip grid (integration notes, Power).
 - The block is handed over without metal fill, and DRC density was not
-  checked. The kit's extra DRC rules passed once on the release layout
-  (run 16), outside the sign-off's own DRC check, which leaves them out at
-  this size.
+  checked. The kit's extra DRC rules passed once, outside the sign-off,
+  which leaves them out at this size, on an earlier build whose DEF is the
+  release's (run 16 record).
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
