@@ -1,8 +1,13 @@
 // Hyperspectral target detector
 
 module htd #(
-  // 4 or 8, since the lane count must divide the 32 bands and the eight banks
+  // 4 or 8, since the lane count must divide the 32 bands and the eight banks.
+  // The eight-lane derivative htd8 sets it by the define HTD_LANES.
+`ifdef HTD_LANES
+  parameter int LANES = `HTD_LANES
+`else
   parameter int LANES = 4
+`endif
 ) (
   input  logic        clk,
   input  logic        rst_n,
