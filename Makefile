@@ -5,8 +5,25 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn place image ci-flow equivalence early floorplan-check model-test signoff-function test versions FORCE
 
+# The level to build: htd, released with four lanes, or htd8, the
+# eight-lane derivative of the same RTL in an outline of its own
+DESIGN ?= htd
+ifeq ($(DESIGN),htd)
+DESIGN_JSON := design.json
+FLOW := build/flow
 # The RTL's own LANES unless one is given here
 LANES ?=
+else ifeq ($(DESIGN),htd8)
+DESIGN_JSON := designs/htd8.json
+FLOW := build/htd8/flow
+LANES := 8
+else
+$(error DESIGN is htd or htd8, not $(DESIGN))
+endif
+export DESIGN
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_LIMITS := signoff/$(DESIGN).limits.toml
+SIGNOFF_NAME := $(DESIGN)
 # Thread counts are fixed, so that runs repeat on any machine. CPU sets are
 # optional (WIDE_CPUS=0-7, say) and keep runs side by side from sharing cores.
 WIDE_THREADS ?= 8
@@ -14,7 +31,6 @@ WIDE_CPUS ?=
 NARROW_CPUS ?=
 PIN_WIDE = $(if $(WIDE_CPUS),taskset -c $(WIDE_CPUS))
 PIN_NARROW = $(if $(NARROW_CPUS),taskset -c $(NARROW_CPUS))
-FLOW := build/flow
 export FLOW_DIR := $(abspath $(FLOW))
 export SIGNOFF_HOME ?= /opt/signoff
 export LANES
@@ -22,11 +38,11 @@ export LANES
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export RTL_FILES
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/scan_shift.sdc
-LAYOUT_SETTINGS := flow/settings.tcl
+LAYOUT_SETTINGS := flow/settings.tcl $(if $(filter-out htd,$(DESIGN)),flow/$(DESIGN).tcl)
 
 include tools/tools.mk
 include $(wildcard tb/*.mk) $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
@@ -43,7 +59,7 @@ endef
 
 # Synthesis
 $(FLOW)/synth.inputs: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES))
 $(FLOW)/synth.v: $(FLOW)/synth.inputs
 	@echo "synth: LANES=$(or $(LANES),as in the RTL), $(words $(RTL_FILES)) RTL files"
 	rm -rf $(FLOW)/synth_stages
@@ -96,18 +112,18 @@ equivalence: $(FLOW)/equivalence.pass
 
 # Constraints of every mode on the placed layout
 $(FLOW)/early.inputs: $(FLOW)/placed.odb FORCE
-	$(call stamp,$(FLOW)/placed.def $(FUNC_SDC) $(SHIFT_SDC) signoff/htd.toml signoff/htd.limits.toml design.json)
+	$(call stamp,$(FLOW)/placed.def $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_CONFIG) $(SIGNOFF_LIMITS) $(DESIGN_JSON))
 $(FLOW)/early.pass: $(FLOW)/early.inputs
-	$(PIN_NARROW) signoff run signoff/htd.toml --early $(FLOW)/placed.def 2>&1 | tee $(FLOW)/early.log
+	$(PIN_NARROW) signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def 2>&1 | tee $(FLOW)/early.log
 	touch $@
 early: $(FLOW)/early.pass
 
 # Floorplan and scan targets on the placed layout
 $(FLOW)/floorplan-check.inputs: $(FLOW)/placed.odb FORCE
-	$(call stamp,$(FLOW)/placed.def scripts/check_floorplan.py scripts/cell_counts.py $(LAYOUT_SETTINGS) signoff/htd.limits.toml)
+	$(call stamp,$(FLOW)/placed.def scripts/check_floorplan.py scripts/cell_counts.py $(LAYOUT_SETTINGS) $(SIGNOFF_LIMITS))
 $(FLOW)/floorplan-check.pass: $(FLOW)/floorplan-check.inputs
-	python3 scripts/check_floorplan.py $(FLOW)/placed.def --settings $(LAYOUT_SETTINGS) \
-		--report $(FLOW)/floorplan_check.rpt
+	python3 scripts/check_floorplan.py $(FLOW)/placed.def $(LAYOUT_SETTINGS:%=--settings %) \
+		--limits $(SIGNOFF_LIMITS) --report $(FLOW)/floorplan_check.rpt
 	touch $@
 floorplan-check: $(FLOW)/floorplan-check.pass
 
@@ -119,7 +135,7 @@ model-test:
 # passes, so its mutants run too
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
-	$(PIN_NARROW) signoff run signoff/htd.toml --only $(SIGNOFF_FUNCTION)
+	$(PIN_NARROW) signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION)
 
 # Continuous integration: every step runs, and the count of passes and failures closes the log
 TEST_STEPS := model-test signoff-function ci-flow equivalence early floorplan-check

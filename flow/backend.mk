@@ -56,7 +56,7 @@ gds: $(FLOW)/final.gds
 SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test bench-lanes8
 signoff: $(FLOW)/final.gds
 	@status=0; \
-	$(PIN_WIDE) signoff run signoff/htd.toml -j $(WIDE_THREADS) || status=1; \
+	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) -j $(WIDE_THREADS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
 		$(MAKE) --no-print-directory $$script || { echo "signoff: $$script FAILED"; status=1; }; \
@@ -64,13 +64,13 @@ signoff: $(FLOW)/final.gds
 	exit $$status
 SIGNOFF_LAYOUT ?= slack,electrical,clocks
 signoff-layout: $(FLOW)/final.gds
-	$(PIN_WIDE) signoff run signoff/htd.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/be -j $(WIDE_THREADS)
+	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) --out build/signoff/$(DESIGN)_be -j $(WIDE_THREADS)
 
 # The kit's extra DRC rules, which the sign-off leaves out above 10,000 cells
 # and which run on one core for about an hour: once on a final layout, with
 # a copy of the configuration that turns them on
 drc-extra: $(FLOW)/final.gds
 	mkdir -p build/drc_extra
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/htd.toml > build/drc_extra/htd.toml
-	grep -q '^extra_rules = true$$' build/drc_extra/htd.toml
-	$(PIN_NARROW) signoff run build/drc_extra/htd.toml --only drc --out build/signoff/drc_extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/drc_extra/$(DESIGN).toml
+	grep -q '^extra_rules = true$$' build/drc_extra/$(DESIGN).toml
+	$(PIN_NARROW) signoff run build/drc_extra/$(DESIGN).toml --only drc --out build/signoff/$(DESIGN)_drc_extra

@@ -46,3 +46,8 @@ set dont_use_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_dlygate
 # Scan
 set scan_chains 8
 set lockup_master sg13g2_dllrq_1
+
+# A derivative's own settings, such as its outline, override these
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne "htd"} {
+    source flow/$::env(DESIGN).tcl
+}

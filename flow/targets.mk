@@ -1,6 +1,5 @@
 # Targets that the sign-off does not measure
 
-SIGNOFF_NAME ?= htd
 TARGETS_SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 TARGETS_CPUS ?=
 TARGETS_PIN = $(if $(TARGETS_CPUS),taskset -c $(TARGETS_CPUS))
@@ -9,6 +8,6 @@ TARGETS_PIN = $(if $(TARGETS_CPUS),taskset -c $(TARGETS_CPUS))
 
 # Outline, utilization, region densities, chains, pin sides and stall accounting
 targets:
-	@mkdir -p build/targets
-	$(TARGETS_PIN) python3 scripts/check_targets.py $(FLOW)/final.def --settings $(LAYOUT_SETTINGS) \
-		--floorplan-log $(FLOW)/floorplan.log --signoff-report $(TARGETS_SIGNOFF_REPORT) --report build/targets/targets.rpt
+	@mkdir -p build/$(DESIGN)/targets
+	$(TARGETS_PIN) python3 scripts/check_targets.py $(FLOW)/final.def $(LAYOUT_SETTINGS:%=--settings %) \
+		--floorplan-log $(FLOW)/floorplan.log --signoff-report $(TARGETS_SIGNOFF_REPORT) --report build/$(DESIGN)/targets/targets.rpt

@@ -145,12 +145,14 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Read the flow's settings; a later file, such as a derivative's own, overrides an earlier one"""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for path in [paths] if isinstance(paths, str) else paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -169,14 +171,14 @@ def overlap(a, b):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="flow settings, in the order the flow reads them (default flow/settings.tcl)")
     parser.add_argument("--limits", default="signoff/htd.limits.toml")
     parser.add_argument("--report")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings or ["flow/settings.tcl"])
     tech_lef = os.path.join(platform, "sg13g2_tech.lef")
     sram_master = settings["sram_master"]
     macros = read_lef([os.path.join(platform, "sg13g2_stdcell.lef"),

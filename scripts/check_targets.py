@@ -68,7 +68,7 @@ def side_of(location, die):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append", help="flow settings, in the order the flow reads them (default flow/settings.tcl)")
     parser.add_argument("--floorplan-log", default="build/flow/floorplan.log")
     parser.add_argument("--signoff-report", default="build/signoff/htd/report.json")
     parser.add_argument("--report")
@@ -76,7 +76,9 @@ def main():
     check = Check()
 
     try:
-        read_text(args.settings)
+        args.settings = args.settings or ["flow/settings.tcl"]
+        for path in args.settings:
+            read_text(path)
         settings = read_settings(args.settings)
         for key in ("die_aspect", "target_density", "scan_chains", "row_height", "site_width", "sram_master", "lockup_master"):
             need(key in settings, f"{args.settings} sets no {key}")
@@ -215,7 +217,7 @@ def main():
     check.expect(status == "pass", f"workload run, which asserts cycles = unstalled + stalled for every block: {status}, "
                  f"in {args.signoff_report}")
     stale = [path for path, digest in report.get("inputs", {}).items()
-             if path.startswith(("rtl/", "tb/", "tests/", "design.json"))
+             if path.startswith(("rtl/", "tb/", "tests/", "design.json", "designs/"))
              and (not os.path.isfile(path) or hashlib.sha256(open(path, "rb").read()).hexdigest() != digest)]
     check.expect(not stale, "bench figures from the current sources" + (f", changed since: {', '.join(stale[:5])}" if stale else ""))
 

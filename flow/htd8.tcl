@@ -1,0 +1,5 @@
+# Layout settings of the eight-lane derivative htd8
+
+# Outline, fixed at its trial netlist for 56% utilization (specification, Floorplan)
+set die_box {0 0 2228.64 1485.54}
+set core_box {7.68 7.56 2220.96 1477.98}
