@@ -13,7 +13,7 @@ XCHECK_RTL ?= $(BENCH_RTL)
 
 $(XCHECK_DIR)/files.f: $(XCHECK_TB) $(XCHECK_RTL) tools/xcheck_poppy.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' -DFUNCTIONAL $(XCHECK_TB) $(XCHECK_RTL) $(BENCH_MODELS) > $@
+	@printf '%s\n' -DFUNCTIONAL $(DESIGN_DEFINES:%=-D%) $(XCHECK_TB) $(XCHECK_RTL) $(BENCH_MODELS) > $@
 
 # Run in four states from unknown registers, and pass only on exit 0 with the pass line last
 xcheck-poppy: $(XCHECK_DIR)/files.f
