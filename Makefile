@@ -21,6 +21,13 @@ else
 $(error DESIGN is htd or htd8, not $(DESIGN))
 endif
 export DESIGN
+# The derivative's own scripts read its netlist and build into its folder
+ifneq ($(DESIGN),htd)
+DESIGN_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))')
+SCAN_NETLIST := $(FLOW)/final.v
+SCAN_DIR := build/$(DESIGN)/scan
+XCHECK_DIR := build/$(DESIGN)/xcheck
+endif
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_LIMITS := signoff/$(DESIGN).limits.toml
 SIGNOFF_NAME := $(DESIGN)

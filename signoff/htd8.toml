@@ -1,5 +1,5 @@
 # Eight-lane derivative: the RTL of htd with HTD_LANES defined as 8
-include = ["signoff/htd8.limits.toml"]
+include = ["signoff/htd8.limits.toml", "signoff/htd8_power_sources.toml"]
 design = "designs/htd8.json"
 
 [files]
