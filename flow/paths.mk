@@ -15,3 +15,9 @@ paths: $(FLOW)/final.odb flow/paths.tcl scripts/path_table.py
 		done; \
 	done
 	python3 scripts/path_table.py $(PATHS_DIR) | tee $(PATHS_DIR)/table.txt
+
+# Worst path between each pair of units on the placed layout, at the slow corner
+.PHONY: unit-paths
+unit-paths: $(FLOW)/placed.odb flow/unit_paths.tcl
+	$(RUN_LAYOUT) flow/unit_paths.tcl > $(FLOW)/unit_paths.log 2>&1 || { tail -20 $(FLOW)/unit_paths.log; exit 1; }
+	cat $(FLOW)/unit_paths.rpt
