@@ -272,6 +272,13 @@ counts pass every bench run (run 12). The bench runs at four lanes in CI,
 and ``make signoff`` runs it at eight lanes as well (``make
 bench-lanes8``).
 
+The eight-lane derivative ``htd8`` is the same RTL with the define
+``HTD_LANES`` set to 8 (``designs/htd8.json``), laid out in an outline of
+its own for a chip that can give it the area. Its trial synthesis gave
+56,549 cells without buffers and ties (run 17), under the ceiling of
+64,000. ``make`` builds ``htd`` by default and ``htd8`` with
+``DESIGN=htd8``, from the same checkout and into ``build/htd8``.
+
 Floorplan
 ---------
 
@@ -344,6 +351,60 @@ that cross its Metal4 supply pins, and TopMetal1 vertical straps, 4 um
 wide in pairs every 151.2 um, which are the block's supply pins. At a
 pitch of 75.6 um the via stacks under the straps left 46 gcell edges short
 of tracks after placement, and at 151.2 um two.
+
+Eight-lane derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline of ``htd8`` is derived in the same way, from its trial
+netlist at commit 7059446, and its boxes are constants in
+``flow/htd8.tcl``, which the flow reads after ``flow/settings.tcl``:
+
+====================================  ================================
+item                                  value
+====================================  ================================
+standard cells, flip-flops as scan    1,142,361 um2
+eight SRAMs                           1,205,201 um2
+core area at 56%                      1,205,201 + 1,142,361 / 0.56
+                                      = 3,245,131 um2
+core height, die 3:2                  1468.42 um, rounded up to 389 rows
+                                      = 1470.42 um
+core width                            1.5 x 1485.54 - 2 x 7.68
+                                      = 2212.95 um, rounded up to 4611
+                                      sites = 2213.28 um
+core box                              (7.68, 7.56) to (2220.96, 1477.98)
+                                      (3,254,451 um2, 55.7%)
+die box                               (0, 0) to (2228.64, 1485.54)
+                                      (3.311 mm2, aspect 1.5002)
+====================================  ================================
+
+The plan follows the data flow as at four lanes, and the same floorplan
+script builds it. Samples enter on the west edge, the sequencer sends one
+band and one command to every lane each cycle, the collector, the factor
+unit and the reciprocal square root unit work on every lane between
+blocks from the west column, and scores leave on the east edge. Each lane
+now owns one bank, so each lane's region is the half of its channel that
+its bank's pins face and the half of the centre column beside that bank.
+The SRAMs keep four rows of two, since three of them side by side would
+not fit the width. With twice the lane cells, the centre column doubles
+to 354.6 um and each channel grows to 295.7 um. The side columns are
+sized from their own cells at the density of the whole, which gives
+(densities after placement and repair, ``make floorplan-check
+DESIGN=htd8``, run 17):
+
+==============  ==========  ===============  ===============  =========
+region          width um    cells um2        rows um2         density
+==============  ==========  ===============  ===============  =========
+west column     378.7       343,600          537,369          0.639
+lanes           354.6       765,700          1,170,838        0.654
+east column     109.0       90,435           140,709          0.643
+==============  ==========  ===============  ===============  =========
+
+The operand broadcast now reaches eight lanes over a wider die. On the
+placed layout at the slow corner (``make unit-paths``, run 17) the worst
+path from the sequencer into a lane has 1.776 ns of slack, against 1.593
+ns at four lanes, and the worst from a lane into the collector 2.458 ns,
+against 2.244 ns. Neither needs a pipeline or repeater register, so the
+RTL has none.
 
 Clocking
 --------
@@ -425,4 +486,7 @@ fixed in the core reset, the ring responses, the commit lock, the
 loading copy and targets valid, which added 18 logic cells and 27
 registers (runs 7 and 10), so the outline stands. The RTL is frozen again at commit
 23c3654. An RTL change needs a reason from a report, a review or a
-failing test, written in its commit and in runs/.
+failing test, written in its commit and in runs/. The one change since,
+at commit 88cf0d4, lets the define ``HTD_LANES`` set the lane count for
+``htd8``, because the sign-off takes no parameter from a design
+description. Without the define the RTL is as frozen.
