@@ -2,16 +2,23 @@
 
 .PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-model views-check views-table
 
-VIEWS := build/views
+# Each level's views lie beside its flow folder and are named after the
+# level. The cell keeps the netlist's top module, so every level's views
+# name the same cell.
+VIEWS := $(patsubst %/flow,%/views,$(FLOW))
 VIEW_WORK := $(VIEWS)/work
+VIEW_LEVEL := $(DESIGN)
+VIEW_CELL := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+export VIEW_LEVEL VIEW_CELL
+VIEW_STEM := $(VIEWS)/$(VIEW_LEVEL)
 VIEW_CORNERS := slow fast typ
 VIEW_MODES := func scan_shift
 VIEW_SDC_func := $(FUNC_SDC)
 VIEW_SDC_scan_shift := $(SHIFT_SDC)
 VIEW_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/htd_$(corner).lib)
-VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/htd_$(corner).spef)
-view_sdc = $(VIEWS)/htd_$(1)_$(2).sdc
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_STEM)_$(corner).spef)
+view_sdc = $(VIEW_STEM)_$(1)_$(2).sdc
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_sdc,$(mode),$(corner))))
 TIME_PORTS = $(PIN_NARROW) sta -no_splash -threads $(VIEW_THREADS) -exit flow/views_ports.tcl
 VIEW_PORT_SCRIPTS := flow/views_corner.tcl flow/views_ports.tcl
@@ -28,11 +35,11 @@ endef
 $(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.spef: $(FLOW)/final.odb ;
 
 # Copy the merged GDS and the final netlist
-$(eval $(call follow,$(VIEWS)/htd.gds,$(FLOW)/final.gds))
-$(VIEWS)/htd.gds:
+$(eval $(call follow,$(VIEW_STEM).gds,$(FLOW)/final.gds))
+$(VIEW_STEM).gds:
 	cp $(FLOW)/final.gds $@
-$(eval $(call follow,$(VIEWS)/htd.v,$(FLOW)/final.v))
-$(VIEWS)/htd.v:
+$(eval $(call follow,$(VIEW_STEM).v,$(FLOW)/final.v))
+$(VIEW_STEM).v:
 	cp $(FLOW)/final.v $@
 
 # Scale the routed design's extraction to each corner. The sign-off's corners
@@ -40,13 +47,13 @@ $(VIEWS)/htd.v:
 CAPACITANCE_SCALE_slow := 1.12
 CAPACITANCE_SCALE_fast := 0.88
 CAPACITANCE_SCALE_typ := 1
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call follow,$(VIEWS)/htd_$(corner).spef,$(FLOW)/final.spef scripts/scale_spef.py,$(CAPACITANCE_SCALE_$(corner)))))
-$(VIEW_SPEFS): $(VIEWS)/htd_%.spef:
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call follow,$(VIEW_STEM)_$(corner).spef,$(FLOW)/final.spef scripts/scale_spef.py,$(CAPACITANCE_SCALE_$(corner)))))
+$(VIEW_SPEFS): $(VIEW_STEM)_%.spef:
 	python3 scripts/scale_spef.py $(FLOW)/final.spef $@ --capacitance $(CAPACITANCE_SCALE_$*)
 
 # Write the abstract
-$(eval $(call follow,$(VIEWS)/htd.lef,$(FLOW)/final.odb flow/views_lef.tcl))
-$(VIEWS)/htd.lef:
+$(eval $(call follow,$(VIEW_STEM).lef,$(FLOW)/final.odb flow/views_lef.tcl,$(VIEW_CELL)))
+$(VIEW_STEM).lef:
 	@echo "views: abstract"
 	VIEW_DIR=$(VIEWS) $(WRITE_VIEW) flow/views_lef.tcl > $(VIEW_WORK)/lef.log 2>&1 \
 		|| { tail -20 $(VIEW_WORK)/lef.log; exit 1; }
@@ -57,9 +64,9 @@ $(VIEWS)/htd.lef:
 $(eval $(call follow,$(VIEW_WORK)/model.sdc,$(FUNC_SDC) scripts/handoff_sdc.py))
 $(VIEW_WORK)/model.sdc:
 	python3 scripts/handoff_sdc.py model $(FUNC_SDC) $@
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call follow,$(VIEWS)/htd_$(corner).lib,$(FLOW)/final.odb \
-	$(VIEWS)/htd_$(corner).spef $(VIEW_WORK)/model.sdc flow/views_corner.tcl flow/views_timing.tcl)))
-$(VIEW_LIBS): $(VIEWS)/htd_%.lib:
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call follow,$(VIEW_STEM)_$(corner).lib,$(FLOW)/final.odb \
+	$(VIEW_STEM)_$(corner).spef $(VIEW_WORK)/model.sdc flow/views_corner.tcl flow/views_timing.tcl,$(VIEW_CELL))))
+$(VIEW_LIBS): $(VIEW_STEM)_%.lib:
 	@echo "views: $* timing view"
 	VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_REPORT=$(VIEW_WORK)/timing_$*.rpt \
 		$(WRITE_VIEW) flow/views_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 \
@@ -72,7 +79,7 @@ $(VIEW_LIBS): $(VIEWS)/htd_%.lib:
 # arrival. Write the mode's constraints for the corner with those arrivals as
 # numbers, and time the netlist with them in a session of their own.
 define mode_corner
-$(eval $(call follow,$(VIEW_WORK)/$(1)_$(2).arrivals,$(VIEWS)/htd.v $(VIEWS)/htd_$(2).spef \
+$(eval $(call follow,$(VIEW_WORK)/$(1)_$(2).arrivals,$(VIEW_STEM).v $(VIEW_STEM)_$(2).spef \
 	$(VIEW_SDC_$(1)) $(VIEW_PORT_SCRIPTS)))
 $(VIEW_WORK)/$(1)_$(2).arrivals:
 	@echo "views: $(1) $(2) port timing, committed constraints"
@@ -86,8 +93,8 @@ $(eval $(call follow,$(call view_sdc,$(1),$(2)),$(VIEW_WORK)/$(1)_$(2).arrivals 
 $(call view_sdc,$(1),$(2)):
 	python3 scripts/handoff_sdc.py literal $(VIEW_SDC_$(1)) $$@ --arrivals $(VIEW_WORK)/$(1)_$(2).arrivals --corner $(2)
 
-$(eval $(call follow,$(VIEW_WORK)/$(1)_$(2)_literal.slacks,$(call view_sdc,$(1),$(2)) $(VIEWS)/htd.v \
-	$(VIEWS)/htd_$(2).spef $(VIEW_PORT_SCRIPTS)))
+$(eval $(call follow,$(VIEW_WORK)/$(1)_$(2)_literal.slacks,$(call view_sdc,$(1),$(2)) $(VIEW_STEM).v \
+	$(VIEW_STEM)_$(2).spef $(VIEW_PORT_SCRIPTS)))
 $(VIEW_WORK)/$(1)_$(2)_literal.slacks:
 	@echo "views: $(1) $(2) port timing, hand-off constraints"
 	VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS) VIEW_SDC=$(call view_sdc,$(1),$(2)) VIEW_PORTS=$$@ $$(TIME_PORTS) \
@@ -99,23 +106,23 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode
 define view_ports
 $(eval $(call follow,$(VIEW_WORK)/$(1)_wrapper.v,$(VIEW_WORK)/$(1)_lib.json scripts/check_views.py))
 $(VIEW_WORK)/$(1)_wrapper.v:
-	python3 scripts/check_views.py wrapper $(VIEW_WORK)/$(1)_lib.json $$@
-$(eval $(call follow,$(VIEW_WORK)/func_$(1)_model.slacks,$(call view_sdc,func,$(1)) $(VIEWS)/htd_$(1).lib \
+	python3 scripts/check_views.py wrapper $(VIEW_WORK)/$(1)_lib.json $$@ --cell $(VIEW_CELL)
+$(eval $(call follow,$(VIEW_WORK)/func_$(1)_model.slacks,$(call view_sdc,func,$(1)) $(VIEW_STEM)_$(1).lib \
 	$(VIEW_WORK)/$(1)_wrapper.v $(VIEW_PORT_SCRIPTS)))
 $(VIEW_WORK)/func_$(1)_model.slacks:
 	@echo "views: $(1) port timing of the timing view"
-	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$(call view_sdc,func,$(1)) VIEW_MODEL=$(VIEWS)/htd_$(1).lib \
+	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$(call view_sdc,func,$(1)) VIEW_MODEL=$(VIEW_STEM)_$(1).lib \
 		VIEW_NETLIST=$(VIEW_WORK)/$(1)_wrapper.v VIEW_PORTS=$$@ $$(TIME_PORTS) \
 		> $(VIEW_WORK)/ports_model_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/ports_model_$(1).log; exit 1; }
 
 # Read the timing view in OpenSTA and Yosys for its pins
-$(eval $(call follow,$(VIEW_WORK)/$(1)_lib.pins,$(VIEWS)/htd_$(1).lib scripts/liberty_pins.tcl))
+$(eval $(call follow,$(VIEW_WORK)/$(1)_lib.pins,$(VIEW_STEM)_$(1).lib scripts/liberty_pins.tcl))
 $(VIEW_WORK)/$(1)_lib.pins:
-	VIEW_LIB=$(VIEWS)/htd_$(1).lib VIEW_PINS=$$@ $$(PIN_NARROW) sta -no_splash -exit scripts/liberty_pins.tcl \
+	VIEW_LIB=$(VIEW_STEM)_$(1).lib VIEW_PINS=$$@ $$(PIN_NARROW) sta -no_splash -exit scripts/liberty_pins.tcl \
 		> $(VIEW_WORK)/lib_pins_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/lib_pins_$(1).log; exit 1; }
-$(eval $(call follow,$(VIEW_WORK)/$(1)_lib.json,$(VIEWS)/htd_$(1).lib))
+$(eval $(call follow,$(VIEW_WORK)/$(1)_lib.json,$(VIEW_STEM)_$(1).lib))
 $(VIEW_WORK)/$(1)_lib.json:
-	$$(PIN_NARROW) yosys -q -p "read_liberty -lib $(VIEWS)/htd_$(1).lib; write_json $$@" \
+	$$(PIN_NARROW) yosys -q -p "read_liberty -lib $(VIEW_STEM)_$(1).lib; write_json $$@" \
 		> $(VIEW_WORK)/lib_json_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/lib_json_$(1).log; exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_ports,$(corner))))
@@ -130,20 +137,21 @@ $(VIEWS)/model/README.rst:
 	cp model/README.rst $@
 
 # Check the abstract against the layout and the GDS
-$(eval $(call follow,$(VIEW_WORK)/abstract.pass,$(VIEWS)/htd.lef $(VIEWS)/htd.gds $(FLOW)/final.def \
-	scripts/check_views.py $(LAYOUT_SETTINGS)))
+$(eval $(call follow,$(VIEW_WORK)/abstract.pass,$(VIEW_STEM).lef $(VIEW_STEM).gds $(VIEW_STEM).v $(FLOW)/final.def \
+	scripts/check_views.py $(LAYOUT_SETTINGS),$(VIEW_CELL)))
 $(VIEW_WORK)/abstract.pass:
-	python3 scripts/check_views.py abstract $(VIEWS)/htd.lef $(FLOW)/final.def --gds $(VIEWS)/htd.gds \
-		--tech-lef $(VIEW_TECH_LEF) | tee $(VIEW_WORK)/abstract_check.rpt
+	python3 scripts/check_views.py abstract $(VIEW_STEM).lef $(FLOW)/final.def --cell $(VIEW_CELL) \
+		--gds $(VIEW_STEM).gds --netlist $(VIEW_STEM).v --tech-lef $(VIEW_TECH_LEF) $(LAYOUT_SETTINGS:%=--settings %) \
+		| tee $(VIEW_WORK)/abstract_check.rpt
 	touch $@
 
 # Check each timing view's pins against the abstract, and its clock-to-output
 # against the other corners
-$(eval $(call follow,$(VIEW_WORK)/liberty.pass,$(VIEWS)/htd.lef $(VIEW_LIBS) $(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.pins) \
-	$(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.json) scripts/check_views.py))
+$(eval $(call follow,$(VIEW_WORK)/liberty.pass,$(VIEW_STEM).lef $(VIEW_LIBS) $(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.pins) \
+	$(VIEW_CORNERS:%=$(VIEW_WORK)/%_lib.json) scripts/check_views.py,$(VIEW_CELL)))
 $(VIEW_WORK)/liberty.pass:
-	python3 scripts/check_views.py liberty $(VIEWS)/htd.lef \
-		$(foreach corner,$(VIEW_CORNERS),--view $(corner):$(VIEWS)/htd_$(corner).lib:$(VIEW_WORK)/$(corner)_lib.pins:$(VIEW_WORK)/$(corner)_lib.json) \
+	python3 scripts/check_views.py liberty $(VIEW_STEM).lef --cell $(VIEW_CELL) \
+		$(foreach corner,$(VIEW_CORNERS),--view $(corner):$(VIEW_STEM)_$(corner).lib:$(VIEW_WORK)/$(corner)_lib.pins:$(VIEW_WORK)/$(corner)_lib.json) \
 		| tee $(VIEW_WORK)/liberty_check.rpt
 	touch $@
 
@@ -197,12 +205,12 @@ $(VIEW_WORK)/handoff_model.pass:
 $(eval $(call follow,$(VIEW_WORK)/ports_table.rpt,$(VIEW_LIBS) $(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_model.slacks) \
 	scripts/views_table.py scripts/check_views.py))
 $(VIEW_WORK)/ports_table.rpt:
-	python3 scripts/views_table.py --views $(VIEWS) | tee $@
+	python3 scripts/views_table.py --views $(VIEWS) --level $(VIEW_LEVEL) --cell $(VIEW_CELL) | tee $@
 
-views-gds: $(VIEWS)/htd.gds
-views-lef: $(VIEWS)/htd.lef
+views-gds: $(VIEW_STEM).gds
+views-lef: $(VIEW_STEM).lef
 views-lib: $(VIEW_LIBS)
-views-netlist: $(VIEWS)/htd.v
+views-netlist: $(VIEW_STEM).v
 views-spef: $(VIEW_SPEFS)
 views-sdc: $(VIEW_SDCS)
 views-model: $(VIEWS)/model/README.rst
@@ -210,4 +218,4 @@ views-check: $(VIEW_WORK)/abstract.pass $(VIEW_WORK)/liberty.pass $(VIEW_WORK)/c
 	$(VIEW_WORK)/handoff_model.pass
 views-table: $(VIEW_WORK)/ports_table.rpt
 views: views-gds views-lef views-lib views-netlist views-spef views-sdc views-model views-check views-table
-	@ls -l $(VIEWS)/htd* $(VIEWS)/model
+	@ls -l $(VIEW_STEM)* $(VIEWS)/model

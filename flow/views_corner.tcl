@@ -5,6 +5,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
+set level $::env(VIEW_LEVEL)
+set cell $::env(VIEW_CELL)
 
 # Read the cells and the SRAM at this corner alone. With several corners in
 # one session a timing model takes the slow corner's clock delays at every

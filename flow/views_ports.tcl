@@ -5,11 +5,11 @@ source flow/views_corner.tcl
 if {[info exists ::env(VIEW_MODEL)]} {
     read_liberty $::env(VIEW_MODEL)
     read_verilog $::env(VIEW_NETLIST)
-    link_design htd_wrapper
+    link_design ${cell}_wrapper
 } else {
-    read_verilog $views/htd.v
-    link_design htd
-    read_spef $views/htd_$corner.spef
+    read_verilog $views/$level.v
+    link_design $cell
+    read_spef $views/${level}_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)

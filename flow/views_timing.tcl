@@ -2,7 +2,7 @@
 
 source flow/views_corner.tcl
 read_db $::env(FLOW_DIR)/final.odb
-read_spef $views/htd_$corner.spef
+read_spef $views/${level}_$corner.spef
 
 # Read the functional constraints after the tree. Port drivers are left out,
 # because the model would count the clock port's driver into every arc.
@@ -19,4 +19,4 @@ report_checks -path_delay max -from [get_ports smp_valid] -digits 3 >> $report
 report_checks -path_delay min -digits 3 >> $report
 
 # Write the model
-write_timing_model -library_name htd_$corner -cell_name htd $views/htd_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $cell $views/${level}_$corner.lib

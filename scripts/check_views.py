@@ -111,6 +111,10 @@ def read_layout_pins(path):
     return box, pins
 
 
+def netlist_modules(path):
+    return [match.group(1) for match in re.finditer(r"^\s*module\s+([\w$]+|\\\S+)", open(path).read(), re.M)]
+
+
 def side(rect, width, height):
     x1, y1, x2, y2 = rect
     touching = [name for name, edge in (("west", x1 <= 0), ("east", x2 >= width),
@@ -124,17 +128,19 @@ def check_abstract(args):
     box, layout_pins = read_layout_pins(args.def_file)
     width, height = box[2] - box[0], box[3] - box[1]
 
-    # Outline
-    check.expect(macro.get("name") == "htd" and macro["class"] == "BLOCK",
-                 f"macro {macro.get('name')} of class {macro['class']}")
+    # Outline and the cell's name in every view
+    check.expect(macro.get("name") == args.cell and macro["class"] == "BLOCK",
+                 f"macro {macro.get('name')} of class {macro['class']}, the cell {args.cell}")
     check.expect(box[:2] == [0.0, 0.0] and macro["size"] == (width, height),
                  f"size {macro['size'][0]} x {macro['size'][1]} um, die {width} x {height} um")
     layout = klayout.db.Layout()
     layout.read(args.gds)
     tops = [cell.name for cell in layout.top_cells()]
     bounds = layout.top_cell().dbbox() if len(tops) == 1 else None
-    check.expect(tops == ["htd"] and (bounds.left, bounds.bottom, bounds.right, bounds.top) == (0, 0, width, height),
+    check.expect(tops == [args.cell] and (bounds.left, bounds.bottom, bounds.right, bounds.top) == (0, 0, width, height),
                  f"GDS top cells {tops}, bounds {bounds}")
+    modules = netlist_modules(args.netlist)
+    check.expect(modules == [args.cell], f"netlist modules {modules[:5]}")
 
     # Pins against the layout's
     missing = sorted(set(layout_pins) - set(macro["pins"]))
@@ -168,7 +174,7 @@ def check_abstract(args):
         check.expect(pin_layers == {"TopMetal1"}, f"{name} has {len(pin['shapes'])} shapes on {sorted(pin_layers)}")
 
     # Obstructions over every routing layer of the block, and none above
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings or ["flow/settings.tcl"])
     routing = read_layers(args.tech_lef)
     low, high = settings["signal_layers"].split("-")
     blocked = routing[routing.index(low):routing.index(high) + 1]
@@ -274,12 +280,12 @@ def read_templates(library):
     return templates
 
 
-def read_view(path):
+def read_view(path, cell_name):
     _, arguments, library = parse_liberty(path)
     templates = read_templates(library)
     cells = groups(library, "cell")
-    if len(cells) != 1 or cells[0][0] != ["htd"]:
-        sys.exit(f"check_views: {path} does not hold exactly the cell htd")
+    if len(cells) != 1 or cells[0][0] != [cell_name]:
+        sys.exit(f"check_views: {path} does not hold exactly the cell {cell_name}")
     cell = cells[0][1]
     view = {"library": arguments[0], "voltage": float(attribute(library, "nom_voltage")),
             "temperature": float(attribute(library, "nom_temperature")),
@@ -303,10 +309,10 @@ def port_list(path):
     return sorted(tuple(line.split()) for line in open(path) if line.strip())
 
 
-def yosys_ports(path):
-    module = json.load(open(path))["modules"].get("htd")
+def yosys_ports(path, cell):
+    module = json.load(open(path))["modules"].get(cell)
     if module is None:
-        sys.exit(f"check_views: {path} has no module htd")
+        sys.exit(f"check_views: {path} has no module {cell}")
     found = []
     for name, port in module["ports"].items():
         width = len(port["bits"])
@@ -325,9 +331,9 @@ def check_liberty(args):
     views = {}
     for entry in args.view:
         corner, lib, sta_pins, yosys_json = entry.split(":")
-        view = read_view(lib)
+        view = read_view(lib, args.cell)
         views[corner] = view
-        for reader, found in (("OpenSTA", port_list(sta_pins)), ("Yosys", yosys_ports(yosys_json))):
+        for reader, found in (("OpenSTA", port_list(sta_pins)), ("Yosys", yosys_ports(yosys_json, args.cell))):
             differing = sorted(set(found) ^ set(signals))
             check.expect(found == signals, f"{lib}: {reader} reads {len(found)} pins with their directions, "
                          f"the abstract has {len(signals)} signal pins; differing {differing[:4]}")
@@ -446,7 +452,7 @@ def check_cases(args):
 # Top-level netlist around the timing view, for timing it as a cell
 
 def write_wrapper(args):
-    module = json.load(open(args.json))["modules"]["htd"]
+    module = json.load(open(args.json))["modules"][args.cell]
     declarations = []
     for name, port in module["ports"].items():
         width = len(port["bits"])
@@ -456,9 +462,9 @@ def write_wrapper(args):
     names = ",\n".join(f"    {name}" for name in module["ports"])
     connections = ",\n".join(f"        .{name}({name})" for name in module["ports"])
     with open(args.output, "w") as output:
-        output.write(f"module htd_wrapper (\n{names}\n);\n")
+        output.write(f"module {args.cell}_wrapper (\n{names}\n);\n")
         output.write(";\n".join(declarations) + ";\n")
-        output.write(f"    htd u_htd (\n{connections}\n    );\nendmodule\n")
+        output.write(f"    {args.cell} u_{args.cell} (\n{connections}\n    );\nendmodule\n")
     print(f"check_views: wrote {args.output} with {len(module['ports'])} ports")
 
 
@@ -468,11 +474,14 @@ def main():
     abstract = commands.add_parser("abstract")
     abstract.add_argument("lef")
     abstract.add_argument("def_file")
+    abstract.add_argument("--cell", required=True, help="the block's cell, the netlist's top module")
     abstract.add_argument("--gds", required=True)
+    abstract.add_argument("--netlist", required=True)
     abstract.add_argument("--tech-lef", required=True)
-    abstract.add_argument("--settings", default="flow/settings.tcl")
+    abstract.add_argument("--settings", action="append", help="flow settings, in the order the flow reads them")
     liberty = commands.add_parser("liberty")
     liberty.add_argument("lef")
+    liberty.add_argument("--cell", required=True)
     liberty.add_argument("--view", action="append", required=True, help="CORNER:LIB:STA_PINS:YOSYS_JSON")
     ports = commands.add_parser("ports")
     ports.add_argument("--corner", action="append", required=True, help="CORNER:FIRST_SLACKS:SECOND_SLACKS")
@@ -488,6 +497,7 @@ def main():
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("json")
     wrapper.add_argument("output")
+    wrapper.add_argument("--cell", required=True)
     args = parser.parse_args()
     print(f"check_views: {args.command}")
     {"abstract": check_abstract, "liberty": check_liberty, "ports": check_ports, "logs": check_logs,

@@ -55,20 +55,22 @@ def insertion(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/views")
+    parser.add_argument("--level", required=True, help="the level that names the view files")
+    parser.add_argument("--cell", required=True)
     args = parser.parse_args()
     work = os.path.join(args.views, "work")
 
     views, slacks, clocks, arrivals = {}, {}, {}, {}
     for corner in CORNERS:
-        lib = os.path.join(args.views, f"htd_{corner}.lib")
+        lib = os.path.join(args.views, f"{args.level}_{corner}.lib")
         print(f"views_table: reading {lib}", file=sys.stderr)
-        views[corner] = read_view(lib)["arcs"]
+        views[corner] = read_view(lib, args.cell)["arcs"]
         clocks[corner] = insertion(lib)
         slacks[corner] = read_slacks(os.path.join(work, f"func_{corner}_model.slacks"))
         for line in open(os.path.join(work, f"func_{corner}.arrivals")):
             name, late, early, _ = line.split()
             arrivals[(corner, name)] = (float(late), float(early))
-    netlist = hashlib.sha256(open(os.path.join(args.views, "htd.v"), "rb").read()).hexdigest()[:12]
+    netlist = hashlib.sha256(open(os.path.join(args.views, f"{args.level}.v"), "rb").read()).hexdigest()[:12]
 
     # Worst figure of each group from the view's arcs, and the group's worst
     # slack when the view is timed as a cell under the hand-off constraints
@@ -99,12 +101,15 @@ def main():
         rows.append(("", "budget reference", *[f"{arrivals[(corner, clock)][0]:.3f}" for corner in CORNERS],
                      "mean register, late, driven"))
 
-    header = ("ports", "figure (ns)", *CORNERS, "budget outside (ns)")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
     print(f"Views in {args.views}, netlist sha256 {netlist}; figures at {SLEW} ns slew and 10 fF,")
     print("each with the group's worst slack under the budget in parentheses.")
     print()
+    print_table(("ports", "figure (ns)", *CORNERS, "budget outside (ns)"), rows)
+
+
+def print_table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
     print(rule)
     print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
     print(rule)
