@@ -115,6 +115,19 @@ $(VIEW_WORK)/func_$(1)_model.slacks:
 		VIEW_NETLIST=$(VIEW_WORK)/$(1)_wrapper.v VIEW_PORTS=$$@ $$(TIME_PORTS) \
 		> $(VIEW_WORK)/ports_model_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/ports_model_$(1).log; exit 1; }
 
+# Time it again without the derates, as a chip run that leaves the block's
+# arcs without derates would
+$(eval $(call follow,$(VIEW_WORK)/func_$(1)_no_derate.sdc,$(call view_sdc,func,$(1)) scripts/handoff_sdc.py))
+$(VIEW_WORK)/func_$(1)_no_derate.sdc:
+	python3 scripts/handoff_sdc.py no_derate $(call view_sdc,func,$(1)) $$@
+$(eval $(call follow,$(VIEW_WORK)/func_$(1)_no_derate.slacks,$(VIEW_WORK)/func_$(1)_no_derate.sdc $(VIEW_STEM)_$(1).lib \
+	$(VIEW_WORK)/$(1)_wrapper.v $(VIEW_PORT_SCRIPTS)))
+$(VIEW_WORK)/func_$(1)_no_derate.slacks:
+	@echo "views: $(1) port timing of the timing view without derates"
+	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_WORK)/func_$(1)_no_derate.sdc VIEW_MODEL=$(VIEW_STEM)_$(1).lib \
+		VIEW_NETLIST=$(VIEW_WORK)/$(1)_wrapper.v VIEW_PORTS=$$@ $$(TIME_PORTS) \
+		> $(VIEW_WORK)/ports_no_derate_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/ports_no_derate_$(1).log; exit 1; }
+
 # Read the timing view in OpenSTA and Yosys for its pins
 $(eval $(call follow,$(VIEW_WORK)/$(1)_lib.pins,$(VIEW_STEM)_$(1).lib scripts/liberty_pins.tcl))
 $(VIEW_WORK)/$(1)_lib.pins:
@@ -170,13 +183,15 @@ $(VIEW_WORK)/constraints.pass:
 		| tee -a $(VIEW_WORK)/constraints_check.rpt
 	touch $@
 
-# Compare each timing view's port slack with the netlist's. The view's arcs
-# carry no on-chip variation, and the top derates its delays but not its
-# checks, so a port may move by 5% of the clock latency (0.1 ns at slow).
+# Compare each timing view's port slack with the netlist's, both under the
+# hand-off constraints and their 5% derates. The view's setup and hold arcs
+# carry the block's derates, while its clock-to-output arcs and insertion
+# delays carry none and take the constraints' derates as a cell would. No
+# compared port moved by more than 0.044 ns in run 17 (smp_valid hold at slow).
 # Clock ports have no path of their own, and the resets are bounded with
 # -ignore_clock_latency, which an arc from the clock pin can't express, so
 # neither is compared.
-MODEL_SLACK_TOLERANCE := 0.1
+MODEL_SLACK_TOLERANCE := 0.05
 MODEL_UNCOMPARED := clk ring_clk rst_n ring_rst_n
 $(eval $(call follow,$(VIEW_WORK)/model.pass,$(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_literal.slacks) \
 	$(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_model.slacks) scripts/check_views.py,$(MODEL_SLACK_TOLERANCE) $(MODEL_UNCOMPARED)))
@@ -187,6 +202,25 @@ $(VIEW_WORK)/model.pass:
 		| tee $(VIEW_WORK)/model_check.rpt
 	python3 scripts/check_views.py logs $(VIEW_CORNERS:%=$(VIEW_WORK)/ports_model_%.log) \
 		| tee -a $(VIEW_WORK)/model_check.rpt
+	touch $@
+
+# Compare each timing view, timed without the derates, with the netlist under
+# them. A chip run that leaves the block's arcs without derates gains this
+# slack at the ports, mostly at the outputs, so the integration notes give
+# these margins to take off, and every port is held to them.
+OCV_MARGIN_slow := 0.25
+OCV_MARGIN_typ := 0.15
+OCV_MARGIN_fast := 0.10
+OCV_MARGINS := $(foreach corner,$(VIEW_CORNERS),$(corner):$(OCV_MARGIN_$(corner)))
+$(eval $(call follow,$(VIEW_WORK)/ocv.pass,$(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_literal.slacks) \
+	$(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_no_derate.slacks) scripts/check_views.py,$(OCV_MARGINS) $(MODEL_UNCOMPARED)))
+$(VIEW_WORK)/ocv.pass:
+	python3 scripts/check_views.py ports --names netlist,no_derate --skip $(MODEL_UNCOMPARED) \
+		$(foreach corner,$(VIEW_CORNERS),\
+		--corner $(corner):$(VIEW_WORK)/func_$(corner)_literal.slacks:$(VIEW_WORK)/func_$(corner)_no_derate.slacks:$(OCV_MARGIN_$(corner))) \
+		| tee $(VIEW_WORK)/ocv_check.rpt
+	python3 scripts/check_views.py logs $(VIEW_CORNERS:%=$(VIEW_WORK)/ports_no_derate_%.log) \
+		| tee -a $(VIEW_WORK)/ocv_check.rpt
 	touch $@
 
 # Run the hand-off copy of the model alone, outside the checkout, and check
@@ -203,6 +237,7 @@ $(VIEW_WORK)/handoff_model.pass:
 
 # Print what the views give at each port group beside its budget
 $(eval $(call follow,$(VIEW_WORK)/ports_table.rpt,$(VIEW_LIBS) $(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_model.slacks) \
+	$(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_literal.slacks) $(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_no_derate.slacks) \
 	scripts/views_table.py scripts/check_views.py))
 $(VIEW_WORK)/ports_table.rpt:
 	python3 scripts/views_table.py --views $(VIEWS) --level $(VIEW_LEVEL) --cell $(VIEW_CELL) | tee $@
@@ -215,7 +250,7 @@ views-spef: $(VIEW_SPEFS)
 views-sdc: $(VIEW_SDCS)
 views-model: $(VIEWS)/model/README.rst
 views-check: $(VIEW_WORK)/abstract.pass $(VIEW_WORK)/liberty.pass $(VIEW_WORK)/constraints.pass $(VIEW_WORK)/model.pass \
-	$(VIEW_WORK)/handoff_model.pass
+	$(VIEW_WORK)/ocv.pass $(VIEW_WORK)/handoff_model.pass
 views-table: $(VIEW_WORK)/ports_table.rpt
 views: views-gds views-lef views-lib views-netlist views-spef views-sdc views-model views-check views-table
 	@ls -l $(VIEW_STEM)* $(VIEWS)/model

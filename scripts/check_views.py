@@ -386,7 +386,11 @@ def check_ports(args):
     check = Check("port slack")
     first_name, second_name = args.names.split(",")
     for entry in args.corner:
-        corner, first_path, second_path = entry.split(":")
+        fields = entry.split(":")
+        corner, first_path, second_path = fields[:3]
+        tolerance = float(fields[3]) if len(fields) == 4 else args.tolerance
+        if len(fields) not in (3, 4) or tolerance is None:
+            sys.exit(f"check_views: no tolerance, or an unreadable corner: {entry}")
         first, second = read_slacks(first_path), read_slacks(second_path)
         check.expect(sorted(first) == sorted(second) and bool(first),
                      f"{corner}: {len(second)} ports timed by both")
@@ -405,9 +409,9 @@ def check_ports(args):
                 continue
             low, high = min(moves), max(moves)
             worst = [min(timing[name][index] for _, name in moves) for timing in (first, second)]
-            check.expect(max(abs(low[0]), abs(high[0])) <= args.tolerance,
+            check.expect(max(abs(low[0]), abs(high[0])) <= tolerance,
                          f"{corner} {check_name}: {len(moves)} ports, {second_name} minus {first_name} slack from "
-                         f"{low[0]:+.3f} ({low[1]}) to {high[0]:+.3f} ({high[1]}) ns, within {args.tolerance}; "
+                         f"{low[0]:+.3f} ({low[1]}) to {high[0]:+.3f} ({high[1]}) ns, within {tolerance}; "
                          f"worst port slack {worst[0]:.3f} and {worst[1]:.3f}")
     check.finish()
 
@@ -484,9 +488,10 @@ def main():
     liberty.add_argument("--cell", required=True)
     liberty.add_argument("--view", action="append", required=True, help="CORNER:LIB:STA_PINS:YOSYS_JSON")
     ports = commands.add_parser("ports")
-    ports.add_argument("--corner", action="append", required=True, help="CORNER:FIRST_SLACKS:SECOND_SLACKS")
+    ports.add_argument("--corner", action="append", required=True,
+                       help="CORNER:FIRST_SLACKS:SECOND_SLACKS, with :TOLERANCE for a corner's own")
     ports.add_argument("--names", default="first,second")
-    ports.add_argument("--tolerance", type=float, required=True)
+    ports.add_argument("--tolerance", type=float)
     ports.add_argument("--skip", nargs="*", default=[])
     logs = commands.add_parser("logs")
     logs.add_argument("log", nargs="+")

@@ -20,12 +20,12 @@ def commands(text):
     return text.replace("\\\n", " ").splitlines()
 
 
-def model(text):
-    kept = [line for line in commands(text) if not line.lstrip().startswith("set_driving_cell")]
+def without(text, command):
+    kept = [line for line in commands(text) if not line.lstrip().startswith(command)]
     dropped = len(commands(text)) - len(kept)
     if not dropped:
-        sys.exit("handoff_sdc: no set_driving_cell line to drop")
-    print(f"handoff_sdc: {dropped} set_driving_cell lines dropped")
+        sys.exit(f"handoff_sdc: no {command} line to drop")
+    print(f"handoff_sdc: {dropped} {command} lines dropped")
     return "\n".join(kept) + "\n"
 
 
@@ -109,7 +109,7 @@ def read_arrivals(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("model", "literal"))
+    parser.add_argument("kind", choices=("model", "no_derate", "literal"))
     parser.add_argument("sdc")
     parser.add_argument("output")
     parser.add_argument("--arrivals")
@@ -119,7 +119,10 @@ def main():
     text = open(args.sdc).read()
     if args.kind == "model":
         head = f"# Written by scripts/handoff_sdc.py from {args.sdc}, without port drivers\n"
-        body = model(text)
+        body = without(text, "set_driving_cell")
+    elif args.kind == "no_derate":
+        head = f"# Written by scripts/handoff_sdc.py from {args.sdc}, without on-chip variation derates\n"
+        body = without(text, "set_timing_derate")
     else:
         if not args.arrivals or not args.corner:
             sys.exit("handoff_sdc: literal constraints need --arrivals and --corner")

@@ -24,6 +24,9 @@ GROUPS = [
 ]
 CLOCKS = ["clk", "ring_clk"]
 
+# Scan ports are timed in the functional mode for hold alone
+SCAN_GROUPS = [("scan_in", ["scan_in[*]"]), ("scan_out", ["scan_out[*]"])]
+
 
 def matching(names, patterns):
     # Match a bus pattern such as smp_data[*] by its brackets as written
@@ -60,13 +63,15 @@ def main():
     args = parser.parse_args()
     work = os.path.join(args.views, "work")
 
-    views, slacks, clocks, arrivals = {}, {}, {}, {}
+    views, slacks, netlist_slacks, no_derate_slacks, clocks, arrivals = {}, {}, {}, {}, {}, {}
     for corner in CORNERS:
         lib = os.path.join(args.views, f"{args.level}_{corner}.lib")
         print(f"views_table: reading {lib}", file=sys.stderr)
         views[corner] = read_view(lib, args.cell)["arcs"]
         clocks[corner] = insertion(lib)
         slacks[corner] = read_slacks(os.path.join(work, f"func_{corner}_model.slacks"))
+        netlist_slacks[corner] = read_slacks(os.path.join(work, f"func_{corner}_literal.slacks"))
+        no_derate_slacks[corner] = read_slacks(os.path.join(work, f"func_{corner}_no_derate.slacks"))
         for line in open(os.path.join(work, f"func_{corner}.arrivals")):
             name, late, early, _ = line.split()
             arrivals[(corner, name)] = (float(late), float(early))
@@ -105,6 +110,27 @@ def main():
     print("each with the group's worst slack under the budget in parentheses.")
     print()
     print_table(("ports", "figure (ns)", *CORNERS, "budget outside (ns)"), rows)
+
+    # Slack that each group gains when the views are timed without the
+    # derates, against the netlist under them: the block's on-chip variation
+    # that the views' arcs leave to the chip's derates
+    rows = []
+    all_pins = set(netlist_slacks["slow"])
+    for label, patterns, *_ in GROUPS + SCAN_GROUPS:
+        names = matching(all_pins, patterns)
+        for check_name, index in (("setup", 0), ("hold", 1)):
+            cells = []
+            for corner in CORNERS:
+                moves = [no_derate_slacks[corner][name][index] - netlist_slacks[corner][name][index] for name in names
+                         if None not in (no_derate_slacks[corner][name][index], netlist_slacks[corner][name][index])]
+                cells.append(f"{max(moves):+.3f}" if moves else "--")
+            rows.append((label, check_name, *cells))
+            label = ""
+    print()
+    print("Slack gained by each group when the views are timed without the 5% derates, against the netlist")
+    print("under them, largest of the group (ns):")
+    print()
+    print_table(("ports", "check", *CORNERS), rows)
 
 
 def print_table(header, rows):
