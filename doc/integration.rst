@@ -22,8 +22,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the
-routed database. None of these files is committed. Each is rebuilt from
-the checkout when the content of one of its inputs changes.
+routed database, and ``make views DESIGN=htd8`` writes those of the
+eight-lane derivative into ``build/htd8/views/`` from its own. None of
+these files is committed. Each is rebuilt from the checkout when the
+content of one of its inputs changes.
 
 =============================  ==============================================
 file                           contents
@@ -42,6 +44,14 @@ on                             ``scan_shift``) at each corner
                                run it (``model/README.rst``)
 =============================  ==============================================
 
+The files of htd8 carry its name in place of ``htd`` (``htd8.lef``,
+``htd8_slow.lib`` and so on). The cell is named ``htd`` at both levels,
+in the LEF macro, the Liberty cell, the GDS top cell and the netlist
+module, because htd8 is the same top module with the same ports and can
+take htd's place in the chip without a change to the chip's netlist. Only
+the Liberty libraries are named after the level (``htd8_slow``), so read
+one level's views alone in a session.
+
 The committed constraints count port delays from the mean clock arrival at
 the block's registers, through a helper of the sign-off tools. The hand-off
 constraints have that arrival written in as a number for their corner, and
@@ -54,12 +64,14 @@ read in OpenSTA and Yosys with the abstract's pins, and the fast model's
 clock-to-output must stay under the slow one's. Each hand-off SDC must
 read without a warning and give every port the slack that the committed
 constraints give, to 2 ps, and each timing model, timed as a cell under
-them, must give every port's slack to 0.1 ns. The copy of the model must
-write the testbench's cases exactly as they are committed. Every one of
-these checks passed on the views of run 16.
+them, must give every port's slack to 0.05 ns. Timed without the derates,
+each must stay within the margins given under Port budgets. The copy of
+the model must write the testbench's cases exactly as they are committed.
+Every one of these checks passed on the views of both levels in run 17.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
-pin, beside the budget.
+pin, beside the budget, and the slack that each group gains without the
+derates.
 
 Outline
 -------
@@ -327,6 +339,37 @@ The least room is setup at ``scr_ready`` at the slow corner (1.416 ns)
 and hold at the fast corner, 0.133 ns at the ring inputs and 0.156 ns at
 ``scr_ready``.
 
+The sign-off times the block with 5% derates, early and late, on every
+cell and net delay, and the committed and hand-off constraints set them
+the same way. The timing views carry these derates in their setup and
+hold arcs, but not in their clock-to-output arcs or their clock
+insertion delays. Your chip's timing must therefore derate the block's
+arcs by at least 5%, early and late, as it derates its own cells. The
+hand-off constraints do so when you time the block as a cell, and every
+port then has the netlist's slack to within 0.044 ns (run 17).
+
+If your timing leaves the block's arcs without derates, the outputs show
+more slack than the block has. Take the margin of the last row below off
+the setup and hold slack of every path that starts at one of its outputs.
+The inputs gain 11 ps at most, because their arcs carry the derates.
+
+=================  ======  =======  =======  =======
+ports              check   slow     typical  fast
+=================  ======  =======  =======  =======
+``smp_ready``      setup   0.182    0.109    0.066
+``smp_ready``      hold    0.151    0.095    0.062
+``scr_*`` outputs  setup   0.204    0.122    0.078
+``scr_*`` outputs  hold    0.191    0.118    0.076
+``ring_out``       setup   0.048    0.030    0.020
+``ring_out``       hold    0.054    0.033    0.022
+``scan_out``       hold    0.216    0.132    0.086
+margin to add              0.25     0.15     0.10
+=================  ======  =======  =======  =======
+
+(Run 17, slack that each group gains in ns when the timing views are
+timed without the derates, against the netlist under them.) ``make
+views`` holds every port of both levels to the margin of its corner.
+
 Configuration ring
 ------------------
 
@@ -455,7 +498,8 @@ on an assumption or an estimate.
   ``scan_en`` at 0. Against the RTL, 230 of the 29,800 compare points
   rest on 20,000 random cycles instead of a proof (run 16).
 - Eight lanes meet the throughput limit and pass every testbench run
-  (run 16), but were not laid out. The release is built with four.
+  (run 16), but release 1.0 is built with four. The derivative htd8 lays
+  out eight.
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.
