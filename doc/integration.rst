@@ -432,6 +432,42 @@ tested through this block, and the scan chains reach only the registers
 around them. In functional operation ``scan_mode`` and ``scan_en`` must
 be 0.
 
+Eight-lane derivative htd8
+--------------------------
+
+``htd8`` is the RTL of ``htd`` with eight lanes (the define
+``HTD_LANES=8``), in an outline of its own of 2228.64 x 1485.54 um. Its
+views, written by ``make views DESIGN=htd8`` from its final layout (run
+17b), passed every check that htd's views pass. They give its port groups
+the figures below, in the form of the table under Port budgets.
+
+=================  ======================  ===============  ===============  ===============
+ports              figure (ns)             slow             typical          fast
+=================  ======================  ===============  ===============  ===============
+``smp_*`` inputs   setup                   0.882 (+1.764)   0.493 (+2.943)   0.271 (+3.617)
+``smp_*`` inputs   hold                    1.444 (+0.439)   0.922 (+0.250)   0.612 (+0.151)
+``smp_ready``      clock to output, late   3.561 (+3.186)   2.190 (+3.849)   1.413 (+4.214)
+``smp_ready``      clock to output, early  2.793 (+0.666)   1.753 (+0.380)   1.159 (+0.224)
+``scr_ready``      setup                   0.875 (+0.861)   0.467 (+2.064)   0.254 (+2.731)
+``scr_ready``      hold                    1.098 (+0.784)   0.735 (+0.434)   0.519 (+0.243)
+``scr_*`` outputs  clock to output, late   4.265 (+1.528)   2.616 (+2.491)   1.688 (+3.019)
+``scr_*`` outputs  clock to output, early  2.737 (+0.640)   1.727 (+0.375)   1.152 (+0.228)
+``ring_*`` inputs  setup                   3.991 (+16.388)  2.417 (+18.194)  1.496 (+19.241)
+``ring_*`` inputs  hold                    0.085 (+0.428)   0.065 (+0.243)   0.060 (+0.136)
+``ring_out``       clock to output, late   1.126 (+20.419)  0.722 (+20.639)  0.491 (+20.763)
+``ring_out``       clock to output, early  1.116 (+0.463)   0.715 (+0.267)   0.486 (+0.158)
+=================  ======================  ===============  ===============  ===============
+
+(Run 17b, timing views.) Every group meets its budget at every corner.
+The least room is setup at ``scr_ready`` at the slow corner (0.861 ns)
+and hold at the fast corner, 0.136 ns at the ring inputs and 0.151 ns at
+the sample inputs. At the slow corner the insertion delay of ``clk``
+runs from 1.708 to 2.140 ns, with the budget reference at 2.167 ns, and
+that of ``ring_clk`` from 0.600 to 0.623 ns, with the reference at
+0.654 ns. Without the derates the outputs gain at most 0.221 ns at slow,
+0.132 ns at typical and 0.085 ns at fast, within the margins under Port
+budgets.
+
 Departures from the requirements
 --------------------------------
 
