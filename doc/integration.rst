@@ -22,8 +22,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views/`` from the
-routed database. None of these files is committed. Each is rebuilt from
-the checkout when the content of one of its inputs changes.
+routed database, and ``make views DESIGN=htd8`` writes those of the
+eight-lane derivative into ``build/htd8/views/`` from its own. None of
+these files is committed. Each is rebuilt from the checkout when the
+content of one of its inputs changes.
 
 =============================  ==============================================
 file                           contents
@@ -42,6 +44,14 @@ on                             ``scan_shift``) at each corner
                                run it (``model/README.rst``)
 =============================  ==============================================
 
+The files of htd8 carry its name in place of ``htd`` (``htd8.lef``,
+``htd8_slow.lib`` and so on). The cell is named ``htd`` at both levels,
+in the LEF macro, the Liberty cell, the GDS top cell and the netlist
+module, because htd8 is the same top module with the same ports and can
+take htd's place in the chip without a change to the chip's netlist. Only
+the Liberty libraries are named after the level (``htd8_slow``), so read
+one level's views alone in a session.
+
 The committed constraints count port delays from the mean clock arrival at
 the block's registers, through a helper of the sign-off tools. The hand-off
 constraints have that arrival written in as a number for their corner, and
@@ -54,12 +64,14 @@ read in OpenSTA and Yosys with the abstract's pins, and the fast model's
 clock-to-output must stay under the slow one's. Each hand-off SDC must
 read without a warning and give every port the slack that the committed
 constraints give, to 2 ps, and each timing model, timed as a cell under
-them, must give every port's slack to 0.1 ns. The copy of the model must
-write the testbench's cases exactly as they are committed. Every one of
-these checks passed on the views of run 16.
+them, must give every port's slack to 0.05 ns. Timed without the derates,
+each must stay within the margins given under Port budgets. The copy of
+the model must write the testbench's cases exactly as they are committed.
+Every one of these checks passed on the views of both levels in run 17.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
-pin, beside the budget.
+pin, beside the budget, and the slack that each group gains without the
+derates.
 
 Outline
 -------
@@ -327,6 +339,37 @@ The least room is setup at ``scr_ready`` at the slow corner (1.416 ns)
 and hold at the fast corner, 0.133 ns at the ring inputs and 0.156 ns at
 ``scr_ready``.
 
+The sign-off times the block with 5% derates, early and late, on every
+cell and net delay, and the committed and hand-off constraints set them
+the same way. The timing views carry these derates in their setup and
+hold arcs, but not in their clock-to-output arcs or their clock
+insertion delays. Your chip's timing must therefore derate the block's
+arcs by at least 5%, early and late, as it derates its own cells. The
+hand-off constraints do so when you time the block as a cell, and every
+port then has the netlist's slack to within 0.044 ns (run 17).
+
+If your timing leaves the block's arcs without derates, the outputs show
+more slack than the block has. Take the margin of the last row below off
+the setup and hold slack of every path that starts at one of its outputs.
+The inputs gain 11 ps at most, because their arcs carry the derates.
+
+=================  ======  =======  =======  =======
+ports              check   slow     typical  fast
+=================  ======  =======  =======  =======
+``smp_ready``      setup   0.182    0.109    0.066
+``smp_ready``      hold    0.151    0.095    0.062
+``scr_*`` outputs  setup   0.204    0.122    0.078
+``scr_*`` outputs  hold    0.191    0.118    0.076
+``ring_out``       setup   0.048    0.030    0.020
+``ring_out``       hold    0.054    0.033    0.022
+``scan_out``       hold    0.216    0.132    0.086
+margin to add              0.25     0.15     0.10
+=================  ======  =======  =======  =======
+
+(Run 17, slack that each group gains in ns when the timing views are
+timed without the derates, against the netlist under them.) ``make
+views`` holds every port of both levels to the margin of its corner.
+
 Configuration ring
 ------------------
 
@@ -388,6 +431,42 @@ The SRAMs' BIST ports are tied off inside the block, so the arrays are not
 tested through this block, and the scan chains reach only the registers
 around them. In functional operation ``scan_mode`` and ``scan_en`` must
 be 0.
+
+Eight-lane derivative htd8
+--------------------------
+
+``htd8`` is the RTL of ``htd`` with eight lanes (the define
+``HTD_LANES=8``), in an outline of its own of 2228.64 x 1485.54 um. Its
+views, written by ``make views DESIGN=htd8`` from its final layout (run
+17b), passed every check that htd's views pass. They give its port groups
+the figures below, in the form of the table under Port budgets.
+
+=================  ======================  ===============  ===============  ===============
+ports              figure (ns)             slow             typical          fast
+=================  ======================  ===============  ===============  ===============
+``smp_*`` inputs   setup                   0.882 (+1.764)   0.493 (+2.943)   0.271 (+3.617)
+``smp_*`` inputs   hold                    1.444 (+0.439)   0.922 (+0.250)   0.612 (+0.151)
+``smp_ready``      clock to output, late   3.561 (+3.186)   2.190 (+3.849)   1.413 (+4.214)
+``smp_ready``      clock to output, early  2.793 (+0.666)   1.753 (+0.380)   1.159 (+0.224)
+``scr_ready``      setup                   0.875 (+0.861)   0.467 (+2.064)   0.254 (+2.731)
+``scr_ready``      hold                    1.098 (+0.784)   0.735 (+0.434)   0.519 (+0.243)
+``scr_*`` outputs  clock to output, late   4.265 (+1.528)   2.616 (+2.491)   1.688 (+3.019)
+``scr_*`` outputs  clock to output, early  2.737 (+0.640)   1.727 (+0.375)   1.152 (+0.228)
+``ring_*`` inputs  setup                   3.991 (+16.388)  2.417 (+18.194)  1.496 (+19.241)
+``ring_*`` inputs  hold                    0.085 (+0.428)   0.065 (+0.243)   0.060 (+0.136)
+``ring_out``       clock to output, late   1.126 (+20.419)  0.722 (+20.639)  0.491 (+20.763)
+``ring_out``       clock to output, early  1.116 (+0.463)   0.715 (+0.267)   0.486 (+0.158)
+=================  ======================  ===============  ===============  ===============
+
+(Run 17b, timing views.) Every group meets its budget at every corner.
+The least room is setup at ``scr_ready`` at the slow corner (0.861 ns)
+and hold at the fast corner, 0.136 ns at the ring inputs and 0.151 ns at
+the sample inputs. At the slow corner the insertion delay of ``clk``
+runs from 1.708 to 2.140 ns, with the budget reference at 2.167 ns, and
+that of ``ring_clk`` from 0.600 to 0.623 ns, with the reference at
+0.654 ns. Without the derates the outputs gain at most 0.221 ns at slow,
+0.132 ns at typical and 0.085 ns at fast, within the margins under Port
+budgets.
 
 Departures from the requirements
 --------------------------------
@@ -455,7 +534,8 @@ on an assumption or an estimate.
   ``scan_en`` at 0. Against the RTL, 230 of the 29,800 compare points
   rest on 20,000 random cycles instead of a proof (run 16).
 - Eight lanes meet the throughput limit and pass every testbench run
-  (run 16), but were not laid out. The release is built with four.
+  (run 16), but release 1.0 is built with four. The derivative htd8 lays
+  out eight.
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.
