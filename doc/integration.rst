@@ -67,7 +67,7 @@ constraints give, to 2 ps, and each timing model, timed as a cell under
 them, must give every port's slack to 0.05 ns. Timed without the derates,
 each must stay within the margins given under Port budgets. The copy of
 the model must write the testbench's cases exactly as they are committed.
-Every one of these checks passed on the views of both levels in run 17.
+Every one of these checks passed on the views of both levels in run 18.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
 pin, beside the budget, and the slack that each group gains without the
@@ -346,7 +346,7 @@ hold arcs, but not in their clock-to-output arcs or their clock
 insertion delays. Your chip's timing must therefore derate the block's
 arcs by at least 5%, early and late, as it derates its own cells. The
 hand-off constraints do so when you time the block as a cell, and every
-port then has the netlist's slack to within 0.044 ns (run 17).
+port then has the netlist's slack to within 0.044 ns (run 18).
 
 If your timing leaves the block's arcs without derates, the outputs show
 more slack than the block has. Take the margin of the last row below off
@@ -366,7 +366,7 @@ ports              check   slow     typical  fast
 margin to add              0.25     0.15     0.10
 =================  ======  =======  =======  =======
 
-(Run 17, slack that each group gains in ns when the timing views are
+(Run 18, slack that each group gains in ns when the timing views are
 timed without the derates, against the netlist under them.) ``make
 views`` holds every port of both levels to the margin of its corner.
 
@@ -438,7 +438,7 @@ Eight-lane derivative htd8
 ``htd8`` is the RTL of ``htd`` with eight lanes (the define
 ``HTD_LANES=8``), in an outline of its own of 2228.64 x 1485.54 um. Its
 views, written by ``make views DESIGN=htd8`` from its final layout (run
-17b), passed every check that htd's views pass. They give its port groups
+18b), passed every check that htd's views pass. They give its port groups
 the figures below, in the form of the table under Port budgets.
 
 =================  ======================  ===============  ===============  ===============
@@ -458,7 +458,7 @@ ports              figure (ns)             slow             typical          fas
 ``ring_out``       clock to output, early  1.116 (+0.463)   0.715 (+0.267)   0.486 (+0.158)
 =================  ======================  ===============  ===============  ===============
 
-(Run 17b, timing views.) Every group meets its budget at every corner.
+(Run 18b, timing views.) Every group meets its budget at every corner.
 The least room is setup at ``scr_ready`` at the slow corner (0.861 ns)
 and hold at the fast corner, 0.136 ns at the ring inputs and 0.151 ns at
 the sample inputs. At the slow corner the insertion delay of ``clk``

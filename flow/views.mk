@@ -187,7 +187,7 @@ $(VIEW_WORK)/constraints.pass:
 # hand-off constraints and their 5% derates. The view's setup and hold arcs
 # carry the block's derates, while its clock-to-output arcs and insertion
 # delays carry none and take the constraints' derates as a cell would. No
-# compared port moved by more than 0.044 ns in run 17 (smp_valid hold at slow).
+# compared port moved by more than 0.044 ns in run 18 (smp_valid hold at slow).
 # Clock ports have no path of their own, and the resets are bounded with
 # -ignore_clock_latency, which an arc from the clock pin can't express, so
 # neither is compared.

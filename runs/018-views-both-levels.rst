@@ -1,15 +1,15 @@
 Views of both levels
 ====================
 
-``make views`` now builds the hand-off views of either level. Run 17a
-built htd's views again on release 1.0's layout, and run 17b built those
+``make views`` now builds the hand-off views of either level. Run 18a
+built htd's views again on release 1.0's layout, and run 18b built those
 of the eight-lane derivative htd8 on its own final layout. Both runs also
 measured the on-chip variation that the timing views leave to the chip.
 
 Commands
 --------
 
-Run 17a, on four CPUs, with a copy of run 16's flow folder in the build
+Run 18a, on four CPUs, with a copy of run 16's flow folder in the build
 folder. The layout ran in a checkout of commit 7059446, and the views on
 the same build in a checkout of commit 5de59b3, which changes only the
 views' scripts::
@@ -25,7 +25,7 @@ byte. The GDS differs only in the dates of its records: KLayout's
 comparison of the two layouts found them identical. ``make views`` then
 took 13 minutes.
 
-Run 17b, in the merge of that checkout with commit ab3e87a (commit
+Run 18b, in the merge of that checkout with commit ab3e87a (commit
 78d867e), with htd8's flow folder from the final layout of commit ab3e87a
 copied into the build folder::
 

@@ -147,8 +147,8 @@ at three corners, netlist, SPEF, the SDC of both modes at each corner, and a
 copy of the model) into `build/views/` and checks them against each other
 (run 13, [runs/013-handoff-views.rst](runs/013-handoff-views.rst)), and
 `make views DESIGN=htd8` builds those of the eight-lane derivative into
-`build/htd8/views/` (run 17,
-[runs/017-views-both-levels.rst](runs/017-views-both-levels.rst)).
+`build/htd8/views/` (run 18,
+[runs/018-views-both-levels.rst](runs/018-views-both-levels.rst)).
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
