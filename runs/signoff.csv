@@ -16,3 +16,20 @@ htd,setup_slack_ns,0.990605
 htd,synth_cells,45015
 htd,timed_endpoints,48265
 htd,wire_length_um,4.17424e+06
+htd8,bench_block_cycles,30705
+htd8,bench_lanes,8
+htd8,bench_stall_cycles,43294
+htd8,block_cycles_x_lanes,245640
+htd8,cell_area_um2,1.25102e+06
+htd8,core_area_um2,3.25445e+06
+htd8,die_area_um2,3.31073e+06
+htd8,excepted_endpoints,158
+htd8,exceptions,11
+htd8,hold_slack_ns,0.122298
+htd8,max_delays_ns,8.333
+htd8,period_ns,8.333
+htd8,power_mw,90.6168
+htd8,setup_slack_ns,0.877364
+htd8,synth_cells,60253
+htd8,timed_endpoints,57099
+htd8,wire_length_um,5.15623e+06
