@@ -53,8 +53,9 @@ gds: $(FLOW)/final.gds
 # Sign-off of the whole block, and of timing and limits alone between layouts
 # The project's own sign-off scripts run after the command, on its report,
 # and every one of them runs even when an earlier one fails
-# htd8's sign-off bench already runs at eight lanes
-SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test $(if $(filter htd,$(DESIGN)),bench-lanes8)
+# htd8's sign-off bench already runs at eight lanes, and CI checks only
+# htd's floorplan, so make signoff checks htd8's
+SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test $(if $(filter htd,$(DESIGN)),bench-lanes8,floorplan-check)
 signoff: $(FLOW)/final.gds
 	@status=0; \
 	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) -j $(WIDE_THREADS) || status=1; \
