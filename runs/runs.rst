@@ -40,6 +40,8 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 14d   23c3654   4     routed   +0.991    0.000     +0.129    0        0     45,015    2.835       `Worst paths and the lost setup margin`_
 15    23c3654   4     sign-off +0.991    0.000     +0.129    0        0     45,015    2.835       `Release 1.0`_
 16    23c3654   4     sign-off +0.991    0.000     +0.129    0        0     45,015    2.835       `Release 1.0`_
+17b   88cf0d4   8     placed   +0.605    0.000     --        4        --    60,253    3.254       `Eight-lane derivative htd8`_
+17c   88cf0d4   8     sign-off +0.877    0.000     +0.122    0        0     60,253    3.254       `Eight-lane derivative htd8`_
 18a   23c3654   4     views    --        --        --        --       --    --        --          `Views of both levels`_
 18b   88cf0d4   8     views    --        --        --        --       --    --        --          `Views of both levels`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
@@ -66,7 +68,10 @@ Runs 14c and 14d are the layouts of the flow's fixes, with the slacks of
 the sign-off's timing checks alone. Run 15 is ``make signoff`` in a clean
 checkout of commit 6ad1757, the release candidate, and run 16 the same in
 a clean checkout of commit 20a8958, release 1.0, with the release bars and
-the hand-off views on its build. Run 18a is ``make views`` on release
+the hand-off views on its build. Run 17b is the first layout of the
+eight-lane derivative htd8 (RTL 23c3654 with the define of commit 88cf0d4),
+placed at its own outline, and run 17c its whole sign-off on that layout,
+which wrote htd8's rows of the record. Run 18a is ``make views`` on release
 1.0's layout, rebuilt to the same DEF, and run 18b the same for the
 eight-lane derivative htd8 on its final layout of commit ab3e87a.
 
@@ -85,4 +90,5 @@ eight-lane derivative htd8 on its final layout of commit ab3e87a.
 .. _Hand-off views: 013-handoff-views.rst
 .. _Worst paths and the lost setup margin: 014-worst-paths.rst
 .. _Release 1.0: 016-release-1.0.rst
+.. _Eight-lane derivative htd8: 017-htd8-layout.rst
 .. _Views of both levels: 018-views-both-levels.rst
