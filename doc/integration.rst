@@ -436,8 +436,96 @@ Eight-lane derivative htd8
 --------------------------
 
 ``htd8`` is the RTL of ``htd`` with eight lanes (the define
-``HTD_LANES=8``), in an outline of its own of 2228.64 x 1485.54 um. Its
-views, written by ``make views DESIGN=htd8`` from its final layout (run
+``HTD_LANES=8``), for a chip that can give it the area. It has the same
+ports, clocks, modes, budgets, pin edges, layers and drop limit as
+``htd``, and everything above holds for it except the figures of this
+section. Its sign-off figures come from run 17 (SIGNOFF PASS on its first
+layout, commit ab3e87a) and its views from run 18b.
+
+=====  ====================================  =================================
+box    corners (um)                          size
+=====  ====================================  =================================
+die    (0, 0) to (2228.64, 1485.54)          2228.64 x 1485.54 um, 3.311 mm2
+core   (7.68, 7.56) to (2220.96, 1477.98)    2213.28 x 1470.42 um, 3.254 mm2
+=====  ====================================  =================================
+
+The outline is derived as ``htd``'s, from 56% utilization at htd8's own
+trial netlist (specification, Floorplan), and its synthesized cells fill
+55.7% of the core less the SRAMs. The SRAMs, the channels and the side
+columns are arranged as in ``htd``, with each lane beside its one bank.
+
+============================  =====  =========  ====================  ==========  ====
+ports                         edge   layer      span along edge (um)  pitch (um)  pins
+============================  =====  =========  ====================  ==========  ====
+``smp_*``                     west   Metal3     684.60 to 813.12      2.52        52
+``clk``, ``rst_n``            west   Metal3     848.40 and 850.92     2.52        2
+``scr_*``                     east   Metal3     656.88 to 830.76      2.52        66
+``scan_in``, ``scan_mode``,   north  Metal4     180.48 to 212.16      2.88        10
+``scan_en``
+``ring_*``                    north  Metal4     2144.64 to 2159.04    2.88        6
+``scan_out``                  north  Metal4     2167.68 to 2187.84    2.88        8
+``VSS``                       face   TopMetal1  27.68 to 2144.48      151.20      15
+``VDD``                       face   TopMetal1  35.68 to 2152.48      151.20      15
+============================  =====  =========  ====================  ==========  ====
+
+(Run 17, final DEF.) The pins have the sizes given under Pins, and their
+places differ from ``htd``'s, so take each from htd8's abstract.
+
+The supply straps are those of ``htd``, 15 pairs across the wider die.
+The same assumed chip grid (TopMetal2 every 200 um from 50 um above the
+south edge) crosses them in eight rows, which gives 120 feed points on
+each net (``signoff/htd8_power_sources.toml``). The worst static drop of
+either rail is 0.155% (1.86 mV) against the limit of 3% (run 17). The
+power on the workload at the typical corner is as follows. The workload
+is the same run at eight lanes, 1.81 ms long, in which the lanes stall
+for 43,294 cycles.
+
+=============================  ============
+power at typical (run 17)      mW
+=============================  ============
+internal                       72.46
+switching                      18.14
+leakage                        0.02
+total                          90.62
+of which clock tree            16.20
+of which registers             40.82
+of which logic                 10.18
+of which SRAMs                 23.42
+=============================  ============
+
+==============  ================  =======  =======  =======
+clock pin       insertion delay   slow     typical  fast
+==============  ================  =======  =======  =======
+``clk``         earliest          1.708    1.087    0.727
+``clk``         latest            2.140    1.357    0.912
+``clk``         budget reference  2.167    1.362    0.902
+``ring_clk``    earliest          0.600    0.392    0.271
+``ring_clk``    latest            0.623    0.407    0.281
+``ring_clk``    budget reference  0.654    0.413    0.278
+==============  ================  =======  =======  =======
+
+(Run 18b, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+
+=====  ===========  ==========================================
+chain  flip-flops   contents
+=====  ===========  ==========================================
+0      1,355        core flip-flops
+1-6    1,354 each   core flip-flops
+7      1,354        1,275 core flip-flops, the lockup latch, then
+                    the 79 ring-domain flip-flops
+=====  ===========  ==========================================
+
+(Run 17, 10,833 scan flip-flops in all.) 1,355 shift cycles load or
+unload every chain.
+
+A block of 128 pixels takes 30,705 cycles without stalls (256 us at
+120 MHz, 0.50 Mpixel/s), of which the factor update takes 5,617 (47 us),
+during which the sensor interface must hold its data. ``htd8`` keeps the
+one departure of ``htd`` that is not its lane count: the covariance sums
+and the inverse factor have one copy each instead of a ping-pong pair
+(Departures from the requirements).
+
+Its views, written by ``make views DESIGN=htd8`` from its final layout (run
 18b), passed every check that htd's views pass. They give its port groups
 the figures below, in the form of the table under Port budgets.
 
@@ -461,10 +549,7 @@ ports              figure (ns)             slow             typical          fas
 (Run 18b, timing views.) Every group meets its budget at every corner.
 The least room is setup at ``scr_ready`` at the slow corner (0.861 ns)
 and hold at the fast corner, 0.136 ns at the ring inputs and 0.151 ns at
-the sample inputs. At the slow corner the insertion delay of ``clk``
-runs from 1.708 to 2.140 ns, with the budget reference at 2.167 ns, and
-that of ``ring_clk`` from 0.600 to 0.623 ns, with the reference at
-0.654 ns. Without the derates the outputs gain at most 0.221 ns at slow,
+the sample inputs. Without the derates the outputs gain at most 0.221 ns at slow,
 0.132 ns at typical and 0.085 ns at fast, within the margins under Port
 budgets.
 
@@ -533,9 +618,10 @@ on an assumption or an estimate.
 - The final netlist was proved equal to the synthesized one with
   ``scan_en`` at 0. Against the RTL, 230 of the 29,800 compare points
   rest on 20,000 random cycles instead of a proof (run 16).
-- Eight lanes meet the throughput limit and pass every testbench run
-  (run 16), but release 1.0 is built with four. The derivative htd8 lays
-  out eight.
+- ``htd`` is built with four lanes. The eight-lane derivative ``htd8``
+  is laid out and signed off on its own (Eight-lane derivative htd8), and
+  every item of this list holds for it too. Its extra DRC rules ran
+  outside the sign-off, as ``htd``'s did.
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.
