@@ -16,7 +16,11 @@ RTL commit 23c3654, then ``make views`` on the same build. It gave
 SIGNOFF PASS with 30 checks, and every one of the project's own sign-off
 scripts passed. Its worst setup slack is +0.991 ns at the slow corner
 and its worst hold slack +0.129 ns at the fast corner. Run 15, the
-release candidate, built the same layout to the last figure.
+release candidate, built the same layout to the last figure, and so did
+run 19a, which signed ``htd`` off again in release 1.1 (commit 68afc2c)
+with every figure of the record unchanged. Release 1.1 adds the
+eight-lane derivative ``htd8``, which has a section of its own near the
+end of these notes.
 
 Views
 -----
@@ -440,7 +444,9 @@ Eight-lane derivative htd8
 ports, clocks, modes, budgets, pin edges, layers and drop limit as
 ``htd``, and everything above holds for it except the figures of this
 section. Its sign-off figures come from run 17 (SIGNOFF PASS on its first
-layout, commit ab3e87a) and its views from run 18b.
+layout, commit ab3e87a) and its views from run 18b. Release 1.1 (run
+19b, commit 68afc2c) rebuilt the same layout, signed it off again with
+the release bars and rebuilt the same views, to the last figure.
 
 =====  ====================================  =================================
 box    corners (um)                          size
@@ -474,8 +480,9 @@ places differ from ``htd``'s, so take each from htd8's abstract.
 The supply straps are those of ``htd``, 15 pairs across the wider die.
 The same assumed chip grid (TopMetal2 every 200 um from 50 um above the
 south edge) crosses them in eight rows, which gives 120 feed points on
-each net (``signoff/htd8_power_sources.toml``). The worst static drop of
-either rail is 0.155% (1.86 mV) against the limit of 3% (run 17). The
+each net (``signoff/htd8_power_sources.toml``). The worst static drop is
+0.155% (1.86 mV) on ``VSS`` and 0.110% (1.32 mV) on ``VDD``, against
+the limit of 3% (run 17). The
 power on the workload at the typical corner is as follows. The workload
 is the same run at eight lanes, 1.81 ms long, in which the lanes stall
 for 43,294 cycles.

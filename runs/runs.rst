@@ -44,6 +44,8 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 17c   88cf0d4   8     sign-off +0.877    0.000     +0.122    0        0     60,253    3.254       `Eight-lane derivative htd8`_
 18a   23c3654   4     views    --        --        --        --       --    --        --          `Views of both levels`_
 18b   88cf0d4   8     views    --        --        --        --       --    --        --          `Views of both levels`_
+19a   23c3654   4     sign-off +0.991    0.000     +0.129    0        0     45,015    2.835       `Release 1.1`_
+19b   88cf0d4   8     sign-off +0.877    0.000     +0.122    0        0     60,253    3.254       `Release 1.1`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -73,7 +75,10 @@ eight-lane derivative htd8 (RTL 23c3654 with the define of commit 88cf0d4),
 placed at its own outline, and run 17c its whole sign-off on that layout,
 which wrote htd8's rows of the record. Run 18a is ``make views`` on release
 1.0's layout, rebuilt to the same DEF, and run 18b the same for the
-eight-lane derivative htd8 on its final layout of commit ab3e87a.
+eight-lane derivative htd8 on its final layout of commit ab3e87a. Runs
+19a and 19b are release 1.1, ``make signoff`` and ``make views`` for
+``htd`` and ``htd8`` in a clean checkout of commit 68afc2c, with htd8's
+release bars; both rebuilt the layouts of runs 16 and 17.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -92,3 +97,4 @@ eight-lane derivative htd8 on its final layout of commit ab3e87a.
 .. _Release 1.0: 016-release-1.0.rst
 .. _Eight-lane derivative htd8: 017-htd8-layout.rst
 .. _Views of both levels: 018-views-both-levels.rst
+.. _Release 1.1: 019-release-1.1.rst

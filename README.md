@@ -1,4 +1,4 @@
-# Hopsack-HTD detector (`htd`)
+# Hopsack-HTD detector (`htd` and `htd8`)
 
 `htd` is the on-board target detector of a push-broom hyperspectral imager. It
 takes pixels of 32 twelve-bit bands, keeps the statistics of each block of 128
@@ -9,54 +9,75 @@ matched-filter scores with its target index, and eight threshold flags, in one
 multiply-accumulate lanes and eight RM_IHPSG13_2P_512x32_c2_bm_bist two-port
 SRAMs, and every beat is bit-exact against the Python model.
 
-![Routed layout](runs/layout.png)
+![Routed layout of htd](runs/layout.png)
+
+`htd8` is its eight-lane derivative: the same RTL with the define `HTD_LANES`
+at 8, in an outline of its own, for a chip that can give it the area. It
+scores a block in 30,705 cycles (0.50 Mpixel/s) against `htd`'s 54,055. Both
+levels build from this checkout: `make ...` builds `htd`, and
+`make ... DESIGN=htd8` builds `htd8` into `build/htd8/`.
+
+![Routed layout of htd8](runs/layout-htd8.png)
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` in a clean checkout of commit
-20a8958 gave **SIGNOFF PASS** in both modes (`func`, `scan_shift`) at
-the slow, typical and fast corners, with the record check, and every one of
-the project's own sign-off scripts passed (run 16,
-[runs/016-release-1.0.rst](runs/016-release-1.0.rst)). The RTL is commit
-23c3654, frozen after the second design review. The figures below are run
-16's. The block is one flat level, so there is no hierarchy to time flat.
-Open points are listed under "What is open" below.
+Release 1.1 is commit 68afc2c. In a clean checkout of it, `make signoff`
+gave **SIGNOFF PASS** for both levels in both modes (`func`, `scan_shift`)
+at the slow, typical and fast corners, with the record check, every one of
+the project's own sign-off scripts passed for both, `make views` passed for
+both, and `signoff run signoff/htd8.toml --release` also gave SIGNOFF PASS
+(run 19, [runs/019-release-1.1.rst](runs/019-release-1.1.rst)). `htd` is
+as released in 1.0, with its record unchanged. The RTL is commit 23c3654
+with one change, commit 88cf0d4, which lets the define set the lane count.
+The figures below are run 19's. Each level is one flat block, so there is
+no hierarchy to time flat. Open points are listed under "What is open"
+below.
 
 ## Targets and results
 
-| target (specification) | limit | measured in run 16 |
-|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.991 ns |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.129 ns |
-| core reset assertion and release (recovery, removal) | slack >= 0 | recovery +1.769 ns (slow), removal +0.350 ns (fast) |
-| ring clock 25 MHz, 1 ns uncertainty; scan shift mode | slack >= 0 | met in both modes |
-| sample port / score port / ring port budgets | 3.3 / 4.2 / 18 ns outside | met at every corner (sign-off, and the views of run 16) |
-| outline | 3:2, fixed at the RTL freeze from 56% of the core less the SRAMs | die 2081.28 x 1387.26 um (2.887 mm2, within the locked 2,887,300 um2), core 2065.92 x 1372.14 um; 55.6% for this netlist |
-| edges | samples west, scores east, ring and scan north | as specified (targets check) |
-| layers | Metal1 to TopMetal1, TopMetal2 empty | no wire on TopMetal2 |
-| static IR drop | 3% per rail | 0.14% (1.72 mV on VSS), fed from an assumed chip grid |
-| throughput | 32,000 cycles a block at 8 lanes; block x lanes <= 256,000 | 54,055 cycles at 4 lanes, 216,220; 30,705 cycles in the eight-lane bench |
-| stall accounting | cycles = unstalled + stalled, no beat lost | holds in every block of every bench run; 61,978 stalled cycles in the workload |
-| size | about 32,000 cells (estimate) | 42,483 logic cells, 45,015 with buffers and ties after synthesis |
-| power | not specified | 71.5 mW on the workload, typical corner |
-| DRC / LVS | clean | 0 / clean; the extra rules also 0 markers (862 rules, `make drc-extra` on the same layout) |
-| coverage / mutants | 90% lines and branches / 85% and 70% | 99.8% and 98.4% / 30 of 30, 19 of 20 |
+| target (specification) | limit | `htd`, run 19 | `htd8`, run 19 |
+|---|---|---|---|
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.991 ns | +0.877 ns |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.129 ns | +0.122 ns |
+| ring clock 25 MHz, 1 ns uncertainty; scan shift mode | slack >= 0 | met in both modes | met in both modes |
+| sample port / score port / ring port budgets | 3.3 / 4.2 / 18 ns outside | met at every corner | met at every corner |
+| outline | 3:2 from 56% of the core less the SRAMs, fixed | 2081.28 x 1387.26 um (2.887 mm2, locked goal) | 2228.64 x 1485.54 um (3.311 mm2) |
+| edges | samples west, scores east, ring and scan north | as specified | as specified |
+| layers | Metal1 to TopMetal1, TopMetal2 empty | no wire on TopMetal2 | no wire on TopMetal2 |
+| static IR drop | 3% per rail | 0.14%, assumed chip grid | 0.16%, assumed chip grid |
+| throughput | 32,000 cycles a block at 8 lanes; block x lanes <= 256,000 | 54,055 cycles, 216,220 | 30,705 cycles, 245,640 |
+| stall accounting | cycles = unstalled + stalled, no beat lost | holds in every block | holds in every block |
+| size | about 32,000 cells (estimate), ceiling 64,000 | 45,015 cells after synthesis | 60,253 cells after synthesis |
+| power | not specified | 71.5 mW on the workload, typical | 90.6 mW on the workload, typical |
+| DRC / LVS | clean | 0 / clean | 0 / clean |
+| coverage / mutants | 90% lines and branches / 85% and 70% | 99.8%, 98.4% / 30 of 30, 19 of 20 | 99.6%, 97.8% / 30 of 30, 19 of 20 |
 
-Four lanes were chosen because synthesis put them nearest the 32,000-cell
-estimate (42,364 cells against 56,365 at eight lanes); a block then takes
-54,055 cycles (0.28 Mpixel/s at 120 MHz) instead of 30,705 at eight lanes.
 Every figure's run is in [runs/runs.rst](runs/runs.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 20a8958, tagged `v1.0`. It was signed off by
-run 16 ([runs/016-release-1.0.rst](runs/016-release-1.0.rst)): `make
-signoff` in a clean checkout with the lock beside it, then `make views`,
-then the sign-off's release bars (`signoff run signoff/htd.toml
---release`), which also gave SIGNOFF PASS with 30 checks. The hand-off views and the notes for chip
-integration are described in [doc/integration.rst](doc/integration.rst).
+Release 1.1 adds `htd8` and leaves `htd` as released:
 
-## What changed for the release
+- `htd8` is a configuration of the RTL, not a copy: `designs/htd8.json`
+  sets the define, and `signoff/htd8.toml` includes the locked limits of
+  `htd8`, so that the sign-off's bench, coverage, mutants, equivalence and
+  gate simulation run at eight lanes.
+- Its outline is derived from its own trial netlist as `htd`'s was
+  (specification, Floorplan), and the floorplan and targets checks hold its
+  layout to it. Its placed broadcast and collection paths kept over 1.7 ns,
+  so no register was added ([runs/017-htd8-layout.rst](runs/017-htd8-layout.rst)).
+- `make views DESIGN=htd8` gives it the same hand-off views and checks as
+  `htd`, and the timing views of both levels are now held to a stated
+  margin for the derates that they leave to the chip
+  ([runs/018-views-both-levels.rst](runs/018-views-both-levels.rst),
+  integration notes, Port budgets).
+- The integration notes have a section on `htd8`.
+
+Release 1.0 is commit 20a8958, signed off by run 16
+([runs/016-release-1.0.rst](runs/016-release-1.0.rst)). Releases are named
+by their commits; the repository carries no release tags.
+
+## What changed for release 1.0
 
 - The die and core boxes are fixed at the RTL freeze's outline in the
   layout settings, and the floorplan check holds the DEF to them
@@ -100,29 +121,36 @@ run ([runs/009-review-cases.rst](runs/009-review-cases.rst)):
 ## What is open
 
 - The control mutant `u_seq.cmd_valid` (never reset) still survives the
-  bench. A proof shows that in functional mode it differs from the design
-  only while the core is in reset and halted, where nothing reads it
-  (`make seq-reset-proof`, run 12). Scan mode is not covered.
+  bench at both lane counts. A proof shows that in functional mode it
+  differs from the design only while the core is in reset and halted, where
+  nothing reads it (`make seq-reset-proof`, run 12). Scan mode is not
+  covered.
 - The bank and inverse factor have one copy each rather than the ping-pong
   pairs that the requirements name, because the factor update never overlaps
-  streaming (specification, Lanes and banks).
-- LANES = 8 meets the 32,000-cycle limit (30,705 cycles, measured by the
-  bench) and passes every bench run (`make bench-lanes8`, run 16), which
-  `make signoff` runs but CI does not. It is not laid out.
+  streaming (specification, Lanes and banks). This holds for both levels.
+- CI covers `htd` only. `htd8`'s flow through placement, its early
+  sign-off and its floorplan check would add about 12 minutes to the
+  22 minutes that `.ci/run` took on four CPUs, past the 30-minute bound on
+  six, so they run in `make signoff DESIGN=htd8` instead.
+- `htd8`'s outline is fixed in its own configuration (a goal on its die
+  area) but is not yet in the locked limits.
 - The static drop rests on an assumed chip grid (integration notes, Power).
-- The block is handed over without metal fill, and DRC density was not
-  checked. The kit's extra DRC rules passed once, outside the sign-off,
-  which leaves them out at this size, on an earlier build whose DEF is the
-  release's (run 16 record).
+- The blocks are handed over without metal fill, and DRC density was not
+  checked. The kit's extra DRC rules, which the sign-off leaves out at this
+  size, ran outside it on each level's final layout: `htd`'s passed (862 rules,
+  run 16 record), and `htd8`'s had not finished after two hours (run 19
+  record).
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
-- The twelve bench runs simulate 2.46 million core cycles. They took 33.9 s
-  in run 9 and 88 s in run 16 on this build machine, against the
-  sign-off's guide of 40 s. No saving was found that keeps every case and
-  check (run 12).
-- The sign-off proves 230 of its 29,800 RTL compare points by 20,000 random
-  cycles rather than formally (run 16).
+- The twelve bench runs took 88 s in run 16 at four lanes and 72 s in run
+  17 at eight, on this build machine, against the sign-off's guide of 40 s.
+  No saving was found that keeps every case and check (run 12).
+- The sign-off proves 230 of its 29,800 RTL compare points of `htd` by
+  20,000 random cycles rather than formally (run 16).
+- The timing views carry the block's derates in their setup and hold arcs
+  only. The chip must derate the block's arcs by 5%, or take a stated
+  margin off the outputs (integration notes, Port budgets).
 
 ## Building and testing
 
@@ -133,13 +161,17 @@ The test command, which CI runs, is:
 It runs the model's tests, the sign-off's function checks (lock, design, bench,
 coverage, mutants), the flow through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of both modes on the placed layout,
-and the floorplan check. On a clean clone of commit 20a8958 with an empty
-home folder and six CPUs, it took 20 minutes beside another run. Thread
+and the floorplan check, all for `htd`. On a clean clone of commit 20a8958
+with an empty home folder and six CPUs, it took 20 minutes beside another
+run, and on one of commit b0a28c2 with four CPUs 22 minutes. Thread
 counts are fixed, so results repeat on any machine; `WIDE_CPUS=0-7`, say,
 pins the wide steps to a CPU set. `make signoff` rebuilds the layout to GDS
 from the checkout, runs the whole sign-off and then the project's own
 sign-off scripts (scan shift simulation, targets check, four-state reset
-check, reciprocal square root bench and the eight-lane bench). `make paths`
+check, reciprocal square root bench and the eight-lane bench).
+`make signoff DESIGN=htd8` does the same for `htd8`, with its floorplan
+check in place of the eight-lane bench, which its sign-off bench already
+is. `make paths`
 reports the worst path of each group in both modes at both corners, and
 `make drc-extra` runs the kit's extra DRC rules (about 90 minutes on one
 core). `make views` builds the hand-off views (GDS, LEF, Liberty
