@@ -146,12 +146,19 @@ signoff-function:
 
 # Continuous integration: every step runs, and the count of passes and failures closes the log
 TEST_STEPS := model-test signoff-function ci-flow equivalence early floorplan-check
+# htd8's flow through placement, with its early sign-off and floorplan check
+TEST_STEPS_HTD8 := ci-flow early floorplan-check
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 		echo "test: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "test: $$step FAILED"; fi; \
+	done; \
+	for step in $(TEST_STEPS_HTD8); do \
+		echo "test: htd8 $$step"; \
+		if $(MAKE) --no-print-directory DESIGN=htd8 $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "test: htd8 $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
