@@ -124,4 +124,6 @@ Nothing failed. Left out or unmet, as the sign-off's notes say:
 - Equivalence and the ``func`` timing take ``scan_en`` at 0, the static
   drop rests on the assumed chip grid, and power is a typical-corner
   figure without glitches, at both levels.
-- CI (``make test``) covers ``htd`` only.
+- CI (``make test``) covered ``htd`` only at commit 68afc2c. The next
+  commit, b3bb426, added ``htd8``'s flow through placement, early
+  sign-off and floorplan check to it (17 minutes on six CPUs, 9 passed).

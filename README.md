@@ -128,10 +128,9 @@ run ([runs/009-review-cases.rst](runs/009-review-cases.rst)):
 - The bank and inverse factor have one copy each rather than the ping-pong
   pairs that the requirements name, because the factor update never overlaps
   streaming (specification, Lanes and banks). This holds for both levels.
-- CI covers `htd` only. `htd8`'s flow through placement, its early
-  sign-off and its floorplan check would add about 12 minutes to the
-  22 minutes that `.ci/run` took on four CPUs, past the 30-minute bound on
-  six, so they run in `make signoff DESIGN=htd8` instead.
+- CI runs `htd8`'s flow only through placement, with its early sign-off
+  and floorplan check. Its function checks at eight lanes, equivalence and
+  everything after placement run in `make signoff DESIGN=htd8`.
 - `htd8`'s outline is fixed in its own configuration (a goal on its die
   area) but is not yet in the locked limits.
 - The static drop rests on an assumed chip grid (integration notes, Power).
@@ -161,9 +160,11 @@ The test command, which CI runs, is:
 It runs the model's tests, the sign-off's function checks (lock, design, bench,
 coverage, mutants), the flow through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of both modes on the placed layout,
-and the floorplan check, all for `htd`. On a clean clone of commit 20a8958
-with an empty home folder and six CPUs, it took 20 minutes beside another
-run, and on one of commit b0a28c2 with four CPUs 22 minutes. Thread
+and the floorplan check, all for `htd`, then `htd8`'s flow through
+placement with its early sign-off and floorplan check. On a clean clone of
+commit b3bb426 with an empty home folder and six CPUs, it took 17 minutes
+(9 passed, 0 failed); without the `htd8` steps it took 12.5 minutes on
+commit 34c6aca and 20 minutes on commit 20a8958 beside another run. Thread
 counts are fixed, so results repeat on any machine; `WIDE_CPUS=0-7`, say,
 pins the wide steps to a CPU set. `make signoff` rebuilds the layout to GDS
 from the checkout, runs the whole sign-off and then the project's own
