@@ -628,7 +628,8 @@ on an assumption or an estimate.
 - ``htd`` is built with four lanes. The eight-lane derivative ``htd8``
   is laid out and signed off on its own (Eight-lane derivative htd8), and
   every item of this list holds for it too. Its extra DRC rules ran
-  outside the sign-off, as ``htd``'s did.
+  once outside the sign-off on its final layout, as ``htd``'s did, and
+  found no marker (run 19).
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.

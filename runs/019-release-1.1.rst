@@ -113,9 +113,9 @@ Nothing failed. Left out or unmet, as the sign-off's notes say:
 - The release bars leave out the kit's extra DRC rules above 10,000
   cells, and density is not checked. ``make drc-extra DESIGN=htd8`` ran
   them on htd8's final layout, whose DEF is this run's, outside the
-  sign-off, on one core. It had not finished when this record was
-  written, after more than two hours (``htd``'s took 88 minutes), so
-  ``htd8`` has no result of the extra rules yet.
+  sign-off, on one core, with its own --out: ``PASS  drc  3 of 3 items
+  passed, 13292 s``. The extra rule set alone took 10,614 s and reported
+  ``Number of DRC errors for maximum rule set: 0``.
 - The control mutant ``u_seq.cmd_valid`` (never reset) survives at both
   levels.
 - The bench's twelve runs took 73 to 77 s against the guide of 40 s.

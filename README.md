@@ -49,7 +49,7 @@ below.
 | stall accounting | cycles = unstalled + stalled, no beat lost | holds in every block | holds in every block |
 | size | about 32,000 cells (estimate), ceiling 64,000 | 45,015 cells after synthesis | 60,253 cells after synthesis |
 | power | not specified | 71.5 mW on the workload, typical | 90.6 mW on the workload, typical |
-| DRC / LVS | clean | 0 / clean | 0 / clean |
+| DRC / LVS | clean | 0 / clean; extra rules 0 | 0 / clean; extra rules 0 |
 | coverage / mutants | 90% lines and branches / 85% and 70% | 99.8%, 98.4% / 30 of 30, 19 of 20 | 99.6%, 97.8% / 30 of 30, 19 of 20 |
 
 Every figure's run is in [runs/runs.rst](runs/runs.rst).
@@ -136,9 +136,9 @@ run ([runs/009-review-cases.rst](runs/009-review-cases.rst)):
 - The static drop rests on an assumed chip grid (integration notes, Power).
 - The blocks are handed over without metal fill, and DRC density was not
   checked. The kit's extra DRC rules, which the sign-off leaves out at this
-  size, ran outside it on each level's final layout: `htd`'s passed (862 rules,
-  run 16 record), and `htd8`'s had not finished after two hours (run 19
-  record).
+  size, ran outside it once on each level's final layout and found no marker
+  (`make drc-extra`, run 16 record for `htd`, run 19 record for `htd8`,
+  3.7 hours on one core).
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
