@@ -91,3 +91,8 @@ max = 256000
 figure = "bench_lanes"
 min = 8
 max = 8
+
+# outline, fixed from htd8's trial netlist: 2228.64 x 1485.54 um (3:2) from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3310800

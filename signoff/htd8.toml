@@ -2,11 +2,6 @@
 include = ["signoff/htd8.limits.toml", "signoff/htd8_power_sources.toml"]
 design = "designs/htd8.json"
 
-# Outline, fixed at the trial netlist: 2228.64 x 1485.54 um (3:2) from 56% utilization
-[[goal]]
-figure = "die_area_um2"
-max = 3310800
-
 [files]
 synth = "build/htd8/flow/synth.v"
 def = "build/htd8/flow/final.def"
