@@ -2,13 +2,16 @@
 
 .PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-model views-check views-table
 
-# Each level's views lie beside its flow folder and are named after the
-# level. The cell keeps the netlist's top module, so every level's views
-# name the same cell.
+# Each level's views lie beside its flow folder, and their files and cell
+# are named after the level, so that a chip can read the views of both
+# levels together. The layout keeps the RTL's top module, and the views'
+# own steps rename it.
 VIEWS := $(patsubst %/flow,%/views,$(FLOW))
 VIEW_WORK := $(VIEWS)/work
 VIEW_LEVEL := $(DESIGN)
-VIEW_CELL := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+VIEW_CELL := $(VIEW_LEVEL)
+VIEW_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RENAME_VIEW := python3 scripts/rename_view.py --top $(VIEW_TOP) --cell $(VIEW_CELL)
 export VIEW_LEVEL VIEW_CELL
 VIEW_STEM := $(VIEWS)/$(VIEW_LEVEL)
 VIEW_CORNERS := slow fast typ
@@ -34,30 +37,34 @@ endef
 # The finish stage writes its netlist, DEF and parasitics with the database
 $(FLOW)/final.v $(FLOW)/final.def $(FLOW)/final.spef: $(FLOW)/final.odb ;
 
-# Copy the merged GDS and the final netlist
-$(eval $(call follow,$(VIEW_STEM).gds,$(FLOW)/final.gds))
+# Copy the merged GDS and the final netlist under the level's cell
+$(eval $(call follow,$(VIEW_STEM).gds,$(FLOW)/final.gds scripts/rename_view.py,$(VIEW_TOP) $(VIEW_CELL)))
 $(VIEW_STEM).gds:
-	cp $(FLOW)/final.gds $@
-$(eval $(call follow,$(VIEW_STEM).v,$(FLOW)/final.v))
+	$(PIN_NARROW) $(RENAME_VIEW) gds $(FLOW)/final.gds $@
+$(eval $(call follow,$(VIEW_STEM).v,$(FLOW)/final.v scripts/rename_view.py,$(VIEW_TOP) $(VIEW_CELL)))
 $(VIEW_STEM).v:
-	cp $(FLOW)/final.v $@
+	$(RENAME_VIEW) verilog $(FLOW)/final.v $@
 
 # Scale the routed design's extraction to each corner. The sign-off's corners
 # take the same rules with 12% more capacitance at slow and 12% less at fast.
 CAPACITANCE_SCALE_slow := 1.12
 CAPACITANCE_SCALE_fast := 0.88
 CAPACITANCE_SCALE_typ := 1
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call follow,$(VIEW_STEM)_$(corner).spef,$(FLOW)/final.spef scripts/scale_spef.py,$(CAPACITANCE_SCALE_$(corner)))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call follow,$(VIEW_STEM)_$(corner).spef,$(FLOW)/final.spef scripts/scale_spef.py \
+	scripts/rename_view.py,$(CAPACITANCE_SCALE_$(corner)) $(VIEW_TOP) $(VIEW_CELL))))
 $(VIEW_SPEFS): $(VIEW_STEM)_%.spef:
-	python3 scripts/scale_spef.py $(FLOW)/final.spef $@ --capacitance $(CAPACITANCE_SCALE_$*)
+	python3 scripts/scale_spef.py $(FLOW)/final.spef $(VIEW_WORK)/scaled_$*.spef --capacitance $(CAPACITANCE_SCALE_$*)
+	$(RENAME_VIEW) spef $(VIEW_WORK)/scaled_$*.spef $@
+	rm $(VIEW_WORK)/scaled_$*.spef
 
 # Write the abstract
-$(eval $(call follow,$(VIEW_STEM).lef,$(FLOW)/final.odb flow/views_lef.tcl,$(VIEW_CELL)))
+$(eval $(call follow,$(VIEW_STEM).lef,$(FLOW)/final.odb flow/views_lef.tcl scripts/rename_view.py,$(VIEW_TOP) $(VIEW_CELL)))
 $(VIEW_STEM).lef:
 	@echo "views: abstract"
-	VIEW_DIR=$(VIEWS) $(WRITE_VIEW) flow/views_lef.tcl > $(VIEW_WORK)/lef.log 2>&1 \
+	VIEW_LEF=$(VIEW_WORK)/layout.lef $(WRITE_VIEW) flow/views_lef.tcl > $(VIEW_WORK)/lef.log 2>&1 \
 		|| { tail -20 $(VIEW_WORK)/lef.log; exit 1; }
 	$(LOG_CHECK) layout $(VIEW_WORK)/lef.log
+	$(RENAME_VIEW) lef $(VIEW_WORK)/layout.lef $@
 
 # Write each corner's timing view in a session of its own, from the
 # functional constraints without port drivers
@@ -89,9 +96,10 @@ $(VIEW_WORK)/$(1)_$(2).arrivals:
 	mv $$@.new $$@
 $(VIEW_WORK)/$(1)_$(2)_helper.slacks: $(VIEW_WORK)/$(1)_$(2).arrivals
 
-$(eval $(call follow,$(call view_sdc,$(1),$(2)),$(VIEW_WORK)/$(1)_$(2).arrivals $(VIEW_SDC_$(1)) scripts/handoff_sdc.py))
+$(eval $(call follow,$(call view_sdc,$(1),$(2)),$(VIEW_WORK)/$(1)_$(2).arrivals $(VIEW_SDC_$(1)) scripts/handoff_sdc.py,$(VIEW_CELL)))
 $(call view_sdc,$(1),$(2)):
-	python3 scripts/handoff_sdc.py literal $(VIEW_SDC_$(1)) $$@ --arrivals $(VIEW_WORK)/$(1)_$(2).arrivals --corner $(2)
+	python3 scripts/handoff_sdc.py literal $(VIEW_SDC_$(1)) $$@ --arrivals $(VIEW_WORK)/$(1)_$(2).arrivals --corner $(2) \
+		--design $(VIEW_CELL)
 
 $(eval $(call follow,$(VIEW_WORK)/$(1)_$(2)_literal.slacks,$(call view_sdc,$(1),$(2)) $(VIEW_STEM).v \
 	$(VIEW_STEM)_$(2).spef $(VIEW_PORT_SCRIPTS)))
@@ -102,24 +110,28 @@ $(VIEW_WORK)/$(1)_$(2)_literal.slacks:
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode_corner,$(mode),$(corner)))))
 
-# Time each timing view as a cell under the functional hand-off constraints
+# Time each timing view as a cell under the functional hand-off constraints,
+# inside a wrapper
 define view_ports
+$(eval $(call follow,$(VIEW_WORK)/func_$(1)_wrapper.sdc,$(call view_sdc,func,$(1)) scripts/handoff_sdc.py))
+$(VIEW_WORK)/func_$(1)_wrapper.sdc:
+	python3 scripts/handoff_sdc.py wrapper $(call view_sdc,func,$(1)) $$@
 $(eval $(call follow,$(VIEW_WORK)/$(1)_wrapper.v,$(VIEW_WORK)/$(1)_lib.json scripts/check_views.py))
 $(VIEW_WORK)/$(1)_wrapper.v:
 	python3 scripts/check_views.py wrapper $(VIEW_WORK)/$(1)_lib.json $$@ --cell $(VIEW_CELL)
-$(eval $(call follow,$(VIEW_WORK)/func_$(1)_model.slacks,$(call view_sdc,func,$(1)) $(VIEW_STEM)_$(1).lib \
+$(eval $(call follow,$(VIEW_WORK)/func_$(1)_model.slacks,$(VIEW_WORK)/func_$(1)_wrapper.sdc $(VIEW_STEM)_$(1).lib \
 	$(VIEW_WORK)/$(1)_wrapper.v $(VIEW_PORT_SCRIPTS)))
 $(VIEW_WORK)/func_$(1)_model.slacks:
 	@echo "views: $(1) port timing of the timing view"
-	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$(call view_sdc,func,$(1)) VIEW_MODEL=$(VIEW_STEM)_$(1).lib \
+	VIEW_CORNER=$(1) VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEW_WORK)/func_$(1)_wrapper.sdc VIEW_MODEL=$(VIEW_STEM)_$(1).lib \
 		VIEW_NETLIST=$(VIEW_WORK)/$(1)_wrapper.v VIEW_PORTS=$$@ $$(TIME_PORTS) \
 		> $(VIEW_WORK)/ports_model_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/ports_model_$(1).log; exit 1; }
 
 # Time it again without the derates, as a chip run that leaves the block's
 # arcs without derates would
-$(eval $(call follow,$(VIEW_WORK)/func_$(1)_no_derate.sdc,$(call view_sdc,func,$(1)) scripts/handoff_sdc.py))
+$(eval $(call follow,$(VIEW_WORK)/func_$(1)_no_derate.sdc,$(VIEW_WORK)/func_$(1)_wrapper.sdc scripts/handoff_sdc.py))
 $(VIEW_WORK)/func_$(1)_no_derate.sdc:
-	python3 scripts/handoff_sdc.py no_derate $(call view_sdc,func,$(1)) $$@
+	python3 scripts/handoff_sdc.py no_derate $(VIEW_WORK)/func_$(1)_wrapper.sdc $$@
 $(eval $(call follow,$(VIEW_WORK)/func_$(1)_no_derate.slacks,$(VIEW_WORK)/func_$(1)_no_derate.sdc $(VIEW_STEM)_$(1).lib \
 	$(VIEW_WORK)/$(1)_wrapper.v $(VIEW_PORT_SCRIPTS)))
 $(VIEW_WORK)/func_$(1)_no_derate.slacks:

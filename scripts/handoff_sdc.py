@@ -109,11 +109,12 @@ def read_arrivals(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=("model", "no_derate", "literal"))
+    parser.add_argument("kind", choices=("model", "no_derate", "wrapper", "literal"))
     parser.add_argument("sdc")
     parser.add_argument("output")
     parser.add_argument("--arrivals")
     parser.add_argument("--corner")
+    parser.add_argument("--design", help="the cell that the literal constraints name")
     args = parser.parse_args()
 
     text = open(args.sdc).read()
@@ -123,11 +124,17 @@ def main():
     elif args.kind == "no_derate":
         head = f"# Written by scripts/handoff_sdc.py from {args.sdc}, without on-chip variation derates\n"
         body = without(text, "set_timing_derate")
+    elif args.kind == "wrapper":
+        # Drop the design's name, because the wrapper is the linked top and a
+        # current_design that names another cell draws a warning
+        head = f"# Written by scripts/handoff_sdc.py from {args.sdc}, for a wrapper around the timing view\n"
+        body = without(text, "current_design")
     else:
-        if not args.arrivals or not args.corner:
-            sys.exit("handoff_sdc: literal constraints need --arrivals and --corner")
+        if not args.arrivals or not args.corner or not args.design:
+            sys.exit("handoff_sdc: literal constraints need --arrivals, --corner and --design")
         arrivals = read_arrivals(args.arrivals)
-        head = f"# Written by scripts/handoff_sdc.py from {args.sdc} for the {args.corner} corner of the routed design\n"
+        head = (f"# Written by scripts/handoff_sdc.py from {args.sdc} for the {args.corner} corner of the routed design\n"
+                f"current_design {args.design}\n\n")
         body = literal(text, arrivals, args.corner)
     with open(args.output, "w") as output:
         output.write(head + body)
