@@ -235,6 +235,12 @@ $(VIEW_WORK)/ocv.pass:
 		| tee -a $(VIEW_WORK)/ocv_check.rpt
 	touch $@
 
+# Check that the parasitics and the constraints name the level's cell
+$(eval $(call follow,$(VIEW_WORK)/names.pass,$(VIEW_SPEFS) $(VIEW_SDCS) scripts/check_views.py,$(VIEW_CELL)))
+$(VIEW_WORK)/names.pass:
+	python3 scripts/check_views.py names --cell $(VIEW_CELL) $(VIEW_SPEFS) $(VIEW_SDCS) | tee $(VIEW_WORK)/names_check.rpt
+	touch $@
+
 # Run the hand-off copy of the model alone, outside the checkout, and check
 # that it writes the testbench's cases exactly as they are committed
 MODEL_CASES := $(filter-out tests/cases/rsqrt.hex,$(wildcard tests/cases/*.hex))
@@ -261,8 +267,8 @@ views-netlist: $(VIEW_STEM).v
 views-spef: $(VIEW_SPEFS)
 views-sdc: $(VIEW_SDCS)
 views-model: $(VIEWS)/model/README.rst
-views-check: $(VIEW_WORK)/abstract.pass $(VIEW_WORK)/liberty.pass $(VIEW_WORK)/constraints.pass $(VIEW_WORK)/model.pass \
-	$(VIEW_WORK)/ocv.pass $(VIEW_WORK)/handoff_model.pass
+views-check: $(VIEW_WORK)/abstract.pass $(VIEW_WORK)/liberty.pass $(VIEW_WORK)/names.pass $(VIEW_WORK)/constraints.pass \
+	$(VIEW_WORK)/model.pass $(VIEW_WORK)/ocv.pass $(VIEW_WORK)/handoff_model.pass
 views-table: $(VIEW_WORK)/ports_table.rpt
 views: views-gds views-lef views-lib views-netlist views-spef views-sdc views-model views-check views-table
 	@ls -l $(VIEW_STEM)* $(VIEWS)/model

@@ -53,6 +53,8 @@ def read_abstract(path):
             continue
         if words[0] == "MACRO":
             macro["name"] = words[1]
+        elif words[0] == "FOREIGN":
+            macro["foreign"] = words[1]
         elif words[0] == "CLASS" and pin is None:
             macro["class"] = words[1]
         elif words[0] == "SIZE":
@@ -82,6 +84,8 @@ def read_abstract(path):
             pin = None
         elif words[0] == "END" and in_obstructions and len(words) == 1:
             in_obstructions = False
+        elif words[0] == "END" and len(words) > 1 and pin is None and words[1] not in ("UNITS", "LIBRARY"):
+            macro["end"] = words[1]
     return macro
 
 
@@ -129,8 +133,9 @@ def check_abstract(args):
     width, height = box[2] - box[0], box[3] - box[1]
 
     # Outline and the cell's name in every view
-    check.expect(macro.get("name") == args.cell and macro["class"] == "BLOCK",
-                 f"macro {macro.get('name')} of class {macro['class']}, the cell {args.cell}")
+    names = [macro.get(key) for key in ("name", "foreign", "end")]
+    check.expect(names == [args.cell] * 3 and macro["class"] == "BLOCK",
+                 f"macro {names[0]} (foreign {names[1]}, end {names[2]}) of class {macro['class']}, the cell {args.cell}")
     check.expect(box[:2] == [0.0, 0.0] and macro["size"] == (width, height),
                  f"size {macro['size'][0]} x {macro['size'][1]} um, die {width} x {height} um")
     layout = klayout.db.Layout()
@@ -338,8 +343,10 @@ def check_liberty(args):
             check.expect(found == signals, f"{lib}: {reader} reads {len(found)} pins with their directions, "
                          f"the abstract has {len(signals)} signal pins; differing {differing[:4]}")
         check.expect(view["supplies"] == supplies, f"{lib}: supply pins {view['supplies']}")
-        check.expect((view["voltage"], view["temperature"]) == CONDITIONS[corner],
-                     f"{lib}: library {view['library']} at {view['voltage']} V and {view['temperature']} C")
+        check.expect((view["voltage"], view["temperature"]) == CONDITIONS[corner]
+                     and view["library"] == f"{args.cell}_{corner}",
+                     f"{lib}: library {view['library']} at {view['voltage']} V and {view['temperature']} C, "
+                     f"the library {args.cell}_{corner}")
 
     # Clock to output at the fast corner under the slow one's, early and late
     slow, fast = views["slow"]["arcs"], views["fast"]["arcs"]
@@ -453,6 +460,54 @@ def check_cases(args):
     check.finish()
 
 
+# Design named by the parasitics and the constraints
+
+SPEF_DESIGN = re.compile(r'^\*DESIGN\s+"([^"]*)"\s*$')
+
+
+def spef_designs(path):
+    designs = []
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*NAME_MAP") or line.startswith("*D_NET"):
+                break
+            match = SPEF_DESIGN.match(line)
+            if match:
+                designs.append(match.group(1))
+    return designs
+
+
+def sdc_designs(path):
+    # Take each current_design, and whether it comes ahead of every constraint
+    designs = []
+    constrained = False
+    for line in open(path).read().replace("\\\n", " ").splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "current_design":
+            designs.append((" ".join(words[1:]), not constrained))
+        else:
+            constrained = True
+    return designs
+
+
+def check_names(args):
+    check = Check("design name")
+    for path in args.view:
+        if path.endswith(".spef"):
+            designs = spef_designs(path)
+            check.expect(designs == [args.cell], f"{path}: *DESIGN {designs} in the header")
+        elif path.endswith(".sdc"):
+            designs = sdc_designs(path)
+            check.expect(designs == [(args.cell, True)],
+                         f"{path}: current_design {[name for name, _ in designs]}, "
+                         f"ahead of the constraints: {[first for _, first in designs]}")
+        else:
+            sys.exit(f"check_views: {path} is neither parasitics nor constraints")
+    check.finish()
+
+
 # Top-level netlist around the timing view, for timing it as a cell
 
 def write_wrapper(args):
@@ -499,6 +554,9 @@ def main():
     cases.add_argument("written")
     cases.add_argument("committed")
     cases.add_argument("name", nargs="+")
+    names = commands.add_parser("names")
+    names.add_argument("view", nargs="+", help="parasitics and constraints")
+    names.add_argument("--cell", required=True)
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("json")
     wrapper.add_argument("output")
@@ -506,7 +564,7 @@ def main():
     args = parser.parse_args()
     print(f"check_views: {args.command}")
     {"abstract": check_abstract, "liberty": check_liberty, "ports": check_ports, "logs": check_logs,
-     "cases": check_cases, "wrapper": write_wrapper}[args.command](args)
+     "cases": check_cases, "names": check_names, "wrapper": write_wrapper}[args.command](args)
 
 
 if __name__ == "__main__":
