@@ -48,13 +48,16 @@ on                             ``scan_shift``) at each corner
                                run it (``model/README.rst``)
 =============================  ==============================================
 
-The files of htd8 carry its name in place of ``htd`` (``htd8.lef``,
-``htd8_slow.lib`` and so on). The cell is named ``htd`` at both levels,
-in the LEF macro, the Liberty cell, the GDS top cell and the netlist
-module, because htd8 is the same top module with the same ports and can
-take htd's place in the chip without a change to the chip's netlist. Only
-the Liberty libraries are named after the level (``htd8_slow``), so read
-one level's views alone in a session.
+Each level's views name the cell after the level, ``htd`` or ``htd8``,
+and those of htd8 carry that name in their files too (``htd8.lef``,
+``htd8_slow.lib`` and so on). The name stands in the LEF macro, the
+Liberty cell and libraries (``htd8_slow``), the GDS top cell, the netlist
+module, the design of the SPEF and the ``current_design`` of the SDC, so
+you can read the views of both levels in one session. The layout and its
+sign-off keep the RTL's top module ``htd`` at both levels, and only the
+views are renamed. A chip that moves from one level to the other must
+change the cell that it instantiates, but not its connections, because
+the ports are the same.
 
 The committed constraints count port delays from the mean clock arrival at
 the block's registers, through a helper of the sign-off tools. The hand-off
@@ -71,7 +74,9 @@ constraints give, to 2 ps, and each timing model, timed as a cell under
 them, must give every port's slack to 0.05 ns. Timed without the derates,
 each must stay within the margins given under Port budgets. The copy of
 the model must write the testbench's cases exactly as they are committed.
-Every one of these checks passed on the views of both levels in run 18.
+Every view must name the level's cell, and the check of that view fails
+when it names another. The other checks passed on the views of both
+levels in run 18, before the cell took the level's name.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
 pin, beside the budget, and the slack that each group gains without the
