@@ -64,9 +64,30 @@ module htd_bank (
     end
   end
 
-  // Address and data registers beside the pins
-  always_ff @(posedge port_clk) begin
+  // Address and data registers beside the pins, loaded only for an access
+  // Their gates follow the port gate, so they stop in a stalled cycle too.
+  logic read_clk;
+  logic write_clk;
+
+  htd_clock_gate u_read_gate (
+    .clk       (port_clk),
+    .enable    (read_enable),
+    .scan_mode (scan_mode),
+    .gclk      (read_clk)
+  );
+
+  htd_clock_gate u_write_gate (
+    .clk       (port_clk),
+    .enable    (write_enable),
+    .scan_mode (scan_mode),
+    .gclk      (write_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_address_q <= read_address;
+  end
+
+  always_ff @(posedge write_clk) begin
     write_address_q <= write_address;
     write_data_q <= write_data;
   end
@@ -100,8 +121,29 @@ module htd_bank (
   assign port_b_address = sig_port ? sig_address_q : write_address_q;
   assign port_b_data = sig_port ? {20'b0, sig_data_q} : write_data_q;
 
-  // Read register under the pins
-  always_ff @(posedge port_clk) begin
+  // Read register under the pins, loaded at the first free edge after a read
+  // The SRAM holds its output between reads, so the register takes each word once.
+  logic read_fresh;
+  logic data_clk;
+
+  always_ff @(posedge clk) begin
+    if (enable_reset) begin
+      read_fresh <= 1'b0;
+    end else if (port_a_enable) begin
+      read_fresh <= 1'b1;
+    end else if (!stall) begin
+      read_fresh <= 1'b0;
+    end
+  end
+
+  htd_clock_gate u_data_gate (
+    .clk       (port_clk),
+    .enable    (read_fresh),
+    .scan_mode (scan_mode),
+    .gclk      (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     read_data <= port_a_data;
   end
 

@@ -334,13 +334,80 @@ module htd_lane #(
     end
   end
 
+  // Stage clocks, each open when the stage before holds a command
+  // Every use of a stage's fields is qualified by its valid bit, so a stage
+  // without a command keeps its old fields.
+  logic issue_clk;
+  logic access_clk;
+  logic operand_clk;
+  logic multiply_clk;
+  logic sum_clk;
+  logic narrow_clk;
+
+  htd_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (!stall && cmd_valid),
+    .scan_mode (scan_mode),
+    .gclk      (issue_clk)
+  );
+
+  htd_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (!stall && issue_active),
+    .scan_mode (scan_mode),
+    .gclk      (access_clk)
+  );
+
+  htd_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (!stall && access_active),
+    .scan_mode (scan_mode),
+    .gclk      (operand_clk)
+  );
+
+  htd_clock_gate u_multiply_gate (
+    .clk       (clk),
+    .enable    (!stall && operand_active),
+    .scan_mode (scan_mode),
+    .gclk      (multiply_clk)
+  );
+
+  htd_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (!stall && multiply_active),
+    .scan_mode (scan_mode),
+    .gclk      (sum_clk)
+  );
+
+  htd_clock_gate u_narrow_gate (
+    .clk       (clk),
+    .enable    (!stall && sum_active),
+    .scan_mode (scan_mode),
+    .gclk      (narrow_clk)
+  );
+
   // Issue, access while the bank reads, operand while the read register holds the word
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge issue_clk) begin
     issue <= decoded;
+  end
+
+  always_ff @(posedge access_clk) begin
     access <= issue;
+  end
+
+  always_ff @(posedge operand_clk) begin
     operand <= access;
+  end
+
+  always_ff @(posedge multiply_clk) begin
     multiply <= operand.accumulate;
+  end
+
+  always_ff @(posedge sum_clk) begin
     sum <= multiply.narrow;
+  end
+
+  always_ff @(posedge narrow_clk) begin
     narrow <= sum.result;
   end
 
@@ -394,27 +461,55 @@ module htd_lane #(
   assign partial_high = operand_a * $signed(operand_b[17:9]);
   assign partial_low = operand_a * $signed({1'b0, operand_b[8:0]});
 
-  // Latch row operands and shifts
-  always_ff @(posedge pipe_clk) begin
-    for (int match = 0; match < SLOTS; match++) begin
-      if (operand_match[match]) begin
-        local_operand[match] <= bus_q[16:0];
+  // Latch row operands, one clock gate a slot
+  // A bank word latched into a slot takes precedence over the operand bus.
+  for (genvar held = 0; held < SLOTS; held++) begin : g_local
+    logic latch_word;
+    logic local_clk;
+    logic [16:0] operand_value;
+    logic [1:0]  high_value;
+
+    assign latch_word = operand_active && operand.latch_bank && operand_slot == SLOT_BITS'(held);
+
+    htd_clock_gate u_local_gate (
+      .clk       (clk),
+      .enable    (!stall && (operand_match[held] || latch_word)),
+      .scan_mode (scan_mode),
+      .gclk      (local_clk)
+    );
+
+    always_ff @(posedge local_clk) begin
+      if (latch_word) begin
+        operand_value <= read_word[16:0];
+        high_value <= read_word[18:17];
+      end else begin
+        operand_value <= bus_q[16:0];
       end
     end
-    if (operand_active && operand.latch_shift) begin
-      slot_shift[operand_slot] <= read_word[4:0];
-    end
-    if (operand_active && operand.latch_bank) begin
-      local_operand[operand_slot] <= read_word[16:0];
-      local_high[operand_slot] <= read_word[18:17];
-    end
+
+    assign local_operand[held] = operand_value;
+    assign local_high[held] = high_value;
+  end
+
+  // Latch row shifts
+  logic shift_clk;
+
+  htd_clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (!stall && operand_active && operand.latch_shift),
+    .scan_mode (scan_mode),
+    .gclk      (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    slot_shift[operand_slot] <= read_word[4:0];
   end
 
   logic signed [26:0] multiply_high;
   logic signed [26:0] multiply_low;
   logic [31:0]        multiply_word;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge multiply_clk) begin
     multiply_high <= partial_high;
     multiply_low <= partial_low;
     multiply_word <= read_word;
@@ -496,7 +591,7 @@ module htd_lane #(
 
   logic signed [39:0] sum_value;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge sum_clk) begin
     sum_value <= total;
   end
 
@@ -517,7 +612,7 @@ module htd_lane #(
   logic signed [39:0] narrow_value;
   logic               narrow_round;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge narrow_clk) begin
     narrow_value <= shifted;
     narrow_round <= round_up;
   end
@@ -568,7 +663,17 @@ module htd_lane #(
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
+  // Load the result fields only for a result that leaves
+  logic result_clk;
+
+  htd_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (!stall && narrow_active && narrow.emit),
+    .scan_mode (scan_mode),
+    .gclk      (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     res_tag <= narrow.tag;
     res_index <= narrow.index;
     res_row <= slot_row[narrow.slot];
