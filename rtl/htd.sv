@@ -83,6 +83,7 @@ module htd #(
   htd_sample u_sample (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_mode     (scan_mode),
     .smp_valid     (smp_valid),
     .smp_ready     (sample_ready),
     .smp_data      (smp_data),
@@ -150,6 +151,7 @@ module htd #(
   ) u_cfg (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_mode      (scan_mode),
     .frame_valid    (frame_valid),
     .frame_write    (frame_write),
     .frame_addr     (frame_addr),
@@ -323,6 +325,7 @@ module htd #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .stall          (stall_west),
+    .scan_mode      (scan_mode),
     .clear          (factor_clear),
     .diagonal_valid (diagonal_valid),
     .diagonal_value (diagonal_value),
@@ -337,8 +340,18 @@ module htd #(
     .clamped        (factor_clamped)
   );
 
+  // Clock the root unit only while it starts, runs or reports done
+  logic root_clk;
+
+  htd_clock_gate u_root_gate (
+    .clk       (clk),
+    .enable    ((!stall_west && (root_start || root_busy || root_done)) || !core_rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (root_clk)
+  );
+
   htd_rsqrt u_rsqrt (
-    .clk    (clk),
+    .clk    (root_clk),
     .rst_n  (core_rst_n),
     .stall  (stall_west),
     .start  (root_start),
@@ -427,6 +440,7 @@ module htd #(
   ) u_score (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_mode         (scan_mode),
     .res_valid         (res_valid),
     .res_rx            (res_rx),
     .res_score         (res_score),

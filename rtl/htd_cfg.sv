@@ -5,6 +5,7 @@ module htd_cfg #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         frame_valid,
   input  logic         frame_write,
   input  logic [9:0]   frame_addr,
@@ -77,24 +78,41 @@ module htd_cfg #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (signature_load) begin
-      sig_target <= frame_addr[7:5];
-      sig_band <= frame_addr[4:0];
-      sig_data <= frame_data[11:0];
-    end
+  logic signature_clk;
+
+  htd_clock_gate u_signature_gate (
+    .clk       (clk),
+    .enable    (signature_load),
+    .scan_mode (scan_mode),
+    .gclk      (signature_clk)
+  );
+
+  always_ff @(posedge signature_clk) begin
+    sig_target <= frame_addr[7:5];
+    sig_band <= frame_addr[4:0];
+    sig_data <= frame_data[11:0];
   end
 
   // Write registers
   logic [23:0] threshold [8];
+  logic        write_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open the gate in reset too, so that the reset values load on a clock
+  // edge even where a simulator sees no falling reset
+  htd_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (register_write || !rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 8; index++) begin
         threshold[index] <= 24'h7FFFFF;
       end
       loading <= 17'h00040;
-    end else if (register_write) begin
+    end else begin
       if (is_threshold) begin
         threshold[frame_addr[2:0]] <= frame_data;
       end
@@ -152,11 +170,18 @@ module htd_cfg #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_valid) begin
-      frame_refused <= refused;
-      frame_rdata <= refused ? reasons : frame_write ? 24'd0 : read_data;
-    end
+  logic response_clk;
+
+  htd_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (frame_valid),
+    .scan_mode (scan_mode),
+    .gclk      (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    frame_refused <= refused;
+    frame_rdata <= refused ? reasons : frame_write ? 24'd0 : read_data;
   end
 
 endmodule

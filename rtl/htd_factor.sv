@@ -4,6 +4,7 @@ module htd_factor (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        stall,
+  input  logic        scan_mode,
   input  logic        clear,
 
   // From the collector
@@ -31,15 +32,22 @@ module htd_factor (
   // Collect the largest loaded diagonal
   // Every diagonal entry is nonnegative, so the OR of all of them has the bit length of the
   // largest, and that is all the exponent depends on.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic diagonal_clk;
+
+  htd_clock_gate u_diagonal_gate (
+    .clk       (clk),
+    .enable    ((!stall && (clear || diagonal_valid)) || !rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (diagonal_clk)
+  );
+
+  always_ff @(posedge diagonal_clk or negedge rst_n) begin
     if (!rst_n) begin
       diagonal_bits <= '0;
-    end else if (!stall) begin
-      if (clear) begin
-        diagonal_bits <= '0;
-      end else if (diagonal_valid) begin
-        diagonal_bits <= diagonal_bits | diagonal_value[21:0];
-      end
+    end else if (clear) begin
+      diagonal_bits <= '0;
+    end else begin
+      diagonal_bits <= diagonal_bits | diagonal_value[21:0];
     end
   end
 
@@ -68,10 +76,17 @@ module htd_factor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && pivot_valid) begin
-      pivot_q <= pivot_value;
-    end
+  logic pivot_clk;
+
+  htd_clock_gate u_pivot_gate (
+    .clk       (clk),
+    .enable    (!stall && pivot_valid),
+    .scan_mode (scan_mode),
+    .gclk      (pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
+    pivot_q <= pivot_value;
   end
 
   // A zero norm starts the root of one, whose result scales a zero target

@@ -3,6 +3,7 @@
 module htd_sample (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         smp_valid,
   output logic         smp_ready,
   input  logic [47:0]  smp_data,
@@ -167,12 +168,23 @@ module htd_sample (
     end
   end
 
+  // Store each beat behind a clock gate of its own
   for (genvar b = 0; b < 8; b++) begin : g_fill
-    always_ff @(posedge clk) begin
-      if (beat_stored && beat == 3'(b)) begin
-        fill_bands[48*b +: 48] <= in_data;
-      end
+    logic        beat_clk;
+    logic [47:0] beat_bands;
+
+    htd_clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (beat_stored && beat == 3'(b)),
+      .scan_mode (scan_mode),
+      .gclk      (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_bands <= in_data;
     end
+
+    assign fill_bands[48*b +: 48] = beat_bands;
   end
 
   // Offer a beat only if its slot is free when it lands
@@ -213,10 +225,18 @@ module htd_sample (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_pixel) begin
-      pix_bands <= fill_bands;
-    end
+  // Copy a complete pixel behind its own clock gate
+  logic pixel_clk;
+
+  htd_clock_gate u_pixel_gate (
+    .clk       (clk),
+    .enable    (load_pixel),
+    .scan_mode (scan_mode),
+    .gclk      (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pix_bands <= fill_bands;
   end
 
   // Check the fill and token invariants

@@ -5,6 +5,7 @@ module htd_score #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic             res_valid,
   input  logic [23:0]      res_rx,
   input  logic [191:0]     res_score,
@@ -52,16 +53,23 @@ module htd_score #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      capture_rx <= res_rx;
-      capture_score <= res_score;
-      capture_stats_valid <= res_stats_valid;
-      capture_targets_valid <= res_targets_valid;
-      capture_clamped <= res_clamped;
-      capture_resync <= res_resync;
-      capture_last <= res_last;
-    end
+  logic capture_clk;
+
+  htd_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (res_valid),
+    .scan_mode (scan_mode),
+    .gclk      (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_rx <= res_rx;
+    capture_score <= res_score;
+    capture_stats_valid <= res_stats_valid;
+    capture_targets_valid <= res_targets_valid;
+    capture_clamped <= res_clamped;
+    capture_resync <= res_resync;
+    capture_last <= res_last;
   end
 
   // Compare against thresholds and pair up scores
@@ -103,18 +111,25 @@ module htd_score #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      pair_score <= pair_score_next;
-      pair_odd <= pair_odd_next;
-      pair_flags <= flags;
-      pair_rx <= capture_rx;
-      pair_stats_valid <= capture_stats_valid;
-      pair_targets_valid <= capture_targets_valid;
-      pair_clamped <= capture_clamped;
-      pair_resync <= capture_resync;
-      pair_last <= capture_last;
-    end
+  logic pair_clk;
+
+  htd_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (capture_valid),
+    .scan_mode (scan_mode),
+    .gclk      (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_score <= pair_score_next;
+    pair_odd <= pair_odd_next;
+    pair_flags <= flags;
+    pair_rx <= capture_rx;
+    pair_stats_valid <= capture_stats_valid;
+    pair_targets_valid <= capture_targets_valid;
+    pair_clamped <= capture_clamped;
+    pair_resync <= capture_resync;
+    pair_last <= capture_last;
   end
 
   // Pick the best score, lowest index on a tie
@@ -169,15 +184,32 @@ module htd_score #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scr_valid <= 1'b0;
-      scr_data <= 64'd0;
-    end else if (head_free && spare_valid) begin
+    end else if (head_free && (spare_valid || pair_valid)) begin
       scr_valid <= 1'b1;
-      scr_data <= spare_data;
-    end else if (head_free && pair_valid) begin
-      scr_valid <= 1'b1;
-      scr_data <= beat;
     end else if (pop) begin
       scr_valid <= 1'b0;
+    end
+  end
+
+  // Clock the head and spare data only while a beat is waiting for them
+  // Their enables follow the port's ready, so the gates open on the registered
+  // valid bits alone and the registers keep their own load conditions.
+  logic queue_clk;
+
+  htd_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (spare_valid || pair_valid || !rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scr_data <= 64'd0;
+    end else if (head_free && spare_valid) begin
+      scr_data <= spare_data;
+    end else if (head_free && pair_valid) begin
+      scr_data <= beat;
     end
   end
 
@@ -191,7 +223,7 @@ module htd_score #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (pair_valid && (!head_free || spare_valid)) begin
       spare_data <= beat;
     end

@@ -997,17 +997,31 @@ module htd_seq #(
   );
 
   // Loading of this factor update
-  always_ff @(posedge pipe_clk) begin
-    if (start_copy) begin
-      loading_copy <= loading;
-    end
+  logic copy_clk;
+
+  htd_clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (!stall && start_copy),
+    .scan_mode (scan_mode),
+    .gclk      (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    loading_copy <= loading;
   end
 
   // Root shifts of the columns, for the inverse factor
-  always_ff @(posedge pipe_clk) begin
-    if (phase == NARROW && count == 8'd0) begin
-      root_table[column] <= root_shift;
-    end
+  logic root_clk;
+
+  htd_clock_gate u_root_gate (
+    .clk       (clk),
+    .enable    (!stall && phase == NARROW && count == 8'd0),
+    .scan_mode (scan_mode),
+    .gclk      (root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
+    root_table[column] <= root_shift;
   end
 
   // Signature grants
@@ -1039,12 +1053,19 @@ module htd_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant) begin
-      sig_lane <= 3'(32'(sig_target) % LANES);
-      sig_address <= 10'(STAGED) + 10'({3'(32'(sig_target) / LANES), 5'b0}) + 10'(sig_band);
-      sig_word <= sig_data;
-    end
+  logic grant_clk;
+
+  htd_clock_gate u_grant_gate (
+    .clk       (clk),
+    .enable    (grant),
+    .scan_mode (scan_mode),
+    .gclk      (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    sig_lane <= 3'(32'(sig_target) % LANES);
+    sig_address <= 10'(STAGED) + 10'({3'(32'(sig_target) / LANES), 5'b0}) + 10'(sig_band);
+    sig_word <= sig_data;
   end
 
   // Sequencer state
@@ -1182,10 +1203,6 @@ module htd_seq #(
       run_cycles <= '0;
       run_stalls <= '0;
       run_waits <= '0;
-      block_cycles <= '0;
-      stall_cycles <= '0;
-      wait_cycles <= '0;
-      blocks_done <= '0;
     end else begin
       if (in_block) begin
         if (stall) begin
@@ -1204,10 +1221,6 @@ module htd_seq #(
         end
         if (factor_end) begin
           in_block <= 1'b0;
-          block_cycles <= bump(run_cycles);
-          stall_cycles <= run_stalls;
-          wait_cycles <= run_waits;
-          blocks_done <= bump(blocks_done);
         end
         if (unit_start && pix_first) begin
           in_block <= 1'b1;
@@ -1216,6 +1229,30 @@ module htd_seq #(
           run_waits <= '0;
         end
       end
+    end
+  end
+
+  // Block figures, loaded once a block
+  logic figures_clk;
+
+  htd_clock_gate u_figures_gate (
+    .clk       (clk),
+    .enable    ((!stall && factor_end) || !rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (figures_clk)
+  );
+
+  always_ff @(posedge figures_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_cycles <= '0;
+      stall_cycles <= '0;
+      wait_cycles <= '0;
+      blocks_done <= '0;
+    end else begin
+      block_cycles <= bump(run_cycles);
+      stall_cycles <= run_stalls;
+      wait_cycles <= run_waits;
+      blocks_done <= bump(blocks_done);
     end
   end
 
