@@ -296,8 +296,68 @@ module htd_collect #(
     target_q <= col_target;
   end
 
+  // Stage clocks of the squarer and scaler, open only for a column operation
+  // The operand bus changes in most cycles, so the squarer's inputs are held
+  // between operations.
+  logic square_clk;
+  logic product_clk;
+  logic accumulate_clk;
+  logic scale_clk;
+  logic narrow_clk;
+  logic rx_clk;
+  logic write_clk;
+
+  htd_clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    (!stall && op_q != '0),
+    .scan_mode (scan_mode),
+    .gclk      (square_clk)
+  );
+
+  htd_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (!stall && square_op != '0),
+    .scan_mode (scan_mode),
+    .gclk      (product_clk)
+  );
+
+  htd_clock_gate u_accumulate_gate (
+    .clk       (clk),
+    .enable    (!stall && (product_op == CO_RX || product_op == CO_SQ)),
+    .scan_mode (scan_mode),
+    .gclk      (accumulate_clk)
+  );
+
+  htd_clock_gate u_scale_gate (
+    .clk       (clk),
+    .enable    (!stall && product_op == CO_SCALE),
+    .scan_mode (scan_mode),
+    .gclk      (scale_clk)
+  );
+
+  htd_clock_gate u_narrow_gate (
+    .clk       (clk),
+    .enable    (!stall && (accumulate_last || scale_valid)),
+    .scan_mode (scan_mode),
+    .gclk      (narrow_clk)
+  );
+
+  htd_clock_gate u_rx_gate (
+    .clk       (clk),
+    .enable    (!stall && narrow_rx),
+    .scan_mode (scan_mode),
+    .gclk      (rx_clk)
+  );
+
+  htd_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (!stall && narrow_scale),
+    .scan_mode (scan_mode),
+    .gclk      (write_clk)
+  );
+
   // Take the operand from the bus
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge square_clk) begin
     square_operand <= $signed(bus_next);
     square_first <= first_q;
     square_last <= last_q;
@@ -309,7 +369,7 @@ module htd_collect #(
   assign product_high_next = square_operand * $signed(square_factor[17:9]);
   assign product_low_next = square_operand * $signed({1'b0, square_factor[8:0]});
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge product_clk) begin
     product_high <= product_high_next;
     product_low <= product_low_next;
     product_first <= square_first;
@@ -320,10 +380,11 @@ module htd_collect #(
 
   assign product = (40'(product_high) <<< 9) + 40'(product_low);
 
-  always_ff @(posedge pipe_clk) begin
-    if (product_op == CO_RX || product_op == CO_SQ) begin
-      accumulator <= (product_first ? 40'sd0 : accumulator) + product;
-    end
+  always_ff @(posedge accumulate_clk) begin
+    accumulator <= (product_first ? 40'sd0 : accumulator) + product;
+  end
+
+  always_ff @(posedge scale_clk) begin
     scaled <= product;
     scale_entry <= product_entry;
     scale_target <= product_target;
@@ -364,7 +425,7 @@ module htd_collect #(
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge narrow_clk) begin
     narrow_value <= narrow_shifted;
     narrow_round <= narrow_up;
     narrow_entry <= scale_entry;
@@ -384,10 +445,8 @@ module htd_collect #(
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    if (narrow_rx) begin
-      res_rx <= rx_value;
-    end
+  always_ff @(posedge rx_clk) begin
+    res_rx <= rx_value;
   end
 
   // Write bus for the scaled targets
@@ -399,7 +458,7 @@ module htd_collect #(
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge write_clk) begin
     wb_target <= narrow_target;
     wb_column <= narrow_entry;
     wb_data <= scale_value;

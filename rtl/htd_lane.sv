@@ -612,7 +612,17 @@ module htd_lane #(
   logic signed [39:0] narrow_value;
   logic               narrow_round;
 
-  always_ff @(posedge narrow_clk) begin
+  // Load the narrowed value only for a command that emits or writes it
+  logic value_clk;
+
+  htd_clock_gate u_value_gate (
+    .clk       (clk),
+    .enable    (!stall && sum_active && (sum.result.emit || sum.result.write)),
+    .scan_mode (scan_mode),
+    .gclk      (value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
     narrow_value <= shifted;
     narrow_round <= round_up;
   end
