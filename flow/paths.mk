@@ -21,3 +21,15 @@ paths: $(FLOW)/final.odb flow/paths.tcl scripts/path_table.py
 unit-paths: $(FLOW)/placed.odb flow/unit_paths.tcl
 	$(RUN_LAYOUT) flow/unit_paths.tcl > $(FLOW)/unit_paths.log 2>&1 || { tail -20 $(FLOW)/unit_paths.log; exit 1; }
 	cat $(FLOW)/unit_paths.rpt
+
+# Power of the tree of clk at the typical corner, on the clock tree stage's
+# placement estimates or on the final layout's extracted wires
+.PHONY: clock-power
+CLOCK_POWER_STAGE ?= final
+clock-power: $(FLOW)/$(CLOCK_POWER_STAGE).odb flow/clock_power.tcl
+	POWER_DEF=$(FLOW)/$(CLOCK_POWER_STAGE).def POWER_SPEF=$(if $(filter cts,$(CLOCK_POWER_STAGE)),,$(FLOW)/$(CLOCK_POWER_STAGE).spef) \
+		POWER_REPORT=$(FLOW)/clock_power_$(CLOCK_POWER_STAGE).rpt \
+		$(PIN_NARROW) openroad -no_init -exit flow/clock_power.tcl > $(FLOW)/clock_power_$(CLOCK_POWER_STAGE).log 2>&1 \
+		|| { tail -20 $(FLOW)/clock_power_$(CLOCK_POWER_STAGE).log; exit 1; }
+	grep -E '^(Clock|Total) ' $(FLOW)/clock_power_$(CLOCK_POWER_STAGE).log
+	grep -E '^(tree|trunk|gated) all' $(FLOW)/clock_power_$(CLOCK_POWER_STAGE).rpt
