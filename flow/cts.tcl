@@ -55,9 +55,14 @@ detailed_placement
 # Build both trees. The kit's Liberty allows a fanout of 8 on every pin, so
 # no leaf drives more than 8 sinks. Skew is bounded, so that the port
 # registers stay near the mean arrival that the port budgets count from.
+# Leaves carry most of the tree's power, and eight clock pins with their
+# wire need no stronger driver than sg13g2_buf_2. With sg13g2_buf_1 the
+# builder needed more leaves and drew more power.
 estimate_parasitics -placement
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_buffers -max_skew 0.3
+set leaf_buffer sg13g2_buf_2
+clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_buffers -sink_clustering_buffer $leaf_buffer \
+    -max_skew 0.3
 report_cts -out_file $flow_dir/cts_tree.rpt
 
 # Count the port budgets from the tree's mean arrival, and time shift too
