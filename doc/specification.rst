@@ -433,6 +433,50 @@ both nets until the trees are built.
 The block is one flat level, so there is no hierarchy to time flat: the
 sign-off's timing of this level is the flat timing.
 
+Clock gating
+------------
+
+A register that loads in a minority of cycles takes its clock through a
+gate of its own, opened by its own load condition, and a stalled cycle
+closes every gate of the core. The register then needs no feedback
+multiplexer, and neither its clock pin nor the tree behind the gate
+switches while it holds. The groups and their conditions follow the
+activity of the workload on release 1.1 (runs 20 and 21).
+
+=========================  ==========================================  ==========================================
+unit                       registers                                   gate opens when
+=========================  ==========================================  ==========================================
+sample stage               each beat of the fill half                  that beat is stored
+sample stage               pixel register                              a complete pixel is copied
+lane                       issue, access and operand stages            the stage before holds a command
+lane                       multiply, sum and narrow stages             the stage before holds a command
+lane                       narrowed value                              the command emits or writes its result
+lane                       row operand and high bits of each slot      the slot latches from the bus or a bank
+lane                       row shifts                                  a shift is latched
+lane                       result fields                               a result leaves
+lane                       accumulator of each slot                    that slot accumulates
+bank                       read address, write address and data        port A reads, port B writes
+bank                       read register                               the first free edge after a read
+collector                  square, product, scale and narrow stages    a column operation reaches the stage
+collector                  distance and write-bus registers            a distance or scaled target leaves
+score unit                 capture and pair stages                     a result arrives or moves on
+score unit                 output queue data                           a beat waits for the queue
+configuration registers    thresholds and loading                      a register write arrives
+configuration registers    signature word and frame response           a signature word or frame is taken
+sequencer                  loading copy, root shift table              the factor update copies or narrows
+sequencer                  signature grant, block figures              a word is granted, a block ends
+factor unit, root unit     pivot, diagonal bits, root datapath         the value arrives or the root runs
+=========================  ==========================================  ==========================================
+
+The bank's address, data and read registers sit behind the bank's port
+gate, so their gates follow it and stop in a stalled cycle too. The SRAM
+holds its read data between reads, so the read register takes each word
+once. A gate in front of registers with an asynchronous reset also opens
+while the core is in reset, so that the reset values load on an edge in
+a two-state simulation, which sees no falling reset at time zero. Every
+gate is the kit's gate with a test enable driven by ``scan_mode``, so
+every register shifts in test.
+
 Test
 ----
 
