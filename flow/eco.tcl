@@ -100,6 +100,38 @@ if {$missed} {
         file mtime $flow_dir/eco.$kind [clock seconds]
     }
 }
+# Route again the nets that the router left with a marker, on their own:
+# their wires are removed and routed afresh around the finished neighbours
+set drc_report [expr {$missed ? "$flow_dir/eco_drc.rpt" : "$flow_dir/route_drc.rpt"}]
+set marker_nets {}
+set report [open $drc_report]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {$name ni $marker_nets} {
+        lappend marker_nets $name
+    }
+}
+close $report
+if {[llength $marker_nets]} {
+    puts "eco: routing again [llength $marker_nets] nets with markers: $marker_nets"
+    global_route -start_incremental
+    foreach name $marker_nets {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name from the router's markers"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+    detailed_route -output_drc $flow_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $flow_dir/eco_antennas.rpt
+    puts "eco: [ant::antenna_violation_count] antenna violations after routing the marked nets again"
+    write_db $flow_dir/eco.odb
+    write_def $flow_dir/eco.def
+    time_extracted eco_repaired
+}
 set after [scene_summary]
 with_output_to_variable limits_after {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 puts "repaired\n$after"
