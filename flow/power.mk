@@ -2,16 +2,19 @@
 
 .PHONY: power power-activity activity
 
-# The layout to analyse: the level's own by default, or any folder that holds
-# final.v with its SPEF files, or placed.v alone
+# The layout to analyse: the level's own by default, or any folder like it. The
+# routed netlist is read with the SPEF of each corner. A placed netlist
+# (POWER_STAGE=placed, or where no final.v exists) has neither clock tree nor
+# parasitics.
 POWER_LAYOUT ?= $(FLOW)
+POWER_STAGE ?= $(if $(wildcard $(POWER_LAYOUT)/final.v),final,placed)
 POWER_DIR ?= $(patsubst %/flow,%/power,$(FLOW))
 POWER_CPUS ?=
 POWER_PIN = $(if $(POWER_CPUS),taskset -c $(POWER_CPUS))
-POWER_ROUTED := $(wildcard $(POWER_LAYOUT)/final.v)
-POWER_NETLIST := $(if $(POWER_ROUTED),$(POWER_LAYOUT)/final.v,$(POWER_LAYOUT)/placed.v)
-power_spef = $(if $(POWER_ROUTED),$(POWER_LAYOUT)/final$(if $(filter typ,$(1)),,_$(1)).spef)
-POWER_CORNERS := typ slow fast
+POWER_NETLIST := $(POWER_LAYOUT)/$(POWER_STAGE).v
+power_spef = $(if $(filter final,$(POWER_STAGE)),$(POWER_LAYOUT)/final$(if $(filter typ,$(1)),,_$(1)).spef)
+POWER_CORNERS ?= typ slow fast
+POWER_ACTIVITIES ?= workload idle scan
 POWER_LANES := $(or $(LANES),4)
 POWER_UNANNOTATED ?= 0.01
 
@@ -91,7 +94,8 @@ $(POWER_DIR)/%/pins.saif: $(POWER_DIR)/%/nets.saif scripts/saif_pins.py
 POWER_SDC_workload := $(FUNC_SDC)
 POWER_SDC_idle := $(FUNC_SDC)
 POWER_SDC_scan := $(SHIFT_SDC)
-POWER_RUNS := $(foreach activity,workload idle,$(POWER_CORNERS:%=$(activity)_%)) scan_typ
+POWER_RUNS := $(foreach activity,$(filter workload idle,$(POWER_ACTIVITIES)),$(POWER_CORNERS:%=$(activity)_%)) \
+	$(if $(filter scan,$(POWER_ACTIVITIES)),scan_typ)
 POWER_REPORTS := $(POWER_RUNS:%=$(POWER_DIR)/reports/%.design)
 
 define power_run

@@ -27,7 +27,7 @@ read_sdc $::env(POWER_SDC)
 # Annotate the activity
 set activity $::env(POWER_ACTIVITY)
 read_saif -scope $::env(POWER_SCOPE) $activity
-report_activity_annotation > $::env(POWER_OUT).annotation
+report_activity_annotation -report_unannotated > $::env(POWER_OUT).annotation
 puts "power: activity from $activity"
 
 # Report the design and every instance
