@@ -18,6 +18,7 @@ KINDS = (
     "clock gates",
     "register clock pins",
     "register data",
+    "registers, not split",
     "logic",
     "SRAM port A (read)",
     "SRAM port B (write)",
@@ -165,8 +166,10 @@ def breakdown(design, full, quiet, sram_off):
         total = full[name][3]
         unit = unit_label(design.unit(name))
         units[unit] += total
-        if kind == "register":
-            clock = quiet[name][3] if quiet else total
+        if kind == "register" and not quiet:
+            parts = {"registers, not split": total}
+        elif kind == "register":
+            clock = quiet[name][3]
             parts = {"register clock pins": clock, "register data": total - clock}
             group = registers[register_group(name)]
             group[0] += clock
