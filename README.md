@@ -182,6 +182,12 @@ copy of the model) into `build/views/` and checks them against each other
 `make views DESIGN=htd8` builds those of the eight-lane derivative into
 `build/htd8/views/` (run 18,
 [runs/018-views-both-levels.rst](runs/018-views-both-levels.rst)).
+`make power` gives the power of the workload, of the idle core and of scan
+shift at the three corners, by unit and by kind, from a simulation of the
+level's routed netlist (`POWER_LAYOUT=DIR` names another layout folder),
+and `make activity` reports, from the RTL on the same workload, how often
+each clock gate opens, each register group loads and each SRAM port's data
+is used (run 20, [runs/020-power-baseline.rst](runs/020-power-baseline.rst)).
 
 The project needs the installed `signoff` command (the sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
