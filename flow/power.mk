@@ -1,6 +1,6 @@
 # Power of the workload, of the idle core and of scan shift
 
-.PHONY: power power-activity activity
+.PHONY: power activity
 
 # The layout to analyse: the level's own by default, or any folder like it. The
 # routed netlist is read with the SPEF of each corner. A placed netlist
