@@ -1,6 +1,6 @@
 // Activity monitors of the design
 
-// Clock gate: edges of the core clock and of the gated clock
+// Count the openings of one clock gate
 module htd_activity_gate (
   input logic clk,
   input logic gclk
@@ -16,7 +16,7 @@ module htd_activity_gate (
 
 endmodule
 
-// Register group: cycles in which its clock opens, it takes a new value, and bits that change
+// Count the clock edges, loads and bit changes of one register group
 module htd_activity_register #(
   parameter string NAME  = "",
   parameter int    WIDTH = 1
@@ -51,7 +51,7 @@ module htd_activity_register #(
 
 endmodule
 
-// SRAM port or read word: cycles in which it is enabled, and in which its data is used
+// Count the enabled and used cycles of an SRAM port or a read word
 module htd_activity_port #(
   parameter string NAME = ""
 ) (
@@ -78,7 +78,7 @@ module htd_activity_port #(
 
 endmodule
 
-// Multiplier or adder: cycles in which its inputs change, with and without a use of its result
+// Count the input changes of a multiplier or adder, with its result used or not
 module htd_activity_operator #(
   parameter string NAME  = "",
   parameter int    WIDTH = 1
