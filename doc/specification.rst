@@ -419,6 +419,13 @@ segment and its side of the handshake. The constraints are read again once
 the tree is built, so that the port budgets count from the tree's mean
 arrival.
 
+Most of the tree's power is drawn in its leaves, which drive the
+registers' clock pins and their wires. Each leaf is an sg13g2_buf_2,
+which drives its eight clock pins within the slew limit, and the larger
+buffers stand nearer the root. On release 1.1's netlist this took the
+tree of ``clk`` from 24.8 to 20.5 mW with every gated branch counted as
+enabled (run 22).
+
 ``scan_en`` has a buffer tree of its own, built from the placed locations
 of its 9,079 scan enable pins. The pins are split into groups of at most
 eight by halving the wider side of their bounding box, each group gets a
