@@ -36,16 +36,16 @@ $(POWER_DIR)/cells.v: $(POWER_DIR)/layout.inputs scripts/liberty_models.py
 	python3 scripts/liberty_models.py $(POWER_LIBERTY) --netlist $(POWER_NETLIST) \
 		--external RM_IHPSG13_2P_512x32_c2_bm_bist --output $@
 
-# List the files of each simulation
-$(POWER_DIR)/workload/files.f: $(POWER_DIR)/layout.inputs flow/power.mk
-	@mkdir -p $(@D)
-	@printf '%s\n' tb/htd_tb.sv $(POWER_NETLIST) $(POWER_DIR)/cells.v $(POWER_SRAM_MODELS) > $@
-$(POWER_DIR)/idle/files.f: $(POWER_DIR)/layout.inputs flow/power.mk
-	@mkdir -p $(@D)
-	@printf '%s\n' tests/bench/htd_idle_tb.sv $(POWER_NETLIST) $(POWER_DIR)/cells.v $(POWER_SRAM_MODELS) > $@
-$(POWER_DIR)/scan/files.f: $(POWER_DIR)/layout.inputs flow/power.mk
-	@mkdir -p $(@D)
-	@printf '%s\n' tb/htd_scan_tb.sv $(POWER_NETLIST) $(POWER_DIR)/cells.v $(POWER_SRAM_MODELS) > $@
+# List the files of each simulation, rewriting a list only when it changes
+define power_files
+$(POWER_DIR)/$(1)/files.f: $(POWER_DIR)/layout.inputs FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $(2) $(POWER_NETLIST) $(POWER_DIR)/cells.v $(POWER_SRAM_MODELS) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call power_files,workload,tb/htd_tb.sv))
+$(eval $(call power_files,idle,tests/bench/htd_idle_tb.sv))
+$(eval $(call power_files,scan,tb/htd_scan_tb.sv))
 
 # Run the workload of the locked testbench on the netlist
 # The testbench takes the lane count from the design, so the run must report the level's own.
