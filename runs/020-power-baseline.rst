@@ -6,7 +6,7 @@ The next release must draw 15% less power on the workload than release
 release 1.1 spends its power, with the project's own power analysis
 (``make power``) on the routed layouts of both levels built from commit
 68afc2c, and the activity of the RTL on the same workload (``make
-activity``). Run 20a is ``htd``. The sign-off
+activity``). Run 20a is ``htd`` and run 20b ``htd8``. The sign-off
 measures only the total of the workload at the typical corner, 71.51 mW
 for ``htd`` and 90.62 mW for ``htd8``.
 
@@ -78,6 +78,8 @@ In a clone of commit baa96f1, whose RTL is release 1.1's, with
 
     make power POWER_LAYOUT=<rel11>/flow POWER_CPUS=1 POWER_SIM_THREADS=1
     make activity POWER_CPUS=2
+    make power DESIGN=htd8 POWER_LAYOUT=<rel11>/htd8/flow POWER_CPUS=0 POWER_SIM_THREADS=1
+    make activity DESIGN=htd8 POWER_CPUS=2
 
 To share the CPUs, the idle and scan simulations of ``htd`` and some of
 its OpenSTA sessions were started on CPU 2 by a second call of the same
@@ -85,7 +87,21 @@ command that named their files as targets. The gate-level workload of
 ``htd`` took 51 minutes on one CPU, the idle window 14 minutes and scan
 shift 1.5 minutes. Each OpenSTA session, the SPEF read and three power
 reports, takes 1.5 to 2 minutes, and the RTL activity run 3 minutes.
-``make power`` on ``htd`` took 57 minutes in all.
+``make power`` on ``htd`` took 57 minutes in all, and on ``htd8`` 77
+minutes, of which 44 in the workload. ``htd8``'s idle report at the fast
+corner was written by two calls at once and was then made again alone,
+with the same figures.
+
+The placed netlist of ``htd``'s release layout was also analysed once, to
+show that the path works, with the idle activity at the typical corner
+alone (11.6 minutes)::
+
+    make power POWER_LAYOUT=<rel11>/flow POWER_STAGE=placed POWER_ACTIVITIES=idle \
+        POWER_CORNERS=typ POWER_DIR=build/power-placed POWER_CPUS=1 POWER_SIM_THREADS=1
+
+It has no clock tree, and no wires are read, so it reports 29.06 mW,
+26.43 mW of it in register clock pins and 1.79 mW in the clock gates,
+against 47.37 mW on the routed layout.
 
 Results of htd (run 20a)
 ------------------------
@@ -115,18 +131,18 @@ the sign-off.
     ====================  ============  =============  ========  ========
     unit                  workload typ  workload fast  idle typ  scan typ
     ====================  ============  =============  ========  ========
-    ``g_lane[*].u_lane``  27.64         33.46          19.72     13.09
-    ``g_bank[*].u_bank``  23.30         29.85          6.19      3.15
+    g_lane[*].u_lane      27.64         33.46          19.72     13.09
+    g_bank[*].u_bank      23.30         29.85          6.19      3.15
     clock root            5.48          6.74           5.48      1.18
-    ``u_collect``         5.24          6.31           2.83      6.14
-    ``u_sample``          3.66          4.42           4.49      2.11
-    ``u_seq``             3.17          3.82           3.38      2.11
-    ``u_score``           2.10          2.54           2.57      1.52
-    ``u_cfg``             1.17          1.42           1.32      0.94
-    ``u_rsqrt``           0.65          0.79           0.79      0.54
-    ``u_ring``            0.28          0.34           0.30      0.35
-    ``u_factor``          0.22          0.27           0.26      0.18
-    ``u_rst_sync``        0.03          0.04           0.03      0.03
+    u_collect             5.24          6.31           2.83      6.14
+    u_sample              3.66          4.42           4.49      2.11
+    u_seq                 3.17          3.82           3.38      2.11
+    u_score               2.10          2.54           2.57      1.52
+    u_cfg                 1.17          1.42           1.32      0.94
+    u_rsqrt               0.65          0.79           0.79      0.54
+    u_ring                0.28          0.34           0.30      0.35
+    u_factor              0.22          0.27           0.26      0.18
+    u_rst_sync            0.03          0.04           0.03      0.03
     ====================  ============  =============  ========  ========
     
 
@@ -289,6 +305,154 @@ from the cycle before (share of cycles):
     u_rsqrt.product_adder              1      0.0049       0.0103         0.0054
     u_rsqrt.remainder_adder            1      0.0093       0.0103         0.0010
     =================================  =====  ===========  =============  ============================
+
+Results of htd8 (run 20b)
+-------------------------
+
+The workload at eight lanes ran 1.81 ms (216,837 cycles of ``clk``),
+passed, and reported 8 lanes, 30,705 cycles a block and 43,294 stalled
+cycles, as in the sign-off. The scan shift window is 2,709 cycles.
+
+.. code-block:: text
+
+    ======================  ============  =====  ======  ========  =====  =====  ========
+    mW                      workload typ  slow   fast    idle typ  slow   fast   scan typ
+    ======================  ============  =====  ======  ========  =====  =====  ========
+    clock tree, ungated     5.83          4.72   7.14    5.83      4.72   7.14   1.28
+    clock tree, gated       10.28         8.26   12.69   12.59     10.11  15.53  4.56
+    clock gates             0.31          0.24   0.37    0.31      0.23   0.36   0.16
+    register clock pins     29.73         23.67  35.94   40.85     32.51  49.40  --
+    register data           11.52         10.64  13.91   0.00      0.00   0.00   --
+    registers, not split    --            --     --      --        --     --     23.97
+    logic                   11.23         9.32   13.43   0.01      0.03   0.02   7.60
+    SRAM port A (read)      15.06         12.15  18.96   0.00      0.00   0.00   --
+    SRAM port B (write)     6.92          5.71   8.99    0.00      0.00   0.00   --
+    SRAM clock and leakage  1.44          1.37   2.29    0.83      0.92   1.07   0.43
+    total                   92.32         76.08  113.71  60.41     48.52  73.53  38.00
+    ======================  ============  =====  ======  ========  =====  =====  ========
+
+    ======================  ============  =============  ========  ========
+    unit                    workload typ  workload fast  idle typ  scan typ
+    ======================  ============  =============  ========  ========
+    g_lane[*].u_lane        40.89         49.59          32.49     18.90
+    g_bank[*].u_bank        29.81         37.91          6.06      3.39
+    clock root              5.83          7.14           5.83      1.28
+    u_collect               4.44          5.35           2.79      6.57
+    u_sample                3.68          4.44           4.49      2.11
+    u_seq                   3.21          3.86           3.45      2.25
+    u_score                 2.14          2.59           2.59      1.54
+    u_cfg                   1.14          1.37           1.32      0.83
+    u_rsqrt                 0.66          0.79           0.78      0.56
+    u_ring                  0.28          0.34           0.30      0.34
+    u_factor                0.22          0.27           0.26      0.18
+    u_rst_sync              0.03          0.04           0.03      0.03
+    scan enable and chains  0.01          0.01           0.01      0.00
+    ======================  ============  =============  ========  ========
+
+At the typical corner the workload draws 92.32 mW, 1.70 mW (1.9%) above
+the sign-off's 90.62 mW, the same offset as at four lanes and for the
+same reason. The idle core draws 60.41 mW, 65% of the workload, and scan
+shift 38.00 mW.
+
+RTL activity of htd8 (216,838 cycles), in the form of run 20a's tables.
+Clock gates:
+
+.. code-block:: text
+
+    =============================================  =====  ==========  ======  ======
+    clock gate                                     count  open, mean  least   most
+    =============================================  =====  ==========  ======  ======
+    g_bank[*].u_bank.u_port_gate                   8      0.8003      0.8003  0.8003
+    g_lane[*].u_lane.u_pipe_gate                   8      0.8003      0.8003  0.8003
+    g_lane[*].u_lane.g_accumulator[*].u_slot_gate  32     0.0682      0.0248  0.1016
+    u_collect.u_pipe_gate                          1      0.8003      0.8003  0.8003
+    u_seq.u_pipe_gate                              1      0.8003      0.8003  0.8003
+    u_collect.g_entry[*].u_entry_gate              32     0.0033      0.0032  0.0033
+    u_collect.g_score[*].u_score_gate              8      0.0024      0.0024  0.0024
+    g_bank[*].u_bank.u_sig_gate                    8      0.0001      0.0001  0.0001
+    u_collect.g_entry[*].u_mean_gate               32     0.0000      0.0000  0.0000
+    =============================================  =====  ==========  ======  ======
+
+Register groups without a gate of their own, the 40 largest:
+
+.. code-block:: text
+
+    ================================  ====  =====  =============  ==========  =========  ===========
+    register group                    bits  mW     clock pins mW  clock open  new value  bit changes
+    ================================  ====  =====  =============  ==========  =========  ===========
+    g_lane[*].u_lane.narrow_value     320   2.009  1.063          0.8003      0.5107     0.2213
+    g_lane[*].u_lane.sum_value        320   1.982  1.063          0.8003      0.5094     0.2210
+    g_lane[*].u_lane.local_operand    544   1.919  1.880          0.8003      0.0095     0.0007
+    g_lane[*].u_lane.issue            360   1.697  1.280          0.8003      0.5437     0.1082
+    g_lane[*].u_lane.operand          360   1.642  1.280          0.8003      0.5437     0.1082
+    g_lane[*].u_lane.access           360   1.617  1.280          0.8003      0.5437     0.1082
+    u_sample.pix_bands                384   1.608  1.601          1.0000      0.0024     0.0009
+    u_sample.fill_bands               384   1.601  1.597          1.0000      0.0189     0.0009
+    g_lane[*].u_lane.multiply_low     216   1.487  0.721          0.8003      0.5027     0.2260
+    g_lane[*].u_lane.multiply_word    256   1.414  0.819          0.8003      0.4206     0.1913
+    g_lane[*].u_lane.multiply_high    216   1.408  0.752          0.8003      0.4428     0.1978
+    g_lane[*].u_lane.multiply         296   1.380  1.064          0.8003      0.5423     0.1206
+    g_bank[*].u_bank.write_data_q     256   1.376  0.841          0.8003      0.4649     0.2178
+    g_lane[*].u_lane.res_value        208   1.331  0.675          0.8003      0.4643     0.2277
+    g_bank[*].u_bank.read_data        256   1.261  0.802          0.8003      0.4206     0.1913
+    g_lane[*].u_lane.sum              240   1.095  0.855          0.8003      0.5405     0.1104
+    g_lane[*].u_lane.narrow           184   0.868  0.627          0.8003      0.5403     0.1401
+    u_cfg.threshold                   192   0.826  0.826          1.0000      0.0000     0.0000
+    g_lane[*].u_lane.bus_q            144   0.815  0.481          0.8003      0.4961     0.2422
+    u_score.capture_score             192   0.767  0.764          1.0000      0.0018     0.0009
+    g_lane[*].u_lane.slot_shift       160   0.605  0.588          0.8003      0.0000     0.0000
+    u_seq.root_table                  160   0.583  0.581          0.8003      0.0002     0.0000
+    g_bank[*].u_bank.read_address_q   72    0.393  0.235          0.8003      0.5381     0.1908
+    u_score.pair_score                96    0.389  0.388          1.0000      0.0018     0.0008
+    g_bank[*].u_bank.write_address_q  72    0.353  0.235          0.8003      0.5382     0.1908
+    u_score.spare_data                64    0.304  0.303          1.0000      0.0000     0.0000
+    u_score.scr_data                  64    0.302  0.302          1.0000      0.0018     0.0004
+    g_lane[*].u_lane.local_high       64    0.239  0.234          0.8003      0.0000     0.0000
+    u_sample.in_data                  48    0.199  0.195          1.0000      0.0189     0.0080
+    g_lane[*].u_lane.res_index        40    0.198  0.130          0.8003      0.3125     0.1192
+    u_collect.scaled                  40    0.195  0.146          0.8003      0.4960     0.1384
+    u_rsqrt.operand                   40    0.178  0.177          1.0000      0.0015     0.0005
+    u_rsqrt.remainder                 42    0.178  0.175          1.0000      0.0140     0.0045
+    u_collect.narrow_value            40    0.177  0.159          0.8003      0.4827     0.0602
+    u_rsqrt.product                   41    0.174  0.171          1.0000      0.0140     0.0049
+    u_collect.product_low             27    0.156  0.092          0.8003      0.4959     0.2231
+    g_lane[*].u_lane.res_row          40    0.146  0.125          0.8003      0.0468     0.0378
+    u_collect.accumulator             40    0.145  0.132          0.8003      0.0614     0.0157
+    g_lane[*].u_lane.issue_match      32    0.140  0.131          0.8003      0.0472     0.0118
+    g_lane[*].u_lane.access_match     32    0.138  0.131          0.8003      0.0472     0.0118
+    ================================  ====  =====  =============  ==========  =========  ===========
+
+The SRAM ports are alike across the eight banks, since each lane owns
+one: port A is enabled in 0.438 to 0.442 of cycles, with its data unused
+in 0.0013, and port B writes in 0.1723 of cycles, every write used.
+Multipliers and adders:
+
+.. code-block:: text
+
+    =================================  =====  ===========  =============  ============================
+    operator                           count  result used  inputs change  inputs change, result unused
+    =================================  =====  ===========  =============  ============================
+    g_lane[*].u_lane.accumulate_adder  8      0.4461       0.5111         0.0844
+    g_lane[*].u_lane.partial_products  8      0.4406       0.5146         0.0924
+    g_lane[*].u_lane.rounding_adder    8      0.1870       0.5107         0.3243
+    u_collect.accumulate_adder         1      0.0803       0.4967         0.4341
+    u_collect.product_adder            1      0.0850       0.4961         0.4294
+    u_collect.square_products          1      0.0850       0.4961         0.4294
+    u_rsqrt.product_adder              1      0.0070       0.0148         0.0078
+    u_rsqrt.remainder_adder            1      0.0133       0.0148         0.0015
+    =================================  =====  ===========  =============  ============================
+
+The largest items of ``htd8`` are those of run 20a, under the same
+identifiers (typical corner, workload): B1 clock tree 16.42 mW (ungated 5.83,
+gated 10.28, gates 0.31), B2 lane pipeline registers 19.86 mW (12.92 mW
+in clock pins), B3 SRAM port A 15.06 mW, B4 SRAM port B 6.92 mW, B5
+rarely loaded registers 4.72 mW, B6 bank port registers 3.46 mW, B7
+sample stage pixel register 3.41 mW, B8 collector arithmetic 2.32 mW, B9
+lane operand latches 2.76 mW, B10 data pins of gated registers 0.88 mW
+and B11 idle 60.41 mW. At eight lanes the lane pipeline is the largest
+item, and each lane's stages are active in fewer cycles (the partial
+products are used in 44% of cycles, against 62% at four lanes), so gating
+the stages on their valid bits gains more than at four lanes.
 
 Largest items
 -------------

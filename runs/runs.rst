@@ -47,6 +47,7 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 19a   23c3654   4     sign-off +0.991    0.000     +0.129    0        0     45,015    2.835       `Release 1.1`_
 19b   88cf0d4   8     sign-off +0.877    0.000     +0.122    0        0     60,253    3.254       `Release 1.1`_
 20a   23c3654   4     power    --        --        --        --       --    45,015    2.835       `Power baseline of release 1.1`_
+20b   88cf0d4   8     power    --        --        --        --       --    60,253    3.254       `Power baseline of release 1.1`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -79,9 +80,10 @@ which wrote htd8's rows of the record. Run 18a is ``make views`` on release
 eight-lane derivative htd8 on its final layout of commit ab3e87a. Runs
 19a and 19b are release 1.1, ``make signoff`` and ``make views`` for
 ``htd`` and ``htd8`` in a clean checkout of commit 68afc2c, with htd8's
-release bars; both rebuilt the layouts of runs 16 and 17. Run 20a is
-``make power`` and ``make activity`` on release 1.1's routed layout of
-``htd``: 72.96 mW on the workload at the typical corner, 47.37 mW idle.
+release bars; both rebuilt the layouts of runs 16 and 17. Runs 20a and
+20b are ``make power`` and ``make activity`` on release 1.1's routed
+layouts of ``htd`` and ``htd8``: 72.96 mW and 92.32 mW on the workload at
+the typical corner, 47.37 mW and 60.41 mW idle.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
