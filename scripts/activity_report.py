@@ -12,11 +12,10 @@ from power_tables import table
 LINE = re.compile(r"^ACTIVITY (gate|register|port|operator) (\S+) (.*)$")
 PREFIX = re.compile(r"^\w+\.dut\.")
 
-# Register groups whose monitor watches another name of the same flip-flops
-NETLIST_NAMES = {"u_cfg.thresholds": "u_cfg.threshold"}
+TEXT_FIELDS = ("name", "clock")
 
-# Registers clocked by a gate of their own, which the gate table covers
-OWN_GATE = re.compile(r"g_accumulator|g_entry|g_score|sig_address_q|sig_data_q")
+# A monitor, or the module of monitors that holds it, is bound into the unit that it watches
+MONITOR = re.compile(r"\.u_(register|activity)_.*$")
 
 
 def fold(path):
@@ -32,7 +31,7 @@ def read_log(path):
         kind, where, rest = match.groups()
         words = rest.split()
         fields = dict(zip(words[0::2], words[1::2]))
-        record = {k: (v if k == "name" else int(v)) for k, v in fields.items()}
+        record = {k: (v if k in TEXT_FIELDS else int(v)) for k, v in fields.items()}
         record["path"] = PREFIX.sub("", where)
         records[kind].append(record)
     return records
@@ -70,17 +69,17 @@ def main():
     for record in gates:
         folded[fold(record["path"].removesuffix(".u_activity"))].append(record["open"] / cycles)
     rows = [[name, len(values), f"{sum(values) / len(values):.4f}", f"{min(values):.4f}", f"{max(values):.4f}"]
-            for name, values in sorted(folded.items(), key=lambda item: -sum(item[1]))]
+            for name, values in sorted(folded.items(), key=lambda item: (-sum(item[1]) / len(item[1]), item[0]))]
     lines += ["Clock gates", "-----------", ""]
     lines += table(["clock gate", "count", "open, mean", "least", "most"], rows)
 
     # Register groups, ranked by power where the power tables are given
-    groups = defaultdict(lambda: {"width": 0, "open": 0, "loads": 0, "bits": 0, "count": 0})
+    groups = defaultdict(lambda: {"width": 0, "open": 0, "loads": 0, "bits": 0, "count": 0, "clock": ""})
     for record in records["register"]:
-        unit = fold(record["path"].rsplit(".", 1)[0])
+        unit = fold(MONITOR.sub("", record["path"]))
         name = f"{unit}.{record['name']}"
-        name = NETLIST_NAMES.get(name, name)
         group = groups[name]
+        group["clock"] = record["clock"]
         group["width"] += record["width"]
         group["open"] += record["open"]
         group["loads"] += record["loads"]
@@ -92,8 +91,7 @@ def main():
         if args.run not in figures:
             sys.exit(f"activity_report: FAIL, {args.power} has no run {args.run}")
         power = figures[args.run]["registers_mw"]
-        ranked = [g for g in sorted(power, key=lambda g: -(power[g][0] + power[g][1])) if not OWN_GATE.search(g)]
-        ranked = ranked[:args.registers]
+        ranked = sorted(power, key=lambda g: -(power[g][0] + power[g][1]))[:args.registers]
         missing = [g for g in ranked if g not in groups]
     else:
         ranked = sorted(groups, key=lambda g: -groups[g]["width"])
@@ -105,13 +103,14 @@ def main():
         total = f"{mw[0] + mw[1]:.3f}" if mw else "-"
         clock = f"{mw[0]:.3f}" if mw else "-"
         if group is None:
-            rows.append([name, "-", total, clock, "not monitored", "", ""])
+            rows.append([name, "-", total, clock, "", "not monitored", "", ""])
             continue
         instances = group["count"] * cycles
-        rows.append([name, group["width"], total, clock, share(group["open"], instances),
+        rows.append([name, group["width"], total, clock, group["clock"], share(group["open"], instances),
                      share(group["loads"], instances), share(group["bits"], group["width"] * cycles)])
     lines += ["Register groups", "---------------", ""]
-    lines += table(["register group", "bits", "mW", "clock pins mW", "clock open", "new value", "bit changes"], rows)
+    lines += table(["register group", "bits", "mW", "clock pins mW", "clock", "clock open", "new value", "bit changes"],
+                   rows)
     for name in missing:
         print(f"activity_report: {name} is among the largest groups but has no monitor")
 
