@@ -123,3 +123,155 @@ binding that names a signal which the RTL keeps only as a wire would
 compile and count on the wrong clock (``local_operand``, ``local_high``
 and ``fill_bands`` still stand as assignments). None of the bindings
 uses those names.
+
+Power by kind and unit
+----------------------
+
+``make power`` ran on the final layouts in the build folders of commit
+689539d's layout inputs, whose RTL is that of the activity above::
+
+    make power POWER_CPUS=5 POWER_SIM_THREADS=1
+    make power DESIGN=htd8 POWER_CPUS=6 POWER_SIM_THREADS=1
+
+The two ran side by side and ended about an hour after they began. The
+method and the kinds are run 20's. Every pin had activity in every run.
+The workload passed with run 20's block cycles and stalls at both levels,
+and the idle window and scan shift passed.
+
+Run 21b, ``htd``:
+
+.. code-block:: text
+
+    ======================  ============  =====  =====  =====  ========  ====  ====  =====  ========  =====
+    mW                      workload typ         slow   fast   idle typ        slow  fast   scan typ
+                            20a           21b    21b    21b    20a       21b   21b   21b    20a       21b
+    ======================  ============  =====  =====  =====  ========  ====  ====  =====  ========  =====
+    clock tree, ungated     5.48          3.04   2.50   3.67   5.48      3.04  2.50  3.67   1.18      0.67
+    clock tree, gated       7.44          3.91   3.22   4.70   9.06      1.14  0.94  1.38   3.71      4.43
+    clock gates             0.29          0.60   0.45   0.71   0.28      0.49  0.37  0.58   0.14      0.31
+    register clock pins     23.41         7.93   6.31   9.65   31.72     3.70  2.96  4.52   --        --
+    register data           10.04         7.87   7.40   9.50   0.00      0.00  0.00  0.00   --        --
+    registers, not split    --            --     --     --     --        --    --    --     20.13     19.87
+    logic                   9.26          6.72   5.57   8.08   0.01      0.01  0.02  0.01   5.77      5.62
+    SRAM port A (read)      10.52         10.52  8.49   13.24  0.00      0.00  0.00  0.00   --        --
+    SRAM port B (write)     4.84          4.84   3.99   6.29   0.00      0.00  0.00  0.00   --        --
+    SRAM clock and leakage  1.68          0.95   1.01   1.32   0.83      0.83  0.92  1.07   0.43      0.43
+    total                   72.96         46.37  38.92  57.16  47.37     9.21  7.70  11.23  31.36     31.33
+    ======================  ============  =====  =====  =====  ========  ====  ====  =====  ========  =====
+
+    ================  ============  =====  =============  =====  ========  ====  ========  =====
+    unit              workload typ         workload fast         idle typ        scan typ
+                      20a           21b    20a            21b    20a       21b   20a       21b
+    ================  ============  =====  =============  =====  ========  ====  ========  =====
+    g_lane[*].u_lane  27.64         20.37  33.46          24.65  19.72     1.66  13.09     13.22
+    g_bank[*].u_bank  23.30         18.70  29.85          23.73  6.19      1.35  3.15      3.06
+    clock root        5.48          3.04   6.74           3.67   5.48      3.04  1.18      0.67
+    u_seq             3.17          1.66   3.82           1.99   3.38      1.46  2.11      2.16
+    u_collect         5.24          1.49   6.31           1.75   2.83      0.75  6.14      6.00
+    u_sample          3.66          0.50   4.42           0.61   4.49      0.54  2.11      2.35
+    u_ring            0.28          0.28   0.34           0.34   0.30      0.30  0.35      0.38
+    u_score           2.10          0.24   2.54           0.29   2.57      0.06  1.52      1.67
+    u_rst_sync        0.03          0.03   0.04           0.04   0.03      0.03  0.03      0.03
+    u_cfg             1.17          0.02   1.42           0.03   1.32      0.02  0.94      0.98
+    u_rsqrt           0.65          0.02   0.79           0.02   0.79      0.00  0.54      0.54
+    u_factor          0.22          0.01   0.27           0.02   0.26      0.01  0.18      0.19
+    u_root_gate       --            0.00   --             0.01   --        0.00  --        0.05
+    (ports)           --            0.00   --             0.00   --        0.00  --        0.01
+    ================  ============  =====  =============  =====  ========  ====  ========  =====
+
+Run 21c, ``htd8``:
+
+.. code-block:: text
+
+    ======================  ============  =====  =====  =====  ========  =====  ====  =====  ========  =====
+    mW                      workload typ         slow   fast   idle typ         slow  fast   scan typ
+                            20b           21c    21c    21c    20b       21c    21c   21c    20b       21c
+    ======================  ============  =====  =====  =====  ========  =====  ====  =====  ========  =====
+    clock tree, ungated     5.83          3.64   2.99   4.39   5.83      3.64   2.99  4.39   1.28      0.80
+    clock tree, gated       10.28         5.03   4.13   6.06   12.59     1.48   1.22  1.79   4.56      4.88
+    clock gates             0.31          0.73   0.56   0.87   0.31      0.58   0.44  0.68   0.16      0.37
+    register clock pins     29.73         10.21  8.12   12.44  40.85     4.22   3.38  5.17   --        --
+    register data           11.52         9.23   8.60   11.15  0.00      0.00   0.00  0.00   --        --
+    registers, not split    --            --     --     --     --        --     --    --     23.97     24.05
+    logic                   11.23         8.83   7.29   10.64  0.01      0.01   0.03  0.02   7.60      7.58
+    SRAM port A (read)      15.06         15.06  12.15  18.96  0.00      0.00   0.00  0.00   --        --
+    SRAM port B (write)     6.92          6.92   5.71   9.01   0.00      0.00   0.00  0.00   --        --
+    SRAM clock and leakage  1.44          1.01   1.05   1.43   0.83      0.83   0.92  1.07   0.43      0.43
+    total                   92.32         60.67  50.59  74.95  60.41     10.77  8.97  13.12  38.00     38.12
+    ======================  ============  =====  =====  =====  ========  =====  ====  =====  ========  =====
+
+    ======================  ============  =====  =============  =====  ========  ====  ========  =====
+    unit                    workload typ         workload fast         idle typ        scan typ
+                            20b           21c    20b            21c    20b       21c   20b       21c
+    ======================  ============  =====  =============  =====  ========  ====  ========  =====
+    g_lane[*].u_lane        40.89         26.45  49.59          32.07  32.49     2.52  18.90     19.38
+    g_bank[*].u_bank        29.81         26.35  37.91          33.42  6.06      1.41  3.39      3.33
+    clock root              5.83          3.64   7.14           4.39   5.83      3.64  1.28      0.80
+    u_seq                   3.21          1.71   3.86           2.04   3.45      1.47  2.25      2.28
+    u_collect               4.44          1.36   5.35           1.61   2.79      0.74  6.57      6.19
+    u_sample                3.68          0.51   4.44           0.62   4.49      0.53  2.11      2.36
+    u_ring                  0.28          0.28   0.34           0.34   0.30      0.30  0.34      0.35
+    u_score                 2.14          0.26   2.59           0.32   2.59      0.08  1.54      1.62
+    u_rsqrt                 0.66          0.03   0.79           0.04   0.78      0.00  0.56      0.57
+    u_rst_sync              0.03          0.03   0.04           0.04   0.03      0.03  0.03      0.03
+    u_cfg                   1.14          0.02   1.37           0.03   1.32      0.02  0.83      0.92
+    u_factor                0.22          0.01   0.27           0.02   0.26      0.01  0.18      0.20
+    u_root_gate             --            0.01   --             0.01   --        0.00  --        0.07
+    (ports)                 --            0.00   --             0.00   --        0.00  --        0.01
+    scan enable and chains  0.01          0.00   0.01           0.00   0.01      0.00  0.00      0.00
+    ======================  ============  =====  =============  =====  ========  ====  ========  =====
+
+At the typical corner the workload draws 46.37 mW at ``htd``, 36% less
+than run 20a, and 60.67 mW at ``htd8``, 34% less than run 20b. The idle
+core draws 9.21 mW and 10.77 mW, under a fifth of release 1.1's.
+Register clock pins fell from 23.41 to 7.93 mW on the workload and from
+31.72 to 3.70 mW at idle (``htd``). Scan shift is unchanged within
+0.12 mW, because every gate is open in scan mode. The SRAM ports are
+unchanged. The SRAMs' power with both ports disabled fell from 1.68 to
+0.95 mW at ``htd``, because the bank's address and data registers no
+longer toggle the pins of an SRAM that does not read or write.
+
+The largest items of run 20, on the workload at the typical corner
+(mW), with the same groups:
+
+.. code-block:: text
+
+    ====  ============================  =====  =====  =====  =====
+    item  what                          20a    21b    20b    21c
+    ====  ============================  =====  =====  =====  =====
+    B1    clock tree                    13.21  7.55   16.42  9.40
+    B2    lane pipeline registers       11.2   7.86   19.86  11.54
+    B3    SRAM port A                   10.52  10.52  15.06  15.06
+    B4    SRAM port B                   4.84   4.84   6.92   6.92
+    B5    rarely loaded registers       4.73   0.29   4.72   0.33
+    B6    bank port registers           3.53   1.44   3.46   1.78
+    B7    sample stage pixel register   3.39   0.22   3.41   0.23
+    B8    collector arithmetic          3.11   0.83   2.32   0.67
+    B9    lane operand latches          2.76   0.87   2.76   0.80
+    B10   data pins of gated registers  1.22   0.04   0.88   0.04
+    B11   idle                          47.37  9.21   60.41  10.77
+    ====  ============================  =====  =====  =====  =====
+
+B5 is now the totals of ``u_score``, ``u_cfg``, ``u_rsqrt`` and
+``u_factor`` with ``u_seq.root_table``, and B8 the logic and register
+data of ``u_collect``. The SRAM ports are now the largest item, and they
+follow from the schedule. Among the registers, the lanes' accumulators
+(``g_accumulator[*].value``, 2.28 mW at ``htd``) and row operands
+(``g_local[*].operand_value``, 0.82 mW) draw nearly all of their power
+on their data pins, 2.04 and 0.81 mW. Their clocks open in 4.8% and 0.7%
+of cycles, but their data inputs follow the lane's sum and the operand
+bus. At idle, 3.04 mW of the 9.21 mW is the ungated tree and 3.70 mW the
+clock pins of the registers that stay on ``clk`` or a pipeline gate
+(``bus_q``, ``in_data``, the row matches, the block counters and the
+sequencer's commands).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- The layouts of runs 21b and 21c also carry the clock tree leaves of
+  ``sg13g2_buf_2`` (run 22), so the clock tree rows hold both changes.
+  Their shares were not separated.
+- The limits of run 20's figures hold here too: no glitches, a start
+  state that decides part of the datapath's power, and OpenSTA's split
+  of the registers into clock pins and data.
+- The sign-off's power of these layouts is not compared in this section.
