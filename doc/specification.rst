@@ -27,23 +27,23 @@ operand bus source, so that values computed by one lane can be broadcast
 to all lanes in the next pass. The score unit at the east edge forms the
 output beat and holds the output queue.
 
-=======================  ===============  =======  ==================================================
-unit                     module           count    function
-=======================  ===============  =======  ==================================================
-sample stage             ``htd_sample``   1        beat framing, double-buffered pixel register
-lane                     ``htd_lane``     LANES    18x18 signed multiply, 40-bit accumulate, bank access
-bank                     ``htd_bank``     8        wrapper of one 512x32 two-port SRAM
-collector                ``htd_collect``  1        result bus merge, operand bus source, RX sum
-factor unit              ``htd_factor``   1        block-end finalize, Cholesky, inversion, targets
-reciprocal square root   ``htd_rsqrt``    1        serial 1/sqrt for pivots and target norms
-score unit               ``htd_score``    1        flags, best score, output queue, stall source
-sequencer                ``htd_seq``      1        pass schedule, bank addresses, block counters
-configuration ring       ``htd_ring``     1        ring-clock shift segment and handshake
-configuration registers  ``htd_cfg``      1        thresholds, loading, commit, status, counters
-wrappers                 ``htd_sync``,    
+=======================  ====================  =======  ==================================================
+unit                     module                count    function
+=======================  ====================  =======  ==================================================
+sample stage             ``htd_sample``        1        beat framing, double-buffered pixel register
+lane                     ``htd_lane``          LANES    18x18 signed multiply, 40-bit accumulate, bank access
+bank                     ``htd_bank``          8        wrapper of one 512x32 two-port SRAM
+collector                ``htd_collect``       1        result bus merge, operand bus source, RX sum
+factor unit              ``htd_factor``        1        block-end finalize, Cholesky, inversion, targets
+reciprocal square root   ``htd_rsqrt``         1        serial 1/sqrt for pivots and target norms
+score unit               ``htd_score``         1        flags, best score, output queue, stall source
+sequencer                ``htd_seq``           1        pass schedule, bank addresses, block counters
+configuration ring       ``htd_ring``          1        ring-clock shift segment and handshake
+configuration registers  ``htd_cfg``           1        thresholds, loading, commit, status, counters
+wrappers                 ``htd_sync``,                  kit cells and synchronizers
                          ``htd_reset_sync``,
-                         ``htd_clock_gate``        kit cells and synchronizers
-=======================  ===============  =======  ==================================================
+                         ``htd_clock_gate``
+=======================  ====================  =======  ==================================================
 
 LANES is the one sizing parameter. It must divide 32, so it is 4 or 8, and
 the block is built with 4, the count whose netlist comes nearest the

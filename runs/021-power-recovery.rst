@@ -1,13 +1,86 @@
 Power recovery in the RTL
 =========================
 
-Release 1.1 clocked most of its registers in every unstalled cycle, and
-its idle core drew 65% of the workload's power (run 20). The RTL now
-loads each register group that changes in a minority of cycles behind a
-clock gate of its own (specification, Clock gating). This record gives
-the activity of the gated RTL on the workload beside release 1.1's, and
-the power of the final layouts of both levels, run 21b for ``htd`` and
-run 21c for ``htd8``, built from the layout inputs of commit 689539d.
+Release 1.1 drew 71.51 mW at ``htd`` and 90.62 mW at ``htd8`` on the
+workload at the typical corner, and the registers and the clock tree took
+two thirds of it (run 20). Most registers were clocked in every
+unstalled cycle although they loaded rarely, and the idle core still drew
+65% of the workload's power. This run gates their clocks in the RTL at
+the cause that run 20 lists (B1 to B11), takes the leaves of the clock
+tree down to sg13g2_buf_2 (run 22), and signs both levels off again.
+
+Changes
+-------
+
+==========  ====================================================  ===================================
+commit      change                                                reason in run 20
+==========  ====================================================  ===================================
+957b586     lane: row operands, row shifts, result fields and     B2, B9: loaded in 0 to 2% of
+            the six pipeline stages behind gates of their own;    cycles, or in 77% (57% at eight
+            bank: address, data and read registers behind gates   lanes) against a clock open in 80%;
+            that open only for an access                          B6: port A read in 10 to 51%
+275df34     sample pixel and fill registers, score capture,       B5, B7: each changed in under 1%
+            pair and queue, thresholds and loading, root shift    of cycles with its clock open in
+            table, block figures, signature and response          every cycle
+            registers and the root unit behind gates
+ae0adc4     collector squarer, scaler and narrowing stages and    B8: inputs changed in 57 to 61% of
+            the lane's narrowed value held between the            cycles, results used in under 6%
+            operations that use them                              (26% for the lane's rounding adder)
+37a30ad     clock tree leaves of sg13g2_buf_2                     B1: the leaves of buf_4 and buf_8
+                                                                  drew most of the tree's power
+0321e69     the routed-design stage routes again the nets that    a TopMetal1 spacing marker on
+            the router left with a marker                         ``htd8`` after the new RTL
+==========  ====================================================  ===================================
+
+Every new gate is the ``htd_clock_gate`` wrapper of the kit's gate, with
+its test enable on ``scan_mode``, and every gate of the core closes in a
+stalled cycle. Where the registers behind a gate have an asynchronous
+reset, the gate also opens in reset. The first layout without that rule
+failed one bench run in the testbench's own simulator: it sees no
+falling reset at time zero, so the thresholds and the loading register
+kept zero instead of their reset values, and ``reset_ring`` read them
+back (``expected 9057fffff, seen 905000000``). The event-driven simulator
+passed the same run. Specification, Clock gating, lists every group and
+the condition that opens its gate.
+
+Tried and left out:
+
+- SRAM ports: port A reads a word that no stage uses in 0.18% of cycles
+  and port B writes only words that are used (run 20, SRAM ports), so the
+  enables were left as they are.
+- The sample stage's input register (48 flip-flops, 0.20 mW) loads from
+  ``smp_valid`` and ``smp_ready``, and a gate there would put the port's
+  input delay in front of a clock gate. It stays clocked.
+- The tree's slew aim and leaf span, and sizing for power (run 22).
+
+Sign-off power
+--------------
+
+The sign-off's power check, on the workload at the typical corner, in mW:
+
+==============  ========  =======  =======  ========  =======
+group           ``htd``                     ``htd8``
+--------------  --------------------------  -----------------
+..              run 19    run 21a  run 21b  run 19    run 21c
+==============  ========  =======  =======  ========  =======
+total           71.51     49.58    45.20    90.62     59.21
+clock tree      13.03     9.04     7.43     16.20     9.24
+registers       33.05     17.39    15.41    40.82     19.07
+logic           8.43      6.82     6.03     10.18     7.88
+SRAMs           17.00     16.33    16.33    23.42     23.02
+==============  ========  =======  =======  ========  =======
+
+Run 21a is a full layout of ``htd`` with commits 957b586 and 275df34 but
+before the reset rule, ``signoff run --only power`` on it. Runs 21b and
+21c are layouts built from the RTL and layout scripts of release 1.2
+(commit 0241a50), signed off with ``--record``: SIGNOFF PASS for both
+levels, 29 checks each. The workload draws 36.8% less at ``htd`` and
+34.7% less at ``htd8``, against the 15% asked for. Each figure names a
+layout, and the savings of single changes were not measured one by one,
+because the gate-level workload takes 25 to 50 minutes a layout. Run 21a
+shows that the lane, bank and other unit gates gave 21.9 mW of ``htd``'s
+26.3 mW, and the held collector and the smaller leaves the remaining
+4.4 mW.
 
 Activity of the gated RTL
 -------------------------
@@ -265,8 +338,78 @@ clock pins of the registers that stay on ``clk`` or a pipeline gate
 (``bus_q``, ``in_data``, the row matches, the block counters and the
 sequencer's commands).
 
+Timing
+------
+
+Worst slack in ns at the sign-off, release 1.1 (run 19) first:
+
+==================  ===================  ===================  ===================  ===================
+mode, corner        ``htd`` setup        ``htd`` hold         ``htd8`` setup       ``htd8`` hold
+==================  ===================  ===================  ===================  ===================
+func, slow          +0.991 / +0.935      +0.296 / +0.366      +0.877 / +0.797      +0.331 / +0.331
+func, typical       +2.371 / +2.325      +0.194 / +0.222      +2.071 / +2.280      +0.209 / +0.207
+func, fast          +2.911 / +2.859      +0.129 / +0.120      +2.735 / +2.868      +0.122 / +0.126
+scan_shift, slow    +15.176 / +14.454    +0.296 / +0.366      +14.139 / +14.481    +0.331 / +0.331
+==================  ===================  ===================  ===================  ===================
+
+The worst setup path of ``htd`` runs from a lane's operand stage into its
+multiplier register. The bank's read register now takes its clock
+through the port gate and a second gate, about 0.3 ns after the lane's
+registers, which shortens its path into the multiplier. That path was
+the worst on the first gated layout, at +0.622 ns, and is above +0.9 ns
+on the layout of run 21b.
+
+Scan chains
+-----------
+
+==========  ======================  ===========================  ===========================
+level       scan flip-flops         chains                       ring tail
+==========  ======================  ===========================  ===========================
+``htd``     9,088 (9,079 before)    8 of 1,136                   79, behind a lockup latch
+``htd8``    10,842                  2 of 1,356 and 6 of 1,355    79, behind a lockup latch
+==========  ======================  ===========================  ===========================
+
+The chains stay balanced within one flip-flop. The scan shift simulation
+of the routed netlist passed at both levels in the sign-off of release
+1.2 (run 23).
+
+Checks
+------
+
+- The twelve bench runs passed at four and eight lanes in the
+  event-driven simulator before the layouts were built, and the
+  sign-off's bench, gate simulation, equivalence and coverage passed at
+  both levels in runs 21b and 21c, with 54,055 and 30,705 cycles a block
+  and 61,978 and 43,294 stalled cycles, as before.
+- The equivalence of the placed netlist with the RTL (``make
+  equivalence``) passed.
+- Coverage: 99.50% of lines and 97.00% of branches at ``htd``, 99.35% and
+  96.43% at ``htd8``.
+- Mutants: 28 of 30 and 19 of 20 control mutants caught at ``htd``, 28 of
+  30 and 18 of 20 at ``htd8``, above the bars of 85% and 70%. The
+  survivors are listed below.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+===================================================  ======  =============================================
+mutant                                               level   why the testbench misses it
+===================================================  ======  =============================================
+``u_collect.square_last`` stuck at 1                 both    the distance's partial sums also reach the
+                                                             distance register, but only the last is read
+``u_seq.root_table[1]`` bit 1 inverted               both    not analysed yet
+``sum.result.emit || sum.result.write`` stuck at 1   htd8    the lane's narrowed value then loads for every
+in the enable of ``u_value_gate``                            command, which only costs power: no port
+                                                             shows it
+``u_seq.cmd_valid`` never reset                      both    as in release 1.1 (run 12)
+===================================================  ======  =============================================
+
+The testbench is locked, so none of them got a better test in this
+release. The third is a power-only difference, which a functional test
+can't see. ``make activity`` shows it as the gate's open share.
+
 What was not checked
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 - The layouts of runs 21b and 21c also carry the clock tree leaves of
   ``sg13g2_buf_2`` (run 22), so the clock tree rows hold both changes.
@@ -274,4 +417,6 @@ What was not checked
 - The limits of run 20's figures hold here too: no glitches, a start
   state that decides part of the datapath's power, and OpenSTA's split
   of the registers into clock pins and data.
-- The sign-off's power of these layouts is not compared in this section.
+- The per-change savings were not measured one by one at placement.
+- The slew aim and the leaf span of run 22 were not tried on the gated
+  netlist.

@@ -48,6 +48,11 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 19b   88cf0d4   8     sign-off +0.877    0.000     +0.122    0        0     60,253    3.254       `Release 1.1`_
 20a   23c3654   4     power    --        --        --        --       --    45,015    2.835       `Power baseline of release 1.1`_
 20b   88cf0d4   8     power    --        --        --        --       --    60,253    3.254       `Power baseline of release 1.1`_
+21a   275df34   4     power    --        --        --        0        0     39,190    2.835       `Power recovery in the RTL`_
+21b   ae0adc4   4     sign-off +0.935    0.000     +0.120    0        0     41,381    2.835       `Power recovery in the RTL`_
+21c   ae0adc4   8     sign-off +0.797    0.000     +0.126    0        0     56,628    3.254       `Power recovery in the RTL`_
+22a   23c3654   4     routed   +1.063    0.000     +0.133    0        0     45,015    2.835       `Clock tree power`_
+22b   88cf0d4   8     routed   +0.696    0.000     +0.117    0        0     60,253    3.254       `Clock tree power`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -83,7 +88,15 @@ eight-lane derivative htd8 on its final layout of commit ab3e87a. Runs
 release bars; both rebuilt the layouts of runs 16 and 17. Runs 20a and
 20b are ``make power`` and ``make activity`` on release 1.1's routed
 layouts of ``htd`` and ``htd8``: 72.96 mW and 92.32 mW on the workload at
-the typical corner, 47.37 mW and 60.41 mW idle.
+the typical corner, 47.37 mW and 60.41 mW idle. Run 21a is the sign-off's
+power check on a full layout of ``htd`` with the gates of commits 957b586
+and 275df34, built before the gates in front of reset registers were
+opened in reset (49.58 mW). Runs 21b and 21c are whole sign-off runs with
+``--record`` on the layouts of release 1.2's RTL and layout scripts, with
+``make power`` on the same layouts: 45.20 mW and 59.21 mW at the
+sign-off. Runs 22a and 22b are release 1.1's netlists with the clock tree
+settings of commit 678d6c5, of which release 1.2 takes only the leaves of
+sg13g2_buf_2.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -104,3 +117,5 @@ the typical corner, 47.37 mW and 60.41 mW idle.
 .. _Views of both levels: 018-views-both-levels.rst
 .. _Release 1.1: 019-release-1.1.rst
 .. _Power baseline of release 1.1: 020-power-baseline.rst
+.. _Power recovery in the RTL: 021-power-recovery.rst
+.. _Clock tree power: 022-clock-tree-power.rst
