@@ -395,9 +395,13 @@ Surviving mutants
 ===================================================  ======  =============================================
 mutant                                               level   why the testbench misses it
 ===================================================  ======  =============================================
-``u_collect.square_last`` stuck at 1                 both    the distance's partial sums also reach the
-                                                             distance register, but only the last is read
-``u_seq.root_table[1]`` bit 1 inverted               both    not analysed yet
+``u_collect.square_last`` stuck at 1                 both    by reasoning, not simulated: the partial sums
+                                                             then also reach the distance and norm
+                                                             registers, and the last one overwrites them
+                                                             before they are read
+``u_seq.root_table[1]`` bit 1 inverted               both    not understood: the same bit inverted where
+                                                             the sequencer reads column 1's shift fails
+                                                             the smoke, workload and bright runs
 ``sum.result.emit || sum.result.write`` stuck at 1   htd8    the lane's narrowed value then loads for every
 in the enable of ``u_value_gate``                            command, which only costs power: no port
                                                              shows it
