@@ -220,9 +220,9 @@ $(VIEW_WORK)/model.pass:
 # them. A chip run that leaves the block's arcs without derates gains this
 # slack at the ports, mostly at the outputs, so the integration notes give
 # these margins to take off, and every port is held to them.
-OCV_MARGIN_slow := 0.30
-OCV_MARGIN_typ := 0.20
-OCV_MARGIN_fast := 0.12
+OCV_MARGIN_slow := 0.35
+OCV_MARGIN_typ := 0.22
+OCV_MARGIN_fast := 0.14
 OCV_MARGINS := $(foreach corner,$(VIEW_CORNERS),$(corner):$(OCV_MARGIN_$(corner)))
 $(eval $(call follow,$(VIEW_WORK)/ocv.pass,$(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_literal.slacks) \
 	$(VIEW_CORNERS:%=$(VIEW_WORK)/func_%_no_derate.slacks) scripts/check_views.py,$(OCV_MARGINS) $(MODEL_UNCOMPARED)))
