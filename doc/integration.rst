@@ -10,17 +10,16 @@ its north edge. It is one flat hard macro on IHP SG13G2, clocked at
 RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs inside. There is no
 hierarchy to time across, so its timing views time all of it.
 
-The figures in these notes come from run 16, which signed off release
-1.0: ``make signoff`` in a clean checkout of commit 20a8958, built from
-RTL commit 23c3654, then ``make views`` on the same build. It gave
-SIGNOFF PASS with 30 checks, and every one of the project's own sign-off
-scripts passed. Its worst setup slack is +0.991 ns at the slow corner
-and its worst hold slack +0.129 ns at the fast corner. Run 15, the
-release candidate, built the same layout to the last figure, and so did
-run 19a, which signed ``htd`` off again in release 1.1 (commit 68afc2c)
-with every figure of the record unchanged. Release 1.1 adds the
-eight-lane derivative ``htd8``, which has a section of its own near the
-end of these notes.
+The figures in these notes come from run 23, which signed off release
+1.2: ``make signoff`` in a clean checkout of commit 0241a50, then ``make
+views`` on the same build. It gave SIGNOFF PASS with 30 checks, and every
+one of the project's own sign-off scripts passed. Its worst setup slack
+is +0.935 ns at the slow corner and its worst hold slack +0.120 ns at the
+fast corner. Release 1.2 gates the clocks of the registers that load
+rarely, which takes the workload's power from 71.51 to 45.20 mW, and
+leaves the ports, outline, pins and throughput of release 1.1. A figure
+from another run names it. The eight-lane derivative ``htd8`` has a
+section of its own near the end of these notes.
 
 Views
 -----
@@ -75,8 +74,8 @@ them, must give every port's slack to 0.05 ns. Timed without the derates,
 each must stay within the margins given under Port budgets. The copy of
 the model must write the testbench's cases exactly as they are committed.
 Every view must name the level's cell, and the check of that view fails
-when it names another. The other checks passed on the views of both
-levels in run 18, before the cell took the level's name.
+when it names another. Every check passed on the views of both levels
+in run 23.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
 pin, beside the budget, and the slack that each group gains without the
@@ -146,7 +145,7 @@ The block routes its signals on Metal1 to TopMetal1, and its power grid
 uses Metal1, Metal5 and TopMetal1. The abstract obstructs Metal1 to
 TopMetal1 over the whole die box, so you must not route or place a via
 over the block on those layers. TopMetal2 holds no shape of the block
-(run 16 has no TopMetal2 wire), and the whole of it above the block is
+(run 23 has no TopMetal2 wire), and the whole of it above the block is
 yours, for the chip grid and for chip signals. The only connections you
 make from above are the vias from TopMetal2 down to the TopMetal1 supply
 straps.
@@ -188,11 +187,11 @@ workload below.
 =====  =====================  ======================  ==========
 net    worst static drop      at (um)                 limit
 =====  =====================  ======================  ==========
-VDD    0.133%, 1.60 mV        (1115.7, 925.8)         3%, 36 mV
-VSS    0.143%, 1.72 mV        (1108.7, 484.1)         3%, 36 mV
+VDD    0.120%, 1.44 mV        (1105.4, 759.3)         3%, 36 mV
+VSS    0.127%, 1.53 mV        (1110.9, 725.5)         3%, 36 mV
 =====  =====================  ======================  ==========
 
-(Run 16.) Both worst points lie in the centre column between the SRAMs.
+(Run 23.) Both worst points lie in the centre column between the SRAMs.
 
 The specification's limit of 3% a rail is the block's own share, and the
 drop of your grid adds to it, so the chip budget must leave room for both.
@@ -210,23 +209,42 @@ alternates between windows in which it is high in 90% of the cycles and
 windows in which it stays low, so the lanes stall for 61,978 cycles.
 It clocks ``clk`` at 8.334 ns and ``ring_clk`` at 40 ns in the ``func``
 mode, and its activity over its whole length of 2.59 ms gives the power at
-the typical corner (1.2 V, 25 C) alone.
+the typical corner (1.2 V, 25 C).
 
 =============================  ============
-power at typical (run 16)      mW
+power at typical (run 23)      mW
 =============================  ============
-internal                       56.88
-switching                      14.62
+internal                       35.75
+switching                      9.43
 leakage                        0.02
-total                          71.51
-of which clock tree            13.03
-of which registers             33.05
-of which logic                 8.43
-of which SRAMs                 17.00
+total                          45.20
+of which clock tree            7.43
+of which registers             15.41
+of which logic                 6.03
+of which SRAMs                 16.33
 =============================  ============
 
-No figure is given at the slow or fast corner, and glitch power is left
-out, because the activity comes from a simulation without cell delays.
+Most registers take their clock through a gate that opens only when they
+load (specification, Clock gating), so the power follows the work. The
+project's own analysis (``make power``) gives the same workload at every
+corner, the idle core, and scan shift. Idle is the core after a block's
+factor update, with both clocks running, the ring idle, ``scr_ready``
+high and no samples. Scan shift runs both clocks at 25 MHz with random
+data in every chain, with every clock gate open. Budget your supply for
+the fast corner.
+
+=====================  =======  =======  =======
+power in mW (run 21b)  slow     typical  fast
+=====================  =======  =======  =======
+workload               38.92    46.37    57.16
+idle                   7.70     9.21     11.23
+scan shift             --       31.33    --
+=====================  =======  =======  =======
+
+The own analysis starts its simulation from random register values, so
+its workload figure lies about 1.2 mW above the sign-off's (run 20). The
+figures come from simulations without cell delays, so glitch power is
+left out.
 
 Clocks
 ------
@@ -251,18 +269,19 @@ constraints take it.
 ============  ================  =======  =======  =======
 clock pin     insertion delay   slow     typical  fast
 ============  ================  =======  =======  =======
-``clk``       earliest          1.596    1.019    0.678
-``clk``       latest            2.015    1.279    0.861
-``clk``       budget reference  2.086    1.310    0.864
-``ring_clk``  earliest          0.423    0.284    0.200
-``ring_clk``  latest            0.430    0.288    0.205
-``ring_clk``  budget reference  0.476    0.300    0.201
+``clk``       earliest          1.902    1.209    0.807
+``clk``       latest            2.585    1.622    1.058
+``clk``       budget reference  2.461    1.548    1.019
+``ring_clk``  earliest          0.445    0.297    0.210
+``ring_clk``  latest            0.458    0.305    0.215
+``ring_clk``  budget reference  0.529    0.330    0.218
 ============  ================  =======  =======  =======
 
-(Run 16, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 23, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). At the slow corner the registers of ``clk`` spread over
-0.42 ns, and those of ``ring_clk`` over 7 ps.
+0.68 ns, since the registers behind the clock gates take their clock
+later than the rest, and those of ``ring_clk`` over 13 ps.
 
 Resets
 ------
@@ -329,24 +348,24 @@ of the corner, which hold the budget and the 5% derates.
 =================  ======================  ===============  ===============  ===============
 ports              figure (ns)             slow             typical          fast
 =================  ======================  ===============  ===============  ===============
-``smp_*`` inputs   setup                   1.349 (+1.420)   0.782 (+2.732)   0.453 (+3.487)
-``smp_*`` inputs   hold                    1.119 (+0.617)   0.737 (+0.342)   0.515 (+0.187)
-``smp_ready``      clock to output, late   3.662 (+2.889)   2.219 (+3.703)   1.411 (+4.143)
-``smp_ready``      clock to output, early  2.797 (+0.843)   1.752 (+0.484)   1.156 (+0.288)
-``scr_ready``      setup                   0.474 (+1.416)   0.262 (+2.365)   0.141 (+2.906)
-``scr_ready``      hold                    1.284 (+0.452)   0.814 (+0.267)   0.548 (+0.156)
-``scr_*`` outputs  clock to output, late   4.130 (+1.534)   2.540 (+2.486)   1.641 (+3.013)
-``scr_*`` outputs  clock to output, early  2.746 (+0.769)   1.712 (+0.430)   1.123 (+0.250)
-``ring_*`` inputs  setup                   2.705 (+17.862)  1.638 (+19.087)  1.034 (+19.777)
-``ring_*`` inputs  hold                    -0.059 (+0.404)  -0.020 (+0.225)  -0.006 (+0.133)
-``ring_out``       clock to output, late   0.994 (+20.387)  0.639 (+20.620)  0.433 (+20.753)
-``ring_out``       clock to output, early  0.981 (+0.490)   0.629 (+0.284)   0.427 (+0.168)
+``smp_*`` inputs   setup                   0.126 (+2.240)   -0.003 (+3.262)  -0.050 (+3.826)
+``smp_*`` inputs   hold                    1.595 (+0.534)   1.030 (+0.297)   0.700 (+0.162)
+``smp_ready``      clock to output, late   3.761 (+3.176)   2.317 (+3.847)   1.499 (+4.209)
+``smp_ready``      clock to output, early  3.527 (+1.176)   2.184 (+0.665)   1.429 (+0.400)
+``scr_ready``      setup                   0.092 (+1.364)   0.051 (+2.311)   0.025 (+2.851)
+``scr_ready``      hold                    1.663 (+0.474)   1.075 (+0.256)   0.732 (+0.130)
+``scr_*`` outputs  clock to output, late   4.344 (+1.737)   2.682 (+2.606)   1.735 (+3.087)
+``scr_*`` outputs  clock to output, early  3.310 (+0.924)   2.060 (+0.523)   1.348 (+0.309)
+``ring_*`` inputs  setup                   2.847 (+17.683)  1.716 (+18.991)  1.089 (+19.714)
+``ring_*`` inputs  hold                    -0.146 (+0.510)  -0.078 (+0.297)  -0.035 (+0.171)
+``ring_out``       clock to output, late   1.097 (+20.265)  0.697 (+20.551)  0.467 (+20.713)
+``ring_out``       clock to output, early  1.076 (+0.589)   0.683 (+0.338)   0.457 (+0.199)
 =================  ======================  ===============  ===============  ===============
 
-(Run 16, timing views.) Every group meets its budget at every corner.
-The least room is setup at ``scr_ready`` at the slow corner (1.416 ns)
-and hold at the fast corner, 0.133 ns at the ring inputs and 0.156 ns at
-``scr_ready``.
+(Run 23, timing views.) Every group meets its budget at every corner.
+The least room is setup at ``scr_ready`` at the slow corner (1.364 ns)
+and hold at the fast corner, 0.130 ns at ``scr_ready`` and 0.162 ns at
+the sample inputs.
 
 The sign-off times the block with 5% derates, early and late, on every
 cell and net delay, and the committed and hand-off constraints set them
@@ -362,22 +381,24 @@ more slack than the block has. Take the margin of the last row below off
 the setup and hold slack of every path that starts at one of its outputs.
 The inputs gain 11 ps at most, because their arcs carry the derates.
 
-=================  ======  =======  =======  =======
-ports              check   slow     typical  fast
-=================  ======  =======  =======  =======
-``smp_ready``      setup   0.182    0.109    0.066
-``smp_ready``      hold    0.151    0.095    0.062
-``scr_*`` outputs  setup   0.204    0.122    0.078
-``scr_*`` outputs  hold    0.191    0.118    0.076
-``ring_out``       setup   0.048    0.030    0.020
-``ring_out``       hold    0.054    0.033    0.022
-``scan_out``       hold    0.216    0.132    0.086
-margin to add              0.25     0.15     0.10
-=================  ======  =======  =======  =======
+=================  ======  ===============  ===============  ===============
+ports              check   slow             typical          fast
+=================  ======  ===============  ===============  ===============
+``smp_ready``      setup   0.190 / 0.231    0.116 / 0.133    0.074 / 0.081
+``smp_ready``      hold    0.182 / 0.192    0.112 / 0.119    0.073 / 0.078
+``scr_*`` outputs  setup   0.215 / 0.205    0.130 / 0.120    0.084 / 0.075
+``scr_*`` outputs  hold    0.179 / 0.213    0.111 / 0.133    0.072 / 0.087
+``ring_out``       setup   0.055 / 0.061    0.033 / 0.037    0.021 / 0.024
+``ring_out``       hold    0.063 / 0.065    0.039 / 0.040    0.026 / 0.027
+``scan_out``       hold    0.260 / 0.316    0.158 / 0.192    0.098 / 0.120
+margin to add              0.35             0.22             0.14
+=================  ======  ===============  ===============  ===============
 
-(Run 18, slack that each group gains in ns when the timing views are
-timed without the derates, against the netlist under them.) ``make
-views`` holds every port of both levels to the margin of its corner.
+(Run 23, slack that each group gains in ns when the timing views are
+timed without the derates, against the netlist under them, ``htd`` /
+``htd8``.) The scan outputs gain the most, since their launch registers
+take their clock behind a clock gate. ``make views`` holds every port of
+both levels to the margin of its corner.
 
 Configuration ring
 ------------------
@@ -421,13 +442,13 @@ writes a bank. The ``scan_shift`` constraints time every path with
 =====  ===========  ==========================================
 chain  flip-flops   contents
 =====  ===========  ==========================================
-0-6    1,135 each   core flip-flops
-7      1,134        1,055 core flip-flops, the lockup latch, then
+0-6    1,136 each   core flip-flops
+7      1,136        1,057 core flip-flops, the lockup latch, then
                     the 79 ring-domain flip-flops
 =====  ===========  ==========================================
 
-(Run 16, 9,079 scan flip-flops in all.) The chains are balanced within
-one flip-flop, so 1,135 shift cycles load or unload all of them. The
+(Run 23, 9,088 scan flip-flops in all.) The chains are balanced within
+one flip-flop, so 1,136 shift cycles load or unload all of them. The
 order of the flip-flops follows the placement and is given in the
 final netlist, which you must use to build patterns.
 
@@ -448,10 +469,9 @@ Eight-lane derivative htd8
 ``HTD_LANES=8``), for a chip that can give it the area. It has the same
 ports, clocks, modes, budgets, pin edges, layers and drop limit as
 ``htd``, and everything above holds for it except the figures of this
-section. Its sign-off figures come from run 17 (SIGNOFF PASS on its first
-layout, commit ab3e87a) and its views from run 18b. Release 1.1 (run
-19b, commit 68afc2c) rebuilt the same layout, signed it off again with
-the release bars and rebuilt the same views, to the last figure.
+section. Its figures come from run 23, release 1.2 (commit 0241a50),
+which signed it off with the release bars and built its views. Its cell
+is named ``htd8`` in every view (Views).
 
 =====  ====================================  =================================
 box    corners (um)                          size
@@ -486,48 +506,55 @@ The supply straps are those of ``htd``, 15 pairs across the wider die.
 The same assumed chip grid (TopMetal2 every 200 um from 50 um above the
 south edge) crosses them in eight rows, which gives 120 feed points on
 each net (``signoff/htd8_power_sources.toml``). The worst static drop is
-0.155% (1.86 mV) on ``VSS`` and 0.110% (1.32 mV) on ``VDD``, against
-the limit of 3% (run 17). The
-power on the workload at the typical corner is as follows. The workload
-is the same run at eight lanes, 1.81 ms long, in which the lanes stall
-for 43,294 cycles.
+0.125% (1.50 mV) on ``VDD`` and 0.079% (0.94 mV) on ``VSS``, against
+the limit of 3% (run 23). The power on the workload at the typical corner
+is as follows. The workload is the same run at eight lanes, 1.81 ms
+long, in which the lanes stall for 43,294 cycles.
 
 =============================  ============
-power at typical (run 17)      mW
+power at typical (run 23)      mW
 =============================  ============
-internal                       72.46
-switching                      18.14
+internal                       47.11
+switching                      12.08
 leakage                        0.02
-total                          90.62
-of which clock tree            16.20
-of which registers             40.82
-of which logic                 10.18
-of which SRAMs                 23.42
+total                          59.21
+of which clock tree            9.24
+of which registers             19.07
+of which logic                 7.88
+of which SRAMs                 23.02
 =============================  ============
+
+=====================  =======  =======  =======
+power in mW (run 21c)  slow     typical  fast
+=====================  =======  =======  =======
+workload               50.59    60.67    74.95
+idle                   8.97     10.77    13.12
+scan shift             --       38.12    --
+=====================  =======  =======  =======
 
 ==============  ================  =======  =======  =======
 clock pin       insertion delay   slow     typical  fast
 ==============  ================  =======  =======  =======
-``clk``         earliest          1.708    1.087    0.727
-``clk``         latest            2.140    1.357    0.912
-``clk``         budget reference  2.167    1.362    0.902
-``ring_clk``    earliest          0.600    0.392    0.271
-``ring_clk``    latest            0.623    0.407    0.281
-``ring_clk``    budget reference  0.654    0.413    0.278
+``clk``         earliest          1.723    1.092    0.728
+``clk``         latest            2.336    1.468    0.959
+``clk``         budget reference  2.418    1.506    0.979
+``ring_clk``    earliest          0.631    0.408    0.280
+``ring_clk``    latest            0.643    0.419    0.290
+``ring_clk``    budget reference  0.685    0.430    0.288
 ==============  ================  =======  =======  =======
 
-(Run 18b, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 23, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 
 =====  ===========  ==========================================
 chain  flip-flops   contents
 =====  ===========  ==========================================
-0      1,355        core flip-flops
-1-6    1,354 each   core flip-flops
-7      1,354        1,275 core flip-flops, the lockup latch, then
+0-1    1,356 each   core flip-flops
+2-6    1,355 each   core flip-flops
+7      1,355        1,276 core flip-flops, the lockup latch, then
                     the 79 ring-domain flip-flops
 =====  ===========  ==========================================
 
-(Run 17, 10,833 scan flip-flops in all.) 1,355 shift cycles load or
+(Run 23, 10,842 scan flip-flops in all.) 1,356 shift cycles load or
 unload every chain.
 
 A block of 128 pixels takes 30,705 cycles without stalls (256 us at
@@ -538,32 +565,32 @@ and the inverse factor have one copy each instead of a ping-pong pair
 (Departures from the requirements).
 
 Its views, written by ``make views DESIGN=htd8`` from its final layout (run
-18b), passed every check that htd's views pass. They give its port groups
+23), passed every check that htd's views pass. They give its port groups
 the figures below, in the form of the table under Port budgets.
 
 =================  ======================  ===============  ===============  ===============
 ports              figure (ns)             slow             typical          fast
 =================  ======================  ===============  ===============  ===============
-``smp_*`` inputs   setup                   0.882 (+1.764)   0.493 (+2.943)   0.271 (+3.617)
-``smp_*`` inputs   hold                    1.444 (+0.439)   0.922 (+0.250)   0.612 (+0.151)
-``smp_ready``      clock to output, late   3.561 (+3.186)   2.190 (+3.849)   1.413 (+4.214)
-``smp_ready``      clock to output, early  2.793 (+0.666)   1.753 (+0.380)   1.159 (+0.224)
-``scr_ready``      setup                   0.875 (+0.861)   0.467 (+2.064)   0.254 (+2.731)
-``scr_ready``      hold                    1.098 (+0.784)   0.735 (+0.434)   0.519 (+0.243)
-``scr_*`` outputs  clock to output, late   4.265 (+1.528)   2.616 (+2.491)   1.688 (+3.019)
-``scr_*`` outputs  clock to output, early  2.737 (+0.640)   1.727 (+0.375)   1.152 (+0.228)
-``ring_*`` inputs  setup                   3.991 (+16.388)  2.417 (+18.194)  1.496 (+19.241)
-``ring_*`` inputs  hold                    0.085 (+0.428)   0.065 (+0.243)   0.060 (+0.136)
-``ring_out``       clock to output, late   1.126 (+20.419)  0.722 (+20.639)  0.491 (+20.763)
-``ring_out``       clock to output, early  1.116 (+0.463)   0.715 (+0.267)   0.486 (+0.158)
+``smp_*`` inputs   setup                   0.372 (+2.139)   0.192 (+3.171)   0.080 (+3.771)
+``smp_*`` inputs   hold                    1.474 (+0.486)   0.932 (+0.279)   0.628 (+0.154)
+``smp_ready``      clock to output, late   4.764 (+2.025)   2.885 (+3.172)   1.831 (+3.802)
+``smp_ready``      clock to output, early  3.414 (+1.167)   2.092 (+0.654)   1.358 (+0.389)
+``scr_ready``      setup                   0.380 (+1.245)   0.194 (+2.279)   0.088 (+2.871)
+``scr_ready``      hold                    1.388 (+0.582)   0.878 (+0.334)   0.592 (+0.190)
+``scr_*`` outputs  clock to output, late   4.189 (+1.693)   2.595 (+2.558)   1.681 (+3.048)
+``scr_*`` outputs  clock to output, early  2.905 (+0.688)   1.838 (+0.416)   1.221 (+0.261)
+``ring_*`` inputs  setup                   3.774 (+16.562)  2.255 (+18.330)  1.397 (+19.323)
+``ring_*`` inputs  hold                    0.165 (+0.379)   0.107 (+0.218)   0.081 (+0.124)
+``ring_out``       clock to output, late   1.206 (+20.351)  0.767 (+20.600)  0.514 (+20.743)
+``ring_out``       clock to output, early  1.195 (+0.522)   0.760 (+0.301)   0.510 (+0.177)
 =================  ======================  ===============  ===============  ===============
 
-(Run 18b, timing views.) Every group meets its budget at every corner.
-The least room is setup at ``scr_ready`` at the slow corner (0.861 ns)
-and hold at the fast corner, 0.136 ns at the ring inputs and 0.151 ns at
-the sample inputs. Without the derates the outputs gain at most 0.221 ns at slow,
-0.132 ns at typical and 0.085 ns at fast, within the margins under Port
-budgets.
+(Run 23, timing views.) Every group meets its budget at every corner.
+The least room is setup at ``scr_ready`` at the slow corner (1.245 ns)
+and hold at the fast corner, 0.124 ns at the ring inputs and 0.154 ns at
+the sample inputs. Without the derates the outputs gain at most 0.316 ns
+at slow, 0.192 ns at typical and 0.120 ns at fast, within the margins
+under Port budgets.
 
 Departures from the requirements
 --------------------------------
@@ -605,12 +632,12 @@ and the sensor interface must hold its data for that time.
 What was not checked
 --------------------
 
-Some checks were not run on the layout of run 16, and some figures rest
+Some checks were not run on the layout of run 23, and some figures rest
 on an assumption or an estimate.
 
 - The kit's extra DRC rules, which the sign-off leaves out above 10,000
-  cells, are outside the sign-off run. They ran once on the release
-  layout (``make drc-extra``, 862 rules) and found no marker.
+  cells, are outside the sign-off run. They run once on each release
+  layout (``make drc-extra``); run 23 gives the result.
 - The block is handed over without metal fill. The chip fills it, and
   the metal density was not checked.
 - DRC and LVS take the SRAMs as black boxes, so the inside of each SRAM
@@ -618,7 +645,9 @@ on an assumption or an estimate.
 - The static drop rests on the assumed chip grid of the Power section,
   taken as an ideal source at its feed points, and current density was
   not judged.
-- The power is a typical-corner figure without glitches. The SRAMs are
+- The sign-off's power is a typical-corner figure, and the project's own
+  figures at the slow and fast corners, idle and in scan shift come from
+  the same kind of simulation. None includes glitches. The SRAMs are
   timed and powered from the kit's Liberty at the slow, typical and fast
   corners, so no figure rests on an abstract SRAM model.
 - The extraction rules are nominal only, so the slow and fast parasitics
@@ -628,13 +657,12 @@ on an assumption or an estimate.
   above the sign-off's and their total resistance 0.5% below it (run
   15); no net was compared alone.
 - The final netlist was proved equal to the synthesized one with
-  ``scan_en`` at 0. Against the RTL, 230 of the 29,800 compare points
-  rest on 20,000 random cycles instead of a proof (run 16).
+  ``scan_en`` at 0. Against the RTL, 230 of the 29,827 compare points
+  rest on 20,000 random cycles instead of a proof (run 21b).
 - ``htd`` is built with four lanes. The eight-lane derivative ``htd8``
   is laid out and signed off on its own (Eight-lane derivative htd8), and
-  every item of this list holds for it too. Its extra DRC rules ran
-  once outside the sign-off on its final layout, as ``htd``'s did, and
-  found no marker (run 19).
+  every item of this list holds for it too, with 414 of its 35,089
+  compare points on random cycles (run 21c).
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.
