@@ -53,6 +53,8 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 21c   ae0adc4   8     sign-off +0.797    0.000     +0.126    0        0     56,628    3.254       `Power recovery in the RTL`_
 22a   23c3654   4     routed   +1.063    0.000     +0.133    0        0     45,015    2.835       `Clock tree power`_
 22b   88cf0d4   8     routed   +0.696    0.000     +0.117    0        0     60,253    3.254       `Clock tree power`_
+23a   ae0adc4   4     sign-off +0.935    0.000     +0.120    0        0     41,381    2.835       `Release 1.2`_
+23b   ae0adc4   8     sign-off +0.797    0.000     +0.126    0        0     56,628    3.254       `Release 1.2`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -97,6 +99,10 @@ opened in reset (49.58 mW). Runs 21b and 21c are whole sign-off runs with
 sign-off. Runs 22a and 22b are release 1.1's netlists with the clock tree
 settings of commit 678d6c5, of which release 1.2 takes only the leaves of
 sg13g2_buf_2.
+Runs 23a and 23b are release 1.2, ``make signoff`` and the release bars
+for ``htd`` and ``htd8`` in a clean checkout of commit 0241a50, and ``make
+views`` in the same checkout at commit 2d8ef03; both rebuilt the layouts
+of runs 21b and 21c.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -119,3 +125,4 @@ sg13g2_buf_2.
 .. _Power baseline of release 1.1: 020-power-baseline.rst
 .. _Power recovery in the RTL: 021-power-recovery.rst
 .. _Clock tree power: 022-clock-tree-power.rst
+.. _Release 1.2: 023-release-1.2.rst

@@ -21,132 +21,126 @@ levels build from this checkout: `make ...` builds `htd`, and
 
 ## Status
 
-Release 1.1 is commit 68afc2c. In a clean checkout of it, `make signoff`
-gave **SIGNOFF PASS** for both levels in both modes (`func`, `scan_shift`)
-at the slow, typical and fast corners, with the record check, every one of
-the project's own sign-off scripts passed for both, `make views` passed for
-both, and `signoff run signoff/htd8.toml --release` also gave SIGNOFF PASS
-(run 19, [runs/019-release-1.1.rst](runs/019-release-1.1.rst)). `htd` is
-as released in 1.0, with its record unchanged. The RTL is commit 23c3654
-with one change, commit 88cf0d4, which lets the define set the lane count.
-The figures below are run 19's. Each level is one flat block, so there is
-no hierarchy to time flat. Open points are listed under "What is open"
-below.
+Release 1.2 is commit 2d8ef03. It cuts the workload power by clock gating
+in the RTL and smaller clock tree leaves, at the same clock, outlines,
+throughput and bit-exact results. In a clean clone of commit 0241a50,
+whose design, constraints, layout scripts and sign-off configuration
+2d8ef03 keeps unchanged, `make signoff` gave **SIGNOFF PASS** for both
+levels in both modes (`func`, `scan_shift`) at the slow, typical and fast
+corners, with the record check, every one of the project's own sign-off
+scripts passed for both, and `signoff run signoff/NAME.toml --release`
+gave SIGNOFF PASS for both. `make views` passed for both in the same
+clone at 2d8ef03, which raises the views' derate margins after the first
+`make views` failed that check (run 23,
+[runs/023-release-1.2.rst](runs/023-release-1.2.rst)). The figures below
+are run 23's. Each level is one flat block, so there is no hierarchy to
+time flat. Open points are listed under "What is open" below.
 
 ## Targets and results
 
-| target (specification) | limit | `htd`, run 19 | `htd8`, run 19 |
+| target (specification) | limit | `htd`, run 23 | `htd8`, run 23 |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.991 ns | +0.877 ns |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.129 ns | +0.122 ns |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.935 ns | +0.797 ns |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.120 ns | +0.126 ns |
 | ring clock 25 MHz, 1 ns uncertainty; scan shift mode | slack >= 0 | met in both modes | met in both modes |
 | sample port / score port / ring port budgets | 3.3 / 4.2 / 18 ns outside | met at every corner | met at every corner |
-| outline | 3:2 from 56% of the core less the SRAMs, fixed | 2081.28 x 1387.26 um (2.887 mm2, locked goal) | 2228.64 x 1485.54 um (3.311 mm2) |
+| outline | 3:2 from 56% of the core less the SRAMs, fixed | 2081.28 x 1387.26 um (2.887 mm2, locked goal) | 2228.64 x 1485.54 um (3.311 mm2, locked goal) |
 | edges | samples west, scores east, ring and scan north | as specified | as specified |
 | layers | Metal1 to TopMetal1, TopMetal2 empty | no wire on TopMetal2 | no wire on TopMetal2 |
-| static IR drop | 3% per rail | 0.14%, assumed chip grid | 0.16%, assumed chip grid |
+| static IR drop | 3% per rail | 0.13%, assumed chip grid | 0.12%, assumed chip grid |
 | throughput | 32,000 cycles a block at 8 lanes; block x lanes <= 256,000 | 54,055 cycles, 216,220 | 30,705 cycles, 245,640 |
 | stall accounting | cycles = unstalled + stalled, no beat lost | holds in every block | holds in every block |
-| size | about 32,000 cells (estimate), ceiling 64,000 | 45,015 cells after synthesis | 60,253 cells after synthesis |
-| power | not specified | 71.5 mW on the workload, typical | 90.6 mW on the workload, typical |
-| DRC / LVS | clean | 0 / clean; extra rules 0 | 0 / clean; extra rules 0 |
-| coverage / mutants | 90% lines and branches / 85% and 70% | 99.8%, 98.4% / 30 of 30, 19 of 20 | 99.6%, 97.8% / 30 of 30, 19 of 20 |
+| size | about 32,000 cells (estimate), ceiling 64,000 | 41,381 cells after synthesis | 56,628 cells after synthesis |
+| workload power, typical | 15% below release 1.1: 60.8 / 77.0 mW | 45.20 mW (71.51 in 1.1, -36.8%) | 59.21 mW (90.62 in 1.1, -34.7%) |
+| DRC / LVS | clean | 0 / clean; extra rules did not conclude | 0 / clean; extra rules not run on 1.2 |
+| coverage / mutants | 90% lines and branches / 85% and 70% | 99.5%, 97.0% / 28 of 30, 19 of 20 | 99.4%, 96.4% / 28 of 30, 18 of 20 |
 
-Every figure's run is in [runs/runs.rst](runs/runs.rst).
+Every figure's run is in [runs/runs.rst](runs/runs.rst). The power at
+the slow and fast corners, idle and in scan shift is in the integration
+notes (Power) and in [runs/021-power-recovery.rst](runs/021-power-recovery.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds `htd8` and leaves `htd` as released:
+Release 1.2 recovers power at both levels:
 
-- `htd8` is a configuration of the RTL, not a copy: `designs/htd8.json`
-  sets the define, and `signoff/htd8.toml` includes the locked limits of
-  `htd8`, so that the sign-off's bench, coverage, mutants, equivalence and
-  gate simulation run at eight lanes.
-- Its outline is derived from its own trial netlist as `htd`'s was
-  (specification, Floorplan), and the floorplan and targets checks hold its
-  layout to it. Its placed broadcast and collection paths kept over 1.7 ns,
-  so no register was added ([runs/017-htd8-layout.rst](runs/017-htd8-layout.rst)).
-- `make views DESIGN=htd8` gives it the same hand-off views and checks as
-  `htd`, and the timing views of both levels are now held to a stated
-  margin for the derates that they leave to the chip
-  ([runs/018-views-both-levels.rst](runs/018-views-both-levels.rst),
-  integration notes, Port budgets).
-- The integration notes have a section on `htd8`.
+- Registers that load in a minority of cycles take their clock through a
+  gate of their own, opened by their own load condition: the lanes'
+  pipeline stages, row operands and result fields, the banks' address,
+  data and read registers, the sample stage's pixel registers, the
+  collector's squarer and scaler, and the rarely written registers of the
+  other units (specification, Clock gating). Each change names the line
+  of the power baseline that gave its reason (run 20,
+  [runs/020-power-baseline.rst](runs/020-power-baseline.rst)).
+- The clock tree's leaves are sg13g2_buf_2 (run 22,
+  [runs/022-clock-tree-power.rst](runs/022-clock-tree-power.rst)).
+- `make power` gives the power of the workload, of the idle core and of
+  scan shift at the three corners, by unit and by kind, and `make
+  activity` the share of cycles that each gate opens and each register
+  group loads.
+- `htd8`'s views name their cell `htd8`, so a chip can read both levels'
+  libraries together.
 
-Release 1.0 is commit 20a8958, signed off by run 16
-([runs/016-release-1.0.rst](runs/016-release-1.0.rst)). Releases are named
-by their commits; the repository carries no release tags.
+| workload, mW | `htd` 1.1 | `htd` 1.2 | `htd8` 1.1 | `htd8` 1.2 |
+|---|---|---|---|---|
+| sign-off, typical | 71.51 | 45.20 | 90.62 | 59.21 |
+| own analysis, typical / slow / fast | 72.96 / 60.36 / 90.00 | 46.37 / 38.92 / 57.16 | 92.32 / 76.08 / 113.71 | 60.67 / 50.59 / 74.95 |
+| idle, typical / slow / fast | 47.37 / 38.10 / 57.69 | 9.21 / 7.70 / 11.23 | 60.41 / 48.52 / 73.53 | 10.77 / 8.97 / 13.12 |
+| scan shift at 25 MHz, typical | 31.36 | 31.33 | 38.00 | 38.12 |
 
-## What changed for release 1.0
+Release 1.1 is commit 68afc2c (run 19,
+[runs/019-release-1.1.rst](runs/019-release-1.1.rst)) and release 1.0 is
+commit 20a8958 (run 16, [runs/016-release-1.0.rst](runs/016-release-1.0.rst)).
+Releases are named by their commits; the repository carries no release tags.
 
-- The die and core boxes are fixed at the RTL freeze's outline in the
-  layout settings, and the floorplan check holds the DEF to them
-  (specification, Floorplan).
-- The setup margin lost after the second review came from the flow, not
-  the RTL ([runs/014-worst-paths.rst](runs/014-worst-paths.rst)). The
-  placer's repair had spread the scan enable and a tie net of 8,279 pins
-  over the core, and the flow timed vias at a tenth of the kit's
-  resistance. Tie cells and the scan enable tree are now built by location,
-  and the flow times with the kit's vias and the sign-off's corner
-  capacitance. Setup slack rose from +0.386 to +0.991 ns and wire length
-  fell from 5.63 to 4.17 m.
-- The bench's timed stimuli now find their windows from what the bench
-  observes, the bench runs at eight lanes as part of `make signoff`, and a
-  proof covers the surviving mutant
-  ([runs/012-bench-gaps.rst](runs/012-bench-gaps.rst)).
-- The hand-off views gained the SDC of both modes and the model copy, each
-  with its check ([runs/013-handoff-views.rst](runs/013-handoff-views.rst)).
-- Thread counts are fixed and CPU sets optional, so the build runs on a
-  machine of any size.
+## Earlier releases
 
-## What was changed after the second review
-
-A second review of the plan worked six cases through it
-([doc/design_review.rst](doc/design_review.rst), S1 to S6). Five held
-against the frozen RTL and were fixed, each shown first by a failing bench
-run ([runs/009-review-cases.rst](runs/009-review-cases.rst)):
-
-- S1: the core reset port is synchronized on both edges; the ports and SRAM
-  enables close two edges before a register-launched reset clears the core.
-- S2: signature writes are refused from a write to `commit` until its copy
-  ends.
-- S3: every ring frame is answered in bounded time with a refused bit and a
-  reason; a sticky overrun refuses the next frame after an update or shift
-  inside a frame.
-- S4: the loading register is copied at the start of each factor update.
-- S5: a core reset clears targets valid, which holds the matched-filter
-  fields at zero until a complete commit copy.
-- S6 was already settled in the interface, and a bench case now shows it.
+Release 1.1 (commit 68afc2c) added `htd8`, a configuration of the same
+RTL with its own outline, views and integration notes, and left `htd` as
+released. Release 1.0 (commit 20a8958) fixed the outline, recovered the
+setup margin in the flow, and added the hand-off views (runs 14 to 16).
+The fixes after the second review of the plan (S1 to S6 in
+[doc/design_review.rst](doc/design_review.rst)) are in run 9.
 
 ## What is open
 
-- The control mutant `u_seq.cmd_valid` (never reset) still survives the
-  bench at both lane counts. A proof shows that in functional mode it
-  differs from the design only while the core is in reset and halted, where
-  nothing reads it (`make seq-reset-proof`, run 12). Scan mode is not
-  covered.
+- Four mutants survive the locked testbench (run 21, Surviving mutants):
+  `u_collect.square_last` stuck at 1 and a bit of `u_seq.root_table[1]`
+  inverted at both levels, the enable of a lane's narrowed-value gate
+  stuck at 1 at `htd8`, which only costs power, and `u_seq.cmd_valid`
+  never reset, which a proof shows differs only in reset (`make
+  seq-reset-proof`, run 12). The testbench is locked, so none got a better
+  test in this release.
 - The bank and inverse factor have one copy each rather than the ping-pong
   pairs that the requirements name, because the factor update never overlaps
   streaming (specification, Lanes and banks). This holds for both levels.
 - CI runs `htd8`'s flow only through placement, with its early sign-off
   and floorplan check. Its function checks at eight lanes, equivalence and
   everything after placement run in `make signoff DESIGN=htd8`.
-- `htd8`'s outline is fixed in its own configuration (a goal on its die
-  area) but is not yet in the locked limits.
 - The static drop rests on an assumed chip grid (integration notes, Power).
+- The power figures come from simulations without cell delays, so
+  glitches are left out. The savings of single changes were not measured
+  one by one (run 21).
+- The clock tree's slew aim and leaf span of run 22 were not carried into
+  release 1.2 and were not tried on the gated netlist.
 - The blocks are handed over without metal fill, and DRC density was not
   checked. The kit's extra DRC rules, which the sign-off leaves out at this
-  size, ran outside it once on each level's final layout and found no marker
-  (`make drc-extra`, run 16 record for `htd`, run 19 record for `htd8`,
-  3.7 hours on one core).
+  size, did not conclude on release 1.2 (run 23). On `htd`'s layout the
+  extra rule set hit the sign-off's 180-minute time-out on a machine
+  shared with four sign-off runs, and on `htd8`'s the run was stopped to
+  free memory for them. They found no marker on release 1.1's layouts of
+  both levels (runs 16 and 19).
+- CI's time on six free CPUs was not measured for release 1.2: `.ci/run`
+  passed in 38 minutes on CPUs shared with the sign-off runs (run 23), and
+  took 17 minutes on six free CPUs at commit b3bb426.
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
-- The twelve bench runs took 88 s in run 16 at four lanes and 72 s in run
-  17 at eight, on this build machine, against the sign-off's guide of 40 s.
-  No saving was found that keeps every case and check (run 12).
-- The sign-off proves 230 of its 29,800 RTL compare points of `htd` by
-  20,000 random cycles rather than formally (run 16).
+- The twelve bench runs took 141 s at four lanes in run 21b, on this build
+  machine, against the sign-off's guide of 40 s. No saving was found that
+  keeps every case and check (run 12).
+- The sign-off settles 230 of its 29,827 RTL compare points of `htd`, and
+  414 of 35,089 of `htd8`, by 20,000 random cycles rather than formally
+  (run 21).
 - The timing views carry the block's derates in their setup and hold arcs
   only. The chip must derate the block's arcs by 5%, or take a stated
   margin off the outputs (integration notes, Port budgets).
@@ -181,7 +175,13 @@ copy of the model) into `build/views/` and checks them against each other
 (run 13, [runs/013-handoff-views.rst](runs/013-handoff-views.rst)), and
 `make views DESIGN=htd8` builds those of the eight-lane derivative into
 `build/htd8/views/` (run 18,
-[runs/018-views-both-levels.rst](runs/018-views-both-levels.rst)).
+[runs/018-views-both-levels.rst](runs/018-views-both-levels.rst)), with
+its cell named `htd8`. `make power` simulates the workload, an idle
+window and scan shift on the routed netlist and reports their power at
+the three corners by unit and by kind (about an hour at `htd` on one
+CPU), `make activity` reports from the RTL the share of cycles that each
+clock gate opens and each register group loads, and `make clock-power`
+reports the clock tree by level and branch (runs 20 to 22).
 `make power` gives the power of the workload, of the idle core and of scan
 shift at the three corners, by unit and by kind, from a simulation of the
 level's routed netlist (`POWER_LAYOUT=DIR` names another layout folder),
