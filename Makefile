@@ -142,7 +142,7 @@ model-test:
 # passes, so its mutants run too
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
-	$(PIN_NARROW) signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION)
+	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j $(WIDE_THREADS)
 
 # Continuous integration: every step runs, and the count of passes and failures closes the log
 TEST_STEPS := model-test signoff-function ci-flow equivalence early floorplan-check
