@@ -166,5 +166,8 @@ What failed or went unchecked
 - Density is not checked, and the blocks are handed over without fill.
 - Four mutants survive (run 21, Surviving mutants), at or above the bars.
 - CI (``.ci/run``) passed on a clean clone of commit c03984d with an empty
-  home in 38 minutes on CPUs it shared with the sign-off runs and views,
-  so this run gives no figure for CI on six free CPUs.
+  home in 38 minutes on CPUs it shared with the sign-off runs and views.
+  On a clean clone of commit 9c8a535, on six CPUs of a machine that was
+  otherwise finishing htd8's release run, it passed in 24 minutes (9
+  passed, 0 failed), against 17 minutes before the clock gating, since the
+  gated RTL's bench runs take 142 s against 88 s.

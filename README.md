@@ -129,9 +129,11 @@ The fixes after the second review of the plan (S1 to S6 in
   shared with four sign-off runs, and on `htd8`'s the run was stopped to
   free memory for them. They found no marker on release 1.1's layouts of
   both levels (runs 16 and 19).
-- CI's time on six free CPUs was not measured for release 1.2: `.ci/run`
-  passed in 38 minutes on CPUs shared with the sign-off runs (run 23), and
-  took 17 minutes on six free CPUs at commit b3bb426.
+- CI takes longer with the gated RTL, whose bench runs take 142 s against
+  88 s: `.ci/run` on a clean clone of commit 9c8a535 with an empty home
+  passed in 24 minutes on six CPUs (9 passed, 0 failed), against 17 at
+  commit b3bb426. Commit f5f5f5a gives the function checks the wide thread
+  count.
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
@@ -156,9 +158,9 @@ coverage, mutants), the flow through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of both modes on the placed layout,
 and the floorplan check, all for `htd`, then `htd8`'s flow through
 placement with its early sign-off and floorplan check. On a clean clone of
-commit b3bb426 with an empty home folder and six CPUs, it took 17 minutes
-(9 passed, 0 failed); without the `htd8` steps it took 12.5 minutes on
-commit 34c6aca and 20 minutes on commit 20a8958 beside another run. Thread
+commit 9c8a535 with an empty home folder and six CPUs, it took 24 minutes
+(9 passed, 0 failed), and 17 minutes on commit b3bb426 before the clock
+gating. Thread
 counts are fixed, so results repeat on any machine; `WIDE_CPUS=0-7`, say,
 pins the wide steps to a CPU set. `make signoff` rebuilds the layout to GDS
 from the checkout, runs the whole sign-off and then the project's own
