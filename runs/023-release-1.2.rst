@@ -170,4 +170,6 @@ What failed or went unchecked
   On a clean clone of commit 9c8a535, on six CPUs of a machine that was
   otherwise finishing htd8's release run, it passed in 24 minutes (9
   passed, 0 failed), against 17 minutes before the clock gating, since the
-  gated RTL's bench runs take 142 s against 88 s.
+  gated RTL's bench runs take 142 s against 88 s. Commit f5f5f5a, which
+  gives the function checks the wide thread count, passed CI the same way
+  in 24 minutes on six other CPUs at the same time.
