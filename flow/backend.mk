@@ -69,10 +69,13 @@ signoff-layout: $(FLOW)/final.gds
 	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) --out build/signoff/$(DESIGN)_be -j $(WIDE_THREADS)
 
 # The kit's extra DRC rules, which the sign-off leaves out above 10,000 cells
-# and which run on one core for about an hour: once on a final layout, with
-# a copy of the configuration that turns them on
+# and which run on one core: once on a final layout, with a copy of the
+# configuration that turns them on. They took 88 minutes at htd and 222 at
+# htd8, and ran into the check's time-out of 180 minutes on a loaded machine,
+# so the copy multiplies the sign-off's time-outs.
+DRC_PATIENCE ?= 4
 drc-extra: $(FLOW)/final.gds
 	mkdir -p build/drc_extra
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/drc_extra/$(DESIGN).toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i patience = $(DRC_PATIENCE)' $(SIGNOFF_CONFIG) > build/drc_extra/$(DESIGN).toml
 	grep -q '^extra_rules = true$$' build/drc_extra/$(DESIGN).toml
 	$(PIN_NARROW) signoff run build/drc_extra/$(DESIGN).toml --only drc --out build/signoff/$(DESIGN)_drc_extra
