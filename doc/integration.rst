@@ -11,8 +11,9 @@ RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs inside. There is no
 hierarchy to time across, so its timing views time all of it.
 
 The figures in these notes come from run 23, which signed off release
-1.2: ``make signoff`` in a clean checkout of commit 0241a50, then ``make
-views`` on the same build. It gave SIGNOFF PASS with 30 checks, and every
+1.2 (commit 2d8ef03): ``make signoff`` in a clean checkout of commit
+0241a50, whose design 2d8ef03 keeps, then ``make views`` on the same build
+at 2d8ef03. It gave SIGNOFF PASS with 30 checks, and every
 one of the project's own sign-off scripts passed. Its worst setup slack
 is +0.935 ns at the slow corner and its worst hold slack +0.120 ns at the
 fast corner. Release 1.2 gates the clocks of the registers that load
@@ -469,7 +470,7 @@ Eight-lane derivative htd8
 ``HTD_LANES=8``), for a chip that can give it the area. It has the same
 ports, clocks, modes, budgets, pin edges, layers and drop limit as
 ``htd``, and everything above holds for it except the figures of this
-section. Its figures come from run 23, release 1.2 (commit 0241a50),
+section. Its figures come from run 23, release 1.2 (commit 2d8ef03),
 which signed it off with the release bars and built its views. Its cell
 is named ``htd8`` in every view (Views).
 

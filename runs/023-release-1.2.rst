@@ -1,11 +1,13 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 0241a50. It gates the clocks of the registers that
+Release 1.2 is commit 2d8ef03. It gates the clocks of the registers that
 load rarely and drives the clock tree's leaves with sg13g2_buf_2 (runs
 21 and 22), at the clock, outlines, ports and throughput of release 1.1.
-This run built both levels from a clean clone of that commit, with the
-lock beside it, on one machine of 15 CPUs shared between the runs below.
+This run built both levels from a clean clone of commit 0241a50, with the
+lock beside it, on one machine of 15 CPUs shared between the runs below,
+and built the views in the same clone at 2d8ef03, which keeps 0241a50's
+design, constraints, layout scripts and sign-off configuration.
 
 Commands
 --------
