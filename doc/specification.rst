@@ -478,11 +478,19 @@ factor unit, root unit     pivot, diagonal bits, root datapath         the value
 The bank's address, data and read registers sit behind the bank's port
 gate, so their gates follow it and stop in a stalled cycle too. The SRAM
 holds its read data between reads, so the read register takes each word
-once. A gate in front of registers with an asynchronous reset also opens
-while the core is in reset, so that the reset values load on an edge in
-a two-state simulation, which sees no falling reset at time zero. Every
-gate is the kit's gate with a test enable driven by ``scan_mode``, so
-every register shifts in test.
+once. Every gate is the kit's gate with a test enable driven by
+``scan_mode``, so every register shifts in test.
+
+A gate opens in reset only where a register behind it needs a clock
+there. The core reset clears every gated register that has a reset
+through its asynchronous clear, which needs no clock, and a gated
+register without a reset is always loaded before it is read. The one gate that keeps
+a reset term is the bank's port gate, which also opens while the core
+halts, because the SRAM read and write enable registers behind it clear
+synchronously on the halt and must do so at its first edge, in a stalled
+cycle too. Note that a two-state simulation must give the core reset a
+falling edge after time zero, or the registers behind closed gates keep
+their start values.
 
 Test
 ----

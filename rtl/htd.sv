@@ -345,7 +345,7 @@ module htd #(
 
   htd_clock_gate u_root_gate (
     .clk       (clk),
-    .enable    ((!stall_west && (root_start || root_busy || root_done)) || !core_rst_n),
+    .enable    (!stall_west && (root_start || root_busy || root_done)),
     .scan_mode (scan_mode),
     .gclk      (root_clk)
   );

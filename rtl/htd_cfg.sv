@@ -97,11 +97,9 @@ module htd_cfg #(
   logic [23:0] threshold [8];
   logic        write_clk;
 
-  // Open the gate in reset too, so that the reset values load on a clock
-  // edge even where a simulator sees no falling reset
   htd_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (register_write || !rst_n),
+    .enable    (register_write),
     .scan_mode (scan_mode),
     .gclk      (write_clk)
   );

@@ -36,7 +36,7 @@ module htd_factor (
 
   htd_clock_gate u_diagonal_gate (
     .clk       (clk),
-    .enable    ((!stall && (clear || diagonal_valid)) || !rst_n),
+    .enable    (!stall && (clear || diagonal_valid)),
     .scan_mode (scan_mode),
     .gclk      (diagonal_clk)
   );

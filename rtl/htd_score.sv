@@ -198,7 +198,7 @@ module htd_score #(
 
   htd_clock_gate u_queue_gate (
     .clk       (clk),
-    .enable    (spare_valid || pair_valid || !rst_n),
+    .enable    (spare_valid || pair_valid),
     .scan_mode (scan_mode),
     .gclk      (queue_clk)
   );

@@ -1237,7 +1237,7 @@ module htd_seq #(
 
   htd_clock_gate u_figures_gate (
     .clk       (clk),
-    .enable    ((!stall && factor_end) || !rst_n),
+    .enable    (!stall && factor_end),
     .scan_mode (scan_mode),
     .gclk      (figures_clk)
   );
