@@ -306,6 +306,8 @@ module htd_collect #(
   logic narrow_clk;
   logic rx_clk;
   logic write_clk;
+  logic narrow_rx;
+  logic narrow_scale;
 
   htd_clock_gate u_square_gate (
     .clk       (clk),
@@ -401,8 +403,6 @@ module htd_collect #(
   logic               narrow_up;
   logic signed [39:0] narrow_value;
   logic               narrow_round;
-  logic               narrow_rx;
-  logic               narrow_scale;
   logic [4:0]         narrow_entry;
   logic [2:0]         narrow_target;
   logic signed [39:0] rounded;
