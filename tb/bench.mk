@@ -103,3 +103,20 @@ bench-lanes8: $(BENCH8_BINARY)
 	$(call BENCH_RUN,$(BENCH_RUNS),./$(BENCH8_BINARY),$(BENCH8_DIR)/logs,^- )
 	@grep -h '^FIGURE' $(BENCH8_DIR)/logs/test=workload*.log | sed 's/^/bench: eight lanes, /'
 	@grep -q '^FIGURE lanes 8$$' $(BENCH8_DIR)/logs/test=workload*.log || { echo "bench: the workload did not run at eight lanes"; exit 1; }
+
+# Reset edge
+# The check is bound into the design, which the sign-off's bench may not reach, so it has a bench build of its
+# own, without the extra optimization, and one run that resets both domains.
+BENCH_EDGE_DIR ?= build/bench-edge
+BENCH_EDGE_BINARY := $(BENCH_EDGE_DIR)/obj/htd_tb
+BENCH_EDGE_RUNS := +test=reset_ring,+seed=4
+
+.PHONY: bench-reset-edge
+
+$(BENCH_EDGE_BINARY): BENCH_OPTIMIZE :=
+$(BENCH_EDGE_BINARY): $(BENCH_TB) tb/htd_reset_edge.sv $(BENCH_RTL) tb/bench.mk
+	$(call BENCH_BUILD,$(BENCH_EDGE_DIR),tb/htd_reset_edge.sv $(BENCH_RTL))
+
+bench-reset-edge: $(BENCH_EDGE_BINARY)
+	$(call BENCH_RUN,$(BENCH_EDGE_RUNS),./$(BENCH_EDGE_BINARY),$(BENCH_EDGE_DIR)/logs,^- )
+	@grep -h 'reset edge' $(BENCH_EDGE_DIR)/logs/*.log | sed 's/^/bench: /'

@@ -18,6 +18,10 @@ module htd_tb;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RESET_LEAD_NS = 0.5;
 
+  // Ring clock edges with both resets high before the first reset. The core synchronizer releases on the
+  // fifth clk edge and the ring synchronizer on the second ring_clk edge, so four ring edges cover both.
+  localparam int POWER_UP_RING_EDGES = 4;
+
   // core reset edges, counted from the fall and from the rise of rst_n
   localparam int RESET_LOW_MIN = 8;
   localparam int CLOSED_FROM = 4;
@@ -161,6 +165,7 @@ module htd_tb;
   longint cycle = 0;
   longint last_progress = 0;
   longint cycle_limit = 0;
+  longint power_up_cycles = 0;
 
   // core reset edges
   bit core_low = 1'b0;
@@ -1574,6 +1579,15 @@ module htd_tb;
       run_ring_clock();
       run_watchdog();
     join_none
+
+    // Hold both resets high until each synchronizer has released, so that the first reset falls on a core that
+    // is out of reset, as at power-up. Its synchronized reset starts low in a two-state simulation and would
+    // otherwise never fall.
+    repeat (POWER_UP_RING_EDGES) @(posedge ring_clk);
+    @(posedge clk);
+    power_up_cycles = cycle;
+    $display("[%0t] both synchronizers released after %0d clk cycles, asserting the first reset", $time,
+             power_up_cycles);
 
     // reset both domains
     #1;
