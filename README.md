@@ -137,9 +137,13 @@ The fixes after the second review of the plan (S1 to S6 in
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
-- The twelve bench runs took 141 s at four lanes in run 21b, on this build
-  machine, against the sign-off's guide of 40 s. No saving was found that
-  keeps every case and check (run 12).
+- The sign-off's twelve bench runs take 130 s at four lanes, against 58 s
+  for release 1.1 and the sign-off's guide of 40 s (run 25,
+  [runs/025-reset-term-bench-time.rst](runs/025-reset-term-bench-time.rst)).
+  Most of the time goes into the simulator's evaluation of the 247 clock
+  gates' latches. A behavioral gate for simulation cut the runs by 40%,
+  but synthesis must keep the kit's cell, and the sign-off refuses RTL
+  that reads differently in simulation and synthesis.
 - The sign-off settles 230 of its 29,827 RTL compare points of `htd`, and
   414 of 35,089 of `htd8`, by 20,000 random cycles rather than formally
   (run 21).
