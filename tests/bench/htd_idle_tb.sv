@@ -20,7 +20,7 @@ module htd_idle_tb;
   bit in_window = 1'b0;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic smp_valid = 1'b0;
   logic smp_ready;
   logic [47:0] smp_data = '0;
@@ -30,7 +30,7 @@ module htd_idle_tb;
   logic scr_ready = 1'b1;
   logic [63:0] scr_data;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic ring_in = 1'b0;
   logic ring_shift = 1'b0;
   logic ring_update = 1'b0;
@@ -135,6 +135,13 @@ module htd_idle_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("idle: clk %.3f ns, window from %.0f ns for %.0f ns", period_ns, window_from_ns, window_ns);
+
+    // Hold both resets high until the synchronizers release, so that the first reset falls on a core out of reset
+    // from any start state, as at power-up
+    repeat (4) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
 
     // Reset both domains
     repeat (4) @(posedge ring_clk);
