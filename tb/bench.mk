@@ -120,3 +120,28 @@ $(BENCH_EDGE_BINARY): $(BENCH_TB) tb/htd_reset_edge.sv $(BENCH_RTL) tb/bench.mk
 bench-reset-edge: $(BENCH_EDGE_BINARY)
 	$(call BENCH_RUN,$(BENCH_EDGE_RUNS),./$(BENCH_EDGE_BINARY),$(BENCH_EDGE_DIR)/logs,^- )
 	@grep -h 'reset edge' $(BENCH_EDGE_DIR)/logs/*.log | sed 's/^/bench: /'
+
+# Clock gate loads
+# The checks are bound into the lanes, the collector and the configuration registers, so they also have bench
+# builds of their own, at four and at eight lanes, that run every run of the bench.
+BENCH_GATES_DIR ?= build/bench-gates
+BENCH_GATES8_DIR ?= build/bench-gates8
+BENCH_GATES_BINARY := $(BENCH_GATES_DIR)/obj/htd_tb
+BENCH_GATES8_BINARY := $(BENCH_GATES8_DIR)/obj/htd_tb
+
+.PHONY: bench-gates bench-gates-lanes8
+
+$(BENCH_GATES_BINARY) $(BENCH_GATES8_BINARY): BENCH_OPTIMIZE :=
+$(BENCH_GATES_BINARY): $(BENCH_TB) tb/htd_gate_check.sv $(BENCH_RTL) tb/bench.mk
+	$(call BENCH_BUILD,$(BENCH_GATES_DIR),tb/htd_gate_check.sv $(BENCH_RTL))
+
+$(BENCH_GATES8_BINARY): $(BENCH_TB) tb/htd_gate_check.sv $(BENCH8_RTL) tb/bench.mk
+	$(call BENCH_BUILD,$(BENCH_GATES8_DIR),tb/htd_gate_check.sv $(BENCH8_RTL))
+
+bench-gates: $(BENCH_GATES_BINARY)
+	$(call BENCH_RUN,$(BENCH_RUNS),./$(BENCH_GATES_BINARY),$(BENCH_GATES_DIR)/logs,^- |^gate check)
+	@grep -h '^gate check' $(BENCH_GATES_DIR)/logs/test=workload*.log | sed 's/^/bench: /'
+
+bench-gates-lanes8: $(BENCH_GATES8_BINARY)
+	$(call BENCH_RUN,$(BENCH_RUNS),./$(BENCH_GATES8_BINARY),$(BENCH_GATES8_DIR)/logs,^- |^gate check)
+	@grep -h '^gate check' $(BENCH_GATES8_DIR)/logs/test=workload*.log | sed 's/^/bench: /'
