@@ -231,13 +231,52 @@ was already settled in the Interface document.
        the RTL do so.
      - Bench run ``frame_eob``, with ``smp_eob`` on the 127th pixel.
 
-The control mutant in which the sequencer's command valid register
-(``cmd_valid``) loses its reset is not caught by the bench. It differs from
-the design only while the core is in reset and halted, where every register
-that reads it is held in reset or cleared by the halt, so in functional
-mode no port or SRAM pin changes. A proof at four and at eight lanes shows
-that the register differs only then, under the core reset of the
-Interface document (``make seq-reset-proof``, run 12), and a fanout query
-of the RTL lists those registers as its only loads. The design is left as
-it is. Scan mode, where ``rst_n`` bypasses the synchronizer, is not covered
-by the proof.
+Surviving mutants
+-----------------
+
+Four mutants of the sign-off survive the bench of release 1.2 (run 23).
+None is a fault of the plan, and none changes the design. The table gives
+what each one was found to change and the test or proof that answers it
+(run 24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - mutant
+     - level
+     - what it changes
+     - covered by
+   * - ``u_collect.square_last`` stuck at 1
+     - both
+     - Every term of a distance and of a target's norm is treated as the
+       last. The collector's narrow stage and distance register load each
+       partial sum, and the root unit restarts on each partial norm. The
+       last term overwrites both before the score unit or the scaling
+       reads them, and the root unit is restarted while busy.
+     - The design's assertion that a root start never meets a busy root
+       unit, in ``make bench`` (run 24). The sign-off strips assertions.
+   * - ``u_seq.root_table[1]`` bit 1 inverted
+     - both
+     - Not settled. Entry 1 of the table inverted where the sequencer
+       reads it, and inverted at the register with its hold path, both
+       fail the ``smoke`` run, so the survivor is not that entry as the
+       RTL names it. Entry 31 is written in every factor update and never
+       read, because the inverse's column products run for columns 30 to 0.
+     - Open, no test. See run 24.
+   * - enable of ``u_value_gate`` stuck at 1
+     - ``htd8``
+     - The lane's narrowed value loads for every command, which only costs
+       power. The sign-off proves it equivalent at ``htd`` and does not
+       decide it in time at ``htd8``.
+     - The narrowed value's check in ``make bench-gates-lanes8``, which
+       was not yet seen to catch it (run 24).
+   * - ``u_seq.cmd_valid`` never reset
+     - both
+     - The register differs from the design only while the core is in
+       reset and halted, where every register that reads it is held in
+       reset or cleared by the halt. Scan mode, where ``rst_n`` bypasses
+       the synchronizer, is not covered.
+     - ``make seq-reset-proof``: the proof passes at four and eight
+       lanes (run 24). Its fanout query no longer passes on release 1.2's
+       RTL, so the target fails (run 24).

@@ -55,6 +55,7 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 22b   88cf0d4   8     routed   +0.696    0.000     +0.117    0        0     60,253    3.254       `Clock tree power`_
 23a   ae0adc4   4     sign-off +0.935    0.000     +0.120    0        0     41,381    2.835       `Release 1.2`_
 23b   ae0adc4   8     sign-off +0.797    0.000     +0.126    0        0     56,628    3.254       `Release 1.2`_
+24    4566bc4   4,8   function --        --        --        --       --    --        --          `Bench reset edge and mutants`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -126,3 +127,4 @@ of runs 21b and 21c.
 .. _Power recovery in the RTL: 021-power-recovery.rst
 .. _Clock tree power: 022-clock-tree-power.rst
 .. _Release 1.2: 023-release-1.2.rst
+.. _Bench reset edge and mutants: 024-bench-mutants.rst
