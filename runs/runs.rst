@@ -55,6 +55,7 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 22b   88cf0d4   8     routed   +0.696    0.000     +0.117    0        0     60,253    3.254       `Clock tree power`_
 23a   ae0adc4   4     sign-off +0.935    0.000     +0.120    0        0     41,381    2.835       `Release 1.2`_
 23b   ae0adc4   8     sign-off +0.797    0.000     +0.126    0        0     56,628    3.254       `Release 1.2`_
+24    4566bc4   4,8   function --        --        --        --       --    --        --          `Bench reset edge and mutants`_
 25    2a9a203   4     placed   +0.693    0.000     --        0        --    41,355    2.835       `Reset term and bench time`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
@@ -131,3 +132,4 @@ scan shift simulation of the placed netlist and its equivalence.
 .. _Clock tree power: 022-clock-tree-power.rst
 .. _Release 1.2: 023-release-1.2.rst
 .. _Reset term and bench time: 025-reset-term-bench-time.rst
+.. _Bench reset edge and mutants: 024-bench-mutants.rst
