@@ -17,8 +17,13 @@ opt_clean
 select -set loads w:u_seq.cmd_valid %co*:-$adff,$dff,$sdff,$dffe,$adffe,$sdffe,$sdffce,$aldff,$dlatch,$adlatch,$dffsr %co1 t:$adff t:$dff t:$sdff t:$dffe t:$adffe t:$sdffe t:$sdffce t:$aldff t:$dlatch t:$adlatch t:$dffsr t:RM_* %u %u %u %u %u %u %u %u %u %u %u %i
 select -list @loads
 
-# Require the lanes' issue registers and the banks' read enable registers, and nothing else
-select -assert-count 16 @loads
+# Require the lanes' issue registers, the banks' read enable registers and the latches of the gates in front of
+# the lanes' issue stage (u_issue_gate) and the banks' read address (u_read_gate), and nothing else. Each gate
+# clocks a register without reset that is read only after an edge at which the same enable set issue_active or
+# read_enable_q, so a gate opened by cmd_valid in reset loads a value that is overwritten before use.
+select -assert-count 28 @loads
 select -assert-count 4 @loads c:*.issue_active %i
 select -assert-count 4 @loads c:*.issue_match %i
 select -assert-count 8 @loads c:*.read_enable_q %i
+select -assert-count 4 @loads t:$dlatch %i w:*.u_issue_gate.u_cell.enable %ci1 %i
+select -assert-count 8 @loads t:$dlatch %i w:*.u_read_gate.u_cell.enable %ci1 %i
