@@ -269,14 +269,18 @@ what each one was found to change and the test or proof that answers it
      - The lane's narrowed value loads for every command, which only costs
        power. The sign-off proves it equivalent at ``htd`` and does not
        decide it in time at ``htd8``.
-     - The narrowed value's check in ``make bench-gates-lanes8``, which
-       was not yet seen to catch it (run 24).
+     - The narrowed value's check in ``make bench-gates-lanes8`` stops
+       ``smoke`` on the planted mutant, as it does at four lanes in
+       ``make bench-gates`` (run 24). The sign-off's bench cannot reach that
+       check, so the mutant still survives there.
    * - ``u_seq.cmd_valid`` never reset
      - both
      - The register differs from the design only while the core is in
        reset and halted, where every register that reads it is held in
-       reset or cleared by the halt. Scan mode, where ``rst_n`` bypasses
+       reset or cleared by the halt, and the issue and read gates that it
+       opens load only registers that are reloaded before they are read.
+       Scan mode, where ``rst_n`` bypasses
        the synchronizer, is not covered.
-     - ``make seq-reset-proof``: the proof passes at four and eight
-       lanes (run 24). Its fanout query no longer passes on release 1.2's
-       RTL, so the target fails (run 24).
+     - ``make seq-reset-proof`` passes at four and eight lanes (run 24).
+       Its fanout query requires those gates' latches beside the
+       registers.

@@ -94,9 +94,8 @@ Enable of ``u_value_gate`` stuck at 1 (``htd8``)
     shows. The sign-off proves it equivalent at ``htd`` and does not decide
     it within its time at ``htd8``. The gate check of the narrowed value
     compares it with the condition of the specification (the command
-    emits or writes its result), taken from the lane's sum stage. The copy
-    with the mutant planted was still building when this record was
-    written, so the check was not seen to catch it.
+    emits or writes its result), taken from the lane's sum stage. It
+    catches the planted mutant (see Three survivors checked to the end).
 
 ``u_seq.cmd_valid`` never reset
     ``make seq-reset-proof`` was run once. The proof itself passes at
@@ -114,9 +113,9 @@ Enable of ``u_value_gate`` stuck at 1 (``htd8``)
 
     With that allowed, the query lists 28 loads where it requires 16,
     because the lanes' issue gates and the banks' read gates now take
-    ``cmd_valid`` into their enables. Whether those loads keep the proof's
-    argument was not checked, so the target stays failing and the query
-    was left as it is.
+    ``cmd_valid`` into their enables. The new loads keep the proof's
+    argument, and the query was brought up to date (see Three survivors
+    checked to the end).
 
 Gate checks
 -----------
@@ -137,6 +136,81 @@ look for it. The twelve runs at eight lanes were started but had not
 finished when this record was written, and the four-lane build had not
 finished.
 
+Three survivors checked to the end
+----------------------------------
+
+Loads of the command valid register
+    The query now reads release 1.2's RTL, because the collector declares
+    ``narrow_rx`` and ``narrow_scale`` ahead of their gates (commit
+    5fe2087). It listed 28 loads of ``u_seq.cmd_valid`` against the 16
+    it required. The 12 new loads are latches of the gate cell model,
+    one in each lane's ``u_issue_gate`` (enable ``!stall && cmd_valid``)
+    and one in each bank's ``u_read_gate`` (enable ``read_enable``,
+    which the lane forms from ``cmd_valid``).
+
+    The proof's argument still holds for them. ``cmd_valid`` differs from
+    a reset register only while the core is in reset and halted. The
+    issue gate clocks ``issue``, a register without reset that the access
+    stage reads only after ``issue_active`` was set, and every edge that
+    sets ``issue_active`` opens the issue gate as well. The read gate
+    clocks ``read_address_q``, which reaches the SRAM only through
+    ``read_enable_q``, set at an edge at which the same ``read_enable``
+    opened the read gate, and cleared by the halt. A value loaded through
+    either gate in reset is therefore overwritten before it is read. The
+    latch is open while the clock is low, so it follows ``cmd_valid``
+    again within the next cycle. The query now requires 28 loads, 4
+    issue gate latches and 8 read gate latches beside the 16 registers,
+    and ``make seq-reset-proof PROOF_CPUS=0-3`` passes::
+
+        SBY  4:11:01 [../build/proof/htd_seq_reset_eight] DONE (PASS, rc=0)
+        SBY  4:11:04 [../build/proof/htd_seq_reset_four] DONE (PASS, rc=0)
+
+    With a required count off by one, in a copy of the query, it fails
+    as it should::
+
+        ERROR: Assertion failed: selection contains 4 elements instead of the asserted 5: @loads t:$dlatch %i w:*.u_issue_gate.u_cell.enable %ci1 %i
+        ERROR: Assertion failed: selection contains 28 elements instead of the asserted 27: @loads
+
+Enable of ``u_value_gate`` stuck at 1
+    The enable was planted as ``1'b1`` in copies of the RTL outside the
+    repository, one at eight lanes and one at four, and each was built
+    with the gate checks as ``make bench-gates-lanes8`` and ``make
+    bench-gates`` build them, each in a folder of its own. At eight
+    lanes the check of the narrowed value stops ``smoke`` in lane 0,
+    after 1,296 clock edges::
+
+        [10805 ns] %Error: htd_gate_check.sv:33: Assertion failed in htd_tb.dut.g_lane[0].u_lane.u_check_value: gate check: lane narrowed value in htd_tb.dut.g_lane[0].u_lane.u_check_value changed after clock edge 1296, at which its load condition did not hold
+
+    At four lanes the same check stops ``smoke`` at the same time and edge
+    in lane 0. The mutant is therefore caught at both levels, but only
+    by a check bound into the design, so it stays a survivor in the
+    sign-off's count at ``htd8``. The target prints only lines that begin
+    with ``ERROR`` when a run fails, so the check's message is seen in the
+    run's log and not in the target's output.
+
+Gate check runs
+    Without the mutant, ``make bench-gates-lanes8 BENCH_CPUS=0-3`` ran
+    the twelve runs to the end and passed all of them (13.5 s to 32.2 s
+    a run). Each run printed 72 checked groups, and all 864 lines give 0
+    unexplained changes, for example from ``workload``::
+
+        bench: gate check: lane narrowed value in htd_tb.dut.g_lane[0].u_lane.u_check_value, 40552 loads in 216857 clock edges, 0 unexplained changes
+        bench: gate check: collector distance in htd_tb.dut.u_collect.u_check_collect.u_distance, 512 loads in 216857 clock edges, 0 unexplained changes
+
+    The workload gave 30,705 block cycles at eight lanes, as before.
+    The 72 lines are 8 a lane, 5 collector stages, the collector's narrow
+    stage and distance, and the configuration registers. The 71 groups
+    given above for ``smoke`` do not match the 72 lines that ``smoke``
+    prints now, and the difference was not looked into.
+
+    ``make bench-gates BENCH_CPUS=0-3`` at four lanes also passed the
+    twelve runs (7.9 s to 24.0 s a run), with 40 groups a run and 0
+    unexplained changes in all 480 lines, for example::
+
+        bench: gate check: lane narrowed value in htd_tb.dut.g_lane[0].u_lane.u_check_value, 81104 loads in 310438 clock edges, 0 unexplained changes
+
+    The workload gave 54,055 block cycles at four lanes, as before.
+
 Results
 -------
 
@@ -148,7 +222,9 @@ The commands, on CPUs 0 to 3 of a machine shared with other runs::
     make bench-reset-edge BENCH_TB=<release 1.2's tb/htd_tb.sv> BENCH_EDGE_DIR=build/bench-edge-old
     make bench-gates BENCH_CPUS=0-3
     make bench-gates-lanes8 BENCH_CPUS=0-3
-    make seq-reset-proof BENCH_CPUS=0-3
+    make seq-reset-proof BENCH_CPUS=0-3 PROOF_CPUS=0-3
+    make bench-gates BENCH_CPUS=0-3 BENCH_GATES_DIR=build/mut8/gates BENCH_RTL="<copy with the mutant, LANES at 8>" BENCH_RUNS=+test=smoke,+seed=1
+    make bench-gates BENCH_CPUS=0-3 BENCH_GATES_DIR=build/mut4/gates BENCH_RTL="<copy with the mutant>" BENCH_RUNS=+test=smoke,+seed=1
     signoff run signoff/htd.toml --only bench,coverage,mutants --out build/signoff/htd-mut -j 4
 
 ======================================  ==================  ==================
@@ -159,9 +235,11 @@ first reset falls in the ring           no                  yes, checked
 bench runs, four lanes                  12 of 12            12 of 12
 bench runs, eight lanes                 12 of 12            12 of 12
 block cycles, four / eight lanes        54,055 / 30,705     54,055 / 30,705
-gated register groups checked           none                71 at eight lanes
-``make seq-reset-proof``                passed (run 12)     proof passes,
-                                                            fanout query fails
+gated register groups checked           none                40 / 72 at 4 / 8
+gate check runs, four lanes             --                  12 of 12
+gate check runs, eight lanes            --                  12 of 12
+value gate mutant, four / eight lanes   not run             caught in smoke
+``make seq-reset-proof``                passed (run 12)     passes, 28 loads
 ======================================  ==================  ==================
 
 What failed or was not checked
@@ -179,9 +257,14 @@ What failed or was not checked
   the sign-off's mutant bars, and the two gate mutants stay survivors
   there.
 - The ``root_table`` survivor is not understood and has no test.
-- ``make seq-reset-proof`` fails in its fanout query (above).
-- The gate checks ran only ``smoke`` at eight lanes, and were not seen
-  to fail on a planted mutant.
+- The value gate mutant was planted by hand in copies of the RTL. The
+  sign-off's own draw was not run again on this bench.
+- Each gate check's load condition is written from the same signals as
+  the gate's enable (``sum.result.emit`` and ``sum.result.write`` for the
+  narrowed value), so a fault in those signals moves the gate and the
+  check together and is left to the bench's outputs.
+- The fanout query runs at four lanes only. The eight-lane proof rests on
+  the same classes of load.
 - The gate checks leave out the sample stage, the banks, the score unit,
   the sequencer, the factor unit and the root unit.
 - The four-state reset check and the scan bench were not run again.

@@ -103,15 +103,14 @@ The fixes after the second review of the plan (S1 to S6 in
 
 ## What is open
 
-- Four mutants survive the sign-off's bench (run 23). In run 24,
-  `u_collect.square_last` stuck at 1 is caught by the design's own
-  assertions, which the sign-off strips. Gate checks bound into the
-  design (`make bench-gates`, `make bench-gates-lanes8`) aim at the stuck
-  enable of a lane's narrowed-value gate at `htd8`, but were not yet seen
-  to catch it, and they do not count in the sign-off's bars. The survivor
-  that inverts a bit of `u_seq.root_table[1]` is not understood. The
-  proof for `u_seq.cmd_valid` never reset passes, but `make
-  seq-reset-proof` fails in its fanout query on release 1.2's RTL
+- Four mutants survive the sign-off's bench (run 23). Three are answered
+  by checks that the sign-off cannot use, so they still count as
+  survivors there. `u_collect.square_last` stuck at 1 trips the design's
+  own assertions, which the sign-off strips. The stuck enable of a lane's
+  narrowed-value gate at `htd8`, planted by hand, stops `smoke` in the
+  gate checks of `make bench-gates-lanes8`. `make seq-reset-proof` passes
+  for `u_seq.cmd_valid` never reset. The survivor that inverts a bit of
+  `u_seq.root_table[1]` is not understood and has no test
   ([runs/024-bench-mutants.rst](runs/024-bench-mutants.rst)).
 - The bank and inverse factor have one copy each rather than the ping-pong
   pairs that the requirements name, because the factor update never overlaps
