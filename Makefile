@@ -84,7 +84,7 @@ $(FLOW)/scan.inputs: $(FLOW)/floorplan.odb FORCE
 $(FLOW)/pdn.inputs: $(FLOW)/scan.odb FORCE
 	$(call stamp,$(FLOW)/scan.odb $(LAYOUT_SETTINGS) flow/pdn.tcl flow/check_supply.tcl)
 $(FLOW)/place.inputs: $(FLOW)/pdn.odb FORCE
-	$(call stamp,$(FLOW)/pdn.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/place.tcl flow/stitch.tcl flow/fanout.tcl \
+	$(call stamp,$(FLOW)/pdn.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/fanout.tcl \
 		flow/check_macros.tcl flow/check_supply.tcl)
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.inputs

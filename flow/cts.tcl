@@ -65,6 +65,16 @@ clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_buffers -sink_clust
     -max_skew 0.3
 report_cts -out_file $flow_dir/cts_tree.rpt
 
+# Keep the later repairs off the spare flip-flops, now that the tree holds them
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "cts: $spare_flops spare flip-flops on the tree set dont_touch"
+
 # Count the port budgets from the tree's mean arrival, and time shift too
 set ::clock_tree_built 1
 read_mode func

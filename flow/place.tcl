@@ -137,6 +137,9 @@ foreach region $regions {
 # Stitch the scan chains by location
 source flow/stitch.tcl
 
+# Add the spare cells, outside the chains
+source flow/spares.tcl
+
 # Tie each group of nearby constant pins to a tie cell of its own, and
 # drive the scan enable pins through a tree built by location, ahead of the
 # repair, which buffers large nets by fanout across the whole core

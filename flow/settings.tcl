@@ -47,6 +47,16 @@ set dont_use_cells {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_dlygate
 set scan_chains 8
 set lockup_master sg13g2_dllrq_1
 
+# Spare cells: the kinds of one group, by name, cell and count, one group in
+# each square of the grid that holds rows, more groups over the units where
+# a change is likeliest and one at each listed port group, and the total
+set spare_kinds {nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 inv sg13g2_inv_1 2 a21oi sg13g2_a21oi_1 1 o21ai sg13g2_o21ai_1 1 mux2 sg13g2_mux2_1 1 xor2 sg13g2_xor2_1 1 buf2 sg13g2_buf_2 1 buf8 sg13g2_buf_8 1 dff sg13g2_dfrbp_1 2}
+set spare_pitch 180.0
+set spare_units {u_collect 8 u_seq 3 u_score 2 u_cfg 1}
+set spare_ports {scr_*}
+set spare_groups 79
+set spare_distance 200.0
+
 # A derivative's own settings, such as its outline, override these
 if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne "htd"} {
     source flow/$::env(DESIGN).tcl
