@@ -155,6 +155,25 @@ foreach pin [$scan_enable getITerms] {
 }
 location_tree $scan_enable $scan_pins [$db findMaster $fanout_buffer] $fanout_group
 
+# Buffer the scan enable at its port, because buffer_ports leaves out an
+# input held by case analysis, and the port would otherwise meet the SRAM
+# enable logic directly. Keep the repair from removing the buffer again.
+set port_box [[$block findBTerm scan_en] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {min(([$port_box yMin] + [$port_box yMax]) / 2.0, [$core yMax] - $row_height * $dbu) / $dbu}]
+set port_buffer [insert_buffer -buffer_cell $fanout_buffer \
+    -load_pins [get_pins -of_objects [get_nets scan_en] -filter "direction == input"] \
+    -location [list $port_x [expr {max($port_y, [$core yMin] / double($dbu))}]] \
+    -buffer_name scan_en_port_buffer -net_name scan_en_port]
+set port_buffer [$block findInst [get_full_name $port_buffer]]
+$port_buffer rename scan_en_port_buffer
+[[$port_buffer findITerm X] getNet] rename scan_en_port
+$port_buffer setDoNotTouch 1
+if {[llength [$scan_enable getITerms]] != 1} {
+    error "place: scan_en drives [llength [$scan_enable getITerms]] pins, not its port buffer alone"
+}
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
