@@ -32,10 +32,10 @@ foreach {kind master count} $spare_kinds {
     set cell [$db findMaster $master]
     foreach term [$cell getMTerms] {
         if {[$term getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT"} continue
-        if {[$cell isSequential] && [$term getName] eq "RESET_B"} {
-            incr high $count
-        } elseif {[$term getName] ne "CLK" || ![$cell isSequential]} {
+        if {![$cell isSequential]} {
             incr low $count
+        } elseif {[$term getName] ne "CLK"} {
+            incr high $count
         }
     }
 }

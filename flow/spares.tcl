@@ -109,10 +109,8 @@ if {[llength $points] != $spare_groups} {
 
 # Create each group's cells in two rows centred on its point. The
 # flip-flops' clock pins join the core clock, so that the tree builder
-# balances them. Their reset pins go to a tie-high cell and every other
-# input to tie-low cells, at most a fanout group of pins to each. A
-# flip-flop that holds 0 draws a third less clock pin energy than one that
-# holds 1, by the kit's Liberty.
+# balances them. Their data and reset pins go to a tie-high cell and every
+# other input to tie-low cells, at most a fanout group of pins to each.
 set clock_net [[$block findBTerm clk] getNet]
 set spare_cells 0
 set spare_area 0.0
@@ -138,7 +136,7 @@ foreach point $points {
             set name [[$pin getMTerm] getName]
             if {[[$inst getMaster] isSequential] && $name eq "CLK"} {
                 $pin connect $clock_net
-            } elseif {[[$inst getMaster] isSequential] && $name eq "RESET_B"} {
+            } elseif {[[$inst getMaster] isSequential]} {
                 lappend high $pin
             } else {
                 lappend low $pin
