@@ -20,11 +20,13 @@ KINDS = (
     "register data",
     "registers, not split",
     "logic",
+    "spare cells",
     "SRAM port A (read)",
     "SRAM port B (write)",
     "SRAM clock and leakage",
 )
 UNIT = re.compile(r"^(g_lane\[\d+\]\.u_lane|g_bank\[\d+\]\.u_bank|u_[a-z_]+)\.")
+SPARE = re.compile(r"^spare_g\d+_")
 INSTANCE_LINE = re.compile(r"^\s*([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+([-\d.e+]+)\s+(\S+)\s*$")
 
 
@@ -85,7 +87,9 @@ class Design:
         for name, (cell, pins) in self.instances.items():
             if name in self.kind:
                 continue
-            if cell == SRAM:
+            if SPARE.match(name):
+                self.kind[name] = "spare cells"
+            elif cell == SRAM:
                 self.kind[name] = "SRAM"
             elif is_register(cell):
                 self.kind[name] = "register"
@@ -122,6 +126,8 @@ class Design:
         match = UNIT.match(name)
         if match:
             unit = match.group(1)
+        elif self.kind.get(name) == "spare cells":
+            unit = "spare cells"
         elif self.kind.get(name) == "clock tree, gated":
             unit = self.unit(self.branch[name], depth + 1)
         elif self.kind.get(name) == "clock tree, ungated":
@@ -267,6 +273,20 @@ def main():
         lines += table(["group", "internal mW", "switching mW", "leakage mW", "total mW"], rows)
         rows = [[k, mw(kinds[k]), f"{kinds[k] / total:.1%}"] for k in KINDS if k in kinds]
         lines += table(["kind", "mW", "share"], rows)
+        spares = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+        for name, kind in design.kind.items():
+            if kind == "spare cells":
+                part = spares["flip-flops" if is_register(design.instances[name][0]) else "logic and tie cells"]
+                part[0] += 1
+                for index in range(4):
+                    part[index + 1] += full[name][index]
+        if spares:
+            figures[run]["spares_mw"] = {part: dict(zip(("internal", "switching", "leakage", "total"),
+                                                        [v * 1e3 for v in values[1:]]))
+                                         for part, values in spares.items()}
+            rows = [[part, values[0], mw(values[1]), mw(values[2]), mw(values[3]), mw(values[4])]
+                    for part, values in sorted(spares.items())]
+            lines += table(["spare cells", "cells", "internal mW", "switching mW", "leakage mW", "total mW"], rows)
         shown = [k for k in KINDS if any(unit_kinds[u][k] for u in units)]
         order = sorted(units, key=lambda u: -units[u])
         rows = [[u, mw(units[u])] + [mw(unit_kinds[u][k]) for k in shown] for u in order]
