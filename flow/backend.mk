@@ -55,7 +55,7 @@ gds: $(FLOW)/final.gds
 # and every one of them runs even when an earlier one fails
 # htd8's sign-off bench already runs at eight lanes, and CI checks only
 # htd's floorplan, so make signoff checks htd8's
-SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test $(if $(filter htd,$(DESIGN)),bench-lanes8,floorplan-check)
+SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test spares-check $(if $(filter htd,$(DESIGN)),bench-lanes8,floorplan-check)
 signoff: $(FLOW)/final.gds
 	@status=0; \
 	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) -j $(WIDE_THREADS) || status=1; \

@@ -1,0 +1,15 @@
+# Spare cell list
+
+.PHONY: spares spares-check
+
+# Write the list of the level's spare cells from its final layout, with the
+# unit of the nearest synthesized cell, and check it against the plan
+SPARE_LIST := doc/spares-$(DESIGN).csv
+spares: $(FLOW)/final.odb
+	python3 scripts/spare_list.py $(FLOW)/final.def --synth $(FLOW)/synth.v $(LAYOUT_SETTINGS:%=--settings %) \
+		--design $(DESIGN) --output $(SPARE_LIST) --report $(FLOW)/spares_check.rpt
+
+# Check the committed list against the final layout and the plan
+spares-check: $(FLOW)/final.odb
+	python3 scripts/spare_list.py $(FLOW)/final.def --synth $(FLOW)/synth.v $(LAYOUT_SETTINGS:%=--settings %) \
+		--design $(DESIGN) --check $(SPARE_LIST) --report $(FLOW)/spares_check.rpt
