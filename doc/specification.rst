@@ -487,13 +487,111 @@ every register shifts in test.
 Test
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains, balanced
-within one flip-flop and stitched by placement. Clock gates are the kit's
+Every functional flip-flop is a scan flip-flop on one of eight chains,
+balanced within one flip-flop and stitched by placement. The spare
+flip-flops (Spare cells) are plain flip-flops on no chain. Clock gates are the kit's
 gate with a test enable, driven by ``scan_mode``. In ``scan_mode`` the
 reset synchronizers pass the reset ports through. The ring-domain
 flip-flops form the tail of chain 7 behind a lockup latch, and both clocks
 run at 25 MHz in shift. No chain ends at a synchronizer's first stage. The
 SRAM enables are held off while ``scan_en`` is high.
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a late functional fix can be made
+in metal alone on the base layers of the next release. They stand in
+groups, and every group holds the same cells:
+
+=========  ==================  =========  ================================================
+kind       cell                per group  use
+=========  ==================  =========  ================================================
+nand2      sg13g2_nand2_1      2          any gate, with the inverters
+nor2       sg13g2_nor2_1       2          any gate, with the inverters
+inv        sg13g2_inv_1        2          inversion, or a second stage
+a21oi      sg13g2_a21oi_1      1          AND-OR, a set or a qualified load
+o21ai      sg13g2_o21ai_1      1          OR-AND, a clear or a qualified hold
+mux2       sg13g2_mux2_1       1          a select, or a hold loop for a new register
+xor2       sg13g2_xor2_1       1          a compare or a conditional inversion
+buf2       sg13g2_buf_2        1          a short new wire
+buf8       sg13g2_buf_8        1          a long new wire or a wide fanout
+dff        sg13g2_dfrbp_1      2          a new state bit, with reset
+tielow     sg13g2_tielo        3          ties the logic inputs low, eight pins each
+tiehigh    sg13g2_tiehi        1          ties the flip-flops' data and resets high
+=========  ==================  =========  ================================================
+
+A group takes 257.64 um2, of which 29.03 um2 are its tie cells. Two buffer
+strengths are given, because a metal-only change can add no buffer to a
+long new wire.
+
+The spares take about 2% of the standard-cell area. The final layouts of
+release 1.2 hold 991,078 um2 of standard cells at ``htd`` and
+1,243,341 um2 at ``htd8`` (run 23), so 2% is 76.9 and 96.5 groups. The
+groups are placed in three ways:
+
+- One in every square of a grid over the core box that holds rows, at the
+  centroid of its rows, moved onto the nearest row. The squares are as
+  near to 180 um (``htd``) or 175 um (``htd8``) as the core divides into.
+- More over the units where a change is likeliest, one for each 20,000
+  um2 or so of the unit's cells at synthesis, flip-flops as scan. Each
+  unit's placed cells are split by location into parts of equal count, and
+  a group is placed at the centre of each part.
+- One on the rows nearest the middle of the score port on the east edge.
+
+=================================  ======================  ======================
+item                               ``htd``                 ``htd8``
+=================================  ======================  ======================
+grid                               11 x 8 squares of       13 x 8 squares of
+                                   187.8 x 171.5 um        170.3 x 183.8 um
+grid groups (squares with rows)    64                      80
+``u_collect`` (165,411 um2)        8                       8
+``u_seq`` (50,206 um2)             3                       3
+``u_score`` (44,361 um2)           2                       2
+``u_cfg`` (23,098 um2)             1                       1
+score port ``scr_*``               1                       1
+groups                             79                      95
+spare cells, ties included         1,422                   1,710
+area                               20,354 um2 (2.05%)      24,476 um2 (1.97%)
+=================================  ======================  ======================
+
+(Unit areas from the synthesis of ``htd``. Those of ``htd8`` differ by
+under 1%, and the counts are the same.) Every point of a square lies
+within half its width plus half its height of the square's centre, 179.7
+um at ``htd`` and 177.0 um at ``htd8``, measured along x plus along y.
+Legalization moves a group's cells about its point, so the plan allows
+20 um more: every standard cell must lie within 200 um (x plus y) of the
+centre of some group, at both levels. The grid's pitch, the unit counts,
+the total and the distance are constants of the layout settings, and the
+placement stops when the grid gives another total.
+
+The spares are added by the placement script after global placement and
+scan stitching, ahead of legalization and repair, and named for their
+group, kind and copy (``spare_g017_nand2_0``). Every input is tied, at
+most eight pins to a tie cell of the group, and every output is open.
+The logic and tie cells are set dont_touch, and so are the flip-flops
+once the clock tree holds them. No spare is on a scan chain. The finish
+stage counts every group against this plan and stops on a cell that is
+lost, resized or connected otherwise.
+
+The spare flip-flops take their clock from the tree. Their clock pins
+join ``clk`` before the tree is built, so the tree builder balances them
+with the other sinks, and a fix that uses one finds a clock already
+within the tree's skew and timed at sign-off. Their data and reset
+inputs are on the group's tie-high cell, so each holds 1 with its reset
+inactive. The cost is the clock pin power of every cycle. On the
+sign-off's workload at the typical corner (run 24) each spare flip-flop
+drew 7.5 uW, 1.19 mW for the 158 of ``htd`` and 1.43 mW for the 190 of
+``htd8``, and the tree of ``clk`` drew 0.56 and 0.63 mW more than in
+release 1.2. With them the workload draws 46.97 mW at ``htd`` and 61.42
+mW at ``htd8``, 13.8 and 15.6 mW inside the targets of 60.8 and 77.0 mW.
+A flip-flop with a tied clock would cost only its leakage, under 1 nW,
+but a fix would then have to hang it on a leaf of the tree in metal
+alone. That leaf's other sinks would arrive later, and the new
+flip-flop's clock would arrive as the new wire gives it, outside the
+tree's balance and untimed until the sign-off of the release that
+carries the fix. The clock pin power is the smaller cost. The power
+tables (``make power``) give the spares a row of their own, with the
+flip-flops apart from the rest.
 
 Budgets
 -------
