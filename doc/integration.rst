@@ -463,6 +463,93 @@ tested through this block, and the scan chains reach only the registers
 around them. In functional operation ``scan_mode`` and ``scan_en`` must
 be 0.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that you can make a late functional
+fix in metal alone, on the base layers of the release after 1.2
+(specification, Spare cells). They are in groups of the same cells, and
+a group stands in every square of a grid over the rows, with more over
+the collector, the sequencer, the score unit and the configuration
+registers, and one beside the score port.
+
+==========  ==============  =========  =======  ========  ==========
+kind        cell            per group  ``htd``  ``htd8``  area (um2)
+==========  ==============  =========  =======  ========  ==========
+nand2       sg13g2_nand2_1  2          158      190       7.26
+nor2        sg13g2_nor2_1   2          158      190       7.26
+inv         sg13g2_inv_1    2          158      190       5.44
+a21oi       sg13g2_a21oi_1  1          79       95        9.07
+o21ai       sg13g2_o21ai_1  1          79       95        9.07
+mux2        sg13g2_mux2_1   1          79       95        18.14
+xor2        sg13g2_xor2_1   1          79       95        14.52
+buf2        sg13g2_buf_2    1          79       95        9.07
+buf8        sg13g2_buf_8    1          79       95        23.59
+dff         sg13g2_dfrbp_1  2          158      190       52.62
+tielow      sg13g2_tielo    3          237      285       7.26
+tiehigh     sg13g2_tiehi    1          79       95        7.26
+groups                                 79       95
+cells                       18         1,422    1,710
+area (um2)                  257.64     20,354   24,476
+==========  ==============  =========  =======  ========  ==========
+
+=================================  ====================  ====================
+item                               ``htd``               ``htd8``
+=================================  ====================  ====================
+grid squares                       187.8 x 171.5 um      170.3 x 183.8 um
+distance to a group (x plus y)     200 um at most,       200 um at most,
+                                   176.8 um measured     169.1 um measured
+share of the standard-cell area    2.05%                 1.97%
+=================================  ====================  ====================
+
+(Run 24, from ``make spares``.) The distance is from the centre of any
+standard cell to the centre of the nearest group, and a group's own
+cells lie within 43 um (x plus y) of its centre.
+
+Each spare is named for its group, kind and copy, such as
+``spare_g017_nand2_0``, and every tie cell for its group and the level
+that it ties, such as ``spare_g017_tielow_0``, whose net is
+``spare_g017_low_0``. The lists
+``doc/spares-htd.csv`` and ``doc/spares-htd8.csv`` give every spare's
+name, kind, cell, centre in um, group and the unit of the nearest
+synthesized cell. ``make spares`` writes the list from the final layout
+and checks it against the plan, and ``make spares-check`` checks the
+committed list against the layout, as ``make signoff`` does.
+
+The inputs of every logic spare are on the group's tie-low cells, at most
+eight pins to a cell, and their outputs are open. To use a spare, take
+its inputs off the tie nets and wire them to the logic, and wire its
+output to the loads. The rest of the tie net stays as it is. The
+flip-flops' clock pins are on the tree of ``clk``, balanced with the other
+registers and timed at sign-off, so a new state bit needs no clock
+wiring. Their data inputs and resets are on the group's tie-high cell, so
+each holds 1. Connect ``RESET_B`` to the reset of a neighbouring
+register where the new bit needs a reset. A register that must take a
+gated clock has no spare of its own: use a spare flip-flop on the plain
+clock and hold its value with the group's multiplexer. Every spare is set
+dont_touch in the database, so take that off the cells that you use.
+
+In the sign-off's workload of run 24 the spares drew 1.19 mW at ``htd``
+and 1.43 mW at ``htd8``, all but 0.2 uW of it in the flip-flops' clock
+pins, and the tree of ``clk`` drew 0.56 and 0.63 mW more than in release
+1.2. The other spares draw only their leakage. The power, drop and
+timing figures elsewhere in these notes are those of release 1.2, which
+has no spares.
+
+=============================  ====================  ====================
+run 24 against release 1.2     ``htd``               ``htd8``
+=============================  ====================  ====================
+workload power, typical        46.97 mW (45.20)      61.42 mW (59.21)
+setup slack, slow corner       +0.854 ns (+0.935)    +0.808 ns (+0.797)
+hold slack, fast corner        +0.119 ns (+0.120)    +0.121 ns (+0.126)
+worst static drop              0.169% (0.127%)       0.076% (0.125%)
+standard-cell area             1,011,847 um2         1,270,381 um2
+                               (991,078)             (1,243,341)
+=============================  ====================  ====================
+
+(Sign-off's timing and layout checks of run 24, release 1.2's figures in
+parentheses.)
+
 Eight-lane derivative htd8
 --------------------------
 
@@ -664,6 +751,10 @@ on an assumption or an estimate.
   is laid out and signed off on its own (Eight-lane derivative htd8), and
   every item of this list holds for it too, with 414 of its 35,089
   compare points on random cycles (run 21c).
+- No fix has been made with the spare cells, so no metal-only change was
+  routed or checked against the base layers. The layouts with spares
+  (run 24) passed the sign-off's timing, layout, logic and deck checks,
+  but not a whole sign-off with its function checks and record.
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.
