@@ -55,6 +55,9 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 22b   88cf0d4   8     routed   +0.696    0.000     +0.117    0        0     60,253    3.254       `Clock tree power`_
 23a   ae0adc4   4     sign-off +0.935    0.000     +0.120    0        0     41,381    2.835       `Release 1.2`_
 23b   ae0adc4   8     sign-off +0.797    0.000     +0.126    0        0     56,628    3.254       `Release 1.2`_
+24a   ae0adc4   4     sign-off +0.592    0.000     +0.106    0        0     41,381    2.835       `Spare cells`_
+24b   ae0adc4   4     sign-off +0.854    0.000     +0.119    0        0     41,381    2.835       `Spare cells`_
+24c   ae0adc4   8     sign-off +0.808    0.000     +0.121    0        0     56,628    3.254       `Spare cells`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -103,6 +106,9 @@ Runs 23a and 23b are release 1.2, ``make signoff`` and the release bars
 for ``htd`` and ``htd8`` in a clean checkout of commit 0241a50, and ``make
 views`` in the same checkout at commit 2d8ef03; both rebuilt the layouts
 of runs 21b and 21c.
+Runs 24a to 24c add the spare cells to release 1.2's RTL, and ran the
+sign-off's timing and layout groups (24a these alone), its design and
+logic checks and its decks, not the whole sign-off.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -126,3 +132,4 @@ of runs 21b and 21c.
 .. _Power recovery in the RTL: 021-power-recovery.rst
 .. _Clock tree power: 022-clock-tree-power.rst
 .. _Release 1.2: 023-release-1.2.rst
+.. _Spare cells: 024-spare-cells.rst
