@@ -587,7 +587,7 @@ with the other sinks, and a fix that uses one finds a clock already
 within the tree's skew and timed at sign-off. Their data and reset
 inputs are on the group's tie-high cell, so each holds 1 with its reset
 inactive. The cost is the clock pin power of every cycle. On the
-sign-off's workload at the typical corner (run 24) each spare flip-flop
+sign-off's workload at the typical corner (run 26) each spare flip-flop
 drew 7.5 uW, 1.19 mW for the 158 of ``htd`` and 1.43 mW for the 190 of
 ``htd8``, and the tree of ``clk`` drew 0.56 and 0.63 mW more than in
 release 1.2. With them the workload draws 46.97 mW at ``htd`` and 61.42

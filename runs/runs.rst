@@ -57,6 +57,9 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 23b   ae0adc4   8     sign-off +0.797    0.000     +0.126    0        0     56,628    3.254       `Release 1.2`_
 24    4566bc4   4,8   function --        --        --        --       --    --        --          `Bench reset edge and mutants`_
 25    2a9a203   4     placed   +0.693    0.000     --        0        --    41,355    2.835       `Reset term and bench time`_
+26a   ae0adc4   4     sign-off +0.592    0.000     +0.106    0        0     41,381    2.835       `Spare cells`_
+26b   ae0adc4   4     sign-off +0.854    0.000     +0.119    0        0     41,381    2.835       `Spare cells`_
+26c   ae0adc4   8     sign-off +0.808    0.000     +0.121    0        0     56,628    3.254       `Spare cells`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -108,6 +111,9 @@ of runs 21b and 21c.
 Run 25 is ``make place`` on the RTL of commit 2a9a203, whose clock gates
 no longer open in reset, with the bench, the four-state reset check, the
 scan shift simulation of the placed netlist and its equivalence.
+Runs 26a to 26c add the spare cells to release 1.2's RTL, and ran the
+sign-off's timing and layout groups (26a these alone), its design and
+logic checks and its decks, not the whole sign-off.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -133,3 +139,4 @@ scan shift simulation of the placed netlist and its equivalence.
 .. _Release 1.2: 023-release-1.2.rst
 .. _Reset term and bench time: 025-reset-term-bench-time.rst
 .. _Bench reset edge and mutants: 024-bench-mutants.rst
+.. _Spare cells: 026-spare-cells.rst
