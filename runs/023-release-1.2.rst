@@ -175,3 +175,25 @@ What failed or went unchecked
   gated RTL's bench runs take 142 s against 88 s. Commit f5f5f5a, which
   gives the function checks the wide thread count, passed CI the same way
   in 24 minutes on six other CPUs at the same time.
+
+Extra DRC rules, afterwards
+---------------------------
+
+The kit's extra DRC rules were run again on both final layouts of this
+run during the work on release 1.3, each with ``make drc-extra``'s
+configuration (extra rules on, and four times the sign-off's time-outs)
+and its own ``--out``, pinned to two CPUs. They shared the machine
+with other work, so they ran for longer than they would alone.
+
+=======  ==========================================  ==========================================
+level    result                                      time
+=======  ==========================================  ==========================================
+htd      ``PASS  drc  3 of 3 items passed``,         10,283 s
+         no marker
+htd8     not concluded: stopped at 3 h 34 min, when  (13,292 s on release 1.1's layout)
+         the machine had 2 GB of memory left and
+         release 1.3's four sign-off runs needed it
+=======  ==========================================  ==========================================
+
+So release 1.2's ``htd`` layout is clean under the extra rules, and its
+``htd8`` layout stays unchecked by them.
