@@ -60,6 +60,8 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 26a   ae0adc4   4     sign-off +0.592    0.000     +0.106    0        0     41,381    2.835       `Spare cells`_
 26b   ae0adc4   4     sign-off +0.854    0.000     +0.119    0        0     41,381    2.835       `Spare cells`_
 26c   ae0adc4   8     sign-off +0.808    0.000     +0.121    0        0     56,628    3.254       `Spare cells`_
+27a   60488b7   4     sign-off +0.415    0.000     +0.127    0        0     41,347    2.835       `Release 1.3`_
+27b   60488b7   8     sign-off +0.716    0.000     +0.121    0        0     56,741    3.254       `Release 1.3`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -114,6 +116,9 @@ scan shift simulation of the placed netlist and its equivalence.
 Runs 26a to 26c add the spare cells to release 1.2's RTL, and ran the
 sign-off's timing and layout groups (26a these alone), its design and
 logic checks and its decks, not the whole sign-off.
+Runs 27a and 27b are release 1.3, ``make signoff`` and the release bars
+for ``htd`` and ``htd8`` in a clean checkout of commit 60488b7, and
+``make views`` in the same checkout.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -140,3 +145,4 @@ logic checks and its decks, not the whole sign-off.
 .. _Reset term and bench time: 025-reset-term-bench-time.rst
 .. _Bench reset edge and mutants: 024-bench-mutants.rst
 .. _Spare cells: 026-spare-cells.rst
+.. _Release 1.3: 027-release-1.3.rst

@@ -21,80 +21,102 @@ levels build from this checkout: `make ...` builds `htd`, and
 
 ## Status
 
-Release 1.2 is commit 2d8ef03. It cuts the workload power by clock gating
-in the RTL and smaller clock tree leaves, at the same clock, outlines,
-throughput and bit-exact results. In a clean clone of commit 0241a50,
-whose design, constraints, layout scripts and sign-off configuration
-2d8ef03 keeps unchanged, `make signoff` gave **SIGNOFF PASS** for both
-levels in both modes (`func`, `scan_shift`) at the slow, typical and fast
-corners, with the record check, every one of the project's own sign-off
-scripts passed for both, and `signoff run signoff/NAME.toml --release`
-gave SIGNOFF PASS for both. `make views` passed for both in the same
-clone at 2d8ef03, which raises the views' derate margins after the first
-`make views` failed that check (run 23,
-[runs/023-release-1.2.rst](runs/023-release-1.2.rst)). The figures below
-are run 23's. Each level is one flat block, so there is no hierarchy to
-time flat. Open points are listed under "What is open" below.
+Release 1.3 is commit 60488b7. It adds spare cells to the base layers of
+both levels, so that a late functional fix can be made in metal alone,
+and drops the reset term of five clock gates, at release 1.2's clock,
+outlines, ports, throughput and bit-exact results. In a clean clone of
+that commit, with the lock beside it, `make signoff` gave **SIGNOFF
+PASS** for both levels in both modes (`func`, `scan_shift`) at the slow,
+typical and fast corners, with the record check, and every one of the
+project's own sign-off scripts passed for both. `signoff run
+signoff/htd.toml --release` gave SIGNOFF PASS. For `htd8` the release
+bars did not conclude: the first `--release` run was killed by the kernel
+for want of memory, and the second had passed 25 of its 30 checks and was
+still running its mutants when this was written. `make views` passed for
+both levels in the same clone (run 27,
+[runs/027-release-1.3.rst](runs/027-release-1.3.rst)). The figures below
+are run 27's. The kit's extra DRC rules, which the sign-off leaves out at
+this size, did not conclude on release 1.3's layouts (see "What is
+open"). Each level is one flat block, so there is no hierarchy to time
+flat. Open points are listed under "What is open" below.
 
 ## Targets and results
 
-| target (specification) | limit | `htd`, run 23 | `htd8`, run 23 |
+| target (specification) | limit | `htd`, run 27 | `htd8`, run 27 |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.935 ns | +0.797 ns |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.120 ns | +0.126 ns |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.415 ns | +0.716 ns |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.127 ns | +0.121 ns |
 | ring clock 25 MHz, 1 ns uncertainty; scan shift mode | slack >= 0 | met in both modes | met in both modes |
 | sample port / score port / ring port budgets | 3.3 / 4.2 / 18 ns outside | met at every corner | met at every corner |
 | outline | 3:2 from 56% of the core less the SRAMs, fixed | 2081.28 x 1387.26 um (2.887 mm2, locked goal) | 2228.64 x 1485.54 um (3.311 mm2, locked goal) |
 | edges | samples west, scores east, ring and scan north | as specified | as specified |
 | layers | Metal1 to TopMetal1, TopMetal2 empty | no wire on TopMetal2 | no wire on TopMetal2 |
-| static IR drop | 3% per rail | 0.13%, assumed chip grid | 0.12%, assumed chip grid |
+| static IR drop | 3% per rail | 0.13%, assumed chip grid | 0.09%, assumed chip grid |
 | throughput | 32,000 cycles a block at 8 lanes; block x lanes <= 256,000 | 54,055 cycles, 216,220 | 30,705 cycles, 245,640 |
 | stall accounting | cycles = unstalled + stalled, no beat lost | holds in every block | holds in every block |
-| size | about 32,000 cells (estimate), ceiling 64,000 | 41,381 cells after synthesis | 56,628 cells after synthesis |
-| workload power, typical | 15% below release 1.1: 60.8 / 77.0 mW | 45.20 mW (71.51 in 1.1, -36.8%) | 59.21 mW (90.62 in 1.1, -34.7%) |
-| DRC / LVS | clean | 0 / clean; extra rules did not conclude | 0 / clean; extra rules not run on 1.2 |
-| coverage / mutants | 90% lines and branches / 85% and 70% | 99.5%, 97.0% / 28 of 30, 19 of 20 | 99.4%, 96.4% / 28 of 30, 18 of 20 |
+| size | about 32,000 cells (estimate), ceiling 64,000 | 41,347 cells after synthesis | 56,741 cells after synthesis |
+| spare cells | about 2% of the cell area, every cell within 200 um of a group | 79 groups, 1,422 cells, 20,354 um2 (2.05%), farthest cell 180.5 um | 95 groups, 1,710 cells, 24,476 um2 (1.97%), farthest cell 176.5 um |
+| workload power, typical | release 1.2's targets: 60.8 / 77.0 mW | 47.25 mW (45.20 in 1.2) | 61.05 mW (59.21 in 1.2) |
+| DRC / LVS | clean | 0 / clean; extra rules not concluded on 1.3 | 0 / clean; extra rules not concluded on 1.3 |
+| coverage / mutants | 90% lines and branches / 85% and 70% | 99.5%, 96.8% / 28 of 30, 19 of 20 | 99.4%, 96.2% / 28 of 30, 18 of 20 |
 
 Every figure's run is in [runs/runs.rst](runs/runs.rst). The power at
-the slow and fast corners, idle and in scan shift is in the integration
-notes (Power) and in [runs/021-power-recovery.rst](runs/021-power-recovery.rst).
+the slow and fast corners, idle and in scan shift, with the spares' own
+row, is in the integration notes (Power).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 recovers power at both levels:
+Release 1.3 prepares both levels for a change in metal alone:
 
-- Registers that load in a minority of cycles take their clock through a
-  gate of their own, opened by their own load condition: the lanes'
-  pipeline stages, row operands and result fields, the banks' address,
-  data and read registers, the sample stage's pixel registers, the
-  collector's squarer and scaler, and the rarely written registers of the
-  other units (specification, Clock gating). Each change names the line
-  of the power baseline that gave its reason (run 20,
-  [runs/020-power-baseline.rst](runs/020-power-baseline.rst)).
-- The clock tree's leaves are sg13g2_buf_2 (run 22,
-  [runs/022-clock-tree-power.rst](runs/022-clock-tree-power.rst)).
-- `make power` gives the power of the workload, of the idle core and of
-  scan shift at the three corners, by unit and by kind, and `make
-  activity` the share of cycles that each gate opens and each register
-  group loads.
-- `htd8`'s views name their cell `htd8`, so a chip can read both levels'
-  libraries together.
+- Spare cells stand in groups over the standard-cell area, more over the
+  collector, sequencer, score unit and configuration registers and one
+  at the score port (specification, Spare cells; run 26,
+  [runs/026-spare-cells.rst](runs/026-spare-cells.rst)). A group holds
+  two-input NAND and NOR gates, inverters, an AND-OR and an OR-AND gate,
+  a mux, an exclusive-OR, buffers of two strengths and two flip-flops
+  with reset, with every input on the group's tie cells. The flip-flops
+  take their clock from the tree of `clk`. `make spares` writes the list
+  of each level's spares ([doc/spares-htd.csv](doc/spares-htd.csv),
+  [doc/spares-htd8.csv](doc/spares-htd8.csv)) and checks it against the
+  plan, and `make signoff` checks the committed list against the layout.
+  The integration notes (Spare cells) give what the next change needs.
+- The clock gates open on their load conditions alone, without the core
+  reset, except the bank's port gate, whose SRAM enable registers clear
+  synchronously on the halt (run 25,
+  [runs/025-reset-term-bench-time.rst](runs/025-reset-term-bench-time.rst)).
+- The testbench holds both resets high until their synchronizers release
+  and then asserts them, so the asynchronous resets see a falling edge as
+  in silicon (`make bench-reset-edge`). Clock gate load checks bound into
+  the design run the bench at four and eight lanes (`make bench-gates`,
+  `make bench-gates-lanes8`), and the proof of `u_seq.cmd_valid` passes
+  again (run 24, [runs/024-bench-mutants.rst](runs/024-bench-mutants.rst)).
+- `make drc-extra` gives the kit's extra DRC rules four times the
+  sign-off's time-outs.
 
-| workload, mW | `htd` 1.1 | `htd` 1.2 | `htd8` 1.1 | `htd8` 1.2 |
+| workload, mW | `htd` 1.2 | `htd` 1.3 | `htd8` 1.2 | `htd8` 1.3 |
 |---|---|---|---|---|
-| sign-off, typical | 71.51 | 45.20 | 90.62 | 59.21 |
-| own analysis, typical / slow / fast | 72.96 / 60.36 / 90.00 | 46.37 / 38.92 / 57.16 | 92.32 / 76.08 / 113.71 | 60.67 / 50.59 / 74.95 |
-| idle, typical / slow / fast | 47.37 / 38.10 / 57.69 | 9.21 / 7.70 / 11.23 | 60.41 / 48.52 / 73.53 | 10.77 / 8.97 / 13.12 |
-| scan shift at 25 MHz, typical | 31.36 | 31.33 | 38.00 | 38.12 |
+| sign-off, typical | 45.20 | 47.25 | 59.21 | 61.05 |
+| own analysis, typical / slow / fast | 46.37 / 38.92 / 57.16 | 48.43 / 40.61 / 59.65 | 60.67 / 50.59 / 74.95 | 62.48 / 52.12 / 77.07 |
+| idle, typical / slow / fast | 9.21 / 7.70 / 11.23 | 11.39 / 9.48 / 13.86 | 10.77 / 8.97 / 13.12 | 12.55 / 10.45 / 15.22 |
+| spare cells, workload, typical | -- | 1.20 (the 158 flip-flops; logic and ties under 0.01) | -- | 1.43 (the 190 flip-flops; logic and ties under 0.01) |
+| scan shift at 25 MHz, typical | 31.33 | 31.74 | 38.12 | 38.70 |
 
-Release 1.1 is commit 68afc2c (run 19,
+The own analysis (`make power`) of release 1.3 ran on a build of the same
+design files whose layouts equal run 27's (run 27, Commands).
+
+Release 1.2 is commit 2d8ef03 (run 23,
+[runs/023-release-1.2.rst](runs/023-release-1.2.rst)), release 1.1 is
+commit 68afc2c (run 19,
 [runs/019-release-1.1.rst](runs/019-release-1.1.rst)) and release 1.0 is
 commit 20a8958 (run 16, [runs/016-release-1.0.rst](runs/016-release-1.0.rst)).
 Releases are named by their commits; the repository carries no release tags.
 
 ## Earlier releases
 
-Release 1.1 (commit 68afc2c) added `htd8`, a configuration of the same
+Release 1.2 (commit 2d8ef03) gated the clocks of the registers that load
+rarely and drove the clock tree's leaves with sg13g2_buf_2, which took the
+workload from 71.51 to 45.20 mW at `htd` and from 90.62 to 59.21 mW at
+`htd8` (runs 20 to 23). Release 1.1 (commit 68afc2c) added `htd8`, a configuration of the same
 RTL with its own outline, views and integration notes, and left `htd` as
 released. Release 1.0 (commit 20a8958) fixed the outline, recovered the
 setup margin in the flow, and added the hand-off views (runs 14 to 16).
@@ -103,19 +125,39 @@ The fixes after the second review of the plan (S1 to S6 in
 
 ## What is open
 
-- Four mutants survive the sign-off's bench (run 23). Three are answered
-  by checks that the sign-off cannot use, so they still count as
-  survivors there. `u_collect.square_last` stuck at 1 trips the design's
-  own assertions, which the sign-off strips. The stuck enable of a lane's
-  narrowed-value gate at `htd8`, planted by hand, stops `smoke` in the
-  gate checks of `make bench-gates-lanes8`. `make seq-reset-proof` passes
+- `htd8`'s release bars (`signoff run signoff/htd8.toml --release`) did
+  not conclude in run 27. The first run was killed by the kernel for want
+  of memory while four sign-off runs, two power simulations and an extra
+  DRC run shared the machine. The second had passed 25 of its 30 checks
+  when this was written (every check but routing, gate-level simulation,
+  mutants, goals and record) and was still running. `make signoff
+  DESIGN=htd8` in the same clone gave SIGNOFF PASS with all 30 checks,
+  the record included.
+- The kit's extra DRC rules did not conclude on release 1.3's layouts.
+  `make drc-extra` on layouts equal to run 27's was stopped to keep
+  memory for the four sign-off runs, at `htd` after 1 h 14 min and at
+  `htd8` after 17 min (run 27). On release 1.2's layouts they passed at
+  `htd` with no marker in 10,283 s and were stopped at `htd8` after
+  3 h 34 min for the same reason (run 23). They found no marker on
+  release 1.1's layouts (runs 16 and 19). The blocks are handed over
+  without metal fill, and DRC density was not checked.
+- Mutants survive the sign-off's bench within its bars (run 27):
+  `u_collect.square_last` stuck at 1, a bit of
+  `u_seq.root_table[1]` inverted and `u_seq.cmd_valid` never reset at both
+  levels, and the stuck enable of a lane's narrowed-value gate at `htd8`. `u_collect.square_last` stuck at 1 trips the design's own
+  assertions, which the sign-off strips, and no port shows it. The stuck
+  enable of a lane's narrowed-value gate at `htd8` stops `smoke` in the
+  gate checks of `make bench-gates-lanes8`, which sit inside the design
+  where the sign-off's bench can't reach. `make seq-reset-proof` passes
   for `u_seq.cmd_valid` never reset. The survivor that inverts a bit of
   `u_seq.root_table[1]` is not understood and has no test
   ([runs/024-bench-mutants.rst](runs/024-bench-mutants.rst)).
-- The spare flip-flops hold 1 with their data and reset tied high. On the
-  sign-off's workload that drew about 0.2 mW a level more than holding 0
-  did in the first build of run 26, so the tie level chosen from a one-cell
-  power run was the wrong one; the layouts were not built again for it.
+- Setup slack at `htd` fell from +0.935 to +0.415 ns: hold delay cells
+  on the ring frame registers' inputs lie on the path from the halt
+  register (run 27). The cause of their size was not looked into.
+- No fix has been made with the spare cells, so no metal-only change was
+  routed on these base layers. The spare flip-flops take the ungated
+  `clk` only.
 - The bank and inverse factor have one copy each rather than the ping-pong
   pairs that the requirements name, because the factor update never overlaps
   streaming (specification, Lanes and banks). This holds for both levels.
@@ -128,18 +170,10 @@ The fixes after the second review of the plan (S1 to S6 in
   one by one (run 21).
 - The clock tree's slew aim and leaf span of run 22 were not carried into
   release 1.2 and were not tried on the gated netlist.
-- The blocks are handed over without metal fill, and DRC density was not
-  checked. The kit's extra DRC rules, which the sign-off leaves out at this
-  size, did not conclude on release 1.2 (run 23). On `htd`'s layout the
-  extra rule set hit the sign-off's 180-minute time-out on a machine
-  shared with four sign-off runs, and on `htd8`'s the run was stopped to
-  free memory for them. They found no marker on release 1.1's layouts of
-  both levels (runs 16 and 19).
-- CI takes longer with the gated RTL, whose bench runs take 142 s against
-  88 s: `.ci/run` on a clean clone of commit 9c8a535 with an empty home
-  passed in 24 minutes on six CPUs (9 passed, 0 failed), against 17 at
-  commit b3bb426. Commit f5f5f5a gives the function checks the wide thread
-  count.
+- CI takes longer with the gated RTL, whose bench runs take 124 to 137 s:
+  `.ci/run` on a clean clone of commit 33eca2c with an empty home passed
+  in 28 minutes on four CPUs shared with the release runs (9 passed, 0
+  failed, run 27), against 17 minutes before the clock gating.
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
