@@ -202,20 +202,21 @@ coverage, mutants), the flow through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of both modes on the placed layout,
 and the floorplan check, all for `htd`, then `htd8`'s flow through
 placement with its early sign-off and floorplan check. On a clean clone of
-commit 9c8a535 with an empty home folder and six CPUs, it took 24 minutes
-(9 passed, 0 failed), and 17 minutes on commit b3bb426 before the clock
-gating. Thread
+commit 33eca2c with an empty home folder and four CPUs shared with other
+runs, it took 28 minutes (9 passed, 0 failed, run 27), and 17 minutes on
+commit b3bb426 before the clock gating. Thread
 counts are fixed, so results repeat on any machine; `WIDE_CPUS=0-7`, say,
 pins the wide steps to a CPU set. `make signoff` rebuilds the layout to GDS
 from the checkout, runs the whole sign-off and then the project's own
 sign-off scripts (scan shift simulation, targets check, four-state reset
-check, reciprocal square root bench and the eight-lane bench).
+check, reciprocal square root bench, the spare list against the layout and
+the eight-lane bench).
 `make signoff DESIGN=htd8` does the same for `htd8`, with its floorplan
 check in place of the eight-lane bench, which its sign-off bench already
 is. `make paths`
 reports the worst path of each group in both modes at both corners, and
-`make drc-extra` runs the kit's extra DRC rules (about 90 minutes on one
-core). `make views` builds the hand-off views (GDS, LEF, Liberty
+`make drc-extra` runs the kit's extra DRC rules (171 minutes at `htd` on
+release 1.2's layout, on a shared machine, run 23). `make views` builds the hand-off views (GDS, LEF, Liberty
 at three corners, netlist, SPEF, the SDC of both modes at each corner, and a
 copy of the model) into `build/views/` and checks them against each other
 (run 13, [runs/013-handoff-views.rst](runs/013-handoff-views.rst)), and
