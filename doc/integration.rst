@@ -10,17 +10,24 @@ its north edge. It is one flat hard macro on IHP SG13G2, clocked at
 RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs inside. There is no
 hierarchy to time across, so its timing views time all of it.
 
-The figures in these notes come from run 23, which signed off release
-1.2 (commit 2d8ef03): ``make signoff`` in a clean checkout of commit
-0241a50, whose design 2d8ef03 keeps, then ``make views`` on the same build
-at 2d8ef03. It gave SIGNOFF PASS with 30 checks, and every
-one of the project's own sign-off scripts passed. Its worst setup slack
-is +0.935 ns at the slow corner and its worst hold slack +0.120 ns at the
-fast corner. Release 1.2 gates the clocks of the registers that load
-rarely, which takes the workload's power from 71.51 to 45.20 mW, and
-leaves the ports, outline, pins and throughput of release 1.1. A figure
-from another run names it. The eight-lane derivative ``htd8`` has a
-section of its own near the end of these notes.
+The figures in these notes come from run 27, which signed off release
+1.3 (commit 60488b7). It built both levels in a clean checkout of that
+commit, then ran ``make signoff``, the sign-off's release bars and
+``make views`` on the same build. ``make signoff`` gave SIGNOFF PASS
+with 30 checks at both levels, and every one of the project's own
+sign-off scripts passed. The release bars gave SIGNOFF PASS at ``htd``,
+but their run at ``htd8`` had not finished, so these notes give no
+result of it. At ``htd`` the worst setup slack is +0.415 ns at the
+slow corner and the worst hold slack +0.127 ns at the fast corner. Release 1.3 adds spare cells to the base
+layers (Spare cells) and opens five clock gates on their load conditions
+alone, without the core reset (specification, Clock gating). It leaves
+the ports, outline, pins and throughput of release 1.2, and the
+workload draws 47.25 mW against release 1.2's 45.20 mW. The project's own
+power tables come from ``make power`` on a second build of commit
+60488b7, whose final DEF, GDS and netlist equal run 27's apart from
+their date and time stamps, so they are given as run 27's layouts. A
+figure from another run names it. The eight-lane derivative ``htd8`` has
+a section of its own near the end of these notes.
 
 Views
 -----
@@ -76,7 +83,7 @@ each must stay within the margins given under Port budgets. The copy of
 the model must write the testbench's cases exactly as they are committed.
 Every view must name the level's cell, and the check of that view fails
 when it names another. Every check passed on the views of both levels
-in run 23.
+in run 27.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
 pin, beside the budget, and the slack that each group gains without the
@@ -146,7 +153,7 @@ The block routes its signals on Metal1 to TopMetal1, and its power grid
 uses Metal1, Metal5 and TopMetal1. The abstract obstructs Metal1 to
 TopMetal1 over the whole die box, so you must not route or place a via
 over the block on those layers. TopMetal2 holds no shape of the block
-(run 23 has no TopMetal2 wire), and the whole of it above the block is
+(run 27 has no TopMetal2 wire), and the whole of it above the block is
 yours, for the chip grid and for chip signals. The only connections you
 make from above are the vias from TopMetal2 down to the TopMetal1 supply
 straps.
@@ -188,11 +195,11 @@ workload below.
 =====  =====================  ======================  ==========
 net    worst static drop      at (um)                 limit
 =====  =====================  ======================  ==========
-VDD    0.120%, 1.44 mV        (1105.4, 759.3)         3%, 36 mV
-VSS    0.127%, 1.53 mV        (1110.9, 725.5)         3%, 36 mV
+VDD    0.127%, 1.53 mV        (1107.8, 721.5)         3%, 36 mV
+VSS    0.134%, 1.60 mV        (1115.6, 620.2)         3%, 36 mV
 =====  =====================  ======================  ==========
 
-(Run 23.) Both worst points lie in the centre column between the SRAMs.
+(Run 27.) Both worst points lie in the centre column between the SRAMs.
 
 The specification's limit of 3% a rail is the block's own share, and the
 drop of your grid adds to it, so the chip budget must leave room for both.
@@ -207,21 +214,21 @@ run (``test=workload``, seed 2), simulated on the final netlist and
 annotated with the extracted parasitics. The run streams four blocks
 of 128 pixels with random gaps at the sample port, while ``scr_ready``
 alternates between windows in which it is high in 90% of the cycles and
-windows in which it stays low, so the lanes stall for 61,978 cycles.
+windows in which it stays low, so the lanes stall for 61,983 cycles.
 It clocks ``clk`` at 8.334 ns and ``ring_clk`` at 40 ns in the ``func``
 mode, and its activity over its whole length of 2.59 ms gives the power at
 the typical corner (1.2 V, 25 C).
 
 =============================  ============
-power at typical (run 23)      mW
+power at typical (run 27)      mW
 =============================  ============
-internal                       35.75
-switching                      9.43
+internal                       37.36
+switching                      9.87
 leakage                        0.02
-total                          45.20
-of which clock tree            7.43
-of which registers             15.41
-of which logic                 6.03
+total                          47.25
+of which clock tree            8.29
+of which registers             16.62
+of which logic                 6.02
 of which SRAMs                 16.33
 =============================  ============
 
@@ -235,15 +242,17 @@ data in every chain, with every clock gate open. Budget your supply for
 the fast corner.
 
 =====================  =======  =======  =======
-power in mW (run 21b)  slow     typical  fast
+power in mW            slow     typical  fast
 =====================  =======  =======  =======
-workload               38.92    46.37    57.16
-idle                   7.70     9.21     11.23
-scan shift             --       31.33    --
+workload               40.61    48.43    59.65
+of which spare cells   0.98     1.20     1.44
+idle                   9.48     11.39    13.86
+scan shift             --       31.74    --
 =====================  =======  =======  =======
 
-The own analysis starts its simulation from random register values, so
-its workload figure lies about 1.2 mW above the sign-off's (run 20). The
+(``make power`` on run 27's layout.) The own analysis starts its
+simulation from random register values, so its workload figure lies
+about 1.2 mW above the sign-off's (48.43 against 47.25 mW). The
 figures come from simulations without cell delays, so glitch power is
 left out.
 
@@ -270,19 +279,19 @@ constraints take it.
 ============  ================  =======  =======  =======
 clock pin     insertion delay   slow     typical  fast
 ============  ================  =======  =======  =======
-``clk``       earliest          1.902    1.209    0.807
-``clk``       latest            2.585    1.622    1.058
-``clk``       budget reference  2.461    1.548    1.019
-``ring_clk``  earliest          0.445    0.297    0.210
-``ring_clk``  latest            0.458    0.305    0.215
-``ring_clk``  budget reference  0.529    0.330    0.218
+``clk``       earliest          1.961    1.255    0.842
+``clk``       latest            2.562    1.629    1.089
+``clk``       budget reference  2.600    1.642    1.087
+``ring_clk``  earliest          0.624    0.405    0.278
+``ring_clk``  latest            0.665    0.431    0.296
+``ring_clk``  budget reference  0.701    0.439    0.293
 ============  ================  =======  =======  =======
 
-(Run 23, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 27, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). At the slow corner the registers of ``clk`` spread over
-0.68 ns, since the registers behind the clock gates take their clock
-later than the rest, and those of ``ring_clk`` over 13 ps.
+0.60 ns, since the registers behind the clock gates take their clock
+later than the rest, and those of ``ring_clk`` over 41 ps.
 
 Resets
 ------
@@ -349,24 +358,24 @@ of the corner, which hold the budget and the 5% derates.
 =================  ======================  ===============  ===============  ===============
 ports              figure (ns)             slow             typical          fast
 =================  ======================  ===============  ===============  ===============
-``smp_*`` inputs   setup                   0.126 (+2.240)   -0.003 (+3.262)  -0.050 (+3.826)
-``smp_*`` inputs   hold                    1.595 (+0.534)   1.030 (+0.297)   0.700 (+0.162)
-``smp_ready``      clock to output, late   3.761 (+3.176)   2.317 (+3.847)   1.499 (+4.209)
-``smp_ready``      clock to output, early  3.527 (+1.176)   2.184 (+0.665)   1.429 (+0.400)
-``scr_ready``      setup                   0.092 (+1.364)   0.051 (+2.311)   0.025 (+2.851)
-``scr_ready``      hold                    1.663 (+0.474)   1.075 (+0.256)   0.732 (+0.130)
-``scr_*`` outputs  clock to output, late   4.344 (+1.737)   2.682 (+2.606)   1.735 (+3.087)
-``scr_*`` outputs  clock to output, early  3.310 (+0.924)   2.060 (+0.523)   1.348 (+0.309)
-``ring_*`` inputs  setup                   2.847 (+17.683)  1.716 (+18.991)  1.089 (+19.714)
-``ring_*`` inputs  hold                    -0.146 (+0.510)  -0.078 (+0.297)  -0.035 (+0.171)
-``ring_out``       clock to output, late   1.097 (+20.265)  0.697 (+20.551)  0.467 (+20.713)
-``ring_out``       clock to output, early  1.076 (+0.589)   0.683 (+0.338)   0.457 (+0.199)
+``smp_*`` inputs   setup                   0.408 (+1.854)   0.198 (+2.990)   0.090 (+3.631)
+``smp_*`` inputs   hold                    1.650 (+0.562)   1.052 (+0.333)   0.714 (+0.194)
+``smp_ready``      clock to output, late   4.192 (+2.807)   2.582 (+3.627)   1.665 (+4.081)
+``smp_ready``      clock to output, early  4.008 (+1.550)   2.454 (+0.866)   1.599 (+0.522)
+``scr_ready``      setup                   0.434 (+0.924)   0.171 (+2.119)   0.077 (+2.752)
+``scr_ready``      hold                    1.754 (+0.461)   1.105 (+0.279)   0.743 (+0.160)
+``scr_*`` outputs  clock to output, late   4.723 (+1.393)   2.902 (+2.418)   1.870 (+2.982)
+``scr_*`` outputs  clock to output, early  3.043 (+0.565)   1.931 (+0.331)   1.278 (+0.191)
+``ring_*`` inputs  setup                   3.178 (+17.127)  1.888 (+18.684)  1.170 (+19.549)
+``ring_*`` inputs  hold                    0.078 (+0.489)   0.048 (+0.287)   0.048 (+0.159)
+``ring_out``       clock to output, late   1.324 (+20.285)  0.833 (+20.564)  0.554 (+20.720)
+``ring_out``       clock to output, early  1.311 (+0.585)   0.828 (+0.339)   0.549 (+0.198)
 =================  ======================  ===============  ===============  ===============
 
-(Run 23, timing views.) Every group meets its budget at every corner.
-The least room is setup at ``scr_ready`` at the slow corner (1.364 ns)
-and hold at the fast corner, 0.130 ns at ``scr_ready`` and 0.162 ns at
-the sample inputs.
+(Run 27, timing views.) Every group meets its budget at every corner.
+The least room is setup at ``scr_ready`` at the slow corner (0.924 ns)
+and hold at the fast corner, 0.159 ns at the ring inputs and 0.160 ns at
+``scr_ready``.
 
 The sign-off times the block with 5% derates, early and late, on every
 cell and net delay, and the committed and hand-off constraints set them
@@ -375,30 +384,32 @@ hold arcs, but not in their clock-to-output arcs or their clock
 insertion delays. Your chip's timing must therefore derate the block's
 arcs by at least 5%, early and late, as it derates its own cells. The
 hand-off constraints do so when you time the block as a cell, and every
-port then has the netlist's slack to within 0.044 ns (run 18).
+port then has the netlist's slack to within 0.041 ns (run 27).
 
 If your timing leaves the block's arcs without derates, the outputs show
 more slack than the block has. Take the margin of the last row below off
 the setup and hold slack of every path that starts at one of its outputs.
-The inputs gain 11 ps at most, because their arcs carry the derates.
+The inputs gain 12 ps at most (run 27), because their arcs carry the
+derates.
 
 =================  ======  ===============  ===============  ===============
 ports              check   slow             typical          fast
 =================  ======  ===============  ===============  ===============
-``smp_ready``      setup   0.190 / 0.231    0.116 / 0.133    0.074 / 0.081
-``smp_ready``      hold    0.182 / 0.192    0.112 / 0.119    0.073 / 0.078
-``scr_*`` outputs  setup   0.215 / 0.205    0.130 / 0.120    0.084 / 0.075
-``scr_*`` outputs  hold    0.179 / 0.213    0.111 / 0.133    0.072 / 0.087
-``ring_out``       setup   0.055 / 0.061    0.033 / 0.037    0.021 / 0.024
-``ring_out``       hold    0.063 / 0.065    0.039 / 0.040    0.026 / 0.027
-``scan_out``       hold    0.260 / 0.316    0.158 / 0.192    0.098 / 0.120
+``smp_ready``      setup   0.213 / 0.209    0.129 / 0.126    0.082 / 0.079
+``smp_ready``      hold    0.209 / 0.194    0.128 / 0.118    0.084 / 0.076
+``scr_*`` outputs  setup   0.233 / 0.196    0.143 / 0.120    0.091 / 0.079
+``scr_*`` outputs  hold    0.236 / 0.173    0.144 / 0.108    0.094 / 0.070
+``ring_out``       setup   0.065 / 0.070    0.040 / 0.041    0.026 / 0.023
+``ring_out``       hold    0.069 / 0.083    0.042 / 0.052    0.028 / 0.035
+``scan_out``       hold    0.219 / 0.248    0.135 / 0.149    0.089 / 0.093
 margin to add              0.35             0.22             0.14
 =================  ======  ===============  ===============  ===============
 
-(Run 23, slack that each group gains in ns when the timing views are
+(Run 27, slack that each group gains in ns when the timing views are
 timed without the derates, against the netlist under them, ``htd`` /
-``htd8``.) The scan outputs gain the most, since their launch registers
-take their clock behind a clock gate. ``make views`` holds every port of
+``htd8``.) The score outputs of ``htd`` and the scan outputs of
+``htd8`` gain the most. The launch registers of the scan outputs take
+their clock behind a clock gate. ``make views`` holds every port of
 both levels to the margin of its corner.
 
 Configuration ring
@@ -448,7 +459,7 @@ chain  flip-flops   contents
                     the 79 ring-domain flip-flops
 =====  ===========  ==========================================
 
-(Run 23, 9,088 scan flip-flops in all.) The chains are balanced within
+(Run 27, 9,088 scan flip-flops in all.) The chains are balanced within
 one flip-flop, so 1,136 shift cycles load or unload all of them. The
 order of the flip-flops follows the placement and is given in the
 final netlist, which you must use to build patterns.
@@ -467,8 +478,8 @@ Spare cells
 -----------
 
 Both levels carry spare cells, so that you can make a late functional
-fix in metal alone, on the base layers of the release after 1.2
-(specification, Spare cells). They are in groups of the same cells, and
+fix in metal alone, on the base layers of release 1.3 (specification,
+Spare cells). They are in groups of the same cells, and
 a group stands in every square of a grid over the rows, with more over
 the collector, the sequencer, the score unit and the configuration
 registers, and one beside the score port.
@@ -498,13 +509,15 @@ item                               ``htd``               ``htd8``
 =================================  ====================  ====================
 grid squares                       187.8 x 171.5 um      170.3 x 183.8 um
 distance to a group (x plus y)     200 um at most,       200 um at most,
-                                   176.8 um measured     169.1 um measured
-share of the standard-cell area    2.05%                 1.97%
+                                   180.5 um measured     176.5 um measured
+share of the standard-cell area    2.01%                 1.94%
 =================================  ====================  ====================
 
-(Run 26, from ``make spares``.) The distance is from the centre of any
-standard cell to the centre of the nearest group, and a group's own
-cells lie within 43 um (x plus y) of its centre.
+(From ``make spares`` on run 27's layouts, and the share of the
+standard-cell area of run 27 with the spares.) The distance is from the
+centre of any standard cell to the centre of the nearest group, which is
+the mean of its cells' centres. A group's own cells lie within 42.1 um
+(x plus y) of its centre at ``htd`` and within 47.9 um at ``htd8``.
 
 Each spare is named for its group, kind and copy, such as
 ``spare_g017_nand2_0``, and every tie cell for its group and the level
@@ -529,26 +542,27 @@ gated clock has no spare of its own: use a spare flip-flop on the plain
 clock and hold its value with the group's multiplexer. Every spare is set
 dont_touch in the database, so take that off the cells that you use.
 
-In the sign-off's workload of run 26 the spares drew 1.19 mW at ``htd``
-and 1.43 mW at ``htd8``, all but 0.2 uW of it in the flip-flops' clock
-pins, and the tree of ``clk`` drew 0.56 and 0.63 mW more than in release
-1.2. The other spares draw only their leakage. The power, drop and
-timing figures elsewhere in these notes are those of release 1.2, which
-has no spares.
+On the workload at the typical corner, the spare flip-flops draw
+1.20 mW at ``htd`` and 1.43 mW at ``htd8``, and the logic and tie cells
+0.17 and 0.21 uW (``make power`` on run 27's layouts). The flip-flops' power
+is that of their clock pins, and the other spares draw only their
+leakage. Every power, drop and timing figure in these notes is that of
+release 1.3 and includes the spares.
 
 =============================  ====================  ====================
-run 26 against release 1.2     ``htd``               ``htd8``
+release 1.3 against 1.2        ``htd``               ``htd8``
 =============================  ====================  ====================
-workload power, typical        46.97 mW (45.20)      61.42 mW (59.21)
-setup slack, slow corner       +0.854 ns (+0.935)    +0.808 ns (+0.797)
-hold slack, fast corner        +0.119 ns (+0.120)    +0.121 ns (+0.126)
-worst static drop              0.169% (0.127%)       0.076% (0.125%)
-standard-cell area             1,011,847 um2         1,270,381 um2
+workload power, typical        47.25 mW (45.20)      61.05 mW (59.21)
+setup slack, slow corner       +0.415 ns (+0.935)    +0.716 ns (+0.797)
+hold slack, fast corner        +0.127 ns (+0.120)    +0.121 ns (+0.126)
+worst static drop              0.134% (0.127%)       0.087% (0.125%)
+standard-cell area             1,014,418 um2         1,263,296 um2
                                (991,078)             (1,243,341)
 =============================  ====================  ====================
 
-(Sign-off's timing and layout checks of run 26, release 1.2's figures in
-parentheses.)
+(Sign-off of run 27, and of run 23 for release 1.2 in parentheses.)
+Release 1.3 also opens five clock gates without the core reset, so the
+differences are not the spares' alone.
 
 Eight-lane derivative htd8
 --------------------------
@@ -557,9 +571,10 @@ Eight-lane derivative htd8
 ``HTD_LANES=8``), for a chip that can give it the area. It has the same
 ports, clocks, modes, budgets, pin edges, layers and drop limit as
 ``htd``, and everything above holds for it except the figures of this
-section. Its figures come from run 23, release 1.2 (commit 2d8ef03),
-which signed it off with the release bars and built its views. Its cell
-is named ``htd8`` in every view (Views).
+section. Its figures come from run 27, release 1.3 (commit 60488b7),
+whose ``make signoff`` passed and whose views passed every check, and
+its own power tables from ``make power`` on run 27's layout. Its cell is
+named ``htd8`` in every view (Views).
 
 =====  ====================================  =================================
 box    corners (um)                          size
@@ -594,44 +609,47 @@ The supply straps are those of ``htd``, 15 pairs across the wider die.
 The same assumed chip grid (TopMetal2 every 200 um from 50 um above the
 south edge) crosses them in eight rows, which gives 120 feed points on
 each net (``signoff/htd8_power_sources.toml``). The worst static drop is
-0.125% (1.50 mV) on ``VDD`` and 0.079% (0.94 mV) on ``VSS``, against
-the limit of 3% (run 23). The power on the workload at the typical corner
+0.087% (1.05 mV) on both ``VDD`` and ``VSS``, against the limit of 3%
+(run 27). The power on the workload at the typical corner
 is as follows. The workload is the same run at eight lanes, 1.81 ms
-long, in which the lanes stall for 43,294 cycles.
+long, in which the lanes stall for 43,293 cycles.
 
 =============================  ============
-power at typical (run 23)      mW
+power at typical (run 27)      mW
 =============================  ============
-internal                       47.11
-switching                      12.08
+internal                       48.35
+switching                      12.68
 leakage                        0.02
-total                          59.21
-of which clock tree            9.24
-of which registers             19.07
-of which logic                 7.88
+total                          61.05
+of which clock tree            9.63
+of which registers             20.49
+of which logic                 7.91
 of which SRAMs                 23.02
 =============================  ============
 
 =====================  =======  =======  =======
-power in mW (run 21c)  slow     typical  fast
+power in mW            slow     typical  fast
 =====================  =======  =======  =======
-workload               50.59    60.67    74.95
-idle                   8.97     10.77    13.12
-scan shift             --       38.12    --
+workload               52.12    62.48    77.07
+of which spare cells   1.17     1.43     1.73
+idle                   10.45    12.55    15.22
+scan shift             --       38.70    --
 =====================  =======  =======  =======
+
+(``make power`` on run 27's layout.)
 
 ==============  ================  =======  =======  =======
 clock pin       insertion delay   slow     typical  fast
 ==============  ================  =======  =======  =======
-``clk``         earliest          1.723    1.092    0.728
-``clk``         latest            2.336    1.468    0.959
-``clk``         budget reference  2.418    1.506    0.979
-``ring_clk``    earliest          0.631    0.408    0.280
-``ring_clk``    latest            0.643    0.419    0.290
-``ring_clk``    budget reference  0.685    0.430    0.288
+``clk``         earliest          1.754    1.121    0.760
+``clk``         latest            2.360    1.491    0.988
+``clk``         budget reference  2.296    1.443    0.956
+``ring_clk``    earliest          0.478    0.317    0.222
+``ring_clk``    latest            0.534    0.352    0.246
+``ring_clk``    budget reference  0.651    0.405    0.264
 ==============  ================  =======  =======  =======
 
-(Run 23, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 27, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 
 =====  ===========  ==========================================
 chain  flip-flops   contents
@@ -642,7 +660,7 @@ chain  flip-flops   contents
                     the 79 ring-domain flip-flops
 =====  ===========  ==========================================
 
-(Run 23, 10,842 scan flip-flops in all.) 1,356 shift cycles load or
+(Run 27, 10,842 scan flip-flops in all.) 1,356 shift cycles load or
 unload every chain.
 
 A block of 128 pixels takes 30,705 cycles without stalls (256 us at
@@ -653,31 +671,31 @@ and the inverse factor have one copy each instead of a ping-pong pair
 (Departures from the requirements).
 
 Its views, written by ``make views DESIGN=htd8`` from its final layout (run
-23), passed every check that htd's views pass. They give its port groups
+27), passed every check that htd's views pass. They give its port groups
 the figures below, in the form of the table under Port budgets.
 
 =================  ======================  ===============  ===============  ===============
 ports              figure (ns)             slow             typical          fast
 =================  ======================  ===============  ===============  ===============
-``smp_*`` inputs   setup                   0.372 (+2.139)   0.192 (+3.171)   0.080 (+3.771)
-``smp_*`` inputs   hold                    1.474 (+0.486)   0.932 (+0.279)   0.628 (+0.154)
-``smp_ready``      clock to output, late   4.764 (+2.025)   2.885 (+3.172)   1.831 (+3.802)
-``smp_ready``      clock to output, early  3.414 (+1.167)   2.092 (+0.654)   1.358 (+0.389)
-``scr_ready``      setup                   0.380 (+1.245)   0.194 (+2.279)   0.088 (+2.871)
-``scr_ready``      hold                    1.388 (+0.582)   0.878 (+0.334)   0.592 (+0.190)
-``scr_*`` outputs  clock to output, late   4.189 (+1.693)   2.595 (+2.558)   1.681 (+3.048)
-``scr_*`` outputs  clock to output, early  2.905 (+0.688)   1.838 (+0.416)   1.221 (+0.261)
-``ring_*`` inputs  setup                   3.774 (+16.562)  2.255 (+18.330)  1.397 (+19.323)
-``ring_*`` inputs  hold                    0.165 (+0.379)   0.107 (+0.218)   0.081 (+0.124)
-``ring_out``       clock to output, late   1.206 (+20.351)  0.767 (+20.600)  0.514 (+20.743)
-``ring_out``       clock to output, early  1.195 (+0.522)   0.760 (+0.301)   0.510 (+0.177)
+``smp_*`` inputs   setup                   0.866 (+1.634)   0.483 (+2.867)   0.271 (+3.562)
+``smp_*`` inputs   hold                    1.481 (+0.514)   0.950 (+0.295)   0.636 (+0.174)
+``smp_ready``      clock to output, late   4.113 (+2.638)   2.513 (+3.534)   1.595 (+4.044)
+``smp_ready``      clock to output, early  3.767 (+1.549)   2.310 (+0.877)   1.508 (+0.531)
+``scr_ready``      setup                   0.421 (+1.160)   0.213 (+2.224)   0.116 (+2.807)
+``scr_ready``      hold                    1.335 (+0.684)   0.872 (+0.381)   0.593 (+0.224)
+``scr_*`` outputs  clock to output, late   3.982 (+1.972)   2.484 (+2.720)   1.635 (+3.135)
+``scr_*`` outputs  clock to output, early  2.983 (+0.746)   1.881 (+0.441)   1.238 (+0.259)
+``ring_*`` inputs  setup                   3.293 (+17.170)  1.973 (+18.692)  1.222 (+19.557)
+``ring_*`` inputs  hold                    -0.030 (+0.441)  -0.010 (+0.256)  0.001 (+0.150)
+``ring_out``       clock to output, late   1.427 (+19.991)  0.879 (+20.403)  0.571 (+20.630)
+``ring_out``       clock to output, early  1.375 (+0.809)   0.847 (+0.455)   0.552 (+0.266)
 =================  ======================  ===============  ===============  ===============
 
-(Run 23, timing views.) Every group meets its budget at every corner.
-The least room is setup at ``scr_ready`` at the slow corner (1.245 ns)
-and hold at the fast corner, 0.124 ns at the ring inputs and 0.154 ns at
-the sample inputs. Without the derates the outputs gain at most 0.316 ns
-at slow, 0.192 ns at typical and 0.120 ns at fast, within the margins
+(Run 27, timing views.) Every group meets its budget at every corner.
+The least room is setup at ``scr_ready`` at the slow corner (1.160 ns)
+and hold at the fast corner, 0.150 ns at the ring inputs and 0.174 ns at
+the sample inputs. Without the derates the outputs gain at most 0.248 ns
+at slow, 0.149 ns at typical and 0.093 ns at fast, within the margins
 under Port budgets.
 
 Departures from the requirements
@@ -720,12 +738,15 @@ and the sensor interface must hold its data for that time.
 What was not checked
 --------------------
 
-Some checks were not run on the layout of run 23, and some figures rest
+Some checks were not run on the layout of run 27, and some figures rest
 on an assumption or an estimate.
 
 - The kit's extra DRC rules, which the sign-off leaves out above 10,000
   cells, are outside the sign-off run. They run once on each release
-  layout (``make drc-extra``); run 23 gives the result.
+  layout (``make drc-extra``), but they did not conclude on release 1.3.
+  Both runs, on the second build whose layouts equal run 27's, were
+  stopped before they finished on a machine shared with the sign-off
+  runs, so release 1.3 has no result of the extra rules at either level.
 - The block is handed over without metal fill. The chip fills it, and
   the metal density was not checked.
 - DRC and LVS take the SRAMs as black boxes, so the inside of each SRAM
@@ -746,15 +767,19 @@ on an assumption or an estimate.
   15); no net was compared alone.
 - The final netlist was proved equal to the synthesized one with
   ``scan_en`` at 0. Against the RTL, 230 of the 29,827 compare points
-  rest on 20,000 random cycles instead of a proof (run 21b).
+  rest on 20,000 random cycles instead of a proof (run 27).
 - ``htd`` is built with four lanes. The eight-lane derivative ``htd8``
   is laid out and signed off on its own (Eight-lane derivative htd8), and
   every item of this list holds for it too, with 414 of its 35,089
-  compare points on random cycles (run 21c).
+  compare points on random cycles (run 27).
 - No fix has been made with the spare cells, so no metal-only change was
   routed or checked against the base layers. The layouts with spares
-  (run 26) passed the sign-off's timing, layout, logic and deck checks,
-  but not a whole sign-off with its function checks and record.
+  passed the whole sign-off in run 27, but no spare has been wired into
+  the logic and simulated there. ``make spares-check`` checks only their
+  places, ties and open outputs.
+- The release bars of the sign-off (``signoff run signoff/htd8.toml
+  --release``) had not finished on ``htd8``'s layout of run 27, so no
+  result of them is given. ``make signoff`` passed on it.
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.
