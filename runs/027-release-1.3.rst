@@ -161,3 +161,7 @@ What failed or went unchecked
 - No fix was made with the spare cells, so no metal-only change was
   routed on these base layers.
 - Density is not checked, and the blocks are handed over without fill.
+- ``make signoff`` and ``make views`` of each level ran in the same build
+  folder at once, and their stamp steps raced once (``mv: cannot stat
+  ...place.inputs.new``). No layout file was rebuilt: their times stayed
+  those of the layout build.
