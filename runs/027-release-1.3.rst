@@ -53,7 +53,7 @@ run                                        last line
 ``make signoff DESIGN=htd8``, 130 min      SIGNOFF PASS htd8: 30 passed; not applicable: frozen, rebuilt,
                                            levels, faults
 ``--release`` (htd8), first run            killed for want of memory after 53 minutes
-``--release`` (htd8), second run           25 of 30 checks passed when this was written, still running
+``--release`` (htd8), second run           27 of 30 checks passed when this was written, still running
 =========================================  ================================================================
 
 The record check passed for ``htd`` with all 19 figures of

@@ -31,7 +31,7 @@ typical and fast corners, with the record check, and every one of the
 project's own sign-off scripts passed for both. `signoff run
 signoff/htd.toml --release` gave SIGNOFF PASS. For `htd8` the release
 bars did not conclude: the first `--release` run was killed by the kernel
-for want of memory, and the second had passed 25 of its 30 checks and was
+for want of memory, and the second had passed 27 of its 30 checks and was
 still running its mutants when this was written. `make views` passed for
 both levels in the same clone (run 27,
 [runs/027-release-1.3.rst](runs/027-release-1.3.rst)). The figures below
@@ -128,9 +128,9 @@ The fixes after the second review of the plan (S1 to S6 in
 - `htd8`'s release bars (`signoff run signoff/htd8.toml --release`) did
   not conclude in run 27. The first run was killed by the kernel for want
   of memory while four sign-off runs, two power simulations and an extra
-  DRC run shared the machine. The second had passed 25 of its 30 checks
-  when this was written (every check but routing, gate-level simulation,
-  mutants, goals and record) and was still running. `make signoff
+  DRC run shared the machine. The second had passed 27 of its 30 checks
+  when this was written (every check but mutants, goals and record) and
+  was still running. `make signoff
   DESIGN=htd8` in the same clone gave SIGNOFF PASS with all 30 checks,
   the record included.
 - The kit's extra DRC rules did not conclude on release 1.3's layouts.
