@@ -113,12 +113,16 @@ bits       field
 [60]       statistics valid
 [61]       factor clamped (the statistics used had a clamped pivot)
 [62]       resynchronized (first beat after a reset or framing error)
-[63]       zero
+[63]       any target flagged, the OR of bits 58:51
 =========  ==========================================================
 
-With statistics valid at 0, bits 58:0 other than bit 59 are zero. Bit 61
-is then zero too. With statistics valid at 1 but targets valid (status
-bit 10) at 0, bits 58:24 are zero. ``scr_valid`` is low while the core is in reset, and the
+Bit 63 lets a downstream formatter keep a pixel's cut-out without
+decoding the eight flags. It is set exactly when one of bits 58:51 is,
+so it is zero wherever they are. With statistics valid at 0, bits 58:0
+other than bit 59 are zero, and so is bit 63. Bit 61 is then zero too.
+With statistics valid at 1 but targets valid (status bit 10) at 0, bits
+58:24 and bit 63 are zero. Every bit of the beat, bit 63 included, is
+driven by a flip-flop of the output queue. ``scr_valid`` is low while the core is in reset, and the
 output queue is emptied by a core reset. A beat is held on ``scr_data``
 until it is taken.
 

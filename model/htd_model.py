@@ -284,7 +284,7 @@ def pack_beat(score, last, valid, clamped, resync):
     beat = (int(last) << 59) | (int(resync) << 62)
     if valid:
         beat |= score.rx | ((score.best & SATURATE24) << 24) | (score.index << 48) | (score.flags << 51)
-        beat |= (1 << 60) | (int(clamped) << 61)
+        beat |= (1 << 60) | (int(clamped) << 61) | (int(score.flags != 0) << 63)
     return beat
 
 
@@ -299,7 +299,7 @@ def unpack_beat(beat):
         "valid": (beat >> 60) & 1,
         "clamped": (beat >> 61) & 1,
         "resync": (beat >> 62) & 1,
-        "top": (beat >> 63) & 1,
+        "flagged": (beat >> 63) & 1,
     }
 
 

@@ -770,7 +770,7 @@ def test_statistics_valid_rule(name):
     beats = [beat for beat in lines[:-1] if beat != model.RESET_MARKER]
     assert beats
     for beat in beats:
-        assert beat >> 63 == 0
+        assert beat >> 63 == int(beat >> 51 & 0xFF != 0)
         if not beat >> 60 & 1:
             assert beat & ((1 << 59) - 1) == 0
             assert beat >> 61 & 1 == 0
@@ -787,8 +787,14 @@ def test_flags_best_and_layout():
                            True, True, True, False)
     fields = model.unpack_beat(beat)
     assert (fields["rx"], fields["best"], fields["index"], fields["flags"]) == (5, -8, 4, flags)
-    assert (fields["last"], fields["valid"], fields["clamped"], fields["resync"], fields["top"]) == (1, 1, 1, 0, 0)
+    assert (fields["last"], fields["valid"], fields["clamped"], fields["resync"], fields["flagged"]) == (1, 1, 1, 0, 1)
     assert model.pack_beat(None, True, False, False, True) == (1 << 59) | (1 << 62)
+    unflagged = model.pack_beat(model.Score(rx=5, scores=scores, best=-8, index=4, flags=0, y=[]),
+                                False, True, False, False)
+    assert model.unpack_beat(unflagged)["flagged"] == 0
+    single = model.pack_beat(model.Score(rx=5, scores=scores, best=-8, index=4, flags=1 << 7, y=[]),
+                             False, True, False, False)
+    assert single >> 63 == 1 and single >> 51 & 0xFF == 0x80
 
 
 def test_score_pixel_best_and_flags(scene_blocks):
