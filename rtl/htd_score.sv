@@ -168,7 +168,7 @@ module htd_score #(
   assign beat[60] = pair_stats_valid;
   assign beat[61] = pair_stats_valid && pair_clamped;
   assign beat[62] = pair_resync;
-  assign beat[63] = 1'b0;
+  assign beat[63] = |beat[58:51];
 
   // Output queue
   // The scr_data register is the head and the spare register holds a
