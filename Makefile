@@ -28,6 +28,17 @@ SCAN_NETLIST := $(FLOW)/final.v
 SCAN_DIR := build/$(DESIGN)/scan
 XCHECK_DIR := build/$(DESIGN)/xcheck
 endif
+# The final layout: metal, the released change in metal alone on release
+# 1.3's base layers (flow/metal.mk), or full, a layout of the RTL from
+# synthesis, as the next base-layer release will build it
+LAYOUT ?= metal
+ifeq ($(LAYOUT),metal)
+LAYOUT_FLOW = $(BASE_FLOW)
+else ifeq ($(LAYOUT),full)
+LAYOUT_FLOW = $(FLOW)
+else
+$(error LAYOUT is metal or full, not $(LAYOUT))
+endif
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_LIMITS := signoff/$(DESIGN).limits.toml
 SIGNOFF_NAME := $(DESIGN)

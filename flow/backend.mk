@@ -18,8 +18,12 @@ $(FLOW)/finish.inputs: $(FLOW)/eco.odb FORCE
 $(FLOW)/cts.odb: $(FLOW)/cts.inputs
 $(FLOW)/routed.odb: $(FLOW)/route.inputs
 $(FLOW)/eco.odb: $(FLOW)/eco.inputs
+FULL_STAGES := $(FLOW)/cts.odb $(FLOW)/routed.odb $(FLOW)/eco.odb
+ifeq ($(LAYOUT),full)
 $(FLOW)/final.odb: $(FLOW)/finish.inputs
-$(FLOW)/cts.odb $(FLOW)/routed.odb $(FLOW)/eco.odb $(FLOW)/final.odb:
+FULL_STAGES += $(FLOW)/final.odb
+endif
+$(FULL_STAGES):
 	@echo "layout: $(basename $(@F)) stage"
 	$(RUN_LAYOUT) flow/$(patsubst routed,route,$(patsubst final,finish,$(basename $(@F)))).tcl \
 		> $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
@@ -54,8 +58,11 @@ gds: $(FLOW)/final.gds
 # The project's own sign-off scripts run after the command, on its report,
 # and every one of them runs even when an earlier one fails
 # htd8's sign-off bench already runs at eight lanes, and CI checks only
-# htd's floorplan, so make signoff checks htd8's
-SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test spares-check $(if $(filter htd,$(DESIGN)),bench-lanes8,floorplan-check)
+# htd's floorplan, so make signoff checks htd8's on a full layout. A metal
+# change keeps the base layout's floorplan, which base-check shows to be
+# release 1.3's, and metal-diff lists the change against it.
+SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test spares-check $(if $(filter htd,$(DESIGN)),bench-lanes8) \
+	$(if $(filter metal,$(LAYOUT)),base-check metal-diff,$(if $(filter htd8,$(DESIGN)),floorplan-check))
 signoff: $(FLOW)/final.gds
 	@status=0; \
 	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) -j $(WIDE_THREADS) || status=1; \

@@ -6,10 +6,10 @@
 # unit of the nearest synthesized cell, and check it against the plan
 SPARE_LIST := doc/spares-$(DESIGN).csv
 spares: $(FLOW)/final.odb
-	python3 scripts/spare_list.py $(FLOW)/final.def --synth $(FLOW)/synth.v $(LAYOUT_SETTINGS:%=--settings %) \
+	python3 scripts/spare_list.py $(FLOW)/final.def --synth $(LAYOUT_FLOW)/synth.v $(LAYOUT_SETTINGS:%=--settings %) \
 		--design $(DESIGN) --output $(SPARE_LIST) --report $(FLOW)/spares_check.rpt
 
 # Check the committed list against the final layout and the plan
 spares-check: $(FLOW)/final.odb
-	python3 scripts/spare_list.py $(FLOW)/final.def --synth $(FLOW)/synth.v $(LAYOUT_SETTINGS:%=--settings %) \
+	python3 scripts/spare_list.py $(FLOW)/final.def --synth $(LAYOUT_FLOW)/synth.v $(LAYOUT_SETTINGS:%=--settings %) \
 		--design $(DESIGN) --check $(SPARE_LIST) --report $(FLOW)/spares_check.rpt

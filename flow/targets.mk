@@ -10,4 +10,4 @@ TARGETS_PIN = $(if $(TARGETS_CPUS),taskset -c $(TARGETS_CPUS))
 targets:
 	@mkdir -p build/$(DESIGN)/targets
 	$(TARGETS_PIN) python3 scripts/check_targets.py $(FLOW)/final.def $(LAYOUT_SETTINGS:%=--settings %) \
-		--floorplan-log $(FLOW)/floorplan.log --signoff-report $(TARGETS_SIGNOFF_REPORT) --report build/$(DESIGN)/targets/targets.rpt
+		--floorplan-log $(LAYOUT_FLOW)/floorplan.log --signoff-report $(TARGETS_SIGNOFF_REPORT) --report build/$(DESIGN)/targets/targets.rpt
