@@ -42,6 +42,11 @@ module htd_tb;
   localparam logic [79:0] SCHEDULE_END = '1;
   localparam logic [63:0] RESET_MARK = 64'h8000_0000_0000_0001;
 
+  // score beats by flag count
+  localparam int FLAGS_NONE = 0;
+  localparam int FLAGS_ONE = 1;
+  localparam int FLAGS_SEVERAL = 2;
+
   localparam logic [9:0] ADDR_THRESHOLD0 = 10'h100;
   localparam logic [9:0] ADDR_COMMIT = 10'h109;
   localparam logic [9:0] ADDR_FRAMING = 10'h10B;
@@ -192,6 +197,8 @@ module htd_tb;
   bit scr_hold = 1'b0;
   logic [63:0] scr_held = '0;
   longint ready_low_cycles = 0;
+  int flags_listed [3] = '{0, 0, 0};
+  int flags_compared [3] = '{0, 0, 0};
 
   // sample driver and framing tracker
   bit smp_hold = 1'b0;
@@ -296,6 +303,20 @@ module htd_tb;
                      beat[62], beat[63]);
   endfunction
 
+  function automatic int flag_class(input logic [63:0] beat);
+    int count;
+    count = $countones(beat[58:51]);
+    return count > 1 ? FLAGS_SEVERAL : count;
+  endfunction
+
+  function automatic string flag_class_name(input int class_index);
+    case (class_index)
+      FLAGS_NONE: return "no flag";
+      FLAGS_ONE: return "one flag";
+      default: return "several flags";
+    endcase
+  endfunction
+
   function automatic string ring_name(input logic [9:0] address);
     case (address)
       10'h108: return "loading";
@@ -356,6 +377,14 @@ module htd_tb;
     if (in_count < 0) in_count = 0;
     if (event_count < 0) event_count = 0;
     if (out_count < 0) out_count = 0;
+
+    // Check bit 63 of every expected beat and sort the beats by flag count.
+    for (int i = 0; i < out_count; i++) begin
+      if (out_mem[i] == RESET_MARK) continue;
+      if (out_mem[i][63] !== |out_mem[i][58:51])
+        fail($sformatf("%s line %0d: bit 63 of %016h is not the OR of its flags", out_path, i + 1, out_mem[i]));
+      flags_listed[flag_class(out_mem[i])] = flags_listed[flag_class(out_mem[i])] + 1;
+    end
     for (int i = 0; i < in_count; i++)
       if ($isunknown(in_mem[i]) || in_mem[i][51] || in_mem[i][48]) fail($sformatf("input beat %0d malformed", i));
     for (int i = 1; i < event_count; i++)
@@ -424,7 +453,9 @@ module htd_tb;
     logic [63:0] expected;
     note_progress();
     beats_seen = beats_seen + 1;
-    if (seen[63] !== 1'b0) fail($sformatf("score beat %0d: bit 63 is not zero (%016h)", beats_seen - 1, seen));
+    if (seen[63] !== |seen[58:51])
+      fail($sformatf("score beat %0d: bit 63 is %b with flags %08b, it must be their OR (%016h)", beats_seen - 1,
+                     seen[63], seen[58:51], seen));
     if (seen[60] === 1'b0 && (seen[58:0] !== 59'd0 || seen[61] !== 1'b0))
       fail($sformatf("score beat %0d: fields set without statistics (%016h)", beats_seen - 1, seen));
     if (seen[59] === 1'b1) last_beat_cycle = cycle;
@@ -442,6 +473,7 @@ module htd_tb;
       fail($sformatf("score beat %0d (%s line %0d): expected %016h, seen %016h\n  expected %s\n  seen     %s",
                      beats_seen - 1, out_path, out_pointer + 1, expected, seen, describe_beat(expected),
                      describe_beat(seen)));
+    flags_compared[flag_class(seen)] = flags_compared[flag_class(seen)] + 1;
     out_pointer = out_pointer + 1;
     segment_matched = segment_matched + 1;
     if (expected[59]) begin
@@ -1500,6 +1532,12 @@ module htd_tb;
       $display("ring_busy: %0d overrun refusals, %0d signature-busy refusals in %0d stall windows, at least %0d in each",
                overrun_refusals, window_refusals, busy_windows, window_refusals_least);
     end
+
+    // Fail a flag count that the case lists but the run never compared.
+    for (int k = FLAGS_NONE; k <= FLAGS_SEVERAL; k++)
+      if (flags_listed[k] > 0 && flags_compared[k] == 0)
+        fail($sformatf("%s lists %0d beats with %s, none was seen and compared", out_path, flags_listed[k],
+                       flag_class_name(k)));
   endtask
 
   // watchdog
@@ -1516,6 +1554,9 @@ module htd_tb;
     $display("ring: %0d updates, resent %0d as signature busy and %0d as in reset after a release, %0d overruns provoked and refused %0d times, %0d refused as commit pending (%0d expected), %0d as in reset",
              ring_accesses, busy_refusals, release_refusals, overruns_provoked, overrun_refusals, locked_refusals,
              locked_expected, reset_refusals);
+    $display("flags: %0d compared beats with no flag, %0d with one, %0d with several (%0d, %0d and %0d listed)",
+             flags_compared[FLAGS_NONE], flags_compared[FLAGS_ONE], flags_compared[FLAGS_SEVERAL],
+             flags_listed[FLAGS_NONE], flags_listed[FLAGS_ONE], flags_listed[FLAGS_SEVERAL]);
     $display("run test=%s,seed=%0d: %0d sample beats, %0d score beats, %0d ring frames, %0d blocks accounted, %0d stalls, %0d core cycles, %0d errors",
              test_name, seed, accepted_beats, beats_seen, ring_events, blocks_accounted, stall_total, cycle, errors);
     if (completed && errors == 0) $display("BENCH PASS");
