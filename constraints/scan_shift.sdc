@@ -52,3 +52,11 @@ set_input_delay {*}$ring_arrival -min 0.0 $ring_inputs
 set ring_outputs [get_ports {ring_out scan_out[7]}]
 set_output_delay {*}$ring_arrival -max 18.0 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
+
+# Ring and core clocks
+# A capture cycle pulses clk or ring_clk, never both, so no ring register
+# changes at a core capture edge and the crossings into the core need no
+# hold check. In shift every register takes its scan input, and no chain
+# runs from the ring domain into the core. Setup stays checked at the shift
+# period, and the chain 7 crossing into the ring tail keeps both checks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

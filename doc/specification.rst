@@ -504,6 +504,14 @@ flip-flops form the tail of chain 7 behind a lockup latch, and both clocks
 run at 25 MHz in shift. No chain ends at a synchronizer's first stage. The
 SRAM enables are held off while ``scan_en`` is high.
 
+A capture cycle, with ``scan_en`` low, pulses ``clk`` or ``ring_clk``, never
+both. The two trees are built apart, and at the slow corner ``ring_clk``
+reaches the ring registers about 2 ns before ``clk`` reaches the frame
+registers that load from them (run 29). If both clocks were pulsed, a ring
+register would change before the core register behind it had taken its
+old value. A core capture still loads what the last shift left in the
+ring registers, and a ring capture what it left in the core registers.
+
 Spare cells
 -----------
 
@@ -630,6 +638,42 @@ reciprocal square root         21 cycles, against the 24 that the Cholesky
                                schedule waits
 static drop                    3% of 1.2 V, 36 mV, on VDD and on VSS
 =============================  ===============================================
+
+Constraints
+-----------
+
+Each mode has its own constraints, which the layout flow and the sign-off
+both read. Apart from the clocks, port budgets, derates, drivers and loads,
+they hold these exceptions:
+
+==========  ==========================================  ==========================================
+mode        exception                                   reason
+==========  ==========================================  ==========================================
+func        ``scan_mode`` and ``scan_en`` at 0          both are low in functional operation
+func        no setup check from ``scan_in`` or to       with ``scan_en`` at 0 no register takes its
+            ``scan_out``                                scan input, and the chip reads
+                                                        ``scan_out`` only while shifting, so setup
+                                                        is checked in ``scan_shift``
+func        ``rst_n`` and ``ring_rst_n``: at most       each enters through a two-stage
+            8.333 ns, no hold check                     synchronizer, or asserts asynchronously
+                                                        and is released through one
+func        ``clk`` to ``ring_clk`` and back: at most   every crossing passes a two-stage
+            8.333 ns, no hold check                     synchronizer or is a frame held stable
+                                                        under a synchronized request
+scan_shift  ``scan_mode`` at 1                          test mode
+scan_shift  ``ring_clk`` to ``clk``: no hold check      a capture cycle pulses one clock alone
+                                                        (Test), and in shift every register takes
+                                                        its scan input and no chain runs from the
+                                                        ring into the core. Setup stays checked at
+                                                        40 ns.
+==========  ==========================================  ==========================================
+
+``scan_en`` is free in ``scan_shift``, so that its own paths are timed,
+and the functional paths are then timed at 40 ns as well. Without the last
+exception, the hold repair put 151 delay cells in front of the ring frame
+registers and the request synchronizer to cover the 2 ns between the two
+trees, up to 2.5 ns on one input at the slow corner. That delay also lay
+on the path from the halt register into the frame registers (run 29).
 
 RTL freeze
 ----------
