@@ -449,7 +449,11 @@ chains from ``scan_in[i]`` to ``scan_out[i]``. Run both clocks at 25 MHz
 and in phase while shifting, as the scan shift constraints time them. The
 SRAM enables are held off while ``scan_en`` is 1, so shifting never
 writes a bank. The ``scan_shift`` constraints time every path with
-``scan_mode`` at 1 and both clocks at 25 MHz, capture included.
+``scan_mode`` at 1 and both clocks at 25 MHz, capture included. In a
+capture cycle you must pulse ``clk`` or ``ring_clk``, never both, because
+``ring_clk`` reaches the ring registers about 2 ns before ``clk`` reaches
+the core registers that load from them, and the constraints check those
+crossings for setup alone (specification, Test).
 
 =====  ===========  ==========================================
 chain  flip-flops   contents
