@@ -9,12 +9,14 @@ source flow/parasitics.tcl
 set block [ord::get_db_block]
 
 # Route on the layers and with the adjustments of the base layout, whose
-# wires stay where they are
+# wires stay where they are. Global routing gives the new routes no room on
+# TopMetal1, though detailed routing may still take a wire there.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal1 0.65
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 1.0
 
 # Record every cell's master and place, to show afterwards that none moved
 proc cell_places {} {
@@ -89,25 +91,45 @@ foreach name [lsort -unique $lost] {
     }
 }
 puts "metal: $moved pins moved, [llength $touched] nets to route again: [join $touched {, }]"
-set listing [open $flow_dir/metal_nets.txt w]
-puts $listing [join $touched \n]
-close $listing
 global_route -end_incremental -congestion_report_file $flow_dir/metal_congestion.rpt
 
 # Fix every other net's wires where they are, since the router otherwise
-# moves sound wires to make way
+# moves sound wires to make way. Where a touched net still meets one, as at
+# a spare pin under another net's wire, that net alone is freed and the
+# route goes on, up to three times.
 set held {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getName] in $touched || [$net getWire] eq "NULL"} continue
     if {[$net getWireType] ne "FIXED"} {
-        lappend held $net [$net getWireType]
+        dict set held [$net getName] [$net getWireType]
         $net setWireType FIXED
     }
 }
-detailed_route -output_drc $flow_dir/metal_drc.rpt -droute_end_iter 64 -verbose 1
-foreach {net type} $held {
-    $net setWireType $type
+set aside {}
+for {set round 1} {$round <= 3} {incr round} {
+    detailed_route -output_drc $flow_dir/metal_drc.rpt -droute_end_iter 64 -verbose 1
+    set report [open $flow_dir/metal_drc.rpt]
+    set blocking {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+        set name [string map {\\ ""} $name]
+        if {$name ni $touched && $name ni $aside && $name ni $blocking && [dict exists $held $name]} {
+            lappend blocking $name
+        }
+    }
+    close $report
+    if {![llength $blocking]} break
+    puts "metal: round $round, freeing [join $blocking {, }] to make way"
+    foreach name $blocking {
+        [$block findNet $name] setWireType [dict get $held $name]
+        lappend aside $name
+    }
 }
+dict for {name type} $held {
+    [$block findNet $name] setWireType $type
+}
+set listing [open $flow_dir/metal_nets.txt w]
+puts $listing [join [concat $touched $aside] \n]
+close $listing
 
 # Check that no cell moved, changed or was added or removed
 if {[cell_places] ne $places_before} {
@@ -141,7 +163,7 @@ set markers [save_final]
 time_extracted final
 with_output_to_variable area {report_design_area}
 set summary "base layout, extracted\n$base_summary\n\nchanged and extracted\n[scene_summary]\n\n"
-append summary "pins moved $moved, nets routed again [llength $touched]\n"
+append summary "pins moved $moved, nets routed again [llength $touched], nets moved aside [llength $aside] ([join $aside {, }])\n"
 append summary "router markers $markers, antenna violations $antennas\n$spare_line\n$area"
 write_timing_reports final $summary
 if {$markers || $antennas} {

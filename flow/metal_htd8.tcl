@@ -3,7 +3,7 @@
 # The same logic as at htd (flow/metal_htd.tcl). The pair flags lie about
 # 900 um north of the head and second-beat registers of bit 63, which stand
 # at the score port, so the active-low bit is formed beside the flags and
-# the matched term (groups g078, g077 and g076), driven south by a spare
+# the matched term (groups g078, g077 and g091), driven south by a spare
 # buffer, and taken in by the registers' load logic in group g073. The
 # head's load term is net4930 (low where the beat is loaded) and the second
 # beat's hold select is net11579 (high to hold).
@@ -26,12 +26,12 @@ set metal_change {
     spare_g077_nand2_0 A u_score.flagged_none45
     spare_g077_nand2_0 B u_score.flagged_none67
     spare_g077_nand2_0 Y u_score.flagged_any4567
-    spare_g076_o21ai_0 A1 u_score.flagged_any0123
-    spare_g076_o21ai_0 A2 u_score.flagged_any4567
-    spare_g076_o21ai_0 B1 u_score._0840_
-    spare_g076_o21ai_0 Y u_score.flagged_n
-    spare_g076_buf2_0 A u_score.flagged_n
-    spare_g076_buf2_0 X u_score.flagged_n_port
+    spare_g091_o21ai_0 A1 u_score.flagged_any0123
+    spare_g091_o21ai_0 A2 u_score.flagged_any4567
+    spare_g091_o21ai_0 B1 u_score._0840_
+    spare_g091_o21ai_0 Y u_score.flagged_n
+    spare_g091_buf2_0 A u_score.flagged_n
+    spare_g091_buf2_0 X u_score.flagged_n_port
     spare_g073_o21ai_0 A1 u_score.flagged_n_port
     spare_g073_o21ai_0 A2 net4930
     spare_g073_o21ai_0 B1 u_score._0118_
