@@ -609,6 +609,61 @@ carries the fix. The clock pin power is the smaller cost. The power
 tables (``make power``) give the spares a row of their own, with the
 flip-flops apart from the rest.
 
+Metal change of release 1.4
+---------------------------
+
+Release 1.4 sets bit 63 of the score beat to the OR of the beat's flags
+(Interface, Score port) in metal alone, on the base layers of release 1.3.
+The RTL states the bit as ``beat[63] = |beat[58:51]``, and synthesis of
+release 1.3 kept the head and second-beat registers of bit 63 in the
+output queue with a constant input, in the scan chains and, for the head,
+on the core reset. The change gives those two registers the bit. It adds
+no register, so no spare flip-flop is used, the chains and their lengths
+stay as they are, and bit 63 leaves the head register as every other bit
+of the beat does.
+
+The flags are ORed beside the pair registers: in pairs by NOR, in fours
+by NAND, and the two fours with the matched term (statistics and targets
+valid) by an OR-AND-invert, which gives the bit active low. The head
+register's load logic ORs the bit in where the beat is loaded, through
+a second OR-AND-invert with the register's existing hold and spare terms.
+The second-beat register takes it through the group's multiplexer on its
+hold select. ``htd8``'s pair flags lie about 900 um north of its bit-63
+registers, so the active-low bit is buffered south by a spare sg13g2_buf_2.
+
+=============================  ===============================  ===============================
+item                           ``htd``                          ``htd8``
+=============================  ===============================  ===============================
+spares used                    10, groups g061 and g062         11, groups g078, g077, g091
+                                                                and g073
+kinds                          4 nor2, 2 nand2, 2 o21ai,        4 nor2, 2 nand2, 2 o21ai,
+                               1 inv, 1 mux2                    1 inv, 1 mux2, 1 buf2
+register inputs moved          2 (``D`` of both bit-63          2
+                               registers)
+nets added                     10                               11
+nets routed again              30                               32, and 1 moved aside at a
+                                                                spare pin
+layers with changed wires      Metal1 to Metal4, Via1 to Via3   Metal1 to TopMetal1, Via1 to
+                                                                TopVia1
+=============================  ===============================  ===============================
+
+The metal stage (``flow/metal.tcl``, the change lists
+``flow/metal_htd.tcl`` and ``flow/metal_htd8.tcl``) starts from the final
+database of release 1.3, which ``make base`` builds from that release's
+commit with its own flow and checks against the release's layout. It
+takes the spares' inputs off their tie nets, connects the listed pins,
+removes the wires of the nets that lost a pin, holds every other wire
+fixed and routes the touched nets. A net of the base layout that blocks
+a spare pin is freed and routed again, which happened once at ``htd8``.
+The stage stops if any cell moved, changed, was added or removed, or if
+a router marker or antenna violation is left. The two register outputs
+that fed the old constant inputs (an inverter and an AND gate at each
+level) now drive nothing, and stay in place.
+
+The next base-layer release takes the change in from the RTL: a full
+layout (``make ... LAYOUT=full``) synthesizes ``beat[63]`` as ordinary
+logic, and the spares used here return to their groups, tied.
+
 Budgets
 -------
 
