@@ -62,6 +62,11 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 26c   ae0adc4   8     sign-off +0.808    0.000     +0.121    0        0     56,628    3.254       `Spare cells`_
 27a   60488b7   4     sign-off +0.415    0.000     +0.127    0        0     41,347    2.835       `Release 1.3`_
 27b   60488b7   8     sign-off +0.716    0.000     +0.121    0        0     56,741    3.254       `Release 1.3`_
+29a   60488b7   4     routed   +0.338    0.000     +0.126    0        0     41,347    2.835       `Setup margin at the ring frame registers`_
+29b   60488b7   4     routed   +0.669    0.000     +0.121    0        0     41,347    2.835       `Setup margin at the ring frame registers`_
+29c   60488b7   4     sign-off +0.415    0.000     +0.127    --       --    41,347    2.835       `Setup margin at the ring frame registers`_
+29d   60488b7   4     sign-off +0.749    0.000     +0.121    --       --    41,347    2.835       `Setup margin at the ring frame registers`_
+29e   60488b7   4     routed   +0.413    0.000     +0.127    0        0     41,347    2.835       `Setup margin at the ring frame registers`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -119,6 +124,16 @@ logic checks and its decks, not the whole sign-off.
 Runs 27a and 27b are release 1.3, ``make signoff`` and the release bars
 for ``htd`` and ``htd8`` in a clean checkout of commit 60488b7, and
 ``make views`` in the same checkout.
+Runs 29a and 29b build release 1.3's placed database through the tree,
+routing, repair and finish stages, 29a with release 1.3's constraints,
+which gave the release's layout exactly, and 29b with the hold check from
+``ring_clk`` to ``clk`` dropped in scan shift (commit da11f89), with the
+flow's figures on its own extraction. Runs 29c and 29d are the sign-off's
+slack and clock checks alone, with the new constraints, on release 1.3's
+layout and on 29b's, and the exception checks of both levels on release
+1.3's layouts renewed the record's exception figures. Run 29e is 29a with
+a setup margin of 0.8 ns on the hold repair, a flow change that was not
+committed.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -146,3 +161,4 @@ for ``htd`` and ``htd8`` in a clean checkout of commit 60488b7, and
 .. _Bench reset edge and mutants: 024-bench-mutants.rst
 .. _Spare cells: 026-spare-cells.rst
 .. _Release 1.3: 027-release-1.3.rst
+.. _Setup margin at the ring frame registers: 029-setup-margin.rst

@@ -152,9 +152,16 @@ The fixes after the second review of the plan (S1 to S6 in
   for `u_seq.cmd_valid` never reset. The survivor that inverts a bit of
   `u_seq.root_table[1]` is not understood and has no test
   ([runs/024-bench-mutants.rst](runs/024-bench-mutants.rst)).
-- Setup slack at `htd` fell from +0.935 to +0.415 ns: hold delay cells
-  on the ring frame registers' inputs lie on the path from the halt
-  register (run 27). The cause of their size was not looked into.
+- Setup slack at `htd` fell from +0.935 to +0.415 ns (run 27). The scan
+  shift constraints held every crossing from the ring clock into the core
+  to the 2 ns between the two trees, as for a capture that pulses both
+  clocks, and the hold repair's delay cells on the ring frame registers'
+  inputs lie on the path from the halt register. The constraints now drop
+  that hold check, because a capture pulses one clock alone
+  (specification, Test). Release 1.3's layout keeps its delay cells and
+  its slack. Its base layers rebuilt with the new constraints gave
+  +0.749 ns at the sign-off, which waits for a later base-layer release
+  (run 29, [runs/029-setup-margin.rst](runs/029-setup-margin.rst)).
 - No fix has been made with the spare cells, so no metal-only change was
   routed on these base layers. The spare flip-flops take the ungated
   `clk` only.
