@@ -453,7 +453,7 @@ writes a bank. The ``scan_shift`` constraints time every path with
 capture cycle you must pulse ``clk`` or ``ring_clk``, never both, because
 ``ring_clk`` reaches the ring registers about 2 ns before ``clk`` reaches
 the core registers that load from them, and the constraints check those
-crossings for setup alone (specification, Test).
+crossings for setup alone (run 29, specification, Test).
 
 =====  ===========  ==========================================
 chain  flip-flops   contents
