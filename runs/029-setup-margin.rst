@@ -27,6 +27,8 @@ Commands
         --out build/signoff/margin_record_htd -j 3
     taskset -c 8-10 signoff run <htd8.toml, files on release 1.3's htd8 layout> \
         --only slack,clocks,exceptions --record --out build/signoff/margin_trial_htd8 -j 3
+    taskset -c 8-10 signoff run <htd.toml, files on release 1.3's layout> --early <release 1.3's placed.def> \
+        --out build/signoff/margin_early -j 3
     FLOW_DIR=build/trial/alt $(RUN_LAYOUT) flow/cts.tcl        # then route.tcl, eco.tcl, finish.tcl, in a checkout
                                                                # of 60488b7 with -setup_margin 0.8 on the hold repair (29e)
 
@@ -104,7 +106,11 @@ the core, so the crossings' logic is still exercised. The ``scan_shift``
 constraints drop the hold check from ``ring_clk`` to ``clk`` and keep the
 setup check at 40 ns (commit da11f89). The other direction keeps both
 checks, since chain 7 crosses from the core into the ring tail through
-its lockup latch in shift. The specification's new Constraints section
+its lockup latch in shift. Holding ``scan_en`` at 1 in ``scan_shift``
+would not remove the check, because the kit's scan flip-flop gives its
+``D`` input a hold check with no condition on its scan enable, and
+``scan_en`` stays free in that mode so that its own paths are timed.
+The specification's new Constraints section
 lists every exception of both modes with its reason, and the integration
 notes (Test) tell the chip's test engineer the capture rule.
 
@@ -142,7 +148,9 @@ In ``scan_shift`` it gave setup +15.559 ns (slow) and +17.765 ns (fast),
 and hold +0.345 ns (slow) and +0.127 ns (fast). The sign-off's
 ``sdc``, ``constrained`` and ``exceptions`` checks passed on the same
 layout with the new constraints (``exceptions=12
-excepted_endpoints=194``, against 11 and 158 in run 27).
+excepted_endpoints=194``, against 11 and 158 in run 27). The early
+sign-off that CI runs passed the same three checks and the lock on
+release 1.3's placed DEF.
 
 The record (``runs/signoff.csv``) was renewed for the exception checks
 at both levels on release 1.3's layouts with the new constraints: 12
