@@ -63,7 +63,9 @@ gds: $(FLOW)/final.gds
 # release 1.3's, and metal-diff lists the change against it.
 SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test spares-check $(if $(filter htd,$(DESIGN)),bench-lanes8) \
 	$(if $(filter metal,$(LAYOUT)),base-check metal-diff,$(if $(filter htd8,$(DESIGN)),floorplan-check))
-signoff: $(FLOW)/final.gds
+# The sign-off's equivalence and size checks read the netlist of the RTL as
+# it stands, which a metal change's layout does not build
+signoff: $(FLOW)/final.gds $(FLOW)/synth.v
 	@status=0; \
 	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) -j $(WIDE_THREADS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
