@@ -6,8 +6,8 @@ hyperspectral imager. It takes pixels of 32 bands from the sensor
 interface, keeps the statistics of each block of 128 pixels, and scores
 every pixel with the statistics of the block before it. Each score beat
 carries the RX anomaly distance, the best of eight matched-filter scores,
-its target index and eight threshold flags, so that the downlink needs to
-carry only cut-outs.
+its target index, eight threshold flags and their OR in bit 63, so that
+the downlink needs to carry only cut-outs.
 
 The block is one flat level on IHP SG13G2, clocked at 120 MHz, with eight
 RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs. The sensor interface is its
