@@ -54,7 +54,9 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/stream_gds.py
 	tail -1 $(FLOW)/gds.log
 gds: $(FLOW)/final.gds
 
-# Sign-off of the whole block, and of timing and limits alone between layouts
+# Sign-off of the whole block, and of timing and limits alone between layouts.
+# SIGNOFF_FLAGS=--release holds a release to the sign-off's release bars in
+# the same run.
 # The project's own sign-off scripts run after the command, on its report,
 # and every one of them runs even when an earlier one fails
 # htd8's sign-off bench already runs at eight lanes, and CI checks only
@@ -67,7 +69,7 @@ SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test spares-check $(if $(filter
 # it stands, which a metal change's layout does not build
 signoff: $(FLOW)/final.gds $(FLOW)/synth.v
 	@status=0; \
-	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) -j $(WIDE_THREADS) || status=1; \
+	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(WIDE_THREADS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
 		$(MAKE) --no-print-directory $$script || { echo "signoff: $$script FAILED"; status=1; }; \
