@@ -67,6 +67,7 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 29c   60488b7   4     sign-off +0.415    0.000     +0.127    --       --    41,347    2.835       `Setup margin at the ring frame registers`_
 29d   60488b7   4     sign-off +0.749    0.000     +0.121    --       --    41,347    2.835       `Setup margin at the ring frame registers`_
 29e   60488b7   4     routed   +0.413    0.000     +0.127    0        0     41,347    2.835       `Setup margin at the ring frame registers`_
+32    2a69746   4,8   function --        --        --        --       --    --        --          `Root table mutant`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -134,6 +135,9 @@ layout and on 29b's, and the exception checks of both levels on release
 1.3's layouts renewed the record's exception figures. Run 29e is 29a with
 a setup margin of 0.8 ns on the hold repair, a flow change that was not
 committed.
+Run 32 is the sign-off's mutant check at ``htd`` on the RTL of commit
+2a69746, the bench on mutated netlists of that RTL, and ``make
+seq-root-proof`` at four and eight lanes.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -162,3 +166,4 @@ committed.
 .. _Spare cells: 026-spare-cells.rst
 .. _Release 1.3: 027-release-1.3.rst
 .. _Setup margin at the ring frame registers: 029-setup-margin.rst
+.. _Root table mutant: 032-root-table-mutant.rst
