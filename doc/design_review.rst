@@ -237,7 +237,7 @@ Surviving mutants
 Four mutants of the sign-off survive the bench of release 1.2 (run 23).
 None is a fault of the plan, and none changes the design. The table gives
 what each one was found to change and the test or proof that answers it
-(run 24).
+(runs 24 and 32).
 
 .. list-table::
    :header-rows: 1
@@ -258,12 +258,15 @@ what each one was found to change and the test or proof that answers it
        unit, in ``make bench`` (run 24). The sign-off strips assertions.
    * - ``u_seq.root_table[1]`` bit 1 inverted
      - both
-     - Not settled. Entry 1 of the table inverted where the sequencer
-       reads it, and inverted at the register with its hold path, both
-       fail the ``smoke`` run, so the survivor is not that entry as the
-       RTL names it. Entry 31 is written in every factor update and never
-       read, because the inverse's column products run for columns 30 to 0.
-     - Open, no test. See run 24.
+     - The name is bit 1 of the table's wire, so the mutant inverts bit 1
+       of entry 0 at its register's output, where the column products and
+       the register's own hold term both read it. The 31 gate openings for
+       columns 1 to 31 each load the entry back inverted, so the inverse
+       reads the value that was written. Outputs change only if
+       ``scan_mode`` rises during a factor update.
+     - ``make seq-root-proof`` proves every output of the sequencer equal
+       from the first core reset with ``scan_mode`` low, at four and eight
+       lanes (run 32). The sign-off keeps it as a survivor.
    * - enable of ``u_value_gate`` stuck at 1
      - ``htd8``
      - The lane's narrowed value loads for every command, which only costs
