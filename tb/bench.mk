@@ -34,16 +34,32 @@ BENCH_BINARY := $(BENCH_DIR)/obj/htd_tb
 bench-build: $(BENCH_BINARY)
 
 # Optimize the model harder than the defaults. This cut the processor time of the twelve runs by about a fifth
-# in run 12, and lengthens the build by a few minutes.
-BENCH_OPTIMIZE := -O3 -MAKEFLAGS 'OPT_FAST=-O2 OPT_GLOBAL=-O2'
+# in run 12.
+BENCH_OPTIMIZE := -O3
+BENCH_CXX_OPTIMIZE := OPT_FAST=-O2 OPT_GLOBAL=-O2
+
+# List the generated files that hold nothing but the testbench's initial processes
+BENCH_PROCESS_FILES = awk 'FNR == 1 { if (processes && !others) print name; name = FILENAME; processes = 0; others = 0 } \
+	/^[A-Za-z].*\) \{$$/ { if ($$0 ~ /___eval_initial/) processes++; else others++ } \
+	END { if (processes && !others) print name }' $(1)/obj/Vhtd_tb___024root__*.cpp
 
 # Build the bench into the folder $(1) from the RTL files $(2)
+# Verilator inlines every task of the testbench into the coroutine of its initial block, one function of about
+# 100,000 lines that g++ compiles in about 10 minutes at -O2, 6 at -O1 and 1 at -O0 (run 31). The files of the
+# testbench's processes are therefore compiled at -O0 with the plain header, since g++ refuses the precompiled one
+# made at the design's level. The settings are private, so that the header is never precompiled at -O0.
 define BENCH_BUILD
 	@mkdir -p $(1)
 	@echo "bench: building with Verilator ($(words $(2)) RTL files) in $(1)"
-	$(BENCH_PIN) verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-		--top-module htd_tb -Mdir $(1)/obj --build-jobs $(BENCH_JOBS) $(BENCH_OPTIMIZE) -o htd_tb \
+	$(BENCH_PIN) verilator --cc --exe --main --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module htd_tb -Mdir $(1)/obj $(BENCH_OPTIMIZE) -o htd_tb \
 		$(BENCH_TB) $(2) $(BENCH_MODELS) > $(1)/build.log 2>&1 \
+		|| { tail -40 $(1)/build.log; exit 1; }
+	@processes=$$($(call BENCH_PROCESS_FILES,$(1)) | xargs -r -n 1 basename | sed 's/\.cpp$$/.o/' | paste -s -d ' '); \
+	echo "bench: compiling the testbench's processes ($${processes:-none found}) at -O0"; \
+	$(BENCH_PIN) make --no-print-directory -C $(1)/obj -f Vhtd_tb.mk -j $(BENCH_JOBS) $(BENCH_CXX_OPTIMIZE) \
+		$${processes:+--eval="$$processes: private override OPT_FAST := -O0"} \
+		$${processes:+--eval="$$processes: private VK_PCH_I_FAST := -include Vhtd_tb__pch.h"} >> $(1)/build.log 2>&1 \
 		|| { tail -40 $(1)/build.log; exit 1; }
 endef
 
@@ -114,6 +130,7 @@ BENCH_EDGE_RUNS := +test=reset_ring,+seed=4
 .PHONY: bench-reset-edge
 
 $(BENCH_EDGE_BINARY): BENCH_OPTIMIZE :=
+$(BENCH_EDGE_BINARY): BENCH_CXX_OPTIMIZE :=
 $(BENCH_EDGE_BINARY): $(BENCH_TB) tb/htd_reset_edge.sv $(BENCH_RTL) tb/bench.mk
 	$(call BENCH_BUILD,$(BENCH_EDGE_DIR),tb/htd_reset_edge.sv $(BENCH_RTL))
 
@@ -132,6 +149,7 @@ BENCH_GATES8_BINARY := $(BENCH_GATES8_DIR)/obj/htd_tb
 .PHONY: bench-gates bench-gates-lanes8
 
 $(BENCH_GATES_BINARY) $(BENCH_GATES8_BINARY): BENCH_OPTIMIZE :=
+$(BENCH_GATES_BINARY) $(BENCH_GATES8_BINARY): BENCH_CXX_OPTIMIZE :=
 $(BENCH_GATES_BINARY): $(BENCH_TB) tb/htd_gate_check.sv $(BENCH_RTL) tb/bench.mk
 	$(call BENCH_BUILD,$(BENCH_GATES_DIR),tb/htd_gate_check.sv $(BENCH_RTL))
 
