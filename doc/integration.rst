@@ -533,8 +533,9 @@ synthesized cell. ``make spares`` writes the list from the final layout
 and checks it against the plan, and ``make spares-check`` checks the
 committed list against the layout, as ``make signoff`` does.
 
-The inputs of every logic spare are on the group's tie-low cells, at most
-eight pins to a cell, and their outputs are open. To use a spare, take
+The inputs of every logic spare that release 1.4's change leaves unused
+are on the group's tie-low cells, at most eight pins to a cell, and their
+outputs are open (Metal change of release 1.4 lists the spares in use). To use a spare, take
 its inputs off the tie nets and wire them to the logic, and wire its
 output to the loads. The rest of the tie net stays as it is. The
 flip-flops' clock pins are on the tree of ``clk``, balanced with the other
@@ -567,6 +568,98 @@ standard-cell area             1,014,418 um2         1,263,296 um2
 (Sign-off of run 27, and of run 23 for release 1.2 in parentheses.)
 Release 1.3 also opens five clock gates without the core reset, so the
 differences are not the spares' alone.
+
+Metal change of release 1.4
+---------------------------
+
+Release 1.4 makes one functional change: bit 63 of the score beat is
+the OR of the beat's eight threshold flags (bits 58:51), so the downlink
+formatter can keep a flagged pixel's cut-out without decoding the flags
+(interface, Score port). The bit is zero wherever the flags are, and it
+leaves a flip-flop as every other bit of the beat does, so ``scr_data[63]``
+keeps its clock-to-output arc. The change is made in metal alone on the
+base layers of release 1.3, with spare cells, at both levels
+(specification, Metal change of release 1.4). Every cell stands where
+it stood in release 1.3, with its size, and the clock tree, pins, outline
+and power grid are unchanged.
+
+The change uses two existing registers of the output queue, the head
+and second-beat registers of bit 63, which synthesis of release 1.3 kept
+with a constant input. It adds no register and uses no spare flip-flop,
+so there is no new flip-flop outside the scan chains, and the chains,
+their lengths and their order are as in release 1.3. The head register
+keeps its reset from the core reset.
+
+=============================  ===========  ==========================  ============================
+spare (``htd``)                place (um)   drives                      use
+=============================  ===========  ==========================  ============================
+``spare_g061_nor2_0``          1984, 966    ``u_score.flagged_none01``  NOR of flags 0 and 1
+``spare_g062_nor2_0``          1984, 1109   ``u_score.flagged_none23``  NOR of flags 2 and 3
+``spare_g061_nor2_1``          1977, 962    ``u_score.flagged_none45``  NOR of flags 4 and 5
+``spare_g062_nor2_1``          1985, 1106   ``u_score.flagged_none67``  NOR of flags 6 and 7
+``spare_g061_nand2_0``         1979, 962    ``u_score.flagged_any0123`` any of flags 0 to 3
+``spare_g062_nand2_0``         1983, 1106   ``u_score.flagged_any4567`` any of flags 4 to 7
+``spare_g061_o21ai_0``         2001, 970    ``u_score.flagged_n``       no flag, or not matched
+``spare_g062_o21ai_0``         1992, 1109   ``u_score.flagged_head_next`` head register's input
+``spare_g062_inv_0``           1996, 1109   ``u_score.flagged``         the bit, active high
+``spare_g062_mux2_0``          2002, 1109   ``u_score.flagged_spare_next`` second-beat register's input
+=============================  ===========  ==========================  ============================
+
+=============================  ===========  ==========================  ============================
+spare (``htd8``)               place (um)   drives                      use
+=============================  ===========  ==========================  ============================
+``spare_g078_nor2_0``          2149, 1193   ``u_score.flagged_none01``  NOR of flags 0 and 1
+``spare_g078_nor2_1``          2151, 1193   ``u_score.flagged_none23``  NOR of flags 2 and 3
+``spare_g077_nor2_0``          2129, 1034   ``u_score.flagged_none45``  NOR of flags 4 and 5
+``spare_g077_nor2_1``          2131, 1034   ``u_score.flagged_none67``  NOR of flags 6 and 7
+``spare_g078_nand2_0``         2150, 1185   ``u_score.flagged_any0123`` any of flags 0 to 3
+``spare_g077_nand2_0``         2137, 1034   ``u_score.flagged_any4567`` any of flags 4 to 7
+``spare_g091_o21ai_0``         2156, 781    ``u_score.flagged_n``       no flag, or not matched
+``spare_g091_buf2_0``          2145, 781    ``u_score.flagged_n_port``  the same, buffered south
+``spare_g073_o21ai_0``         2143, 301    ``u_score.flagged_head_next`` head register's input
+``spare_g073_inv_0``           2161, 304    ``u_score.flagged``         the bit, active high
+``spare_g073_mux2_0``          2126, 301    ``u_score.flagged_spare_next`` second-beat register's input
+=============================  ===========  ==========================  ============================
+
+(Places are the cells' centres, from ``doc/spares-htd.csv`` and
+``doc/spares-htd8.csv``, which ``make spares`` writes with the net that
+each spare in use drives.) The data inputs of the two bit-63 registers
+moved from the constant drivers of release 1.3, an inverter and an AND
+gate at each level, which now drive nothing and stay in place. Every
+other spare stays on its tie cells.
+
+=================================  ==============================  ==============================
+item                               ``htd``                         ``htd8``
+=================================  ==============================  ==============================
+cells added, removed, resized,     0, 0, 0, 0                      0, 0, 0, 0
+moved (frozen check)
+nets routed again (frozen check)   30                              33
+nets of the change                 30: the 10 new nets, the 8      32 as at ``htd`` with 11 new
+                                   pair flags, the matched, load,  nets and 6 tie nets, and
+                                   hold and select terms, the      ``net5151`` moved aside at a
+                                   second beat's output, the 2     spare pin
+                                   old register inputs and 5 tie
+                                   nets
+masks with changed wires           Metal1 to Metal4, Via1 to Via3  Metal1 to TopMetal1, Via1 to
+                                                                   TopVia1
+masks unchanged                    every base layer, Metal5,       every base layer, TopVia2,
+                                   Via4, TopVia1, TopMetal1,       TopMetal2
+                                   TopVia2, TopMetal2
+=================================  ==============================  ==============================
+
+The sign-off's frozen check compares each level's final layout with the
+base layout that ``make base`` rebuilds from release 1.3's commit, which
+equals release 1.3's layout (run 33), and holds the base layers, the
+placement, the pins and their order, the outline, the ports, the clock
+tree and the unchanged metal layers to it. ``make metal-diff`` lists the
+change's nets and wires against the base layout and fails on any other
+difference. The routed netlist of each level runs every bench case at
+its sign-off, every beat against the model (gate simulation, run 34).
+
+The next release that changes the base layers takes the change in from
+the RTL: ``make ... LAYOUT=full`` lays the block out from synthesis of the
+current RTL, where ``beat[63]`` is ordinary logic of the score unit, and
+the spares used here return to their groups, tied.
 
 Eight-lane derivative htd8
 --------------------------
@@ -776,11 +869,10 @@ on an assumption or an estimate.
   is laid out and signed off on its own (Eight-lane derivative htd8), and
   every item of this list holds for it too, with 414 of its 35,089
   compare points on random cycles (run 27).
-- No fix has been made with the spare cells, so no metal-only change was
-  routed or checked against the base layers. The layouts with spares
-  passed the whole sign-off in run 27, but no spare has been wired into
-  the logic and simulated there. ``make spares-check`` checks only their
-  places, ties and open outputs.
+- The metal change was made on base layers whose synthesis had folded
+  bit 63 away, so the two registers of the bit keep their old constant
+  drivers, which now drive nothing. A full layout of the changed RTL
+  was not built for this release.
 - The release bars of the sign-off (``signoff run signoff/htd8.toml
   --release``) had not finished on ``htd8``'s layout of run 27, so no
   result of them is given. ``make signoff`` passed on it.
