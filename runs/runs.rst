@@ -68,6 +68,7 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 29d   60488b7   4     sign-off +0.749    0.000     +0.121    --       --    41,347    2.835       `Setup margin at the ring frame registers`_
 29e   60488b7   4     routed   +0.413    0.000     +0.127    0        0     41,347    2.835       `Setup margin at the ring frame registers`_
 32    2a69746   4,8   function --        --        --        --       --    --        --          `Root table mutant`_
+31    2a69746   4,8   function --        --        --        --       --    --        --          `Bench build time`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -138,6 +139,10 @@ committed.
 Run 32 is the sign-off's mutant check at ``htd`` on the RTL of commit
 2a69746, the bench on mutated netlists of that RTL, and ``make
 seq-root-proof`` at four and eight lanes.
+Run 31 is ``make bench`` and ``make bench-lanes8`` on the RTL of commit
+2a69746, with the bench's makefile before and after commit 1813c20, which
+compiles the testbench's processes at -O0. The build went from 602 s to
+87 s at four lanes and from 667 s to 110 s at eight, with the same results.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -167,3 +172,4 @@ seq-root-proof`` at four and eight lanes.
 .. _Release 1.3: 027-release-1.3.rst
 .. _Setup margin at the ring frame registers: 029-setup-margin.rst
 .. _Root table mutant: 032-root-table-mutant.rst
+.. _Bench build time: 031-bench-build-time.rst
