@@ -149,6 +149,17 @@ after 1 h 14 min, when the machine had 1 GB of memory left. On release
 1.2's ``htd`` layout the same rules took 10,283 s and found no marker
 (run 23).
 
+Bars concluded in run 28
+------------------------
+
+Run 28 concluded both open bars on this release's layouts. The release
+bars of ``htd8`` gave SIGNOFF PASS (30 passed; not applicable: frozen,
+rebuilt, levels, faults) in a clean clone of commit 60488b7, in 3,803 s,
+with every figure equal to this run's record. The extra DRC rules ran on
+the final layouts that ``make base`` rebuilt from commit 60488b7, whose
+DEF and netlist equal this run's: ``htd`` passed with no marker in
+9,446 s, and ``htd8`` passed with no marker in 12,027 s.
+
 What failed or went unchecked
 -----------------------------
 
