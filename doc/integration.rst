@@ -10,24 +10,24 @@ its north edge. It is one flat hard macro on IHP SG13G2, clocked at
 RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs inside. There is no
 hierarchy to time across, so its timing views time all of it.
 
-The figures in these notes come from run 27, which signed off release
-1.3 (commit 60488b7). It built both levels in a clean checkout of that
-commit, then ran ``make signoff``, the sign-off's release bars and
-``make views`` on the same build. ``make signoff`` gave SIGNOFF PASS
-with 30 checks at both levels, and every one of the project's own
-sign-off scripts passed. The release bars gave SIGNOFF PASS at ``htd``,
-but their run at ``htd8`` had not finished, so these notes give no
-result of it. At ``htd`` the worst setup slack is +0.415 ns at the
-slow corner and the worst hold slack +0.127 ns at the fast corner. Release 1.3 adds spare cells to the base
-layers (Spare cells) and opens five clock gates on their load conditions
-alone, without the core reset (specification, Clock gating). It leaves
-the ports, outline, pins and throughput of release 1.2, and the
-workload draws 47.25 mW against release 1.2's 45.20 mW. The project's own
-power tables come from ``make power`` on a second build of commit
-60488b7, whose final DEF, GDS and netlist equal run 27's apart from
-their date and time stamps, so they are given as run 27's layouts. A
-figure from another run names it. The eight-lane derivative ``htd8`` has
-a section of its own near the end of these notes.
+The figures in these notes come from run 34, which signed off release
+1.4 (commit ee74c05), unless a figure names another run. Run 34 built
+both levels in a clean checkout of that commit and ran ``make signoff``
+with the sign-off's release bars and ``make views`` on the same build.
+``make signoff`` gave SIGNOFF PASS with 31 checks at both levels, the
+frozen check among them, under the release bars, and every one of the
+project's own sign-off scripts passed. At ``htd`` the worst setup slack
+is +0.412 ns at the slow corner and the worst hold slack +0.127 ns at
+the fast corner. Release 1.4
+sets bit 63 of the score beat to the OR of the beat's flags, in metal
+alone on release 1.3's base layers (Metal change of release 1.4), and
+asks for a scan capture cycle that pulses one clock alone (Test). It
+leaves the cells, ports, outline, pins, power grid and throughput of
+release 1.3 (commit 60488b7, run 27). The project's own power tables
+(``make power``) come from a second build of the same design files,
+whose final DEF and netlist equal run 34's. The
+eight-lane derivative ``htd8`` has a section of its own near the end of
+these notes.
 
 Views
 -----
@@ -199,7 +199,7 @@ VDD    0.127%, 1.53 mV        (1107.8, 721.5)         3%, 36 mV
 VSS    0.134%, 1.60 mV        (1115.6, 620.2)         3%, 36 mV
 =====  =====================  ======================  ==========
 
-(Run 27.) Both worst points lie in the centre column between the SRAMs.
+(Run 34.) Both worst points lie in the centre column between the SRAMs.
 
 The specification's limit of 3% a rail is the block's own share, and the
 drop of your grid adds to it, so the chip budget must leave room for both.
@@ -220,14 +220,14 @@ mode, and its activity over its whole length of 2.59 ms gives the power at
 the typical corner (1.2 V, 25 C).
 
 =============================  ============
-power at typical (run 27)      mW
+power at typical (run 34)      mW
 =============================  ============
 internal                       37.36
 switching                      9.87
 leakage                        0.02
 total                          47.25
 of which clock tree            8.29
-of which registers             16.62
+of which registers             16.61
 of which logic                 6.02
 of which SRAMs                 16.33
 =============================  ============
@@ -244,15 +244,15 @@ the fast corner.
 =====================  =======  =======  =======
 power in mW            slow     typical  fast
 =====================  =======  =======  =======
-workload               40.61    48.43    59.65
+workload               40.61    48.44    59.65
 of which spare cells   0.98     1.20     1.44
 idle                   9.48     11.39    13.86
 scan shift             --       31.74    --
 =====================  =======  =======  =======
 
-(``make power`` on run 27's layout.) The own analysis starts its
+(``make power`` on layouts equal to run 34's.) The own analysis starts its
 simulation from random register values, so its workload figure lies
-about 1.2 mW above the sign-off's (48.43 against 47.25 mW). The
+about 1.2 mW above the sign-off's (48.44 against 47.25 mW). The
 figures come from simulations without cell delays, so glitch power is
 left out.
 
@@ -287,7 +287,7 @@ clock pin     insertion delay   slow     typical  fast
 ``ring_clk``  budget reference  0.701    0.439    0.293
 ============  ================  =======  =======  =======
 
-(Run 27, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 34, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). At the slow corner the registers of ``clk`` spread over
 0.60 ns, since the registers behind the clock gates take their clock
@@ -363,16 +363,16 @@ ports              figure (ns)             slow             typical          fas
 ``smp_ready``      clock to output, late   4.192 (+2.807)   2.582 (+3.627)   1.665 (+4.081)
 ``smp_ready``      clock to output, early  4.008 (+1.550)   2.454 (+0.866)   1.599 (+0.522)
 ``scr_ready``      setup                   0.434 (+0.924)   0.171 (+2.119)   0.077 (+2.752)
-``scr_ready``      hold                    1.754 (+0.461)   1.105 (+0.279)   0.743 (+0.160)
+``scr_ready``      hold                    1.764 (+0.451)   1.111 (+0.273)   0.746 (+0.157)
 ``scr_*`` outputs  clock to output, late   4.723 (+1.393)   2.902 (+2.418)   1.870 (+2.982)
 ``scr_*`` outputs  clock to output, early  3.043 (+0.565)   1.931 (+0.331)   1.278 (+0.191)
-``ring_*`` inputs  setup                   3.178 (+17.127)  1.888 (+18.684)  1.170 (+19.549)
-``ring_*`` inputs  hold                    0.078 (+0.489)   0.048 (+0.287)   0.048 (+0.159)
-``ring_out``       clock to output, late   1.324 (+20.285)  0.833 (+20.564)  0.554 (+20.720)
-``ring_out``       clock to output, early  1.311 (+0.585)   0.828 (+0.339)   0.549 (+0.198)
+``ring_*`` inputs  setup                   3.180 (+17.125)  1.889 (+18.682)  1.171 (+19.548)
+``ring_*`` inputs  hold                    0.078 (+0.490)   0.049 (+0.287)   0.048 (+0.159)
+``ring_out``       clock to output, late   1.324 (+20.284)  0.833 (+20.564)  0.554 (+20.720)
+``ring_out``       clock to output, early  1.311 (+0.584)   0.828 (+0.339)   0.549 (+0.198)
 =================  ======================  ===============  ===============  ===============
 
-(Run 27, timing views.) Every group meets its budget at every corner.
+(Run 34, timing views.) Every group meets its budget at every corner.
 The least room is setup at ``scr_ready`` at the slow corner (0.924 ns)
 and hold at the fast corner, 0.159 ns at the ring inputs and 0.160 ns at
 ``scr_ready``.
@@ -524,9 +524,9 @@ the mean of its cells' centres. A group's own cells lie within 42.1 um
 (x plus y) of its centre at ``htd`` and within 47.9 um at ``htd8``.
 
 Each spare is named for its group, kind and copy, such as
-``spare_g017_nand2_0``, and every tie cell for its group and the level
+``spare_g017_nand2_0``, and every tie cell for its group and the level      
 that it ties, such as ``spare_g017_tielow_0``, whose net is
-``spare_g017_low_0``. The lists
+``spare_g017_low_0``. The lists                                
 ``doc/spares-htd.csv`` and ``doc/spares-htd8.csv`` give every spare's
 name, kind, cell, centre in um, group and the unit of the nearest
 synthesized cell. ``make spares`` writes the list from the final layout
@@ -590,36 +590,36 @@ so there is no new flip-flop outside the scan chains, and the chains,
 their lengths and their order are as in release 1.3. The head register
 keeps its reset from the core reset.
 
-=============================  ===========  ==========================  ============================
-spare (``htd``)                place (um)   drives                      use
-=============================  ===========  ==========================  ============================
-``spare_g061_nor2_0``          1984, 966    ``u_score.flagged_none01``  NOR of flags 0 and 1
-``spare_g062_nor2_0``          1984, 1109   ``u_score.flagged_none23``  NOR of flags 2 and 3
-``spare_g061_nor2_1``          1977, 962    ``u_score.flagged_none45``  NOR of flags 4 and 5
-``spare_g062_nor2_1``          1985, 1106   ``u_score.flagged_none67``  NOR of flags 6 and 7
-``spare_g061_nand2_0``         1979, 962    ``u_score.flagged_any0123`` any of flags 0 to 3
-``spare_g062_nand2_0``         1983, 1106   ``u_score.flagged_any4567`` any of flags 4 to 7
-``spare_g061_o21ai_0``         2001, 970    ``u_score.flagged_n``       no flag, or not matched
-``spare_g062_o21ai_0``         1992, 1109   ``u_score.flagged_head_next`` head register's input
-``spare_g062_inv_0``           1996, 1109   ``u_score.flagged``         the bit, active high
-``spare_g062_mux2_0``          2002, 1109   ``u_score.flagged_spare_next`` second-beat register's input
-=============================  ===========  ==========================  ============================
+=============================  ===========  ==============================  ============================
+spare (``htd``)                place (um)   drives                          use
+=============================  ===========  ==============================  ============================
+``spare_g061_nor2_0``          1984, 966    ``u_score.flagged_none01``      NOR of flags 0 and 1
+``spare_g062_nor2_0``          1984, 1109   ``u_score.flagged_none23``      NOR of flags 2 and 3
+``spare_g061_nor2_1``          1977, 962    ``u_score.flagged_none45``      NOR of flags 4 and 5
+``spare_g062_nor2_1``          1985, 1106   ``u_score.flagged_none67``      NOR of flags 6 and 7
+``spare_g061_nand2_0``         1979, 962    ``u_score.flagged_any0123``     any of flags 0 to 3
+``spare_g062_nand2_0``         1983, 1106   ``u_score.flagged_any4567``     any of flags 4 to 7
+``spare_g061_o21ai_0``         2001, 970    ``u_score.flagged_n``           no flag, or not matched
+``spare_g062_o21ai_0``         1992, 1109   ``u_score.flagged_head_next``   head register's input
+``spare_g062_inv_0``           1996, 1109   ``u_score.flagged``             the bit, active high
+``spare_g062_mux2_0``          2002, 1109   ``u_score.flagged_spare_next``  second-beat register's input
+=============================  ===========  ==============================  ============================
 
-=============================  ===========  ==========================  ============================
-spare (``htd8``)               place (um)   drives                      use
-=============================  ===========  ==========================  ============================
-``spare_g078_nor2_0``          2149, 1193   ``u_score.flagged_none01``  NOR of flags 0 and 1
-``spare_g078_nor2_1``          2151, 1193   ``u_score.flagged_none23``  NOR of flags 2 and 3
-``spare_g077_nor2_0``          2129, 1034   ``u_score.flagged_none45``  NOR of flags 4 and 5
-``spare_g077_nor2_1``          2131, 1034   ``u_score.flagged_none67``  NOR of flags 6 and 7
-``spare_g078_nand2_0``         2150, 1185   ``u_score.flagged_any0123`` any of flags 0 to 3
-``spare_g077_nand2_0``         2137, 1034   ``u_score.flagged_any4567`` any of flags 4 to 7
-``spare_g091_o21ai_0``         2156, 781    ``u_score.flagged_n``       no flag, or not matched
-``spare_g091_buf2_0``          2145, 781    ``u_score.flagged_n_port``  the same, buffered south
-``spare_g073_o21ai_0``         2143, 301    ``u_score.flagged_head_next`` head register's input
-``spare_g073_inv_0``           2161, 304    ``u_score.flagged``         the bit, active high
-``spare_g073_mux2_0``          2126, 301    ``u_score.flagged_spare_next`` second-beat register's input
-=============================  ===========  ==========================  ============================
+=============================  ===========  ==============================  ============================
+spare (``htd8``)               place (um)   drives                          use
+=============================  ===========  ==============================  ============================
+``spare_g078_nor2_0``          2149, 1193   ``u_score.flagged_none01``      NOR of flags 0 and 1
+``spare_g078_nor2_1``          2151, 1193   ``u_score.flagged_none23``      NOR of flags 2 and 3
+``spare_g077_nor2_0``          2129, 1034   ``u_score.flagged_none45``      NOR of flags 4 and 5
+``spare_g077_nor2_1``          2131, 1034   ``u_score.flagged_none67``      NOR of flags 6 and 7
+``spare_g078_nand2_0``         2150, 1185   ``u_score.flagged_any0123``     any of flags 0 to 3
+``spare_g077_nand2_0``         2137, 1034   ``u_score.flagged_any4567``     any of flags 4 to 7
+``spare_g091_o21ai_0``         2156, 781    ``u_score.flagged_n``           no flag, or not matched
+``spare_g091_buf2_0``          2145, 781    ``u_score.flagged_n_port``      the same, buffered south
+``spare_g073_o21ai_0``         2143, 301    ``u_score.flagged_head_next``   head register's input
+``spare_g073_inv_0``           2161, 304    ``u_score.flagged``             the bit, active high
+``spare_g073_mux2_0``          2126, 301    ``u_score.flagged_spare_next``  second-beat register's input
+=============================  ===========  ==============================  ============================
 
 (Places are the cells' centres, from ``doc/spares-htd.csv`` and
 ``doc/spares-htd8.csv``, which ``make spares`` writes with the net that
@@ -668,9 +668,10 @@ Eight-lane derivative htd8
 ``HTD_LANES=8``), for a chip that can give it the area. It has the same
 ports, clocks, modes, budgets, pin edges, layers and drop limit as
 ``htd``, and everything above holds for it except the figures of this
-section. Its figures come from run 27, release 1.3 (commit 60488b7),
-whose ``make signoff`` passed and whose views passed every check, and
-its own power tables from ``make power`` on run 27's layout. Its cell is
+section. Its figures come from run 34, release 1.4 (commit ee74c05),
+whose ``make signoff`` with the release bars passed and whose views
+passed every check, and its own power tables from ``make power`` on a
+layout equal to run 34's. Its cell is
 named ``htd8`` in every view (Views).
 
 =====  ====================================  =================================
@@ -707,12 +708,12 @@ The same assumed chip grid (TopMetal2 every 200 um from 50 um above the
 south edge) crosses them in eight rows, which gives 120 feed points on
 each net (``signoff/htd8_power_sources.toml``). The worst static drop is
 0.087% (1.05 mV) on both ``VDD`` and ``VSS``, against the limit of 3%
-(run 27). The power on the workload at the typical corner
+(run 34). The power on the workload at the typical corner
 is as follows. The workload is the same run at eight lanes, 1.81 ms
 long, in which the lanes stall for 43,293 cycles.
 
 =============================  ============
-power at typical (run 27)      mW
+power at typical (run 34)      mW
 =============================  ============
 internal                       48.35
 switching                      12.68
@@ -733,20 +734,20 @@ idle                   10.45    12.55    15.22
 scan shift             --       38.70    --
 =====================  =======  =======  =======
 
-(``make power`` on run 27's layout.)
+(``make power`` on a layout equal to run 34's.)
 
 ==============  ================  =======  =======  =======
 clock pin       insertion delay   slow     typical  fast
 ==============  ================  =======  =======  =======
 ``clk``         earliest          1.754    1.121    0.760
 ``clk``         latest            2.360    1.491    0.988
-``clk``         budget reference  2.296    1.443    0.956
+``clk``         budget reference  2.296    1.444    0.956
 ``ring_clk``    earliest          0.478    0.317    0.222
 ``ring_clk``    latest            0.534    0.352    0.246
 ``ring_clk``    budget reference  0.651    0.405    0.264
 ==============  ================  =======  =======  =======
 
-(Run 27, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 34, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 
 =====  ===========  ==========================================
 chain  flip-flops   contents
@@ -774,21 +775,21 @@ the figures below, in the form of the table under Port budgets.
 =================  ======================  ===============  ===============  ===============
 ports              figure (ns)             slow             typical          fast
 =================  ======================  ===============  ===============  ===============
-``smp_*`` inputs   setup                   0.866 (+1.634)   0.483 (+2.867)   0.271 (+3.562)
+``smp_*`` inputs   setup                   0.866 (+1.634)   0.483 (+2.866)   0.271 (+3.562)
 ``smp_*`` inputs   hold                    1.481 (+0.514)   0.950 (+0.295)   0.636 (+0.174)
-``smp_ready``      clock to output, late   4.113 (+2.638)   2.513 (+3.534)   1.595 (+4.044)
+``smp_ready``      clock to output, late   4.113 (+2.638)   2.513 (+3.535)   1.595 (+4.044)
 ``smp_ready``      clock to output, early  3.767 (+1.549)   2.310 (+0.877)   1.508 (+0.531)
-``scr_ready``      setup                   0.421 (+1.160)   0.213 (+2.224)   0.116 (+2.807)
-``scr_ready``      hold                    1.335 (+0.684)   0.872 (+0.381)   0.593 (+0.224)
-``scr_*`` outputs  clock to output, late   3.982 (+1.972)   2.484 (+2.720)   1.635 (+3.135)
+``scr_ready``      setup                   0.421 (+1.160)   0.213 (+2.223)   0.117 (+2.807)
+``scr_ready``      hold                    1.337 (+0.682)   0.874 (+0.379)   0.593 (+0.224)
+``scr_*`` outputs  clock to output, late   3.982 (+1.972)   2.484 (+2.721)   1.635 (+3.135)
 ``scr_*`` outputs  clock to output, early  2.983 (+0.746)   1.881 (+0.441)   1.238 (+0.259)
-``ring_*`` inputs  setup                   3.293 (+17.170)  1.973 (+18.692)  1.222 (+19.557)
+``ring_*`` inputs  setup                   3.292 (+17.170)  1.973 (+18.692)  1.222 (+19.557)
 ``ring_*`` inputs  hold                    -0.030 (+0.441)  -0.010 (+0.256)  0.001 (+0.150)
 ``ring_out``       clock to output, late   1.427 (+19.991)  0.879 (+20.403)  0.571 (+20.630)
 ``ring_out``       clock to output, early  1.375 (+0.809)   0.847 (+0.455)   0.552 (+0.266)
 =================  ======================  ===============  ===============  ===============
 
-(Run 27, timing views.) Every group meets its budget at every corner.
+(Run 34, timing views.) Every group meets its budget at every corner.
 The least room is setup at ``scr_ready`` at the slow corner (1.160 ns)
 and hold at the fast corner, 0.150 ns at the ring inputs and 0.174 ns at
 the sample inputs. Without the derates the outputs gain at most 0.248 ns
@@ -835,15 +836,16 @@ and the sensor interface must hold its data for that time.
 What was not checked
 --------------------
 
-Some checks were not run on the layout of run 27, and some figures rest
+Some checks were not run on the layouts of run 34, and some figures rest
 on an assumption or an estimate.
 
 - The kit's extra DRC rules, which the sign-off leaves out above 10,000
-  cells, are outside the sign-off run. They run once on each release
-  layout (``make drc-extra``), but they did not conclude on release 1.3.
-  Both runs, on the second build whose layouts equal run 27's, were
-  stopped before they finished on a machine shared with the sign-off
-  runs, so release 1.3 has no result of the extra rules at either level.
+  cells, are outside the sign-off run. They ran once on each final
+  layout of release 1.4 (``make drc-extra``), on a second build whose
+  final DEF, netlist and GDS equal run 34's apart from time stamps, and
+  found no marker at either level (run 34). On release 1.3's
+  layouts, this release's base layers, they found none at either level
+  (run 28).
 - The block is handed over without metal fill. The chip fills it, and
   the metal density was not checked.
 - DRC and LVS take the SRAMs as black boxes, so the inside of each SRAM
@@ -864,18 +866,15 @@ on an assumption or an estimate.
   15); no net was compared alone.
 - The final netlist was proved equal to the synthesized one with
   ``scan_en`` at 0. Against the RTL, 230 of the 29,827 compare points
-  rest on 20,000 random cycles instead of a proof (run 27).
+  rest on 20,000 random cycles instead of a proof (run 34).
 - ``htd`` is built with four lanes. The eight-lane derivative ``htd8``
   is laid out and signed off on its own (Eight-lane derivative htd8), and
   every item of this list holds for it too, with 414 of its 35,089
-  compare points on random cycles (run 27).
+  compare points on random cycles (run 34).
 - The metal change was made on base layers whose synthesis had folded
   bit 63 away, so the two registers of the bit keep their old constant
   drivers, which now drive nothing. A full layout of the changed RTL
   was not built for this release.
-- The release bars of the sign-off (``signoff run signoff/htd8.toml
-  --release``) had not finished on ``htd8``'s layout of run 27, so no
-  result of them is given. ``make signoff`` passed on it.
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.

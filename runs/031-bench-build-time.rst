@@ -6,7 +6,7 @@ sign-off's own build of the same bench took about one and a half. Every
 change to the RTL or the testbench waited that long before its first run.
 This run finds the cause in the bench's build steps and cuts the build to
 under two minutes. The RTL, the testbench and their checks are unchanged,
-and only ``tb/bench.mk`` changes (commit 1813c20).
+and only ``tb/bench.mk`` changes (commit 0299b36).
 
 Cause
 -----
@@ -102,7 +102,7 @@ ran every run with the old and the new binary in the order old, new, new,
 old, and give the simulator's processor time for one set of twelve.
 
 ==================================================  ==================  ==================
-figure                                              before (8aef925)    after (1813c20)
+figure                                              before (8aef925)    after (0299b36)
 ==================================================  ==================  ==================
 build, four lanes (``make bench-build``)            602 s               87 s
 build, eight lanes                                  667 s               110 s

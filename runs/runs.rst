@@ -62,13 +62,21 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 26c   ae0adc4   8     sign-off +0.808    0.000     +0.121    0        0     56,628    3.254       `Spare cells`_
 27a   60488b7   4     sign-off +0.415    0.000     +0.127    0        0     41,347    2.835       `Release 1.3`_
 27b   60488b7   8     sign-off +0.716    0.000     +0.121    0        0     56,741    3.254       `Release 1.3`_
+28a   60488b7   8     sign-off +0.716    0.000     +0.121    0        0     56,741    3.254       `Memory and release 1.3's open bars`_
+28b   60488b7   4     DRC      --        --        --        --       0     41,347    2.835       `Memory and release 1.3's open bars`_
+28c   60488b7   8     DRC      --        --        --        --       0     56,741    3.254       `Memory and release 1.3's open bars`_
 29a   60488b7   4     routed   +0.338    0.000     +0.126    0        0     41,347    2.835       `Setup margin at the ring frame registers`_
 29b   60488b7   4     routed   +0.669    0.000     +0.121    0        0     41,347    2.835       `Setup margin at the ring frame registers`_
 29c   60488b7   4     sign-off +0.415    0.000     +0.127    --       --    41,347    2.835       `Setup margin at the ring frame registers`_
 29d   60488b7   4     sign-off +0.749    0.000     +0.121    --       --    41,347    2.835       `Setup margin at the ring frame registers`_
 29e   60488b7   4     routed   +0.413    0.000     +0.127    0        0     41,347    2.835       `Setup margin at the ring frame registers`_
-32    2a69746   4,8   function --        --        --        --       --    --        --          `Root table mutant`_
+30    4b860d3   4,8   function --        --        --        --       --    --        --          `Bench bit 63`_
 31    2a69746   4,8   function --        --        --        --       --    --        --          `Bench build time`_
+32    2a69746   4,8   function --        --        --        --       --    --        --          `Root table mutant`_
+33a   2a69746   4     routed   +0.335    0.000     +0.126    --       0     41,347    2.835       `Metal change for bit 63`_
+33b   2a69746   8     routed   +0.552    0.000     +0.128    --       0     56,741    3.254       `Metal change for bit 63`_
+34a   ee74c05   4     sign-off +0.412    0.000     +0.127    0        0     41,373    2.835       `Release 1.4`_
+34b   ee74c05   8     sign-off +0.716    0.000     +0.121    0        0     56,402    3.254       `Release 1.4`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -126,6 +134,11 @@ logic checks and its decks, not the whole sign-off.
 Runs 27a and 27b are release 1.3, ``make signoff`` and the release bars
 for ``htd`` and ``htd8`` in a clean checkout of commit 60488b7, and
 ``make views`` in the same checkout.
+Run 28a is the release bars of ``htd8`` (``signoff run signoff/htd8.toml
+--release``) in a clean clone of commit 60488b7, and runs 28b and 28c the
+kit's extra DRC rules (``make drc-extra``) on release 1.3's final layouts,
+rebuilt from that commit by ``make base``, with the peak memory of each
+kind of run.
 Runs 29a and 29b build release 1.3's placed database through the tree,
 routing, repair and finish stages, 29a with release 1.3's constraints,
 which gave the release's layout exactly, and 29b with the hold check from
@@ -136,13 +149,25 @@ layout and on 29b's, and the exception checks of both levels on release
 1.3's layouts renewed the record's exception figures. Run 29e is 29a with
 a setup margin of 0.8 ns on the hold repair, a flow change that was not
 committed.
+Run 30 is the bench of commit 4b860d3, which checks bit 63 of the score
+beat as the OR of its flags, on the RTL of commit 2a69746: the twelve runs
+at four and at eight lanes, faults of the bit built into copies of the
+RTL, and the sign-off's bench, coverage and mutants at ``htd``.
+Run 31 is ``make bench`` and ``make bench-lanes8`` on the RTL of commit
+2a69746, with the bench's makefile before and after commit 0299b36, which
+compiles the testbench's processes at -O0. The build went from 602 s to
+87 s at four lanes and from 667 s to 110 s at eight, with the same results.
 Run 32 is the sign-off's mutant check at ``htd`` on the RTL of commit
 2a69746, the bench on mutated netlists of that RTL, and ``make
 seq-root-proof`` at four and eight lanes.
-Run 31 is ``make bench`` and ``make bench-lanes8`` on the RTL of commit
-2a69746, with the bench's makefile before and after commit 1813c20, which
-compiles the testbench's processes at -O0. The build went from 602 s to
-87 s at four lanes and from 667 s to 110 s at eight, with the same results.
+Runs 33a and 33b are the metal change for bit 63 routed on release 1.3's
+final layouts at ``htd`` and ``htd8``, with the metal stage's own timing
+on extracted wires. Their cells are release 1.3's, so the cell column
+gives that release's synthesis.
+Runs 34a and 34b are release 1.4, ``make signoff`` with the release bars
+and ``make views`` for ``htd`` and ``htd8`` in a clean clone of commit
+ee74c05. The cell column gives synthesis of the changed RTL, which the
+equivalence check compares with the layout's netlist.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -170,6 +195,10 @@ compiles the testbench's processes at -O0. The build went from 602 s to
 .. _Bench reset edge and mutants: 024-bench-mutants.rst
 .. _Spare cells: 026-spare-cells.rst
 .. _Release 1.3: 027-release-1.3.rst
+.. _Memory and release 1.3's open bars: 028-memory-and-open-bars.rst
 .. _Setup margin at the ring frame registers: 029-setup-margin.rst
-.. _Root table mutant: 032-root-table-mutant.rst
+.. _Bench bit 63: 030-bench-bit63.rst
 .. _Bench build time: 031-bench-build-time.rst
+.. _Root table mutant: 032-root-table-mutant.rst
+.. _Metal change for bit 63: 033-metal-change.rst
+.. _Release 1.4: 034-release-1.4.rst
