@@ -551,8 +551,9 @@ On the workload at the typical corner, the spare flip-flops draw
 1.20 mW at ``htd`` and 1.43 mW at ``htd8``, and the logic and tie cells
 0.17 and 0.21 uW (``make power`` on run 27's layouts). The flip-flops' power
 is that of their clock pins, and the other spares draw only their
-leakage. Every power, drop and timing figure in these notes is that of
-release 1.3 and includes the spares.
+leakage. The spares that release 1.4 puts into use draw under 0.01 mW
+on the workload (``make power`` on a layout equal to run 34's). Every
+power, drop and timing figure in these notes includes the spares.
 
 =============================  ====================  ====================
 release 1.3 against 1.2        ``htd``               ``htd8``
