@@ -22,6 +22,8 @@ Commands
         BENCH_CPUS=4-7,0,2 SCAN_CPUS=4-7,0,2                              # once htd's DRC runs had ended
     make views DESIGN=htd8 WIDE_CPUS=12,13 NARROW_CPUS=12,13
     make views WIDE_CPUS=14 NARROW_CPUS=14
+    make signoff DESIGN=htd8 WIDE_THREADS=4 WIDE_CPUS=6-11 ...   # afterwards, without the release bars
+    make signoff WIDE_THREADS=4 WIDE_CPUS=0-5 ...                # and htd
 
 ``make gds`` builds release 1.3's layout of the level from commit
 60488b7 (``make base``), checks it against run 27's, and routes the
@@ -61,11 +63,15 @@ run                                                    last line
 63 min                                                 faults
 ``make signoff SIGNOFF_FLAGS=--release DESIGN=htd8``,  SIGNOFF PASS htd8: 31 passed; not applicable: rebuilt, levels,
 78 min                                                 faults
+``make signoff`` (htd), 52 min, afterwards             SIGNOFF PASS htd: 31 passed; not applicable: rebuilt, levels,
+                                                       faults
+``make signoff DESIGN=htd8``, 60 min, afterwards       SIGNOFF PASS htd8: 31 passed; not applicable: rebuilt, levels,
+                                                       faults
 ``make views`` (htd), 13 min                           passed every check
 ``make views DESIGN=htd8``, 16 min                     passed every check
 =====================================================  ================================================================
 
-Both sign-off runs held the release bars, so nothing was open, and the
+The first two runs held the release bars, so nothing was open, and the
 record check passed with all 19 figures of ``runs/signoff.csv``. Every
 one of the project's own sign-off scripts passed after them at both
 levels: the scan shift simulation of the final netlist (8 chains of
@@ -121,6 +127,8 @@ run                                        wall    largest     process     cgrou
 ``make gds``, ``htd8``                     497 s   3.44 GB     3.39 GB     6.21 GB
 ``make signoff``, release bars, ``htd``    3784 s  6.02 GB     10.78 GB    12.51 GB
 ``make signoff``, release bars, ``htd8``   4664 s  7.73 GB     13.33 GB    14.78 GB
+``make signoff``, afterwards, ``htd``      3141 s  6.72 GB     13.88 GB    16.11 GB
+``make signoff``, afterwards, ``htd8``     3641 s  7.93 GB     14.58 GB    17.79 GB
 ``make views``, ``htd``                    808 s   0.64 GB     0.60 GB     1.12 GB
 ``make views``, ``htd8``                   944 s   0.70 GB     0.68 GB     1.68 GB
 =========================================  ======  ==========  ==========  ==========
@@ -161,9 +169,10 @@ layers).
 What failed or went unchecked
 -----------------------------
 
-- ``make signoff`` ran once a level, with the release bars, so the
-  release bars and the whole sign-off are one run of each check. No
-  run without ``--release`` was made in this clone.
+- ``make signoff`` without the release bars ran in the same clone after
+  the release runs and the views, on the same build, and passed again
+  with every own script at both levels. Its reports replaced those of
+  the release runs in the build folder, which were copied aside first.
 - The extra DRC rules ran on the second build, shown equal to this
   run's layouts, not in this clone.
 - A full layout of the changed RTL (``LAYOUT=full``) was not built.

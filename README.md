@@ -37,6 +37,8 @@ PASS** for both levels in both modes (`func`, `scan_shift`) at the slow,
 typical and fast corners, with the frozen check, the record check and
 every own script passing, and `make views` passed for both levels in the
 same clone (run 34, [runs/034-release-1.4.rst](runs/034-release-1.4.rst)).
+Plain `make signoff` gave SIGNOFF PASS again at both levels in that clone
+afterwards.
 The kit's extra DRC rules found no marker on either final layout. The
 figures below are run 34's.
 
@@ -144,10 +146,6 @@ The fixes after the second review of the plan (S1 to S6 in
 
 ## What is open
 
-- `make signoff` of release 1.4 ran once a level, with the release bars
-  (`SIGNOFF_FLAGS=--release`), so the whole sign-off and the release
-  bars are one run of each check; no run without `--release` was made
-  in the release clone (run 34).
 - The extra DRC rules of release 1.4 ran on a second build whose final
   DEF, netlist and GDS equal run 34's apart from time stamps, not in the
   release clone, so that their four hours could start first (runs 28
