@@ -33,3 +33,14 @@ clock-power: $(FLOW)/$(CLOCK_POWER_STAGE).odb flow/clock_power.tcl
 		|| { tail -20 $(FLOW)/clock_power_$(CLOCK_POWER_STAGE).log; exit 1; }
 	grep -E '^(Clock|Total) ' $(FLOW)/clock_power_$(CLOCK_POWER_STAGE).log
 	grep -E '^(tree|trunk|gated) all' $(FLOW)/clock_power_$(CLOCK_POWER_STAGE).rpt
+
+# Delay cells of a layout by the endpoints that they serve, on the final
+# layout or on another DEF (DELAY_DEF=...)
+.PHONY: delay-cells
+DELAY_DEF ?= $(FLOW)/final.def
+DELAY_LIST ?= $(FLOW)/delay_cells.tsv
+delay-cells: $(DELAY_DEF) flow/delay_cells.tcl scripts/delay_cells.py
+	DELAY_DEF=$(DELAY_DEF) DELAY_LIST=$(DELAY_LIST) $(PIN_NARROW) openroad -no_init -exit flow/delay_cells.tcl \
+		> $(DELAY_LIST:.tsv=.log) 2>&1 || { tail -20 $(DELAY_LIST:.tsv=.log); exit 1; }
+	grep '^delay cells:' $(DELAY_LIST:.tsv=.log)
+	python3 scripts/delay_cells.py $(DELAY_LIST) | tee $(DELAY_LIST:.tsv=.rpt)
