@@ -28,10 +28,9 @@ SCAN_NETLIST := $(FLOW)/final.v
 SCAN_DIR := build/$(DESIGN)/scan
 XCHECK_DIR := build/$(DESIGN)/xcheck
 endif
-# The final layout: metal, the released change in metal alone on release
-# 1.3's base layers (flow/metal.mk), or full, a layout of the RTL from
-# synthesis, as the next base-layer release will build it
-LAYOUT ?= metal
+# The final layout: full, the level's whole layout from the RTL, or metal, a
+# change in metal alone on an earlier release's base layers (flow/metal.mk)
+LAYOUT ?= full
 ifeq ($(LAYOUT),metal)
 LAYOUT_FLOW = $(BASE_FLOW)
 else ifeq ($(LAYOUT),full)

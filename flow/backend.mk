@@ -61,10 +61,11 @@ gds: $(FLOW)/final.gds
 # and every one of them runs even when an earlier one fails
 # htd8's sign-off bench already runs at eight lanes, and CI checks only
 # htd's floorplan, so make signoff checks htd8's on a full layout. A metal
-# change keeps the base layout's floorplan, which base-check shows to be
-# release 1.3's, and metal-diff lists the change against it.
+# change keeps the base layout's floorplan, which base-check shows to be the
+# base release's, and metal-diff lists the change against it. A full layout
+# has no cell that drives nothing, spares aside.
 SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test spares-check $(if $(filter htd,$(DESIGN)),bench-lanes8) \
-	$(if $(filter metal,$(LAYOUT)),base-check metal-diff,$(if $(filter htd8,$(DESIGN)),floorplan-check))
+	$(if $(filter metal,$(LAYOUT)),base-check metal-diff,unused-check $(if $(filter htd8,$(DESIGN)),floorplan-check))
 # The sign-off's equivalence and size checks read the netlist of the RTL as
 # it stands, which a metal change's layout does not build
 signoff: $(FLOW)/final.gds $(FLOW)/synth.v

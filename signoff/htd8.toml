@@ -61,14 +61,6 @@ from = ["u_cfg.frame_rdata", "u_cfg.frame_refused"]
 to = ["u_ring.segment"]
 reason = "response data and refused bit held from the core's acknowledge until the request drops; the ring loads them on the synchronized acknowledge"
 
-# The released layout is a change in metal alone on release 1.3's base
-# layers, rebuilt by make base from that release's commit
-[frozen]
-start = "build/base/source/build/htd8/flow/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["TopMetal2", "TopVia2"]
-reason = "bit 63 of the score beat, the OR of the flags, is wired from spare cells on Metal1 to TopMetal1; the cells, the clock tree and the layers named here stay as in release 1.3"
-
 # The release bars of a block over 10,000 cells leave the kit's extra DRC
 # rules out, and they run on one core for most of an hour at this size.
 [decks]
