@@ -88,7 +88,8 @@ synth: $(FLOW)/synth.v
 # Layout stages, each from the checkpoint before it. A stamp is taken once
 # the stage before has been brought up to date, so that it sees the new file.
 $(FLOW)/floorplan.inputs: $(FLOW)/synth.v FORCE
-	$(call stamp,$(FLOW)/synth.v $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/floorplan.tcl flow/check_macros.tcl)
+	$(call stamp,$(FLOW)/synth.v $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/pins-$(DESIGN).tcl flow/parasitics.tcl flow/floorplan.tcl \
+		flow/check_macros.tcl)
 $(FLOW)/scan.inputs: $(FLOW)/floorplan.odb FORCE
 	$(call stamp,$(FLOW)/floorplan.odb $(LAYOUT_SETTINGS) flow/scan.tcl)
 $(FLOW)/pdn.inputs: $(FLOW)/scan.odb FORCE
@@ -175,3 +176,9 @@ test:
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# Write the pin places that the floorplan keeps, from release 1.3's final
+# layout as make base rebuilds it
+.PHONY: pin-places
+pin-places: base
+	python3 scripts/pin_places.py $(BASE_FLOW)/final.def --release 1.3 --output flow/pins-$(DESIGN).tcl

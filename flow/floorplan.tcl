@@ -86,6 +86,16 @@ set west_width [expr {([dict get $region_area west] / $row_density + $sram_halo 
 set west_width [expr {round($west_width / $site_width) * $site_width}]
 set east_width [expr {([dict get $region_area east] / $row_density + $sram_halo * $halo_rows) / $core_height}]
 set east_width [expr {round($east_width / $site_width) * $site_width}]
+
+# Hold the columns at the widths of the released floorplan where the settings
+# give them, so that the SRAMs, rows and grid keep their places when the
+# synthesized area moves by a site or two
+if {[info exists column_widths]} {
+    puts [format "floorplan: columns from the cells west %.2f um, east %.2f um, held at west %.2f um, east %.2f um" \
+        $west_width $east_width [dict get $column_widths west] [dict get $column_widths east]]
+    set west_width [dict get $column_widths west]
+    set east_width [dict get $column_widths east]
+}
 set centre_width [expr {$core_width - 2 * $sram_width - $west_width - $east_width}]
 set channel_height [expr {($core_height - 4 * $sram_height) / 2}]
 if {$centre_width < 3 * $sram_halo || $channel_height < 3 * $sram_halo} {
@@ -134,16 +144,31 @@ set core_pins [get_ports {clk rst_n}]
 set ring_pins [get_ports {ring_*}]
 set scan_in_pins [get_ports {scan_mode scan_en scan_in[*]}]
 set scan_out_pins [get_ports {scan_out[*]}]
-set_io_pin_constraint -pin_names $sample_pins -region left:[edge_span $middle_y [llength $sample_pins] $pin_pitch]
-set_io_pin_constraint -pin_names $core_pins \
-    -region left:[edge_span [expr {$middle_y + 40 * $pin_pitch}] [llength $core_pins] $pin_pitch]
-set_io_pin_constraint -pin_names $score_pins -region right:[edge_span $middle_y [llength $score_pins] $pin_pitch]
-set west_middle [expr {$core_x0 + $west_width / 2}]
-set east_middle [expr {$core_x1 - $east_width / 2}]
-set_io_pin_constraint -pin_names $scan_in_pins -region top:[edge_span $west_middle [llength $scan_in_pins] $pin_pitch]
-set_io_pin_constraint -pin_names [concat $ring_pins $scan_out_pins] \
-    -region top:[edge_span $east_middle [expr {[llength $ring_pins] + [llength $scan_out_pins]}] $pin_pitch]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_pitch
+if {[info exists pin_places]} {
+    # Keep the released pin places, which the chip has wired to
+    source $pin_places
+    set placed 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] ne "NONE"} {
+            incr placed
+        }
+    }
+    set ports [llength [concat $sample_pins $score_pins $core_pins $ring_pins $scan_in_pins $scan_out_pins]]
+    if {$placed != $ports} {
+        error "floorplan: $pin_places placed $placed of the $ports signal pins"
+    }
+} else {
+    set_io_pin_constraint -pin_names $sample_pins -region left:[edge_span $middle_y [llength $sample_pins] $pin_pitch]
+    set_io_pin_constraint -pin_names $core_pins \
+        -region left:[edge_span [expr {$middle_y + 40 * $pin_pitch}] [llength $core_pins] $pin_pitch]
+    set_io_pin_constraint -pin_names $score_pins -region right:[edge_span $middle_y [llength $score_pins] $pin_pitch]
+    set west_middle [expr {$core_x0 + $west_width / 2}]
+    set east_middle [expr {$core_x1 - $east_width / 2}]
+    set_io_pin_constraint -pin_names $scan_in_pins -region top:[edge_span $west_middle [llength $scan_in_pins] $pin_pitch]
+    set_io_pin_constraint -pin_names [concat $ring_pins $scan_out_pins] \
+        -region top:[edge_span $east_middle [expr {[llength $ring_pins] + [llength $scan_out_pins]}] $pin_pitch]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_pitch
+}
 
 # Report the regions over the rows that remain
 set left_edge [expr {$left_x * $dbu}]

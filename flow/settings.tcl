@@ -34,6 +34,10 @@ set sram_halo 20.16
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
+# Columns and pins of release 1.3's floorplan, which the chip was planned on
+set column_widths {west 384.00 east 109.44}
+set pin_places flow/pins-htd.tcl
+
 # Routing layers, Metal1 to TopMetal1
 set signal_layers Metal1-TopMetal1
 
