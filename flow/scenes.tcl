@@ -42,13 +42,16 @@ proc scene_summary {} {
     return [join $lines \n]
 }
 
-# Repair setup, then hold with 0.1 ns in hand, which the SRAM inputs need at
-# sign-off. Delay cells are allowed for hold alone. The setup repair sizes and
-# buffers but keeps the synthesized logic, as placement does, so that the
-# equivalence proof of the routed netlist stays short.
+# Repair setup with 0.9 ns in hand, then hold with 0.1 ns, which the SRAM
+# inputs need at sign-off. Without the setup margin the repair left paths
+# of +0.6 ns with a weak cell driving a long wire, which cost 4,600 um2 of
+# cells to mend. Delay cells are allowed for hold alone. The setup repair
+# sizes and buffers but keeps the synthesized logic, as placement does, so
+# that the equivalence proof of the routed netlist stays short.
 set hold_margin 0.1
+set setup_margin 0.9
 proc repair_setup_hold {} {
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -setup_margin $::setup_margin
     set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $::hold_margin
