@@ -345,6 +345,16 @@ the west edge at the height of the operand bus source, with ``clk`` and
 ``rst_n``, the score pins on the east edge, and the ring and scan pins on
 the north edge above the side columns.
 
+Since release 2.0 the floorplan is held at release 1.3's, which the chip
+was planned on. The side columns keep their widths (west 384.00 um and
+east 109.44 um at ``htd``, 367.68 um and 103.68 um at ``htd8``), so the
+SRAMs, rows and grid keep their places, and every signal pin keeps its
+layer and place, which ``make pin-places`` writes from release 1.3's final
+layout into ``flow/pins-htd.tcl`` and ``flow/pins-htd8.tcl``. The widths
+were derived from the cells as above, and a netlist change of a site or
+two would otherwise move them and reorder the pins. The floorplan stage
+still prints the widths that the current cells would give.
+
 Signals route on Metal1 to TopMetal1. TopMetal2 stays empty for the chip
 grid. The grid has Metal1 rails, Metal5 horizontal straps over every SRAM
 that cross its Metal4 supply pins, and TopMetal1 vertical straps, 4 um
