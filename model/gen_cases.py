@@ -586,8 +586,39 @@ def case_ring_busy():
     return case
 
 
+LONE_QUANTILES = [0.80] * TARGETS
+
+
+def lone_flag_counts(output):
+    """Count the beats whose only flag is flag k, for each k."""
+    counts_of_flag = [0] * TARGETS
+    for beat in output:
+        if beat == model.RESET_MARKER:
+            continue
+        flags = (beat >> 51) & 0xFF
+        if flags and not flags & (flags - 1):
+            counts_of_flag[flags.bit_length() - 1] += 1
+    return counts_of_flag
+
+
+# With every threshold at the same quantile, each flag is the only one on some beat, so that a fault in the
+# OR of bit 63 that leaves one flag out shows on a beat. The other cases set target 7's threshold too high
+# for flag 7 ever to stand alone.
+def case_lone_flags():
+    case, scene = opened_case("lone_flags", 1919)
+    case.send_block(scene.block()[:40])
+    case.tune_thresholds(LONE_QUANTILES)
+
+    # stop when a flag is never alone
+    _, output = case.simulate()
+    alone = lone_flag_counts(output)
+    if 0 in alone:
+        raise ValueError("lone_flags: flag %d is never the only flag of a beat (%s)" % (alone.index(0), alone))
+    return case
+
+
 CASES = [case_smoke, case_workload, case_reset_core, case_reset_ring, case_frame_eop, case_frame_eob,
-         case_reload, case_bright, case_flat, case_scale, case_commit_lock, case_ring_busy]
+         case_reload, case_bright, case_flat, case_scale, case_commit_lock, case_ring_busy, case_lone_flags]
 
 
 def main(argv):
