@@ -17,6 +17,13 @@ sdc = ["constraints/scan_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The bench's own list is full at twelve runs, so this case runs as an extra bench.
+[[extra_bench]]
+top = "htd_tb"
+files = ["tb/htd_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lone_flags +seed=13"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

@@ -27,6 +27,10 @@ BENCH_DEFAULT_RUNS := \
 # Take the runs from design.json when it lists them, one word a run with its plusargs joined by commas.
 BENCH_RUNS := $(or $(shell python3 -c 'import json; print(" ".join(",".join(a.split()) for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null),$(BENCH_DEFAULT_RUNS))
 
+# Add the runs that the sign-off takes as an extra bench, since its own list holds twelve runs at most
+BENCH_EXTRA_RUNS := +test=lone_flags,+seed=13
+BENCH_RUNS += $(BENCH_EXTRA_RUNS)
+
 BENCH_BINARY := $(BENCH_DIR)/obj/htd_tb
 
 .PHONY: bench bench-one bench-build bench-lanes8

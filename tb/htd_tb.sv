@@ -199,6 +199,8 @@ module htd_tb;
   longint ready_low_cycles = 0;
   int flags_listed [3] = '{0, 0, 0};
   int flags_compared [3] = '{0, 0, 0};
+  int lone_listed [8] = '{default: 0};
+  int lone_compared [8] = '{default: 0};
 
   // sample driver and framing tracker
   bit smp_hold = 1'b0;
@@ -309,6 +311,13 @@ module htd_tb;
     return count > 1 ? FLAGS_SEVERAL : count;
   endfunction
 
+  // Give the flag that stands alone in a beat, or -1
+  function automatic int lone_flag(input logic [63:0] beat);
+    if ($countones(beat[58:51]) != 1) return -1;
+    for (int k = 0; k < 8; k++) if (beat[51 + k]) return k;
+    return -1;
+  endfunction
+
   function automatic string flag_class_name(input int class_index);
     case (class_index)
       FLAGS_NONE: return "no flag";
@@ -384,6 +393,7 @@ module htd_tb;
       if (out_mem[i][63] !== |out_mem[i][58:51])
         fail($sformatf("%s line %0d: bit 63 of %016h is not the OR of its flags", out_path, i + 1, out_mem[i]));
       flags_listed[flag_class(out_mem[i])] = flags_listed[flag_class(out_mem[i])] + 1;
+      if (lone_flag(out_mem[i]) >= 0) lone_listed[lone_flag(out_mem[i])] = lone_listed[lone_flag(out_mem[i])] + 1;
     end
     for (int i = 0; i < in_count; i++)
       if ($isunknown(in_mem[i]) || in_mem[i][51] || in_mem[i][48]) fail($sformatf("input beat %0d malformed", i));
@@ -474,6 +484,7 @@ module htd_tb;
                      beats_seen - 1, out_path, out_pointer + 1, expected, seen, describe_beat(expected),
                      describe_beat(seen)));
     flags_compared[flag_class(seen)] = flags_compared[flag_class(seen)] + 1;
+    if (lone_flag(seen) >= 0) lone_compared[lone_flag(seen)] = lone_compared[lone_flag(seen)] + 1;
     out_pointer = out_pointer + 1;
     segment_matched = segment_matched + 1;
     if (expected[59]) begin
@@ -1538,6 +1549,13 @@ module htd_tb;
       if (flags_listed[k] > 0 && flags_compared[k] == 0)
         fail($sformatf("%s lists %0d beats with %s, none was seen and compared", out_path, flags_listed[k],
                        flag_class_name(k)));
+
+    // Fail lone_flags unless each flag stood alone in a compared beat, which a fault of bit 63 needs to show.
+    if (test_name == "lone_flags")
+      for (int k = 0; k < 8; k++)
+        if (lone_compared[k] == 0)
+          fail($sformatf("lone_flags: no compared beat has flag %0d as its only flag (%0d listed)", k,
+                         lone_listed[k]));
   endtask
 
   // watchdog
@@ -1557,6 +1575,10 @@ module htd_tb;
     $display("flags: %0d compared beats with no flag, %0d with one, %0d with several (%0d, %0d and %0d listed)",
              flags_compared[FLAGS_NONE], flags_compared[FLAGS_ONE], flags_compared[FLAGS_SEVERAL],
              flags_listed[FLAGS_NONE], flags_listed[FLAGS_ONE], flags_listed[FLAGS_SEVERAL]);
+    $display("lone flags 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d compared beats (%0d %0d %0d %0d %0d %0d %0d %0d listed)",
+             lone_compared[0], lone_compared[1], lone_compared[2], lone_compared[3], lone_compared[4],
+             lone_compared[5], lone_compared[6], lone_compared[7], lone_listed[0], lone_listed[1], lone_listed[2],
+             lone_listed[3], lone_listed[4], lone_listed[5], lone_listed[6], lone_listed[7]);
     $display("run test=%s,seed=%0d: %0d sample beats, %0d score beats, %0d ring frames, %0d blocks accounted, %0d stalls, %0d core cycles, %0d errors",
              test_name, seed, accepted_beats, beats_seen, ring_events, blocks_accounted, stall_total, cycle, errors);
     if (completed && errors == 0) $display("BENCH PASS");
