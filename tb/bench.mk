@@ -167,3 +167,43 @@ bench-gates: $(BENCH_GATES_BINARY)
 bench-gates-lanes8: $(BENCH_GATES8_BINARY)
 	$(call BENCH_RUN,$(BENCH_RUNS),./$(BENCH_GATES8_BINARY),$(BENCH_GATES8_DIR)/logs,^- |^gate check)
 	@grep -h '^gate check' $(BENCH_GATES8_DIR)/logs/test=workload*.log | sed 's/^/bench: /'
+
+# Bit 63 without flag 7
+# A copy of the score unit forms bit 63 from bits 57:51 alone. lone_flags must fail on it at four and at eight
+# lanes, since it is the one case in which flag 7 stands alone in a beat (run 30).
+BENCH_FLAG7_DIR ?= build/bench-flag7
+BENCH_FLAG7_8_DIR ?= build/bench-flag7-lanes8
+BENCH_FLAG7_SCORE := $(BENCH_FLAG7_DIR)/rtl/htd_score.sv
+BENCH_FLAG7_RTL := $(patsubst rtl/htd_score.sv,$(BENCH_FLAG7_SCORE),$(BENCH_RTL))
+BENCH_FLAG7_8_RTL := $(patsubst rtl/htd.sv,$(BENCH8_TOP),$(BENCH_FLAG7_RTL))
+BENCH_FLAG7_BINARY := $(BENCH_FLAG7_DIR)/obj/htd_tb
+BENCH_FLAG7_8_BINARY := $(BENCH_FLAG7_8_DIR)/obj/htd_tb
+
+.PHONY: bench-fault-flag7
+
+$(BENCH_FLAG7_SCORE): rtl/htd_score.sv tb/bench.mk
+	@mkdir -p $(@D)
+	sed -e 's/^\(  assign beat\[63\] = |beat\[\)58\(:51\];\)$$/\157\2/' $< > $@
+	@grep -q '^  assign beat\[63\] = |beat\[57:51\];$$' $@ || { echo "bench: no OR of bits 58:51 to change in $<"; rm -f $@; exit 1; }
+
+$(BENCH_FLAG7_BINARY): $(BENCH_TB) $(BENCH_FLAG7_RTL) tb/bench.mk
+	$(call BENCH_BUILD,$(BENCH_FLAG7_DIR),$(BENCH_FLAG7_RTL))
+
+$(BENCH_FLAG7_8_BINARY): $(BENCH_TB) $(BENCH_FLAG7_8_RTL) tb/bench.mk
+	$(call BENCH_BUILD,$(BENCH_FLAG7_8_DIR),$(BENCH_FLAG7_8_RTL))
+
+# Fail unless the run fails on a beat whose only flag is flag 7
+bench-fault-flag7: $(BENCH_FLAG7_BINARY) $(BENCH_FLAG7_8_BINARY)
+	@for binary in $^; do \
+		log=$$(dirname $$(dirname $$binary))/logs/test=lone_flags,seed=13.log; \
+		mkdir -p $$(dirname $$log); \
+		$(BENCH_PIN) ./$$binary +test=lone_flags +seed=13 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		last=$$(grep -v -E '^- ' $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] || ! grep -q '^ERROR .*bit 63 is 0 with flags 10000000' $$log; then \
+			echo "bench: FAULT NOT DETECTED, lone_flags did not fail on flag 7 alone with bit 63 from bits 57:51 ($$log)"; \
+			exit 1; \
+		fi; \
+		echo "bench: lone_flags fails with bit 63 from bits 57:51 ($$binary), as it must"; \
+		grep -m 2 '^ERROR' $$log | sed 's/^/bench:   /'; \
+		grep '^lone flags' $$log | sed 's/^/bench:   /'; \
+	done
