@@ -57,12 +57,17 @@ detailed_placement
 # registers stay near the mean arrival that the port budgets count from.
 # Leaves carry most of the tree's power, and eight clock pins with their
 # wire need no stronger driver than sg13g2_buf_2. With sg13g2_buf_1 the
-# builder needed more leaves and drew more power.
+# builder needed more leaves and drew more power. A slew aim of 0.18 ns at
+# the slow corner and leaves that span up to 200 um let the builder use fewer
+# and smaller buffers above the leaves. An aim of 0.22 ns saved a little more
+# but left less room under the clock slew limit of 150 ps at typical.
 estimate_parasitics -placement
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_buffer sg13g2_buf_2
+set slew_aim 0.18
+set leaf_span 200
 clock_tree_synthesis -sink_clustering_size 8 -buf_list $tree_buffers -sink_clustering_buffer $leaf_buffer \
-    -max_skew 0.3
+    -max_skew 0.3 -max_slew $slew_aim -sink_clustering_max_diameter $leaf_span
 report_cts -out_file $flow_dir/cts_tree.rpt
 
 # Keep the later repairs off the spare flip-flops, now that the tree holds them
