@@ -64,7 +64,12 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--touched", help="nets that the change may route again, one a line")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--stack", help="the routing and cut layers from the lowest up, separated by spaces")
+    parser.add_argument("--top-layer", help="highest layer on which a wire may change; needs --stack")
     args = parser.parse_args()
+    stack = args.stack.split() if args.stack else []
+    if args.top_layer and args.top_layer not in stack:
+        sys.exit(f"metal_diff: top layer {args.top_layer} is not in the stack ({' '.join(stack) or 'none given'})")
     touched = None
     if args.touched:
         with open(args.touched) as stream:
@@ -94,6 +99,7 @@ def main():
     reconnected = []
     rerouted = []
     layers = defaultdict(int)
+    layer_nets = defaultdict(list)
     for name in sorted(set(nets) | set(base_nets)):
         before = base_nets.get(name, ([], {}))
         after = nets.get(name, ([], {}))
@@ -104,7 +110,17 @@ def main():
             for layer in set(before[1]) | set(after[1]):
                 if before[1].get(layer) != after[1].get(layer):
                     layers[layer] += 1
+                    layer_nets[layer].append(name)
     special = [name for name in rerouted if name.startswith("special ")]
+
+    # Layers above the top layer, and layers that the stack does not name,
+    # must keep their wires
+    over = []
+    if args.top_layer:
+        allowed = stack[:stack.index(args.top_layer) + 1]
+        over = [layer for layer in stack[len(allowed):] if layer in layers]
+        over += sorted(layer for layer in layers if layer not in stack)
+    changed_layers = [layer for layer in stack if layer in layers] + sorted(set(layers) - set(stack))
     strays = []
     if touched is not None:
         strays = [name for name in rerouted + reconnected if name.replace("\\", "") not in touched]
@@ -118,26 +134,35 @@ def main():
         f"nets added {len(new_nets)}, removed {len(lost_nets)}, reconnected {len(reconnected)}, rerouted {len(rerouted)}",
         f"supply nets changed {len(special)}",
         f"nets changed that the change did not touch {len(strays) if touched is not None else 'not checked'}",
+        f"layers changed {' '.join(changed_layers) or 'none'}",
+        f"layers changed above {args.top_layer} {len(over)}" if args.top_layer else "layer bound not checked",
         "",
         "layers whose wires changed (nets):",
     ]
-    lines += [f"  {layer:10s} {count}" for layer, count in sorted(layers.items())]
+    lines += [f"  {layer:10s} {layers[layer]}" for layer in changed_layers]
     lines += ["", "nets added:"] + [f"  {name}" for name in new_nets]
     lines += ["", "nets rerouted:"] + [f"  {name}" for name in rerouted]
     for title, items in (("cells added", added), ("cells removed", removed), ("cells moved or changed", changed),
                          ("pins changed", pins_changed), ("nets removed", lost_nets),
+                         (f"wires changed above {args.top_layer}",
+                          [f"{layer}: {', '.join(layer_nets[layer])}" for layer in over]),
                          ("nets changed that the change did not touch", strays)):
         if items:
             lines += ["", f"{title}:"] + [f"  {item}" for item in items[:50]]
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print("\n".join(lines[3:10 + len(layers)]))
+    print("\n".join(lines[3:12 + len(layers)]))
 
     faults = len(added) + len(removed) + len(changed) + len(pins_changed) + len(lost_nets) + len(special) + len(strays)
+    if over:
+        faults += len(over)
+        print(f"metal_diff: wires changed above {args.top_layer} on {', '.join(over)}")
     if faults:
-        sys.exit(f"metal_diff: FAIL, {faults} changes outside the touched signal nets' metal; report {args.report}")
+        sys.exit(f"metal_diff: FAIL, {faults} changes outside the touched signal nets' metal"
+                 + (f" up to {args.top_layer}" if args.top_layer else "") + f"; report {args.report}")
     print(f"metal_diff: PASS, cells, pins and supplies as in the base layout"
-          + (", no untouched net changed" if touched is not None else "") + f"; report {args.report}")
+          + (", no untouched net changed" if touched is not None else "")
+          + (f", no wire changed above {args.top_layer}" if args.top_layer else "") + f"; report {args.report}")
 
 
 if __name__ == "__main__":
