@@ -9,8 +9,8 @@ source flow/parasitics.tcl
 set block [ord::get_db_block]
 
 # Route on the layers and with the adjustments of the base layout, whose
-# wires stay where they are. Global routing gives the new routes no room on
-# TopMetal1, though detailed routing may still take a wire there.
+# wires stay where they are. The change's own wires are held to its top
+# layer below.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal1 0.65
 set_global_routing_layer_adjustment Metal2 0.65
@@ -34,7 +34,8 @@ puts "metal: base layout\n$base_summary"
 # Connect the change. Each line names a pin of a spare cell, or a data pin of
 # a register of the base layout, and the net it moves to; a net that the
 # base layout lacks is made. The pin's old net is routed again with it.
-source flow/metal_$::env(DESIGN).tcl
+source $::env(METAL_CHANGE)
+set top_layer $::env(METAL_TOP_LAYER)
 set touched {}
 set lost {}
 set moved 0
@@ -91,6 +92,46 @@ foreach name [lsort -unique $lost] {
     }
 }
 puts "metal: $moved pins moved, [llength $touched] nets to route again: [join $touched {, }]"
+
+# Tell whether a net has a wire or via above the top layer of the change
+proc wire_above {net} {
+    set top_level [[[ord::get_db_tech] findLayer $::top_layer] getRoutingLevel]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 12} {
+        if {$op == 6} {
+            set layer [[$decoder getBlockVia] getTopLayer]
+        } elseif {$op == 7} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } else {
+            set layer [$decoder getLayer]
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Hold the touched nets to the change's top layer. A net whose base wires
+# reach above it is left free, because the router would give it a whole new
+# route on the lower layers and so change the upper masks as well.
+source tools/net_layers.tcl
+set limited {}
+foreach name $touched {
+    if {[wire_above [$block findNet $name]]} {
+        puts "metal: $name has wires above $top_layer and is not held to it"
+    } else {
+        lappend limited $name
+    }
+}
+limit_net_layers $limited Metal1 $top_layer
+puts "metal: [llength $limited] nets held to Metal1-$top_layer"
+
 global_route -end_incremental -congestion_report_file $flow_dir/metal_congestion.rpt
 
 # Fix every other net's wires where they are, since the router otherwise
@@ -121,6 +162,9 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "metal: round $round, freeing [join $blocking {, }] to make way"
     foreach name $blocking {
         [$block findNet $name] setWireType [dict get $held $name]
+        if {![wire_above [$block findNet $name]]} {
+            limit_net_layers [list $name] Metal1 $top_layer
+        }
         lappend aside $name
     }
 }
