@@ -77,6 +77,8 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 33b   2a69746   8     routed   +0.552    0.000     +0.128    --       0     56,741    3.254       `Metal change for bit 63`_
 34a   ee74c05   4     sign-off +0.412    0.000     +0.127    0        0     41,373    2.835       `Release 1.4`_
 34b   ee74c05   8     sign-off +0.716    0.000     +0.121    0        0     56,402    3.254       `Release 1.4`_
+36a   2a69746   8     routed   +0.552    0.000     +0.128    --       0     56,741    3.254       `Top layer of the metal change`_
+36b   2a69746   4     routed   +0.335    0.000     +0.126    --       0     41,347    2.835       `Top layer of the metal change`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -168,6 +170,10 @@ Runs 34a and 34b are release 1.4, ``make signoff`` with the release bars
 and ``make views`` for ``htd`` and ``htd8`` in a clean clone of commit
 ee74c05. The cell column gives synthesis of the changed RTL, which the
 equivalence check compares with the layout's netlist.
+Runs 36a and 36b route release 1.4's change lists on release 1.3's final
+layouts of ``htd8`` and ``htd`` with the metal stage held to Metal4, with
+the stage's own timing on extracted wires. 36a still changes Metal5 and
+TopMetal1 on two nets.
 
 .. _First synthesis and placement: 001-first-synthesis.rst
 .. _Power straps and congestion: 002-power-straps.rst
@@ -202,3 +208,4 @@ equivalence check compares with the layout's netlist.
 .. _Root table mutant: 032-root-table-mutant.rst
 .. _Metal change for bit 63: 033-metal-change.rst
 .. _Release 1.4: 034-release-1.4.rst
+.. _Top layer of the metal change: 036-metal-layers.rst
