@@ -79,18 +79,23 @@ them on Metal5 and TopMetal1.
 6   5, without the four nets (committed, run 36a)                2               1
 7   6, the four nets' wires made special wires of the nets       --              --
 8   6, global routing to Metal4 and the four nets routed first   2               1
+9   6, the cut layers above Metal4 blocked within 200 um of      652             48
+    the four nets' new pins
 ==  ===========================================================  ==============  ==============
 
-(From ``scripts/metal_diff.py`` against the base DEF. No row changed an
-untouched net or a cell.) In row 5 the base Metal5 wires of ``net4930``,
-``pair_flags[0]`` and ``[2]`` were removed and the nets routed again
-below, as were those of ``net5151``, which the stage frees to make
-way. Row 7 was tried to keep the upper wires as fixed shapes of their
-own nets: the router did not count them as
-connections and routed the four nets whole again (``net4930`` 349.7 um
+(From ``scripts/metal_diff.py`` against the base DEF. Rows 1 to 6 and 8
+changed no cell and no net that the stage did not touch or free.) In row
+5 the base Metal5 wires of ``net4930``, ``pair_flags[0]`` and ``[2]``
+were removed and the nets routed again below, as were those of
+``net5151``, which the stage frees to make way. Row 7 was tried to keep
+the upper wires as fixed shapes of their own nets: the router did not
+count them as connections and routed the four nets whole again (``net4930`` 349.7 um
 before, 480.3 um after), left 6 markers after three rounds and took
 1013 s, so it was dropped. Row 8 routed the four nets first and without
-timing, which keeps nets to their guides, and gained nothing.
+timing, which keeps nets to their guides, and gained nothing. In row 9
+the router counted the blockages against every held via beneath them
+(9,941 markers), freed the nets at those markers and rerouted 680 nets,
+so blockages cannot hold the upper layers either.
 
 Results
 -------
