@@ -72,7 +72,7 @@ them on Metal5 and TopMetal1.
 ==  ===========================================================  ==============  ==============
 1   release 1.4's stage                                          8               2
 2   routing layers Metal1 to Metal4 for global and detailed      5               1
-    routing (DRT-9675 on 4 nets)
+    routing (4 nets routed anew)
 3   2, with the four nets' wires fixed                           5               1
 4   global routing to Metal4, detailed routing to TopMetal1      8               2
 5   every touched net held to Metal1 to Metal4                   5               1
