@@ -68,9 +68,12 @@ SIGNOFF_SCRIPTS := scan-sim targets xcheck rsqrt-test spares-check $(if $(filter
 	$(if $(filter metal,$(LAYOUT)),base-check metal-diff,unused-check $(if $(filter htd8,$(DESIGN)),floorplan-check))
 # The sign-off's equivalence and size checks read the netlist of the RTL as
 # it stands, which a metal change's layout does not build
-signoff: $(FLOW)/final.gds $(FLOW)/synth.v
+# A metal change is signed off with the copy of the configuration that
+# holds its base layers and upper metals (flow/metal.mk).
+SIGNOFF_RUN_CONFIG = $(if $(filter metal,$(LAYOUT)),$(METAL_FROZEN_CONFIG),$(SIGNOFF_CONFIG))
+signoff: $(FLOW)/final.gds $(FLOW)/synth.v $(if $(filter metal,$(LAYOUT)),metal-frozen-config)
 	@status=0; \
-	$(PIN_WIDE) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(WIDE_THREADS) || status=1; \
+	$(PIN_WIDE) signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_FLAGS) -j $(WIDE_THREADS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$script"; \
 		$(MAKE) --no-print-directory $$script || { echo "signoff: $$script FAILED"; status=1; }; \
