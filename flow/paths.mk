@@ -44,3 +44,24 @@ delay-cells: $(DELAY_DEF) flow/delay_cells.tcl scripts/delay_cells.py
 		> $(DELAY_LIST:.tsv=.log) 2>&1 || { tail -20 $(DELAY_LIST:.tsv=.log); exit 1; }
 	grep '^delay cells:' $(DELAY_LIST:.tsv=.log)
 	python3 scripts/delay_cells.py $(DELAY_LIST) | tee $(DELAY_LIST:.tsv=.rpt)
+
+# Shortest core period and worst setup paths of a sign-off run, from its
+# func-mode setup report at the slow corner (SPEED_REPORTS=<its out folder>)
+.PHONY: speed speed-paths
+SPEED_REPORTS ?= build/signoff/$(DESIGN)
+SPEED_DIR := build/speed/$(DESIGN)
+speed: scripts/speed_report.py
+	mkdir -p $(SPEED_DIR)
+	python3 scripts/speed_report.py $(SPEED_REPORTS) --title "$(DESIGN): core clock reach" | tee $(SPEED_DIR)/speed.rst
+
+# The sign-off prints five paths a group and no input pins, so this times the
+# sign-off's own database and extraction again for more paths and their nets
+SPEED_COUNT ?= 20
+SPEED_PATHS_DIR := $(SPEED_DIR)/timing/func/slow_1p08V_125C
+speed-paths: flow/speed_paths.tcl scripts/speed_report.py
+	mkdir -p $(SPEED_PATHS_DIR)
+	SPEED_SIGNOFF=$(SPEED_REPORTS) SPEED_DIR=$(SPEED_PATHS_DIR) SPEED_COUNT=$(SPEED_COUNT) \
+		$(PIN_NARROW) openroad -no_init -threads 1 -exit flow/speed_paths.tcl > $(SPEED_DIR)/paths.log 2>&1 \
+		|| { tail -20 $(SPEED_DIR)/paths.log; exit 1; }
+	python3 scripts/speed_report.py $(SPEED_DIR) --title "$(DESIGN): core clock reach, $(SPEED_COUNT) paths a group" \
+		| tee $(SPEED_DIR)/speed_paths.rst
