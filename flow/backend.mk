@@ -1,6 +1,6 @@
 # Clock tree, routing and finish
 
-.PHONY: cts route eco finish gds signoff signoff-layout drc-extra
+.PHONY: cts route eco finish gds signoff signoff-layout drc-extra density
 
 # Each stage starts from the checkpoint before it
 $(FLOW)/cts.inputs: $(FLOW)/placed.odb FORCE
@@ -91,3 +91,19 @@ drc-extra: $(FLOW)/final.gds
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i patience = $(DRC_PATIENCE)' $(SIGNOFF_CONFIG) > build/drc_extra/$(DESIGN).toml
 	grep -q '^extra_rules = true$$' build/drc_extra/$(DESIGN).toml
 	$(PIN_NARROW) signoff run build/drc_extra/$(DESIGN).toml --only drc --out build/signoff/$(DESIGN)_drc_extra
+
+# The kit's density rules, which the sign-off configuration leaves off: once
+# on a final layout, with a copy of the configuration that turns them on. The
+# block is handed over without fill, so the minimum densities fail there and
+# the table gives what the chip's fill must add. The sign-off's own verdict is
+# not taken, and the table fails instead on any other marker, on a layer over
+# its maximum, or on a figure that it cannot read.
+DENSITY_THREADS ?= 2
+density: $(FLOW)/final.gds scripts/density_report.py
+	mkdir -p build/density
+	sed -e '/^\[decks\]$$/a density = true' $(SIGNOFF_CONFIG) > build/density/$(DESIGN).toml
+	grep -q '^density = true$$' build/density/$(DESIGN).toml
+	$(PIN_NARROW) signoff run build/density/$(DESIGN).toml --only drc --out build/signoff/$(DESIGN)_density \
+		-j $(DENSITY_THREADS) || true
+	python3 scripts/density_report.py build/signoff/$(DESIGN)_density --title "$(DESIGN): layer density" \
+		| tee build/density/$(DESIGN).rst
