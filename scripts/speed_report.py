@@ -303,15 +303,24 @@ def main():
         print("The report prints no input pin inside the paths, so wire holds the endpoint's own net and logic holds "
               "every other net with the cell that it drives.")
         print()
+    print("Times are in ns. Period is the core period at which the path would have no slack left. Launch is the "
+          "clock's arrival at the startpoint, or at the port's reference register, and port is the port's budget. "
+          "Logic sums the cell delays (of so many cells), wire the net delays at input pins, and hold the delay "
+          "cells. Skew is the capture clock's arrival less the launch clock's, before the uncertainty, the "
+          "reconvergence pessimism credit (CRPR) and the endpoint's setup, recovery or gating check.")
+    print()
     rows = []
     for number, path in enumerate(shown, 1):
         skew = path["capture_clock"] - path["launch_clock"]
-        rows.append((number, f"{path['slack']:.3f}", f"{period - path['slack']:.3f}", f"{path['launch_clock']:.3f}",
-                     f"{path['logic']:.3f}", path["cells"], f"{path['wire']:.3f}", f"{path['hold']:.3f}",
+        budget = path["external"] - path["output_external"]
+        share = scaling(path, period)
+        reach_text = f"{period - path['slack'] / share:.3f}" if share else "-"
+        rows.append((number, f"{path['slack']:.3f}", reach_text, f"{path['launch_clock']:.3f}",
+                     f"{budget:.3f}" if budget else "-", f"{path['logic']:.3f}", path["cells"], f"{path['wire']:.3f}", f"{path['hold']:.3f}",
                      f"{skew:+.3f}", f"{path['uncertainty']:.3f}", f"{path['pessimism']:+.3f}", f"{path['check']:.3f}",
                      f"{path['start']} -> {path['end']}"))
-    print(rst_table(("#", "slack", "period", "launch", "logic", "cells", "wire", "hold", "skew", "uncert.", "CRPR",
-                     "setup", "start -> end"), rows, "rrrrrrrrrrrrl"))
+    print(rst_table(("#", "slack", "period", "launch", "port", "logic", "cells", "wire", "hold", "skew", "uncert.", "CRPR",
+                     "setup", "start -> end"), rows, "rrrrrrrrrrrrrl"))
     print()
 
     # Group by unit and by register
