@@ -55,7 +55,7 @@ def read_verdict(path):
     check = json.load(open(path))["checks"].get("drc")
     if check is None:
         fail(f"{path} holds no drc check")
-    density, other = {}, []
+    density, windows, other = {}, {}, []
     for item in check.get("items", []):
         if item["status"] == "pass":
             continue
@@ -63,11 +63,14 @@ def read_verdict(path):
         if DENSITY_RULE.match(rule):
             count = re.match(r"^(\d+) of", item.get("text", ""))
             density[rule] = int(count.group(1)) if count else 1
+            window = re.search(r"for any ([\d.]+) x ([\d.]+) .*?\[%\]: ([\d.]+)", item.get("text", ""))
+            if window:
+                windows[rule] = window.groups()
         else:
             other.append(f"{item['name']}: {item.get('text', '')[:160]}")
     if check["status"] not in ("pass", "fail"):
         other.append(f"drc check {check['status']}: {' '.join(check.get('notes', []))[:300]}")
-    return check["status"], density, other
+    return check["status"], density, windows, other
 
 
 def table(headings, rows, align):
@@ -89,7 +92,7 @@ def main():
     log = os.path.join(args.out, "drc", "density.log")
     print(f"density: reading {log}", file=sys.stderr)
     total, layers = read_log(log)
-    status, failing, other = read_verdict(os.path.join(args.out, "report.json"))
+    status, failing, windows, other = read_verdict(os.path.join(args.out, "report.json"))
     print(f"density: drc check {status}, {len(failing)} density rules with markers, {len(other)} other failures",
           file=sys.stderr)
 
@@ -117,6 +120,8 @@ def main():
     print()
     expected = ", ".join(f"{rule} ({count})" for rule, count in sorted(failing.items()))
     print(f"Density rules with markers: {expected or 'none'}.")
+    for rule, (width, height, least) in sorted(windows.items()):
+        print(f"{rule}: {failing[rule]} windows of {width} x {height} um under {least}%.")
     if over:
         print("Over a maximum, which fill cannot mend: " + "; ".join(over) + ".")
     for line in other:
