@@ -28,7 +28,7 @@ class ReportError(Exception):
 
 
 def split_paths(text):
-    # Cut the report at each Startpoint, and keep the group of each path
+    # Cut the report at each Startpoint
     starts = [match.start() for match in re.finditer(r"^Startpoint: ", text, re.M)]
     return [text[begin:end] for begin, end in zip(starts, starts[1:] + [len(text)])]
 
