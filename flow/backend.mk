@@ -10,7 +10,8 @@ $(FLOW)/route.inputs: $(FLOW)/cts.odb FORCE
 	$(call stamp,$(FLOW)/cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/scenes.tcl scripts/scale_spef.py flow/route.tcl \
 		flow/check_supply.tcl)
 $(FLOW)/eco.inputs: $(FLOW)/routed.odb FORCE
-	$(call stamp,$(FLOW)/routed.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/scenes.tcl scripts/scale_spef.py flow/eco.tcl)
+	$(call stamp,$(FLOW)/routed.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/scenes.tcl scripts/scale_spef.py flow/eco.tcl \
+		flow/eco_nets.tcl tools/net_layers.tcl)
 $(FLOW)/finish.inputs: $(FLOW)/eco.odb FORCE
 	$(call stamp,$(FLOW)/eco.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/parasitics.tcl flow/scenes.tcl scripts/scale_spef.py flow/finish.tcl \
 		flow/check_macros.tcl flow/check_supply.tcl)

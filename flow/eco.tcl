@@ -111,8 +111,19 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
     }
 }
 close $report
+
+# Route again, below the layer named, the nets on which the sign-off's
+# routing check found a rule broken that the router's own check passes
+source tools/net_layers.tcl
+source flow/eco_nets.tcl
+dict for {name top} $eco_held_nets {
+    limit_net_layers [list $name] Metal1 $top
+    if {$name ni $marker_nets} {
+        lappend marker_nets $name
+    }
+}
 if {[llength $marker_nets]} {
-    puts "eco: routing again [llength $marker_nets] nets with markers: $marker_nets"
+    puts "eco: routing again [llength $marker_nets] nets with markers or held below a layer: $marker_nets"
     global_route -start_incremental
     foreach name $marker_nets {
         set net [[ord::get_db_block] findNet $name]
