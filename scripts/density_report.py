@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from speed_report import rst_table as table
+
 LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "LBE"]
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 TOTAL = re.compile(rf"Total Area\s+=\s+{NUMBER} um\^2")
@@ -71,15 +73,6 @@ def read_verdict(path):
     if check["status"] not in ("pass", "fail"):
         other.append(f"drc check {check['status']}: {' '.join(check.get('notes', []))[:300]}")
     return check["status"], density, windows, other
-
-
-def table(headings, rows, align):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(headings, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    def line(cells):
-        return "  ".join(str(cell).rjust(width) if side == "r" else str(cell).ljust(width)
-                         for cell, width, side in zip(cells, widths, align)).rstrip()
-    return "\n".join([rule, line(headings), rule] + [line(row) for row in rows] + [rule])
 
 
 def main():
