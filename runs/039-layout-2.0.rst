@@ -101,17 +101,17 @@ the ring frame registers in either layout, where release 1.3 had 143 in
 front of ``u_ring.frame_data`` and ``u_ring.frame_addr`` at ``htd`` (run
 29 counted 151 in front of every crossing from ``ring_clk``):
 
-===============================  ===========  =========  ===========  =========
-endpoint pins served             ``htd`` 1.3  ``htd``    ``htd8`` 1.3  ``htd8``
-===============================  ===========  =========  ===========  =========
-SRAM write data (B_DIN)          220          212        170          145
-SRAM addresses (A_ADDR, B_ADDR)  83           79         57           60
-flip-flop scan inputs            121          208        184          159
-flip-flop data inputs            216          57         150          71
-data and scan inputs together    53           50         29           70
-ports and other pins             23           18         52           10
-all                              716          624        642          515
-===============================  ===========  =========  ===========  =========
+===============================  =============  =========  ==============  ==========
+endpoint pins served             ``htd`` 1.3    ``htd``    ``htd8`` 1.3    ``htd8``
+===============================  =============  =========  ==============  ==========
+SRAM write data (B_DIN)          220            212        170             145
+SRAM addresses (A_ADDR, B_ADDR)  83             79         57              60
+flip-flop scan inputs            121            208        184             159
+flip-flop data inputs            216            57         150             71
+data and scan inputs together    53             50         29              70
+ports and other pins             23             18         52              10
+all                              716            624        642             515
+===============================  =============  =========  ==============  ==========
 
 The largest group is the SRAMs' write data and addresses, 291 cells at
 ``htd`` and 205 at ``htd8``. The SRAM asks for 0.30 to 0.40 ns of hold

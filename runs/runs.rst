@@ -77,8 +77,17 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 33b   2a69746   8     routed   +0.552    0.000     +0.128    --       0     56,741    3.254       `Metal change for bit 63`_
 34a   ee74c05   4     sign-off +0.412    0.000     +0.127    0        0     41,373    2.835       `Release 1.4`_
 34b   ee74c05   8     sign-off +0.716    0.000     +0.121    0        0     56,402    3.254       `Release 1.4`_
+35    db9e509   4,8   function --        --        --        --       --    --        --          `Bench flag 7 alone`_
 36a   2a69746   8     routed   +0.552    0.000     +0.128    --       0     56,741    3.254       `Top layer of the metal change`_
 36b   2a69746   4     routed   +0.335    0.000     +0.126    --       0     41,347    2.835       `Top layer of the metal change`_
+37a   85c2672   4     sign-off +0.586    0.000     +0.104    0        0     41,373    2.835       `Clock tree settings on the gated netlist`_
+37b   335858f   4     sign-off +0.969    0.000     +0.127    0        0     41,373    2.835       `Clock tree settings on the gated netlist`_
+37c   85c2672   8     sign-off +0.733    0.000     +0.124    0        0     56,402    3.254       `Clock tree settings on the gated netlist`_
+37d   335858f   8     sign-off +0.895    0.000     +0.119    0        0     56,402    3.254       `Clock tree settings on the gated netlist`_
+38a   4e2b101   4     sign-off +0.948    0.000     +0.124    0        --    41,373    2.835       `Clock reach and layer density`_
+38b   9bf4cd6   8     sign-off +0.734    0.000     +0.124    0        --    56,402    3.254       `Clock reach and layer density`_
+39a   2853aa4   4     sign-off +0.978    0.000     +0.111    0        0     41,373    2.835       `Layouts of release 2.0`_
+39b   2853aa4   8     sign-off +1.075    0.000     +0.118    0        0     56,402    3.254       `Layouts of release 2.0`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -208,4 +217,8 @@ TopMetal1 on two nets.
 .. _Root table mutant: 032-root-table-mutant.rst
 .. _Metal change for bit 63: 033-metal-change.rst
 .. _Release 1.4: 034-release-1.4.rst
+.. _Bench flag 7 alone: 035-bench-flag7.rst
 .. _Top layer of the metal change: 036-metal-layers.rst
+.. _Clock tree settings on the gated netlist: 037-clock-tree-settings.rst
+.. _Clock reach and layer density: 038-speed-and-density.rst
+.. _Layouts of release 2.0: 039-layout-2.0.rst
