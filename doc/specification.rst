@@ -434,7 +434,11 @@ registers' clock pins and their wires. Each leaf is an sg13g2_buf_2,
 which drives its eight clock pins within the slew limit, and the larger
 buffers stand nearer the root. On release 1.1's netlist this took the
 tree of ``clk`` from 24.8 to 20.5 mW with every gated branch counted as
-enabled (run 22).
+enabled (run 22). Since release 2.0 the builder also aims at a slew of
+0.18 ns at the clock pins and lets a leaf's sinks span up to 200 um, which
+on the gated netlist took the routed tree from 28.1 to 24.1 mW at ``htd``
+and from 30.2 to 28.1 mW at ``htd8`` on the same measure, with fewer
+leaves of sg13g2_buf_8 (run 37).
 
 ``scan_en`` has a buffer tree of its own, built from the placed locations
 of its 9,079 scan enable pins. The pins are split into groups of at most
@@ -670,9 +674,23 @@ a router marker or antenna violation is left. The two register outputs
 that fed the old constant inputs (an inverter and an AND gate at each
 level) now drive nothing, and stay in place.
 
-The next base-layer release takes the change in from the RTL: a full
-layout (``make ... LAYOUT=full``) synthesizes ``beat[63]`` as ordinary
-logic, and the spares used here return to their groups, tied.
+Release 2.0 takes the change in from the RTL. Both levels are laid out
+again from synthesis, where ``beat[63]`` is ordinary logic of the score
+unit, and the spares used here return to their groups, tied (run 39).
+
+The metal stage has a top layer for a change's wires, Metal4 unless the
+change list names another (``set metal_top_layer``) or make's command
+line gives ``METAL_TOP_LAYER``, so that fewer masks are made again. The
+touched nets whose base wires lie at or below it are held to Metal1 up
+to it, ``make metal-diff`` fails on any wire or via changed above it, and
+``make metal-frozen`` runs the sign-off's frozen check on a copy of the
+level's configuration that holds the base layout and every layer above
+the top layer. A touched net whose base wires already reach above the top
+layer is left free, because the router routes such a net anew when it is
+held below them. On release 1.3's base with release 1.4's change list,
+``htd`` keeps to Metal1 to Metal4, but ``htd8`` still changes Via4 to
+TopMetal1 on two such nets, ``net4930`` and ``u_score.pair_flags[2]``
+(run 36).
 
 Budgets
 -------
