@@ -171,3 +171,6 @@ What failed or was not checked
   lock`` passed.
 - Every run shared its four CPUs with the mutant checks, so the run
   times are not comparable with earlier records.
+
+Release 2.0 (commit bb95bd7) carries the case and the fault target, and
+its sign-off's mutant bars at both levels are run 40's.

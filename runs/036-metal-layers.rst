@@ -208,3 +208,7 @@ The top layer is not met at ``htd8``: two nets whose base wires reach
 Metal5 gain a branch there. Splicing their new branches from a scratch
 route with the upper wires held was not tried. Neither level's whole
 sign-off was run on these layouts, and the extra DRC rules were not run.
+
+Release 2.0 (commit bb95bd7) carries the metal stage with its top layer.
+Its own layouts are built from the RTL (run 39), so the stage plays no
+part in them.

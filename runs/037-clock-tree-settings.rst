@@ -192,3 +192,6 @@ release 1.4's insertion delays and power.
 The four sign-off runs and two power checks went partly side by side,
 and their memory, sampled about every 10 s over every process on the
 four CPUs, reached 9.8 GB for about half a minute.
+
+Release 2.0 (commit bb95bd7) builds its trees with both settings (runs
+39 and 40).

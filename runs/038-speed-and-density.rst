@@ -328,3 +328,6 @@ What failed or was not checked
       density: no density log at build/nothing/drc/density.log
       density: build/bad/density/drc/density.log gives no area or density for Metal3
       Other failure: rule/M1.b: 1 of 'M1.b: Min. Metal1 space' at (1.0, 2.0) in htd
+
+Release 2.0 (commit bb95bd7) ran both targets on its own layouts and
+sign-off reports (run 40).

@@ -166,3 +166,6 @@ What was not checked here
 
 The whole sign-off, the equivalence check, DRC, LVS and the views ran in
 the release's own clone (run 40), not in this run.
+
+Release 2.0 is commit bb95bd7, whose clean clone rebuilt these layouts
+exactly (run 40).
