@@ -10,24 +10,21 @@ its north edge. It is one flat hard macro on IHP SG13G2, clocked at
 RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs inside. There is no
 hierarchy to time across, so its timing views time all of it.
 
-The figures in these notes come from run 34, which signed off release
-1.4 (commit ee74c05), unless a figure names another run. Run 34 built
-both levels in a clean checkout of that commit and ran ``make signoff``
-with the sign-off's release bars and ``make views`` on the same build.
-``make signoff`` gave SIGNOFF PASS with 31 checks at both levels, the
-frozen check among them, under the release bars, and every one of the
-project's own sign-off scripts passed. At ``htd`` the worst setup slack
-is +0.412 ns at the slow corner and the worst hold slack +0.127 ns at
-the fast corner. Release 1.4
-sets bit 63 of the score beat to the OR of the beat's flags, in metal
-alone on release 1.3's base layers (Metal change of release 1.4), and
-asks for a scan capture cycle that pulses one clock alone (Test). It
-leaves the cells, ports, outline, pins, power grid and throughput of
-release 1.3 (commit 60488b7, run 27). The project's own power tables
-(``make power``) come from a second build of the same design files,
-whose final DEF and netlist equal run 34's. The
-eight-lane derivative ``htd8`` has a section of its own near the end of
-these notes.
+The figures in these notes come from run 40, which signed off release
+2.0 (commit bb95bd7), unless a figure names another run. Run 40 built
+both levels in a clean clone of that commit and ran ``make signoff``
+with the sign-off's release bars, ``make views``, ``make power`` and the
+kit's extra DRC and density rules on the same build. ``make signoff``
+gave SIGNOFF PASS with 30 checks at both levels under the release bars, and
+every one of the project's own sign-off scripts passed. At ``htd`` the
+worst setup slack is +0.978 ns at the slow corner and the worst hold
+slack +0.111 ns at the fast corner. Release 2.0 lays both levels out
+again from release 1.4's RTL, with new base layers and every mask below
+TopMetal2 made again (Release 2.0 against release 1.4). It keeps the
+function, ports, pins, outline, power grid and throughput of release 1.4
+(commit ee74c05, run 34), and asks for a scan capture cycle that pulses
+one clock alone (Test). The eight-lane derivative ``htd8`` has a section
+of its own near the end of these notes.
 
 Views
 -----
@@ -83,7 +80,7 @@ each must stay within the margins given under Port budgets. The copy of
 the model must write the testbench's cases exactly as they are committed.
 Every view must name the level's cell, and the check of that view fails
 when it names another. Every check passed on the views of both levels
-in run 27.
+in run 40.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
 pin, beside the budget, and the slack that each group gains without the
@@ -153,7 +150,7 @@ The block routes its signals on Metal1 to TopMetal1, and its power grid
 uses Metal1, Metal5 and TopMetal1. The abstract obstructs Metal1 to
 TopMetal1 over the whole die box, so you must not route or place a via
 over the block on those layers. TopMetal2 holds no shape of the block
-(run 27 has no TopMetal2 wire), and the whole of it above the block is
+(run 40 has no TopMetal2 wire), and the whole of it above the block is
 yours, for the chip grid and for chip signals. The only connections you
 make from above are the vias from TopMetal2 down to the TopMetal1 supply
 straps.
@@ -170,6 +167,32 @@ is no chip layout yet.
 Note that the block's parasitics were extracted with TopMetal2 empty. A
 chip wire on TopMetal2 above the block adds coupling to the block's
 TopMetal1 wires that its timing views leave out.
+
+The block is handed over without fill, so its layers stand below the
+kit's minimum densities, and the chip's fill must bring them up. The
+kit's density rules on the final layouts (``make density``, run 40)
+give the following, over the whole die box:
+
+=========  =======  =======  ===========  ========  ===========
+layer      minimum  ``htd``  fill to add  ``htd8``  fill to add
+=========  =======  =======  ===========  ========  ===========
+Activ      35.00%   35.59%   --           35.73%    --
+GatPoly    15.00%   18.35%   --           19.01%    --
+Metal1     35.00%   32.25%   79,400 um2   31.88%    103,295 um2
+Metal2     35.00%   23.29%   338,100 um2  21.51%    446,618 um2
+Metal3     35.00%   27.84%   206,729 um2  26.90%    268,169 um2
+Metal4     35.00%   25.85%   264,186 um2  23.69%    374,444 um2
+Metal5     35.00%   19.67%   442,619 um2  19.20%    523,096 um2
+TopMetal1  25.00%   12.03%   374,480 um2  12.01%    430,064 um2
+TopMetal2  25.00%   0.00%    721,819 um2  0.00%     827,683 um2
+=========  =======  =======  ===========  ========  ===========
+
+(Run 40, ``make density``, densities over the die box.) Activ and
+GatPoly meet their minimums unfilled. Every metal layer needs fill, and
+on Metal2 to Metal5 some 800 x 800 um windows also stand under the
+window minimum of 25% (4, 2, 3 and 12 windows at ``htd``, 10, 1, 7 and
+12 at ``htd8``). No layer is over its maximum, and no rule other than
+the density rules has a marker. TopMetal2 is empty, since it is yours.
 
 Power
 -----
@@ -195,11 +218,11 @@ workload below.
 =====  =====================  ======================  ==========
 net    worst static drop      at (um)                 limit
 =====  =====================  ======================  ==========
-VDD    0.127%, 1.53 mV        (1107.8, 721.5)         3%, 36 mV
-VSS    0.134%, 1.60 mV        (1115.6, 620.2)         3%, 36 mV
+VDD    0.131%, 1.57 mV        (1121.4, 563.1)         3%, 36 mV
+VSS    0.150%, 1.80 mV        (1105.9, 862.0)         3%, 36 mV
 =====  =====================  ======================  ==========
 
-(Run 34.) Both worst points lie in the centre column between the SRAMs.
+(Run 40.) Both worst points lie in the centre column between the SRAMs.
 
 The specification's limit of 3% a rail is the block's own share, and the
 drop of your grid adds to it, so the chip budget must leave room for both.
@@ -220,15 +243,15 @@ mode, and its activity over its whole length of 2.59 ms gives the power at
 the typical corner (1.2 V, 25 C).
 
 =============================  ============
-power at typical (run 34)      mW
+power at typical (run 40)      mW
 =============================  ============
-internal                       37.36
-switching                      9.87
+internal                       36.85
+switching                      9.85
 leakage                        0.02
-total                          47.25
-of which clock tree            8.29
-of which registers             16.61
-of which logic                 6.02
+total                          46.72
+of which clock tree            7.53
+of which registers             16.72
+of which logic                 6.15
 of which SRAMs                 16.33
 =============================  ============
 
@@ -244,15 +267,15 @@ the fast corner.
 =====================  =======  =======  =======
 power in mW            slow     typical  fast
 =====================  =======  =======  =======
-workload               40.61    48.44    59.65
-of which spare cells   0.98     1.20     1.44
-idle                   9.48     11.39    13.86
-scan shift             --       31.74    --
+workload               40.24    47.95    59.02
+of which spare cells   0.97     1.19     1.44
+idle                   8.76     10.50    12.77
+scan shift             --       31.45    --
 =====================  =======  =======  =======
 
-(``make power`` on layouts equal to run 34's.) The own analysis starts its
-simulation from random register values, so its workload figure lies
-about 1.2 mW above the sign-off's (48.44 against 47.25 mW). The
+(``make power``, run 40.) The own analysis starts its simulation from
+random register values, so its workload figure lies about 1.2 mW above
+the sign-off's (47.95 against 46.72 mW). The
 figures come from simulations without cell delays, so glitch power is
 left out.
 
@@ -276,22 +299,22 @@ the pin, and the budget reference is the late arrival at the register
 nearest the mean with an sg13g2_buf_4 driving the pin, as the committed
 constraints take it.
 
-============  ================  =======  =======  =======
-clock pin     insertion delay   slow     typical  fast
-============  ================  =======  =======  =======
-``clk``       earliest          1.961    1.255    0.842
-``clk``       latest            2.562    1.629    1.089
-``clk``       budget reference  2.600    1.642    1.087
-``ring_clk``  earliest          0.624    0.405    0.278
-``ring_clk``  latest            0.665    0.431    0.296
-``ring_clk``  budget reference  0.701    0.439    0.293
-============  ================  =======  =======  =======
+============  ================  =====  =======  =====
+clock pin     insertion delay   slow   typical  fast
+============  ================  =====  =======  =====
+``clk``       earliest          1.864  1.164    0.775
+``clk``       latest            2.533  1.580    1.057
+``clk``       budget reference  2.473  1.542    1.017
+``ring_clk``  earliest          0.476  0.319    0.226
+``ring_clk``  latest            0.501  0.336    0.237
+``ring_clk``  budget reference  0.618  0.387    0.255
+============  ================  =====  =======  =====
 
-(Run 34, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 40, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). At the slow corner the registers of ``clk`` spread over
-0.60 ns, since the registers behind the clock gates take their clock
-later than the rest, and those of ``ring_clk`` over 41 ps.
+0.67 ns, since the registers behind the clock gates take their clock
+later than the rest, and those of ``ring_clk`` over 25 ps.
 
 Resets
 ------
@@ -358,24 +381,24 @@ of the corner, which hold the budget and the 5% derates.
 =================  ======================  ===============  ===============  ===============
 ports              figure (ns)             slow             typical          fast
 =================  ======================  ===============  ===============  ===============
-``smp_*`` inputs   setup                   0.408 (+1.854)   0.198 (+2.990)   0.090 (+3.631)
-``smp_*`` inputs   hold                    1.650 (+0.562)   1.052 (+0.333)   0.714 (+0.194)
-``smp_ready``      clock to output, late   4.192 (+2.807)   2.582 (+3.627)   1.665 (+4.081)
-``smp_ready``      clock to output, early  4.008 (+1.550)   2.454 (+0.866)   1.599 (+0.522)
-``scr_ready``      setup                   0.434 (+0.924)   0.171 (+2.119)   0.077 (+2.752)
-``scr_ready``      hold                    1.764 (+0.451)   1.111 (+0.273)   0.746 (+0.157)
-``scr_*`` outputs  clock to output, late   4.723 (+1.393)   2.902 (+2.418)   1.870 (+2.982)
-``scr_*`` outputs  clock to output, early  3.043 (+0.565)   1.931 (+0.331)   1.278 (+0.191)
-``ring_*`` inputs  setup                   3.180 (+17.125)  1.889 (+18.682)  1.171 (+19.548)
-``ring_*`` inputs  hold                    0.078 (+0.490)   0.049 (+0.287)   0.048 (+0.159)
-``ring_out``       clock to output, late   1.324 (+20.284)  0.833 (+20.564)  0.554 (+20.720)
-``ring_out``       clock to output, early  1.311 (+0.584)   0.828 (+0.339)   0.549 (+0.198)
+``smp_*`` inputs   setup                   0.140 (+2.214)   0.044 (+3.221)   0.005 (+3.772)
+``smp_*`` inputs   hold                    1.715 (+0.426)   1.076 (+0.256)   0.705 (+0.160)
+``smp_ready``      clock to output, late   3.904 (+3.072)   2.379 (+3.796)   1.531 (+4.186)
+``smp_ready``      clock to output, early  3.110 (+0.738)   1.930 (+0.412)   1.264 (+0.235)
+``scr_ready``      setup                   0.486 (+0.959)   0.226 (+2.134)   0.089 (+2.789)
+``scr_ready``      hold                    1.347 (+0.796)   0.879 (+0.444)   0.611 (+0.250)
+``scr_*`` outputs  clock to output, late   4.660 (+1.404)   2.849 (+2.417)   1.829 (+2.981)
+``scr_*`` outputs  clock to output, early  2.917 (+0.525)   1.845 (+0.315)   1.233 (+0.196)
+``ring_*`` inputs  setup                   4.125 (+16.368)  2.467 (+18.214)  1.533 (+19.256)
+``ring_*`` inputs  hold                    -0.123 (+0.505)  -0.069 (+0.293)  -0.031 (+0.169)
+``ring_out``       clock to output, late   1.378 (+20.024)  0.860 (+20.414)  0.566 (+20.631)
+``ring_out``       clock to output, early  1.338 (+0.791)   0.838 (+0.457)   0.552 (+0.270)
 =================  ======================  ===============  ===============  ===============
 
-(Run 34, timing views.) Every group meets its budget at every corner.
-The least room is setup at ``scr_ready`` at the slow corner (0.924 ns)
-and hold at the fast corner, 0.159 ns at the ring inputs and 0.160 ns at
-``scr_ready``.
+(Run 40, timing views.) Every group meets its budget at every corner.
+The least room is setup at ``scr_ready`` at the slow corner (0.959 ns)
+and hold at the fast corner, 0.160 ns at the sample inputs and 0.169 ns
+at the ring inputs.
 
 The sign-off times the block with 5% derates, early and late, on every
 cell and net delay, and the committed and hand-off constraints set them
@@ -389,26 +412,25 @@ port then has the netlist's slack to within 0.041 ns (run 27).
 If your timing leaves the block's arcs without derates, the outputs show
 more slack than the block has. Take the margin of the last row below off
 the setup and hold slack of every path that starts at one of its outputs.
-The inputs gain 12 ps at most (run 27), because their arcs carry the
+The inputs gain 13 ps at most (run 40), because their arcs carry the
 derates.
 
-=================  ======  ===============  ===============  ===============
-ports              check   slow             typical          fast
-=================  ======  ===============  ===============  ===============
-``smp_ready``      setup   0.213 / 0.209    0.129 / 0.126    0.082 / 0.079
-``smp_ready``      hold    0.209 / 0.194    0.128 / 0.118    0.084 / 0.076
-``scr_*`` outputs  setup   0.233 / 0.196    0.143 / 0.120    0.091 / 0.079
-``scr_*`` outputs  hold    0.236 / 0.173    0.144 / 0.108    0.094 / 0.070
-``ring_out``       setup   0.065 / 0.070    0.040 / 0.041    0.026 / 0.023
-``ring_out``       hold    0.069 / 0.083    0.042 / 0.052    0.028 / 0.035
-``scan_out``       hold    0.219 / 0.248    0.135 / 0.149    0.089 / 0.093
-margin to add              0.35             0.22             0.14
-=================  ======  ===============  ===============  ===============
+=================  =====  =============  =============  =============
+ports              check  slow           typical        fast
+=================  =====  =============  =============  =============
+``smp_ready``      setup  0.194 / 0.215  0.117 / 0.131  0.074 / 0.085
+``smp_ready``      hold   0.162 / 0.195  0.099 / 0.120  0.064 / 0.078
+``scr_*`` outputs  setup  0.225 / 0.232  0.140 / 0.142  0.088 / 0.093
+``scr_*`` outputs  hold   0.192 / 0.213  0.118 / 0.130  0.076 / 0.083
+``ring_out``       setup  0.065 / 0.145  0.038 / 0.086  0.022 / 0.053
+``ring_out``       hold   0.082 / 0.138  0.052 / 0.082  0.035 / 0.052
+``scan_out``       hold   0.273 / 0.255  0.167 / 0.155  0.104 / 0.096
+margin to add             0.35           0.22           0.14
+=================  =====  =============  =============  =============
 
-(Run 27, slack that each group gains in ns when the timing views are
+(Run 40, slack that each group gains in ns when the timing views are
 timed without the derates, against the netlist under them, ``htd`` /
-``htd8``.) The score outputs of ``htd`` and the scan outputs of
-``htd8`` gain the most. The launch registers of the scan outputs take
+``htd8``.) The scan outputs gain the most at both levels. The launch registers of the scan outputs take
 their clock behind a clock gate. ``make views`` holds every port of
 both levels to the margin of its corner.
 
@@ -463,7 +485,7 @@ chain  flip-flops   contents
                     the 79 ring-domain flip-flops
 =====  ===========  ==========================================
 
-(Run 27, 9,088 scan flip-flops in all.) The chains are balanced within
+(Run 40, 9,088 scan flip-flops in all.) The chains are balanced within
 one flip-flop, so 1,136 shift cycles load or unload all of them. The
 order of the flip-flops follows the placement and is given in the
 final netlist, which you must use to build patterns.
@@ -482,7 +504,7 @@ Spare cells
 -----------
 
 Both levels carry spare cells, so that you can make a late functional
-fix in metal alone, on the base layers of release 1.3 (specification,
+fix in metal alone, on the base layers of release 2.0 (specification,
 Spare cells). They are in groups of the same cells, and
 a group stands in every square of a grid over the rows, with more over
 the collector, the sequencer, the score unit and the configuration
@@ -513,15 +535,15 @@ item                               ``htd``               ``htd8``
 =================================  ====================  ====================
 grid squares                       187.8 x 171.5 um      170.3 x 183.8 um
 distance to a group (x plus y)     200 um at most,       200 um at most,
-                                   180.5 um measured     176.5 um measured
-share of the standard-cell area    2.01%                 1.94%
+                                   177.5 um measured     178.3 um measured
+share of the standard-cell area    2.01%                 1.95%
 =================================  ====================  ====================
 
-(From ``make spares`` on run 27's layouts, and the share of the
-standard-cell area of run 27 with the spares.) The distance is from the
+(From ``make spares`` on run 40's layouts, and the share of the
+standard-cell area of run 40 with the spares.) The distance is from the
 centre of any standard cell to the centre of the nearest group, which is
-the mean of its cells' centres. A group's own cells lie within 42.1 um
-(x plus y) of its centre at ``htd`` and within 47.9 um at ``htd8``.
+the mean of its cells' centres. A group's own cells lie within 46.9 um
+(x plus y) of its centre at ``htd`` and within 49.4 um at ``htd8``.
 
 Each spare is named for its group, kind and copy, such as
 ``spare_g017_nand2_0``, and every tie cell for its group and the level      
@@ -533,9 +555,9 @@ synthesized cell. ``make spares`` writes the list from the final layout
 and checks it against the plan, and ``make spares-check`` checks the
 committed list against the layout, as ``make signoff`` does.
 
-The inputs of every logic spare that release 1.4's change leaves unused
-are on the group's tie-low cells, at most eight pins to a cell, and their
-outputs are open (Metal change of release 1.4 lists the spares in use). To use a spare, take
+The inputs of every logic spare are on the group's tie-low cells, at
+most eight pins to a cell, and their outputs are open. No spare is in use
+in release 2.0. To use a spare, take
 its inputs off the tie nets and wire them to the logic, and wire its
 output to the loads. The rest of the tie net stays as it is. The
 flip-flops' clock pins are on the tree of ``clk``, balanced with the other
@@ -548,119 +570,65 @@ clock and hold its value with the group's multiplexer. Every spare is set
 dont_touch in the database, so take that off the cells that you use.
 
 On the workload at the typical corner, the spare flip-flops draw
-1.20 mW at ``htd`` and 1.43 mW at ``htd8``, and the logic and tie cells
-0.17 and 0.21 uW (``make power`` on run 27's layouts). The flip-flops' power
+1.19 mW at ``htd`` and 1.44 mW at ``htd8``, and the logic and tie cells
+0.17 and 0.21 uW (``make power``, run 40). The flip-flops' power
 is that of their clock pins, and the other spares draw only their
-leakage. The spares that release 1.4 puts into use draw under 0.01 mW
-on the workload (``make power`` on a layout equal to run 34's). Every
-power, drop and timing figure in these notes includes the spares.
+leakage. Every power, drop and timing figure in these notes includes the
+spares.
 
-=============================  ====================  ====================
-release 1.3 against 1.2        ``htd``               ``htd8``
-=============================  ====================  ====================
-workload power, typical        47.25 mW (45.20)      61.05 mW (59.21)
-setup slack, slow corner       +0.415 ns (+0.935)    +0.716 ns (+0.797)
-hold slack, fast corner        +0.127 ns (+0.120)    +0.121 ns (+0.126)
-worst static drop              0.134% (0.127%)       0.087% (0.125%)
-standard-cell area             1,014,418 um2         1,263,296 um2
-                               (991,078)             (1,243,341)
-=============================  ====================  ====================
+=============================  ======================  ======================
+release 2.0 against 1.4        ``htd``                 ``htd8``
+=============================  ======================  ======================
+workload power, typical        46.72 mW (47.25)        60.87 mW (61.05)
+setup slack, slow corner       +0.978 ns (+0.412)      +1.075 ns (+0.716)
+hold slack, fast corner        +0.111 ns (+0.127)      +0.118 ns (+0.121)
+worst static drop              0.150% (0.134%)         0.090% (0.087%)
+standard-cell area             1,013,340 um2           1,257,860 um2
+                               (1,014,420)             (1,263,300)
+=============================  ======================  ======================
 
-(Sign-off of run 27, and of run 23 for release 1.2 in parentheses.)
-Release 1.3 also opens five clock gates without the core reset, so the
-differences are not the spares' alone.
+(Sign-off of run 40, and of run 34 for release 1.4 in parentheses.)
 
-Metal change of release 1.4
----------------------------
+Release 2.0 against release 1.4
+-------------------------------
 
-Release 1.4 makes one functional change: bit 63 of the score beat is
-the OR of the beat's eight threshold flags (bits 58:51), so the downlink
-formatter can keep a flagged pixel's cut-out without decoding the flags
-(interface, Score port). The bit is zero wherever the flags are, and it
-leaves a flip-flop as every other bit of the beat does, so ``scr_data[63]``
-keeps its clock-to-output arc. The change is made in metal alone on the
-base layers of release 1.3, with spare cells, at both levels
-(specification, Metal change of release 1.4). Every cell stands where
-it stood in release 1.3, with its size, and the clock tree, pins, outline
-and power grid are unchanged.
-
-The change uses two existing registers of the output queue, the head
-and second-beat registers of bit 63, which synthesis of release 1.3 kept
-with a constant input. It adds no register and uses no spare flip-flop,
-so there is no new flip-flop outside the scan chains, and the chains,
-their lengths and their order are as in release 1.3. The head register
-keeps its reset from the core reset.
-
-=============================  ===========  ==============================  ============================
-spare (``htd``)                place (um)   drives                          use
-=============================  ===========  ==============================  ============================
-``spare_g061_nor2_0``          1984, 966    ``u_score.flagged_none01``      NOR of flags 0 and 1
-``spare_g062_nor2_0``          1984, 1109   ``u_score.flagged_none23``      NOR of flags 2 and 3
-``spare_g061_nor2_1``          1977, 962    ``u_score.flagged_none45``      NOR of flags 4 and 5
-``spare_g062_nor2_1``          1985, 1106   ``u_score.flagged_none67``      NOR of flags 6 and 7
-``spare_g061_nand2_0``         1979, 962    ``u_score.flagged_any0123``     any of flags 0 to 3
-``spare_g062_nand2_0``         1983, 1106   ``u_score.flagged_any4567``     any of flags 4 to 7
-``spare_g061_o21ai_0``         2001, 970    ``u_score.flagged_n``           no flag, or not matched
-``spare_g062_o21ai_0``         1992, 1109   ``u_score.flagged_head_next``   head register's input
-``spare_g062_inv_0``           1996, 1109   ``u_score.flagged``             the bit, active high
-``spare_g062_mux2_0``          2002, 1109   ``u_score.flagged_spare_next``  second-beat register's input
-=============================  ===========  ==============================  ============================
-
-=============================  ===========  ==============================  ============================
-spare (``htd8``)               place (um)   drives                          use
-=============================  ===========  ==============================  ============================
-``spare_g078_nor2_0``          2149, 1193   ``u_score.flagged_none01``      NOR of flags 0 and 1
-``spare_g078_nor2_1``          2151, 1193   ``u_score.flagged_none23``      NOR of flags 2 and 3
-``spare_g077_nor2_0``          2129, 1034   ``u_score.flagged_none45``      NOR of flags 4 and 5
-``spare_g077_nor2_1``          2131, 1034   ``u_score.flagged_none67``      NOR of flags 6 and 7
-``spare_g078_nand2_0``         2150, 1185   ``u_score.flagged_any0123``     any of flags 0 to 3
-``spare_g077_nand2_0``         2137, 1034   ``u_score.flagged_any4567``     any of flags 4 to 7
-``spare_g091_o21ai_0``         2156, 781    ``u_score.flagged_n``           no flag, or not matched
-``spare_g091_buf2_0``          2145, 781    ``u_score.flagged_n_port``      the same, buffered south
-``spare_g073_o21ai_0``         2143, 301    ``u_score.flagged_head_next``   head register's input
-``spare_g073_inv_0``           2161, 304    ``u_score.flagged``             the bit, active high
-``spare_g073_mux2_0``          2126, 301    ``u_score.flagged_spare_next``  second-beat register's input
-=============================  ===========  ==============================  ============================
-
-(Places are the cells' centres, from ``doc/spares-htd.csv`` and
-``doc/spares-htd8.csv``, which ``make spares`` writes with the net that
-each spare in use drives.) The data inputs of the two bit-63 registers
-moved from the constant drivers of release 1.3, an inverter and an AND
-gate at each level, which now drive nothing and stay in place. Every
-other spare stays on its tie cells.
+Release 2.0 has new base layers at both levels. Each level is laid out
+again from release 1.4's RTL, so every mask below TopMetal2 is made
+again: the base layers, because every cell is placed afresh, and every
+metal and via layer up to TopMetal1, because every wire is routed again.
+The function, the ports, the pins and their places, the outline and the
+power grid are release 1.4's, and so are the views' names and cells.
 
 =================================  ==============================  ==============================
 item                               ``htd``                         ``htd8``
 =================================  ==============================  ==============================
-cells added, removed, resized,     0, 0, 0, 0                      0, 0, 0, 0
-moved (frozen check)
-nets routed again (frozen check)   30                              33
-nets of the change                 30: the 10 new nets, the 8      32 as at ``htd`` with 11 new
-                                   pair flags, the matched, load,  nets and 6 tie nets, and
-                                   hold and select terms, the      ``net5151`` moved aside at a
-                                   second beat's output, the 2     spare pin
-                                   old register inputs and 5 tie
-                                   nets
-masks with changed wires           Metal1 to Metal4, Via1 to Via3  Metal1 to TopMetal1, Via1 to
-                                                                   TopVia1
-masks unchanged                    every base layer, Metal5,       every base layer, TopVia2,
-                                   Via4, TopVia1, TopMetal1,       TopMetal2
-                                   TopVia2, TopMetal2
+function and ports                 as in release 1.4               as in release 1.4
+outline, rows, SRAM places         same                            same
+pins, layer and place              same (146)                      same (146)
+VDD and VSS shapes                 same on every layer             same on every layer
+masks made again                   every base layer, Metal1 to     every base layer, Metal1 to
+                                   TopMetal1, Via1 to TopVia1      TopMetal1, Via1 to TopVia1
+TopMetal2, TopVia2                 empty, as before                empty, as before
+bit 63 of the score beat           from the score unit's own       from the score unit's own
+                                   logic                           logic
+spares in use                      none (10 in release 1.4)        none (11 in release 1.4)
+delay cells                        624 (716)                       515 (642)
 =================================  ==============================  ==============================
 
-The sign-off's frozen check compares each level's final layout with the
-base layout that ``make base`` rebuilds from release 1.3's commit, which
-equals release 1.3's layout (run 33), and holds the base layers, the
-placement, the pins and their order, the outline, the ports, the clock
-tree and the unchanged metal layers to it. ``make metal-diff`` lists the
-change's nets and wires against the base layout and fails on any other
-difference. The routed netlist of each level runs every bench case at
-its sign-off, every beat against the model (gate simulation, run 34).
+(From ``scripts/floorplan_diff.py`` and ``make delay-cells`` on run 39's
+layouts, which run 40 rebuilt exactly, with release 1.4's figures in
+parentheses.) The scan shift constraints no longer hold the crossings
+from ``ring_clk`` into the core for hold (Test), so no delay cell stands
+in front of the ring frame registers, and the worst setup path at
+``htd`` no longer runs through them. The clock tree was built again with
+a slew aim of 0.18 ns and leaves that span up to 200 um, so the
+insertion delays and the port figures below are new.
 
-The next release that changes the base layers takes the change in from
-the RTL: ``make ... LAYOUT=full`` lays the block out from synthesis of the
-current RTL, where ``beat[63]`` is ordinary logic of the score unit, and
-the spares used here return to their groups, tied.
+Release 1.4 had made the same function in metal alone on release 1.3's
+base layers, with the spares listed in its own notes (commit ee74c05),
+and two cells of release 1.3's constant bit 63 drove nothing there. The
+next change in metal alone starts from release 2.0's base layers
+(specification, Metal change of release 1.4).
 
 Eight-lane derivative htd8
 --------------------------
@@ -669,10 +637,10 @@ Eight-lane derivative htd8
 ``HTD_LANES=8``), for a chip that can give it the area. It has the same
 ports, clocks, modes, budgets, pin edges, layers and drop limit as
 ``htd``, and everything above holds for it except the figures of this
-section. Its figures come from run 34, release 1.4 (commit ee74c05),
+section. Its figures come from run 40, release 2.0 (commit bb95bd7),
 whose ``make signoff`` with the release bars passed and whose views
-passed every check, and its own power tables from ``make power`` on a
-layout equal to run 34's. Its cell is
+passed every check, and its own power tables from ``make power`` in
+the same run. Its cell is
 named ``htd8`` in every view (Views).
 
 =====  ====================================  =================================
@@ -708,47 +676,47 @@ The supply straps are those of ``htd``, 15 pairs across the wider die.
 The same assumed chip grid (TopMetal2 every 200 um from 50 um above the
 south edge) crosses them in eight rows, which gives 120 feed points on
 each net (``signoff/htd8_power_sources.toml``). The worst static drop is
-0.087% (1.05 mV) on both ``VDD`` and ``VSS``, against the limit of 3%
-(run 34). The power on the workload at the typical corner
+0.090% (1.08 mV) on ``VSS`` and 0.063% (0.75 mV) on ``VDD``, against the
+limit of 3% (run 40). The power on the workload at the typical corner
 is as follows. The workload is the same run at eight lanes, 1.81 ms
 long, in which the lanes stall for 43,293 cycles.
 
 =============================  ============
-power at typical (run 34)      mW
+power at typical (run 40)      mW
 =============================  ============
-internal                       48.35
-switching                      12.68
+internal                       48.34
+switching                      12.50
 leakage                        0.02
-total                          61.05
-of which clock tree            9.63
-of which registers             20.49
-of which logic                 7.91
+total                          60.87
+of which clock tree            9.52
+of which registers             20.48
+of which logic                 7.84
 of which SRAMs                 23.02
 =============================  ============
 
 =====================  =======  =======  =======
 power in mW            slow     typical  fast
 =====================  =======  =======  =======
-workload               52.12    62.48    77.07
-of which spare cells   1.17     1.43     1.73
-idle                   10.45    12.55    15.22
-scan shift             --       38.70    --
+workload               51.98    62.31    76.89
+of which spare cells   1.17     1.44     1.73
+idle                   10.49    12.61    15.31
+scan shift             --       38.35    --
 =====================  =======  =======  =======
 
-(``make power`` on a layout equal to run 34's.)
+(``make power``, run 40.)
 
-==============  ================  =======  =======  =======
-clock pin       insertion delay   slow     typical  fast
-==============  ================  =======  =======  =======
-``clk``         earliest          1.754    1.121    0.760
-``clk``         latest            2.360    1.491    0.988
-``clk``         budget reference  2.296    1.444    0.956
-``ring_clk``    earliest          0.478    0.317    0.222
-``ring_clk``    latest            0.534    0.352    0.246
-``ring_clk``    budget reference  0.651    0.405    0.264
-==============  ================  =======  =======  =======
+============  ================  =====  =======  =====
+clock pin     insertion delay   slow   typical  fast
+============  ================  =====  =======  =====
+``clk``       earliest          2.258  1.430    0.946
+``clk``       latest            2.928  1.824    1.192
+``clk``       budget reference  2.895  1.798    1.179
+``ring_clk``  earliest          0.905  0.576    0.382
+``ring_clk``  latest            0.931  0.593    0.393
+``ring_clk``  budget reference  0.972  0.602    0.389
+============  ================  =====  =======  =====
 
-(Run 34, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 40, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 
 =====  ===========  ==========================================
 chain  flip-flops   contents
@@ -759,7 +727,7 @@ chain  flip-flops   contents
                     the 79 ring-domain flip-flops
 =====  ===========  ==========================================
 
-(Run 27, 10,842 scan flip-flops in all.) 1,356 shift cycles load or
+(Run 40, 10,842 scan flip-flops in all.) 1,356 shift cycles load or
 unload every chain.
 
 A block of 128 pixels takes 30,705 cycles without stalls (256 us at
@@ -776,25 +744,25 @@ the figures below, in the form of the table under Port budgets.
 =================  ======================  ===============  ===============  ===============
 ports              figure (ns)             slow             typical          fast
 =================  ======================  ===============  ===============  ===============
-``smp_*`` inputs   setup                   0.866 (+1.634)   0.483 (+2.866)   0.271 (+3.562)
-``smp_*`` inputs   hold                    1.481 (+0.514)   0.950 (+0.295)   0.636 (+0.174)
-``smp_ready``      clock to output, late   4.113 (+2.638)   2.513 (+3.535)   1.595 (+4.044)
-``smp_ready``      clock to output, early  3.767 (+1.549)   2.310 (+0.877)   1.508 (+0.531)
-``scr_ready``      setup                   0.421 (+1.160)   0.213 (+2.223)   0.117 (+2.807)
-``scr_ready``      hold                    1.337 (+0.682)   0.874 (+0.379)   0.593 (+0.224)
-``scr_*`` outputs  clock to output, late   3.982 (+1.972)   2.484 (+2.721)   1.635 (+3.135)
-``scr_*`` outputs  clock to output, early  2.983 (+0.746)   1.881 (+0.441)   1.238 (+0.259)
-``ring_*`` inputs  setup                   3.292 (+17.170)  1.973 (+18.692)  1.222 (+19.557)
-``ring_*`` inputs  hold                    -0.030 (+0.441)  -0.010 (+0.256)  0.001 (+0.150)
-``ring_out``       clock to output, late   1.427 (+19.991)  0.879 (+20.403)  0.571 (+20.630)
-``ring_out``       clock to output, early  1.375 (+0.809)   0.847 (+0.455)   0.552 (+0.266)
+``smp_*`` inputs   setup                   -0.244 (+2.152)  -0.193 (+3.192)  -0.169 (+3.781)
+``smp_*`` inputs   hold                    2.022 (+0.519)   1.313 (+0.250)   0.902 (+0.110)
+``smp_ready``      clock to output, late   4.340 (+3.060)   2.671 (+3.758)   1.729 (+4.147)
+``smp_ready``      clock to output, early  3.822 (+1.014)   2.359 (+0.578)   1.550 (+0.355)
+``scr_ready``      setup                   -0.269 (+1.275)  -0.182 (+2.276)  -0.110 (+2.818)
+``scr_ready``      hold                    2.089 (+0.453)   1.291 (+0.272)   0.836 (+0.176)
+``scr_*`` outputs  clock to output, late   4.711 (+1.803)   2.910 (+2.626)   1.904 (+3.074)
+``scr_*`` outputs  clock to output, early  3.662 (+0.856)   2.279 (+0.493)   1.480 (+0.285)
+``ring_*`` inputs  setup                   4.355 (+15.678)  2.622 (+17.781)  1.658 (+18.957)
+``ring_*`` inputs  hold                    0.285 (+0.528)   0.180 (+0.304)   0.131 (+0.169)
+``ring_out``       clock to output, late   2.770 (+18.904)  1.683 (+19.760)  1.063 (+20.241)
+``ring_out``       clock to output, early  2.615 (+1.680)   1.574 (+0.954)   1.008 (+0.578)
 =================  ======================  ===============  ===============  ===============
 
-(Run 34, timing views.) Every group meets its budget at every corner.
-The least room is setup at ``scr_ready`` at the slow corner (1.160 ns)
-and hold at the fast corner, 0.150 ns at the ring inputs and 0.174 ns at
-the sample inputs. Without the derates the outputs gain at most 0.248 ns
-at slow, 0.149 ns at typical and 0.093 ns at fast, within the margins
+(Run 40, timing views.) Every group meets its budget at every corner.
+The least room is setup at ``scr_ready`` at the slow corner (1.275 ns)
+and hold at the fast corner, 0.110 ns at the sample inputs and 0.169 ns
+at the ring inputs. Without the derates the outputs gain at most 0.255 ns
+at slow, 0.155 ns at typical and 0.096 ns at fast, within the margins
 under Port budgets.
 
 Departures from the requirements
@@ -837,18 +805,16 @@ and the sensor interface must hold its data for that time.
 What was not checked
 --------------------
 
-Some checks were not run on the layouts of run 34, and some figures rest
+Some checks were not run on the layouts of run 40, and some figures rest
 on an assumption or an estimate.
 
 - The kit's extra DRC rules, which the sign-off leaves out above 10,000
   cells, are outside the sign-off run. They ran once on each final
-  layout of release 1.4 (``make drc-extra``), on a second build whose
-  final DEF, netlist and GDS equal run 34's apart from time stamps, and
-  found no marker at either level (run 34). On release 1.3's
-  layouts, this release's base layers, they found none at either level
-  (run 28).
-- The block is handed over without metal fill. The chip fills it, and
-  the metal density was not checked.
+  layout of release 2.0 (``make drc-extra``) in the release's own clone
+  (run 40), and found no marker at either level.
+- The block is handed over without metal fill, and the chip fills it.
+  The kit's density rules ran once on each final layout (``make
+  density``, run 40); Layers and keep-outs gives what the fill must add.
 - DRC and LVS take the SRAMs as black boxes, so the inside of each SRAM
   is the kit's and was not checked here.
 - The static drop rests on the assumed chip grid of the Power section,
@@ -867,15 +833,11 @@ on an assumption or an estimate.
   15); no net was compared alone.
 - The final netlist was proved equal to the synthesized one with
   ``scan_en`` at 0. Against the RTL, 230 of the 29,827 compare points
-  rest on 20,000 random cycles instead of a proof (run 34).
+  rest on 20,000 random cycles instead of a proof (run 40).
 - ``htd`` is built with four lanes. The eight-lane derivative ``htd8``
   is laid out and signed off on its own (Eight-lane derivative htd8), and
   every item of this list holds for it too, with 414 of its 35,089
-  compare points on random cycles (run 34).
-- The metal change was made on base layers whose synthesis had folded
-  bit 63 away, so the two registers of the bit keep their old constant
-  drivers, which now drive nothing. A full layout of the changed RTL
-  was not built for this release.
+  compare points on random cycles (run 40).
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.
