@@ -21,106 +21,113 @@ levels build from this checkout: `make ...` builds `htd`, and
 
 ## Status
 
-Release 1.4 is commit ee74c05. It makes one functional change, in metal
-alone on release 1.3's base layers at both levels: bit 63 of the score
-beat is the OR of the beat's eight threshold flags, so that the downlink
-formatter can keep a flagged pixel's cut-out without decoding the flags
-(interface, Score port). Every cell, the clock tree, the pins, the
-outline and the power grid are release 1.3's, and the change is wired
-from spare cells on the lower metals. It also drops the scan shift hold
-check from `ring_clk` into the core, since a capture cycle pulses one
-clock alone (specification, Test). In a clean clone of
-that commit, with the lock beside it, `make signoff
+Release 2.0 is commit bb95bd7. It lays both levels out again from
+release 1.4's RTL, with new base layers and every mask below TopMetal2
+made again, at the same clock, outline, pins, power grid, function and
+throughput (run 39, [runs/039-layout-2.0.rst](runs/039-layout-2.0.rst)).
+In a clean clone of that commit, with the lock beside it, `make signoff
 SIGNOFF_FLAGS=--release`, which runs `signoff run signoff/NAME.toml
 --release` and then the project's own sign-off scripts, gave **SIGNOFF
-PASS** for both levels in both modes (`func`, `scan_shift`) at the slow,
-typical and fast corners, with the frozen check, the record check and
-every own script passing, and `make views` passed for both levels in the
-same clone (run 34, [runs/034-release-1.4.rst](runs/034-release-1.4.rst)).
-Plain `make signoff` gave SIGNOFF PASS again at both levels in that clone
-afterwards.
-The kit's extra DRC rules found no marker on either final layout. The
-figures below are run 34's.
+PASS**
+for both levels in both modes (`func`, `scan_shift`) at the slow,
+typical and fast corners, with the record check and every own script
+passing, and `make views` passed for both levels in the same clone.
+The kit's extra DRC rules ran in the same clone and found no marker on
+either final layout (run 40,
+[runs/040-release-2.0.rst](runs/040-release-2.0.rst)). The figures below
+are run 40's.
 
-Release 1.3 is commit 60488b7 (run 27). Its two open bars are now
-concluded on its own layouts, rebuilt from its commit (run 28): `signoff
-run signoff/htd8.toml --release` gave SIGNOFF PASS in a clean clone of
-that commit, and the kit's extra DRC rules found no marker at either level. Each level is
-one flat block, so there is no hierarchy to time flat. Open points are
-listed under "What is open" below.
+Release 1.4 is commit ee74c05 (run 34). It made bit 63 of the score beat
+the OR of the flags in metal alone on release 1.3's base layers. Each
+level is one flat block, so there is no hierarchy to time flat. Open
+points are listed under "What is open" below.
 
 ## Targets and results
 
-| target (specification) | limit | `htd`, run 34 | `htd8`, run 34 |
+| target (specification) | limit | `htd`, run 40 | `htd8`, run 40 |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.412 ns | +0.716 ns |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.127 ns | +0.121 ns |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.978 ns | +1.075 ns |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.111 ns | +0.118 ns |
+| shortest core period of the layout (for a faster grade, no target) | -- | 7.355 ns (136.0 MHz), the `scr_ready` port path | 7.258 ns (137.8 MHz), an SRAM read |
 | ring clock 25 MHz, 1 ns uncertainty; scan shift mode | slack >= 0 | met in both modes | met in both modes |
 | sample port / score port / ring port budgets | 3.3 / 4.2 / 18 ns outside | met at every corner | met at every corner |
 | outline | 3:2 from 56% of the core less the SRAMs, fixed | 2081.28 x 1387.26 um (2.887 mm2, locked goal) | 2228.64 x 1485.54 um (3.311 mm2, locked goal) |
-| edges | samples west, scores east, ring and scan north | as specified | as specified |
+| edges | samples west, scores east, ring and scan north | as specified, every pin at its release 1.3 place | as specified, every pin at its release 1.3 place |
 | layers | Metal1 to TopMetal1, TopMetal2 empty | no wire on TopMetal2 | no wire on TopMetal2 |
-| static IR drop | 3% per rail | 0.13%, assumed chip grid | 0.09%, assumed chip grid |
+| static IR drop | 3% per rail | 0.15%, assumed chip grid | 0.09%, assumed chip grid |
 | throughput | 32,000 cycles a block at 8 lanes; block x lanes <= 256,000 | 54,055 cycles, 216,220 | 30,705 cycles, 245,640 |
 | stall accounting | cycles = unstalled + stalled, no beat lost | holds in every block | holds in every block |
-| size | about 32,000 cells (estimate), ceiling 64,000 | 41,373 cells from synthesis of the changed RTL; layout of 1.3's 41,347 | 56,402 cells from synthesis of the changed RTL; layout of 1.3's 56,741 |
-| spare cells | about 2% of the cell area, every cell within 200 um of a group | 10 of 1,422 in use, 79 groups, 20,354 um2 (2.05%), farthest cell 180.5 um | 11 of 1,710 in use, 95 groups, 24,476 um2 (1.97%), farthest cell 176.5 um |
-| workload power, typical | at most 60.8 / 77.0 mW | 47.25 mW | 61.05 mW |
-| metal-only change | release 1.3's base layers and upper metals kept | frozen check: 0 cells added, removed, resized or moved, 30 nets routed again | frozen check: 0 cells added, removed, resized or moved, 33 nets routed again |
-| DRC / LVS | clean | 0 / clean; extra rules 0 markers on 1.4 and on 1.3's base (runs 34, 28) | 0 / clean; extra rules 0 markers on 1.4 and on 1.3's base (runs 34, 28) |
+| size | about 32,000 cells (estimate), ceiling 64,000 | 41,373 cells from synthesis | 56,402 cells from synthesis |
+| spare cells | about 2% of the cell area, every cell within 200 um of a group | 1,422 in 79 groups, none in use, 20,354 um2 (2.01%), farthest cell 177.5 um | 1,710 in 95 groups, none in use, 24,476 um2 (1.95%), farthest cell 178.3 um |
+| workload power, typical | at most 60.8 / 77.0 mW | 46.72 mW | 60.87 mW |
+| DRC / LVS | clean | 0 / clean; extra rules 0 markers (862 rules) | 0 / clean; extra rules 0 markers (862 rules) |
 | coverage / mutants | 90% lines and branches / 85% and 70% | 99.5%, 96.8% / 28 of 30, 19 of 20 | 99.4%, 96.2% / 28 of 30, 18 of 20 |
 
 Every figure's run is in [runs/runs.rst](runs/runs.rst). The power at
 the slow and fast corners, idle and in scan shift, with the spares' own
 row, is in the integration notes (Power).
 
-## Release 1.4
+## Release 2.0
 
-- Bit 63 of the score beat is the OR of bits 58:51 in the interface,
-  the model, the RTL (one line of the score unit) and the bench, which
-  checks it on every beat at four and eight lanes and counts the beats
-  with no flag, one and several (run 30,
-  [runs/030-bench-bit63.rst](runs/030-bench-bit63.rst)).
-- The layout is release 1.3's final layout of the level, rebuilt from
-  commit 60488b7 by `make base` and checked equal to run 27's, with the
-  change routed on it by a metal stage (`make metal`) that connects the
-  spares listed in `flow/metal_htd.tcl` or `flow/metal_htd8.tcl` and
-  routes only the nets it touches. It uses 10 spares at `htd` and 11 at
-  `htd8`, adds no register, and changes wires on Metal1 to Metal4 at
-  `htd` and on Metal1 to TopMetal1 at `htd8` (specification, Metal change
-  of release 1.4; run 33, [runs/033-metal-change.rst](runs/033-metal-change.rst)).
-  `make metal-diff` fails on any change outside the touched nets.
-- The sign-off's frozen check holds each layout to release 1.3's base
-  layers, placement, pins, outline, ports, clock tree and upper metals,
-  and its equivalence check proves the final netlist against synthesis of
-  the changed RTL.
-- The integration notes (Metal change of release 1.4) list the spares
-  used, the nets, the masks that change and how the next base-layer
-  release takes the change in from the RTL (`make ... LAYOUT=full`).
-- The scan shift constraints no longer hold the crossings from `ring_clk`
-  into the core for hold, and the integration notes ask for a capture
-  cycle that pulses one clock alone (run 29,
-  [runs/029-setup-margin.rst](runs/029-setup-margin.rst)). The layout
-  keeps release 1.3's hold delay cells, so the setup slack stays where it
-  was until the next base-layer release.
-- `make bench` builds its simulator in 87 s at four lanes and 110 s at
-  eight on two CPUs, against 602 and 667 s, by compiling the testbench's
-  own processes without optimization (run 31,
-  [runs/031-bench-build-time.rst](runs/031-bench-build-time.rst)), and
-  the survivor that inverts a bit of the root table is proved to change no
-  output in functional mode (`make seq-root-proof`; run 32,
-  [runs/032-root-table-mutant.rst](runs/032-root-table-mutant.rst)).
+- Both levels are laid out from the RTL as it stands: `make gds`, `make
+  signoff` and `make views` build the whole layout from synthesis by
+  default. Bit 63 comes from the score unit's own registers, and `make
+  unused-check`, which `make signoff` runs, finds no cell other than a
+  spare that drives nothing.
+- The floorplan is release 1.3's: the side columns keep their widths and
+  every signal pin its layer and place (`flow/pins-htd.tcl`,
+  `flow/pins-htd8.tcl`, written by `make pin-places`). Against release
+  1.4's final layouts the outline, rows, pins, SRAM places and supply
+  shapes of every layer are the same (`scripts/floorplan_diff.py`); every
+  other cell and wire is new.
+- The scan shift constraints of run 29 are in from the first placement,
+  so no delay cell serves the ring frame registers. `make delay-cells`
+  lists each layout's delay cells by the endpoints that they serve: 624
+  at `htd` against release 1.3's 716, and 515 at `htd8` against 642. The
+  largest group serves the SRAMs' write data and addresses (291 and 205
+  cells), whose hold times at the fast corner are up to 0.40 ns (run 39).
+- The repair keeps 0.9 ns of setup in hand, and the clock tree takes run
+  22's slew aim and leaf span, tried on the gated netlist in run 37
+  ([runs/037-clock-tree-settings.rst](runs/037-clock-tree-settings.rst)).
+  Setup at the slow corner is +0.978 ns at `htd` (+0.412 in release 1.4) and
+  +1.075 ns at `htd8` (+0.716).
+- The spares are placed again by the plan, all tied, and listed in
+  [doc/spares-htd.csv](doc/spares-htd.csv) and
+  [doc/spares-htd8.csv](doc/spares-htd8.csv).
+- The case `lone_flags` gives every threshold flag a beat of its own, so
+  a bit 63 that leaves out any flag fails it at four and eight lanes
+  (run 35, [runs/035-bench-flag7.rst](runs/035-bench-flag7.rst)).
+- The metal stage has a top layer for a change's wires, Metal4 by
+  default, checked by `make metal-diff` and the sign-off's frozen check
+  through `make metal-frozen` (run 36,
+  [runs/036-metal-layers.rst](runs/036-metal-layers.rst)). On release
+  1.3's base with release 1.4's change list it holds at `htd` but not yet
+  at `htd8` (What is open).
+- `make speed` gives the shortest core period that each layout's worst
+  setup path would meet, and `make density` the layer densities against
+  the kit's rules with what the chip's fill must add (run 40).
 
-Release 1.3 is commit 60488b7 (run 27,
+Release 1.4 is commit ee74c05 (run 34,
+[runs/034-release-1.4.rst](runs/034-release-1.4.rst)), release 1.3 is
+commit 60488b7 (run 27,
 [runs/027-release-1.3.rst](runs/027-release-1.3.rst)), release 1.2 is
 commit 2d8ef03 (run 23,
 [runs/023-release-1.2.rst](runs/023-release-1.2.rst)), release 1.1 is
 commit 68afc2c (run 19,
 [runs/019-release-1.1.rst](runs/019-release-1.1.rst)) and release 1.0 is
 commit 20a8958 (run 16, [runs/016-release-1.0.rst](runs/016-release-1.0.rst)).
-Releases are named by their commits; the repository carries no release tags.
+Releases are named by their commits; the repository carries no release
+tags. Each earlier release builds from its own commit: check it out into
+a clean clone and run its own `make gds`, `make signoff` and `make views`
+there, as its README says (release 1.4's `make gds` rebuilds release
+1.3's base layout from commit 60488b7 and routes the metal change on it).
 
 ## Earlier releases
+
+Release 1.4 (commit ee74c05) made bit 63 of the score beat the OR of the
+flags in metal alone on release 1.3's base layers, with 10 spares at
+`htd` and 11 at `htd8` (runs 30 to 34), and dropped the scan shift hold
+check from `ring_clk` into the core (run 29).
 
 Release 1.3 (commit 60488b7) added spare cells to the base layers of both
 levels, 79 groups at `htd` and 95 at `htd8`, each of fourteen logic
@@ -146,24 +153,20 @@ The fixes after the second review of the plan (S1 to S6 in
 
 ## What is open
 
-- The extra DRC rules of release 1.4 ran on a second build whose final
-  DEF, netlist and GDS equal run 34's apart from time stamps, not in the
-  release clone, so that their four hours could start first (runs 28
-  and 34).
-- The setup slack at `htd` is +0.412 ns (+0.935 in release 1.2), because
-  release 1.3's layout keeps the hold delay cells that the old scan
-  shift constraints asked for on the ring frame registers' inputs, on
-  the path from the halt register. The constraints no longer ask for
-  them, and the base layers rebuilt with the new constraints gave
-  +0.749 ns at the sign-off (run 29,
-  [runs/029-setup-margin.rst](runs/029-setup-margin.rst)), which waits
-  for the next base-layer release.
-- The two constant drivers that fed the bit-63 registers in release 1.3
-  (an inverter and an AND gate at each level) stay in the layout and
-  drive nothing, and release 1.4 is built on base layers whose synthesis
-  had folded bit 63 away. The next base-layer release takes the change in
-  from the RTL (`LAYOUT=full`), which was not built for this release.
-- Mutants survive the sign-off's bench within its bars (run 34):
+- The metal stage's top layer is not met at `htd8`: on release 1.3's base
+  with release 1.4's change list, two nets whose base wires already reach
+  Metal5 (`net4930` and `u_score.pair_flags[2]`) still gain new wires on
+  Via4 to TopMetal1, so `make metal-diff` and the frozen check through
+  `make metal-frozen` fail there. The router routes such a net anew when
+  it is held below its own wires, and routing only the new branch in a
+  scratch session and splicing it in was not tried (run 36). `htd` keeps
+  to Metal1 to Metal4 and passes.
+- `lone_flags` runs as an extra bench of the sign-off, which its mutant
+  and coverage checks count, but not its own bench or gate simulation,
+  since the sign-off takes twelve runs from design.json and there are
+  twelve. The release's mutant bars are the design's own bench's. Flags 3
+  to 6 stand alone on one beat each in the case (run 35).
+- Mutants survive the sign-off's bench within its bars (run 40):
   `u_collect.square_last` stuck at 1, a bit of `u_seq.root_table[1]`
   inverted and `u_seq.cmd_valid` never reset at both levels, and the
   stuck enable of a lane's narrowed-value gate at `htd8`.
@@ -180,41 +183,41 @@ The fixes after the second review of the plan (S1 to S6 in
   In scan mode it does change the table, and no test covers that; that
   equal sequencer outputs give equal block outputs is argued from the
   RTL, not proved.
-- No committed case has a beat whose only flag is flag 7, so a bit 63
-  that leaves out bit 58 passes every bench run; a generator case with
-  target 7's threshold lowered catches it (run 30).
+- The sign-off's routing check found one TopMetal1 spacing at `htd` that
+  the router's own check passes. The repair stage routes that net again
+  below TopMetal1 by name (`flow/eco_nets.tcl`), so a layout that routes
+  differently must be checked again for such markers (run 39).
 - The bank and inverse factor have one copy each rather than the ping-pong
   pairs that the requirements name, because the factor update never overlaps
   streaming (specification, Lanes and banks). This holds for both levels.
 - CI runs `htd8`'s flow only through placement, with its early sign-off
   and floorplan check. Its function checks at eight lanes, equivalence and
-  everything after placement run in `make signoff DESIGN=htd8`. CI builds
-  the changed RTL's own placement at both levels, not the metal change,
-  which `make signoff` builds.
+  everything after placement run in `make signoff DESIGN=htd8`.
 - The static drop rests on an assumed chip grid (integration notes, Power).
 - The power figures come from simulations without cell delays, so
   glitches are left out. The savings of single changes were not measured
   one by one (run 21).
-- The clock tree's slew aim and leaf span of run 22 were not carried into
-  release 1.2 and were not tried on the gated netlist.
 - A frame cut by a core reset is answered either as executed or as refused
   (interface, Configuration ring), because the acknowledge may or may not
   cross back before the reset clears it.
-- The sign-off's twelve bench runs take 130 s at four lanes, against 58 s
-  for release 1.1 and the sign-off's guide of 40 s (run 25,
-  [runs/025-reset-term-bench-time.rst](runs/025-reset-term-bench-time.rst)).
+- The sign-off's twelve bench runs take longer than its guide of 40 s
+  (run 25, [runs/025-reset-term-bench-time.rst](runs/025-reset-term-bench-time.rst)).
   Most of the time goes into the simulator's evaluation of the 247 clock
   gates' latches. A behavioral gate for simulation cut the runs by 40%,
   but synthesis must keep the kit's cell, and the sign-off refuses RTL
   that reads differently in simulation and synthesis.
 - The sign-off settles some of its RTL compare points by 20,000 random
-  cycles rather than formally: 230 of 29,827 at `htd` and 414 of
-  35,089 at `htd8` (run 34).
+  cycles rather than formally: 230 of 29,827 at `htd` and 414 of 35,089 at `htd8` (run 40).
 - The timing views carry the block's derates in their setup and hold arcs
   only. The chip must derate the block's arcs by 5%, or take a stated
   margin off the outputs (integration notes, Port budgets).
-- The blocks are handed over without metal fill, and DRC density was not
-  checked.
+- The blocks are handed over without metal fill. `make density` gives what
+  the chip's fill must add on each layer (run 40); the fill itself is the
+  chip's.
+- The raw marker files of the kit's DRC decks hold 2,071 M2.b and 8
+  NW.b1 entries at each level that the sign-off does not count. Every one
+  lies inside the box of one of the eight SRAMs, the kit's own layout,
+  which the sign-off takes as a black box (run 40).
 
 ## Building and testing
 
@@ -227,35 +230,44 @@ coverage, mutants), the flow through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of both modes on the placed layout,
 and the floorplan check, all for `htd`, then `htd8`'s flow through
 placement with its early sign-off and floorplan check. On a clean clone
-of commit cb66068 with an empty home folder, pinned to six CPUs of a
-machine that ran nothing else, `.ci/run` passed in 15 minutes (914 s,
-9 passed, 0 failed). Thread
+of commit bb95bd7 (release 2.0) with an empty home folder, pinned to
+three CPUs of a machine that ran release 2.0's sign-off beside it,
+`.ci/run` passed in 26 minutes (1,570 s, 9 passed, 0 failed); on six
+CPUs of an idle machine it took 15 minutes at commit cb66068. Thread
 counts are fixed, so results repeat on any machine; `WIDE_CPUS=0-7`, say,
 pins the wide steps to a CPU set.
 
-The released layout of each level is release 1.3's base layout with the
-metal change. `make base` takes release 1.3's sources out of commit
-60488b7 into `build/base/source/`, runs that release's own flow there to
-its GDS and checks the final DEF and netlist against
-`flow/base-htd.sha256` or `flow/base-htd8.sha256`, written from run 27's
-layouts by `make base-sums`. `make metal` routes the change on that
-layout, and `make metal-diff` lists its nets and layers against the base
-and fails on any other difference. `make gds` does all of this.
-`make ... LAYOUT=full` builds instead a whole layout of the RTL as it
-stands, from synthesis, as the next base-layer release will; it was not
-built for release 1.4.
+`make gds` lays the level out from the RTL as it stands, from
+synthesis through placement, the clock tree, routing and the repair stage
+to the GDS, with release 1.3's floorplan held. A change in metal alone on
+an earlier release's base layers is built with `LAYOUT=metal`: `make
+base` takes that release's sources out of its commit (`BASE_COMMIT`,
+60488b7 for release 1.3) into `build/base/source/`, runs its own flow
+there and checks the layout against `flow/base-htd.sha256` or
+`flow/base-htd8.sha256`; `make metal` routes the change list on it up to
+`METAL_TOP_LAYER` (Metal4 by default), `make metal-diff` lists the nets
+and layers and fails on any other difference or on a wire above the top
+layer, and `make metal-frozen` runs the sign-off's frozen check on a copy
+of the configuration. Run 36 gives what the next metal change on release
+2.0's base layers sets.
 
 `make signoff` builds the level's layout to GDS and synthesizes the RTL
 as it stands, runs the whole sign-off and then the project's own
 sign-off scripts (scan shift simulation, targets check, four-state reset
 check, reciprocal square root bench, the spare list against the layout,
-the base layout's check and the metal change's list, and at `htd` the
-eight-lane bench). `make signoff SIGNOFF_FLAGS=--release` holds the
+the check that no cell but a spare drives nothing, at `htd8` the
+floorplan check and at `htd` the eight-lane bench; a metal change runs
+the base layout's check and the change's list instead of the last
+checks). `make signoff SIGNOFF_FLAGS=--release` holds the
 same run to the sign-off's release bars. `make signoff DESIGN=htd8` does
 the same for `htd8`. `make paths`
 reports the worst path of each group in both modes at both corners, and
 `make drc-extra` runs the kit's extra DRC rules (157 minutes at `htd`
-and 210 at `htd8` on one CPU each, run 34). `make views` builds the hand-off views (GDS, LEF, Liberty
+and 210 at `htd8` on one CPU each, run 34), `make density` the kit's
+density rules with the fill that each layer needs, `make speed` and `make
+speed-paths` the shortest core period of a sign-off run's worst paths,
+`make delay-cells` the delay cells by the endpoints that they serve and
+`make unused-check` the cells that drive nothing. `make views` builds the hand-off views (GDS, LEF, Liberty
 at three corners, netlist, SPEF, the SDC of both modes at each corner, and a
 copy of the model) into `build/views/` and checks them against each other
 (run 13, [runs/013-handoff-views.rst](runs/013-handoff-views.rst)), and
