@@ -342,9 +342,10 @@ What failed or went unchecked
 - The metal stage's top layer is not met at ``htd8`` on release 1.3's
   base (run 36). It plays no part in these layouts, which are built from
   the RTL.
-- CI (``.ci/run`` on a clean clone of bb95bd7 with an empty home) ran
-  beside the release runs on three CPUs and passed in 26 minutes, so its
-  time is not that of an idle machine.
+- CI (``.ci/run`` on a clean clone of bb95bd7 with an empty home) passed
+  twice: in 26 minutes on three CPUs beside the release runs, and in 16
+  minutes (960 s, 9 passed, 0 failed) on six CPUs once the machine was
+  idle.
 - ``make power`` ran beside the sign-off runs, and its simulations
   include no cell delays, so glitches are left out, as in the sign-off's
   power check.

@@ -230,10 +230,9 @@ coverage, mutants), the flow through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of both modes on the placed layout,
 and the floorplan check, all for `htd`, then `htd8`'s flow through
 placement with its early sign-off and floorplan check. On a clean clone
-of commit bb95bd7 (release 2.0) with an empty home folder, pinned to
-three CPUs of a machine that ran release 2.0's sign-off beside it,
-`.ci/run` passed in 26 minutes (1,570 s, 9 passed, 0 failed); on six
-CPUs of an idle machine it took 15 minutes at commit cb66068. Thread
+of commit bb95bd7 (release 2.0) with an empty home folder, pinned to six
+CPUs of a machine that ran nothing else, `.ci/run` passed in 16 minutes
+(960 s, 9 passed, 0 failed); later commits change documents only. Thread
 counts are fixed, so results repeat on any machine; `WIDE_CPUS=0-7`, say,
 pins the wide steps to a CPU set.
 
