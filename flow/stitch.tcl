@@ -85,8 +85,10 @@ proc move_end {flops} {
         return $flops
     }
     for {set index [expr {[llength $flops] - 2}]} {$index >= 0} {incr index -1} {
-        if {![first_stage [lindex $flops $index]]} {
-            return [linsert [lreplace $flops $index $index] end-1 [lindex $flops $index]]
+        set inst [lindex $flops $index]
+        if {![first_stage $inst]} {
+            puts "stitch: [$inst getName] moved behind [$last getName] to end its chain"
+            return [linsert [lreplace $flops $index $index] end $inst]
         }
     }
     error "stitch: every flip-flop of a chain is a synchronizer's first stage"
