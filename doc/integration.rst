@@ -339,8 +339,11 @@ clear, so that no SRAM write is cut. The block starts up as follows:
    cycles of ``clk``.
 #. Release both resets. The core leaves reset three ``clk`` edges after
    its synchronizer's output rises, and ``smp_ready`` can rise one edge
-   later. Until the core is out of reset the ring refuses every frame
-   with the core-in-reset reason.
+   later. Until then, and for up to 4 ``ring_clk`` cycles after it (6
+   where a core reset of less than 5 ``ring_clk`` cycles cut a frame in
+   progress), the ring refuses an update with the core-in-reset reason;
+   send such a frame again 7 ``ring_clk`` cycles after ``rst_n`` rises
+   (Interface, Configuration ring).
 #. Send one sample beat with ``smp_eob`` (any data), because the sample
    stage starts in discard after every core reset.
 #. Write the thresholds, the loading if it differs from its reset value,
@@ -355,6 +358,17 @@ After a core reset alone, repeat steps 4 to 6. The bank contents survive
 the reset, but targets valid is cleared, so the signatures must be
 written and committed again. A ring reset alone needs no step of its
 own, but a frame that it cut must be sent again.
+
+The core's asynchronous clear is the output of a chain of five
+flip-flops without a reset that sample ``rst_n`` on ``clk``. In silicon a
+flip-flop's clear acts on its level, so the steps above reset every
+register. In simulation the registers behind clock gates that are closed
+in reset clear only on a falling edge of that clear, so a two-state
+simulation, or one that starts every register at 0, must hold ``rst_n``
+high at one rising edge of ``clk`` or more before its first assertion.
+The chain's output then falls in every start state; otherwise, where the
+chain starts at 0, the thresholds, the loading and the block figures keep
+their start values.
 
 Port budgets
 ------------

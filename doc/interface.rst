@@ -43,7 +43,10 @@ Resets
 Each clock domain has its own reset. ``ring_rst_n`` asserts
 asynchronously and is released through a two-stage synchronizer. It
 clears the ring segment, its request and the overrun bit, and never cuts
-a frame that the core is executing.
+a frame that the core is executing. The ring takes a shift or an update
+from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises (the
+fourth where the release meets the first stage's setup window); one at an
+earlier edge is lost.
 
 ``rst_n`` is sampled by a two-stage synchronizer, so that both its
 assertion and its release act on rising edges of ``clk``. ``clk`` must
@@ -75,6 +78,7 @@ A pixel is eight beats. Beat b of a pixel carries bands 4b to 4b + 3, band
 4b in ``smp_data[11:0]``. The eighth beat of a pixel carries ``smp_eop``,
 and the eighth beat of the 128th pixel of a block carries ``smp_eob`` as
 well. ``smp_data`` is unsigned.
+``smp_valid`` may fall before its beat is taken: only a transfer counts.
 
 The block keeps its own beat and pixel counters and checks the flags
 against them. A beat whose ``smp_eop`` or ``smp_eob`` disagrees with the
@@ -88,7 +92,9 @@ pixel only starts the discard.
 
 In discard the sample stage accepts and drops beats up to and including
 the next beat that carries ``smp_eob`` (which may be the beat that caused
-the error). The next beat starts a new block. That block is scored with
+the error), with or without ``smp_eop``. No beat in discard is checked
+against the counters or counted as a framing error. The next beat starts
+a new block. That block is scored with
 no statistics, and its first score beat carries the resynchronized bit.
 
 ``smp_ready`` is high when the half of the pixel register being filled has
@@ -112,7 +118,7 @@ bits       field
 [59]       last pixel of the block
 [60]       statistics valid
 [61]       factor clamped (the statistics used had a clamped pivot)
-[62]       resynchronized (first beat after a reset or framing error)
+[62]       resynchronized (first beat of the first block after a reset or a discard)
 [63]       any target flagged, the OR of bits 58:51
 =========  ==========================================================
 
@@ -173,6 +179,9 @@ bit    refusal reason (response bits 23:0 with bit 34 at 1)
        progress
 =====  ==================================================================
 
+Every reason that holds sets its bit: a signature word that meets both a
+waiting word and a pending commit is refused with data 6.
+
 You must wait 16 ``ring_clk`` cycles after an update before you shift
 or update again. A shift or an update while a frame is in progress is an
 overrun. Such an update is ignored, and a shift still moves the segment,
@@ -190,7 +199,16 @@ waits at most about 40 cycles of ``clk`` for its slot, and longer only
 while the score port holds the core stalled at the start of a factor
 update.
 
-While the core is in reset a frame is refused with reason 0. A frame that
+While the core is in reset a frame is refused with reason 0, and so can
+an update be after the ports open (Resets), until the core's reset state
+has crossed into the ring domain: the core clears it two ``clk`` edges
+after the ports open, or up to four after the ring drops a request that
+was up across the reset if that is later, and a two-stage synchronizer
+passes it on. At 120 and
+25 MHz an update is refused with reason 0 for at most 4 ``ring_clk``
+cycles after the ports open, and 6 where a core reset of less than 5
+``ring_clk`` cycles cut a frame in progress. Send a frame refused with
+reason 0 again 7 ``ring_clk`` cycles after ``rst_n`` rises. A frame that
 is in progress when a core reset asserts is answered either as executed or
 with reason 0, depending on whether the core's acknowledge crossed back
 before the reset cleared it. It has been executed whole or not at all,
@@ -202,16 +220,23 @@ reset, and then commit them. Bits of the frame are held unchanged in the
 ring domain until the core has taken them, so the core never samples a
 changing frame.
 
+``ring_clk`` may stop between frames, and frames work once it runs again.
+After a core reset during the stop, an update can be refused with reason 0
+for up to 4 ``ring_clk`` cycles after the clock runs again, counted from
+the later of its restart and the ports' opening.
+
 Registers
 ---------
 
-Addresses are 10 bits. Data is 24 bits. Reads of unmapped addresses return
-zero, and writes to them are ignored.
+Addresses are 10 bits. Data is 24 bits. Reads of unmapped addresses and of
+signature addresses return zero, and writes to unmapped addresses and to
+read-only registers are ignored. Such frames are executed, not refused,
+and a write is answered with data zero.
 
 =============  ==========  ======  ==========  ==========================================
 address        name        access  reset       function
 =============  ==========  ======  ==========  ==========================================
-0x000-0x0FF    signature   W       kept        staged band: target addr[7:5], band addr[4:0], data[11:0]
+0x000-0x0FF    signature   W       kept        staged band: target addr[7:5], band addr[4:0], data[11:0]; data bits 23:12 are ignored
 0x100-0x107    threshold   RW      0x7FFFFF    threshold of target addr[2:0], signed, units of the score
 0x108          loading     RW      0x000040    diagonal loading, bits 16:0, taken at the start of each factor update
 0x109          commit      RW      0           write: copy staged signatures to live at the next factor update; read bit 0: commit pending
@@ -219,7 +244,7 @@ address        name        access  reset       function
 0x10B          framing     R       0           framing error count, saturating
 0x10C          cycles      R       0           cycles of the last complete block, saturating
 0x10D          stalls      R       0           stalled cycles of the last complete block, saturating
-0x10E          waits       R       0           cycles of the last complete block spent waiting for a pixel
+0x10E          waits       R       0           cycles of the last complete block spent waiting for a pixel, saturating
 0x10F          ident       R       0x4801nn    identification, nn = LANES
 0x110          blocks      R       0           complete blocks since reset, saturating
 =============  ==========  ======  ==========  ==========================================
@@ -227,13 +252,17 @@ address        name        access  reset       function
 Status bits 10 and 8:1 read zero while statistics valid is 0. Statistics valid
 clears at a core reset, and when an abort token or the first pixel after
 a resynchronization reaches the lanes. It sets at the end of the next
-factor update. Bits of ``loading`` above bit 16 are ignored.
+factor update. Bits 23:17 of ``loading`` are ignored and read zero.
 
 A write to ``loading`` changes the register at once, and its read-back
 shows the new value, but the factor unit copies the register at the start
 of each factor update and uses only that copy. A write that lands while a
 factor update runs therefore takes effect at the next one, and every
 entry of one factor update has the same loading.
+
+A threshold write applies to the beats formed after it: each score is
+compared with the threshold that stands when the pixel's result reaches
+the score unit, so a beat already in the output queue keeps its flags.
 
 Signature words are write-only and live in the banks. A signature write
 only changes the staged copy. Any write to ``commit``, whatever its data,
@@ -260,9 +289,11 @@ Cycle accounting
 
 A block is counted from the cycle in which its first pixel enters the
 lanes to the cycle in which its factor update ends. ``cycles`` counts
-every cycle of that span except the cycles in which the lanes wait for a
-pixel from the sample port (counted in ``waits``). ``stalls`` counts the
-cycles of the span in which the stall froze the pipeline. In every
+every cycle of that span except the unstalled cycles in which the lanes
+wait for a pixel from the sample port (counted in ``waits``). ``stalls``
+counts the cycles of the span in which the stall froze the pipeline. A
+stalled cycle counts in ``cycles`` and ``stalls``, never in ``waits``, even
+while the lanes wait for a pixel. In every
 complete block::
 
     cycles = unstalled count + stalls

@@ -228,8 +228,8 @@ At block end the factor update runs on the lanes:
 * commit copy: the loading register is copied for this factor update,
   and the staged signatures are copied to the live copy if a commit is
   pending, in a phase of fixed length either way, so that the unstalled
-  count is a constant. Commit pending clears and targets valid sets when
-  the copy ends;
+  count is a constant. Commit pending clears when the copy ends, and
+  targets valid sets with the statistics at the end of the update;
 * finalize: band sums, the loaded diagonals and the exponent, then every
   entry normalized from four partial products;
 * Cholesky, left-looking by column: the row j of L is broadcast, every
@@ -502,9 +502,7 @@ register without a reset is always loaded before it is read. The one gate that k
 a reset term is the bank's port gate, which also opens while the core
 halts, because the SRAM read and write enable registers behind it clear
 synchronously on the halt and must do so at its first edge, in a stalled
-cycle too. Note that a two-state simulation must give the core reset a
-falling edge after time zero, or the registers behind closed gates keep
-their start values.
+cycle too.
 
 Test
 ----
