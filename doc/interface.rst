@@ -199,16 +199,16 @@ waits at most about 40 cycles of ``clk`` for its slot, and longer only
 while the score port holds the core stalled at the start of a factor
 update.
 
-While the core is in reset a frame is refused with reason 0, and so can
-an update be after the ports open (Resets), until the core's reset state
-has crossed into the ring domain: the core clears it two ``clk`` edges
-after the ports open, or up to four after the ring drops a request that
-was up across the reset if that is later, and a two-stage synchronizer
-passes it on. At 120 and
-25 MHz an update is refused with reason 0 for at most 4 ``ring_clk``
-cycles after the ports open, and 6 where a core reset of less than 5
-``ring_clk`` cycles cut a frame in progress. Send a frame refused with
-reason 0 again 7 ``ring_clk`` cycles after ``rst_n`` rises. A frame that
+While the core is in reset a frame is refused with reason 0. An update
+can still be refused so after the ports open (Resets), until the core's
+reset state has crossed into the ring domain: the core clears it two
+``clk`` edges after the ports open, or up to four after the ring drops a
+request that was up across the reset if that is later, and a two-stage
+synchronizer passes it on. At 120 and 25 MHz an update is refused with
+reason 0 for at most 4 ``ring_clk`` cycles after the ports open, and 6
+where a core reset of less than 5 ``ring_clk`` cycles cut a frame in
+progress. Send a frame refused with reason 0 again 7 ``ring_clk`` cycles
+after ``rst_n`` rises. A frame that
 is in progress when a core reset asserts is answered either as executed or
 with reason 0, depending on whether the core's acknowledge crossed back
 before the reset cleared it. It has been executed whole or not at all,
