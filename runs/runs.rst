@@ -90,6 +90,8 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 39b   2853aa4   8     sign-off +1.075    0.000     +0.118    0        0     56,402    3.254       `Layouts of release 2.0`_
 40a   bb95bd7   4     sign-off +0.978    0.000     +0.111    0        0     41,373    2.835       `Release 2.0`_
 40b   bb95bd7   8     sign-off +1.075    0.000     +0.118    0        0     56,402    3.254       `Release 2.0`_
+41a   baa3f5f   4     sign-off +0.978    0.000     +0.111    0        0     41,373    2.835       `Release 2.1`_
+41b   baa3f5f   8     sign-off +1.075    0.000     +0.118    0        0     56,402    3.254       `Release 2.1`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -225,3 +227,4 @@ TopMetal1 on two nets.
 .. _Clock reach and layer density: 038-speed-and-density.rst
 .. _Layouts of release 2.0: 039-layout-2.0.rst
 .. _Release 2.0: 040-release-2.0.rst
+.. _Release 2.1: 041-release-2.1.rst
