@@ -10,15 +10,17 @@ its north edge. It is one flat hard macro on IHP SG13G2, clocked at
 RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs inside. There is no
 hierarchy to time across, so its timing views time all of it.
 
-The figures in these notes come from run 40, which signed off release
-2.0 (commit bb95bd7), unless a figure names another run. Run 40 built
+The figures in these notes come from run 41, which signed off release
+2.1 (commit baa3f5f), unless a figure names another run. Run 41 built
 both levels in a clean clone of that commit and ran ``make signoff``
 with the sign-off's release bars, ``make views``, ``make power`` and the
 kit's extra DRC and density rules on the same build. ``make signoff``
 gave SIGNOFF PASS with 30 checks at both levels under the release bars, and
 every one of the project's own sign-off scripts passed. At ``htd`` the
 worst setup slack is +0.978 ns at the slow corner and the worst hold
-slack +0.111 ns at the fast corner. Release 2.0 lays both levels out
+slack +0.111 ns at the fast corner. Release 2.1 changes only the scan
+stitching stage of the flow, and its layouts equal release 2.0's
+(Release 2.1 against release 2.0). Release 2.0 lays both levels out
 again from release 1.4's RTL, with new base layers and every mask below
 TopMetal2 made again (Release 2.0 against release 1.4). It keeps the
 function, ports, pins, outline, power grid and throughput of release 1.4
@@ -80,7 +82,7 @@ each must stay within the margins given under Port budgets. The copy of
 the model must write the testbench's cases exactly as they are committed.
 Every view must name the level's cell, and the check of that view fails
 when it names another. Every check passed on the views of both levels
-in run 40.
+in run 41.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
 pin, beside the budget, and the slack that each group gains without the
@@ -150,7 +152,7 @@ The block routes its signals on Metal1 to TopMetal1, and its power grid
 uses Metal1, Metal5 and TopMetal1. The abstract obstructs Metal1 to
 TopMetal1 over the whole die box, so you must not route or place a via
 over the block on those layers. TopMetal2 holds no shape of the block
-(run 40 has no TopMetal2 wire), and the whole of it above the block is
+(run 41 has no TopMetal2 wire), and the whole of it above the block is
 yours, for the chip grid and for chip signals. The only connections you
 make from above are the vias from TopMetal2 down to the TopMetal1 supply
 straps.
@@ -170,7 +172,7 @@ TopMetal1 wires that its timing views leave out.
 
 The block is handed over without fill, so its layers stand below the
 kit's minimum densities, and the chip's fill must bring them up. The
-kit's density rules on the final layouts (``make density``, run 40)
+kit's density rules on the final layouts (``make density``, run 41)
 give the following, over the whole die box:
 
 =========  =======  =======  ===========  ========  ===========
@@ -187,7 +189,7 @@ TopMetal1  25.00%   12.03%   374,480 um2  12.01%    430,064 um2
 TopMetal2  25.00%   0.00%    721,819 um2  0.00%     827,683 um2
 =========  =======  =======  ===========  ========  ===========
 
-(Run 40, ``make density``, densities over the die box.) Activ and
+(Run 41, ``make density``, densities over the die box.) Activ and
 GatPoly meet their minimums unfilled. Every metal layer needs fill, and
 on Metal2 to Metal5 some 800 x 800 um windows also stand under the
 window minimum of 25% (4, 2, 3 and 12 windows at ``htd``, 10, 1, 7 and
@@ -222,7 +224,7 @@ VDD    0.131%, 1.57 mV        (1121.4, 563.1)         3%, 36 mV
 VSS    0.150%, 1.80 mV        (1105.9, 862.0)         3%, 36 mV
 =====  =====================  ======================  ==========
 
-(Run 40.) Both worst points lie in the centre column between the SRAMs.
+(Run 41.) Both worst points lie in the centre column between the SRAMs.
 
 The specification's limit of 3% a rail is the block's own share, and the
 drop of your grid adds to it, so the chip budget must leave room for both.
@@ -243,7 +245,7 @@ mode, and its activity over its whole length of 2.59 ms gives the power at
 the typical corner (1.2 V, 25 C).
 
 =============================  ============
-power at typical (run 40)      mW
+power at typical (run 41)      mW
 =============================  ============
 internal                       36.85
 switching                      9.85
@@ -273,7 +275,7 @@ idle                   8.76     10.50    12.77
 scan shift             --       31.45    --
 =====================  =======  =======  =======
 
-(``make power``, run 40.) The own analysis starts its simulation from
+(``make power``, run 41.) The own analysis starts its simulation from
 random register values, so its workload figure lies about 1.2 mW above
 the sign-off's (47.95 against 46.72 mW). The
 figures come from simulations without cell delays, so glitch power is
@@ -310,7 +312,7 @@ clock pin     insertion delay   slow   typical  fast
 ``ring_clk``  budget reference  0.618  0.387    0.255
 ============  ================  =====  =======  =====
 
-(Run 40, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 41, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). At the slow corner the registers of ``clk`` spread over
 0.67 ns, since the registers behind the clock gates take their clock
@@ -409,7 +411,7 @@ ports              figure (ns)             slow             typical          fas
 ``ring_out``       clock to output, early  1.338 (+0.791)   0.838 (+0.457)   0.552 (+0.270)
 =================  ======================  ===============  ===============  ===============
 
-(Run 40, timing views.) Every group meets its budget at every corner.
+(Run 41, timing views.) Every group meets its budget at every corner.
 The least room is setup at ``scr_ready`` at the slow corner (0.959 ns)
 and hold at the fast corner, 0.160 ns at the sample inputs and 0.169 ns
 at the ring inputs.
@@ -426,7 +428,7 @@ port then has the netlist's slack to within 0.041 ns (run 27).
 If your timing leaves the block's arcs without derates, the outputs show
 more slack than the block has. Take the margin of the last row below off
 the setup and hold slack of every path that starts at one of its outputs.
-The inputs gain 13 ps at most (run 40), because their arcs carry the
+The inputs gain 13 ps at most (run 41), because their arcs carry the
 derates.
 
 =================  =====  =============  =============  =============
@@ -442,7 +444,7 @@ ports              check  slow           typical        fast
 margin to add             0.35           0.22           0.14
 =================  =====  =============  =============  =============
 
-(Run 40, slack that each group gains in ns when the timing views are
+(Run 41, slack that each group gains in ns when the timing views are
 timed without the derates, against the netlist under them, ``htd`` /
 ``htd8``.) The scan outputs gain the most at both levels. The launch registers of the scan outputs take
 their clock behind a clock gate. ``make views`` holds every port of
@@ -499,7 +501,7 @@ chain  flip-flops   contents
                     the 79 ring-domain flip-flops
 =====  ===========  ==========================================
 
-(Run 40, 9,088 scan flip-flops in all.) The chains are balanced within
+(Run 41, 9,088 scan flip-flops in all.) The chains are balanced within
 one flip-flop, so 1,136 shift cycles load or unload all of them. The
 order of the flip-flops follows the placement and is given in the
 final netlist, which you must use to build patterns.
@@ -553,8 +555,9 @@ distance to a group (x plus y)     200 um at most,       200 um at most,
 share of the standard-cell area    2.01%                 1.95%
 =================================  ====================  ====================
 
-(From ``make spares`` on run 40's layouts, and the share of the
-standard-cell area of run 40 with the spares.) The distance is from the
+(From ``make spares`` on run 40's layouts, which ``make spares-check``
+found unchanged in run 41, and the share of the standard-cell area of
+run 41 with the spares.) The distance is from the
 centre of any standard cell to the centre of the nearest group, which is
 the mean of its cells' centres. A group's own cells lie within 46.9 um
 (x plus y) of its centre at ``htd`` and within 49.4 um at ``htd8``.
@@ -585,7 +588,7 @@ dont_touch in the database, so take that off the cells that you use.
 
 On the workload at the typical corner, the spare flip-flops draw
 1.19 mW at ``htd`` and 1.44 mW at ``htd8``, and the logic and tie cells
-0.17 and 0.21 uW (``make power``, run 40). The flip-flops' power
+0.17 and 0.21 uW (``make power``, run 41). The flip-flops' power
 is that of their clock pins, and the other spares draw only their
 leakage. Every power, drop and timing figure in these notes includes the
 spares.
@@ -602,6 +605,18 @@ standard-cell area             1,013,340 um2           1,257,860 um2
 =============================  ======================  ======================
 
 (Sign-off of run 40, and of run 34 for release 1.4 in parentheses.)
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 hands over the layouts of release 2.0. Its flow keeps a
+synchronizer's first stage off the end of a scan chain by moving another
+flip-flop behind it, where release 2.0's flow only checked the rule, and
+no chain of either level ended at a first stage. Built from the RTL in
+clean clones of both commits, the final DEF and netlist of each level
+are equal byte for byte, and the GDS record for record with only the
+time stamps apart (run 41). Every view, figure and table of release 2.0
+therefore holds, and run 41 gave the same figures again.
 
 Release 2.0 against release 1.4
 -------------------------------
@@ -651,7 +666,7 @@ Eight-lane derivative htd8
 ``HTD_LANES=8``), for a chip that can give it the area. It has the same
 ports, clocks, modes, budgets, pin edges, layers and drop limit as
 ``htd``, and everything above holds for it except the figures of this
-section. Its figures come from run 40, release 2.0 (commit bb95bd7),
+section. Its figures come from run 41, release 2.1 (commit baa3f5f),
 whose ``make signoff`` with the release bars passed and whose views
 passed every check, and its own power tables from ``make power`` in
 the same run. Its cell is
@@ -691,12 +706,12 @@ The same assumed chip grid (TopMetal2 every 200 um from 50 um above the
 south edge) crosses them in eight rows, which gives 120 feed points on
 each net (``signoff/htd8_power_sources.toml``). The worst static drop is
 0.090% (1.08 mV) on ``VSS`` and 0.063% (0.75 mV) on ``VDD``, against the
-limit of 3% (run 40). The power on the workload at the typical corner
+limit of 3% (run 41). The power on the workload at the typical corner
 is as follows. The workload is the same run at eight lanes, 1.81 ms
 long, in which the lanes stall for 43,293 cycles.
 
 =============================  ============
-power at typical (run 40)      mW
+power at typical (run 41)      mW
 =============================  ============
 internal                       48.34
 switching                      12.50
@@ -717,7 +732,7 @@ idle                   10.49    12.61    15.31
 scan shift             --       38.35    --
 =====================  =======  =======  =======
 
-(``make power``, run 40.)
+(``make power``, run 41.)
 
 ============  ================  =====  =======  =====
 clock pin     insertion delay   slow   typical  fast
@@ -730,7 +745,7 @@ clock pin     insertion delay   slow   typical  fast
 ``ring_clk``  budget reference  0.972  0.602    0.389
 ============  ================  =====  =======  =====
 
-(Run 40, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
+(Run 41, timing views, rising edge in ns at 0.1 ns of slew on the pin.)
 
 =====  ===========  ==========================================
 chain  flip-flops   contents
@@ -741,7 +756,7 @@ chain  flip-flops   contents
                     the 79 ring-domain flip-flops
 =====  ===========  ==========================================
 
-(Run 40, 10,842 scan flip-flops in all.) 1,356 shift cycles load or
+(Run 41, 10,842 scan flip-flops in all.) 1,356 shift cycles load or
 unload every chain.
 
 A block of 128 pixels takes 30,705 cycles without stalls (256 us at
@@ -772,7 +787,7 @@ ports              figure (ns)             slow             typical          fas
 ``ring_out``       clock to output, early  2.615 (+1.680)   1.574 (+0.954)   1.008 (+0.578)
 =================  ======================  ===============  ===============  ===============
 
-(Run 40, timing views.) Every group meets its budget at every corner.
+(Run 41, timing views.) Every group meets its budget at every corner.
 The least room is setup at ``scr_ready`` at the slow corner (1.275 ns)
 and hold at the fast corner, 0.110 ns at the sample inputs and 0.169 ns
 at the ring inputs. Without the derates the outputs gain at most 0.255 ns
@@ -819,16 +834,16 @@ and the sensor interface must hold its data for that time.
 What was not checked
 --------------------
 
-Some checks were not run on the layouts of run 40, and some figures rest
+Some checks were not run on the layouts of run 41, and some figures rest
 on an assumption or an estimate.
 
 - The kit's extra DRC rules, which the sign-off leaves out above 10,000
-  cells, are outside the sign-off run. They ran once on each final
-  layout of release 2.0 (``make drc-extra``) in the release's own clone
-  (run 40), and found no marker at either level.
+  cells, are outside the sign-off run. They ran on each final layout
+  of release 2.1 (``make drc-extra``) in the release's own clone (run
+  41), and found no marker at either level.
 - The block is handed over without metal fill, and the chip fills it.
-  The kit's density rules ran once on each final layout (``make
-  density``, run 40); Layers and keep-outs gives what the fill must add.
+  The kit's density rules ran on each final layout (``make density``,
+  run 41); Layers and keep-outs gives what the fill must add.
 - DRC and LVS take the SRAMs as black boxes, so the inside of each SRAM
   is the kit's and was not checked here.
 - The static drop rests on the assumed chip grid of the Power section,
@@ -847,11 +862,11 @@ on an assumption or an estimate.
   15); no net was compared alone.
 - The final netlist was proved equal to the synthesized one with
   ``scan_en`` at 0. Against the RTL, 230 of the 29,827 compare points
-  rest on 20,000 random cycles instead of a proof (run 40).
+  rest on 20,000 random cycles instead of a proof (run 41).
 - ``htd`` is built with four lanes. The eight-lane derivative ``htd8``
   is laid out and signed off on its own (Eight-lane derivative htd8), and
   every item of this list holds for it too, with 414 of its 35,089
-  compare points on random cycles (run 40).
+  compare points on random cycles (run 41).
 - The timing views were not used in a chip-level timing run, because
   there is no chip netlist yet, and there is no view of the scan shift
   mode.

@@ -513,8 +513,9 @@ flip-flops (Spare cells) are plain flip-flops on no chain. Clock gates are the k
 gate with a test enable, driven by ``scan_mode``. In ``scan_mode`` the
 reset synchronizers pass the reset ports through. The ring-domain
 flip-flops form the tail of chain 7 behind a lockup latch, and both clocks
-run at 25 MHz in shift. No chain ends at a synchronizer's first stage. The
-SRAM enables are held off while ``scan_en`` is high.
+run at 25 MHz in shift. No chain ends at a synchronizer's first stage:
+where one would, the stitching puts the nearest other flip-flop of the
+chain behind it. The SRAM enables are held off while ``scan_en`` is high.
 
 A capture cycle, with ``scan_en`` low, pulses ``clk`` or ``ring_clk``, never
 both. The two trees are built apart, and at the slow corner ``ring_clk``

@@ -21,6 +21,23 @@ levels build from this checkout: `make ...` builds `htd`, and
 
 ## Status
 
+Release 2.1 is commit baa3f5f. It mends the scan stitching stage, which
+now moves another flip-flop behind a synchronizer's first stage that
+would end a chain, and changes nothing else. Its layouts of both levels
+equal release 2.0's: the final DEF and netlist byte for byte, and the
+GDS record for record with only the time stamps apart
+(`scripts/gds_compare.py`), since no chain of either level ends at a
+first stage. In a clean clone of that commit, with the lock beside it,
+`make signoff SIGNOFF_FLAGS=--release`, which runs `signoff run
+signoff/NAME.toml --release` and then the project's own sign-off
+scripts, gave **SIGNOFF PASS** for both levels in both modes (`func`,
+`scan_shift`) at the slow, typical and fast corners, with the record
+check and every own script passing, and `make views` passed for both
+levels in the same clone. The kit's extra DRC rules ran in the same
+clone and found no marker on either final layout (run 41,
+[runs/041-release-2.1.rst](runs/041-release-2.1.rst)). The figures
+below are run 41's, and equal run 40's.
+
 Release 2.0 is commit bb95bd7. It lays both levels out again from
 release 1.4's RTL, with new base layers and every mask below TopMetal2
 made again, at the same clock, outline, pins, power grid, function and
@@ -34,8 +51,7 @@ typical and fast corners, with the record check and every own script
 passing, and `make views` passed for both levels in the same clone.
 The kit's extra DRC rules ran in the same clone and found no marker on
 either final layout (run 40,
-[runs/040-release-2.0.rst](runs/040-release-2.0.rst)). The figures below
-are run 40's.
+[runs/040-release-2.0.rst](runs/040-release-2.0.rst)).
 
 Release 1.4 is commit ee74c05 (run 34). It made bit 63 of the score beat
 the OR of the flags in metal alone on release 1.3's base layers. Each
@@ -44,7 +60,7 @@ points are listed under "What is open" below.
 
 ## Targets and results
 
-| target (specification) | limit | `htd`, run 40 | `htd8`, run 40 |
+| target (specification) | limit | `htd`, run 41 | `htd8`, run 41 |
 |---|---|---|---|
 | core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.978 ns | +1.075 ns |
 | hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.111 ns | +0.118 ns |
@@ -66,6 +82,17 @@ points are listed under "What is open" below.
 Every figure's run is in [runs/runs.rst](runs/runs.rst). The power at
 the slow and fast corners, idle and in scan shift, with the spares' own
 row, is in the integration notes (Power).
+
+## Release 2.1
+
+- The stitch stage (`flow/stitch.tcl`) keeps a synchronizer's first stage
+  off the end of a chain by moving the nearest other flip-flop of the
+  chain behind it, and prints each move and each chain's ends. Before,
+  the move put that flip-flop back where it was, and only the floorplan
+  check held the rule. No chain of release 2.0's layouts ended at a
+  first stage, so the layouts are unchanged (run 41).
+- `scripts/gds_compare.py` compares two GDS streams record by record,
+  time stamps aside.
 
 ## Release 2.0
 
@@ -166,7 +193,7 @@ The fixes after the second review of the plan (S1 to S6 in
   since the sign-off takes twelve runs from design.json and there are
   twelve. The release's mutant bars are the design's own bench's. Flags 3
   to 6 stand alone on one beat each in the case (run 35).
-- Mutants survive the sign-off's bench within its bars (run 40):
+- Mutants survive the sign-off's bench within its bars (run 41):
   `u_collect.square_last` stuck at 1, a bit of `u_seq.root_table[1]`
   inverted and `u_seq.cmd_valid` never reset at both levels, and the
   stuck enable of a lane's narrowed-value gate at `htd8`.
@@ -207,17 +234,18 @@ The fixes after the second review of the plan (S1 to S6 in
   but synthesis must keep the kit's cell, and the sign-off refuses RTL
   that reads differently in simulation and synthesis.
 - The sign-off settles some of its RTL compare points by 20,000 random
-  cycles rather than formally: 230 of 29,827 at `htd` and 414 of 35,089 at `htd8` (run 40).
+  cycles rather than formally: 230 of 29,827 at `htd` and 414 of 35,089 at `htd8` (run 41).
 - The timing views carry the block's derates in their setup and hold arcs
   only. The chip must derate the block's arcs by 5%, or take a stated
   margin off the outputs (integration notes, Port budgets).
 - The blocks are handed over without metal fill. `make density` gives what
-  the chip's fill must add on each layer (run 40); the fill itself is the
+  the chip's fill must add on each layer (run 41); the fill itself is the
   chip's.
 - The raw marker files of the kit's DRC decks hold 2,071 M2.b and 8
   NW.b1 entries at each level that the sign-off does not count. Every one
   lies inside the box of one of the eight SRAMs, the kit's own layout,
-  which the sign-off takes as a black box (run 40).
+  which the sign-off takes as a black box (run 40; run 41 found the same
+  counts on the same GDS).
 
 ## Building and testing
 
@@ -230,9 +258,10 @@ coverage, mutants), the flow through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of both modes on the placed layout,
 and the floorplan check, all for `htd`, then `htd8`'s flow through
 placement with its early sign-off and floorplan check. On a clean clone
-of commit bb95bd7 (release 2.0) with an empty home folder, pinned to six
-CPUs of a machine that ran nothing else, `.ci/run` passed in 16 minutes
-(960 s, 9 passed, 0 failed); later commits change documents only. Thread
+of commit ef955ee (release 2.1's flow with `scripts/gds_compare.py`)
+with an empty home folder, pinned to six CPUs beside two one-CPU DRC
+runs, `.ci/run` passed in 16 minutes (949 s, 9 passed, 0 failed); later
+commits change documents and run records only. Thread
 counts are fixed, so results repeat on any machine; `WIDE_CPUS=0-7`, say,
 pins the wide steps to a CPU set.
 
