@@ -97,7 +97,7 @@ if {[info exists column_widths]} {
     set east_width [dict get $column_widths east]
 }
 set centre_width [expr {$core_width - 2 * $sram_width - $west_width - $east_width}]
-set channel_height [expr {($core_height - 4 * $sram_height) / 2}]
+set channel_height [expr {($core_height - 4 * $sram_height - $sram_gap) / 2}]
 if {$centre_width < 3 * $sram_halo || $channel_height < 3 * $sram_halo} {
     error [format "floorplan: centre column %.1f um or channel %.1f um is too narrow" $centre_width $channel_height]
 }
@@ -108,11 +108,12 @@ if {$centre_width < 3 * $sram_halo || $channel_height < 3 * $sram_halo} {
 # channel and 4 to 7 the south one; each pair of banks faces itself across
 # one side of its channel, so that a lane that owns two banks holds a
 # quarter of the channel, and one that owns a single bank half of that.
+# The middle rows stand sram_gap apart.
 set left_x [expr {$core_x0 + $west_width}]
 set right_x [expr {$left_x + $sram_width + $centre_width}]
 set row_y [list \
     [expr {$core_y1 - $sram_height}] \
-    [expr {$core_y0 + $sram_height + round($channel_height / $row_height) * $row_height + $sram_height}] \
+    [expr {$core_y0 + $sram_height + round($channel_height / $row_height) * $row_height + $sram_height + $sram_gap}] \
     [expr {$core_y0 + $sram_height + round($channel_height / $row_height) * $row_height}] \
     $core_y0]
 set row_orient {R0 MX R0 MX}
@@ -193,7 +194,8 @@ foreach {name width} [list west $west_width lanes $centre_width east $east_width
     set rows [dict get $row_area $name]
     lappend lines [format "%-8s %10.2f %12.0f %12.0f %8.3f" $name $width $area $rows [expr {$area / $rows}]]
 }
-lappend lines [format "channel height %.2f um, centre column %.2f um, SRAM halo %.2f um" $channel_height $centre_width $sram_halo]
+lappend lines [format "channel height %.2f um, centre column %.2f um, SRAM halo %.2f um, middle rows %.2f um apart" \
+    $channel_height $centre_width $sram_halo $sram_gap]
 set report [open $flow_dir/floorplan.rpt w]
 puts $report [join $lines \n]
 close $report

@@ -31,6 +31,12 @@ set die_aspect 1.5
 set die_box {0 0 2081.28 1387.26}
 set core_box {7.68 7.56 2073.60 1379.70}
 set sram_halo 20.16
+
+# Keep the two middle SRAM rows two cell rows apart. Each SRAM's NWell and
+# Metal4 reach its top edge and its Metal2 stops 0.03 um short of it, so
+# rows that abut break the kit's NWell and Metal2 spacing rules. Two rows
+# also keep the SRAMs' supply grids, each 2 um around its SRAM, apart.
+set sram_gap 7.56
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 

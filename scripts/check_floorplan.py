@@ -206,7 +206,7 @@ def main():
         check.expect(same, f"{name} box ({' '.join(f'{v:.2f}' for v in found)}) equal to the fixed "
                            f"({' '.join(f'{v:.2f}' for v in fixed)})")
 
-    # SRAM rows: pins down at the north edge, up, down back to back, up at the south edge
+    # SRAM rows: pins down at the north edge, up, down back to back a gap apart, up at the south edge
     srams = {name: c for name, c in design["components"].items() if c["master"] == sram_master}
     check.expect(len(srams) == 8, f"{len(srams)} SRAMs of {sram_master}")
     boxes = {name: placed_box(c, macros[sram_master]) for name, c in srams.items()}
@@ -233,7 +233,9 @@ def main():
         top, second, third, bottom = (boxes[rows[y][0]] for y in ordered)
         check.expect(abs(top[3] - core[3]) < 0.01, "top SRAM row at the north core edge")
         check.expect(abs(bottom[1] - core[1]) < 0.01, "bottom SRAM row at the south core edge")
-        check.expect(abs(second[1] - third[3]) < 0.01, "second and third rows back to back")
+        gap = float(settings["sram_gap"])
+        check.expect(abs(second[1] - third[3] - gap) < 0.01,
+                     f"second and third rows back to back {second[1] - third[3]:.2f} um apart (set {gap:.2f})")
     sram_x0 = min(b[0] for b in boxes.values())
     sram_x1 = max(b[2] for b in boxes.values())
     left = [b for b in boxes.values() if b[0] == sram_x0]
