@@ -1,6 +1,6 @@
 # Clock tree, routing and finish
 
-.PHONY: cts route eco finish gds signoff signoff-layout drc-extra density
+.PHONY: cts route eco finish gds signoff signoff-layout drc-extra sram-drc density
 
 # Each stage starts from the checkpoint before it
 $(FLOW)/cts.inputs: $(FLOW)/placed.odb FORCE
@@ -95,6 +95,16 @@ drc-extra: $(FLOW)/final.gds
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '1i patience = $(DRC_PATIENCE)' $(SIGNOFF_CONFIG) > build/drc_extra/$(DESIGN).toml
 	grep -q '^extra_rules = true$$' build/drc_extra/$(DESIGN).toml
 	$(PIN_NARROW) signoff run build/drc_extra/$(DESIGN).toml --only drc --out build/signoff/$(DESIGN)_drc_extra
+
+# The kit's main and maximal decks on each SRAM and its surroundings, which
+# the sign-off takes as black boxes: once on a final layout, a window a job
+SRAM_DRC_JOBS ?= 6
+SRAM_DRC_CPUS ?=
+sram-drc: $(FLOW)/final.gds scripts/sram_drc.py
+	mkdir -p build/sram_drc
+	$(if $(SRAM_DRC_CPUS),taskset -c $(SRAM_DRC_CPUS)) $(PYTHON_EXE) scripts/sram_drc.py $(FLOW)/final.gds \
+		--cell $(SRAM_NAME) --count 8 --out build/sram_drc/$(DESIGN) --jobs $(SRAM_DRC_JOBS) \
+		--report build/sram_drc/$(DESIGN).rpt
 
 # The kit's density rules, which the sign-off configuration leaves off: once
 # on a final layout, with a copy of the configuration that turns them on. The
