@@ -196,6 +196,27 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanou
 # but keeps the logic as synthesized: cones that it rebuilt took the
 # equivalence proof past half an hour on the multipliers and squarers.
 repair_timing -setup -skip_pin_swap
+
+# Remove the buffers that the repair leaves driving nothing, with their
+# output nets, since later stages keep such a buffer to the final layout
+set unloaded 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+        continue
+    }
+    puts "place: removing [$inst getName], which drives nothing"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+    incr unloaded
+}
+puts "place: $unloaded unloaded buffers removed"
 detailed_placement
 improve_placement
 check_placement -verbose
