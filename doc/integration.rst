@@ -10,22 +10,22 @@ its north edge. It is one flat hard macro on IHP SG13G2, clocked at
 RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs inside. There is no
 hierarchy to time across, so its timing views time all of it.
 
-The figures in these notes come from run 41, which signed off release
-2.1 (commit baa3f5f), unless a figure names another run. Run 41 built
-both levels in a clean clone of that commit and ran ``make signoff``
-with the sign-off's release bars, ``make views``, ``make power`` and the
-kit's extra DRC and density rules on the same build. ``make signoff``
-gave SIGNOFF PASS with 30 checks at both levels under the release bars, and
-every one of the project's own sign-off scripts passed. At ``htd`` the
-worst setup slack is +0.978 ns at the slow corner and the worst hold
-slack +0.111 ns at the fast corner. Release 2.1 changes only the scan
-stitching stage of the flow, and its layouts equal release 2.0's
-(Release 2.1 against release 2.0). Release 2.0 lays both levels out
-again from release 1.4's RTL, with new base layers and every mask below
-TopMetal2 made again (Release 2.0 against release 1.4). It keeps the
-function, ports, pins, outline, power grid and throughput of release 1.4
-(commit ee74c05, run 34), and asks for a scan capture cycle that pulses
-one clock alone (Test). The eight-lane derivative ``htd8`` has a section
+Release 2.2 (commit 8a7be72) stands the two middle SRAM rows 7.56 um
+apart and lays both levels out again. Run 42 built both levels in a clean
+clone and ran ``make signoff`` with the sign-off's release bars, which
+gave SIGNOFF PASS with 30 checks at both levels, and ``make sram-drc``,
+which found no DRC fault in or around any SRAM. At ``htd`` the worst
+setup slack is +1.011 ns at the slow corner and the worst hold slack
++0.125 ns at the fast corner. The sign-off's figures in these notes
+(slack, workload power at typical, static drop, area) come from run 42.
+The project's own power tables at the three corners, the port tables of
+the views and the density tables come from run 41, on release 2.1's
+layouts of the same RTL, outline and pins, because run 42 did not make
+them again (Release 2.2 against release 2.1, and What was not checked).
+Release 2.0 laid both levels out again from release 1.4's RTL (Release
+2.0 against release 1.4). It keeps the function, ports, pins, outline,
+power grid and throughput of release 1.4 (commit ee74c05, run 34), and
+asks for a scan capture cycle that pulses one clock alone (Test). The eight-lane derivative ``htd8`` has a section
 of its own near the end of these notes.
 
 Views
@@ -82,7 +82,7 @@ each must stay within the margins given under Port budgets. The copy of
 the model must write the testbench's cases exactly as they are committed.
 Every view must name the level's cell, and the check of that view fails
 when it names another. Every check passed on the views of both levels
-in run 41.
+in run 41, and on ``htd``'s views of run 42.
 ``build/views/work/ports_table.rpt`` gives the setup, hold and
 clock-to-output of each port group and the insertion delay of each clock
 pin, beside the budget, and the slack that each group gains without the
@@ -220,11 +220,11 @@ workload below.
 =====  =====================  ======================  ==========
 net    worst static drop      at (um)                 limit
 =====  =====================  ======================  ==========
-VDD    0.131%, 1.57 mV        (1121.4, 563.1)         3%, 36 mV
-VSS    0.150%, 1.80 mV        (1105.9, 862.0)         3%, 36 mV
+VDD    0.142%, 1.71 mV        (1106.0, 834.9)         3%, 36 mV
+VSS    0.146%, 1.75 mV        (1106.5, 642.3)         3%, 36 mV
 =====  =====================  ======================  ==========
 
-(Run 41.) Both worst points lie in the centre column between the SRAMs.
+(Run 42.) Both worst points lie in the centre column between the SRAMs.
 
 The specification's limit of 3% a rail is the block's own share, and the
 drop of your grid adds to it, so the chip budget must leave room for both.
@@ -245,15 +245,15 @@ mode, and its activity over its whole length of 2.59 ms gives the power at
 the typical corner (1.2 V, 25 C).
 
 =============================  ============
-power at typical (run 41)      mW
+power at typical (run 42)      mW
 =============================  ============
-internal                       36.85
-switching                      9.85
-leakage                        0.02
-total                          46.72
-of which clock tree            7.53
-of which registers             16.72
-of which logic                 6.15
+internal                       36.79
+switching                      9.94
+leakage                        0.01
+total                          46.74
+of which clock tree            7.72
+of which registers             16.67
+of which logic                 6.02
 of which SRAMs                 16.33
 =============================  ============
 
@@ -551,16 +551,15 @@ item                               ``htd``               ``htd8``
 =================================  ====================  ====================
 grid squares                       187.8 x 171.5 um      170.3 x 183.8 um
 distance to a group (x plus y)     200 um at most,       200 um at most,
-                                   177.5 um measured     178.3 um measured
-share of the standard-cell area    2.01%                 1.95%
+                                   173.3 um measured     172.6 um measured
+share of the standard-cell area    2.02%                 1.94%
 =================================  ====================  ====================
 
-(From ``make spares`` on run 40's layouts, which ``make spares-check``
-found unchanged in run 41, and the share of the standard-cell area of
-run 41 with the spares.) The distance is from the
+(From ``make spares`` on run 42's layouts, and the share of the
+standard-cell area of run 42 with the spares.) The distance is from the
 centre of any standard cell to the centre of the nearest group, which is
-the mean of its cells' centres. A group's own cells lie within 46.9 um
-(x plus y) of its centre at ``htd`` and within 49.4 um at ``htd8``.
+the mean of its cells' centres. A group's own cells lie within 41.2 um
+(x plus y) of its centre at ``htd`` and within 44.6 um at ``htd8``.
 
 Each spare is named for its group, kind and copy, such as
 ``spare_g017_nand2_0``, and every tie cell for its group and the level      
@@ -605,6 +604,34 @@ standard-cell area             1,013,340 um2           1,257,860 um2
 =============================  ======================  ======================
 
 (Sign-off of run 40, and of run 34 for release 1.4 in parentheses.)
+
+Release 2.2 against release 2.1
+-------------------------------
+
+In release 2.1 the second and third SRAM rows abutted. Each SRAM's NWell
+and Metal4 reach its top edge and its Metal2 comes within 0.03 um of it,
+so the abutment broke the kit's M2.b and NW.b rules at 2,068 and 8 places
+along the shared edge at each level. The sign-off counts no marker inside
+an SRAM's box, so it did not show them. Release 2.2 moves each middle row
+one cell row (3.78 um) away from the other, so they stand 7.56 um apart
+and each channel is one row lower. The outline, the pins and their
+places, the TopMetal1 supply straps and the views' names and cells are
+release 2.1's. Every cell is placed and every wire routed anew, so every
+mask below TopMetal2 is made again, and the abstract's obstructions over
+the middle SRAMs move with them. Take every view of release 2.2 again.
+
+=============================  ======================  ======================
+figure, release 2.2 (2.1)      ``htd``                 ``htd8``
+=============================  ======================  ======================
+setup slack, slow corner       +1.011 ns (+0.978)      +0.976 ns (+1.075)
+hold slack, fast corner        +0.125 ns (+0.111)      +0.122 ns (+0.118)
+workload power, typical        46.74 mW (46.72)        60.70 mW (60.87)
+worst static drop              0.146% (0.150%)         0.077% (0.090%)
+standard-cell area             1,006,130 um2           1,261,857 um2
+                               (1,013,335)             (1,257,856)
+=============================  ======================  ======================
+
+(Sign-off of run 42, and of run 41 in parentheses.)
 
 Release 2.1 against release 2.0
 -------------------------------
@@ -666,10 +693,10 @@ Eight-lane derivative htd8
 ``HTD_LANES=8``), for a chip that can give it the area. It has the same
 ports, clocks, modes, budgets, pin edges, layers and drop limit as
 ``htd``, and everything above holds for it except the figures of this
-section. Its figures come from run 41, release 2.1 (commit baa3f5f),
-whose ``make signoff`` with the release bars passed and whose views
-passed every check, and its own power tables from ``make power`` in
-the same run. Its cell is
+section. Its sign-off figures come from run 42, release 2.2 (commit
+8a7be72), whose ``make signoff`` with the release bars passed. Its port
+tables and own power tables come from run 41, on release 2.1's layout,
+since run 42 did not make its views or power tables again. Its cell is
 named ``htd8`` in every view (Views).
 
 =====  ====================================  =================================
@@ -705,21 +732,21 @@ The supply straps are those of ``htd``, 15 pairs across the wider die.
 The same assumed chip grid (TopMetal2 every 200 um from 50 um above the
 south edge) crosses them in eight rows, which gives 120 feed points on
 each net (``signoff/htd8_power_sources.toml``). The worst static drop is
-0.090% (1.08 mV) on ``VSS`` and 0.063% (0.75 mV) on ``VDD``, against the
-limit of 3% (run 41). The power on the workload at the typical corner
+0.077% (0.93 mV) on ``VDD`` and 0.071% (0.85 mV) on ``VSS``, against the
+limit of 3% (run 42). The power on the workload at the typical corner
 is as follows. The workload is the same run at eight lanes, 1.81 ms
 long, in which the lanes stall for 43,293 cycles.
 
 =============================  ============
-power at typical (run 41)      mW
+power at typical (run 42)      mW
 =============================  ============
-internal                       48.34
-switching                      12.50
+internal                       48.35
+switching                      12.33
 leakage                        0.02
-total                          60.87
-of which clock tree            9.52
-of which registers             20.48
-of which logic                 7.84
+total                          60.70
+of which clock tree            9.39
+of which registers             20.44
+of which logic                 7.85
 of which SRAMs                 23.02
 =============================  ============
 
@@ -834,18 +861,23 @@ and the sensor interface must hold its data for that time.
 What was not checked
 --------------------
 
-Some checks were not run on the layouts of run 41, and some figures rest
+Some checks were not run on the layouts of run 42, and some figures rest
 on an assumption or an estimate.
 
 - The kit's extra DRC rules, which the sign-off leaves out above 10,000
-  cells, are outside the sign-off run. They ran on each final layout
-  of release 2.1 (``make drc-extra``) in the release's own clone (run
-  41), and found no marker at either level.
+  cells, are outside the sign-off run. They ran on ``htd``'s final layout
+  of release 2.2 (``make drc-extra``, run 42) and found no marker. They
+  were not run on ``htd8``'s final layout of release 2.2.
+- The sign-off's DRC counts no marker inside an SRAM's box. ``make
+  sram-drc`` runs the kit's main deck and maximal rule set on each SRAM
+  with 5 um around it, and found no fault at either level (run 42). The
+  SRAM's own layout alone has no marker under either.
 - The block is handed over without metal fill, and the chip fills it.
-  The kit's density rules ran on each final layout (``make density``,
-  run 41); Layers and keep-outs gives what the fill must add.
-- DRC and LVS take the SRAMs as black boxes, so the inside of each SRAM
-  is the kit's and was not checked here.
+  The kit's density rules ran on release 2.1's final layouts (``make
+  density``, run 41), not on release 2.2's; Layers and keep-outs gives
+  what the fill must add.
+- LVS takes the SRAMs as black boxes, so the inside of each SRAM is the
+  kit's.
 - The static drop rests on the assumed chip grid of the Power section,
   taken as an ideal source at its feed points, and current density was
   not judged.
@@ -862,7 +894,7 @@ on an assumption or an estimate.
   15); no net was compared alone.
 - The final netlist was proved equal to the synthesized one with
   ``scan_en`` at 0. Against the RTL, 230 of the 29,827 compare points
-  rest on 20,000 random cycles instead of a proof (run 41).
+  rest on 20,000 random cycles instead of a proof (run 42).
 - ``htd`` is built with four lanes. The eight-lane derivative ``htd8``
   is laid out and signed off on its own (Eight-lane derivative htd8), and
   every item of this list holds for it too, with 414 of its 35,089

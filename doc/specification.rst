@@ -320,7 +320,9 @@ The SRAMs stand in four rows of two. The top row is at the north core edge
 with its pins down, and the second row has its pins up, so that the
 channel between them holds lanes 0 and 1. The third and fourth rows mirror
 this about the middle for lanes 2 and 3, and the second and third rows
-stand back to back. A lane's two banks are one above the other on one side
+stand back to back, two cell rows (7.56 um) apart. Each SRAM's NWell and
+Metal4 reach its top edge and its Metal2 comes within 0.03 um of it, so
+abutted SRAMs would break the kit's NW.b and M2.b spacing rules. A lane's two banks are one above the other on one side
 of the centre column, both facing the lane's quarter of the channel, and
 the lane's read and write registers sit under their pins. A centre column
 splits the two SRAMs of every row. Each SRAM keeps a halo of 20.16 um.
@@ -340,16 +342,18 @@ east column     114.2       86,200           137,245          0.628
 ==============  ==========  ===============  ===============  =========
 
 (Densities after placement and repair, from ``make floorplan-check`` on
-the same netlist.) Each channel is 246.5 um high. The sample pins are on
+the same netlist.) The north channel is 243.58 um high and the south one 241.92 um. The sample pins are on
 the west edge at the height of the operand bus source, with ``clk`` and
 ``rst_n``, the score pins on the east edge, and the ring and scan pins on
 the north edge above the side columns.
 
-Since release 2.0 the floorplan is held at release 1.3's, which the chip
-was planned on. The side columns keep their widths (west 384.00 um and
-east 109.44 um at ``htd``, 367.68 um and 103.68 um at ``htd8``), so the
-SRAMs, rows and grid keep their places, and every signal pin keeps its
-layer and place, which ``make pin-places`` writes from release 1.3's final
+The floorplan is held at release 1.3's, which the chip was planned on,
+except that the two middle SRAM rows stand 7.56 um apart since release
+2.2, each moved by one cell row away from the other. The side columns
+keep their widths (west 384.00 um and east 109.44 um at ``htd``, 367.68
+um and 103.68 um at ``htd8``), so the outline, the columns, the outer
+SRAM rows and the TopMetal1 straps keep their places, and every signal
+pin keeps its layer and place, which ``make pin-places`` writes from release 1.3's final
 layout into ``flow/pins-htd.tcl`` and ``flow/pins-htd8.tcl``. The widths
 were derived from the cells as above, and a netlist change of a site or
 two would otherwise move them and reorder the pins. The floorplan stage
@@ -396,7 +400,8 @@ now owns one bank, so each lane's region is the half of its channel that
 its bank's pins face and the half of the centre column beside that bank.
 The SRAMs keep four rows of two, since three of them side by side would
 not fit the width. With twice the lane cells, the centre column doubles
-to 354.6 um and each channel grows to 295.7 um. The side columns are
+to 354.6 um and the channels grow to 292.72 um (north) and 291.06 um
+(south). The side columns are
 sized from their own cells at the density of the whole, which gives
 (densities after placement and repair, ``make floorplan-check
 DESIGN=htd8``, run 17):

@@ -92,6 +92,8 @@ Run   RTL       Lanes Stage    WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell
 40b   bb95bd7   8     sign-off +1.075    0.000     +0.118    0        0     56,402    3.254       `Release 2.0`_
 41a   baa3f5f   4     sign-off +0.978    0.000     +0.111    0        0     41,373    2.835       `Release 2.1`_
 41b   baa3f5f   8     sign-off +1.075    0.000     +0.118    0        0     56,402    3.254       `Release 2.1`_
+42a   8a7be72   4     sign-off +1.011    0.000     +0.125    0        0     41,373    2.835       `Release 2.2`_
+42b   8a7be72   8     sign-off +0.976       0.000     +0.122       0        0     56,402    3.254       `Release 2.2`_
 ===== ========= ===== ======== ========= ========= ========= ======== ===== ========= =========== ====================================
 
 Cells are synthesis's count with buffers and ties, before layout. Runs 3 and 4
@@ -228,3 +230,4 @@ TopMetal1 on two nets.
 .. _Layouts of release 2.0: 039-layout-2.0.rst
 .. _Release 2.0: 040-release-2.0.rst
 .. _Release 2.1: 041-release-2.1.rst
+.. _Release 2.2: 042-release-2.2.rst

@@ -21,22 +21,26 @@ levels build from this checkout: `make ...` builds `htd`, and
 
 ## Status
 
-Release 2.1 is commit baa3f5f. It mends the scan stitching stage, which
-now moves another flip-flop behind a synchronizer's first stage that
-would end a chain, and changes nothing else. Its layouts of both levels
-equal release 2.0's: the final DEF and netlist byte for byte, and the
-GDS record for record with only the time stamps apart
-(`scripts/gds_compare.py`), since no chain of either level ends at a
-first stage. In a clean clone of that commit, with the lock beside it,
-`make signoff SIGNOFF_FLAGS=--release`, which runs `signoff run
-signoff/NAME.toml --release` and then the project's own sign-off
-scripts, gave **SIGNOFF PASS** for both levels in both modes (`func`,
-`scan_shift`) at the slow, typical and fast corners, with the record
-check and every own script passing, and `make views` passed for both
-levels in the same clone. The kit's extra DRC rules ran in the same
-clone and found no marker on either final layout (run 41,
-[runs/041-release-2.1.rst](runs/041-release-2.1.rst)). The figures
-below are run 41's, and equal run 40's.
+Release 2.2 is commit 8a7be72. It stands the two middle SRAM rows
+7.56 um apart and lays both levels out again. Abutted, as they were in
+release 2.1, they broke the kit's Metal2 and NWell spacing rules
+(M2.b and NW.b) along their shared edge, at 2,068 and 8 places a level,
+inside the SRAM boxes that the sign-off takes as black boxes, so its DRC
+passed. In a clean clone, with the lock beside it, `make signoff
+SIGNOFF_FLAGS=--release`, which runs `signoff run signoff/NAME.toml
+--release` and then the project's own sign-off scripts, gave **SIGNOFF
+PASS** for both levels in both modes (`func`, `scan_shift`) at the slow,
+typical and fast corners, with the record check passing. `make
+sram-drc`, which runs the kit's main DRC deck and maximal rule set on
+each SRAM and its surroundings, found no fault at either level, and
+failed on release 2.1's `htd` with those 2,068 and 8 markers (run 42,
+[runs/042-release-2.2.rst](runs/042-release-2.2.rst)). The figures
+below are run 42's where the table names it. Run 42 left some checks
+and figures of the earlier layouts standing; What is open lists them.
+
+Release 2.1 is commit baa3f5f. It mended the scan stitching stage and
+left release 2.0's layouts unchanged (run 41,
+[runs/041-release-2.1.rst](runs/041-release-2.1.rst)).
 
 Release 2.0 is commit bb95bd7. It lays both levels out again from
 release 1.4's RTL, with new base layers and every mask below TopMetal2
@@ -60,28 +64,41 @@ points are listed under "What is open" below.
 
 ## Targets and results
 
-| target (specification) | limit | `htd`, run 41 | `htd8`, run 41 |
+| target (specification) | limit | `htd`, run 42 | `htd8`, run 42 |
 |---|---|---|---|
-| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +0.978 ns | +1.075 ns |
-| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.111 ns | +0.118 ns |
-| shortest core period of the layout (for a faster grade, no target) | -- | 7.355 ns (136.0 MHz), the `scr_ready` port path | 7.258 ns (137.8 MHz), an SRAM read |
+| core clock, slow corner 1.08 V 125 C, 5% OCV, 250 ps uncertainty | 120 MHz, setup slack >= 0 | +1.011 ns | +0.976 ns |
+| hold, fast corner 1.32 V -40 C, 50 ps uncertainty | >= 0 | +0.125 ns | +0.122 ns |
+| shortest core period of the layout (for a faster grade, no target) | -- | 7.322 ns (136.6 MHz), a lane's multiplier | 7.357 ns (135.9 MHz), an SRAM read |
 | ring clock 25 MHz, 1 ns uncertainty; scan shift mode | slack >= 0 | met in both modes | met in both modes |
 | sample port / score port / ring port budgets | 3.3 / 4.2 / 18 ns outside | met at every corner | met at every corner |
 | outline | 3:2 from 56% of the core less the SRAMs, fixed | 2081.28 x 1387.26 um (2.887 mm2, locked goal) | 2228.64 x 1485.54 um (3.311 mm2, locked goal) |
 | edges | samples west, scores east, ring and scan north | as specified, every pin at its release 1.3 place | as specified, every pin at its release 1.3 place |
 | layers | Metal1 to TopMetal1, TopMetal2 empty | no wire on TopMetal2 | no wire on TopMetal2 |
-| static IR drop | 3% per rail | 0.15%, assumed chip grid | 0.09%, assumed chip grid |
+| static IR drop | 3% per rail | 0.15%, assumed chip grid | 0.08%, assumed chip grid |
 | throughput | 32,000 cycles a block at 8 lanes; block x lanes <= 256,000 | 54,055 cycles, 216,220 | 30,705 cycles, 245,640 |
 | stall accounting | cycles = unstalled + stalled, no beat lost | holds in every block | holds in every block |
 | size | about 32,000 cells (estimate), ceiling 64,000 | 41,373 cells from synthesis | 56,402 cells from synthesis |
-| spare cells | about 2% of the cell area, every cell within 200 um of a group | 1,422 in 79 groups, none in use, 20,354 um2 (2.01%), farthest cell 177.5 um | 1,710 in 95 groups, none in use, 24,476 um2 (1.95%), farthest cell 178.3 um |
-| workload power, typical | at most 60.8 / 77.0 mW | 46.72 mW | 60.87 mW |
-| DRC / LVS | clean | 0 / clean; extra rules 0 markers (862 rules) | 0 / clean; extra rules 0 markers (862 rules) |
+| spare cells | about 2% of the cell area, every cell within 200 um of a group | 1,422 in 79 groups, none in use, 20,354 um2 (2.02%), farthest cell 173.3 um | 1,710 in 95 groups, none in use, 24,476 um2 (1.94%), farthest cell 172.6 um |
+| workload power, typical | at most 60.8 / 77.0 mW | 46.74 mW | 60.70 mW |
+| DRC / LVS | clean | 0 / clean; SRAM windows 0 faults; extra rules 0 markers (862 rules) | 0 / clean; SRAM windows 0 faults; extra rules not run |
 | coverage / mutants | 90% lines and branches / 85% and 70% | 99.5%, 96.8% / 28 of 30, 19 of 20 | 99.4%, 96.2% / 28 of 30, 18 of 20 |
 
 Every figure's run is in [runs/runs.rst](runs/runs.rst). The power at
 the slow and fast corners, idle and in scan shift, with the spares' own
 row, is in the integration notes (Power).
+
+## Release 2.2
+
+- The floorplan stands the two middle SRAM rows 7.56 um (two cell rows)
+  apart, each moved one row away from the other
+  (`flow/settings.tcl`, `sram_gap`). The outline, the pins and the
+  TopMetal1 straps are release 2.1's; the channels are one row lower, and
+  every cell and wire is laid anew. The floorplan check holds the gap.
+- `make sram-drc` (`scripts/sram_drc.py`) runs the kit's DRC on each SRAM
+  and its surroundings, which the sign-off takes as black boxes.
+- The place stage removes every buffer that the setup repair leaves
+  driving nothing; at `htd8` the new placement had one.
+- The spare lists are written again from the new layouts.
 
 ## Release 2.1
 
@@ -213,7 +230,9 @@ The fixes after the second review of the plan (S1 to S6 in
 - The sign-off's routing check found one TopMetal1 spacing at `htd` that
   the router's own check passes. The repair stage routes that net again
   below TopMetal1 by name (`flow/eco_nets.tcl`), so a layout that routes
-  differently must be checked again for such markers (run 39).
+  differently must be checked again for such markers (run 39). The
+  routing check passed on release 2.2's layouts with that net still held
+  (run 42); whether the hold is still needed there was not tried.
 - The bank and inverse factor have one copy each rather than the ping-pong
   pairs that the requirements name, because the factor update never overlaps
   streaming (specification, Lanes and banks). This holds for both levels.
@@ -234,18 +253,26 @@ The fixes after the second review of the plan (S1 to S6 in
   but synthesis must keep the kit's cell, and the sign-off refuses RTL
   that reads differently in simulation and synthesis.
 - The sign-off settles some of its RTL compare points by 20,000 random
-  cycles rather than formally: 230 of 29,827 at `htd` and 414 of 35,089 at `htd8` (run 41).
+  cycles rather than formally: 230 of 29,827 at `htd` and 414 of 35,089 at `htd8` (run 42).
 - The timing views carry the block's derates in their setup and hold arcs
   only. The chip must derate the block's arcs by 5%, or take a stated
   margin off the outputs (integration notes, Port budgets).
 - The blocks are handed over without metal fill. `make density` gives what
   the chip's fill must add on each layer (run 41); the fill itself is the
   chip's.
-- The raw marker files of the kit's DRC decks hold 2,071 M2.b and 8
-  NW.b1 entries at each level that the sign-off does not count. Every one
-  lies inside the box of one of the eight SRAMs, the kit's own layout,
-  which the sign-off takes as a black box (run 40; run 41 found the same
-  counts on the same GDS).
+- The sign-off's DRC takes the kit's SRAMs as black boxes and counts no
+  marker inside their boxes, which let release 2.1's abutted SRAM rows
+  pass. `signoff/pending` holds a `tool:` row for it, and `make sram-drc`
+  stands in: it runs the kit's main DRC deck and maximal rule set flat on
+  each SRAM with 5 um around it, and counts every marker that does not
+  reach the window's cut edge. It takes about an hour a level on four
+  CPUs and is not part of `make signoff` (run 42).
+- Run 42 did not make every figure again on release 2.2's layouts. The
+  kit's extra DRC rules (`make drc-extra`) passed at `htd` (no marker,
+  862 rules) but were not run on `htd8`'s final layout. The own power
+  tables at the slow and fast corners (`make power`), the density tables
+  (`make density`) and the port tables of the views in the integration
+  notes are run 41's, on release 2.1's layouts. `make views` passed at `htd` in run 42 and was not run on `htd8`'s release 2.2 layout.
 
 ## Building and testing
 
@@ -258,10 +285,9 @@ coverage, mutants), the flow through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of both modes on the placed layout,
 and the floorplan check, all for `htd`, then `htd8`'s flow through
 placement with its early sign-off and floorplan check. On a clean clone
-of commit ef955ee (release 2.1's flow with `scripts/gds_compare.py`)
-with an empty home folder, pinned to six CPUs beside two one-CPU DRC
-runs, `.ci/run` passed in 16 minutes (949 s, 9 passed, 0 failed); later
-commits change documents and run records only. Thread
+of commit 8a7be72 (release 2.2) with an empty home folder, pinned to one
+CPU beside other runs, `.ci/run` passed in 53 minutes (3,150 s, 9
+passed, 0 failed); later commits change documents and run records only. Thread
 counts are fixed, so results repeat on any machine; `WIDE_CPUS=0-7`, say,
 pins the wide steps to a CPU set.
 
@@ -291,7 +317,10 @@ same run to the sign-off's release bars. `make signoff DESIGN=htd8` does
 the same for `htd8`. `make paths`
 reports the worst path of each group in both modes at both corners, and
 `make drc-extra` runs the kit's extra DRC rules (157 minutes at `htd`
-and 210 at `htd8` on one CPU each, run 34), `make density` the kit's
+and 210 at `htd8` on one CPU each, run 34), `make sram-drc` the kit's
+main deck and maximal rule set on each SRAM and its surroundings, a
+window a job (`SRAM_DRC_JOBS`, 4 CPUs for about an hour a level, run
+42), `make density` the kit's
 density rules with the fill that each layer needs, `make speed` and `make
 speed-paths` the shortest core period of a sign-off run's worst paths,
 `make delay-cells` the delay cells by the endpoints that they serve and
